@@ -1,0 +1,238 @@
+Heron-SDIRX interface
+=====================
+
+Heron-SDIRX takes ``LANES`` 3G-SDI lanes (8 in this build) from the PHYs on the west edge and sends
+the aligned, grouped words to the crosspoint on the east edge. The register ring on the south edge
+configures it and reads its counters. This page gives what can be seen at the ports and registers,
+fully enough to verify the block from. The internal operation is in the plan (``doc/plan.rst``), and
+the cycle numbers given here follow from it.
+
+Conventions
+-----------
+
+A *beat* is 40 bits, that is two 20-bit *words*. Bit 0 is the first bit in time. A word carries one C
+sample in bits 9:0 and one Y sample in bits 19:10, so a beat is C0, Y0, C1, Y1 in time order, as 3G-SDI
+level A sends them. Lane ``i`` uses bits ``40*i+39 : 40*i`` of a data bus. All ports except the ring
+and the resets are synchronous to the rising edge of ``clk_core``.
+
+Ports
+-----
+
+=================  ===========  =========  ==========================================================
+Port               Direction    Width      Function
+=================  ===========  =========  ==========================================================
+``clk_core``       input        1          core clock, 137.5 MHz
+``clk_ring``       input        1          ring clock, 25 MHz, asynchronous to ``clk_core``
+``rst_core_n``     input        1          core reset, asserted low asynchronously
+``rst_ring_n``     input        1          ring reset, asserted low asynchronously
+``phy_data``       input        40*LANES   raw serial bits of one beat per lane, NRZI coded and scrambled
+``phy_valid``      input        LANES      the lane's ``phy_data`` holds a beat this cycle
+``phy_lock``       input        LANES      the PHY is locked to the lane's signal
+``xp_data``        output       40*LANES   aligned beat per output lane
+``xp_valid``       output       LANES      the output lane carries a beat this cycle
+``xp_sol``         output       LANES      the beat is the first beat (the EAV) of a line
+``xp_tag``         output       5*LANES    per output lane: bits 1:0 position, 3:2 group kind, 4 substitute
+``xp_hold``        input        1          the crosspoint asks the block to stop sending
+``ring_rx_data``   input        8          ring byte in
+``ring_rx_strobe`` input        1          ``ring_rx_data`` holds a byte this ``clk_ring`` cycle
+``ring_tx_data``   output       8          ring byte out
+``ring_tx_strobe`` output       1          ``ring_tx_data`` holds a byte this ``clk_ring`` cycle
+``scan_en``        input        1          scan shift enable, also the clock gates' test enable
+``test_mode``      input        1          test mode: reset synchronizers bypassed
+``scan_in``        input        17         scan chain inputs (16 in ``clk_core``, bit 16 in ``clk_ring``)
+``scan_out``       output       17         scan chain outputs
+=================  ===========  =========  ==========================================================
+
+Every output is driven by a flip-flop. In functional mode ``scan_en`` and ``test_mode`` must be low.
+
+PHY side (west)
+---------------
+
+The PHY delivers the serial bit stream of lane ``i`` as it came off the wire: NRZI coded and
+scrambled with x^9 + x^4 + 1. Bits of a beat whose ``phy_valid`` is low are ignored. The PHY must keep
+two rules on a locked lane, and the latency bound below depends on them:
+
+* Valid beats are 1 to 3 cycles apart (at most two idle cycles between two valid beats).
+* No three valid beats come in consecutive cycles.
+
+A 3G-SDI link gives 74.25 million beats a second, that is 54% of the ``clk_core`` cycles, which the
+PHY's own clock crossing delivers with gaps of one or two cycles. While ``phy_lock`` is low the lane's
+beats are ignored. The lane is treated as locked in every cycle after one in which ``phy_lock`` was high
+and the lane was enabled (``LANE_ENABLE``), whether or not a beat came.
+
+The block decodes and aligns each lane by itself. Lines may be of any length from 64 to 1,650 beats
+(3G-SDI 1080p lines have 1,100), and a frame may have from 4 to 2,047 lines.
+
+Crosspoint side (east)
+----------------------
+
+Output lane ``j`` carries beats of the group that holds input lane ``j``. ``xp_valid``, ``xp_sol`` and
+the kind field of ``xp_tag`` are equal on all output lanes of one group in every cycle. A group sends
+whole lines. The first beat of every line is its EAV, flagged by ``xp_sol``. When ``xp_valid`` of an
+output lane is low, its ``xp_data``, ``xp_sol`` and ``xp_tag`` are zero.
+
+The tag fields are:
+
+=========  ================================================================================
+Bits       Meaning
+=========  ================================================================================
+1:0        position of the beat's source in its group (see below)
+3:2        group kind: 0 single link, 1 dual link, 2 quad link in two-sample interleave
+           (2SI), 3 quad link in square division
+4          substitute: the beat is black (Y 0x040, C 0x200 in both words), not received data
+=========  ================================================================================
+
+Single and dual links, and square-division quads, leave in position order: output lane ``b + p``
+carries the input lane configured at position ``p`` of the group that starts at lane ``b``, tagged
+with position ``p``. A 2SI quad leaves as two UHD lines in raster order on two lane pairs. With ``L0``
+to ``L3`` the beats of the lanes at positions 0 to 3, and ``w0``, ``w1`` the two words of a beat:
+
+===============  ==================================  ===========
+Output lane      Beat (word 1, word 0)               Position
+===============  ==================================  ===========
+``b``            ``L1.w0``, ``L0.w0``                0
+``b + 1``        ``L1.w1``, ``L0.w1``                1
+``b + 2``        ``L3.w0``, ``L2.w0``                2
+``b + 3``        ``L3.w1``, ``L2.w1``                3
+===============  ==================================  ===========
+
+Substitution is decided per input lane, and a 2SI output beat is flagged as substitute when either of
+its two source lanes is.
+
+``xp_hold`` is sampled by a register at the east edge. A ``xp_hold`` seen high at the rising edge that
+ends cycle ``t`` stops all groups from reading their buffers in cycle ``t + 1``, and the beats already
+read still come out: at most 4 more beats per lane, ending by cycle ``t + 4``. Beats stop and restart
+on word boundaries, and no beat is lost or repeated. When the hold is held long enough to fill a
+buffer, the lane loses the rest of its line at the write side (see the plan, section "Skew buffer").
+
+Latency
+-------
+
+From the cycle in which the last bit of a word is at the west pins on the group's latest lane to the
+cycle in which that word is at the east pins, at most 14 ``clk_core`` cycles pass while no hold is
+asserted and the group is released. The base pipeline accounts for 7, the two waits for the next raw
+beat for up to 3 each, and the fifth word of four beats for 1.
+
+Register ring (south)
+---------------------
+
+The ring runs on ``clk_ring``. A node takes a byte in each cycle in which ``ring_rx_strobe`` is high.
+A frame is five bytes in consecutive cycles, and frames are separated by at least one cycle with the
+strobe low. The ring master sends one frame at a time and waits for it to come back round before it
+sends the next.
+
+=====  ==========================================================================================
+Byte   Content
+=====  ==========================================================================================
+0      hop count
+1      command: bit 7 write (1) or read (0); bit 0 done; bit 1 refused; other bits are passed on
+2      register address
+3      data bits 15:8
+4      data bits 7:0
+=====  ==========================================================================================
+
+Each node stores the whole frame and then sends it on. A frame whose hop count is not zero is sent on
+with the hop count decreased by one, starting in the cycle after its last byte came in. A frame that
+arrives with hop count zero is addressed to this node. The node carries out the access and then sends
+the answer: the hop count 0xFF, the command with bit 0 (done) set, the address, and the data. For a
+read the data is the register's value, and for a write it is the data written. Nodes are therefore
+addressed by their place on the ring, and the two Heron-SDIRX instances of a chip need no strap pins.
+
+An access to a register in the core domain takes 4 to 6 ``clk_core`` cycles and 4 to 6 ``clk_ring``
+cycles, so its answer leaves at most 14 ``clk_ring`` cycles after the frame's last byte came in.
+While the core domain is in reset, or while the previous access has not finished, an access to a core
+register is not carried out. Its answer is sent at once with bit 1 (refused) set and data 0x0000.
+The ring-domain registers (``ID`` and ``RING_STATUS``) are always answered.
+
+Frames that come in while the node is still sending are lost, so the master must keep to one frame
+on the ring at a time.
+
+Registers
+---------
+
+Registers are 16 bits wide. Bits not listed read 0 and ignore writes. "Core" registers live in the
+``clk_core`` domain and are reached through a request and acknowledge handshake.
+
+========  ===================  ======  =======  ============================================================
+Address   Name                 Domain  Access   Content
+========  ===================  ======  =======  ============================================================
+0x00      ``ID``               ring    R        bits 15:8 ``LANES``, bits 7:0 revision (0x01 for revision A)
+0x01      ``RING_STATUS``      ring    R        bit 0 core domain in reset, bit 1 access in progress
+0x02      ``CONTROL``          core    W        bit 0 snapshot the counters, bit 1 clear the counters;
+                                                reads 0
+0x03      ``ERROR``            core    R/W1C    bit ``i``: lane ``i`` had ``SUBST_LIMIT`` consecutive
+                                                substituted lines (sticky)
+0x04      ``LANE_ENABLE``      core    R/W      bit ``i`` enables lane ``i``; reset value all ones
+0x05      ``GROUP_MODE``       core    R/W      2 bits a quad (quad ``q`` in bits 2q+1:2q); reset 0
+0x06      ``LANE_POSITION``    core    R/W      2 bits a lane, lanes 0 to 7 (lane ``i`` in bits 2i+1:2i)
+0x07      ``LANE_POSITION_HI`` core    R/W      lanes 8 and 9 (``LANES`` 10 only), as above
+0x08      ``THRESHOLD``        core    R/W      bits 7:0 occupancy threshold in SRAM words; reset 0xC0
+0x09      ``SUBST_LIMIT``      core    R/W      bits 3:0 consecutive substituted lines that set ``ERROR``;
+                                                reset 8
+0x0A      ``LOST_LANE_ENABLE`` core    R/W      revision B enable: bit ``k`` for pair ``k`` (lanes 2k, 2k+1),
+                                                bit ``LANES/2 + q`` for quad ``q``; no effect in revision A
+0x0B      ``LOCK_STATUS``      core    R        bit ``i``: lane ``i`` locked now
+0x0C      ``PID_STATUS``       core    R        bit ``i``: the last payload ID of lane ``i`` disagreed
+0x10+     counters             core    R        lane ``i``, counter ``k`` at 0x10 + 8i + k (snapshot values)
+========  ===================  ======  =======  ============================================================
+
+``GROUP_MODE`` values for quad ``q`` (lanes 4q to 4q+3): 0 four single links, 1 two dual links (lanes
+4q and 4q+1, and 4q+2 and 4q+3), 2 one 2SI quad link, 3 one square-division quad link. With ``LANES``
+6 or 10 the last two lanes form a pair whose field takes 0 (two single links) or 1 (one dual link).
+``LANE_POSITION`` gives each lane its position in its group: 0 for a single link, 0 or 1 in a dual
+link, 0 to 3 in a quad. Positions in one group must differ; the block does not check them.
+
+Counters are 16 bits and stop at 0xFFFF. Counter ``k`` of lane ``i``:
+
+===  =====================  ===================================================================
+k    Name                   Counts
+===  =====================  ===================================================================
+0    ``LN_MISMATCH``        received line numbers that disagreed with the lane's flywheel
+1    ``CRC_ERROR``          lines whose Y or C CRC was wrong
+2    ``LATE_LINE``          lines discarded because they came after their line was released
+3    ``SUBST_LINE``         lines released with substitute words for the whole line
+4    ``SHORT_LINE``         lines completed with substitute words at their end
+5    ``LONG_LINE``          lines whose excess words were skipped
+6    ``DROPPED_LINE``       lines lost at the write side (buffer or table full, not aligned)
+7    ``PID_MISMATCH``       payload ID packets that disagreed with the group
+===  =====================  ===================================================================
+
+A write of ``CONTROL`` with bit 0 set copies every counter to its snapshot register, in the cycle in
+which the write is carried out. With bit 1 set as well, each counter then restarts from the count of
+that same cycle, so no event is lost or counted twice. Reads of counter addresses return the snapshot
+values, which change only at a snapshot.
+
+Where requests meet
+-------------------
+
+* Ring write against a snapshot: both are ring accesses and the ring has one access at a time, so they
+  happen in the order of their frames.
+* Configuration change against traffic: a write to ``LANE_ENABLE``, ``GROUP_MODE`` or
+  ``LANE_POSITION`` takes effect in the core domain at once, but a group applies it only when it next
+  decides at a line start. Beats already released keep their old group kind, position and order. A
+  lane whose group changes stops at its next line start, and the new group is released at the first
+  line that all its lanes hold.
+* SRAM write and read of one word: a word is read no earlier than the cycle after its write, so the
+  read always returns the new word. The macro has no other conflict to resolve.
+* ``xp_hold`` against a release: the hold wins. A group that would be released in the cycle after a
+  ``xp_hold`` was sampled high is not, and decides again once the hold ends.
+* Counter event against a clear: the event of the clearing cycle is kept (see above).
+
+Resets
+------
+
+``rst_core_n`` resets the core domain: the lanes, buffers, groups, configuration and counters. Its
+release is synchronized to ``clk_core`` in two stages, so the core logic leaves reset on the second
+``clk_core`` rising edge after ``rst_core_n`` rises. While the core is in reset, ``xp_valid`` is low,
+PHY beats are ignored, and ring accesses to core registers are refused. Configuration returns to its
+reset values, which the ring reads after the reset.
+
+``rst_ring_n`` resets the ring domain alone: a frame in progress is lost and the ring outputs are idle.
+Traffic through the core and the core registers are not disturbed.
+
+Each domain sees the other's reset, synchronized, and keeps its side of the handshake idle while the
+other is in reset. On leaving reset, each side takes the other side's current toggle as its last-seen
+value, so a reset of one domain alone never makes or repeats a register access. The first frame after
+either reset ends is carried out normally if the core is out of reset.
+
+With ``test_mode`` high the reset synchronizers are bypassed and the resets act directly.

@@ -1,0 +1,351 @@
+Heron-SDIRX specification
+=========================
+
+Heron-SDIRX receives eight 3G-SDI lanes from the PHYs on the west edge, decodes and aligns each one,
+buffers it in its own two-port SRAM, and releases the lanes in groups (single, dual-link and quad-link)
+once every lane of a group holds the same video line. The aligned words leave on the east edge towards
+the crosspoint. A register ring slave on the south edge configures the block and reads its counters.
+The chip places the block twice, for sixteen inputs.
+
+This page is the specification that the RTL, the reference model and the testbench are written from.
+What is seen at the ports and registers is in the interface page (``doc/interface.rst``); this page
+gives the operation behind it, cycle by cycle where the outputs depend on it.
+
+Block structure
+---------------
+
+There is one hardened level, the top module ``heron_sdirx``, synthesized and laid out flat, so its
+timing is flat too. ``LANES`` is a parameter (even, 6 to 10, 8 in this build).
+
+==================== ============= =========================================================================
+Module               Instances     Function
+==================== ============= =========================================================================
+``lane_frontend``    one a lane    NRZI decoding, descrambling, TRS search and alignment, EAV/SAV decoding,
+                                   line number flywheel, CRC check
+``payload_id_reader`` one a lane   SMPTE ST 352 packets on the Y stream, format and link number
+``skew_buffer``      one a lane    write packer, SRAM wrapper, write control, line start table
+``group_aligner``    one a quad    fill and read state of its lanes, the release decision, read stepping,
+                     (and one a    substitution, line end, counters of the read side
+                     last pair)
+``lane_crossbar``    one           unpacking, group ordering, 2SI interleave, substitution, east registers
+``ring_slave``       one           ring frames on ``clk_ring``, handshake to the core registers and counters
+``sram_2p_256x32``   one a lane    wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+``clock_gate``       several       wrapper of ``sg13g2_slgcp_1``
+``sync_bit``,        several       synchronizers
+``reset_sync``
+==================== ============= =========================================================================
+
+Timing convention
+-----------------
+
+"Cycle n" is a period of ``clk_core``. A value computed in cycle ``n`` and registered is visible in
+cycle ``n + 1``. A beat whose ``phy_valid`` is high at the west pins in cycle ``c`` is registered at the
+end of cycle ``c`` (edge 1). The table gives the base pipeline for one word.
+
+====== ====================  ==============================================================================
+Edge   End of cycle          Stage
+====== ====================  ==============================================================================
+1      ``c``                 input register: descrambled beat, valid and lock (decoding sits ahead of it)
+2      ``c + 1``             TRS search, alignment and packing; the next word to write is registered
+3      ``c + 2``             SRAM port A write; the lane's visible pointer moves at the same edge
+4      ``c + 3``             release decision or read step; the read address goes to SRAM port B
+5      ``c + 4``             read data captured beside the macro
+6      ``c + 5``             unpacking to a 40-bit beat
+7      ``c + 6``             crossbar, substitution and east output register; at the pins in ``c + 7``
+====== ====================  ==============================================================================
+
+Three waits come on top, and the latency bound of 14 cycles counts them: the aligner's wait for the next
+raw beat (an aligned beat takes bits from two raw beats), the packer's wait for the next beat to
+complete a word that holds a beat's tail, and one cycle for the fifth word of four beats. The PHY rule
+of the interface (valid beats 1 to 3 cycles apart) bounds the first two at 3 cycles each, so the worst
+case is 7 + 3 + 3 + 1 = 14. At a line start the group spends one more cycle between the end of one line
+and the release of the next (section "Read side"), and a word of the EAV's first beat waits on the
+second beat of the TRS, so those words stay within the same bound.
+
+Lane front end
+--------------
+
+Decoding (ahead of edge 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps the last 10 raw bits of its previous valid beat, ``h[0..9]`` (``h[9]`` latest), which
+start at zero and are updated by every valid beat, locked or not. With raw bits ``r[k]`` of the beat
+(``r[-1] = h[9]``, ``r[-10] = h[0]``):
+
+* NRZI: ``n[k] = r[k] xor r[k-1]``
+* descrambling: ``d[k] = n[k] xor n[k-4] xor n[k-9]``
+
+for ``k = 0..39``. Edge 1 registers the descrambled beat ``D``, the valid bit, and ``lock1 = phy_lock and
+LANE_ENABLE[i]``, the last in every cycle. The lane is *locked* in a cycle whose ``lock1`` is 1.
+
+Alignment (edge 2)
+~~~~~~~~~~~~~~~~~~
+
+The aligner holds the previous descrambled beat ``P`` with a flag ``pv``, an offset ``k`` (0 to 39)
+and a flag ``aligned``. In a cycle in which the lane is locked and a registered beat ``D`` is valid:
+
+1. If ``pv`` is set, form the 80-bit window ``W = {D, P}`` (``P`` in bits 39:0). A TRS starts at offset
+   ``j`` when ``W[j+39 : j] = 40'h00000_FFFFF``, that is twenty ones followed by twenty zeros (C and Y of
+   0x3FF, then C and Y of 0x000). Take the smallest such ``j``.
+2. If a TRS starts at ``j``: set ``aligned``, set ``k = j``, and emit the beat ``W[j+39 : j]`` marked TRS0.
+3. Otherwise, if ``aligned``: emit the beat ``W[k+39 : k]``.
+4. Set ``P = D`` and ``pv``.
+
+A TRS found at a new offset realigns the lane at once. The beat right after a TRS0 beat is not
+searched: it is always taken as the TRS1. In a cycle in which the lane is not locked,
+``pv`` and ``aligned`` are cleared and no beat is emitted.
+
+The beat emitted right after a TRS0 beat is its TRS1 beat (``000 000 XYZ XYZ``). Its XYZ word is bits
+29:20, and bit 6 of it (H) tells an EAV (1) from a SAV (0). The beat after an EAV's TRS1 is the LN beat
+and the one after that the CRC beat. The protection bits of XYZ are not checked.
+
+Line number and CRC
+~~~~~~~~~~~~~~~~~~~
+
+The received line number of an EAV is ``{Y_LN1[5:2], Y_LN0[8:2]}``, with ``Y_LN0`` bits 19:10 and
+``Y_LN1`` bits 39:30 of the LN beat. The received CRC of each stream is ``{CR1[8:0], CR0[8:0]}``, with
+the CRC beat holding C ``CR0`` in bits 9:0, Y ``CR0`` in 19:10, C ``CR1`` in 29:20 and Y ``CR1`` in
+39:30.
+
+Each stream (C words in bits 9:0 and 29:20, Y words in bits 19:10 and 39:30, earlier word first) has its
+own 18-bit CRC ``c[17:0]`` with the polynomial x^18 + x^5 + x^4 + 1, fed least significant bit first.
+For each input bit ``x``: ``f = x xor c[0]``, then ``c`` shifts down one place (``c[i] = c[i+1]``),
+``c[17] = f``, and ``f`` is also XORed into the new ``c[12]`` and ``c[13]``. The CRC is cleared after
+a SAV's TRS1 beat and takes every word from the next beat through the LN beat of the following EAV
+(the active words, the EAV's four words and the two LN words). At the CRC beat it is compared with the
+received value. The check *passes* when a SAV's TRS1 has been seen since the previous EAV while the lane
+stayed locked and both streams agree. Otherwise, if such a SAV was seen, the line counts as a CRC error
+(counter ``CRC_ERROR``); with no such SAV the line is not checked.
+
+Line number flywheel
+~~~~~~~~~~~~~~~~~~~~
+
+The flywheel gives each line its marker at the EAV, before the LN words arrive. It holds ``fw`` (11
+bits), a frame length ``F`` (0 while unknown), and a flag ``loaded``. ``succ(x)`` is 1 when ``F`` is not
+0 and ``x = F``, and otherwise ``x + 1`` modulo 2048.
+
+* At each EAV's TRS1 beat: if ``loaded``, the line's marker is ``succ(fw)`` and ``fw`` takes that value.
+  If not loaded, the line has no marker and is not written (``DROPPED_LINE``).
+* At the CRC beat, with received ``ln`` and the check result ``good`` (the check passed):
+
+  - not ``loaded``: if ``good``, ``fw = ln`` and ``loaded`` is set.
+  - ``loaded``: if ``ln != fw``, count ``LN_MISMATCH``. If ``good`` and ``ln != fw``, and the previous
+    line was also a good line that disagreed, with ``ln = succ(previous ln)``, then ``fw = ln``
+    (reload). Otherwise a good disagreeing line is remembered for the next, and any other line forgets.
+  - If ``good`` and ``ln = 1`` and the previous line was good, ``F`` takes the previous line's ``ln``.
+    All of this step uses the ``F`` from before it.
+
+When the lane stops being locked, ``loaded`` and the remembered lines are cleared; ``F`` is kept. A
+single bad LN word therefore counts once and changes no marker, and a frame wrap needs no LN word.
+
+Payload ID reader
+-----------------
+
+The reader watches the Y stream of the aligned beats (two Y words a beat, bits 19:10 then 39:30) for an
+ST 352 packet: ``000 3FF 3FF``, DID 0x241, SDID 0x101, DC 0x104, four user words and a checksum. The
+checksum is right when its bits 8:0 equal the 9-bit sum of DID through the fourth user word and its bit
+9 is the inverse of its bit 8. A right packet gives the lane's *format* (first user word, bits 7:0) and
+*link number* (fourth user word, bits 7:6).
+
+Each right packet is checked against the lane's group as the configuration registers give it: the link
+number must equal the lane's position, and the format must equal the last format received by the
+group's lowest-numbered lane. A disagreement sets the lane's ``PID_STATUS`` bit and counts
+``PID_MISMATCH``; an agreeing packet clears the bit. The check never holds or changes the data.
+
+Skew buffer
+-----------
+
+Packer (edge 2)
+~~~~~~~~~~~~~~~
+
+Each beat emitted by the aligner is packed into 32-bit SRAM words, four beats to five words, earliest
+bit in bit 0. The packer holds a partial word and a queue of whole words.
+
+1. A TRS0 beat first completes a non-empty partial word with zeros, so every TRS starts a word.
+2. The beat's 40 bits are appended. Every 32 bits make a whole word, queued in order.
+3. The first word of a TRS0 beat is tagged *TRS start*. The first word completed by the TRS1 beat
+   (which holds the TRS0's last 8 bits and the TRS1's first 24) is tagged *resolve*, with the TRS kind
+   and, for an EAV, the marker and whether the flywheel was loaded.
+4. At the end of every cycle the oldest queued word, if any, moves into the write register, from which
+   it is written at the end of the next cycle.
+
+Under the PHY rule the queue never holds more than three words.
+
+Write control (edge 3)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The write side keeps the write pointer ``wp`` and the *visible pointer* ``vp``, and the read side the
+read pointer ``rp``. Pointers are 9 bits, an 8-bit SRAM address and a wrap bit. ``fill = vp - rp``
+modulo 512 counts the words that the read side may read, 0 to 256. The buffer is *full* when
+``wp - rp = 256``. The write side is in *writing* mode or in *drop* mode; it starts in drop mode.
+
+While a TRS's kind is unknown its words are written but not visible: a *pending* TRS at address
+``pa`` holds ``vp`` at ``pa``. Otherwise ``vp = wp``. All decisions of one cycle use the values
+registered at its start.
+
+In each cycle with a word in the write register:
+
+* If the buffer is full, the word is not written. In writing mode the lane enters drop mode and counts
+  ``DROPPED_LINE``, and the line is closed (below). In drop mode a pending TRS is abandoned (``wp = pa``)
+  and no EAV can be accepted until the next TRS.
+* Otherwise the word is written at ``wp`` and ``wp`` advances. A *TRS start* word makes a pending TRS
+  at its address. A *resolve* word ends it:
+
+  - SAV in writing mode: the words become visible. SAV in drop mode: ``wp = pa``, and the lane stays
+    in drop mode.
+  - EAV: the line is *accepted* when the flywheel was loaded, the lane is not waiting to discard this
+    marker (see "Late lines"), the table has at least two free entries at the start of the cycle, and
+    no pending TRS was abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the line start
+    table, makes the words visible, and puts the lane in writing mode. A line that is not accepted
+    counts ``LATE_LINE`` if its marker was awaited for discarding (and clears that wait), else
+    ``DROPPED_LINE``; then ``wp = pa``, and in writing mode the line is closed and the lane enters drop
+    mode.
+
+*Closing* a line adds an entry ``BREAK(a)`` at the address ``a`` where the next word would have gone
+(``pa`` when a TRS is pending, after setting ``wp = pa``; else ``wp``).
+
+At the end of a cycle in which the write side entered drop mode, or was in drop mode and resolved or
+abandoned a TRS, the packer is emptied, including words queued in that same cycle, and it then ignores
+beats until the next TRS0 beat. In drop mode a TRS0 beat starts packing again, tentatively, and its
+words stay invisible until its EAV is accepted.
+
+When the lane stops being locked (``lock1`` falls), the write register is not written in that cycle,
+the packer is emptied, a pending TRS is abandoned (``wp = pa``), and in writing mode the line is closed.
+The lane stays in drop mode until an EAV is accepted.
+
+Line start table
+~~~~~~~~~~~~~~~~
+
+The table is a queue of eight entries in flops: ``EAV(address, marker)`` for each accepted line and
+``BREAK(address)`` for each closed one, in write order. The read side removes entries from its head.
+An EAV needs two free entries, so a BREAK always finds one.
+
+Read side
+---------
+
+Groups
+~~~~~~
+
+Lanes are grouped by quads (lanes ``4q`` to ``4q + 3``). ``GROUP_MODE`` gives four single groups, two
+dual groups (lanes ``4q, 4q+1`` and ``4q+2, 4q+3``), or one quad group of kind 2SI or square division.
+A last pair (``LANES`` 6 or 10) gives two singles or one dual. A group's *base* is its lowest lane, its
+members are its lanes, and each member has a position from ``LANE_POSITION``. A disabled lane stays a
+member and is never locked.
+
+The group aligner works from an *applied* copy of ``LANE_ENABLE``, ``GROUP_MODE`` and
+``LANE_POSITION``. When the registers of a quad (or the pair) differ from its applied copy, its groups
+make no new release, and once every group of the quad is idle the applied copy takes the registers'
+values at the end of that cycle. Decisions under the new grouping start in the next cycle.
+
+A group is *idle* between lines and *in line* while it sends one. It starts idle.
+
+The registered hold ``hold`` is ``xp_hold`` of the previous cycle. While ``hold`` is 1 no group
+releases or steps; the rest of the idle work goes on.
+
+Idle groups
+~~~~~~~~~~~
+
+An idle group does the following in each cycle, in this order of priority:
+
+1. Every member lane whose table is empty discards its words: ``rp = vp``. This goes with any of the
+   steps below.
+2. If any member's head entry is a BREAK, those heads are removed, and nothing else happens this cycle.
+3. Otherwise, if a configuration change is waiting for the quad, or ``hold`` is 1, nothing happens.
+4. If every member has an EAV head and all their markers are equal, the line is released normally with
+   that marker.
+5. Otherwise, if every member lane is locked and some member with an EAV head has ``fill >= THRESHOLD``,
+   the line is released by force with the marker of the lowest-positioned such member. Members whose
+   EAV head has that marker are read; the others are *substituted* for the whole line and count
+   ``SUBST_LINE``, and each of them awaits that marker for discarding (see "Late lines").
+6. Otherwise the group waits.
+
+A release in cycle ``m`` pops the head entry of every read member, reads the first word of the line
+(``rp = head address``, which goes to SRAM port B, and ``rp`` then advances by one), makes the group in
+line from cycle ``m + 1``, and takes the lowest-positioned read member as the *reference*.
+
+Consecutive substitutions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane counts the lines in a row for which it was substituted. A release that reads the lane sets
+the count to zero. A release that substitutes it adds one, and when the count reaches ``SUBST_LIMIT``
+the lane's ``ERROR`` bit is set.
+
+Groups in line
+~~~~~~~~~~~~~~
+
+A read member is *at its end* when its table is not empty and its head address equals its ``rp``. In
+each cycle of a group in line, with ``hold`` 0:
+
+1. If the reference is at its end, the line ends: no word is read, the group is idle from the next
+   cycle, and each other read member that is not done and not at its end counts ``LONG_LINE`` (its
+   excess words are skipped at the next release).
+2. Otherwise every read member that is at its end becomes *done*, counts ``SHORT_LINE``, and sends
+   substitute beats for the rest of the line.
+3. The group steps when every read member that is not done (after step 2) has ``fill >= 1``. A step
+   reads one word of each such member at ``rp`` and advances its ``rp``.
+
+A step reads all members of a group at once, so their words stay in step. Substituted and done members
+are not read.
+
+Late lines
+~~~~~~~~~~
+
+A member substituted for a line with marker ``M`` remembers ``M``. When that lane later resolves an EAV
+with marker ``M``, the line is not accepted, counts ``LATE_LINE``, and the lane stops waiting for it.
+This follows "Implementing the L1 trigger path", section 4.2, where an event that misses its timeout
+is filled with a substitute entry and its late arrival is counted and thrown away.
+
+Lost lock
+~~~~~~~~~
+
+In revision A a group with a member that is not locked makes no forced release (step 5 needs every
+member locked), so it waits for the lock to return. Its other lanes fill their buffers, close their
+lines when full, and drop whole lines at their write side until the group reads again. The group
+restarts with the first line start that all its lanes hold, or by force once the lanes are locked.
+The signal that carries each lane's lock into the decision is ``lane_locked`` in ``group_aligner``.
+
+``LOST_LANE_ENABLE`` is stored and read back, and has no effect in revision A.
+
+Read pipeline and unpacking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release or a step in cycle ``m`` sends the group's record down the pipeline: which members are read,
+which are substituted or done, the reference, whether it is the release (the line's first read), and
+the applied kind and positions. The read data is captured at the end of ``m + 1``.
+
+Unpacking is done per group in cycle ``m + 2``. The group keeps a residue count ``u`` (0, 8, 16, 24 or
+32 bits) shared by its read members, each of which keeps its own residue bits. A release sets ``u`` to 0
+first. If the reference's new word is ``32'h000F_FFFF`` (the start of a TRS) and ``u`` is not 0, the
+residue is padding and ``u`` is set to 0. The word is then appended above the residue. When 40 bits or
+more are held, the lowest 40 of each member leave as a beat and ``u`` drops by 40. The first beat after
+a release is the line's start of line. A substituted or done member gives a black beat
+(``40'h10200_10200``) for each beat of the group.
+
+Crossbar and east outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle ``m + 3`` the crossbar puts each group's beat on its output lanes by position, as the interface
+page says, with the kind and position tags and the substitute flag, and the east registers take them at
+the end of the cycle. Output lanes without a beat are zero.
+
+Ring slave and registers
+------------------------
+
+The ring side stores each frame, forwards it or serves it, as the interface page says. Accesses to core
+registers cross by a request toggle with the address, data and write flag held stable, and return by
+an acknowledge toggle with the read data held stable. Both toggles pass through two-flop
+synchronizers. Each side receives the other's reset through a synchronizer, keeps its side idle while
+the other is in reset, and loads its last-seen toggle from the other side when either reset ends. The
+counters, their snapshots and every configuration register sit in the core domain.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (137.5 MHz) clocks all but the ring side. ``clk_ring`` (25 MHz) is asynchronous to it. Each
+reset is asserted asynchronously and released through a two-stage ``reset_sync`` in its own domain,
+which ``test_mode`` bypasses. Clock gates (``clock_gate``) stop lane registers between valid beats and
+the registers of idle groups; their test enable is ``scan_en``.
+
+In revision B the enable bits of ``LOST_LANE_ENABLE`` make step 5 of an idle group treat an unlocked
+member as substituted, and step 4 compare only the locked members, so the other lanes keep running with
+black on the lost lane.
