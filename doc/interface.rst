@@ -138,11 +138,16 @@ the answer: the hop count 0xFF, the command with bit 0 (done) set, the address, 
 read the data is the register's value, and for a write it is the data written. Nodes are therefore
 addressed by their place on the ring, and the two Heron-SDIRX instances of a chip need no strap pins.
 
-An access to a register in the core domain takes 4 to 6 ``clk_core`` cycles and 4 to 6 ``clk_ring``
-cycles, so its answer leaves at most 14 ``clk_ring`` cycles after the frame's last byte came in.
-While the core domain is in reset, or while the previous access has not finished, an access to a core
-register is not carried out. Its answer is sent at once with bit 1 (refused) set and data 0x0000.
-The ring-domain registers (``ID`` and ``RING_STATUS``) are always answered.
+An access to a register in the core domain is carried out on about the sixth ``clk_core`` edge after
+the request, and its answer leaves 8 or 9 ``clk_ring`` cycles after the frame's last byte came in, at
+most 14. While the core domain is in reset, or while the previous access has not finished, an access
+to a core register is not carried out. Its answer is sent at once with bit 1 (refused) set and data
+0x0000. Accesses to core registers are also refused for about three ``clk_core`` cycles and three
+``clk_ring`` cycles after the core reset ends, while the two sides agree that the core is up. An access
+during which the core is reset is answered as refused, even if its write was already done (the reset
+then clears it). The ring-domain registers (``ID`` and ``RING_STATUS``) are always answered; a write
+to them is answered as done with the data written, and changes nothing. Addresses not in the table
+read 0.
 
 Frames that come in while the node is still sending are lost, so the master must keep to one frame
 on the ring at a time.
@@ -178,7 +183,8 @@ Address   Name                 Domain  Access   Content
 
 ``GROUP_MODE`` values for quad ``q`` (lanes 4q to 4q+3): 0 four single links, 1 two dual links (lanes
 4q and 4q+1, and 4q+2 and 4q+3), 2 one 2SI quad link, 3 one square-division quad link. With ``LANES``
-6 or 10 the last two lanes form a pair whose field takes 0 (two single links) or 1 (one dual link).
+6 or 10 the last two lanes form a pair whose field stores one bit: 0 (two single links) or 1 (one
+dual link).
 ``LANE_POSITION`` gives each lane its position in its group: 0 for a single link, 0 or 1 in a dual
 link, 0 to 3 in a quad. Positions in one group must differ; the block does not check them.
 
@@ -228,7 +234,8 @@ PHY beats are ignored, and ring accesses to core registers are refused. Configur
 reset values, which the ring reads after the reset.
 
 ``rst_ring_n`` resets the ring domain alone: a frame in progress is lost and the ring outputs are idle.
-Traffic through the core and the core registers are not disturbed.
+Traffic through the core and the core registers are not disturbed. The ring side leaves reset on the
+second ``clk_ring`` rising edge after ``rst_ring_n`` rises, and bytes that come before it are lost.
 
 Each domain sees the other's reset, synchronized, and keeps its side of the handshake idle while the
 other is in reset. On leaving reset, each side takes the other side's current toggle as its last-seen
