@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by reviewers given only the requirements and the plan,
+each working concrete cases through it. The table keeps each finding with its failing case, the fix
+now in the specification, and the bench run or layout run that covers it. Bench runs are named by
+their ``+test=`` argument. Findings added during the specification work follow the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A dual group with lane 1 one word short after a realignment: read in step, lane 1 reaches the
+       next EAV while lane 0 is still in its line, markers differ forever and lane 0 overflows. A lock
+       loss mid-line is the same case.
+     - serious
+     - Lines are released whole from the line start table. A lane whose line ends early (EAV or BREAK
+       entry at its read pointer) sends substitute beats to the reference lane's end and counts
+       ``SHORT_LINE``; a longer line's excess is skipped at the next release and counts ``LONG_LINE``.
+       A lock loss closes the line with a BREAK entry.
+     - ``short_long``, ``lock_loss``
+   * - R2
+     - Markers taken from received LN words: one bad LN word stalls a group for about 221 cycles and
+       blacks out a good line; "last LN + 1" mispredicts every frame's first line.
+     - serious
+     - A per-lane flywheel gives the marker at the EAV, wraps at the learned frame length, counts
+       disagreeing LN words, and reloads only after two consecutive good, agreeing lines or a relock.
+     - ``line_numbers``
+   * - R3
+     - After an odd number of ring writes, a ring reset alone returns the request toggle to 0 and the
+       core repeats a write; a core reset alone repeats the last write into fresh configuration.
+     - serious
+     - Each side sees the other's reset through a synchronizer, keeps its side idle meanwhile, and
+       reloads its last-seen toggle from the other side when a reset ends. Core accesses are refused
+       while the core is in reset.
+     - ``core_reset``, ``ring_reset``
+   * - R4
+     - Revision B added as an ECO needs register flops, decode and read-back outside the release
+       logic, and a tree clustered to the fanout limit of 8 has no free leaf for new flops.
+     - serious
+     - ``LOST_LANE_ENABLE`` exists in revision A as stored, read-back configuration; the lock path is
+       the named signal ``lane_locked``; the clock tree leaves 6 spare sinks on ungated leaves beside
+       each ``group_aligner``.
+     - ``registers`` (the enable register); revision B ECO run (not yet run)
+   * - R5
+     - Two duals become a 2SI quad mid-line and are released at once with lanes 64 beats apart, and
+       beats in flight cross the crossbar with the new tags.
+     - serious
+     - Configuration is applied per quad only when all its groups are idle at a line start; the kind
+       and positions travel with each beat's pipeline record.
+     - ``regroup``
+   * - R6
+     - With 80 um channels and 20 um gaps the SRAM column is 1,476 um, leaving 74 um of a 1,550 um core,
+       and at ``LANES`` 10 it does not fit.
+     - serious
+     - Facing pairs share 60 to 80 um channels and sit back to back 10 um apart; the floorplan script
+       checks the column against the core height and stops with a message, naming the fallback of one
+       row of R90 pairs.
+     - floorplan run (``make floorplan``), its column check
+   * - R7
+     - The latency budget left out the aligner's and packer's waits, and a random 55% pattern exceeds 14
+       cycles on about seven words per lane per line.
+     - serious
+     - A 7-edge base pipeline; the interface rule that valid beats are 1 to 3 cycles apart and never three
+       in a row; flush at every TRS; 7 + 3 + 3 + 1 = 14.
+     - ``workload`` (``FIGURE latency_cycles``), ``line_numbers`` (longest gaps)
+   * - R8
+     - Ordering by received link number is undefined until ST 352 arrives and when two lanes claim one
+       link.
+     - minor
+     - The crossbar orders by configured position; ST 352 format and link are only checked and counted.
+     - ``errors``
+   * - R9
+     - Hold into the SRAMs at the slow corner (0.85 to 1.05 ns) needs hundreds of delay cells if the
+       macro clock is balanced with the register leaves.
+     - minor
+     - Macro clock pins are clocked about 0.6 ns ahead of the register leaves.
+     - first clock tree run (not yet run)
+   * - R10
+     - A hold longer than about 370 cycles overflows 256 words.
+     - minor
+     - A full buffer closes the lane's line with a BREAK and drops whole lines at its write side until
+       the group reads again; the group restarts at a common line start or by force.
+     - ``hold``
+   * - R11
+     - A lane lagging for good only raises a counter.
+     - minor
+     - A sticky ``ERROR`` bit after ``SUBST_LIMIT`` consecutive substituted lines.
+     - ``lagging``
+   * - R12
+     - One ``group_aligner`` per quad does not divide ``LANES`` 6 or 10.
+     - minor
+     - A two-lane ``group_aligner`` serves the last pair.
+     - elaboration at ``LANES`` 6 and 10 (lint)
