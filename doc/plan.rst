@@ -97,7 +97,8 @@ searched: it is always taken as the TRS1. In a cycle in which the lane is not lo
 
 The beat emitted right after a TRS0 beat is its TRS1 beat (``000 000 XYZ XYZ``). Its XYZ word is bits
 29:20, and bit 6 of it (H) tells an EAV (1) from a SAV (0). The beat after an EAV's TRS1 is the LN beat
-and the one after that the CRC beat. The protection bits of XYZ are not checked.
+and the one after that the CRC beat. The protection bits of XYZ are not checked. A TRS0 beat that comes
+where an LN or CRC beat was due ends that sequence, and that line then has no LN, CRC or flywheel step.
 
 Line number and CRC
 ~~~~~~~~~~~~~~~~~~~
@@ -113,8 +114,9 @@ For each input bit ``x``: ``f = x xor c[0]``, then ``c`` shifts down one place (
 ``c[17] = f``, and ``f`` is also XORed into the new ``c[12]`` and ``c[13]``. The CRC is cleared after
 a SAV's TRS1 beat and takes every word from the next beat through the LN beat of the following EAV
 (the active words, the EAV's four words and the two LN words). At the CRC beat it is compared with the
-received value. The check *passes* when a SAV's TRS1 has been seen since the previous EAV while the lane
-stayed locked and both streams agree. Otherwise, if such a SAV was seen, the line counts as a CRC error
+received value. The check *passes* when a SAV's TRS1 came after the previous EAV's TRS1, the lane
+stayed locked from that SAV to the CRC beat, and both streams agree. Each EAV's TRS1 takes the
+SAV-seen flag for its line and clears it. Otherwise, if such a SAV was seen, the line counts as a CRC error
 (counter ``CRC_ERROR``); with no such SAV the line is not checked.
 
 Line number flywheel
@@ -135,8 +137,12 @@ bits), a frame length ``F`` (0 while unknown), and a flag ``loaded``. ``succ(x)`
   - If ``good`` and ``ln = 1`` and the previous line was good, ``F`` takes the previous line's ``ln``.
     All of this step uses the ``F`` from before it.
 
-When the lane stops being locked, ``loaded`` and the remembered lines are cleared; ``F`` is kept. A
-single bad LN word therefore counts once and changes no marker, and a frame wrap needs no LN word.
+The *previous line* is the line of the lane's previous CRC beat, checked or not. A line that reloads
+the flywheel is not remembered, and nothing is remembered while the flywheel is not loaded.
+
+When the lane stops being locked, ``loaded``, the remembered lines, the SAV-seen flag and any expected
+TRS1, LN or CRC beat are cleared; ``fw`` and ``F`` are kept. A single bad LN word therefore counts once
+and changes no marker, and a frame wrap needs no LN word.
 
 Payload ID reader
 -----------------
@@ -145,12 +151,16 @@ The reader watches the Y stream of the aligned beats (two Y words a beat, bits 1
 ST 352 packet: ``000 3FF 3FF``, DID 0x241, SDID 0x101, DC 0x104, four user words and a checksum. The
 checksum is right when its bits 8:0 equal the 9-bit sum of DID through the fourth user word and its bit
 9 is the inverse of its bit 8. A right packet gives the lane's *format* (first user word, bits 7:0) and
-*link number* (fourth user word, bits 7:6).
+*link number* (fourth user word, bits 7:6). Every 11-word match counts, overlapping ones included, the
+user words' parity bits are not checked, and the search starts afresh in every cycle in which the lane
+is not locked.
 
 Each right packet is checked against the lane's group as the configuration registers give it: the link
 number must equal the lane's position, and the format must equal the last format received by the
-group's lowest-numbered lane. A disagreement sets the lane's ``PID_STATUS`` bit and counts
-``PID_MISMATCH``; an agreeing packet clears the bit. The check never holds or changes the data.
+group's lowest-numbered lane (for that lane itself, including its own packet of the same cycle).
+Until that lane has received a packet since reset, only the link number is checked. A disagreement
+sets the lane's ``PID_STATUS`` bit and counts ``PID_MISMATCH``; an agreeing packet clears the bit, and
+the bit changes only when a packet arrives. The check never holds or changes the data.
 
 Skew buffer
 -----------
