@@ -8,6 +8,7 @@
     "rtl/ring_frame.sv",
     "rtl/core_registers.sv",
     "rtl/ring_slave.sv",
+    "rtl/line_flywheel.sv",
     "rtl/lane_frontend.sv",
     "rtl/payload_id_reader.sv",
     "rtl/payload_id_check.sv",
@@ -18,24 +19,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.272, "target_ns": 7.272},
-    {"port": "clk_ring", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk_core",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "heron_tb",
-    "files": ["tb/heron_model.sv", "tb/heron_tb.sv"],
+    "files": [
+      "tb/heron_model.sv",
+      "tb/heron_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/heron_model.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/heron_sdirx.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Implementing the L1 trigger path"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/heron_sdirx.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Implementing the L1 trigger path"
+    ]
+  }
 }
