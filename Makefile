@@ -1,0 +1,120 @@
+# Heron-SDIRX build
+# A stage reruns only when the content of its inputs changes: each stage depends on a
+# checksum file that is rewritten only when the sums differ.
+
+include tools/tools.mk
+
+BUILD := build/flow
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SDC := constraints/heron_sdirx.sdc
+SRAM_MASTER := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RESULTS := $(BUILD)/results/ihp-sg13g2/heron_sdirx/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/heron_sdirx/base
+SIGNOFF_EARLY := build/signoff/heron_sdirx.flow_early
+
+FLOW_HOOKS := $(wildcard flow/*.tcl) flow/config.mk
+
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-case equiv signoff-early picture clean-flow
+all: place
+
+# Checksums of each stage's inputs
+$(BUILD)/sums/%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(sort $(filter-out FORCE,$^)) > $@.new 2>/dev/null; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+$(BUILD)/sums/synth.sum: $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
+$(BUILD)/sums/floorplan.sum: $(BUILD)/synth/synth.v $(SDC) $(FLOW_HOOKS)
+$(BUILD)/sums/place.sum: $(RESULTS)/2_floorplan.odb $(SDC) $(FLOW_HOOKS)
+$(BUILD)/sums/placed.sum: $(RESULTS)/3_place.odb $(SDC) flow/placed_reports.tcl scripts/check_constraints.tcl
+
+# Synthesis
+synth: $(BUILD)/synth/synth.v
+$(BUILD)/synth/synth.v: $(BUILD)/sums/synth.sum
+	mkdir -p $(@D)
+	$(SYNTH_CMD) $(@D) $(SDC) $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-040|worst slack" $(@D)/synth.log
+
+# Floorplan: outline, scan flops, memories, pins, rows and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(BUILD)/sums/floorplan.sum
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+	echo 'read_db $(RESULTS)/2_floorplan.odb; write_def $(BUILD)/floorplan.def' > $(BUILD)/floorplan_def.tcl
+	$(LAYOUT_RUN) $(BUILD)/floorplan_def.tcl > $(BUILD)/floorplan_def.log 2>&1
+
+# Placement with scan stitching, then the placed database as DEF and netlist
+place: $(BUILD)/placed.def
+$(RESULTS)/3_place.odb: $(BUILD)/sums/place.sum
+	$(FLOW_MAKE) do-place
+$(BUILD)/placed.def: $(BUILD)/sums/placed.sum
+	mkdir -p $(BUILD)/placed
+	RESULTS_DIR=$(RESULTS) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) SRAM_MASTER=$(SRAM_MASTER) \
+	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib" \
+	  $(LAYOUT_RUN) flow/placed_reports.tcl > $(BUILD)/placed/placed.log 2>&1 || (tail -30 $(BUILD)/placed/placed.log; exit 1)
+	grep -E "^(Placed|Constraints)" $(BUILD)/placed/placed.log
+
+# Floorplan and scan targets on the placed design
+CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef
+CHECK_FLOORPLAN = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk \
+                  openroad -exit -no_init -threads 1 -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/placed.def
+	CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_PLACED_DEF=$(BUILD)/placed.def \
+	  $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(BUILD)/check_floorplan.log | grep -E "^(PASS|FAIL|Floorplan)"; exit $$status
+
+# The check must catch a layout with its memories upright and its pins swapped
+check-floorplan-case:
+	mkdir -p $(BUILD)/cases
+	if CHECK_FLOORPLAN_DEF=tests/cases/bad_floorplan.def CHECK_PLACED_DEF=tests/cases/bad_floorplan.def \
+	    $(CHECK_FLOORPLAN) > $(BUILD)/cases/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	elif grep "^FAIL" $(BUILD)/cases/bad_floorplan.log; then \
+	  echo "bad floorplan detected"; \
+	else \
+	  tail -5 $(BUILD)/cases/bad_floorplan.log; echo "check_floorplan stopped without a verdict"; exit 1; \
+	fi
+
+# Placed netlist against the RTL
+equiv: $(BUILD)/placed.def
+	$(EQUIV_RECIPE)
+
+# Constraints and taps of the placed design in every mode
+signoff-early: $(BUILD)/placed.def
+	signoff run signoff/heron_sdirx.toml -j $(THREADS) --early $(BUILD)/placed.def --out $(SIGNOFF_EARLY)
+
+# The flow that CI runs on every landing
+ci-flow: place check-floorplan check-floorplan-case equiv signoff-early
+
+# Placement picture for the documents
+picture: $(BUILD)/placed.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=doc/images/placement.png \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/placement_picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || (tail $(BUILD)/picture.log; exit 1)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Testbench, mutants and the lock, as sign-off judges them
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+bench-check:
+	signoff run signoff/heron_sdirx.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# The README's test command: every CI step runs, and a summary line closes the log
+CI_STEPS := bench-check ci-flow
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
