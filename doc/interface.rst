@@ -68,7 +68,8 @@ Crosspoint side (east)
 
 Output lane ``j`` carries beats of the group that holds input lane ``j``. ``xp_valid``, ``xp_sol`` and
 the kind field of ``xp_tag`` are equal on all output lanes of one group in every cycle. A group sends
-whole lines. The first beat of every line is its EAV, flagged by ``xp_sol``. When ``xp_valid`` of an
+whole lines. The first beat of every line is its EAV, flagged by ``xp_sol``. A line cut short on the
+lane that leads its group (a lock loss, or a buffer that filled during a long hold) ends early. When ``xp_valid`` of an
 output lane is low, its ``xp_data``, ``xp_sol`` and ``xp_tag`` are zero.
 
 The tag fields are:
@@ -171,7 +172,8 @@ Address   Name                 Domain  Access   Content
 0x05      ``GROUP_MODE``       core    R/W      2 bits a quad (quad ``q`` in bits 2q+1:2q); reset 0
 0x06      ``LANE_POSITION``    core    R/W      2 bits a lane, lanes 0 to 7 (lane ``i`` in bits 2i+1:2i)
 0x07      ``LANE_POSITION_HI`` core    R/W      lanes 8 and 9 (``LANES`` 10 only), as above
-0x08      ``THRESHOLD``        core    R/W      bits 7:0 occupancy threshold in SRAM words; reset 0xC0
+0x08      ``THRESHOLD``        core    R/W      bits 7:0 occupancy threshold in SRAM words; reset 0xC0;
+                                                must be below the shortest line's length in words
 0x09      ``SUBST_LIMIT``      core    R/W      bits 3:0 consecutive substituted lines that set ``ERROR``;
                                                 reset 8
 0x0A      ``LOST_LANE_ENABLE`` core    R/W      revision B enable: bit ``k`` for pair ``k`` (lanes 2k, 2k+1),
@@ -180,6 +182,9 @@ Address   Name                 Domain  Access   Content
 0x0C      ``PID_STATUS``       core    R        bit ``i``: the last payload ID of lane ``i`` disagreed
 0x10+     counters             core    R        lane ``i``, counter ``k`` at 0x10 + 8i + k (snapshot values)
 ========  ===================  ======  =======  ============================================================
+
+``THRESHOLD`` must stay below a line's length in words (1.25 words a beat, 1,375 for a 1080p line),
+or a lane can lag by more than a line and its lines can then leave out of order.
 
 ``GROUP_MODE`` values for quad ``q`` (lanes 4q to 4q+3): 0 four single links, 1 two dual links (lanes
 4q and 4q+1, and 4q+2 and 4q+3), 2 one 2SI quad link, 3 one square-division quad link. With ``LANES``

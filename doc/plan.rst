@@ -58,9 +58,12 @@ Three waits come on top, and the latency bound of 14 cycles counts them: the ali
 raw beat (an aligned beat takes bits from two raw beats), the packer's wait for the next beat to
 complete a word that holds a beat's tail, and one cycle for the fifth word of four beats. The PHY rule
 of the interface (valid beats 1 to 3 cycles apart) bounds the first two at 3 cycles each, so the worst
-case is 7 + 3 + 3 + 1 = 14. At a line start the group spends one more cycle between the end of one line
-and the release of the next (section "Read side"), and a word of the EAV's first beat waits on the
-second beat of the TRS, so those words stay within the same bound.
+case is 7 + 3 + 3 + 1 = 14. The EAV's first beat needs one more look. Its words become visible only
+when the TRS1 word that resolves the TRS is written, and the release then reads the TRS's first word
+before that TRS1 word. The line end and the next release therefore fall in one cycle whenever every
+lane already holds the next line (section "Groups in line"), and the release comes in the cycle after
+the TRS1 word's write. The TRS1 word is written at most 3 cycles after the TRS0 beat is aligned (the
+packer's wait, and any queued words drain within it), so the EAV's words also meet 14 cycles.
 
 Lane front end
 --------------
@@ -203,19 +206,19 @@ In each cycle with a word in the write register:
 
   - SAV in writing mode: the words become visible. SAV in drop mode: ``wp = pa``, and the lane stays
     in drop mode.
-  - EAV: the line is *accepted* when the flywheel was loaded, the lane is not waiting to discard this
-    marker (see "Late lines"), the table has at least two free entries at the start of the cycle, and
-    no pending TRS was abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the line start
-    table, makes the words visible, and puts the lane in writing mode. A line that is not accepted
-    counts ``LATE_LINE`` if its marker was awaited for discarding (and clears that wait), else
-    ``DROPPED_LINE``; then ``wp = pa``, and in writing mode the line is closed and the lane enters drop
-    mode.
+  - EAV: the line is *accepted* when the flywheel was loaded, the marker is not the one the lane awaits
+    for discarding (see "Late lines"), the table has at least two free entries at the start of the
+    cycle, and no pending TRS was abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the
+    line start table, makes the words visible, and puts the lane in writing mode. A line that is not
+    accepted counts ``LATE_LINE`` if its marker was the awaited one, else ``DROPPED_LINE``; then
+    ``wp = pa``, and in writing mode the line is closed and the lane enters drop mode. Every resolved
+    EAV ends the lane's wait for a discard marker, whatever its marker.
 
 *Closing* a line adds an entry ``BREAK(a)`` at the address ``a`` where the next word would have gone
 (``pa`` when a TRS is pending, after setting ``wp = pa``; else ``wp``).
 
-At the end of a cycle in which the write side entered drop mode, or was in drop mode and resolved or
-abandoned a TRS, the packer is emptied, including words queued in that same cycle, and it then ignores
+At the end of a cycle in which the write side entered drop mode, or stayed in drop mode after resolving
+or abandoning a TRS, the packer is emptied, including words queued in that same cycle, and it then ignores
 beats until the next TRS0 beat. In drop mode a TRS0 beat starts packing again, tentatively, and its
 words stay invisible until its EAV is accepted.
 
@@ -276,9 +279,10 @@ line from cycle ``m + 1``, and takes the lowest-positioned read member as the *r
 Consecutive substitutions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane counts the lines in a row for which it was substituted. A release that reads the lane sets
-the count to zero. A release that substitutes it adds one, and when the count reaches ``SUBST_LIMIT``
-the lane's ``ERROR`` bit is set.
+Each lane counts the lines in a row for which it was substituted, up to 15. A release that reads the
+lane sets the count to zero. A release that substitutes it adds one, and when the count is then at
+``SUBST_LIMIT`` or above the lane's ``ERROR`` bit is set. A set and a clear of ``ERROR`` in one cycle
+leave it set.
 
 Groups in line
 ~~~~~~~~~~~~~~
@@ -286,22 +290,34 @@ Groups in line
 A read member is *at its end* when its table is not empty and its head address equals its ``rp``. In
 each cycle of a group in line, with ``hold`` 0:
 
-1. If the reference is at its end, the line ends: no word is read, the group is idle from the next
-   cycle, and each other read member that is not done and not at its end counts ``LONG_LINE`` (its
-   excess words are skipped at the next release).
-2. Otherwise every read member that is at its end becomes *done*, counts ``SHORT_LINE``, and sends
-   substitute beats for the rest of the line.
-3. The group steps when every read member that is not done (after step 2) has ``fill >= 1``. A step
-   reads one word of each such member at ``rp`` and advances its ``rp``.
+1. The line ends when the reference is at its end and every other read member that is not done is at
+   its end or has ``fill >= 1``. No word of the line is read in that cycle, and each other read member
+   that is neither done nor at its end counts ``LONG_LINE`` (its excess words are skipped at the next
+   release). If, in the same cycle, no configuration change waits for the quad and every member has an
+   EAV head with equal markers (idle step 4), the next line is released in that same cycle, exactly as
+   from idle. Otherwise the group is idle from the next cycle.
+2. Otherwise, if the reference is not at its end and has ``fill >= 1``, every other read member that is
+   at its end becomes *done*, counts ``SHORT_LINE``, and sends substitute beats for the rest of the
+   line.
+3. The group steps when the reference is not at its end and every read member that is not done (after
+   step 2) has ``fill >= 1``. A step reads one word of each such member at ``rp`` and advances its
+   ``rp``.
 
 A step reads all members of a group at once, so their words stay in step. Substituted and done members
-are not read.
+are not read. A member is judged short or long only against a reference that holds a word, so lanes a
+few words apart in time end their lines together without being counted.
+
+A single link takes position 0, and a dual link bit 0 of its lanes' position fields. When two lanes of
+a group have the same position, the lower-numbered lane is used, and an output position that no lane
+holds carries a zero beat.
 
 Late lines
 ~~~~~~~~~~
 
-A member substituted for a line with marker ``M`` remembers ``M``. When that lane later resolves an EAV
-with marker ``M``, the line is not accepted, counts ``LATE_LINE``, and the lane stops waiting for it.
+A member substituted for a line with marker ``M`` awaits ``M`` for discarding, from the release cycle
+on: an EAV that the lane resolves in that same cycle is already judged against ``M``. The next EAV that
+the lane resolves ends the wait. If its marker is ``M`` the line is not accepted and counts
+``LATE_LINE``; otherwise it is handled as usual. A later substitution replaces the awaited marker.
 This follows "Implementing the L1 trigger path", section 4.2, where an event that misses its timeout
 is filled with a substitute entry and its late arrival is counted and thrown away.
 
