@@ -12,7 +12,10 @@
     "rtl/lane_frontend.sv",
     "rtl/payload_id_reader.sv",
     "rtl/payload_id_check.sv",
+    "rtl/write_packer.sv",
+    "rtl/line_start_table.sv",
     "rtl/skew_buffer.sv",
+    "rtl/release_group.sv",
     "rtl/group_aligner.sv",
     "rtl/lane_crossbar.sv",
     "rtl/heron_sdirx.sv"

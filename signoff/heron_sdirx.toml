@@ -26,3 +26,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Ports outside their locked mode keep a delay, so that no endpoint is left unconstrained.
+# Scan ports in func take the east budget, functional ports in shift their func budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.6]
+load_ff = 10
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xp_hold"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "xp_*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+load_ff = 20
+
+[[timing.port]]
+name = "ring_rx_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ring_tx_*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
