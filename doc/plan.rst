@@ -219,7 +219,9 @@ In each cycle with a word in the write register:
 
 At the end of a cycle in which the write side entered drop mode, or stayed in drop mode after resolving
 or abandoning a TRS, the packer is emptied, including words queued in that same cycle, and it then ignores
-beats until the next TRS0 beat. In drop mode a TRS0 beat starts packing again, tentatively, and its
+beats until the next TRS0 beat. The write register takes no word at the end of such a cycle. An EAV
+whose TRS1 beat comes while the packer ignores beats counts ``DROPPED_LINE`` in that cycle, so every
+EAV that is not accepted counts once. In drop mode a TRS0 beat starts packing again, tentatively, and its
 words stay invisible until its EAV is accepted.
 
 When the lane stops being locked (``lock1`` falls), the write register is not written in that cycle,
@@ -309,7 +311,7 @@ few words apart in time end their lines together without being counted.
 
 A single link takes position 0, and a dual link bit 0 of its lanes' position fields. When two lanes of
 a group have the same position, the lower-numbered lane is used, and an output position that no lane
-holds carries a zero beat.
+holds stays idle (``xp_valid`` low and all zero).
 
 Late lines
 ~~~~~~~~~~
