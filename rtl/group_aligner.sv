@@ -1,0 +1,442 @@
+// Read side of one quad of lanes, or of the last pair at 6 or 10 lanes. It holds the applied
+// grouping, the read pointers and fill of its lanes, and the release decision of every group
+// the quad can form, of which the applied mode enables one set. The decision reads only
+// registered per-lane flags, and each flag is updated for the next cycle from candidates
+// prepared in parallel and selected by the decision.
+module group_aligner #(
+  parameter int LANES = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     hold,
+
+  // configuration registers of these lanes
+  input  logic [LANES-1:0]         lane_enable,
+  input  logic [1:0]               group_mode,
+  input  logic [LANES-1:0][1:0]    lane_position,
+  input  logic [7:0]               threshold,
+  input  logic [3:0]               subst_limit,
+
+  input  logic [LANES-1:0]         locked,
+
+  // skew buffers
+  input  logic [LANES-1:0][8:0]    visible_pointer,
+  input  logic [LANES-1:0][1:0]    visible_added,
+  input  logic [LANES-1:0]         head_valid,
+  input  logic [LANES-1:0]         head_eav,
+  input  logic [LANES-1:0][8:0]    head_address,
+  input  logic [LANES-1:0][10:0]   head_marker,
+  input  logic [LANES-1:0]         next_head_valid,
+  input  logic [LANES-1:0][8:0]    next_head_address,
+  input  logic [LANES-1:0][10:0]   next_head_marker,
+  input  logic [LANES-1:0]         late_line,
+
+  output logic [LANES-1:0][8:0]    read_pointer,
+  output logic [LANES-1:0]         read_enable,
+  output logic [LANES-1:0][7:0]    read_address,
+  output logic [LANES-1:0]         pop,
+  output logic [LANES-1:0]         await_valid,
+  output logic [LANES-1:0][10:0]   await_marker,
+
+  // counter events and sticky errors
+  output logic [LANES-1:0]         subst_line,
+  output logic [LANES-1:0]         short_line,
+  output logic [LANES-1:0]         long_line,
+  output logic [LANES-1:0]         error_set,
+
+  // records for the read pipeline
+  output logic [LANES-1:0]         record_valid,
+  output logic [LANES-1:0]         record_release,
+  output logic [LANES-1:0]         record_black,
+  output logic [LANES-1:0]         record_reference,
+  output logic [LANES-1:0][1:0]    record_kind,
+  output logic [LANES-1:0][1:0]    record_position
+);
+
+  localparam int PAIRS = LANES / 2;
+
+  // Lock of each lane as the release decision sees it. Revision B changes the decision
+  // at this signal.
+  logic [LANES-1:0] lane_locked;
+
+  assign lane_locked = locked;
+
+  // applied configuration
+  logic [LANES-1:0]      applied_enable;
+  logic [1:0]            applied_mode;
+  logic [LANES-1:0][1:0] applied_position;
+  logic                  change_waiting;
+  logic                  all_idle;
+  logic [1:0]            kind;
+  logic                  singles_active;
+  logic                  duals_active;
+
+  assign change_waiting = lane_enable != applied_enable || group_mode != applied_mode
+                          || lane_position != applied_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applied_enable <= '1;
+      applied_mode <= 2'd0;
+      applied_position <= '0;
+    end else if (change_waiting && all_idle) begin
+      applied_enable <= lane_enable;
+      applied_mode <= group_mode;
+      applied_position <= lane_position;
+    end
+  end
+
+  if (LANES == 4) begin : g_quad_kind
+    assign kind = applied_mode;
+    assign singles_active = applied_mode == 2'd0;
+    assign duals_active = applied_mode == 2'd1;
+  end else begin : g_pair_kind
+    assign kind = {1'b0, applied_mode[0]};
+    assign singles_active = !applied_mode[0];
+    assign duals_active = applied_mode[0];
+  end
+
+  // registered flags of each lane
+  logic [LANES-1:0]       at_end;
+  logic [LANES-1:0]       fill_ge1;
+  logic [LANES-1:0]       fill_ge_threshold;
+  logic [LANES-1:0][8:0]  fill;
+  logic [LANES-1:0][LANES-1:0] marker_equal;
+
+  // pairwise marker equality of the heads, diagonal set
+  logic [LANES-1:0][LANES-1:0] marker_equal_next;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      for (int k = 0; k < LANES; k++) begin
+        marker_equal_next[j][k] = j == k || next_head_marker[j] == next_head_marker[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_equal <= '1;
+    end else begin
+      marker_equal <= marker_equal_next;
+    end
+  end
+
+  // decisions of every possible group, summed per lane
+  logic [LANES-1:0] discard;
+  logic [LANES-1:0] read_release;
+  logic [LANES-1:0] read_step;
+  logic [LANES-1:0] substitute;
+  logic [LANES-1:0] lane_record_valid;
+  logic [LANES-1:0] lane_record_release;
+  logic [LANES-1:0] lane_record_black;
+  logic [LANES-1:0] lane_record_reference;
+  logic [10:0]      forced_marker_single [LANES];
+  logic [10:0]      forced_marker_dual [PAIRS];
+  logic [10:0]      forced_marker_quad;
+  logic [LANES-1:0] in_line_single;
+  logic [PAIRS-1:0] in_line_dual;
+  logic             in_line_quad;
+
+  // per lane outputs of each set of groups
+  logic [LANES-1:0] single_discard, single_pop, single_read_release, single_read_step, single_substitute;
+  logic [LANES-1:0] single_short, single_long, single_record_valid, single_record_release;
+  logic [LANES-1:0] single_record_black, single_record_reference;
+  logic [LANES-1:0] dual_discard, dual_pop, dual_read_release, dual_read_step, dual_substitute;
+  logic [LANES-1:0] dual_short, dual_long, dual_record_valid, dual_record_release;
+  logic [LANES-1:0] dual_record_black, dual_record_reference;
+  logic [LANES-1:0] quad_discard, quad_pop, quad_read_release, quad_read_step, quad_substitute;
+  logic [LANES-1:0] quad_short, quad_long, quad_record_valid, quad_record_release;
+  logic [LANES-1:0] quad_record_black, quad_record_reference;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_single
+    logic record_valid_group;
+    logic record_release_group;
+
+    release_group #(
+      .MEMBERS (1)
+    ) u_group (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .active            (singles_active),
+      .hold              (hold),
+      .change_waiting    (change_waiting),
+      .locked            (lane_locked[j]),
+      .head_valid        (head_valid[j]),
+      .head_eav          (head_eav[j]),
+      .at_end            (at_end[j]),
+      .fill_ge1          (fill_ge1[j]),
+      .fill_ge_threshold (fill_ge_threshold[j]),
+      .marker_equal      (1'b1),
+      .position          (applied_position[j]),
+      .head_marker       (head_marker[j]),
+      .in_line           (in_line_single[j]),
+      .discard           (single_discard[j]),
+      .pop               (single_pop[j]),
+      .read_release      (single_read_release[j]),
+      .read_step         (single_read_step[j]),
+      .substitute        (single_substitute[j]),
+      .short_line        (single_short[j]),
+      .long_line         (single_long[j]),
+      .forced_marker     (forced_marker_single[j]),
+      .record_valid      (record_valid_group),
+      .record_release    (record_release_group),
+      .record_black      (single_record_black[j]),
+      .record_reference  (single_record_reference[j])
+    );
+
+    assign single_record_valid[j] = record_valid_group;
+    assign single_record_release[j] = record_release_group;
+  end
+
+  for (genvar d = 0; d < PAIRS; d++) begin : g_dual
+    logic            record_valid_group;
+    logic            record_release_group;
+    logic [1:0][1:0] equal;
+
+    assign equal[0] = {marker_equal[2*d][2*d+1], 1'b1};
+    assign equal[1] = {1'b1, marker_equal[2*d+1][2*d]};
+
+    release_group #(
+      .MEMBERS (2)
+    ) u_group (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .active            (duals_active),
+      .hold              (hold),
+      .change_waiting    (change_waiting),
+      .locked            (lane_locked[2*d+:2]),
+      .head_valid        (head_valid[2*d+:2]),
+      .head_eav          (head_eav[2*d+:2]),
+      .at_end            (at_end[2*d+:2]),
+      .fill_ge1          (fill_ge1[2*d+:2]),
+      .fill_ge_threshold (fill_ge_threshold[2*d+:2]),
+      .marker_equal      (equal),
+      .position          (applied_position[2*d+:2]),
+      .head_marker       (head_marker[2*d+:2]),
+      .in_line           (in_line_dual[d]),
+      .discard           (dual_discard[2*d+:2]),
+      .pop               (dual_pop[2*d+:2]),
+      .read_release      (dual_read_release[2*d+:2]),
+      .read_step         (dual_read_step[2*d+:2]),
+      .substitute        (dual_substitute[2*d+:2]),
+      .short_line        (dual_short[2*d+:2]),
+      .long_line         (dual_long[2*d+:2]),
+      .forced_marker     (forced_marker_dual[d]),
+      .record_valid      (record_valid_group),
+      .record_release    (record_release_group),
+      .record_black      (dual_record_black[2*d+:2]),
+      .record_reference  (dual_record_reference[2*d+:2])
+    );
+
+    assign dual_record_valid[2*d+:2] = {2{record_valid_group}};
+    assign dual_record_release[2*d+:2] = {2{record_release_group}};
+  end
+
+  if (LANES == 4) begin : g_quad
+    logic record_valid_group;
+    logic record_release_group;
+
+    release_group #(
+      .MEMBERS (4)
+    ) u_group (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .active            (applied_mode[1]),
+      .hold              (hold),
+      .change_waiting    (change_waiting),
+      .locked            (lane_locked),
+      .head_valid        (head_valid),
+      .head_eav          (head_eav),
+      .at_end            (at_end),
+      .fill_ge1          (fill_ge1),
+      .fill_ge_threshold (fill_ge_threshold),
+      .marker_equal      (marker_equal),
+      .position          (applied_position),
+      .head_marker       (head_marker),
+      .in_line           (in_line_quad),
+      .discard           (quad_discard),
+      .pop               (quad_pop),
+      .read_release      (quad_read_release),
+      .read_step         (quad_read_step),
+      .substitute        (quad_substitute),
+      .short_line        (quad_short),
+      .long_line         (quad_long),
+      .forced_marker     (forced_marker_quad),
+      .record_valid      (record_valid_group),
+      .record_release    (record_release_group),
+      .record_black      (quad_record_black),
+      .record_reference  (quad_record_reference)
+    );
+
+    assign quad_record_valid = {LANES{record_valid_group}};
+    assign quad_record_release = {LANES{record_release_group}};
+  end else begin : g_no_quad
+    assign in_line_quad = 1'b0;
+    assign forced_marker_quad = 11'd0;
+    assign quad_discard = '0;
+    assign quad_pop = '0;
+    assign quad_read_release = '0;
+    assign quad_read_step = '0;
+    assign quad_substitute = '0;
+    assign quad_short = '0;
+    assign quad_long = '0;
+    assign quad_record_valid = '0;
+    assign quad_record_release = '0;
+    assign quad_record_black = '0;
+    assign quad_record_reference = '0;
+  end
+
+  // Groups that the applied mode leaves out give zeros, so an OR picks the active one.
+  assign all_idle = !(|in_line_single) && !(|in_line_dual) && !in_line_quad;
+  assign discard = single_discard | dual_discard | quad_discard;
+  assign pop = single_pop | dual_pop | quad_pop;
+  assign read_release = single_read_release | dual_read_release | quad_read_release;
+  assign read_step = single_read_step | dual_read_step | quad_read_step;
+  assign substitute = single_substitute | dual_substitute | quad_substitute;
+  assign short_line = single_short | dual_short | quad_short;
+  assign long_line = single_long | dual_long | quad_long;
+  assign lane_record_valid = single_record_valid | dual_record_valid | quad_record_valid;
+  assign lane_record_release = single_record_release | dual_record_release | quad_record_release;
+  assign lane_record_black = single_record_black | dual_record_black | quad_record_black;
+  assign lane_record_reference = single_record_reference | dual_record_reference | quad_record_reference;
+  assign subst_line = substitute;
+
+  // read pointers, fill and flags of each lane
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic [8:0]  release_distance;
+    logic [9:0]  fill_margin;
+    logic [9:0]  release_margin;
+    logic [1:0]  added;
+    logic [8:0]  read_pointer_next;
+    logic [8:0]  fill_next;
+    logic        fill_ge1_next;
+    logic        fill_ge_threshold_next;
+    logic        fill_ge2;
+    logic        release_ge1;
+    logic        release_ge2;
+    logic [3:0]  subst_count;
+    logic [3:0]  subst_count_raised;
+
+    assign added = visible_added[j];
+    assign release_distance = visible_pointer[j] - head_address[j];
+    assign fill_margin = {1'b0, fill[j]} - {2'b0, threshold};
+    assign release_margin = {1'b0, release_distance} - {2'b0, threshold};
+    assign fill_ge2 = |fill[j][8:1];
+    assign release_ge1 = release_distance != 9'd0;
+    assign release_ge2 = |release_distance[8:1];
+
+    // SRAM port B
+    assign read_enable[j] = read_release[j] || read_step[j];
+    assign read_address[j] = read_release[j] ? head_address[j][7:0] : read_pointer[j][7:0];
+
+    always_comb begin
+      if (read_release[j]) begin
+        read_pointer_next = head_address[j] + 9'd1;
+        fill_next = release_distance + 9'(added) - 9'd1;
+        fill_ge1_next = release_ge2 || (release_ge1 && added != 2'd0) || added == 2'd2;
+        fill_ge_threshold_next = reaches(release_margin, added, 1'b1);
+      end else if (read_step[j]) begin
+        read_pointer_next = read_pointer[j] + 9'd1;
+        fill_next = fill[j] + 9'(added) - 9'd1;
+        fill_ge1_next = fill_ge2 || (fill_ge1[j] && added != 2'd0) || added == 2'd2;
+        fill_ge_threshold_next = reaches(fill_margin, added, 1'b1);
+      end else if (discard[j]) begin
+        read_pointer_next = visible_pointer[j];
+        fill_next = 9'(added);
+        fill_ge1_next = added != 2'd0;
+        fill_ge_threshold_next = {6'd0, added} >= threshold;
+      end else begin
+        read_pointer_next = read_pointer[j];
+        fill_next = fill[j] + 9'(added);
+        fill_ge1_next = fill_ge1[j] || added != 2'd0;
+        fill_ge_threshold_next = reaches(fill_margin, added, 1'b0);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_pointer[j] <= 9'd0;
+        fill[j] <= 9'd0;
+        fill_ge1[j] <= 1'b0;
+        fill_ge_threshold[j] <= 1'b0;
+        at_end[j] <= 1'b0;
+      end else begin
+        read_pointer[j] <= read_pointer_next;
+        fill[j] <= fill_next;
+        fill_ge1[j] <= fill_ge1_next;
+        fill_ge_threshold[j] <= fill_ge_threshold_next;
+        at_end[j] <= next_head_valid[j] && next_head_address[j] == read_pointer_next;
+      end
+    end
+
+    // late line awaited after a substitution; a new substitution wins over a clear
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        await_valid[j] <= 1'b0;
+        await_marker[j] <= 11'd0;
+      end else if (substitute[j]) begin
+        await_valid[j] <= 1'b1;
+        await_marker[j] <= forced_marker_single[j] | forced_marker_dual[j/2] | forced_marker_quad;
+      end else if (late_line[j]) begin
+        await_valid[j] <= 1'b0;
+      end
+    end
+
+    // consecutive substituted lines
+    assign subst_count_raised = (subst_count == 4'hF) ? 4'hF : subst_count + 4'd1;
+    assign error_set[j] = substitute[j] && subst_count_raised == subst_limit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        subst_count <= 4'd0;
+      end else if (read_release[j]) begin
+        subst_count <= 4'd0;
+      end else if (substitute[j]) begin
+        subst_count <= subst_count_raised;
+      end
+    end
+
+    // record, first stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        record_valid[j] <= 1'b0;
+        record_release[j] <= 1'b0;
+        record_black[j] <= 1'b0;
+        record_reference[j] <= 1'b0;
+        record_kind[j] <= 2'd0;
+        record_position[j] <= 2'd0;
+      end else begin
+        record_valid[j] <= lane_record_valid[j];
+        record_release[j] <= lane_record_release[j];
+        record_black[j] <= lane_record_black[j];
+        record_reference[j] <= lane_record_reference[j];
+        record_kind[j] <= kind;
+        record_position[j] <= applied_position[j];
+      end
+    end
+  end
+
+  // x + added - taken >= 0, for a 10-bit two's complement x and added of 0 to 2
+  function automatic logic reaches(input logic [9:0] x, input logic [1:0] added_words, input logic taken);
+    logic at_least_minus2;
+    logic at_least_minus1;
+    logic at_least_0;
+    logic at_least_1;
+    begin
+      at_least_0 = !x[9];
+      at_least_1 = !x[9] && x != 10'd0;
+      at_least_minus1 = !x[9] || &x;
+      at_least_minus2 = !x[9] || &x[9:1];
+      case ({added_words, taken})
+        3'b000: reaches = at_least_0;
+        3'b001: reaches = at_least_1;
+        3'b010: reaches = at_least_minus1;
+        3'b011: reaches = at_least_0;
+        3'b101: reaches = at_least_minus1;
+        default: reaches = at_least_minus2;
+      endcase
+    end
+  endfunction
+
+endmodule

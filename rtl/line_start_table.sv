@@ -1,0 +1,105 @@
+// Line start table: queue of EAV and BREAK entries in flops, head always in entry 0
+module line_start_table (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        push,
+  input  logic        push_eav,
+  input  logic [8:0]  push_address,
+  input  logic [10:0] push_marker,
+  input  logic        pop,
+
+  output logic        head_valid,
+  output logic        head_eav,
+  output logic [8:0]  head_address,
+  output logic [10:0] head_marker,
+  output logic        two_free,
+
+  // head after this cycle's push and pop
+  output logic        next_head_valid,
+  output logic [8:0]  next_head_address,
+  output logic [10:0] next_head_marker
+);
+
+  localparam int ENTRIES = 8;
+
+  // valid bits fill from entry 0 upwards, and a free entry holds zeros
+  logic [ENTRIES-1:0]       entry_valid;
+  logic [ENTRIES-1:0]       entry_eav;
+  logic [ENTRIES-1:0][8:0]  entry_address;
+  logic [ENTRIES-1:0][10:0] entry_marker;
+
+  assign head_valid = entry_valid[0];
+  assign head_eav = entry_eav[0];
+  assign head_address = entry_address[0];
+  assign head_marker = entry_marker[0];
+  assign two_free = !entry_valid[ENTRIES-2];
+
+  // next state
+  logic [ENTRIES-1:0]       shifted_valid;
+  logic [ENTRIES-1:0]       shifted_eav;
+  logic [ENTRIES-1:0][8:0]  shifted_address;
+  logic [ENTRIES-1:0][10:0] shifted_marker;
+  logic [ENTRIES-1:0]       valid_next;
+  logic [ENTRIES-1:0]       eav_next;
+  logic [ENTRIES-1:0][8:0]  address_next;
+  logic [ENTRIES-1:0][10:0] marker_next;
+
+  always_comb begin
+    if (pop) begin
+      shifted_valid = {1'b0, entry_valid[ENTRIES-1:1]};
+      shifted_eav = {1'b0, entry_eav[ENTRIES-1:1]};
+      shifted_address = {9'd0, entry_address[ENTRIES-1:1]};
+      shifted_marker = {11'd0, entry_marker[ENTRIES-1:1]};
+    end else begin
+      shifted_valid = entry_valid;
+      shifted_eav = entry_eav;
+      shifted_address = entry_address;
+      shifted_marker = entry_marker;
+    end
+
+    // a push lands in the lowest free entry
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      valid_next[slot] = shifted_valid[slot];
+      eav_next[slot] = shifted_eav[slot];
+      address_next[slot] = shifted_address[slot];
+      marker_next[slot] = shifted_marker[slot];
+      if (push && !shifted_valid[slot] && (slot == 0 || shifted_valid[slot > 0 ? slot - 1 : 0])) begin
+        valid_next[slot] = 1'b1;
+        eav_next[slot] = push_eav;
+        address_next[slot] = push_address;
+        marker_next[slot] = push_marker;
+      end
+    end
+  end
+
+  assign next_head_valid = valid_next[0];
+  assign next_head_address = address_next[0];
+  assign next_head_marker = marker_next[0];
+
+  // entries are clocked only on a push or a pop
+  logic table_clk;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (push || pop),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_eav <= '0;
+      entry_address <= '0;
+      entry_marker <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      entry_eav <= eav_next;
+      entry_address <= address_next;
+      entry_marker <= marker_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,162 @@
+// Release decision and line state of one group of one, two or four lanes.
+// An idle group removes BREAK heads, then releases a line when all members hold the same
+// marker, or by force when a member passes the threshold, with the other members
+// substituted. A group in line steps all its read members together and ends the line when
+// its reference reaches the next table entry. Every decision input is a registered flag,
+// so the outputs that steer the SRAM read addresses are a few AND-OR levels deep.
+module release_group #(
+  parameter int MEMBERS = 4
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           active,
+  input  logic                           hold,
+  input  logic                           change_waiting,
+
+  // registered flags of the members
+  input  logic [MEMBERS-1:0]             locked,
+  input  logic [MEMBERS-1:0]             head_valid,
+  input  logic [MEMBERS-1:0]             head_eav,
+  input  logic [MEMBERS-1:0]             at_end,
+  input  logic [MEMBERS-1:0]             fill_ge1,
+  input  logic [MEMBERS-1:0]             fill_ge_threshold,
+  input  logic [MEMBERS-1:0][MEMBERS-1:0] marker_equal,
+  input  logic [MEMBERS-1:0][1:0]        position,
+  input  logic [MEMBERS-1:0][10:0]       head_marker,
+
+  output logic                           in_line,
+  output logic [MEMBERS-1:0]             discard,
+  output logic [MEMBERS-1:0]             pop,
+  output logic [MEMBERS-1:0]             read_release,
+  output logic [MEMBERS-1:0]             read_step,
+  output logic [MEMBERS-1:0]             substitute,
+  output logic [MEMBERS-1:0]             short_line,
+  output logic [MEMBERS-1:0]             long_line,
+  output logic [10:0]                    forced_marker,
+
+  // record for the read pipeline
+  output logic                           record_valid,
+  output logic                           record_release,
+  output logic [MEMBERS-1:0]             record_black,
+  output logic [MEMBERS-1:0]             record_reference
+);
+
+  // lower[c][k]: member k comes before member c (lower position, then lower lane)
+  logic [MEMBERS-1:0][MEMBERS-1:0] lower;
+
+  always_comb begin
+    for (int c = 0; c < MEMBERS; c++) begin
+      for (int k = 0; k < MEMBERS; k++) begin
+        lower[c][k] = position[k] < position[c] || (position[k] == position[c] && k < c);
+      end
+    end
+  end
+
+  // line state
+  logic [MEMBERS-1:0] read_member;
+  logic [MEMBERS-1:0] done;
+  logic [MEMBERS-1:0] reference;
+
+  // idle group
+  logic idle;
+  logic any_break;
+  logic free;
+  logic all_equal;
+  logic agree;
+  logic normal;
+  logic forced;
+  logic release_now;
+  logic [MEMBERS-1:0] candidate;
+  logic [MEMBERS-1:0] chosen;
+  logic [MEMBERS-1:0] match;
+  logic [MEMBERS-1:0] new_reference;
+
+  assign idle = active && !in_line;
+  assign any_break = |(head_valid & ~head_eav);
+  assign free = idle && !any_break && !change_waiting && !hold;
+
+  always_comb begin
+    all_equal = 1'b1;
+    for (int j = 0; j < MEMBERS; j++) begin
+      for (int k = j + 1; k < MEMBERS; k++) begin
+        all_equal = all_equal && marker_equal[j][k];
+      end
+    end
+  end
+
+  assign agree = &head_eav && all_equal;
+  assign candidate = head_eav & fill_ge_threshold;
+  assign normal = free && agree;
+  assign forced = free && !agree && &locked && |candidate;
+  assign release_now = normal || forced;
+
+  // forced release: the lowest-positioned candidate gives the marker
+  always_comb begin
+    for (int c = 0; c < MEMBERS; c++) begin
+      chosen[c] = candidate[c] && !(|(candidate & lower[c]));
+    end
+    for (int j = 0; j < MEMBERS; j++) begin
+      match[j] = head_eav[j] && |(chosen & marker_equal[j]);
+    end
+  end
+
+  always_comb begin
+    forced_marker = 11'd0;
+    for (int c = 0; c < MEMBERS; c++) begin
+      forced_marker = forced_marker | ((forced && chosen[c]) ? head_marker[c] : 11'd0);
+    end
+  end
+
+  assign read_release = normal ? '1 : (forced ? match : '0);
+  assign substitute = forced ? ~match : '0;
+
+  always_comb begin
+    for (int j = 0; j < MEMBERS; j++) begin
+      new_reference[j] = read_release[j] && !(|(read_release & lower[j]));
+    end
+  end
+
+  assign discard = idle ? ~head_valid : '0;
+  assign pop = (idle && any_break) ? (head_valid & ~head_eav) : read_release;
+
+  // group in line
+  logic running;
+  logic reference_end;
+  logic line_end;
+  logic step;
+  logic [MEMBERS-1:0] done_now;
+
+  assign running = in_line && !hold;
+  assign reference_end = |(reference & at_end);
+  assign line_end = running && reference_end;
+  assign done_now = (running && !reference_end) ? (read_member & ~done & at_end) : '0;
+  assign step = running && !reference_end && &(~read_member | done | at_end | fill_ge1);
+  assign read_step = step ? (read_member & ~done & ~at_end) : '0;
+  assign short_line = done_now;
+  assign long_line = line_end ? (read_member & ~reference & ~done & ~at_end) : '0;
+
+  // record
+  assign record_valid = release_now || step;
+  assign record_release = release_now;
+  assign record_black = release_now ? substitute : (step ? (~read_member | done | done_now) : '0);
+  assign record_reference = release_now ? new_reference : reference;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_line <= 1'b0;
+      read_member <= '0;
+      done <= '0;
+      reference <= '0;
+    end else if (release_now) begin
+      in_line <= 1'b1;
+      read_member <= read_release;
+      done <= '0;
+      reference <= new_reference;
+    end else begin
+      in_line <= in_line && !line_end;
+      done <= done | done_now;
+    end
+  end
+
+endmodule
