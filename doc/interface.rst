@@ -61,7 +61,8 @@ beats are ignored. The lane is treated as locked in every cycle after one in whi
 and the lane was enabled (``LANE_ENABLE``), whether or not a beat came.
 
 The block decodes and aligns each lane by itself. Lines may be of any length from 64 to 1,650 beats
-(3G-SDI 1080p lines have 1,100), and a frame may have from 4 to 2,047 lines.
+(3G-SDI 1080p lines have 1,100), and a frame may have from 8 to 2,047 lines. Markers repeat once a
+frame, so a frame must be more than twice as long as the lines that one buffer holds.
 
 Crosspoint side (east)
 ----------------------

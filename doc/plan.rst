@@ -268,8 +268,9 @@ An idle group does the following in each cycle, in this order of priority:
 3. Otherwise, if a configuration change is waiting for the quad, or ``hold`` is 1, nothing happens.
 4. If every member has an EAV head and all their markers are equal, the line is released normally with
    that marker.
-5. Otherwise, if every member lane is locked and some member with an EAV head has ``fill >= THRESHOLD``,
-   the line is released by force with the marker of the lowest-positioned such member. Members whose
+5. Otherwise, if every member lane is locked and some member with an EAV head has ``fill >= THRESHOLD``
+   or fewer than two free table entries, the line is released by force with the marker of the
+   lowest-positioned such member. Members whose
    EAV head has that marker are read; the others are *substituted* for the whole line and count
    ``SUBST_LINE``, and each of them awaits that marker for discarding (see "Late lines").
 6. Otherwise the group waits.
