@@ -199,8 +199,8 @@ registered at its start.
 In each cycle with a word in the write register:
 
 * If the buffer is full, the word is not written. In writing mode the lane enters drop mode and counts
-  ``DROPPED_LINE``, and the line is closed (below). In drop mode a pending TRS is abandoned (``wp = pa``)
-  and no EAV can be accepted until the next TRS.
+  ``DROPPED_LINE``, and the line is closed (below). In drop mode a pending TRS is abandoned (``wp = pa``),
+  and so is the TRS of a refused *TRS start* word; no EAV can be accepted until the next TRS.
 * Otherwise the word is written at ``wp`` and ``wp`` advances. A *TRS start* word makes a pending TRS
   at its address. A *resolve* word ends it:
 

@@ -85,6 +85,7 @@ module heron_model #(parameter int LANES = 8) (
     logic [17:0]                  crc_c;
     logic [17:0]                  crc_y;
     logic                         sav_seen;
+    logic                         line_sav;
 
     // flywheel
     logic [10:0]                  flywheel;
@@ -97,7 +98,9 @@ module heron_model #(parameter int LANES = 8) (
 
     // payload ID reader
     logic [10:0][9:0]             y_window;
+    logic [3:0]                   y_count;
     logic [7:0]                   format;
+    logic                         format_valid;
     logic                         pid_status;
 
     // packer and write register
@@ -168,6 +171,7 @@ module heron_model #(parameter int LANES = 8) (
   typedef struct packed {
     logic [LANES-1:0] pop_break;
     logic             release_line;
+    logic             normal;
     logic [10:0]      marker;
     logic [LANES-1:0] read;
     logic [LANES-1:0] subst;
@@ -350,6 +354,7 @@ module heron_model #(parameter int LANES = 8) (
     // normal release
     if (all_eav && same_marker) begin
       d.release_line = 1'b1;
+      d.normal = 1'b1;
       d.marker = first_marker;
       for (int j = base; j < base + size; j++)
         d.read[j] = 1'b1;
@@ -403,10 +408,12 @@ module heron_model #(parameter int LANES = 8) (
     logic [5:0] offset;
     logic eav;
     logic good;
+    logic remember;
     logic [10:0] ln;
     logic [9:0] y;
     logic [8:0] sum;
     logic [1:0] link;
+    logic format_differs;
     int base;
 
     r = lane_r[i];
@@ -425,18 +432,20 @@ module heron_model #(parameter int LANES = 8) (
     lane_n[i].valid = phy_valid[i];
     lane_n[i].lock = phy_lock[i] & cfg_lane_enable[i];
 
-    // The LN and CRC expectation, the SAV flag and the payload ID window are cleared with the lock
-    // as well, so nothing of a line spans a loss of lock.
+    // The LN and CRC expectation, the SAV flags and the payload ID search are cleared with the lock
+    // as well, so nothing of a line spans a loss of lock. The flywheel and F are kept.
     if (!r.lock) begin
       lane_n[i].previous_valid = 1'b0;
       lane_n[i].aligned = 1'b0;
       lane_n[i].after_trs0 = 1'b0;
       lane_n[i].after_eav = 2'd0;
       lane_n[i].sav_seen = 1'b0;
+      lane_n[i].line_sav = 1'b0;
       lane_n[i].loaded = 1'b0;
       lane_n[i].disagree_valid = 1'b0;
       lane_n[i].previous_good = 1'b0;
       lane_n[i].y_window = '0;
+      lane_n[i].y_count = '0;
       return;
     end
     if (!r.valid)
@@ -493,48 +502,60 @@ module heron_model #(parameter int LANES = 8) (
     end else if (r.after_eav == 2'd2)
       lane_n[i].after_eav = 2'd0;
 
+    // Each EAV takes the SAV flag for its own line, so a SAV counts only for the line that follows it.
+    if (emit_trs1[i] && eav) begin
+      lane_n[i].line_sav = r.sav_seen;
+      lane_n[i].sav_seen = 1'b0;
+    end
+
     if (emit_trs1[i] && !eav) begin
       lane_n[i].crc_c = '0;
       lane_n[i].crc_y = '0;
       lane_n[i].sav_seen = 1'b1;
     end else if (r.after_eav == 2'd2 && !emit_trs0[i]) begin
-      good = r.sav_seen && r.crc_c == {beat[28:20], beat[8:0]} && r.crc_y == {beat[38:30], beat[18:10]};
+      good = r.line_sav && r.crc_c == {beat[28:20], beat[8:0]} && r.crc_y == {beat[38:30], beat[18:10]};
       ln = r.received_ln;
-      if (r.sav_seen && !good)
+      if (r.line_sav && !good)
         event_count[i][CRC_ERROR]++;
+      remember = r.loaded;
       if (!r.loaded) begin
         if (good) begin
           lane_n[i].flywheel = ln;
           lane_n[i].loaded = 1'b1;
         end
-        lane_n[i].disagree_valid = 1'b0;
       end else begin
         if (ln != r.flywheel)
           event_count[i][LN_MISMATCH]++;
-        // A reloading line is remembered as well, which cannot change a later marker.
-        if (good && ln != r.flywheel && r.disagree_valid && ln == succ(r.disagree_ln, r.frame_length))
+        if (good && ln != r.flywheel && r.disagree_valid && ln == succ(r.disagree_ln, r.frame_length)) begin
           lane_n[i].flywheel = ln;
-        lane_n[i].disagree_valid = good && ln != r.flywheel;
-        lane_n[i].disagree_ln = ln;
+          remember = 1'b0;
+        end
       end
       if (good && ln == 11'd1 && r.previous_good)
         lane_n[i].frame_length = r.previous_ln;
-      lane_n[i].previous_good = good;
+
+      // previous line, forgotten when it reloads the flywheel or came while not loaded
+      lane_n[i].disagree_valid = remember && good && ln != r.flywheel;
+      lane_n[i].disagree_ln = ln;
+      lane_n[i].previous_good = remember && good;
       lane_n[i].previous_ln = ln;
-      lane_n[i].sav_seen = 1'b0;
     end else begin
       lane_n[i].crc_c = crc_word(crc_word(r.crc_c, beat[9:0]), beat[29:20]);
       lane_n[i].crc_y = crc_word(crc_word(r.crc_y, beat[19:10]), beat[39:30]);
     end
 
     // payload ID, Y words in time order
-    // A packet is recognised in a sliding window of the last eleven Y words. The base lane's
-    // format register starts at 0, and the base lane compares with its own previous packet.
+    // A packet is recognised in a sliding window of the last eleven Y words, counted since the lock
+    // came, so overlapping packets count. Other lanes compare the format with the base lane's
+    // registered one, and the base lane with its own packet, which only leaves the link number.
     base = base_of(cfg_group_mode, i);
     for (int w = 0; w < 2; w++) begin
       y = w == 0 ? beat[19:10] : beat[39:30];
       lane_n[i].y_window = {lane_n[i].y_window[9:0], y};
-      if (lane_n[i].y_window[10] == 10'h000 && lane_n[i].y_window[9] == 10'h3FF &&
+      if (lane_n[i].y_count != 4'd11)
+        lane_n[i].y_count = lane_n[i].y_count + 4'd1;
+      if (lane_n[i].y_count == 4'd11 &&
+          lane_n[i].y_window[10] == 10'h000 && lane_n[i].y_window[9] == 10'h3FF &&
           lane_n[i].y_window[8] == 10'h3FF && lane_n[i].y_window[7] == 10'h241 &&
           lane_n[i].y_window[6] == 10'h101 && lane_n[i].y_window[5] == 10'h104) begin
         sum = '0;
@@ -542,28 +563,32 @@ module heron_model #(parameter int LANES = 8) (
           sum = sum + lane_n[i].y_window[k][8:0];
         if (lane_n[i].y_window[0][8:0] == sum && lane_n[i].y_window[0][9] == !lane_n[i].y_window[0][8]) begin
           link = lane_n[i].y_window[1][7:6];
-          if (link != position_of(cfg_group_mode, cfg_lane_position, i) ||
-              lane_n[i].y_window[4][7:0] != lane_r[base].format) begin
+          format_differs = base != i && lane_r[base].format_valid &&
+                           lane_n[i].y_window[4][7:0] != lane_r[base].format;
+          if (link != position_of(cfg_group_mode, cfg_lane_position, i) || format_differs) begin
             lane_n[i].pid_status = 1'b1;
             event_count[i][PID_MISMATCH]++;
           end else
             lane_n[i].pid_status = 1'b0;
           lane_n[i].format = lane_n[i].y_window[4][7:0];
+          lane_n[i].format_valid = 1'b1;
         end
       end
     end
   endtask
 
   // Write control at edge 3
-  // A word refused in drop mode always empties the packer, also when it is a TRS start word and no
-  // TRS is pending yet. A resolve word therefore always finds its TRS pending, and no EAV can be
-  // accepted until the next TRS.
+  // A word refused in drop mode empties the packer only when it abandons a pending TRS. A refused
+  // TRS start word makes no pending TRS, so the resolve word behind it is written as a plain word
+  // and resolves nothing.
   task automatic write_control(input int i);
     lane_t r;
     logic [8:0] wp;
     logic [8:0] address;
     logic pending;
     logic writing;
+    logic await_valid;
+    logic [10:0] await_marker;
     logic late;
     logic accept;
     word_t w;
@@ -573,6 +598,10 @@ module heron_model #(parameter int LANES = 8) (
     pending = r.pending;
     writing = r.writing;
     w = r.write_word;
+
+    // A substitution in this cycle already sets the awaited marker for this cycle's EAV.
+    await_valid = await_set[i] | r.await_valid;
+    await_marker = await_set[i] ? await_set_marker[i] : r.await_marker;
     flush_packer[i] = 1'b0;
     push_valid[i] = 1'b0;
     push_entry[i] = '0;
@@ -597,14 +626,15 @@ module heron_model #(parameter int LANES = 8) (
       if (pending) begin
         wp = r.pa;
         pending = 1'b0;
+        flush_packer[i] = 1'b1;
       end
       if (writing) begin
         event_count[i][DROPPED_LINE]++;
         push_valid[i] = 1'b1;
         push_entry[i] = '{eav: 1'b0, address: wp, marker: '0};
         writing = 1'b0;
+        flush_packer[i] = 1'b1;
       end
-      flush_packer[i] = 1'b1;
     end
 
     // write
@@ -617,25 +647,25 @@ module heron_model #(parameter int LANES = 8) (
       if (w.trs_start) begin
         pending = 1'b1;
         lane_n[i].pa = address;
-      end else if (w.resolve && !w.eav) begin
+      end else if (w.resolve && !w.eav && pending) begin
         if (!writing) begin
           wp = r.pa;
           flush_packer[i] = 1'b1;
         end
         pending = 1'b0;
-      end else if (w.resolve) begin
-        late = w.loaded && r.await_valid && r.await_marker == w.marker;
+      end else if (w.resolve && pending) begin
+        late = w.loaded && await_valid && await_marker == w.marker;
         accept = w.loaded && !late && r.count <= 4'(TABLE_SIZE - 2);
         pending = 1'b0;
+        await_valid = 1'b0;
         if (accept) begin
           push_valid[i] = 1'b1;
           push_entry[i] = '{eav: 1'b1, address: r.pa, marker: w.marker};
           writing = 1'b1;
         end else begin
-          if (late) begin
+          if (late)
             event_count[i][LATE_LINE]++;
-            lane_n[i].await_valid = 1'b0;
-          end else
+          else
             event_count[i][DROPPED_LINE]++;
           wp = r.pa;
           if (writing) begin
@@ -654,6 +684,8 @@ module heron_model #(parameter int LANES = 8) (
     lane_n[i].wp = wp;
     lane_n[i].pending = pending;
     lane_n[i].writing = writing;
+    lane_n[i].await_valid = await_valid;
+    lane_n[i].await_marker = await_marker;
   endtask
 
   // Packer at edge 2
@@ -731,6 +763,73 @@ module heron_model #(parameter int LANES = 8) (
     lane_n[i].partial_bits = 6'(held);
   endtask
 
+  // Release of a line, from idle or at the end of the previous line
+  task automatic release_line(input int base, input idle_decision_t d, inout read_record_t record);
+    int size;
+    logic [3:0] count;
+
+    size = size_of(kind_of(applied_mode, base));
+    for (int j = base; j < base + size; j++) begin
+      if (d.read[j]) begin
+        pop_head[j] = 1'b1;
+        record.word[j] = sram[j][head_of(j).address[7:0]];
+        lane_n[j].rp = head_of(j).address + 9'd1;
+        lane_n[j].subst_count = '0;
+      end
+      // Each lane holds one awaited marker, and a later substitution overwrites it. The count of
+      // substituted lines saturates at 15, and every substitution at or past SUBST_LIMIT sets ERROR.
+      if (d.subst[j]) begin
+        event_count[j][SUBST_LINE]++;
+        count = (lane_r[j].subst_count == 4'hF) ? 4'hF : lane_r[j].subst_count + 4'd1;
+        lane_n[j].subst_count = count;
+        if (count >= cfg_subst_limit)
+          error_set[j] = 1'b1;
+        await_set[j] = 1'b1;
+        await_set_marker[j] = d.marker;
+      end
+    end
+    record.valid = 1'b1;
+    record.release_line = 1'b1;
+    record.read = d.read;
+    record.black = d.subst;
+    record.reference_lane = d.reference_lane;
+    group_n[base].in_line = 1'b1;
+    group_n[base].read = d.read;
+    group_n[base].subst = d.subst;
+    group_n[base].done = '0;
+    group_n[base].reference_lane = d.reference_lane;
+    if (debug)
+      $display("%t model group %0d release marker %0d read %b subst %b", $time, base, d.marker,
+               d.read, d.subst);
+  endtask
+
+  // The line of a group in line ends once its reference is at its end and no other member still
+  // has to get its next word visible.
+  function automatic logic line_ends(input int base);
+    group_t g;
+    int size;
+    int reference_lane;
+
+    g = group_r[base];
+    size = size_of(kind_of(applied_mode, base));
+    reference_lane = int'(g.reference_lane);
+    if (!at_end(reference_lane))
+      return 1'b0;
+    for (int j = base; j < base + size; j++)
+      if (g.read[j] && !g.done[j] && j != reference_lane && !at_end(j) && fill_of(j) == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The next line goes out in the line end cycle only as a normal release.
+  function automatic idle_decision_t decide_line_end(input int base);
+    idle_decision_t d;
+    d = decide_idle(base);
+    if (!d.normal)
+      d = '0;
+    return d;
+  endfunction
+
   // Read side of the group at base, edge 4
   task automatic read_side(input int base);
     group_t g;
@@ -743,7 +842,6 @@ module heron_model #(parameter int LANES = 8) (
     int size;
     int reference_lane;
     logic [1:0] kind;
-    logic [3:0] count;
 
     g = group_r[base];
     kind = kind_of(applied_mode, base);
@@ -764,54 +862,30 @@ module heron_model #(parameter int LANES = 8) (
           lane_n[j].rp = visible_pointer(j);
       d = decide_idle(base);
       pop_head |= d.pop_break;
-      if (d.release_line) begin
-        for (int j = base; j < base + size; j++) begin
-          if (d.read[j]) begin
-            pop_head[j] = 1'b1;
-            record.word[j] = sram[j][head_of(j).address[7:0]];
-            lane_n[j].rp = head_of(j).address + 9'd1;
-            lane_n[j].subst_count = '0;
-          end
-          // Each lane holds one awaited marker, and a later substitution overwrites it. The count of
-          // substituted lines saturates at 15, and every substitution at or past SUBST_LIMIT sets ERROR.
-          if (d.subst[j]) begin
-            event_count[j][SUBST_LINE]++;
-            count = (lane_r[j].subst_count == 4'hF) ? 4'hF : lane_r[j].subst_count + 4'd1;
-            lane_n[j].subst_count = count;
-            if (count >= cfg_subst_limit)
-              error_set[j] = 1'b1;
-            await_set[j] = 1'b1;
-            await_set_marker[j] = d.marker;
-          end
-        end
-        record.valid = 1'b1;
-        record.release_line = 1'b1;
-        record.read = d.read;
-        record.black = d.subst;
-        record.reference_lane = d.reference_lane;
-        group_n[base].in_line = 1'b1;
-        group_n[base].read = d.read;
-        group_n[base].subst = d.subst;
-        group_n[base].done = '0;
-        group_n[base].reference_lane = d.reference_lane;
-        if (debug)
-          $display("%t model group %0d release marker %0d read %b subst %b", $time, base, d.marker,
-                   d.read, d.subst);
-      end
+      if (d.release_line)
+        release_line(base, d, record);
     end
 
     // group in line
     else if (!hold_r) begin
       reference_lane = int'(g.reference_lane);
-      if (at_end(reference_lane)) begin
+
+      // line end, and the next release in the same cycle
+      if (line_ends(base)) begin
         group_n[base].in_line = 1'b0;
         for (int j = base; j < base + size; j++)
           if (g.read[j] && !g.done[j] && j != reference_lane && !at_end(j))
             event_count[j][LONG_LINE]++;
-      end else begin
+        d = decide_line_end(base);
+        if (d.release_line)
+          release_line(base, d, record);
+      end
+
+      // short members and the step, only while the reference holds a word
+      else if (!at_end(reference_lane) && fill_of(reference_lane) != 0) begin
         newly_done = '0;
         for (int j = base; j < base + size; j++)
-          if (g.read[j] && !g.done[j] && at_end(j)) begin
+          if (g.read[j] && !g.done[j] && j != reference_lane && at_end(j)) begin
             newly_done[j] = 1'b1;
             event_count[j][SHORT_LINE]++;
           end
@@ -951,6 +1025,14 @@ module heron_model #(parameter int LANES = 8) (
     applied_mode_n = applied_mode;
     applied_position_n = applied_position;
 
+    // Groups decide first, because a substitution of this cycle already judges this cycle's EAV.
+    // Both sides read only the registered state.
+    for (int i = 0; i < LANES; i++) begin
+      read_n[i] = '0;
+      if (base_of(applied_mode, i) == i)
+        read_side(i);
+    end
+
     // lanes
     for (int i = 0; i < LANES; i++)
       front_end(i);
@@ -958,13 +1040,6 @@ module heron_model #(parameter int LANES = 8) (
       write_control(i);
     for (int i = 0; i < LANES; i++)
       packer(i);
-
-    // groups
-    for (int i = 0; i < LANES; i++) begin
-      read_n[i] = '0;
-      if (base_of(applied_mode, i) == i)
-        read_side(i);
-    end
 
     // read pipeline
     for (int i = 0; i < LANES; i++)
@@ -977,10 +1052,6 @@ module heron_model #(parameter int LANES = 8) (
         lane_n[i].entries[3'(lane_r[i].head + lane_r[i].count)] = push_entry[i];
       lane_n[i].head = lane_r[i].head + 3'(pop_head[i]);
       lane_n[i].count = lane_r[i].count - 4'(pop_head[i]) + 4'(push_valid[i]);
-      if (await_set[i]) begin
-        lane_n[i].await_valid = 1'b1;
-        lane_n[i].await_marker = await_set_marker[i];
-      end
     end
 
     // SRAM writes, after this cycle's reads
@@ -1070,8 +1141,13 @@ module heron_model #(parameter int LANES = 8) (
     lane_released = '0;
     for (int i = 0; i < LANES; i++) begin
       base = base_of(applied_mode, i);
-      d = decide_idle(base);
-      lane_released[i] = reset_sync[1] && !group_r[base].in_line && d.release_line;
+      if (!group_r[base].in_line)
+        d = decide_idle(base);
+      else if (!hold_r && line_ends(base))
+        d = decide_line_end(base);
+      else
+        d = '0;
+      lane_released[i] = reset_sync[1] && d.release_line;
     end
   end
 
