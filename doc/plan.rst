@@ -220,8 +220,10 @@ In each cycle with a word in the write register:
 At the end of a cycle in which the write side entered drop mode, or stayed in drop mode after resolving
 or abandoning a TRS, the packer is emptied, including words queued in that same cycle, and it then ignores
 beats until the next TRS0 beat. The write register takes no word at the end of such a cycle. An EAV
-whose TRS1 beat comes while the packer ignores beats counts ``DROPPED_LINE`` in that cycle, so every
-EAV that is not accepted counts once. In drop mode a TRS0 beat starts packing again, tentatively, and its
+whose TRS1 beat comes while the packer ignores beats counts ``DROPPED_LINE`` in that cycle. An EAV
+whose TRS1 beat or resolve word is thrown away with the packer's contents in the cycle the packer is
+emptied, or whose resolve word is refused for a full buffer, is not counted; every other EAV that is
+not accepted counts once. In drop mode a TRS0 beat starts packing again, tentatively, and its
 words stay invisible until its EAV is accepted.
 
 When the lane stops being locked (``lock1`` falls), the write register is not written in that cycle,
@@ -312,7 +314,8 @@ few words apart in time end their lines together without being counted.
 
 A single link takes position 0, and a dual link bit 0 of its lanes' position fields. When two lanes of
 a group have the same position, the lower-numbered lane is used, and an output position that no lane
-holds stays idle (``xp_valid`` low and all zero).
+holds stays idle (``xp_valid`` low and all zero). A 2SI output lane is built from two positions (0 and
+1, or 2 and 3) and stays idle unless both are held.
 
 Late lines
 ~~~~~~~~~~

@@ -29,14 +29,14 @@ module group_aligner #(
   input  logic [LANES-1:0]         next_head_valid,
   input  logic [LANES-1:0][8:0]    next_head_address,
   input  logic [LANES-1:0][10:0]   next_head_marker,
-  input  logic [LANES-1:0]         late_line,
+  input  logic [LANES-1:0][10:0]   resolve_marker,
+  input  logic [LANES-1:0]         eav_resolved,
 
   output logic [LANES-1:0][8:0]    read_pointer,
   output logic [LANES-1:0]         read_enable,
   output logic [LANES-1:0][7:0]    read_address,
   output logic [LANES-1:0]         pop,
-  output logic [LANES-1:0]         await_valid,
-  output logic [LANES-1:0][10:0]   await_marker,
+  output logic [LANES-1:0]         late_match,
 
   // counter events and sticky errors
   output logic [LANES-1:0]         subst_line,
@@ -71,15 +71,20 @@ module group_aligner #(
   logic                  singles_active;
   logic                  duals_active;
 
+  logic                  apply;
+  logic [LANES-1:0][1:0] applied_position_next;
+
   assign change_waiting = lane_enable != applied_enable || group_mode != applied_mode
                           || lane_position != applied_position;
+  assign apply = change_waiting && all_idle;
+  assign applied_position_next = apply ? lane_position : applied_position;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       applied_enable <= '1;
       applied_mode <= 2'd0;
       applied_position <= '0;
-    end else if (change_waiting && all_idle) begin
+    end else if (apply) begin
       applied_enable <= lane_enable;
       applied_mode <= group_mode;
       applied_position <= lane_position;
@@ -94,6 +99,23 @@ module group_aligner #(
     assign kind = {1'b0, applied_mode[0]};
     assign singles_active = !applied_mode[0];
     assign duals_active = applied_mode[0];
+  end
+
+  // A single link sits at position 0 and a dual link uses bit 0 of the field.
+  logic [LANES-1:0][1:0] dual_position_next;
+  logic [LANES-1:0][1:0] kind_position;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      dual_position_next[j] = {1'b0, applied_position_next[j][0]};
+      if (singles_active) begin
+        kind_position[j] = 2'd0;
+      end else if (duals_active) begin
+        kind_position[j] = {1'b0, applied_position[j][0]};
+      end else begin
+        kind_position[j] = applied_position[j];
+      end
+    end
   end
 
   // registered flags of each lane
@@ -131,9 +153,12 @@ module group_aligner #(
   logic [LANES-1:0] lane_record_release;
   logic [LANES-1:0] lane_record_black;
   logic [LANES-1:0] lane_record_reference;
-  logic [10:0]      forced_marker_single [LANES];
   logic [10:0]      forced_marker_dual [PAIRS];
   logic [10:0]      forced_marker_quad;
+  logic [10:0]      forced_marker_single [LANES];
+  logic [LANES-1:0] forced_choice_single;
+  logic [LANES-1:0] forced_choice_dual;
+  logic [LANES-1:0] forced_choice_quad;
   logic [LANES-1:0] in_line_single;
   logic [PAIRS-1:0] in_line_dual;
   logic             in_line_quad;
@@ -168,7 +193,7 @@ module group_aligner #(
       .fill_ge1          (fill_ge1[j]),
       .fill_ge_threshold (fill_ge_threshold[j]),
       .marker_equal      (1'b1),
-      .position          (applied_position[j]),
+      .next_position     (2'd0),
       .head_marker       (head_marker[j]),
       .in_line           (in_line_single[j]),
       .discard           (single_discard[j]),
@@ -179,6 +204,7 @@ module group_aligner #(
       .short_line        (single_short[j]),
       .long_line         (single_long[j]),
       .forced_marker     (forced_marker_single[j]),
+      .forced_choice     (forced_choice_single[j]),
       .record_valid      (record_valid_group),
       .record_release    (record_release_group),
       .record_black      (single_record_black[j]),
@@ -212,7 +238,7 @@ module group_aligner #(
       .fill_ge1          (fill_ge1[2*d+:2]),
       .fill_ge_threshold (fill_ge_threshold[2*d+:2]),
       .marker_equal      (equal),
-      .position          (applied_position[2*d+:2]),
+      .next_position     (dual_position_next[2*d+:2]),
       .head_marker       (head_marker[2*d+:2]),
       .in_line           (in_line_dual[d]),
       .discard           (dual_discard[2*d+:2]),
@@ -223,6 +249,7 @@ module group_aligner #(
       .short_line        (dual_short[2*d+:2]),
       .long_line         (dual_long[2*d+:2]),
       .forced_marker     (forced_marker_dual[d]),
+      .forced_choice     (forced_choice_dual[2*d+:2]),
       .record_valid      (record_valid_group),
       .record_release    (record_release_group),
       .record_black      (dual_record_black[2*d+:2]),
@@ -252,7 +279,7 @@ module group_aligner #(
       .fill_ge1          (fill_ge1),
       .fill_ge_threshold (fill_ge_threshold),
       .marker_equal      (marker_equal),
-      .position          (applied_position),
+      .next_position     (applied_position_next),
       .head_marker       (head_marker),
       .in_line           (in_line_quad),
       .discard           (quad_discard),
@@ -263,6 +290,7 @@ module group_aligner #(
       .short_line        (quad_short),
       .long_line         (quad_long),
       .forced_marker     (forced_marker_quad),
+      .forced_choice     (forced_choice_quad),
       .record_valid      (record_valid_group),
       .record_release    (record_release_group),
       .record_black      (quad_record_black),
@@ -274,6 +302,7 @@ module group_aligner #(
   end else begin : g_no_quad
     assign in_line_quad = 1'b0;
     assign forced_marker_quad = 11'd0;
+    assign forced_choice_quad = '0;
     assign quad_discard = '0;
     assign quad_pop = '0;
     assign quad_read_release = '0;
@@ -312,6 +341,9 @@ module group_aligner #(
     logic [8:0]  fill_next;
     logic        fill_ge1_next;
     logic        fill_ge_threshold_next;
+    logic [2:0][8:0] fill_choice;
+    logic [2:0]  ge1_choice;
+    logic [2:0]  ge_threshold_choice;
     logic        fill_ge2;
     logic        release_ge1;
     logic        release_ge2;
@@ -330,28 +362,53 @@ module group_aligner #(
     assign read_enable[j] = read_release[j] || read_step[j];
     assign read_address[j] = read_release[j] ? head_address[j][7:0] : read_pointer[j][7:0];
 
+    // Fill and its flags are prepared for 0, 1 and 2 words added, and the count of added
+    // words, which a substitution of this cycle can change, picks one at the end.
     always_comb begin
       if (read_release[j]) begin
         read_pointer_next = head_address[j] + 9'd1;
-        fill_next = release_distance + 9'(added) - 9'd1;
-        fill_ge1_next = release_ge2 || (release_ge1 && added != 2'd0) || added == 2'd2;
-        fill_ge_threshold_next = reaches(release_margin, added, 1'b1);
+        fill_choice = {release_distance + 9'd1, release_distance, release_distance - 9'd1};
+        ge1_choice = {1'b1, release_ge1, release_ge2};
+        ge_threshold_choice = {reaches(release_margin, 2'd2, 1'b1), reaches(release_margin, 2'd1, 1'b1),
+                               reaches(release_margin, 2'd0, 1'b1)};
       end else if (read_step[j]) begin
         read_pointer_next = read_pointer[j] + 9'd1;
-        fill_next = fill[j] + 9'(added) - 9'd1;
-        fill_ge1_next = fill_ge2 || (fill_ge1[j] && added != 2'd0) || added == 2'd2;
-        fill_ge_threshold_next = reaches(fill_margin, added, 1'b1);
+        fill_choice = {fill[j] + 9'd1, fill[j], fill[j] - 9'd1};
+        ge1_choice = {1'b1, fill_ge1[j], fill_ge2};
+        ge_threshold_choice = {reaches(fill_margin, 2'd2, 1'b1), reaches(fill_margin, 2'd1, 1'b1),
+                               reaches(fill_margin, 2'd0, 1'b1)};
       end else if (discard[j]) begin
         read_pointer_next = visible_pointer[j];
-        fill_next = 9'(added);
-        fill_ge1_next = added != 2'd0;
-        fill_ge_threshold_next = {6'd0, added} >= threshold;
+        fill_choice = {9'd2, 9'd1, 9'd0};
+        ge1_choice = 3'b110;
+        ge_threshold_choice = {threshold <= 8'd2, threshold <= 8'd1, threshold == 8'd0};
       end else begin
         read_pointer_next = read_pointer[j];
-        fill_next = fill[j] + 9'(added);
-        fill_ge1_next = fill_ge1[j] || added != 2'd0;
-        fill_ge_threshold_next = reaches(fill_margin, added, 1'b0);
+        fill_choice = {fill[j] + 9'd2, fill[j] + 9'd1, fill[j]};
+        ge1_choice = {1'b1, 1'b1, fill_ge1[j]};
+        ge_threshold_choice = {reaches(fill_margin, 2'd2, 1'b0), reaches(fill_margin, 2'd1, 1'b0),
+                               reaches(fill_margin, 2'd0, 1'b0)};
       end
+    end
+
+    always_comb begin
+      case (added)
+        2'd1: begin
+          fill_next = fill_choice[1];
+          fill_ge1_next = ge1_choice[1];
+          fill_ge_threshold_next = ge_threshold_choice[1];
+        end
+        2'd2: begin
+          fill_next = fill_choice[2];
+          fill_ge1_next = ge1_choice[2];
+          fill_ge_threshold_next = ge_threshold_choice[2];
+        end
+        default: begin
+          fill_next = fill_choice[0];
+          fill_ge1_next = ge1_choice[0];
+          fill_ge_threshold_next = ge_threshold_choice[0];
+        end
+      endcase
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -370,22 +427,44 @@ module group_aligner #(
       end
     end
 
-    // late line awaited after a substitution; a new substitution wins over a clear
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        await_valid[j] <= 1'b0;
-        await_marker[j] <= 11'd0;
-      end else if (substitute[j]) begin
-        await_valid[j] <= 1'b1;
-        await_marker[j] <= forced_marker_single[j] | forced_marker_dual[j/2] | forced_marker_quad;
-      end else if (late_line[j]) begin
-        await_valid[j] <= 1'b0;
+    // Marker awaited for discarding after a substitution. The write side judges an EAV that
+    // it resolves in the release cycle against the new marker already, so the comparison
+    // with each candidate head is made ahead and picked by the forced choice.
+    logic        await_valid;
+    logic [10:0] await_marker;
+    logic        await_equal;
+    logic [LANES-1:0] head_equal;
+    logic [LANES-1:0] choice;
+    localparam logic [LANES-1:0] PAIR_MASK = LANES'(3) << (2 * (j / 2));
+    localparam logic [LANES-1:0] LANE_MASK = LANES'(1) << j;
+
+    assign await_equal = resolve_marker[j] == await_marker;
+    assign choice = forced_choice_quad | (forced_choice_dual & PAIR_MASK) | (forced_choice_single & LANE_MASK);
+
+    always_comb begin
+      for (int k = 0; k < LANES; k++) begin
+        head_equal[k] = resolve_marker[j] == head_marker[k];
       end
     end
 
-    // consecutive substituted lines
+    assign late_match[j] = substitute[j] ? |(choice & head_equal) : (await_valid && await_equal);
+
+    // every resolved EAV ends the wait, also one resolved in the release cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        await_valid <= 1'b0;
+        await_marker <= 11'd0;
+      end else begin
+        await_valid <= !eav_resolved[j] && (substitute[j] || await_valid);
+        if (substitute[j]) begin
+          await_marker <= forced_marker_single[j] | forced_marker_dual[j/2] | forced_marker_quad;
+        end
+      end
+    end
+
+    // consecutive substituted lines, counted up to 15
     assign subst_count_raised = (subst_count == 4'hF) ? 4'hF : subst_count + 4'd1;
-    assign error_set[j] = substitute[j] && subst_count_raised == subst_limit;
+    assign error_set[j] = substitute[j] && subst_count_raised >= subst_limit;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -412,7 +491,7 @@ module group_aligner #(
         record_black[j] <= lane_record_black[j];
         record_reference[j] <= lane_record_reference[j];
         record_kind[j] <= kind;
-        record_position[j] <= applied_position[j];
+        record_position[j] <= kind_position[j];
       end
     end
   end

@@ -38,7 +38,10 @@ module heron_sdirx #(
 
   // resets, released in their own domains
   logic core_reset_n;
+  // The ring reset also enters a synchronizer in the core domain, as the handshake requires.
+  /* verilator lint_off SYNCASYNCNET */
   logic ring_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   reset_sync u_core_reset (
     .clk       (clk_core),
@@ -111,8 +114,9 @@ module heron_sdirx #(
   logic [LANES-1:0]        read_enable;
   logic [LANES-1:0][7:0]   read_address;
   logic [LANES-1:0]        pop;
-  logic [LANES-1:0]        await_valid;
-  logic [LANES-1:0][10:0]  await_marker;
+  logic [LANES-1:0][10:0]  resolve_marker;
+  logic [LANES-1:0]        eav_resolved;
+  logic [LANES-1:0]        late_match;
   logic [LANES-1:0]        subst_line;
   logic [LANES-1:0]        short_line;
   logic [LANES-1:0]        long_line;
@@ -177,8 +181,7 @@ module heron_sdirx #(
       .read_enable       (read_enable[i]),
       .read_address      (read_address[i]),
       .pop               (pop[i]),
-      .await_valid       (await_valid[i]),
-      .await_marker      (await_marker[i]),
+      .late_match        (late_match[i]),
       .visible_pointer   (visible_pointer[i]),
       .visible_added     (visible_added[i]),
       .head_valid        (head_valid[i]),
@@ -189,6 +192,8 @@ module heron_sdirx #(
       .next_head_address (next_head_address[i]),
       .next_head_marker  (next_head_marker[i]),
       .read_word         (read_word[i]),
+      .resolve_marker    (resolve_marker[i]),
+      .eav_resolved      (eav_resolved[i]),
       .late_line         (late_line[i]),
       .dropped_line      (dropped_line[i])
     );
@@ -237,13 +242,13 @@ module heron_sdirx #(
       .next_head_valid   (next_head_valid[BASE+:SIZE]),
       .next_head_address (next_head_address[BASE+:SIZE]),
       .next_head_marker  (next_head_marker[BASE+:SIZE]),
-      .late_line         (late_line[BASE+:SIZE]),
+      .resolve_marker    (resolve_marker[BASE+:SIZE]),
+      .eav_resolved      (eav_resolved[BASE+:SIZE]),
       .read_pointer      (read_pointer[BASE+:SIZE]),
       .read_enable       (read_enable[BASE+:SIZE]),
       .read_address      (read_address[BASE+:SIZE]),
       .pop               (pop[BASE+:SIZE]),
-      .await_valid       (await_valid[BASE+:SIZE]),
-      .await_marker      (await_marker[BASE+:SIZE]),
+      .late_match        (late_match[BASE+:SIZE]),
       .subst_line        (subst_line[BASE+:SIZE]),
       .short_line        (short_line[BASE+:SIZE]),
       .long_line         (long_line[BASE+:SIZE]),

@@ -1,9 +1,10 @@
 // Release decision and line state of one group of one, two or four lanes.
 // An idle group removes BREAK heads, then releases a line when all members hold the same
 // marker, or by force when a member passes the threshold, with the other members
-// substituted. A group in line steps all its read members together and ends the line when
-// its reference reaches the next table entry. Every decision input is a registered flag,
-// so the outputs that steer the SRAM read addresses are a few AND-OR levels deep.
+// substituted. A group in line steps all its read members together, ends the line when its
+// reference reaches the next table entry, and releases the next line in that same cycle when
+// every member already holds it. Every decision input is a registered flag, so the outputs
+// that steer the SRAM read addresses are a few AND-OR levels deep.
 module release_group #(
   parameter int MEMBERS = 4
 ) (
@@ -22,7 +23,10 @@ module release_group #(
   input  logic [MEMBERS-1:0]             fill_ge1,
   input  logic [MEMBERS-1:0]             fill_ge_threshold,
   input  logic [MEMBERS-1:0][MEMBERS-1:0] marker_equal,
-  input  logic [MEMBERS-1:0][1:0]        position,
+  // a single-lane group has no order to keep
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [MEMBERS-1:0][1:0]        next_position,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [MEMBERS-1:0][10:0]       head_marker,
 
   output logic                           in_line,
@@ -34,6 +38,7 @@ module release_group #(
   output logic [MEMBERS-1:0]             short_line,
   output logic [MEMBERS-1:0]             long_line,
   output logic [10:0]                    forced_marker,
+  output logic [MEMBERS-1:0]             forced_choice,
 
   // record for the read pipeline
   output logic                           record_valid,
@@ -42,13 +47,22 @@ module release_group #(
   output logic [MEMBERS-1:0]             record_reference
 );
 
-  // lower[c][k]: member k comes before member c (lower position, then lower lane)
+  // lower[c][k]: member k comes before member c (lower position, then lower lane). It is
+  // registered from the positions of the next cycle to keep the comparisons out of the loop.
   logic [MEMBERS-1:0][MEMBERS-1:0] lower;
 
-  always_comb begin
-    for (int c = 0; c < MEMBERS; c++) begin
-      for (int k = 0; k < MEMBERS; k++) begin
-        lower[c][k] = position[k] < position[c] || (position[k] == position[c] && k < c);
+  for (genvar c = 0; c < MEMBERS; c++) begin : g_order
+    for (genvar k = 0; k < MEMBERS; k++) begin : g_member
+      if (k == c) begin : g_same
+        assign lower[c][k] = 1'b0;
+      end else begin : g_other
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            lower[c][k] <= k < c;
+          end else begin
+            lower[c][k] <= next_position[k] < next_position[c] || (next_position[k] == next_position[c] && k < c);
+          end
+        end
       end
     end
   end
@@ -89,7 +103,6 @@ module release_group #(
   assign candidate = head_eav & fill_ge_threshold;
   assign normal = free && agree;
   assign forced = free && !agree && &locked && |candidate;
-  assign release_now = normal || forced;
 
   // forced release: the lowest-positioned candidate gives the marker
   always_comb begin
@@ -108,33 +121,50 @@ module release_group #(
     end
   end
 
-  assign read_release = normal ? '1 : (forced ? match : '0);
-  assign substitute = forced ? ~match : '0;
-
-  always_comb begin
-    for (int j = 0; j < MEMBERS; j++) begin
-      new_reference[j] = read_release[j] && !(|(read_release & lower[j]));
-    end
-  end
-
-  assign discard = idle ? ~head_valid : '0;
-  assign pop = (idle && any_break) ? (head_valid & ~head_eav) : read_release;
+  assign forced_choice = forced ? chosen : '0;
 
   // group in line
   logic running;
   logic reference_end;
+  logic reference_ready;
+  logic others_ready;
   logic line_end;
+  logic line_release;
   logic step;
   logic [MEMBERS-1:0] done_now;
 
   assign running = in_line && !hold;
   assign reference_end = |(reference & at_end);
-  assign line_end = running && reference_end;
-  assign done_now = (running && !reference_end) ? (read_member & ~done & at_end) : '0;
+  assign reference_ready = |(reference & fill_ge1);
+  assign others_ready = &(~read_member | done | reference | at_end | fill_ge1);
+  assign line_end = running && reference_end && others_ready;
+  assign line_release = line_end && !change_waiting && agree;
+  assign done_now = (running && !reference_end && reference_ready) ? (read_member & ~done & at_end) : '0;
   assign step = running && !reference_end && &(~read_member | done | at_end | fill_ge1);
   assign read_step = step ? (read_member & ~done & ~at_end) : '0;
   assign short_line = done_now;
   assign long_line = line_end ? (read_member & ~reference & ~done & ~at_end) : '0;
+
+  // releases from idle and at a line end
+  logic read_all;
+  logic [MEMBERS-1:0] first_member;
+
+  assign read_all = normal || line_release;
+  assign release_now = read_all || forced;
+  assign read_release = read_all ? '1 : (forced ? match : '0);
+  assign substitute = forced ? ~match : '0;
+
+  // A release that reads every member takes the lowest position as reference, which the
+  // positions alone decide.
+  always_comb begin
+    for (int j = 0; j < MEMBERS; j++) begin
+      first_member[j] = !(|lower[j]);
+      new_reference[j] = read_all ? first_member[j] : (match[j] && !(|(match & lower[j])));
+    end
+  end
+
+  assign discard = idle ? ~head_valid : '0;
+  assign pop = (idle && any_break) ? (head_valid & ~head_eav) : read_release;
 
   // record
   assign record_valid = release_now || step;

@@ -22,8 +22,7 @@ module skew_buffer (
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   input  logic        pop,
-  input  logic        await_valid,
-  input  logic [10:0] await_marker,
+  input  logic        late_match,
 
   output logic [8:0]  visible_pointer,
   output logic [1:0]  visible_added,
@@ -35,6 +34,8 @@ module skew_buffer (
   output logic [8:0]  next_head_address,
   output logic [10:0] next_head_marker,
   output logic [31:0] read_word,
+  output logic [10:0] resolve_marker,
+  output logic        eav_resolved,
 
   // counter events
   output logic        late_line,
@@ -48,8 +49,8 @@ module skew_buffer (
   logic        word_trs_start;
   logic        word_resolve;
   logic        resolve_eav;
-  logic [10:0] resolve_marker;
   logic        resolve_loaded;
+  logic        ignoring;
 
   write_packer u_packer (
     .clk            (clk),
@@ -69,7 +70,8 @@ module skew_buffer (
     .word_resolve   (word_resolve),
     .resolve_eav    (resolve_eav),
     .resolve_marker (resolve_marker),
-    .resolve_loaded (resolve_loaded)
+    .resolve_loaded (resolve_loaded),
+    .ignoring       (ignoring)
   );
 
   // write state
@@ -87,12 +89,15 @@ module skew_buffer (
   // the buffer is full when wp - rp = 256
   logic full;
   logic written;
+  logic resolving;
   logic late;
   logic accepted;
 
   assign full = write_pointer[7:0] == read_pointer[7:0] && write_pointer[8] != read_pointer[8];
   assign written = word_valid && !lock_lost && !full;
-  assign late = resolve_loaded && await_valid && resolve_marker == await_marker;
+  assign late = resolve_loaded && late_match;
+  assign resolving = written && word_resolve && pending;
+  assign eav_resolved = resolving && resolve_eav;
   assign accepted = resolve_loaded && !late && two_free;
 
   // write control
@@ -111,10 +116,11 @@ module skew_buffer (
     push_address = pending ? pending_address : write_pointer;
     flush = 1'b0;
     late_line = 1'b0;
-    dropped_line = 1'b0;
+    dropped_line = beat_valid && beat_trs1 && trs_eav && ignoring;
 
     if (lock_lost || (word_valid && full)) begin
-      // abandon a pending TRS, and close the line in writing mode
+      // Abandon a pending TRS, and close the line in writing mode. A word refused in drop
+      // mode with no TRS pending is only lost, and the packer goes on.
       if (pending) begin
         write_pointer_next = pending_address;
         pending_next = 1'b0;
@@ -122,16 +128,17 @@ module skew_buffer (
       if (writing) begin
         push = 1'b1;
         writing_next = 1'b0;
-        dropped_line = !lock_lost;
+        dropped_line = dropped_line || !lock_lost;
       end
-      flush = 1'b1;
+      flush = lock_lost || pending || writing;
     end else if (written) begin
       write_pointer_next = write_pointer + 9'd1;
       if (word_trs_start) begin
         pending_next = 1'b1;
         pending_address_next = write_pointer;
       end
-      if (word_resolve) begin
+      // a resolve word behind a refused TRS start word is written as a plain word
+      if (resolving) begin
         pending_next = 1'b0;
         if (resolve_eav && accepted) begin
           push = 1'b1;
@@ -140,7 +147,7 @@ module skew_buffer (
           writing_next = 1'b1;
         end else if (resolve_eav) begin
           late_line = late;
-          dropped_line = !late;
+          dropped_line = dropped_line || !late;
           write_pointer_next = pending_address;
           push = writing;
           push_address = pending_address;
@@ -159,9 +166,9 @@ module skew_buffer (
   always_comb begin
     visible_added = 2'd0;
     if (written) begin
-      if (word_resolve && (resolve_eav ? accepted : writing)) begin
+      if (resolving && (resolve_eav ? accepted : writing)) begin
         visible_added = 2'd2;
-      end else if (!pending && !word_trs_start && !word_resolve) begin
+      end else if (!pending && !word_trs_start) begin
         visible_added = 2'd1;
       end
     end

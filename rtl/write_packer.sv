@@ -26,7 +26,8 @@ module write_packer (
   output logic        word_resolve,
   output logic        resolve_eav,
   output logic [10:0] resolve_marker,
-  output logic        resolve_loaded
+  output logic        resolve_loaded,
+  output logic        ignoring
 );
 
   localparam int QUEUE_DEPTH = 3;
@@ -45,6 +46,7 @@ module write_packer (
   logic padding;
 
   assign beat_taken = beat_valid && (packing || beat_trs0);
+  assign ignoring = !packing;
   assign padding = beat_trs0 && partial_bytes != 2'd0;
 
   // words made by this beat
