@@ -31,6 +31,7 @@ module group_aligner #(
   input  logic [LANES-1:0][10:0]   next_head_marker,
   input  logic [LANES-1:0][10:0]   resolve_marker,
   input  logic [LANES-1:0]         eav_resolved,
+  input  logic [LANES-1:0]         table_two_free,
 
   output logic [LANES-1:0][8:0]    read_pointer,
   output logic [LANES-1:0]         read_enable,
@@ -122,8 +123,12 @@ module group_aligner #(
   logic [LANES-1:0]       at_end;
   logic [LANES-1:0]       fill_ge1;
   logic [LANES-1:0]       fill_ge_threshold;
+  logic [LANES-1:0]       force_ready;
   logic [LANES-1:0][8:0]  fill;
   logic [LANES-1:0][LANES-1:0] marker_equal;
+
+  // A lane may force a release when it passes the threshold or its table runs short
+  assign force_ready = fill_ge_threshold | ~table_two_free;
 
   // pairwise marker equality of the heads, diagonal set
   logic [LANES-1:0][LANES-1:0] marker_equal_next;
@@ -191,7 +196,7 @@ module group_aligner #(
       .head_eav          (head_eav[j]),
       .at_end            (at_end[j]),
       .fill_ge1          (fill_ge1[j]),
-      .fill_ge_threshold (fill_ge_threshold[j]),
+      .force_ready       (force_ready[j]),
       .marker_equal      (1'b1),
       .next_position     (2'd0),
       .head_marker       (head_marker[j]),
@@ -236,7 +241,7 @@ module group_aligner #(
       .head_eav          (head_eav[2*d+:2]),
       .at_end            (at_end[2*d+:2]),
       .fill_ge1          (fill_ge1[2*d+:2]),
-      .fill_ge_threshold (fill_ge_threshold[2*d+:2]),
+      .force_ready       (force_ready[2*d+:2]),
       .marker_equal      (equal),
       .next_position     (dual_position_next[2*d+:2]),
       .head_marker       (head_marker[2*d+:2]),
@@ -277,7 +282,7 @@ module group_aligner #(
       .head_eav          (head_eav),
       .at_end            (at_end),
       .fill_ge1          (fill_ge1),
-      .fill_ge_threshold (fill_ge_threshold),
+      .force_ready       (force_ready),
       .marker_equal      (marker_equal),
       .next_position     (applied_position_next),
       .head_marker       (head_marker),

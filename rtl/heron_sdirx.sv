@@ -116,6 +116,7 @@ module heron_sdirx #(
   logic [LANES-1:0]        pop;
   logic [LANES-1:0][10:0]  resolve_marker;
   logic [LANES-1:0]        eav_resolved;
+  logic [LANES-1:0]        table_two_free;
   logic [LANES-1:0]        late_match;
   logic [LANES-1:0]        subst_line;
   logic [LANES-1:0]        short_line;
@@ -194,6 +195,7 @@ module heron_sdirx #(
       .read_word         (read_word[i]),
       .resolve_marker    (resolve_marker[i]),
       .eav_resolved      (eav_resolved[i]),
+      .table_two_free    (table_two_free[i]),
       .late_line         (late_line[i]),
       .dropped_line      (dropped_line[i])
     );
@@ -244,6 +246,7 @@ module heron_sdirx #(
       .next_head_marker  (next_head_marker[BASE+:SIZE]),
       .resolve_marker    (resolve_marker[BASE+:SIZE]),
       .eav_resolved      (eav_resolved[BASE+:SIZE]),
+      .table_two_free    (table_two_free[BASE+:SIZE]),
       .read_pointer      (read_pointer[BASE+:SIZE]),
       .read_enable       (read_enable[BASE+:SIZE]),
       .read_address      (read_address[BASE+:SIZE]),

@@ -21,7 +21,7 @@ module release_group #(
   input  logic [MEMBERS-1:0]             head_eav,
   input  logic [MEMBERS-1:0]             at_end,
   input  logic [MEMBERS-1:0]             fill_ge1,
-  input  logic [MEMBERS-1:0]             fill_ge_threshold,
+  input  logic [MEMBERS-1:0]             force_ready,
   input  logic [MEMBERS-1:0][MEMBERS-1:0] marker_equal,
   // a single-lane group has no order to keep
   /* verilator lint_off UNUSEDSIGNAL */
@@ -100,7 +100,7 @@ module release_group #(
   end
 
   assign agree = &head_eav && all_equal;
-  assign candidate = head_eav & fill_ge_threshold;
+  assign candidate = head_eav & force_ready;
   assign normal = free && agree;
   assign forced = free && !agree && &locked && |candidate;
 

@@ -36,6 +36,7 @@ module skew_buffer (
   output logic [31:0] read_word,
   output logic [10:0] resolve_marker,
   output logic        eav_resolved,
+  output logic        table_two_free,
 
   // counter events
   output logic        late_line,
@@ -99,6 +100,7 @@ module skew_buffer (
   assign resolving = written && word_resolve && pending;
   assign eav_resolved = resolving && resolve_eav;
   assign accepted = resolve_loaded && !late && two_free;
+  assign table_two_free = two_free;
 
   // write control
   logic [8:0] write_pointer_next;

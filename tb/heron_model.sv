@@ -316,6 +316,7 @@ module heron_model #(parameter int LANES = 8) (
     logic all_eav;
     logic same_marker;
     logic all_locked;
+    logic table_full;
     logic have_marker;
     logic [10:0] first_marker;
     logic [1:0] position;
@@ -360,13 +361,15 @@ module heron_model #(parameter int LANES = 8) (
         d.read[j] = 1'b1;
     end
 
-    // forced release
+    // forced release, on a fill at the threshold or a table without room for another EAV
     else if (all_locked) begin
       forcing = -1;
       best = '0;
       for (int j = base; j < base + size; j++) begin
         position = position_of(applied_mode, applied_position, j);
-        if (has_eav_head(j) && fill_of(j) >= {1'b0, cfg_threshold} && (forcing < 0 || position < best)) begin
+        table_full = lane_r[j].count > 4'(TABLE_SIZE - 2);
+        if (has_eav_head(j) && (fill_of(j) >= {1'b0, cfg_threshold} || table_full) &&
+            (forcing < 0 || position < best)) begin
           forcing = j;
           best = position;
         end
@@ -578,9 +581,6 @@ module heron_model #(parameter int LANES = 8) (
   endtask
 
   // Write control at edge 3
-  // A word refused in drop mode empties the packer only when it abandons a pending TRS. A refused
-  // TRS start word makes no pending TRS, so the resolve word behind it is written as a plain word
-  // and resolves nothing.
   task automatic write_control(input int i);
     lane_t r;
     logic [8:0] wp;
@@ -622,12 +622,15 @@ module heron_model #(parameter int LANES = 8) (
     end
 
     // full buffer
+    // A refused TRS start word abandons its TRS as well, so the packer drops the rest of it.
     else if (r.write_valid && wp - r.rp == 9'd256) begin
       if (pending) begin
         wp = r.pa;
         pending = 1'b0;
         flush_packer[i] = 1'b1;
       end
+      if (w.trs_start)
+        flush_packer[i] = 1'b1;
       if (writing) begin
         event_count[i][DROPPED_LINE]++;
         push_valid[i] = 1'b1;
@@ -703,6 +706,11 @@ module heron_model #(parameter int LANES = 8) (
     count = int'(r.queue_count);
     bits = {40'b0, r.partial};
     held = int'(r.partial_bits);
+
+    // An EAV whose TRS1 beat is ignored is counted here. A TRS1 beat that arrives in the cycle that
+    // empties the packer is not ignored yet, so that EAV is lost without a count.
+    if (emit[i] && emit_trs1[i] && emit_beat[i][26] && r.ignore)
+      event_count[i][DROPPED_LINE]++;
 
     if (emit[i] && (emit_trs0[i] || !r.ignore)) begin
       if (emit_trs0[i]) begin
@@ -966,6 +974,7 @@ module heron_model #(parameter int LANES = 8) (
     logic [5*LANES-1:0] tag;
     logic [3:0][39:0] source;
     logic [3:0] black;
+    logic [3:0] held;
     int size;
 
     data = '0;
@@ -981,12 +990,18 @@ module heron_model #(parameter int LANES = 8) (
       // Sources by position. With two members at one position the lower-numbered lane is taken.
       source = '0;
       black = '0;
+      held = '0;
       for (int j = base + size - 1; j >= base; j--) begin
         source[record.position[j]] = record.beat[j];
         black[record.position[j]] = record.black[j];
+        held[record.position[j]] = 1'b1;
       end
 
+      // An output position that no member holds stays idle. In a 2SI quad the missing source also
+      // gives zero words in the beat of its partner position.
       for (int p = 0; p < size; p++) begin
+        if (!held[p])
+          continue;
         valid[base + p] = 1'b1;
         sol[base + p] = record.sol;
         if (record.kind == 2'd2) begin
