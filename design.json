@@ -48,6 +48,10 @@
   "bench": {
     "top": "heron_tb",
     "files": [
+      "tb/tb_heron_pkg.sv",
+      "tb/tb_ring_master.sv",
+      "tb/tb_sdi_lane.sv",
+      "tb/tb_xp_checker.sv",
       "tb/heron_model.sv",
       "tb/heron_tb.sv"
     ],
@@ -55,8 +59,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=quads",
+      "+test=lagging",
+      "+test=lock_loss",
+      "+test=short_long",
+      "+test=line_numbers",
+      "+test=errors",
+      "+test=hold",
+      "+test=regroup",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/heron_model.sv",

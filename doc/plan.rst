@@ -137,8 +137,9 @@ bits), a frame length ``F`` (0 while unknown), and a flag ``loaded``. ``succ(x)`
   - ``loaded``: if ``ln != fw``, count ``LN_MISMATCH``. If ``good`` and ``ln != fw``, and the previous
     line was also a good line that disagreed, with ``ln = succ(previous ln)``, then ``fw = ln``
     (reload). Otherwise a good disagreeing line is remembered for the next, and any other line forgets.
-  - If ``good`` and ``ln = 1`` and the previous line was good, ``F`` takes the previous line's ``ln``.
-    All of this step uses the ``F`` from before it.
+  - If ``good`` and ``ln = 1``, and the previous line was good and agreed with the flywheel, ``F`` takes
+    the previous line's ``ln``. All of this step uses the ``F`` from before it. A single wrong LN word
+    on a frame's last line therefore cannot set a wrong frame length.
 
 The *previous line* is the line of the lane's previous CRC beat, checked or not. A line that reloads
 the flywheel is not remembered, and nothing is remembered while the flywheel is not loaded.

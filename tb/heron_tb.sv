@@ -1,0 +1,779 @@
+// Heron-SDIRX top-level testbench: design and reference model side by side, one run per +test
+module heron_tb;
+  import tb_heron_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int QUADS = (LANES + 3) / 4;
+  localparam int LOST_BITS = LANES / 2 + LANES / 4;
+
+  // Registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_RING_STATUS = 8'h01;
+  localparam logic [7:0] REG_CONTROL = 8'h02;
+  localparam logic [7:0] REG_ERROR = 8'h03;
+  localparam logic [7:0] REG_LANE_ENABLE = 8'h04;
+  localparam logic [7:0] REG_GROUP_MODE = 8'h05;
+  localparam logic [7:0] REG_LANE_POSITION = 8'h06;
+  localparam logic [7:0] REG_LANE_POSITION_HI = 8'h07;
+  localparam logic [7:0] REG_THRESHOLD = 8'h08;
+  localparam logic [7:0] REG_SUBST_LIMIT = 8'h09;
+  localparam logic [7:0] REG_LOST_LANE_ENABLE = 8'h0A;
+  localparam logic [7:0] REG_LOCK_STATUS = 8'h0B;
+  localparam logic [7:0] REG_PID_STATUS = 8'h0C;
+  localparam logic [7:0] REG_COUNTERS = 8'h10;
+
+  // Counters of a lane
+  localparam int LN_MISMATCH = 0;
+  localparam int CRC_ERROR = 1;
+  localparam int LATE_LINE = 2;
+  localparam int SUBST_LINE = 3;
+  localparam int SHORT_LINE = 4;
+  localparam int LONG_LINE = 5;
+  localparam int DROPPED_LINE = 6;
+  localparam int PID_MISMATCH = 7;
+
+  localparam logic [15:0] ID_VALUE = {8'(LANES), 8'h01};
+
+  real period_ns = 7.272;
+  real ring_period_ns = 40.0;
+  string test_name = "workload";
+
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  int cycle = 0;
+  logic judge = 1'b0;
+
+  wire [40*LANES-1:0] phy_data;
+  wire [LANES-1:0] phy_valid;
+  wire [LANES-1:0] phy_lock;
+  logic xp_hold = 1'b0;
+  wire [7:0] ring_rx_data;
+  wire ring_rx_strobe;
+  wire [7:0] ring_tx_data;
+  wire ring_tx_strobe;
+  wire [16:0] scan_out;
+
+  wire [40*LANES-1:0] xp_data;
+  wire [LANES-1:0] xp_valid;
+  wire [LANES-1:0] xp_sol;
+  wire [5*LANES-1:0] xp_tag;
+
+  wire [40*LANES-1:0] model_xp_data;
+  wire [LANES-1:0] model_xp_valid;
+  wire [LANES-1:0] model_xp_sol;
+  wire [5*LANES-1:0] model_xp_tag;
+  wire [16*8*LANES-1:0] model_counters;
+  wire [LANES-1:0] model_error;
+  wire [LANES-1:0] model_pid_status;
+  wire [LANES-1:0] model_lock_status;
+  wire [LANES-1:0] lane_in_line;
+  wire [LANES-1:0] lane_released;
+
+  // Configuration as the design's core registers hold it
+  logic [LANES-1:0] cfg_lane_enable;
+  logic [2*QUADS-1:0] cfg_group_mode;
+  logic [2*LANES-1:0] cfg_lane_position;
+  logic [7:0] cfg_threshold;
+  logic [3:0] cfg_subst_limit;
+  logic [LOST_BITS-1:0] cfg_lost_lane_enable;
+  logic cfg_clear_counters = 1'b0;
+  logic [LANES-1:0] cfg_clear_error = '0;
+  bit clear_counters_request = 1'b0;
+  logic [LANES-1:0] clear_error_request = '0;
+
+  logic [15:0] counter_read[LANES][8];
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(1.3);
+    forever #(ring_period_ns / 2.0) clk_ring = ~clk_ring;
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // Outputs are judged once the core reset has acted
+  always @(negedge clk_core) if (!rst_core_n) judge <= 1'b1;
+
+  // Design and reference model
+  heron_sdirx dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .phy_data       (phy_data),
+    .phy_valid      (phy_valid),
+    .phy_lock       (phy_lock),
+    .xp_data        (xp_data),
+    .xp_valid       (xp_valid),
+    .xp_sol         (xp_sol),
+    .xp_tag         (xp_tag),
+    .xp_hold        (xp_hold),
+    .ring_rx_data   (ring_rx_data),
+    .ring_rx_strobe (ring_rx_strobe),
+    .ring_tx_data   (ring_tx_data),
+    .ring_tx_strobe (ring_tx_strobe),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (17'h00000),
+    .scan_out       (scan_out)
+  );
+
+  heron_model model (
+    .clk_core             (clk_core),
+    .rst_core_n           (rst_core_n),
+    .phy_data             (phy_data),
+    .phy_valid            (phy_valid),
+    .phy_lock             (phy_lock),
+    .xp_hold              (xp_hold),
+    .cfg_lane_enable      (cfg_lane_enable),
+    .cfg_group_mode       (cfg_group_mode),
+    .cfg_lane_position    (cfg_lane_position),
+    .cfg_threshold        (cfg_threshold),
+    .cfg_subst_limit      (cfg_subst_limit),
+    .cfg_lost_lane_enable (cfg_lost_lane_enable),
+    .cfg_clear_counters   (cfg_clear_counters),
+    .cfg_clear_error      (cfg_clear_error),
+    .xp_data              (model_xp_data),
+    .xp_valid             (model_xp_valid),
+    .xp_sol               (model_xp_sol),
+    .xp_tag               (model_xp_tag),
+    .counters             (model_counters),
+    .error_sticky         (model_error),
+    .pid_status           (model_pid_status),
+    .lock_status          (model_lock_status),
+    .lane_in_line         (lane_in_line),
+    .lane_released        (lane_released)
+  );
+
+  // Sources, ring master and output checker
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_source
+    tb_sdi_lane #(.LANE(lane)) source (
+      .clk       (clk_core),
+      .cycle     (cycle),
+      .phy_data  (phy_data[40*lane +: 40]),
+      .phy_valid (phy_valid[lane]),
+      .phy_lock  (phy_lock[lane])
+    );
+  end
+
+  tb_ring_master ring (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_rx_data   (ring_rx_data),
+    .ring_rx_strobe (ring_rx_strobe),
+    .ring_tx_data   (ring_tx_data),
+    .ring_tx_strobe (ring_tx_strobe)
+  );
+
+  tb_xp_checker east (
+    .clk      (clk_core),
+    .cycle    (cycle),
+    .judge    (judge),
+    .xp_data  (xp_data),
+    .xp_valid (xp_valid),
+    .xp_sol   (xp_sol),
+    .xp_tag   (xp_tag),
+    .xp_hold  (xp_hold)
+  );
+
+  // Design against model, every output bit in every cycle
+  always @(negedge clk_core) begin
+    if (judge) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (xp_valid[lane] !== model_xp_valid[lane] || xp_sol[lane] !== model_xp_sol[lane]
+            || xp_tag[5*lane +: 5] !== model_xp_tag[5*lane +: 5] || xp_data[40*lane +: 40] !== model_xp_data[40*lane +: 40])
+          fail($sformatf("cycle %0d lane %0d: expected valid %0d sol %0d tag %h data %h, seen valid %0d sol %0d tag %h data %h",
+                         cycle, lane, model_xp_valid[lane], model_xp_sol[lane], model_xp_tag[5*lane +: 5],
+                         model_xp_data[40*lane +: 40], xp_valid[lane], xp_sol[lane], xp_tag[5*lane +: 5],
+                         xp_data[40*lane +: 40]));
+      end
+    end
+  end
+
+  // Clear pulses last one core cycle
+  always @(negedge clk_core) begin
+    cfg_clear_counters = clear_counters_request;
+    cfg_clear_error = clear_error_request;
+    clear_counters_request = 1'b0;
+    clear_error_request = '0;
+  end
+
+  function automatic void config_reset_values();
+    cfg_lane_enable = '1;
+    cfg_group_mode = '0;
+    cfg_lane_position = '0;
+    cfg_threshold = 8'hC0;
+    cfg_subst_limit = 4'd8;
+    cfg_lost_lane_enable = '0;
+    east.set_config(cfg_group_mode, cfg_lane_position);
+  endfunction
+
+  function automatic logic [15:0] register_value(logic [7:0] address);
+    case (address)
+      REG_ID:               return ID_VALUE;
+      REG_LANE_ENABLE:      return 16'(cfg_lane_enable);
+      REG_GROUP_MODE:       return 16'(cfg_group_mode);
+      REG_LANE_POSITION:    return cfg_lane_position[15:0];
+      REG_THRESHOLD:        return 16'(cfg_threshold);
+      REG_SUBST_LIMIT:      return 16'(cfg_subst_limit);
+      REG_LOST_LANE_ENABLE: return 16'(cfg_lost_lane_enable);
+      default:              return 16'h0000;
+    endcase
+  endfunction
+
+  // A write whose answer came back has landed in the core
+  function automatic void apply_write(logic [7:0] address, logic [15:0] data);
+    case (address)
+      REG_CONTROL:          if (data[1]) clear_counters_request = 1'b1;
+      REG_ERROR:            clear_error_request = data[LANES-1:0];
+      REG_LANE_ENABLE:      cfg_lane_enable = data[LANES-1:0];
+      REG_GROUP_MODE:       cfg_group_mode = data[2*QUADS-1:0];
+      REG_LANE_POSITION:    cfg_lane_position[15:0] = data;
+      REG_THRESHOLD:        cfg_threshold = data[7:0];
+      REG_SUBST_LIMIT:      cfg_subst_limit = data[3:0];
+      REG_LOST_LANE_ENABLE: cfg_lost_lane_enable = data[LOST_BITS-1:0];
+      default:              ;
+    endcase
+    east.set_config(cfg_group_mode, cfg_lane_position);
+  endfunction
+
+  // One frame out and its answer back
+  task automatic ring_access(logic [7:0] hop, logic [7:0] command, logic [7:0] address, logic [15:0] data,
+                             output logic [39:0] answer, output bit got);
+    int delay;
+    ring.send_frame({hop, command, address, data});
+    ring.wait_answer(60, answer, delay, got);
+    if (!got) fail($sformatf("ring frame %h: no answer", {hop, command, address, data}));
+    else if (delay > 14) fail($sformatf("ring frame %h: answer %0d ring cycles after the last byte",
+                                        {hop, command, address, data}, delay));
+  endtask
+
+  // Register access through the ring; refused tells that the core refused it
+  task automatic register_access(bit write, logic [7:0] address, logic [15:0] data, bit refusal_expected,
+                                 output logic [15:0] value, input logic [7:0] extra_bits = 8'h00);
+    logic [39:0] answer;
+    logic [7:0] command;
+    bit got;
+    bit refused;
+    command = {write, 7'h00} | extra_bits;
+    ring_access(8'h00, command, address, data, answer, got);
+    value = answer[15:0];
+    if (!got) return;
+    refused = answer[25];
+    if (answer[39:32] != 8'hFF || answer[31:26] != command[7:2] || answer[23:16] != address)
+      fail($sformatf("ring access %h: answer %h", {8'h00, command, address, data}, answer));
+    if (refused != refusal_expected)
+      fail($sformatf("ring access %h: refused %0d, expected %0d (answer %h)", {8'h00, command, address, data},
+                     refused, refusal_expected, answer));
+    if (refused) begin
+      if (answer[15:0] != 16'h0000) fail($sformatf("refused answer %h carries data", answer));
+      return;
+    end
+    if (!answer[24]) fail($sformatf("ring access %h: answer %h without the done bit", {8'h00, command, address, data}, answer));
+    if (write) begin
+      if (answer[15:0] != data) fail($sformatf("ring write %h: answer %h", {8'h00, command, address, data}, answer));
+      apply_write(address, data);
+    end
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [15:0] data);
+    logic [15:0] value;
+    register_access(1'b1, address, data, 1'b0, value);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [15:0] value);
+    register_access(1'b0, address, 16'h0000, 1'b0, value);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [15:0] expected);
+    logic [15:0] value;
+    read_register(address, value);
+    if (value != expected)
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  // Every configuration register reads what the design should hold
+  task automatic expect_configuration();
+    expect_register(REG_LANE_ENABLE, register_value(REG_LANE_ENABLE));
+    expect_register(REG_GROUP_MODE, register_value(REG_GROUP_MODE));
+    expect_register(REG_LANE_POSITION, register_value(REG_LANE_POSITION));
+    expect_register(REG_LANE_POSITION_HI, 16'h0000);
+    expect_register(REG_THRESHOLD, register_value(REG_THRESHOLD));
+    expect_register(REG_SUBST_LIMIT, register_value(REG_SUBST_LIMIT));
+    expect_register(REG_LOST_LANE_ENABLE, register_value(REG_LOST_LANE_ENABLE));
+  endtask
+
+  // Counters and status through the ring against the model, once traffic is quiet
+  task automatic compare_status(bit snapshot = 1'b1);
+    logic [15:0] value;
+    logic [15:0] expected;
+    if (snapshot) write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int counter = 0; counter < 8; counter++) begin
+        read_register(REG_COUNTERS + 8'(8 * lane + counter), value);
+        expected = model_counters[16*(8*lane + counter) +: 16];
+        counter_read[lane][counter] = value;
+        if (east.verbose && value != 0) $display("lane %0d counter %0d = %0d", lane, counter, value);
+        if (value != expected)
+          fail($sformatf("lane %0d counter %0d reads %0d, model %0d", lane, counter, value, expected));
+      end
+    expect_register(REG_ERROR, 16'(model_error));
+    expect_register(REG_PID_STATUS, 16'(model_pid_status));
+    expect_register(REG_LOCK_STATUS, 16'(model_lock_status));
+  endtask
+
+  task automatic expect_counter_at_least(int lane, int counter, int minimum);
+    if (counter_read[lane][counter] < minimum)
+      fail($sformatf("lane %0d counter %0d is %0d, expected at least %0d", lane, counter,
+                     counter_read[lane][counter], minimum));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_line(int lane, int seq);
+    while (seq_at_pins(lane) < seq) @(posedge clk_core);
+  endtask
+
+  // Group modes and positions, with each lane's payload ID link number set to its position
+  task automatic configure(logic [2*QUADS-1:0] mode, logic [15:0] position);
+    write_register(REG_GROUP_MODE, 16'(mode));
+    write_register(REG_LANE_POSITION, position);
+    for (int lane = 0; lane < LANES; lane++)
+      source_pid_link[lane] = mode[2*(lane/4) +: 2] == 2'd0 ? 2'd0 : position[2*lane +: 2];
+  endtask
+
+  // Sources start together, each after its own delay
+  task automatic start_traffic(int lanes = LANES);
+    int skew[8] = '{0, 9, 4, 17, 2, 13, 25, 6};
+    int offset[8] = '{3, 17, 29, 0, 11, 38, 22, 7};
+    for (int lane = 0; lane < lanes; lane++) begin
+      source_offset_bits[lane] = offset[lane];
+      source_start_cycle[lane] += cycle + 20 + skew[lane];
+      source_running[lane] = 1'b1;
+    end
+  endtask
+
+  // Sources end after the next line's EAV; then the outputs must fall quiet
+  task automatic stop_traffic();
+    bit busy;
+    int quiet;
+    int last;
+    last = 0;
+    for (int lane = 0; lane < LANES; lane++) if (source_next_seq[lane] > last) last = source_next_seq[lane];
+    for (int lane = 0; lane < LANES; lane++) if (source_running[lane]) source_stop_seq[lane] = last + 1;
+    do begin
+      @(posedge clk_core);
+      busy = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (source_running[lane] && (!source_stopped[lane] || source_queued[lane] != 0)) busy = 1'b1;
+    end while (busy);
+    quiet = 0;
+    for (int count = 0; count < 4000 && quiet < 200; count++) begin
+      @(posedge clk_core);
+      quiet = (xp_valid == '0 && model_xp_valid == '0) ? quiet + 1 : 0;
+    end
+    if (quiet < 200) fail("outputs did not fall quiet after traffic stopped");
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b0;
+    config_reset_values();
+    east.cut_all();
+    wait_cycles(low_cycles);
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Lines in flight around a disturbance of some lanes
+  task automatic loosen_lanes(int first_lane, int last_lane, int lines_before, int lines_after);
+    for (int lane = first_lane; lane <= last_lane; lane++)
+      loosen(lane, seq_at_pins(lane) - lines_before, seq_at_pins(lane) + lines_after);
+  endtask
+
+  task automatic settle_lanes(int first_lane, int last_lane, int lines_after);
+    for (int lane = first_lane; lane <= last_lane; lane++)
+      if (seq_at_pins(lane) + lines_after > settled_seq[lane]) settled_seq[lane] = seq_at_pins(lane) + lines_after;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real fill;
+    real lowest;
+    int window;
+    configure(4'b10_01, 16'h4E14);
+    start_traffic();
+    wait_line(6, 6);
+    east.measure_from = cycle;
+    wait_cycles(16000);
+    east.measure_to = cycle;
+    window = east.measure_to - east.measure_from;
+    stop_traffic();
+    compare_status();
+    lowest = 100.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill = 100.0 * east.valid_count[lane] / window;
+      if (fill < lowest) lowest = fill;
+    end
+    if (east.lines_substituted != 0) fail($sformatf("%0d substituted lines", east.lines_substituted));
+    if (east.latency_words == 0) fail("no word was timed");
+    $display("FIGURE lane_fill_pct %.1f", lowest);
+    $display("FIGURE latency_cycles %0d", east.latency_max_window);
+    $display("FIGURE cycles %0d", window);
+  endtask
+
+  task automatic run_quads();
+    configure(4'b11_10, 16'h1BB1);
+    start_traffic();
+    wait_line(6, 24);
+    stop_traffic();
+    compare_status();
+    if (east.kind_lines[2] < 15 || east.kind_lines[3] < 15)
+      fail($sformatf("quad lines: %0d 2SI, %0d square division", east.kind_lines[2], east.kind_lines[3]));
+  endtask
+
+  task automatic run_lagging();
+    write_register(REG_THRESHOLD, 16'h0040);
+    write_register(REG_SUBST_LIMIT, 16'h0003);
+    configure(4'b01_01, 16'h4444);
+    source_start_cycle[1] = 300;
+    source_loose[0] = 1'b1;
+    source_loose[1] = 1'b1;
+    start_traffic();
+    wait_line(0, 16);
+    stop_traffic();
+    compare_status();
+    expect_counter_at_least(1, SUBST_LINE, 3);
+    expect_counter_at_least(1, LATE_LINE, 1);
+    if (!model_error[1]) fail("ERROR of the lagging lane is clear");
+    write_register(REG_ERROR, 16'h0002);
+    wait_cycles(4);
+    expect_register(REG_ERROR, 16'(model_error));
+    if (model_error[1]) fail("ERROR of the lagging lane did not clear");
+  endtask
+
+  task automatic run_lock_loss();
+    int relock_seq;
+    configure(4'b00_01, 16'h0044);
+    start_traffic();
+    wait_line(1, 8);
+    while (beat_at_pins(1) < 50) @(posedge clk_core);
+    loosen_lanes(0, 1, 1, 1);
+    source_lock[1] = 1'b0;
+    wait_cycles(500);
+    source_lock[1] = 1'b1;
+    relock_seq = seq_at_pins(1);
+    loosen_lanes(0, 1, 3, 4);
+    settle_lanes(0, 1, 8);
+    wait_line(1, relock_seq + 14);
+    stop_traffic();
+    compare_status();
+    if (east.last_seq[1] < relock_seq + 6 || east.last_seq[0] < relock_seq + 6)
+      fail($sformatf("dual group did not restart after relock (lines %0d and %0d)", east.last_seq[0],
+                     east.last_seq[1]));
+  endtask
+
+  task automatic run_short_long();
+    configure(4'b00_01, 16'h0044);
+    start_traffic();
+    while (source_next_seq[1] < 11) @(posedge clk_core);
+    source_drop_bits[1] = 50;
+    while (source_next_seq[1] < 18) @(posedge clk_core);
+    source_add_bits[1] = 90;
+    wait_line(1, 26);
+    stop_traffic();
+    compare_status();
+    expect_counter_at_least(1, SHORT_LINE, 1);
+    expect_counter_at_least(1, LONG_LINE, 1);
+    if (east.last_seq[1] < 24) fail("dual group stopped after the short and long lines");
+  endtask
+
+  // A wire error on an LN word mid-frame, and a wrong LN with a good CRC on the last line of a frame
+  task automatic run_line_numbers();
+    configure(4'b10_01, 16'h4E14);
+    for (int lane = 4; lane < 8; lane++) source_gaps[lane] = '{3};
+    start_traffic();
+    while (source_next_seq[0] < 11) @(posedge clk_core);
+    source_ln_hit[0] = 1'b1;
+    while (source_next_seq[5] < 15) @(posedge clk_core);
+    source_bad_ln[5] = 1'b1;
+    wait_line(5, 26);
+    stop_traffic();
+    compare_status();
+    expect_counter_at_least(0, LN_MISMATCH, 3);
+    expect_counter_at_least(0, CRC_ERROR, 1);
+    expect_counter_at_least(5, LN_MISMATCH, 3);
+    if (east.latency_words == 0) fail("no word was timed");
+    $display("largest latency %0d cycles", east.latency_max);
+  endtask
+
+  task automatic run_errors();
+    configure(4'b00_01, 16'h0044);
+    start_traffic();
+    while (source_next_seq[2] < 11 || source_next_seq[1] < 11) @(posedge clk_core);
+    source_bad_crc[2] = 1'b1;
+    source_wrong_link[1] = 1'b1;
+    while (source_next_seq[3] < 13) @(posedge clk_core);
+    source_shift_bits[3] = 13;
+    wait_line(3, 20);
+    stop_traffic();
+    compare_status();
+    expect_counter_at_least(2, CRC_ERROR, 1);
+    expect_counter_at_least(1, PID_MISMATCH, 1);
+    if (!model_pid_status[1]) fail("PID_STATUS of the wrong link number is clear");
+  endtask
+
+  task automatic run_hold();
+    configure(4'b10_01, 16'h4E14);
+    start_traffic();
+    wait_line(0, 6);
+    while (beat_at_pins(0) < 40) @(posedge clk_core);
+    settle_lanes(0, LANES - 1, 3);
+    @(negedge clk_core) xp_hold = 1'b1;
+    wait_cycles(6);
+    @(negedge clk_core) xp_hold = 1'b0;
+    wait_line(0, 11);
+    loosen_lanes(0, LANES - 1, 2, 2);
+    @(negedge clk_core) xp_hold = 1'b1;
+    wait_cycles(1200);
+    @(negedge clk_core) xp_hold = 1'b0;
+    loosen_lanes(0, LANES - 1, 8, 4);
+    wait_line(0, seq_at_pins(0) + 8);
+    stop_traffic();
+    compare_status();
+    if (counter_read[0][DROPPED_LINE] + counter_read[4][DROPPED_LINE] < 3)
+      fail("long hold dropped no lines");
+  endtask
+
+  task automatic run_regroup();
+    int released_seq;
+    for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 200;
+    configure(4'b01_00, 16'h4400);
+    start_traffic();
+    wait_line(4, 4);
+    forever begin
+      @(posedge clk_core);
+      if (lane_released[4] || lane_released[6]) begin
+        wait_cycles(2);
+        if (lane_in_line[4] && lane_in_line[6] && (seq_at_pins(4) % 8) inside {3, 4}) break;
+      end
+    end
+    released_seq = seq_at_pins(4);
+    write_register(REG_GROUP_MODE, 16'h0008);
+    write_register(REG_LANE_POSITION, 16'hE400);
+    for (int lane = 4; lane < 8; lane++) source_pid_link[lane] = 2'(lane - 4);
+    if (!lane_in_line[4] || !lane_in_line[6]) fail("regrouping write did not land mid-line");
+    wait_line(4, released_seq + 8);
+    stop_traffic();
+    compare_status();
+    if (east.kind_lines[2] < 4) fail($sformatf("%0d lines left as a 2SI quad", east.kind_lines[2]));
+  endtask
+
+  task automatic run_core_reset();
+    logic [15:0] value;
+    write_register(REG_THRESHOLD, 16'h0090);
+    configure(4'b10_01, 16'h4E14);
+    start_traffic();
+    wait_line(0, 8);
+    while (beat_at_pins(0) < 40) @(posedge clk_core);
+    loosen_lanes(0, LANES - 1, 2, 1);
+    fork
+      core_reset(600);
+      begin
+        wait_cycles(20);
+        register_access(1'b0, REG_THRESHOLD, 16'h0000, 1'b1, value);
+        expect_register(REG_ID, ID_VALUE);
+        expect_register(REG_RING_STATUS, 16'h0001);
+        register_access(1'b1, REG_LANE_POSITION, 16'h00FF, 1'b1, value);
+      end
+    join
+    @(posedge clk_core);
+    @(posedge clk_core);
+    expect_register(REG_GROUP_MODE, 16'h0000);
+    loosen_lanes(0, LANES - 1, 2, 6);
+    expect_configuration();
+    expect_register(REG_RING_STATUS, 16'h0000);
+    wait_line(0, seq_at_pins(0) + 8);
+    stop_traffic();
+    compare_status();
+  endtask
+
+  task automatic run_ring_reset();
+    write_register(REG_THRESHOLD, 16'h00A0);
+    configure(4'b10_01, 16'h4E14);
+    start_traffic();
+    wait_line(0, 8);
+    @(negedge clk_ring);
+    #(ring_period_ns / 4.0);
+    rst_ring_n = 1'b0;
+    repeat (10) @(posedge clk_ring);
+    @(negedge clk_ring);
+    #(ring_period_ns / 4.0);
+    rst_ring_n = 1'b1;
+    repeat (2) @(posedge clk_ring);
+    expect_register(REG_GROUP_MODE, 16'h0009);
+    expect_configuration();
+    wait_line(0, seq_at_pins(0) + 6);
+    stop_traffic();
+    compare_status();
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] value;
+    logic [39:0] answer;
+    bit got;
+    int delay;
+
+    // Ring registers and reset values
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_RING_STATUS, 16'h0000);
+    expect_register(REG_CONTROL, 16'h0000);
+    expect_register(REG_ERROR, 16'h0000);
+    expect_configuration();
+    expect_register(REG_LOCK_STATUS, 16'h0000);
+    expect_register(REG_PID_STATUS, 16'h0000);
+
+    // Every configuration bit written and read back, unlisted bits ignored
+    write_register(REG_LANE_ENABLE, 16'hFF5A);
+    expect_register(REG_LANE_ENABLE, 16'h005A);
+    write_register(REG_LANE_ENABLE, 16'h00A5);
+    expect_register(REG_LANE_ENABLE, 16'h00A5);
+    write_register(REG_GROUP_MODE, 16'hFFF6);
+    expect_register(REG_GROUP_MODE, 16'h0006);
+    write_register(REG_GROUP_MODE, 16'h0009);
+    expect_register(REG_GROUP_MODE, 16'h0009);
+    write_register(REG_LANE_POSITION, 16'h5AC3);
+    expect_register(REG_LANE_POSITION, 16'h5AC3);
+    write_register(REG_LANE_POSITION, 16'hA53C);
+    expect_register(REG_LANE_POSITION, 16'hA53C);
+    write_register(REG_LANE_POSITION_HI, 16'hFFFF);
+    expect_register(REG_LANE_POSITION_HI, 16'h0000);
+    write_register(REG_THRESHOLD, 16'hFF5A);
+    expect_register(REG_THRESHOLD, 16'h005A);
+    write_register(REG_THRESHOLD, 16'h00A5);
+    expect_register(REG_THRESHOLD, 16'h00A5);
+    write_register(REG_SUBST_LIMIT, 16'hFFF5);
+    expect_register(REG_SUBST_LIMIT, 16'h0005);
+    write_register(REG_SUBST_LIMIT, 16'h000A);
+    expect_register(REG_SUBST_LIMIT, 16'h000A);
+    write_register(REG_LOST_LANE_ENABLE, 16'hFFEA);
+    expect_register(REG_LOST_LANE_ENABLE, 16'(16'hFFEA & ((1 << LOST_BITS) - 1)));
+    write_register(REG_LOST_LANE_ENABLE, 16'h0015);
+    expect_register(REG_LOST_LANE_ENABLE, 16'h0015);
+    write_register(REG_LOCK_STATUS, 16'hFFFF);
+    write_register(REG_PID_STATUS, 16'hFFFF);
+    write_register(REG_ERROR, 16'hFFFF);
+    expect_register(REG_LOCK_STATUS, 16'h0000);
+    expect_register(REG_PID_STATUS, 16'h0000);
+    expect_register(REG_ERROR, 16'h0000);
+    expect_register(REG_CONTROL, 16'h0000);
+
+    // Command bits other than write, done and refused come back as sent
+    register_access(1'b1, REG_THRESHOLD, 16'h00C3, 1'b0, value, 8'h54);
+    register_access(1'b0, REG_THRESHOLD, 16'h0000, 1'b0, value, 8'h28);
+    if (value != 16'h00C3) fail($sformatf("THRESHOLD reads %h after a write with extra command bits", value));
+
+    // A frame for a node further on is forwarded in the next cycle
+    ring.send_frame(40'h05_A5_0B_12_34);
+    ring.wait_answer(40, answer, delay, got);
+    if (!got || answer != 40'h04_A5_0B_12_34 || delay != 1)
+      fail($sformatf("forwarded frame %h after %0d cycles", answer, delay));
+
+    // A frame that arrives while the node is sending is lost
+    ring.send_frame(40'h01_80_08_00_11);
+    ring.send_frame(40'h00_80_08_00_22);
+    ring.wait_answer(40, answer, delay, got);
+    if (!got || answer != 40'h00_80_08_00_11) fail($sformatf("forwarded frame %h", answer));
+    ring.wait_answer(40, answer, delay, got);
+    if (got) fail($sformatf("frame sent during forwarding was answered: %h", answer));
+    expect_register(REG_THRESHOLD, 16'h00C3);
+
+    // Traffic with one lane disabled and one without lock
+    write_register(REG_THRESHOLD, 16'h00C0);
+    write_register(REG_SUBST_LIMIT, 16'h0008);
+    write_register(REG_LOST_LANE_ENABLE, 16'h0000);
+    write_register(REG_LANE_ENABLE, 16'h007F);
+    configure(4'b00_01, 16'h0044);
+    source_lock[6] = 1'b0;
+    start_traffic();
+    wait_line(0, 10);
+    expect_register(REG_LOCK_STATUS, 16'(model_lock_status));
+    if (model_lock_status != 8'h3F) fail($sformatf("model LOCK_STATUS %h", model_lock_status));
+    wait_line(0, 16);
+    stop_traffic();
+
+    // Snapshot, then snapshot and clear, then counters from zero
+    compare_status();
+    write_register(REG_CONTROL, 16'h0003);
+    wait_cycles(4);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int counter = 0; counter < 8; counter++)
+        expect_register(REG_COUNTERS + 8'(8 * lane + counter), counter_read[lane][counter]);
+    compare_status();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int counter = 0; counter < 8; counter++)
+        if (counter_read[lane][counter] != 0) fail($sformatf("lane %0d counter %0d not cleared", lane, counter));
+  endtask
+
+  // Watchdog
+  initial begin
+    #(1ms);
+    fail("watchdog");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    source_defaults();
+    clear_history();
+    config_reset_values();
+    void'($value$plusargs("test=%s", test_name));
+    run_name = test_name;
+    #(100.0);
+    rst_ring_n = 1'b1;
+    #(47.0);
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk_ring);
+
+    case (test_name)
+      "workload":     run_workload();
+      "quads":        run_quads();
+      "lagging":      run_lagging();
+      "lock_loss":    run_lock_loss();
+      "short_long":   run_short_long();
+      "line_numbers": run_line_numbers();
+      "errors":       run_errors();
+      "hold":         run_hold();
+      "regroup":      run_regroup();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "registers":    run_registers();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    east.cut_all();
+    if (ring.received.size() != 0) fail($sformatf("%0d ring frames came back unasked", ring.received.size()));
+    $display("lines %0d, substituted %0d, beats %0d, timed words %0d, largest latency %0d",
+             east.lines_checked, east.lines_substituted, east.beats_checked, east.latency_words,
+             east.latency_max);
+    if (east.lines_checked < 10) fail($sformatf("only %0d lines checked", east.lines_checked));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
