@@ -1,6 +1,6 @@
 // Heron-SDIRX top: lane front ends, skew buffers, group aligners, crossbar and ring slave
 module heron_sdirx #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                 clk_core,
   input  logic                 clk_ring,

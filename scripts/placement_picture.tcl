@@ -3,4 +3,13 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 800 $::env(PICTURE_PNG)
+
+# Cells and memories, without the supply straps that would hide them
+save_image -width 480 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/TopMetal1 false} \
+  -display_option {Layers/TopMetal2 false} \
+  -display_option {Layers/Metal5 false} \
+  -display_option {Layers/Metal4 false} \
+  $::env(PICTURE_PNG)
