@@ -371,6 +371,60 @@ synchronizers. Each side receives the other's reset through a synchronizer, keep
 the other is in reset, and loads its last-seen toggle from the other side when either reset ends. The
 counters, their snapshots and every configuration register sit in the core domain.
 
+Size
+----
+
+The plan expected about 32,000 cells at eight lanes. The first synthesis of the complete RTL gave
+51,275 logic cells (buffers and ties aside) and 9,737 registers at eight lanes, and 37,827 logic cells
+and 7,334 registers at six, with the same settings (run 001 in ``runs/``). Six lanes come nearest
+the planned size within the range of 6 to 10 that the architects accept, so the block is built with
+``LANES`` 6: one quad (lanes 0 to 3) and one pair (lanes 4 and 5), six SRAMs, and twelve inputs for
+the two instances of a chip. The largest shares per lane are the front end (about 1,700 cells), the
+skew buffer (about 1,800) and the lane's eight counters with their snapshots in the core registers
+(about 1,000).
+
+Floorplan
+---------
+
+The outline comes from the synthesized area at 52% utilization, counted as cell area after scan
+replacement plus SRAM area, over the core area. With six lanes:
+
+=====================================  ===============================================
+Item                                   Value
+=====================================  ===============================================
+standard cells after synthesis         0.672 mm2 (41,043 cells with buffers)
+cells after scan replacement           about 0.785 mm2
+SRAMs                                  6 x 702.83 x 136.97 um = 0.578 mm2
+core at 52%                            1,768.8 x 1,474.2 um (2.61 mm2), 1.2 to 1, long side west to east
+SRAM column                            3 x (2 x 136.97 + 80) + 2 x 10 = 1,081.8 um
+column margin                          392 um of the core height
+=====================================  ===============================================
+
+The SRAMs stand in one column at the middle of the die, lane 0 at the south, as facing pairs: the
+lower lane of a pair is mirrored (MX) and the upper one upright (R0), so their pins face each other
+across an 80 um channel that holds the read capture flops and the address and write-data drivers.
+Pairs stand back to back, 10 um apart, with a keep-out between them. Signals cannot cross a macro on
+Metal2 or Metal4, and Metal5 runs west to east over it, so the lane data crosses the column on Metal5.
+The floorplan script computes the channel from the core height and stops with a message when the
+column does not fit; the fallback is one row of R90 pairs across the middle of the die.
+
+West of the column sit the front ends, payload ID readers and packers of each lane at its SRAM's row,
+and east of it the line start tables, the group aligners, the crossbar and the east output registers.
+The ring slave sits in the south-east. Lane ``i``'s west pins and output lane ``i``'s east pins face
+SRAM row ``i``; ``xp_hold`` is on the east edge at mid-height, and the ring, scan, clocks and resets
+are on the south edge. The placer places cells by connectivity inside these bounds; no region fences
+are used yet.
+
+Power grid
+----------
+
+Metal1 rails follow the rows and join TopMetal1 straps (2.2 um wide, 75.6 um pitch, south to north),
+which are the block's supply pins. Over the SRAMs, Metal5 straps (2 um, 24 um pitch) cross the
+macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join TopMetal1. Metal5 straps in the cell
+area, which the plan asked for, left channels between the memories that the grid generator could
+not repair (PDN-0179), so the cell rails join TopMetal1 through via stacks instead. TopMetal2 is left
+to the chip. The static IR drop limit is 3% per rail at this level.
+
 Clocks and resets
 -----------------
 
@@ -378,6 +432,31 @@ Clocks and resets
 reset is asserted asynchronously and released through a two-stage ``reset_sync`` in its own domain,
 which ``test_mode`` bypasses. Clock gates (``clock_gate``) stop lane registers between valid beats and
 the registers of idle groups; their test enable is ``scan_en``.
+
+The clock tree builds ``clk_core`` to the register leaves with at most 8 sinks a leaf (the kit's fanout
+limit binds clocks too). The twelve SRAM clock pins are clocked about 0.6 ns ahead of the register
+leaves: the SRAM's inputs have a large internal clock delay (setup about -0.7 ns, hold 0.85 to 1.05 ns
+at the slow corner), and its read access of 5.3 to 5.5 ns leaves the read capture flops the shortest
+margin in the block (0.38 ns at placement with ideal clocks). Targets, measured by the project's
+own script: skew within 150 ps at the slow corner and insertion delay within 1.5 ns. Each
+``group_aligner`` keeps at least 6 spare sinks on ungated leaves beside its release state for the
+revision B flops. ``clk_ring`` has its own small tree.
+
+The two clocks are asynchronous. Every crossing is a two-flop ``sync_bit`` or held data qualified by
+one, and the constraints bound each crossing to one core period with ``set_max_delay`` and drop its
+hold check.
+
+Scan
+----
+
+All flops are scan flops, swapped in after the floorplan and stitched by location after the first
+global placement: 16 chains in ``clk_core`` of 452 or 453 flops and one of 117 in ``clk_ring``, none
+mixing domains and none ending on a synchronizer's first stage. ``scan_en`` has its own buffer tree and
+is also the clock gates' test enable. ``test_mode`` bypasses the reset synchronizers. Mode ``shift``
+holds both at 1 by case analysis and runs both clocks at 25 MHz; mode ``func`` holds both at 0.
+
+Revision B
+----------
 
 In revision B the enable bits of ``LOST_LANE_ENABLE`` make step 5 of an idle group treat an unlocked
 member as substituted, and step 4 compare only the locked members, so the other lanes keep running with
