@@ -3,6 +3,8 @@
 # checksum file that is rewritten only when the sums differ.
 
 include tools/tools.mk
+include model/model.mk
+.DEFAULT_GOAL := all
 
 BUILD := build/flow
 DESIGN_JSON ?= design.json
