@@ -1,7 +1,7 @@
 Heron-SDIRX interface
 =====================
 
-Heron-SDIRX takes ``LANES`` 3G-SDI lanes (8 in this build) from the PHYs on the west edge and sends
+Heron-SDIRX takes ``LANES`` 3G-SDI lanes (6 in this build) from the PHYs on the west edge and sends
 the aligned, grouped words to the crosspoint on the east edge. The register ring on the south edge
 configures it and reads its counters. This page gives what can be seen at the ports and registers,
 fully enough to verify the block from. The internal operation is in the plan (``doc/plan.rst``), and
@@ -186,6 +186,11 @@ Address   Name                 Domain  Access   Content
 
 ``THRESHOLD`` must stay below a line's length in words (1.25 words a beat, 1,375 for a 1080p line),
 or a lane can lag by more than a line and its lines can then leave out of order.
+
+In this build (``LANES`` 6) ``ID`` reads 0x0601, ``LANE_ENABLE``, ``ERROR``, ``LOCK_STATUS`` and
+``PID_STATUS`` hold bits 5:0, ``GROUP_MODE`` bits 2:0 (quad 0 in bits 1:0, the pair in bit 2),
+``LANE_POSITION`` bits 11:0, and ``LOST_LANE_ENABLE`` bits 3:0 (pairs 0 to 2 in bits 2:0, the quad
+in bit 3). ``LANE_POSITION_HI`` reads 0. The other bits read 0.
 
 ``GROUP_MODE`` values for quad ``q`` (lanes 4q to 4q+3): 0 four single links, 1 two dual links (lanes
 4q and 4q+1, and 4q+2 and 4q+3), 2 one 2SI quad link, 3 one square-division quad link. With ``LANES``

@@ -15,7 +15,7 @@ Block structure
 ---------------
 
 There is one hardened level, the top module ``heron_sdirx``, synthesized and laid out flat, so its
-timing is flat too. ``LANES`` is a parameter (even, 6 to 10, 8 in this build).
+timing is flat too. ``LANES`` is a parameter (even, 6 to 10, 6 in this build; see "Size").
 
 ==================== ============= =========================================================================
 Module               Instances     Function
@@ -138,8 +138,10 @@ bits), a frame length ``F`` (0 while unknown), and a flag ``loaded``. ``succ(x)`
     line was also a good line that disagreed, with ``ln = succ(previous ln)``, then ``fw = ln``
     (reload). Otherwise a good disagreeing line is remembered for the next, and any other line forgets.
   - If ``good`` and ``ln = 1``, and the previous line was good and agreed with the flywheel, ``F`` takes
-    the previous line's ``ln``. All of this step uses the ``F`` from before it. A single wrong LN word
-    on a frame's last line therefore cannot set a wrong frame length.
+    the previous line's ``ln``. All of this step uses the ``F`` from before it. A line *agreed* when
+    the flywheel was loaded at its CRC beat and its ``ln`` equalled ``fw`` there, before that beat's
+    step; a line that loads the flywheel, or comes while it is not loaded, does not agree. A single
+    wrong LN word on a frame's last line therefore cannot set a wrong frame length.
 
 The *previous line* is the line of the lane's previous CRC beat, checked or not. A line that reloads
 the flywheel is not remembered, and nothing is remembered while the flywheel is not loaded.
@@ -201,7 +203,8 @@ In each cycle with a word in the write register:
 
 * If the buffer is full, the word is not written. In writing mode the lane enters drop mode and counts
   ``DROPPED_LINE``, and the line is closed (below). In drop mode a pending TRS is abandoned (``wp = pa``),
-  and so is the TRS of a refused *TRS start* word; no EAV can be accepted until the next TRS.
+  and so is the TRS of a refused *TRS start* word, in either mode, so the packer is emptied at the end
+  of that cycle even when no TRS was pending before it; no EAV can be accepted until the next TRS.
 * Otherwise the word is written at ``wp`` and ``wp`` advances. A *TRS start* word makes a pending TRS
   at its address. A *resolve* word ends it:
 
