@@ -55,6 +55,9 @@ two rules on a locked lane, and the latency bound below depends on them:
 * Valid beats are 1 to 3 cycles apart (at most two idle cycles between two valid beats).
 * No three valid beats come in consecutive cycles.
 
+The lanes of one group must arrive less than one line apart. A lane that comes more than ``THRESHOLD``
+words after the others is substituted for that line (see the registers).
+
 A 3G-SDI link gives 74.25 million beats a second, that is 54% of the ``clk_core`` cycles, which the
 PHY's own clock crossing delivers with gaps of one or two cycles. While ``phy_lock`` is low the lane's
 beats are ignored. The lane is treated as locked in every cycle after one in which ``phy_lock`` was high

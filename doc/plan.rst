@@ -210,13 +210,12 @@ In each cycle with a word in the write register:
 
   - SAV in writing mode: the words become visible. SAV in drop mode: ``wp = pa``, and the lane stays
     in drop mode.
-  - EAV: the line is *accepted* when the flywheel was loaded, the marker is not the one the lane awaits
-    for discarding (see "Late lines"), the table has at least two free entries at the start of the
-    cycle, and no pending TRS was abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the
+  - EAV: the line is *accepted* when the flywheel was loaded, the line is not late (see "Late lines"),
+    the table has at least two free entries at the start of the cycle, and no pending TRS was
+    abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the
     line start table, makes the words visible, and puts the lane in writing mode. A line that is not
-    accepted counts ``LATE_LINE`` if its marker was the awaited one, else ``DROPPED_LINE``; then
-    ``wp = pa``, and in writing mode the line is closed and the lane enters drop mode. Every resolved
-    EAV ends the lane's wait for a discard marker, whatever its marker.
+    accepted counts ``LATE_LINE`` if it is late, else ``DROPPED_LINE``; then ``wp = pa``, and in
+    writing mode the line is closed and the lane enters drop mode.
 
 *Closing* a line adds an entry ``BREAK(a)`` at the address ``a`` where the next word would have gone
 (``pa`` when a TRS is pending, after setting ``wp = pa``; else ``wp``).
@@ -224,7 +223,8 @@ In each cycle with a word in the write register:
 At the end of a cycle in which the write side entered drop mode, or stayed in drop mode after resolving
 or abandoning a TRS, the packer is emptied, including words queued in that same cycle, and it then ignores
 beats until the next TRS0 beat. The write register takes no word at the end of such a cycle. An EAV
-whose TRS1 beat comes while the packer ignores beats counts ``DROPPED_LINE`` in that cycle. An EAV
+whose TRS1 beat comes while the packer ignores beats counts ``LATE_LINE`` in that cycle if it is late,
+else ``DROPPED_LINE``. An EAV
 whose TRS1 beat or resolve word is thrown away with the packer's contents in the cycle the packer is
 emptied, or whose resolve word is refused for a full buffer, is not counted; every other EAV that is
 not accepted counts once. In drop mode a TRS0 beat starts packing again, tentatively, and its
@@ -240,6 +240,12 @@ Line start table
 The table is a queue of eight entries in flops: ``EAV(address, marker)`` for each accepted line and
 ``BREAK(address)`` for each closed one, in write order. The read side removes entries from its head.
 An EAV needs two free entries, so a BREAK always finds one.
+
+Each entry has a *stale* flag. When a lane counts ``DROPPED_LINE``, or stops being locked, every entry
+then in its table becomes stale, because a later line of that lane is lost and the older line starts
+can no longer meet their partners in step. An entry added in the same cycle is not stale. The read
+side treats a stale EAV entry as it treats a BREAK when it decides a release (see "Idle groups"); a
+stale entry still ends a line that is being read.
 
 Read side
 ---------
@@ -270,7 +276,8 @@ An idle group does the following in each cycle, in this order of priority:
 
 1. Every member lane whose table is empty discards its words: ``rp = vp``. This goes with any of the
    steps below.
-2. If any member's head entry is a BREAK, those heads are removed, and nothing else happens this cycle.
+2. If any member's head entry is a BREAK or stale, those heads are removed, and nothing else happens
+   this cycle. In the steps below, an *EAV head* is a head entry that is an EAV and not stale.
 3. Otherwise, if a configuration change is waiting for the quad, or ``hold`` is 1, nothing happens.
 4. If every member has an EAV head and all their markers are equal, the line is released normally with
    that marker.
@@ -325,9 +332,12 @@ Late lines
 ~~~~~~~~~~
 
 A member substituted for a line with marker ``M`` awaits ``M`` for discarding, from the release cycle
-on: an EAV that the lane resolves in that same cycle is already judged against ``M``. The next EAV that
-the lane resolves ends the wait. If its marker is ``M`` the line is not accepted and counts
-``LATE_LINE``; otherwise it is handled as usual. A later substitution replaces the awaited marker.
+on. The lane's next EAV ends the wait, at its TRS1 beat in stage 2 (an EAV whose TRS1 beat comes in the
+release cycle itself already counts), whatever becomes of it afterwards. The line is *late* when the
+flywheel was loaded and its marker is ``M``: it is then never accepted and counts ``LATE_LINE``, whether
+its resolve word is written later or the packer ignores it. A later substitution replaces the awaited
+marker. Ending the wait at the TRS1 beat rather than at a written resolve word means that a wait
+cannot outlive its line when the lane's EAVs are lost at a full buffer.
 This follows "Implementing the L1 trigger path", section 4.2, where an event that misses its timeout
 is filled with a substitute entry and its late arrival is counted and thrown away.
 
