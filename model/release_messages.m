@@ -1,25 +1,35 @@
--- Release protocol as messages: each lane's write side posts its events in order, the group
--- aligner takes them at its own pace, and a substitution reaches the write side after a delay.
+-- Release protocol as messages: each lane's write side posts its events in order, and the group
+-- aligner takes them at its own pace.
 
 const
-  DEPTH: 5;
+  DEPTH: 4;
+  ENTRIES: 3;
   MARKERS: 3;
   LINES: 6;
   THRESHOLD: 2;
   ROOM: 2;
+  SKEW: 1;
 
-  -- Fix variant, 0 runs the rules as specified
-  FIX_LATE_ORDER: 0;
+  -- Earlier rule: the wait reaches the write side some time after the release
+  DELAYED_WAIT: 0;
+
+  -- Proposed rule changes, 0 runs the rules as specified
+  FIX_STALE_HEAD: 0;
+  FIX_WAIT_END: 0;
+  FIX_FORCE_ORDER: 0;
 
 type
   lane_t: 0..1;
   line_t: 0..LINES-1;
+  marker_t: 0..MARKERS-1;
   index_t: 0..DEPTH-1;
+  lead_t: 0..2*SKEW;
 
-  message_kind_t: enum { WORD, TRS_PENDING, EAV_ACCEPTED, SAV_RESOLVED, ABANDONED, BREAK, LOCK_LOST, LOCK_BACK };
+  message_kind_t: enum { WORD, TRS_PENDING, EAV_ACCEPTED, SAV_RESOLVED, ABANDONED, BREAK };
   message_t: record
     kind: message_kind_t;
     line: line_t;
+    stale: boolean;
   end;
 
   role_t: enum { OUTSIDE, READ, DONE, SUBSTITUTED };
@@ -31,15 +41,16 @@ type
     pending_eav: boolean;
     loaded: boolean;
     line: line_t;
+    words: 0..2;
     awaiting: boolean;
-    await_line: line_t;
+    await_marker: marker_t;
   end;
 
   reader_t: record
-    locked: boolean;
     open: boolean;
     pending: boolean;
     role: role_t;
+    substituted: boolean;
     substituted_line: line_t;
   end;
 
@@ -52,22 +63,18 @@ var
   writer: array [lane_t] of writer_t;
   reader: array [lane_t] of reader_t;
   queue: array [lane_t] of queue_t;
-  mailbox: array [lane_t] of record valid: boolean; line: line_t; end;
+  mailbox: array [lane_t] of record valid: boolean; marker: marker_t; end;
+  lead: lead_t;
   in_line: boolean;
   line_read: line_t;
   reference: lane_t;
+  released: boolean;
   last_released: line_t;
+  since: 0..LINES;
 
-function marker(l: line_t): 0..MARKERS-1;
+function marker(l: line_t): marker_t;
 begin
   return l % MARKERS;
-end;
-
-function after(earlier: line_t; later: line_t): boolean;
-var ahead: 0..MARKERS-1;
-begin
-  ahead := (marker(later) + MARKERS - marker(earlier)) % MARKERS;
-  return ahead >= 1 & 2 * ahead <= MARKERS;
 end;
 
 -- Queue
@@ -80,6 +87,11 @@ begin
     queue[i].item[queue[i].count].line := l;
   else
     undefine queue[i].item[queue[i].count].line;
+  endif;
+  if kind = EAV_ACCEPTED then
+    queue[i].item[queue[i].count].stale := false;
+  else
+    undefine queue[i].item[queue[i].count].stale;
   endif;
   queue[i].count := queue[i].count + 1;
 end;
@@ -96,6 +108,18 @@ end;
 function head(i: lane_t): message_kind_t;
 begin
   return queue[i].item[0].kind;
+end;
+
+function entries(i: lane_t): 0..DEPTH;
+var n: 0..DEPTH;
+begin
+  n := 0;
+  for k: index_t do
+    if k < queue[i].count & (queue[i].item[k].kind = EAV_ACCEPTED | queue[i].item[k].kind = BREAK) then
+      n := n + 1;
+    endif;
+  end;
+  return n;
 end;
 
 -- Words the read side may read: those queued ahead of any pending TRS
@@ -115,10 +139,26 @@ begin
   return n;
 end;
 
--- Write side: the buffer is full when the queue has no room beyond the closing events
 function full(i: lane_t): boolean;
 begin
   return queue[i].count + ROOM >= DEPTH;
+end;
+
+function eav_head(i: lane_t): boolean;
+begin
+  return queue[i].count > 0 & head(i) = EAV_ACCEPTED;
+end;
+
+-- Proposed: a line lost at the write side, or a lock loss, makes every line start held stale
+procedure lose_line(i: lane_t);
+begin
+  if FIX_STALE_HEAD = 1 then
+    for k: index_t do
+      if k < queue[i].count & queue[i].item[k].kind = EAV_ACCEPTED then
+        queue[i].item[k].stale := true;
+      endif;
+    end;
+  endif;
 end;
 
 procedure close_line(i: lane_t);
@@ -127,35 +167,80 @@ begin
   if writer[i].writing then post(i, BREAK, 0); writer[i].writing := false; endif;
 end;
 
+-- Sources stay within SKEW line starts of each other, and a lane that has started a line more
+-- than the other stays fewer words into it than the other is into its own
+function may_start(i: lane_t; lines: 0..1): boolean;
+begin
+  if i = 1 then return lead + lines <= 2 * SKEW; else return lead >= lines; endif;
+end;
+
+function leads(i: lane_t): boolean;
+begin
+  if i = 1 then return lead > SKEW; else return lead < SKEW; endif;
+end;
+
+function word_allowed(i: lane_t): boolean;
+begin
+  return !writer[1-i].locked | !leads(i) | writer[i].words + 1 < writer[1-i].words;
+end;
+
+function line_allowed(i: lane_t): boolean;
+begin
+  return may_start(i, 1) & (!writer[1-i].locked | leads(1-i) | writer[1-i].words > 0);
+end;
+
+procedure start_lines(i: lane_t; lines: 0..1);
+begin
+  if i = 1 then lead := lead + lines; else lead := lead - lines; endif;
+  writer[i].line := (writer[i].line + lines) % LINES;
+  writer[i].words := 0;
+  if i = 0 then
+    if since + lines > LINES then since := LINES; else since := since + lines; endif;
+  endif;
+end;
+
+-- Line numbers repeat every LINES lines, so the checks look back less than that
+function recent(): boolean;
+begin
+  return since < LINES - 2;
+end;
+
+procedure set_wait(i: lane_t; m: marker_t);
+begin
+  writer[i].awaiting := true;
+  writer[i].await_marker := m;
+end;
+
 ruleset i: lane_t do
 
   rule "lock falls"
-    writer[i].locked & queue[i].count + 2 < DEPTH
+    writer[i].locked
   ==>
   begin
+    lose_line(i);
     close_line(i);
-    post(i, LOCK_LOST, 0);
     writer[i].locked := false;
     writer[i].loaded := false;
     undefine writer[i].pending_eav;
   end;
 
-  ruleset skipped: 0..2 do
+  ruleset passed: 0..1 do
     rule "lock returns"
-      !writer[i].locked & queue[i].count < DEPTH
+      !writer[i].locked & may_start(i, passed) & (passed = 0 | !writer[1-i].locked | writer[1-i].words > 0)
     ==>
     begin
-      post(i, LOCK_BACK, 0);
       writer[i].locked := true;
-      writer[i].line := (writer[i].line + skipped) % LINES;
+      start_lines(i, passed);
     end;
   end;
 
   rule "data word"
-    writer[i].locked & writer[i].writing & !writer[i].pending
+    writer[i].locked & writer[i].writing & !writer[i].pending & word_allowed(i)
   ==>
   begin
+    if writer[i].words < 2 then writer[i].words := writer[i].words + 1; endif;
     if full(i) then
+      lose_line(i);
       close_line(i);
     else
       post(i, WORD, writer[i].line);
@@ -164,44 +249,49 @@ ruleset i: lane_t do
 
   ruleset eav: boolean do
     rule "TRS start"
-      writer[i].locked & !writer[i].pending & (eav | writer[i].writing)
+      writer[i].locked & !writer[i].pending & (eav | writer[i].writing) & (!eav | line_allowed(i))
     ==>
     begin
+      if eav then start_lines(i, 1); endif;
       if full(i) then
+        if writer[i].writing | eav then lose_line(i); endif;
+        if FIX_WAIT_END = 1 & eav then
+          writer[i].awaiting := false;
+          undefine writer[i].await_marker;
+        endif;
         close_line(i);
       else
         post(i, TRS_PENDING, 0);
         writer[i].pending := true;
         writer[i].pending_eav := eav;
-        if eav then writer[i].line := (writer[i].line + 1) % LINES; endif;
       endif;
     end;
   end;
 
+  -- Every resolved EAV ends the wait, and only the awaited marker is refused as late
   rule "TRS resolved"
     writer[i].locked & writer[i].pending
   ==>
   var late: boolean;
-  var table_room: boolean;
   begin
     if !writer[i].pending_eav then
       if writer[i].writing then post(i, SAV_RESOLVED, 0); else post(i, ABANDONED, 0); endif;
       writer[i].pending := false;
     else
-      if FIX_LATE_ORDER = 0 then
-        late := writer[i].loaded & writer[i].awaiting & marker(writer[i].await_line) = marker(writer[i].line);
-      else
-        late := writer[i].loaded & writer[i].awaiting & !after(writer[i].await_line, writer[i].line);
-      endif;
-      table_room := queue[i].count + ROOM < DEPTH;
-      if writer[i].loaded & !late & table_room then
+      late := writer[i].awaiting & writer[i].await_marker = marker(writer[i].line);
+      writer[i].awaiting := false;
+      undefine writer[i].await_marker;
+      if writer[i].loaded & !late & entries(i) + 2 <= ENTRIES then
         post(i, EAV_ACCEPTED, writer[i].line);
         writer[i].pending := false;
         writer[i].writing := true;
       else
-        if late & FIX_LATE_ORDER = 0 then
-          writer[i].awaiting := false;
-          undefine writer[i].await_line;
+        if writer[i].loaded & late then
+          if recent() & (!reader[i].substituted | reader[i].substituted_line != writer[i].line) then
+            error "good line discarded as late";
+          endif;
+        else
+          lose_line(i);
         endif;
         close_line(i);
       endif;
@@ -210,27 +300,24 @@ ruleset i: lane_t do
     undefine writer[i].pending_eav;
   end;
 
-  -- The substitution reaches the write side some time after the release
-  rule "wait for a late line"
-    mailbox[i].valid
+  rule "wait reaches the write side"
+    DELAYED_WAIT = 1 & mailbox[i].valid
   ==>
   begin
-    writer[i].awaiting := true;
-    writer[i].await_line := mailbox[i].line;
+    set_wait(i, mailbox[i].marker);
     mailbox[i].valid := false;
-    undefine mailbox[i].line;
+    undefine mailbox[i].marker;
   end;
 
   -- Read side: events that change only the lane's own view
   rule "read side takes a lane event"
     queue[i].count > 0 & head(i) != WORD & head(i) != EAV_ACCEPTED
-    & !(in_line & reader[i].role = READ & (head(i) = BREAK | head(i) = LOCK_LOST | head(i) = LOCK_BACK))
+    & !(in_line & reader[i].role = READ & head(i) = BREAK)
   ==>
   begin
     switch head(i)
     case TRS_PENDING:
       if reader[i].pending then error "TRS start while a TRS is pending"; endif;
-      if !reader[i].locked then error "TRS start from a lane without lock"; endif;
       reader[i].pending := true;
     case SAV_RESOLVED:
       if !reader[i].pending | !reader[i].open then error "SAV resolved outside a line"; endif;
@@ -241,12 +328,6 @@ ruleset i: lane_t do
     case BREAK:
       if !reader[i].open | reader[i].pending then error "break of no open line"; endif;
       reader[i].open := false;
-    case LOCK_LOST:
-      if !reader[i].locked | reader[i].open | reader[i].pending then error "lock lost with a line open"; endif;
-      reader[i].locked := false;
-    case LOCK_BACK:
-      if reader[i].locked then error "lock returns while locked"; endif;
-      reader[i].locked := true;
     endswitch;
     take(i);
   end;
@@ -260,49 +341,111 @@ ruleset i: lane_t do
     take(i);
   end;
 
+  -- Proposed: an idle group removes a stale line start and skips its words
+  rule "idle group removes a stale line start"
+    FIX_STALE_HEAD = 1 & !in_line & eav_head(i) & queue[i].item[0].stale
+  ==>
+  begin
+    if !reader[i].pending then error "line start without a pending TRS"; endif;
+    reader[i].open := true;
+    reader[i].pending := false;
+    take(i);
+  end;
+
 end;
 
 -- Read side: release, read and line end
 
+function fresh_head(i: lane_t): boolean;
+begin
+  return eav_head(i) & !(FIX_STALE_HEAD = 1 & queue[i].item[0].stale);
+end;
+
 procedure release(l: line_t);
 var first: boolean;
 begin
+  if released & recent() then
+    if l = last_released then error "line released twice"; endif;
+  endif;
   first := true;
   for i: lane_t do
-    if queue[i].count > 0 & head(i) = EAV_ACCEPTED & marker(queue[i].item[0].line) = marker(l) then
+    if fresh_head(i) & marker(queue[i].item[0].line) = marker(l) then
       if queue[i].item[0].line != l then error "lanes released together hold different lines"; endif;
-      if !isundefined(last_released) then
-        if queue[i].item[0].line = last_released then error "line released twice"; endif;
+      if recent() & reader[i].substituted & reader[i].substituted_line = l then
+        error "late line reached the read side";
       endif;
       if !reader[i].pending then error "line start without a pending TRS"; endif;
       reader[i].open := true;
       reader[i].pending := false;
       reader[i].role := READ;
+      reader[i].substituted := false;
       undefine reader[i].substituted_line;
       take(i);
       if first then reference := i; first := false; endif;
     else
       reader[i].role := SUBSTITUTED;
+      reader[i].substituted := true;
       reader[i].substituted_line := l;
-      mailbox[i].valid := true;
-      mailbox[i].line := l;
+      if DELAYED_WAIT = 1 then
+        mailbox[i].valid := true;
+        mailbox[i].marker := marker(l);
+      else
+        set_wait(i, marker(l));
+      endif;
     endif;
   end;
+  released := true;
   last_released := l;
+  since := 0;
   line_read := l;
   in_line := true;
 end;
 
-function late_head(i: lane_t): boolean;
+-- The table head is seen at once in the design, so the read side first takes the events ahead of it
+function caught_up(i: lane_t): boolean;
+var found: boolean;
 begin
-  return FIX_LATE_ORDER = 1 & queue[i].count > 0 & head(i) = EAV_ACCEPTED
-         & !isundefined(reader[i].substituted_line)
-         & !after(reader[i].substituted_line, queue[i].item[0].line);
+  found := false;
+  for k: index_t do
+    if k > 0 & k < queue[i].count & (queue[i].item[k].kind = EAV_ACCEPTED | queue[i].item[k].kind = BREAK) then
+      found := true;
+    endif;
+  end;
+  return !found | head(i) = EAV_ACCEPTED | head(i) = BREAK;
+end;
+
+-- Step 2 comes first: BREAK heads, and stale heads with the proposed rule, are removed before a release
+function settled(i: lane_t): boolean;
+begin
+  return caught_up(i) & !(queue[i].count > 0 & head(i) = BREAK) & (fresh_head(i) | !eav_head(i));
+end;
+
+function over(i: lane_t): boolean;
+begin
+  return fresh_head(i) & (visible_words(i) + 1 >= THRESHOLD | ENTRIES - entries(i) < 2);
+end;
+
+-- Proposed: a forced release takes the earliest marker among the heads, where a marker less than
+-- half a frame behind another is the earlier one
+function earlier(a: marker_t; b: marker_t): boolean;
+var behind: 0..MARKERS-1;
+begin
+  behind := (b + MARKERS - a) % MARKERS;
+  return behind >= 1 & 2 * behind < MARKERS;
+end;
+
+function force_choice(i: lane_t): boolean;
+begin
+  if FIX_FORCE_ORDER = 0 then
+    return over(i) & (i = 0 | !over(0));
+  endif;
+  return fresh_head(i) & (over(0) | over(1))
+         & !(fresh_head(1-i) & earlier(marker(queue[1-i].item[0].line), marker(queue[i].item[0].line)))
+         & (i = 0 | !fresh_head(0) | earlier(marker(queue[1].item[0].line), marker(queue[0].item[0].line)));
 end;
 
 rule "normal release"
-  !in_line & !late_head(0) & !late_head(1) & queue[0].count > 0 & queue[1].count > 0
-  & head(0) = EAV_ACCEPTED & head(1) = EAV_ACCEPTED
+  !in_line & settled(0) & settled(1) & fresh_head(0) & fresh_head(1)
   & marker(queue[0].item[0].line) = marker(queue[1].item[0].line)
 ==>
 begin
@@ -311,36 +454,29 @@ end;
 
 ruleset i: lane_t do
   rule "forced release"
-    !in_line & !late_head(0) & !late_head(1) & reader[0].locked & reader[1].locked
-    & queue[i].count > 0 & head(i) = EAV_ACCEPTED & visible_words(i) + 1 >= THRESHOLD
-    & !(queue[1-i].count > 0 & head(1-i) = EAV_ACCEPTED
-        & marker(queue[1-i].item[0].line) = marker(queue[i].item[0].line))
-    & (i = 0 | !(queue[0].count > 0 & head(0) = EAV_ACCEPTED & visible_words(0) + 1 >= THRESHOLD))
+    !in_line & settled(0) & settled(1) & writer[0].locked & writer[1].locked
+    & force_choice(i)
+    & !(fresh_head(0) & fresh_head(1) & marker(queue[0].item[0].line) = marker(queue[1].item[0].line))
   ==>
   begin
     release(queue[i].item[0].line);
   end;
+end;
 
-  -- A lane substituted for a line must never deliver that line later. With the fix the
-  -- idle group removes such a head and counts it late, and its words are discarded.
-  rule "read side sees a late line start"
-    !in_line & queue[i].count > 0 & head(i) = EAV_ACCEPTED & !isundefined(reader[i].substituted_line)
-    & !after(reader[i].substituted_line, queue[i].item[0].line)
-  ==>
-  begin
-    if FIX_LATE_ORDER = 0 | queue[i].item[0].line != reader[i].substituted_line then
-      error "late line reached the read side";
-    endif;
-    if !reader[i].pending then error "line start without a pending TRS"; endif;
-    reader[i].open := true;
-    reader[i].pending := false;
-    take(i);
-  end;
+-- A member has a word when its queue head is a data word of the line
+function has_word(i: lane_t): boolean;
+begin
+  return queue[i].count > 0 & head(i) = WORD;
+end;
+
+function member_at_end(i: lane_t): boolean;
+begin
+  return queue[i].count > 0 & (head(i) = EAV_ACCEPTED | head(i) = BREAK);
 end;
 
 rule "step"
-  in_line
-  & forall i: lane_t do reader[i].role != READ | (queue[i].count > 0 & head(i) = WORD) end
+  in_line & !member_at_end(reference)
+  & forall i: lane_t do reader[i].role != READ | has_word(i) end
 ==>
 begin
   for i: lane_t do
@@ -353,8 +489,8 @@ end;
 
 ruleset i: lane_t do
   rule "member at its end"
-    in_line & i != reference & reader[i].role = READ & queue[i].count > 0
-    & (head(i) = EAV_ACCEPTED | head(i) = BREAK)
+    in_line & i != reference & reader[i].role = READ & member_at_end(i)
+    & !member_at_end(reference) & has_word(reference)
   ==>
   begin
     reader[i].role := DONE;
@@ -362,7 +498,8 @@ ruleset i: lane_t do
 end;
 
 rule "line end"
-  in_line & queue[reference].count > 0 & (head(reference) = EAV_ACCEPTED | head(reference) = BREAK)
+  in_line & member_at_end(reference)
+  & forall i: lane_t do i = reference | reader[i].role != READ | member_at_end(i) | has_word(i) end
 ==>
 begin
   for i: lane_t do
@@ -382,22 +519,26 @@ begin
     undefine writer[i].pending_eav;
     writer[i].loaded := true;
     writer[i].line := 0;
+    writer[i].words := 0;
     writer[i].awaiting := false;
-    undefine writer[i].await_line;
-    reader[i].locked := true;
+    undefine writer[i].await_marker;
     reader[i].open := false;
     reader[i].pending := false;
     reader[i].role := OUTSIDE;
+    reader[i].substituted := false;
     undefine reader[i].substituted_line;
     queue[i].count := 0;
     undefine queue[i].item;
     mailbox[i].valid := false;
-    undefine mailbox[i].line;
+    undefine mailbox[i].marker;
   end;
+  lead := SKEW;
   in_line := false;
   undefine line_read;
   undefine reference;
+  released := false;
   undefine last_released;
+  since := 0;
 end;
 
 liveness "the group releases again" in_line;

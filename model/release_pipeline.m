@@ -6,42 +6,58 @@ const
   POINTERS: 8;
   ENTRIES: 3;
   MARKERS: 3;
-  LINES: 6;
-  THRESHOLD: 3;
-  LINE_MIN: 2;
+  THRESHOLD: 2;
+  LINE_MIN: 3;
   LINE_MAX: 4;
   NOMINAL_LINE: 3;
-  GAP_MAX: 2;
+  GAP_MAX: 1;
+  -- The sources start their lines at most one line apart, and leads() relies on that
+  SKEW: 1;
+  AGE_MAX: 3;
+  CONFIG_CHANGES: 1;
 
-  -- Fix variants, 0 runs the rules as specified
-  FIX_LINE_END: 0;
-  FIX_LATE_ORDER: 0;
+  -- Proposed rule changes, 0 runs the rules as specified
+  FIX_STALE_HEAD: 0;
+  FIX_WAIT_END: 0;
+  FIX_FORCE_ORDER: 0;
 
 type
   lane_t: 0..1;
   pointer_t: 0..POINTERS-1;
   address_t: 0..WORDS-1;
-  line_t: 0..LINES-1;
+  marker_t: 0..MARKERS-1;
+  age_t: 0..AGE_MAX;
+
+  -- A line is known by its marker and its age, the number of line starts of the leading source
+  -- since its own. Ages stop at AGE_MAX, so lines of that age or older are not told apart.
+  line_t: record
+    marker: marker_t;
+    age: age_t;
+  end;
 
   entry_kind_t: enum { EAV, BREAK };
   entry_t: record
     kind: entry_kind_t;
     address: pointer_t;
     line: line_t;
+    stale: boolean;
   end;
 
   role_t: enum { OUTSIDE, READ, DONE, SUBSTITUTED };
 
-  action_t: enum { NO_WORD, WORD, TRS_EAV, TRS_SAV, LOCK_FALL, LOCK_RISE, LOCK_RISE_SKIP1, LOCK_RISE_SKIP2 };
+  action_t: enum { NO_WORD, WORD, TRS_EAV, LOCK_FALL, LOCK_RISE, LINE_PASSES };
+  group_input_t: enum { NONE, HOLD, CONFIG };
+
+  flags_t: array [lane_t] of boolean;
 
   lane_state_t: record
     -- source and packer
     locked: boolean;
     skip: boolean;
     after_trs: boolean;
-    trs_is_eav: boolean;
     line_words: 0..LINE_MAX;
-    source_line: line_t;
+    source_marker: marker_t;
+    source_age: 0..SKEW;
     loaded: boolean;
     gap: 0..GAP_MAX;
 
@@ -51,15 +67,18 @@ type
     pending: boolean;
     writing: boolean;
     awaiting: boolean;
-    await_line: line_t;
+    await_marker: marker_t;
     count: 0..ENTRIES;
     table: array [0..ENTRIES-1] of entry_t;
-    slot: array [address_t] of line_t;
+    slot: array [address_t] of age_t;
 
     -- read side
     rp: pointer_t;
     role: role_t;
+
+    -- checks only
     read_line: line_t;
+    await_line: line_t;
   end;
 
   lanes_t: array [lane_t] of lane_state_t;
@@ -70,10 +89,11 @@ var
   reference: lane_t;
   hold: boolean;
   config_waiting: boolean;
+  released: boolean;
   last_released: line_t;
   regular: boolean;
 
--- Pointer arithmetic
+-- Pointers
 
 function distance(origin: pointer_t; target: pointer_t): 0..POINTERS-1;
 begin
@@ -83,11 +103,6 @@ end;
 function next(p: pointer_t): pointer_t;
 begin
   return (p + 1) % POINTERS;
-end;
-
-function marker(l: line_t): 0..MARKERS-1;
-begin
-  return l % MARKERS;
 end;
 
 function visible(s: lane_state_t): pointer_t;
@@ -110,33 +125,82 @@ begin
   return s.count > 0 & s.table[0].kind = EAV;
 end;
 
--- A marker is after another when it lies less than half a frame ahead
-function after(earlier: line_t; later: line_t): boolean;
-var ahead: 0..MARKERS-1;
+function free_entries(s: lane_state_t): 0..ENTRIES;
 begin
-  ahead := (marker(later) + MARKERS - marker(earlier)) % MARKERS;
-  return ahead >= 1 & 2 * ahead <= MARKERS;
+  return ENTRIES - s.count;
 end;
 
--- The same on the true line numbers, which the model keeps over two frames
-function line_after(earlier: line_t; later: line_t): boolean;
-var ahead: line_t;
+-- Line identity
+
+function older(a: age_t): age_t;
 begin
-  ahead := (later + LINES - earlier) % LINES;
-  return ahead >= 1 & 2 * ahead <= LINES;
+  if a < AGE_MAX then return a + 1; else return AGE_MAX; endif;
+end;
+
+-- Two lines are told apart unless both are AGE_MAX old
+function same_line(a: line_t; b: line_t): boolean;
+begin
+  return a.marker = b.marker & (a.age = b.age | (a.age = AGE_MAX & b.age = AGE_MAX));
+end;
+
+function known_older(a: line_t; b: line_t): boolean;
+begin
+  return a.age > b.age;
+end;
+
+-- The leading source starts a line: everything held grows one line older
+procedure age_all();
+begin
+  for i: lane_t do
+    for k: 0..ENTRIES-1 do
+      if k < lane[i].count & lane[i].table[k].kind = EAV then
+        lane[i].table[k].line.age := older(lane[i].table[k].line.age);
+      endif;
+    end;
+    for w: address_t do
+      if !isundefined(lane[i].slot[w]) then lane[i].slot[w] := older(lane[i].slot[w]); endif;
+    end;
+    if !isundefined(lane[i].read_line.age) then
+      lane[i].read_line.age := older(lane[i].read_line.age);
+    endif;
+    if !isundefined(lane[i].await_line.age) then
+      lane[i].await_line.age := older(lane[i].await_line.age);
+    endif;
+  end;
+  if released then last_released.age := older(last_released.age); endif;
+end;
+
+-- A lane's source starts its next line, at most SKEW lines apart from the other
+function may_start(i: lane_t): boolean;
+begin
+  return lane[i].source_age > 0 | lane[1-i].source_age < SKEW;
+end;
+
+procedure start_line(i: lane_t);
+begin
+  if lane[i].source_age > 0 then
+    lane[i].source_age := lane[i].source_age - 1;
+  else
+    age_all();
+    lane[1-i].source_age := lane[1-i].source_age + 1;
+  endif;
+  lane[i].source_marker := (lane[i].source_marker + 1) % MARKERS;
 end;
 
 -- Table and slots
 
-procedure push(var s: lane_state_t; kind: entry_kind_t; address: pointer_t; l: line_t);
+procedure push(var s: lane_state_t; kind: entry_kind_t; address: pointer_t; marker: marker_t; age: age_t);
 begin
   assert s.count < ENTRIES "table overflow";
   s.table[s.count].kind := kind;
   s.table[s.count].address := address;
   if kind = EAV then
-    s.table[s.count].line := l;
+    s.table[s.count].line.marker := marker;
+    s.table[s.count].line.age := age;
+    s.table[s.count].stale := false;
   else
     undefine s.table[s.count].line;
+    undefine s.table[s.count].stale;
   endif;
   s.count := s.count + 1;
 end;
@@ -144,8 +208,8 @@ end;
 procedure pop(var s: lane_state_t);
 begin
   assert s.count > 0 "pop of an empty table";
-  for i: 0..ENTRIES-2 do
-    s.table[i] := s.table[i+1];
+  for k: 0..ENTRIES-2 do
+    s.table[k] := s.table[k+1];
   end;
   undefine s.table[ENTRIES-1];
   s.count := s.count - 1;
@@ -169,45 +233,80 @@ begin
   s.rp := target;
 end;
 
-procedure read_word(var s: lane_state_t; expected: line_t);
+procedure read_word(var s: lane_state_t);
 begin
   assert fill(s) >= 1 "word read before it is visible";
   assert !isundefined(s.slot[s.rp % WORDS]) "word read that was never written";
-  assert s.slot[s.rp % WORDS] = expected "word of another line read";
+  assert s.slot[s.rp % WORDS] = s.read_line.age
+         | (s.slot[s.rp % WORDS] = AGE_MAX & s.read_line.age = AGE_MAX) "word of another line read";
   set_rp(s, next(s.rp));
 end;
 
--- Source legality: the PHY rule bounds the gaps, lines hold LINE_MIN to LINE_MAX words
+-- Source: the PHY rule bounds the gaps, lines hold LINE_MIN to LINE_MAX words, and a lane that
+-- has started a line more than the other stays fewer words into it than the other is into its own
 
-function legal(s: lane_state_t; a: action_t): boolean;
+function leads(i: lane_t): boolean;
 begin
+  return lane[i].source_age = 0 & lane[1-i].source_age > 0;
+end;
+
+function skew_allows(i: lane_t; words: 0..LINE_MAX; starts: boolean): boolean;
+var j: lane_t;
+begin
+  j := 1 - i;
+  if !lane[j].locked then return true; endif;
+  if starts then
+    return lane[i].source_age > 0 | (lane[j].source_age = 0 & words < lane[j].line_words);
+  endif;
+  return !leads(i) | words < lane[j].line_words;
+end;
+
+function may_emit(i: lane_t; a: action_t): boolean;
+var s: lane_state_t;
+begin
+  s := lane[i];
   switch a
-  case LOCK_FALL:
-    return s.locked;
-  case LOCK_RISE, LOCK_RISE_SKIP1, LOCK_RISE_SKIP2:
-    return !s.locked;
-  case NO_WORD:
-    return !s.locked | s.gap < GAP_MAX;
   case WORD:
-    return s.locked & (s.after_trs | s.line_words < LINE_MAX);
+    return s.locked & (s.after_trs | s.line_words < LINE_MAX) & skew_allows(i, s.line_words + 1, false);
   case TRS_EAV:
-    return s.locked & !s.after_trs & s.line_words >= LINE_MIN;
-  case TRS_SAV:
-    return s.locked & !s.after_trs & s.line_words >= LINE_MIN & s.line_words + 2 <= LINE_MAX;
+    return s.locked & !s.after_trs & s.line_words >= LINE_MIN & may_start(i) & skew_allows(i, 1, true);
+  else
+    return false;
   endswitch;
 end;
 
--- Write side of one lane for one cycle, decided on the registered values in old
+function legal(i: lane_t; a: action_t): boolean;
+var s: lane_state_t;
+var blocked: boolean;
+begin
+  s := lane[i];
+  blocked := s.locked & !may_emit(i, WORD) & !may_emit(i, TRS_EAV);
+  switch a
+  case LOCK_FALL:
+    return s.locked;
+  case LOCK_RISE:
+    return !s.locked
+           & (!lane[1-i].locked
+              | ((!leads(i) | LINE_MIN < lane[1-i].line_words) & (!leads(1-i) | lane[1-i].line_words < LINE_MIN)));
+  case LINE_PASSES:
+    return !s.locked & may_start(i);
+  case NO_WORD:
+    return !s.locked | s.gap < GAP_MAX | blocked;
+  else
+    return may_emit(i, a);
+  endswitch;
+end;
+
+-- Write side of one lane for one cycle, decided on the registered values in old. A release
+-- in this cycle that substitutes the lane has already set its wait.
 
 procedure close_line(var s: lane_state_t);
-var a: pointer_t;
 begin
   if s.pending then
     release_slots(s, s.pa, s.wp);
     s.wp := s.pa;
   endif;
-  a := s.wp;
-  push(s, BREAK, a, 0);
+  push(s, BREAK, s.wp, 0, 0);
   s.writing := false;
 end;
 
@@ -221,92 +320,114 @@ begin
   endif;
 end;
 
-procedure write_side(var s: lane_state_t; old: lane_state_t; a: action_t);
+-- Proposed: a line lost at the write side, or a lock loss, makes every line start held stale
+procedure lose_line(var s: lane_state_t);
+begin
+  if FIX_STALE_HEAD = 1 then
+    for k: 0..ENTRIES-1 do
+      if k < s.count & s.table[k].kind = EAV then s.table[k].stale := true; endif;
+    end;
+  endif;
+end;
+
+procedure end_wait(var s: lane_state_t);
+begin
+  s.awaiting := false;
+  undefine s.await_marker;
+  undefine s.await_line;
+end;
+
+procedure write_side(i: lane_t; old: lane_state_t; a: action_t);
 var
-  word_line: line_t;
   resolve: boolean;
-  is_eav: boolean;
+  awaiting: boolean;
+  await_line: line_t;
   late: boolean;
   accepted: boolean;
 begin
-  -- lock edges
+  awaiting := lane[i].awaiting;
+  await_line := lane[i].await_line;
+
+  -- lock edges and lines that pass unseen
   if a = LOCK_FALL then
-    if s.writing then close_line(s); endif;
-    abandon(s);
-    s.locked := false;
-    s.skip := true;
-    s.after_trs := false;
-    undefine s.trs_is_eav;
-    s.loaded := false;
-    s.gap := 0;
+    lose_line(lane[i]);
+    if lane[i].writing then close_line(lane[i]); endif;
+    abandon(lane[i]);
+    lane[i].locked := false;
+    lane[i].skip := true;
+    lane[i].after_trs := false;
+    lane[i].loaded := false;
+    lane[i].gap := 0;
     regular := false;
     return;
   endif;
-  if a = LOCK_RISE | a = LOCK_RISE_SKIP1 | a = LOCK_RISE_SKIP2 then
-    s.locked := true;
-    s.line_words := LINE_MIN;
-    if a = LOCK_RISE_SKIP1 then s.source_line := (s.source_line + 1) % LINES; endif;
-    if a = LOCK_RISE_SKIP2 then s.source_line := (s.source_line + 2) % LINES; endif;
+  if a = LINE_PASSES then
+    start_line(i);
     return;
   endif;
-  if !s.locked then return; endif;
+  if a = LOCK_RISE then
+    lane[i].locked := true;
+    lane[i].line_words := LINE_MIN;
+    return;
+  endif;
+  if !lane[i].locked then return; endif;
 
   if a = NO_WORD then
-    s.gap := s.gap + 1;
+    if lane[i].gap < GAP_MAX then lane[i].gap := lane[i].gap + 1; endif;
     return;
   endif;
-  s.gap := 0;
+  lane[i].gap := 0;
 
   -- source: what this word is
   resolve := false;
   if a = WORD & old.after_trs then
     resolve := true;
-    is_eav := old.trs_is_eav;
-    s.after_trs := false;
-    undefine s.trs_is_eav;
+    lane[i].after_trs := false;
+    lane[i].line_words := lane[i].line_words + 1;
   elsif a = WORD then
-    s.line_words := s.line_words + 1;
-  elsif a = TRS_EAV then
-    if s.line_words != NOMINAL_LINE then regular := false; endif;
-    s.source_line := (s.source_line + 1) % LINES;
-    s.line_words := 1;
-    s.after_trs := true;
-    s.trs_is_eav := true;
+    lane[i].line_words := lane[i].line_words + 1;
   else
-    s.line_words := s.line_words + 1;
-    s.after_trs := true;
-    s.trs_is_eav := false;
+    if lane[i].line_words != NOMINAL_LINE then regular := false; endif;
+    start_line(i);
+    lane[i].line_words := 1;
+    lane[i].after_trs := true;
   endif;
-  if resolve then s.line_words := s.line_words + 1; endif;
-  if s.line_words > NOMINAL_LINE then regular := false; endif;
-  word_line := s.source_line;
+  if lane[i].line_words > NOMINAL_LINE then regular := false; endif;
 
   -- the packer waits for a TRS0 beat
   if old.skip then
-    if a != TRS_EAV & a != TRS_SAV then return; endif;
-    s.skip := false;
+    if a != TRS_EAV then
+      if resolve then
+        lose_line(lane[i]);
+        if FIX_WAIT_END = 1 then end_wait(lane[i]); endif;
+      endif;
+      return;
+    endif;
+    lane[i].skip := false;
   endif;
 
   -- full buffer
   if distance(old.rp, old.wp) = WORDS then
+    if old.writing | resolve then lose_line(lane[i]); endif;
     if old.writing then
-      close_line(s);
+      close_line(lane[i]);
       regular := false;
     endif;
-    abandon(s);
-    s.skip := true;
+    abandon(lane[i]);
+    lane[i].skip := true;
+    if FIX_WAIT_END = 1 & resolve then end_wait(lane[i]); endif;
     return;
   endif;
 
   -- write at wp
   assert isundefined(old.slot[old.wp % WORDS]) "word overwritten before it was read";
-  s.slot[old.wp % WORDS] := word_line;
-  s.wp := next(old.wp);
+  lane[i].slot[old.wp % WORDS] := lane[i].source_age;
+  lane[i].wp := next(old.wp);
 
-  if a = TRS_EAV | a = TRS_SAV then
+  if a = TRS_EAV then
     assert !old.pending "TRS start while a TRS is pending";
-    s.pending := true;
-    s.pa := old.wp;
+    lane[i].pending := true;
+    lane[i].pa := old.wp;
     return;
   endif;
 
@@ -316,82 +437,100 @@ begin
   endif;
 
   assert old.pending "resolve word without a pending TRS";
-  if !is_eav then
-    if old.writing then
-      s.pending := false;
-      undefine s.pa;
-    else
-      abandon(s);
-      s.skip := true;
-    endif;
-    return;
-  endif;
 
-  -- EAV acceptance
-  if FIX_LATE_ORDER = 0 then
-    late := old.loaded & old.awaiting & marker(old.await_line) = marker(word_line);
-  else
-    late := old.loaded & old.awaiting & !after(old.await_line, word_line);
+  -- EAV: every resolved EAV ends the wait, and only the awaited marker is refused as late
+  late := awaiting & lane[i].await_marker = lane[i].source_marker;
+  end_wait(lane[i]);
+  accepted := old.loaded & !late & free_entries(old) >= 2;
+  if old.loaded & late then
+    assert await_line.marker = lane[i].source_marker
+           & (await_line.age = lane[i].source_age | (await_line.age = AGE_MAX & lane[i].source_age = AGE_MAX))
+           "good line discarded as late";
   endif;
-  accepted := old.loaded & !late & ENTRIES - old.count >= 2;
   if accepted then
-    push(s, EAV, old.pa, word_line);
-    s.pending := false;
-    undefine s.pa;
-    s.writing := true;
+    push(lane[i], EAV, old.pa, lane[i].source_marker, lane[i].source_age);
+    lane[i].pending := false;
+    undefine lane[i].pa;
+    lane[i].writing := true;
   else
-    if late & FIX_LATE_ORDER = 0 then
-      assert old.await_line = word_line "good line discarded as late";
-      s.awaiting := false;
-      undefine s.await_line;
-    elsif late then
-      assert !line_after(old.await_line, word_line) "good line discarded as late";
-    endif;
-    if s.writing then close_line(s); endif;
-    abandon(s);
-    s.skip := true;
+    if !(old.loaded & late) then lose_line(lane[i]); endif;
+    if lane[i].writing then close_line(lane[i]); endif;
+    abandon(lane[i]);
+    lane[i].skip := true;
   endif;
-  s.loaded := true;
+  lane[i].loaded := true;
 end;
 
--- Read side of the group for one cycle
+-- Read side of the group for one cycle, on the registered values in old_lanes
 
-procedure release(old_lanes: lanes_t; l: line_t);
-var first: boolean;
+procedure release(old_lanes: lanes_t; m: marker_t; var wait: flags_t; var line: line_t);
+var
+  first: boolean;
+  chosen: line_t;
 begin
   first := true;
   for i: lane_t do
-    if head_is_eav(old_lanes[i]) & marker(old_lanes[i].table[0].line) = marker(l) then
-      assert old_lanes[i].table[0].line = l "lanes released together hold different lines";
-      assert isundefined(last_released) | old_lanes[i].table[0].line != last_released "line released twice";
+    if head_is_eav(old_lanes[i]) & old_lanes[i].table[0].line.marker = m then
+      if first then
+        chosen := old_lanes[i].table[0].line;
+        first := false;
+      else
+        assert same_line(old_lanes[i].table[0].line, chosen) "lanes released together hold different lines";
+      endif;
+    endif;
+  end;
+
+  first := true;
+  assert !released | known_older(last_released, chosen) | (last_released.age = AGE_MAX & chosen.age = AGE_MAX)
+         "line released out of order";
+
+  for i: lane_t do
+    if head_is_eav(old_lanes[i]) & old_lanes[i].table[0].line.marker = m then
       assert distance(old_lanes[i].table[0].address, visible(old_lanes[i])) >= 1 "line start read before it is visible";
+      lane[i].read_line := chosen;
       set_rp(lane[i], old_lanes[i].table[0].address);
-      read_word(lane[i], l);
+      read_word(lane[i]);
       pop(lane[i]);
       lane[i].role := READ;
-      lane[i].read_line := l;
-      if FIX_LATE_ORDER = 1 then
-        lane[i].awaiting := false;
-        undefine lane[i].await_line;
-      endif;
       if first then reference := i; first := false; endif;
     else
       lane[i].role := SUBSTITUTED;
-      lane[i].awaiting := true;
-      lane[i].await_line := l;
+      undefine lane[i].read_line;
+      wait[i] := true;
     endif;
   end;
-  last_released := l;
+  assert !first "release without a read member";
+  line := chosen;
+  released := true;
+  last_released := chosen;
   in_line := true;
 end;
 
-procedure idle_group(old_lanes: lanes_t);
+-- A marker less than half a frame behind another is the earlier one
+function earlier(a: marker_t; b: marker_t): boolean;
+var behind: 0..MARKERS-1;
+begin
+  behind := (b + MARKERS - a) % MARKERS;
+  return behind >= 1 & 2 * behind < MARKERS;
+end;
+
+function stale_head(s: lane_state_t): boolean;
+begin
+  return head_is_eav(s) & s.table[0].stale;
+end;
+
+function normal_release(old_lanes: lanes_t): boolean;
+begin
+  return head_is_eav(old_lanes[0]) & head_is_eav(old_lanes[1])
+         & !stale_head(old_lanes[0]) & !stale_head(old_lanes[1])
+         & old_lanes[0].table[0].line.marker = old_lanes[1].table[0].line.marker;
+end;
+
+procedure idle_group(old_lanes: lanes_t; var wait: flags_t; var line: line_t);
 var
   any_break: boolean;
-  all_eav: boolean;
   chosen: boolean;
-  choice: line_t;
-  late: boolean;
+  choice: marker_t;
 begin
   for i: lane_t do
     if old_lanes[i].count = 0 then set_rp(lane[i], visible(old_lanes[i])); endif;
@@ -399,52 +538,59 @@ begin
 
   any_break := false;
   for i: lane_t do
-    late := FIX_LATE_ORDER = 1 & head_is_eav(old_lanes[i]) & old_lanes[i].awaiting
-            & !after(old_lanes[i].await_line, old_lanes[i].table[0].line);
-    if late then
-      assert !line_after(old_lanes[i].await_line, old_lanes[i].table[0].line) "good line discarded as late";
-    endif;
-    if (old_lanes[i].count > 0 & old_lanes[i].table[0].kind = BREAK) | late then
+    if old_lanes[i].count > 0 & (old_lanes[i].table[0].kind = BREAK | stale_head(old_lanes[i])) then
       pop(lane[i]);
       any_break := true;
     endif;
   end;
-  if any_break | config_waiting | hold then return; endif;
+  if any_break then return; endif;
 
-  all_eav := true;
-  for i: lane_t do
-    if !head_is_eav(old_lanes[i]) then all_eav := false; endif;
-  end;
-  if all_eav & marker(old_lanes[0].table[0].line) = marker(old_lanes[1].table[0].line) then
-    release(old_lanes, old_lanes[0].table[0].line);
+  if config_waiting | hold then return; endif;
+
+  if normal_release(old_lanes) then
+    release(old_lanes, old_lanes[0].table[0].line.marker, wait, line);
     return;
   endif;
 
   if !(old_lanes[0].locked & old_lanes[1].locked) then return; endif;
   chosen := false;
   for i: lane_t do
-    if !chosen & head_is_eav(old_lanes[i]) & fill(old_lanes[i]) >= THRESHOLD then
+    if !chosen & head_is_eav(old_lanes[i])
+       & (fill(old_lanes[i]) >= THRESHOLD | free_entries(old_lanes[i]) < 2) then
       chosen := true;
-      choice := old_lanes[i].table[0].line;
+      choice := old_lanes[i].table[0].line.marker;
     endif;
   end;
-  if chosen then release(old_lanes, choice); endif;
+  if !chosen then return; endif;
+
+  -- Proposed: take the earliest marker among the EAV heads instead
+  if FIX_FORCE_ORDER = 1 then
+    for i: lane_t do
+      if head_is_eav(old_lanes[i]) & earlier(old_lanes[i].table[0].line.marker, choice) then
+        choice := old_lanes[i].table[0].line.marker;
+      endif;
+    end;
+  endif;
+  release(old_lanes, choice, wait, line);
 end;
 
--- A member is undecided while it has no word to read and no line start at rp
-function undecided(s: lane_state_t): boolean;
-begin
-  return s.role = READ & !at_end(s) & fill(s) = 0;
-end;
-
-procedure line_group(old_lanes: lanes_t);
-var step: boolean;
+procedure line_group(old_lanes: lanes_t; var wait: flags_t; var line: line_t);
+var
+  ends: boolean;
+  step: boolean;
+  r: lane_state_t;
 begin
   if hold then return; endif;
-  if FIX_LINE_END = 1 & (undecided(old_lanes[0]) | undecided(old_lanes[1])) then return; endif;
+  r := old_lanes[reference];
 
   -- line end
-  if at_end(old_lanes[reference]) then
+  ends := at_end(r);
+  for i: lane_t do
+    if i != reference & old_lanes[i].role = READ & !at_end(old_lanes[i]) & fill(old_lanes[i]) = 0 then
+      ends := false;
+    endif;
+  end;
+  if ends then
     for i: lane_t do
       if i != reference & old_lanes[i].role = READ & !at_end(old_lanes[i]) then
         assert !regular "long line counted on regular lines";
@@ -454,27 +600,59 @@ begin
     end;
     in_line := false;
     undefine reference;
+    if !config_waiting & normal_release(old_lanes) then
+      release(old_lanes, old_lanes[0].table[0].line.marker, wait, line);
+    endif;
     return;
   endif;
 
   -- short lines
-  for i: lane_t do
-    if old_lanes[i].role = READ & at_end(old_lanes[i]) then
-      assert !regular "short line counted on regular lines";
-      lane[i].role := DONE;
-    endif;
-  end;
+  if !at_end(r) & fill(r) >= 1 then
+    for i: lane_t do
+      if i != reference & old_lanes[i].role = READ & at_end(old_lanes[i]) then
+        assert !regular "short line counted on regular lines";
+        lane[i].role := DONE;
+        undefine lane[i].read_line;
+      endif;
+    end;
+  endif;
 
   -- step
-  step := true;
+  step := !at_end(r);
   for i: lane_t do
     if lane[i].role = READ & fill(old_lanes[i]) < 1 then step := false; endif;
   end;
   if step then
     for i: lane_t do
-      if lane[i].role = READ then read_word(lane[i], lane[i].read_line); endif;
+      if lane[i].role = READ then read_word(lane[i]); endif;
     end;
   endif;
+end;
+
+-- Pointers are kept relative to rp, so that states that differ only by a rotation of the
+-- buffer are one state
+
+procedure normalize(var s: lane_state_t);
+var
+  shift: pointer_t;
+  words: array [address_t] of age_t;
+begin
+  shift := s.rp;
+  if shift = 0 then return; endif;
+  for w: address_t do
+    if isundefined(s.slot[(w + shift) % WORDS]) then
+      undefine words[w];
+    else
+      words[w] := s.slot[(w + shift) % WORDS];
+    endif;
+  end;
+  s.slot := words;
+  s.wp := distance(shift, s.wp);
+  if !isundefined(s.pa) then s.pa := distance(shift, s.pa); endif;
+  for k: 0..ENTRIES-1 do
+    if k < s.count then s.table[k].address := distance(shift, s.table[k].address); endif;
+  end;
+  s.rp := 0;
 end;
 
 -- Reset
@@ -487,7 +665,8 @@ begin
     lane[i].skip := true;
     lane[i].after_trs := false;
     lane[i].line_words := NOMINAL_LINE;
-    lane[i].source_line := 0;
+    lane[i].source_marker := 0;
+    lane[i].source_age := 0;
     lane[i].loaded := true;
     lane[i].gap := 0;
     lane[i].wp := 0;
@@ -502,35 +681,51 @@ begin
   undefine reference;
   hold := false;
   config_waiting := false;
+  released := false;
   undefine last_released;
   regular := true;
 end;
 
--- One clock cycle: the inputs are each lane's word and lock, xp_hold and a register write
+-- One clock cycle: the inputs are each lane's word and lock, and xp_hold or a register write
 
-ruleset a0: action_t; a1: action_t; hold_in: boolean; config_in: boolean do
+ruleset a0: action_t; a1: action_t; group_in: group_input_t do
   rule "cycle"
-    legal(lane[0], a0) & legal(lane[1], a1)
+    legal(0, a0) & legal(1, a1) & (CONFIG_CHANGES = 1 | group_in != CONFIG)
   ==>
   var
     old_lanes: lanes_t;
     was_in_line: boolean;
+    wait: flags_t;
+    line: line_t;
   begin
     old_lanes := lane;
     was_in_line := in_line;
+    for i: lane_t do wait[i] := false; end;
+    undefine line;
 
-    write_side(lane[0], old_lanes[0], a0);
-    write_side(lane[1], old_lanes[1], a1);
-
+    -- the read side decides first, so that a lane's EAV in the release cycle meets its wait
     if was_in_line then
-      line_group(old_lanes);
+      line_group(old_lanes, wait, line);
     else
-      idle_group(old_lanes);
+      idle_group(old_lanes, wait, line);
       if config_waiting then config_waiting := false; endif;
     endif;
 
-    if config_in then config_waiting := true; endif;
-    hold := hold_in;
+    for i: lane_t do
+      if wait[i] then
+        lane[i].awaiting := true;
+        lane[i].await_marker := line.marker;
+        lane[i].await_line := line;
+      endif;
+    end;
+
+    write_side(0, old_lanes[0], a0);
+    write_side(1, old_lanes[1], a1);
+    normalize(lane[0]);
+    normalize(lane[1]);
+
+    if group_in = CONFIG then config_waiting := true; endif;
+    hold := group_in = HOLD;
   end;
 end;
 
