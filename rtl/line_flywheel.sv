@@ -167,7 +167,7 @@ module line_flywheel (
   logic [10:0] flywheel;
   logic [10:0] frame_length;
   logic        loaded;
-  logic        last_good;
+  logic        last_agreed;
   logic        last_disagreed;
   logic [10:0] last_ln;
   logic [10:0] last_ln_next;
@@ -191,7 +191,7 @@ module line_flywheel (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_length <= '0;
-    end else if (crc_beat && line_good && last_good && received_ln == 11'd1) begin
+    end else if (crc_beat && line_good && last_agreed && received_ln == 11'd1) begin
       frame_length <= last_ln;
     end
   end
@@ -199,15 +199,15 @@ module line_flywheel (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded <= 1'b0;
-      last_good <= 1'b0;
+      last_agreed <= 1'b0;
       last_disagreed <= 1'b0;
     end else if (!locked) begin
       loaded <= 1'b0;
-      last_good <= 1'b0;
+      last_agreed <= 1'b0;
       last_disagreed <= 1'b0;
     end else if (crc_beat) begin
       loaded <= loaded | line_good;
-      last_good <= line_good;
+      last_agreed <= loaded & line_good & ~disagree;
       last_disagreed <= loaded & line_good & disagree & ~reload;
     end
   end

@@ -121,7 +121,8 @@ module skew_buffer (
     dropped_line = beat_valid && beat_trs1 && trs_eav && ignoring;
 
     if (lock_lost || (word_valid && full)) begin
-      // Abandon a pending TRS, and close the line in writing mode. A word refused in drop
+      // Abandon a pending TRS, and close the line in writing mode. A refused TRS start word
+      // abandons its own TRS, so the packer is emptied then too. Any other word refused in drop
       // mode with no TRS pending is only lost, and the packer goes on.
       if (pending) begin
         write_pointer_next = pending_address;
@@ -132,14 +133,13 @@ module skew_buffer (
         writing_next = 1'b0;
         dropped_line = dropped_line || !lock_lost;
       end
-      flush = lock_lost || pending || writing;
+      flush = lock_lost || pending || writing || word_trs_start;
     end else if (written) begin
       write_pointer_next = write_pointer + 9'd1;
       if (word_trs_start) begin
         pending_next = 1'b1;
         pending_address_next = write_pointer;
       end
-      // a resolve word behind a refused TRS start word is written as a plain word
       if (resolving) begin
         pending_next = 1'b0;
         if (resolve_eav && accepted) begin

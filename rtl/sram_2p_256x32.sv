@@ -9,6 +9,11 @@ module sram_2p_256x32 (
   output logic [31:0] read_data
 );
 
+  // port A never reads
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] write_port_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     // port A, write
     .A_CLK       (clk),
@@ -18,7 +23,7 @@ module sram_2p_256x32 (
     .A_ADDR      (write_address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (),
+    .A_DOUT      (write_port_data),
     .A_BM        ({32{1'b1}}),
 
     // port B, read

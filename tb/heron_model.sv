@@ -3,7 +3,7 @@
 // registered at the start of the cycle (the *_r variables) and builds the next state in the *_n
 // copies, which are all registered together at the end of the cycle. Configuration arrives on the
 // cfg_* ports as it stands in the core registers, so the ring itself is left to the testbench.
-module heron_model #(parameter int LANES = 8) (
+module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
   input  logic                       clk_core,
   input  logic                       rst_core_n,
   input  logic [40*LANES-1:0]        phy_data,
@@ -93,7 +93,7 @@ module heron_model #(parameter int LANES = 8) (
     logic                         loaded;
     logic                         disagree_valid;
     logic [10:0]                  disagree_ln;
-    logic                         previous_good;
+    logic                         previous_agreed;
     logic [10:0]                  previous_ln;
 
     // payload ID reader
@@ -446,7 +446,7 @@ module heron_model #(parameter int LANES = 8) (
       lane_n[i].line_sav = 1'b0;
       lane_n[i].loaded = 1'b0;
       lane_n[i].disagree_valid = 1'b0;
-      lane_n[i].previous_good = 1'b0;
+      lane_n[i].previous_agreed = 1'b0;
       lane_n[i].y_window = '0;
       lane_n[i].y_count = '0;
       return;
@@ -534,13 +534,14 @@ module heron_model #(parameter int LANES = 8) (
           remember = 1'b0;
         end
       end
-      if (good && ln == 11'd1 && r.previous_good)
+      // F is learned only after a good line that agreed with the loaded flywheel
+      if (good && ln == 11'd1 && r.previous_agreed)
         lane_n[i].frame_length = r.previous_ln;
 
       // previous line, forgotten when it reloads the flywheel or came while not loaded
       lane_n[i].disagree_valid = remember && good && ln != r.flywheel;
       lane_n[i].disagree_ln = ln;
-      lane_n[i].previous_good = remember && good;
+      lane_n[i].previous_agreed = r.loaded && good && ln == r.flywheel;
       lane_n[i].previous_ln = ln;
     end else begin
       lane_n[i].crc_c = crc_word(crc_word(r.crc_c, beat[9:0]), beat[29:20]);

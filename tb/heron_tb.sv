@@ -8,6 +8,9 @@ module heron_tb;
   localparam int QUADS = (LANES + 3) / 4;
   localparam int LOST_BITS = LANES / 2 + LANES / 4;
 
+  // The last pair's GROUP_MODE field stores its low bit only
+  localparam logic [2*QUADS-1:0] GROUP_MODE_BITS = LANES % 4 == 2 ? {2'b01, {(2*QUADS-2){1'b1}}} : '1;
+
   // Registers
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_RING_STATUS = 8'h01;
@@ -35,6 +38,10 @@ module heron_tb;
   localparam int PID_MISMATCH = 7;
 
   localparam logic [15:0] ID_VALUE = {8'(LANES), 8'h01};
+  localparam int LAGGING_LANES[3] = '{1, 2, 4};
+  localparam int SHORT_LANES[3] = '{0, 2, 4};
+  localparam int LONG_LANES[3] = '{0, 3, 4};
+  localparam int LOCK_LANES[3] = '{0, 3, 5};
 
   real period_ns = 7.272;
   real ring_period_ns = 40.0;
@@ -222,7 +229,7 @@ module heron_tb;
       REG_ID:               return ID_VALUE;
       REG_LANE_ENABLE:      return 16'(cfg_lane_enable);
       REG_GROUP_MODE:       return 16'(cfg_group_mode);
-      REG_LANE_POSITION:    return cfg_lane_position[15:0];
+      REG_LANE_POSITION:    return 16'(cfg_lane_position);
       REG_THRESHOLD:        return 16'(cfg_threshold);
       REG_SUBST_LIMIT:      return 16'(cfg_subst_limit);
       REG_LOST_LANE_ENABLE: return 16'(cfg_lost_lane_enable);
@@ -236,8 +243,8 @@ module heron_tb;
       REG_CONTROL:          if (data[1]) clear_counters_request = 1'b1;
       REG_ERROR:            clear_error_request = data[LANES-1:0];
       REG_LANE_ENABLE:      cfg_lane_enable = data[LANES-1:0];
-      REG_GROUP_MODE:       cfg_group_mode = data[2*QUADS-1:0];
-      REG_LANE_POSITION:    cfg_lane_position[15:0] = data;
+      REG_GROUP_MODE:       cfg_group_mode = data[2*QUADS-1:0] & GROUP_MODE_BITS;
+      REG_LANE_POSITION:    cfg_lane_position = data[2*LANES-1:0];
       REG_THRESHOLD:        cfg_threshold = data[7:0];
       REG_SUBST_LIMIT:      cfg_subst_limit = data[3:0];
       REG_LOST_LANE_ENABLE: cfg_lost_lane_enable = data[LOST_BITS-1:0];
@@ -387,9 +394,12 @@ module heron_tb;
   endtask
 
   task automatic core_reset(int low_cycles);
-    @(negedge clk_core);
+    do @(negedge clk_core); while (xp_valid == '0);
     #(period_ns / 4.0);
     rst_core_n = 1'b0;
+    #(period_ns / 8.0);
+    if (xp_valid != '0 || xp_sol != '0 || xp_tag != '0 || xp_data != '0)
+      fail($sformatf("east outputs not cleared by the core reset (valid %b)", xp_valid));
     config_reset_values();
     east.cut_all();
     wait_cycles(low_cycles);
@@ -415,9 +425,11 @@ module heron_tb;
     real fill;
     real lowest;
     int window;
-    configure(4'b10_01, 16'h4E14);
+    for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 102;
+    write_register(REG_THRESHOLD, 16'h0070);
+    configure(4'b01_10, 16'h0472);
     start_traffic();
-    wait_line(6, 6);
+    wait_line(4, 6);
     east.measure_from = cycle;
     wait_cycles(16000);
     east.measure_to = cycle;
@@ -437,108 +449,140 @@ module heron_tb;
   endtask
 
   task automatic run_quads();
-    configure(4'b11_10, 16'h1BB1);
+    configure(4'b01_10, 16'h01B1);
     start_traffic();
-    wait_line(6, 24);
+    wait_line(0, 20);
+    write_register(REG_GROUP_MODE, 16'h0007);
+    wait_line(0, 40);
     stop_traffic();
     compare_status();
     if (east.kind_lines[2] < 15 || east.kind_lines[3] < 15)
       fail($sformatf("quad lines: %0d 2SI, %0d square division", east.kind_lines[2], east.kind_lines[3]));
   endtask
 
+  // Lines of 125 words, so lags of 87 to 102 words pass the threshold of 64 and stay within a line
   task automatic run_lagging();
     write_register(REG_THRESHOLD, 16'h0040);
     write_register(REG_SUBST_LIMIT, 16'h0003);
-    configure(4'b01_01, 16'h4444);
-    source_start_cycle[1] = 300;
-    source_loose[0] = 1'b1;
-    source_loose[1] = 1'b1;
+    configure(4'b01_01, 16'h0144);
+    source_start_cycle[1] = 140;
+    source_start_cycle[2] = 140;
+    source_start_cycle[4] = 140;
+    for (int lane = 0; lane < LANES; lane++) source_loose[lane] = 1'b1;
     start_traffic();
     wait_line(0, 16);
     stop_traffic();
     compare_status();
-    expect_counter_at_least(1, SUBST_LINE, 3);
-    expect_counter_at_least(1, LATE_LINE, 1);
-    if (!model_error[1]) fail("ERROR of the lagging lane is clear");
+    foreach (LAGGING_LANES[index]) begin
+      expect_counter_at_least(LAGGING_LANES[index], SUBST_LINE, 3);
+      expect_counter_at_least(LAGGING_LANES[index], LATE_LINE, 1);
+      if (!model_error[LAGGING_LANES[index]]) fail($sformatf("ERROR of lagging lane %0d is clear", LAGGING_LANES[index]));
+    end
     write_register(REG_ERROR, 16'h0002);
     wait_cycles(4);
     expect_register(REG_ERROR, 16'(model_error));
     if (model_error[1]) fail("ERROR of the lagging lane did not clear");
+    if (!model_error[2] || !model_error[4]) fail("ERROR of another lane cleared");
   endtask
 
+  // One lane of each dual loses lock mid-line: a reference, a second position, and the pair's
   task automatic run_lock_loss();
     int relock_seq;
-    configure(4'b00_01, 16'h0044);
+    configure(4'b01_01, 16'h0444);
     start_traffic();
-    wait_line(1, 8);
-    while (beat_at_pins(1) < 50) @(posedge clk_core);
-    loosen_lanes(0, 1, 1, 1);
-    source_lock[1] = 1'b0;
+    wait_line(0, 8);
+    while (beat_at_pins(0) < 50) @(posedge clk_core);
+    loosen_lanes(0, LANES - 1, 1, 1);
+    foreach (LOCK_LANES[index]) source_lock[LOCK_LANES[index]] = 1'b0;
     wait_cycles(500);
-    source_lock[1] = 1'b1;
-    relock_seq = seq_at_pins(1);
-    loosen_lanes(0, 1, 3, 4);
-    settle_lanes(0, 1, 8);
-    wait_line(1, relock_seq + 14);
+    foreach (LOCK_LANES[index]) source_lock[LOCK_LANES[index]] = 1'b1;
+    relock_seq = seq_at_pins(0);
+    loosen_lanes(0, LANES - 1, 3, 4);
+    settle_lanes(0, LANES - 1, 8);
+    wait_line(0, relock_seq + 14);
     stop_traffic();
     compare_status();
-    if (east.last_seq[1] < relock_seq + 6 || east.last_seq[0] < relock_seq + 6)
-      fail($sformatf("dual group did not restart after relock (lines %0d and %0d)", east.last_seq[0],
-                     east.last_seq[1]));
+    for (int lane = 0; lane < LANES; lane++)
+      if (east.last_seq[lane] < relock_seq + 6)
+        fail($sformatf("lane %0d did not restart after relock (line %0d)", lane, east.last_seq[lane]));
+    foreach (LOCK_LANES[index]) expect_counter_at_least(LOCK_LANES[index], SUBST_LINE, 1);
   endtask
 
   task automatic run_short_long();
-    configure(4'b00_01, 16'h0044);
+    configure(4'b01_01, 16'h0141);
     start_traffic();
-    while (source_next_seq[1] < 11) @(posedge clk_core);
-    source_drop_bits[1] = 50;
-    while (source_next_seq[1] < 18) @(posedge clk_core);
-    source_add_bits[1] = 90;
-    wait_line(1, 26);
+    while (source_next_seq[0] < 11 || source_next_seq[4] < 11) @(posedge clk_core);
+    source_drop_bits[0] = 50;
+    source_drop_bits[4] = 90;
+    while (source_next_seq[0] < 18 || source_next_seq[4] < 18) @(posedge clk_core);
+    source_add_bits[0] = 90;
+    source_add_bits[4] = 50;
+    wait_line(0, 22);
+    write_register(REG_GROUP_MODE, 16'h0007);
+    write_register(REG_LANE_POSITION, 16'h01B1);
+    for (int lane = 0; lane < 4; lane++) source_pid_link[lane] = cfg_lane_position[2*lane +: 2];
+    while (source_next_seq[2] < 28 || source_next_seq[5] < 28) @(posedge clk_core);
+    source_drop_bits[2] = 130;
+    source_drop_bits[5] = 50;
+    while (source_next_seq[3] < 34) @(posedge clk_core);
+    source_add_bits[3] = 70;
+    wait_line(0, 40);
     stop_traffic();
     compare_status();
-    expect_counter_at_least(1, SHORT_LINE, 1);
-    expect_counter_at_least(1, LONG_LINE, 1);
-    if (east.last_seq[1] < 24) fail("dual group stopped after the short and long lines");
+    foreach (SHORT_LANES[index]) expect_counter_at_least(SHORT_LANES[index], SHORT_LINE, 1);
+    foreach (LONG_LANES[index]) expect_counter_at_least(LONG_LANES[index], LONG_LINE, 1);
+    if (east.last_seq[0] < 38 || east.last_seq[4] < 38) fail("groups stopped after the short and long lines");
+    if (east.kind_lines[3] < 10) fail($sformatf("%0d lines left as a square-division quad", east.kind_lines[3]));
   endtask
 
   // A wire error on an LN word mid-frame, and a wrong LN with a good CRC on the last line of a frame
   task automatic run_line_numbers();
-    configure(4'b10_01, 16'h4E14);
-    for (int lane = 4; lane < 8; lane++) source_gaps[lane] = '{3};
+    configure(4'b01_10, 16'h0172);
+    for (int lane = 0; lane < 4; lane++) source_gaps[lane] = '{3};
     start_traffic();
-    while (source_next_seq[0] < 11) @(posedge clk_core);
-    source_ln_hit[0] = 1'b1;
-    while (source_next_seq[5] < 15) @(posedge clk_core);
-    source_bad_ln[5] = 1'b1;
-    wait_line(5, 26);
+    while (source_next_seq[4] < 11) @(posedge clk_core);
+    source_ln_hit[4] = 1'b1;
+    while (source_next_seq[1] < 15) @(posedge clk_core);
+    source_bad_ln[1] = 1'b1;
+    wait_line(1, 26);
     stop_traffic();
     compare_status();
-    expect_counter_at_least(0, LN_MISMATCH, 3);
-    expect_counter_at_least(0, CRC_ERROR, 1);
-    expect_counter_at_least(5, LN_MISMATCH, 3);
+    expect_counter_at_least(4, LN_MISMATCH, 3);
+    expect_counter_at_least(4, CRC_ERROR, 1);
+    expect_counter_at_least(1, LN_MISMATCH, 3);
     if (east.latency_words == 0) fail("no word was timed");
     $display("largest latency %0d cycles", east.latency_max);
   endtask
 
   task automatic run_errors();
     configure(4'b00_01, 16'h0044);
+    for (int lane = 0; lane < LANES; lane += 2) source_pid_shift[lane] = 1;
     start_traffic();
-    while (source_next_seq[2] < 11 || source_next_seq[1] < 11) @(posedge clk_core);
-    source_bad_crc[2] = 1'b1;
-    source_wrong_link[1] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (source_next_seq[lane] < 11) @(posedge clk_core);
+      source_bad_crc[lane] = 1'b1;
+      source_wrong_link[lane] = 1'b1;
+    end
     while (source_next_seq[3] < 13) @(posedge clk_core);
     source_shift_bits[3] = 13;
     wait_line(3, 20);
+    if (model_pid_status != '1) fail($sformatf("PID_STATUS %b after a wrong link number on every lane", model_pid_status));
+    expect_register(REG_PID_STATUS, 16'(model_pid_status));
+    source_pid_format[1] = 8'h8A;
+    wait_line(3, 28);
     stop_traffic();
     compare_status();
-    expect_counter_at_least(2, CRC_ERROR, 1);
-    expect_counter_at_least(1, PID_MISMATCH, 1);
-    if (!model_pid_status[1]) fail("PID_STATUS of the wrong link number is clear");
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_counter_at_least(lane, CRC_ERROR, 1);
+      expect_counter_at_least(lane, PID_MISMATCH, 1);
+    end
+    if (model_pid_status != 6'b000010) fail($sformatf("PID_STATUS %b, expected only the wrong format", model_pid_status));
   endtask
 
   task automatic run_hold();
-    configure(4'b10_01, 16'h4E14);
+    for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 64;
+    write_register(REG_THRESHOLD, 16'h0048);
+    configure(4'b01_01, 16'h0144);
     start_traffic();
     wait_line(0, 6);
     while (beat_at_pins(0) < 40) @(posedge clk_core);
@@ -551,8 +595,8 @@ module heron_tb;
     @(negedge clk_core) xp_hold = 1'b1;
     wait_cycles(1200);
     @(negedge clk_core) xp_hold = 1'b0;
-    loosen_lanes(0, LANES - 1, 8, 4);
-    wait_line(0, seq_at_pins(0) + 8);
+    loosen_lanes(0, LANES - 1, 8, 8);
+    wait_line(0, seq_at_pins(0) + 14);
     stop_traffic();
     compare_status();
     if (counter_read[0][DROPPED_LINE] + counter_read[4][DROPPED_LINE] < 3)
@@ -562,22 +606,22 @@ module heron_tb;
   task automatic run_regroup();
     int released_seq;
     for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 200;
-    configure(4'b01_00, 16'h4400);
+    configure(4'b01_01, 16'h0144);
     start_traffic();
-    wait_line(4, 4);
+    wait_line(0, 4);
     forever begin
       @(posedge clk_core);
-      if (lane_released[4] || lane_released[6]) begin
+      if (lane_released[0] || lane_released[2]) begin
         wait_cycles(2);
-        if (lane_in_line[4] && lane_in_line[6] && (seq_at_pins(4) % 8) inside {3, 4}) break;
+        if (lane_in_line[0] && lane_in_line[2] && (seq_at_pins(0) % 8) inside {3, 4}) break;
       end
     end
-    released_seq = seq_at_pins(4);
-    write_register(REG_GROUP_MODE, 16'h0008);
-    write_register(REG_LANE_POSITION, 16'hE400);
-    for (int lane = 4; lane < 8; lane++) source_pid_link[lane] = 2'(lane - 4);
-    if (!lane_in_line[4] || !lane_in_line[6]) fail("regrouping write did not land mid-line");
-    wait_line(4, released_seq + 8);
+    released_seq = seq_at_pins(0);
+    write_register(REG_GROUP_MODE, 16'h0006);
+    write_register(REG_LANE_POSITION, 16'h01E4);
+    for (int lane = 0; lane < 4; lane++) source_pid_link[lane] = 2'(lane);
+    if (!lane_in_line[0] || !lane_in_line[2]) fail("regrouping write did not land mid-line");
+    wait_line(0, released_seq + 8);
     stop_traffic();
     compare_status();
     if (east.kind_lines[2] < 4) fail($sformatf("%0d lines left as a 2SI quad", east.kind_lines[2]));
@@ -586,7 +630,7 @@ module heron_tb;
   task automatic run_core_reset();
     logic [15:0] value;
     write_register(REG_THRESHOLD, 16'h0090);
-    configure(4'b10_01, 16'h4E14);
+    configure(4'b01_10, 16'h0172);
     start_traffic();
     wait_line(0, 8);
     while (beat_at_pins(0) < 40) @(posedge clk_core);
@@ -614,7 +658,7 @@ module heron_tb;
 
   task automatic run_ring_reset();
     write_register(REG_THRESHOLD, 16'h00A0);
-    configure(4'b10_01, 16'h4E14);
+    configure(4'b01_10, 16'h0172);
     start_traffic();
     wait_line(0, 8);
     @(negedge clk_ring);
@@ -625,7 +669,7 @@ module heron_tb;
     #(ring_period_ns / 4.0);
     rst_ring_n = 1'b1;
     repeat (2) @(posedge clk_ring);
-    expect_register(REG_GROUP_MODE, 16'h0009);
+    expect_register(REG_GROUP_MODE, 16'h0006);
     expect_configuration();
     wait_line(0, seq_at_pins(0) + 6);
     stop_traffic();
@@ -649,17 +693,17 @@ module heron_tb;
 
     // Every configuration bit written and read back, unlisted bits ignored
     write_register(REG_LANE_ENABLE, 16'hFF5A);
-    expect_register(REG_LANE_ENABLE, 16'h005A);
+    expect_register(REG_LANE_ENABLE, 16'h001A);
     write_register(REG_LANE_ENABLE, 16'h00A5);
-    expect_register(REG_LANE_ENABLE, 16'h00A5);
+    expect_register(REG_LANE_ENABLE, 16'h0025);
     write_register(REG_GROUP_MODE, 16'hFFF6);
     expect_register(REG_GROUP_MODE, 16'h0006);
     write_register(REG_GROUP_MODE, 16'h0009);
-    expect_register(REG_GROUP_MODE, 16'h0009);
+    expect_register(REG_GROUP_MODE, 16'h0001);
     write_register(REG_LANE_POSITION, 16'h5AC3);
-    expect_register(REG_LANE_POSITION, 16'h5AC3);
+    expect_register(REG_LANE_POSITION, 16'h0AC3);
     write_register(REG_LANE_POSITION, 16'hA53C);
-    expect_register(REG_LANE_POSITION, 16'hA53C);
+    expect_register(REG_LANE_POSITION, 16'h053C);
     write_register(REG_LANE_POSITION_HI, 16'hFFFF);
     expect_register(REG_LANE_POSITION_HI, 16'h0000);
     write_register(REG_THRESHOLD, 16'hFF5A);
@@ -673,7 +717,7 @@ module heron_tb;
     write_register(REG_LOST_LANE_ENABLE, 16'hFFEA);
     expect_register(REG_LOST_LANE_ENABLE, 16'(16'hFFEA & ((1 << LOST_BITS) - 1)));
     write_register(REG_LOST_LANE_ENABLE, 16'h0015);
-    expect_register(REG_LOST_LANE_ENABLE, 16'h0015);
+    expect_register(REG_LOST_LANE_ENABLE, 16'(16'h0015 & ((1 << LOST_BITS) - 1)));
     write_register(REG_LOCK_STATUS, 16'hFFFF);
     write_register(REG_PID_STATUS, 16'hFFFF);
     write_register(REG_ERROR, 16'hFFFF);
@@ -706,13 +750,13 @@ module heron_tb;
     write_register(REG_THRESHOLD, 16'h00C0);
     write_register(REG_SUBST_LIMIT, 16'h0008);
     write_register(REG_LOST_LANE_ENABLE, 16'h0000);
-    write_register(REG_LANE_ENABLE, 16'h007F);
+    write_register(REG_LANE_ENABLE, 16'h001F);
     configure(4'b00_01, 16'h0044);
-    source_lock[6] = 1'b0;
+    source_lock[4] = 1'b0;
     start_traffic();
     wait_line(0, 10);
     expect_register(REG_LOCK_STATUS, 16'(model_lock_status));
-    if (model_lock_status != 8'h3F) fail($sformatf("model LOCK_STATUS %h", model_lock_status));
+    if (model_lock_status != 6'h0F) fail($sformatf("model LOCK_STATUS %h", model_lock_status));
     wait_line(0, 16);
     stop_traffic();
 

@@ -1,7 +1,7 @@
 // Shared testbench state: lines as sent, their timing, and 3G-SDI word helpers
 package tb_heron_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam logic [39:0] BLACK_BEAT = 40'h10200_10200;
   localparam logic [39:0] TRS_BEAT = 40'h00000_FFFFF;
   localparam int NO_DAMAGE = 32'h7fff_ffff;
@@ -21,10 +21,15 @@ package tb_heron_pkg;
   // Lines below this sequence number are not held to the latency limit
   int settled_seq[LANES];
 
-  // Lines in a disturbed stretch may end early with substitute beats, or be cut
+  // Lines in a disturbed stretch may end early with substitute beats, or be cut. The lane's
+  // queue is changed in a copy, because Verilator replaces the whole queue when one element is
+  // written through a lane index that it must bound (LANES not a power of two).
   function automatic void loosen(int lane, int first, int last);
-    for (int seq = first; seq <= last && seq < line_loose[lane].size(); seq++)
-      if (seq >= 0) line_loose[lane][seq] = 1'b1;
+    bit flags[$];
+    flags = line_loose[lane];
+    for (int seq = first; seq <= last && seq < flags.size(); seq++)
+      if (seq >= 0) flags[seq] = 1'b1;
+    line_loose[lane] = flags;
     if (last + 1 > settled_seq[lane]) settled_seq[lane] = last + 1;
   endfunction
 
@@ -36,6 +41,7 @@ package tb_heron_pkg;
   int source_pid_ln[LANES];
   logic [7:0] source_pid_format[LANES];
   logic [1:0] source_pid_link[LANES];
+  int source_pid_shift[LANES];
   int source_offset_bits[LANES];
   int source_start_cycle[LANES];
   int source_gaps[LANES][$];
@@ -63,6 +69,7 @@ package tb_heron_pkg;
       source_pid_ln[lane] = 3;
       source_pid_format[lane] = 8'h89;
       source_pid_link[lane] = 2'd0;
+      source_pid_shift[lane] = 0;
       source_offset_bits[lane] = 0;
       source_start_cycle[lane] = 0;
       source_gaps[lane] = '{1, 2, 1, 3, 1, 2, 1, 3, 1, 2, 3};

@@ -99,6 +99,8 @@ module tb_sdi_lane #(
     logic [9:0] ln0;
     logic [9:0] ln1;
     logic [9:0] pid_words[12];
+    logic [9:0] y_words[14];
+    int shift;
     logic [8:0] checksum;
 
     seq = next_seq;
@@ -126,7 +128,8 @@ module tb_sdi_lane #(
     // Horizontal blanking: identification beat, then the payload ID on one line a frame
     beats.push_back(id_beat(LANE, seq));
     for (int index = 1; index < source_hanc_beats[LANE]; index++) beats.push_back(BLACK_BEAT);
-    if (ln == source_pid_ln[LANE] && source_hanc_beats[LANE] >= 7 && !last_line) begin
+    shift = source_pid_shift[LANE];
+    if (ln == source_pid_ln[LANE] && source_hanc_beats[LANE] >= 7 + shift && !last_line) begin
       pid_words[0] = 10'h000;
       pid_words[1] = 10'h3FF;
       pid_words[2] = 10'h3FF;
@@ -142,8 +145,11 @@ module tb_sdi_lane #(
       pid_words[10] = {~checksum[8], checksum};
       pid_words[11] = 10'h040;
       source_wrong_link[LANE] = 1'b0;
-      for (int index = 0; index < 12; index += 2)
-        beats[5 + index / 2] = {pid_words[index + 1], 10'h200, pid_words[index], 10'h200};
+      // A shift of one word starts the packet on the beat's second Y word
+      for (int index = 0; index < 14; index++) y_words[index] = 10'h040;
+      for (int index = 0; index < 12; index++) y_words[index + shift] = pid_words[index];
+      for (int index = 0; index < 12 + shift; index += 2)
+        beats[5 + index / 2] = {y_words[index + 1], 10'h200, y_words[index], 10'h200};
     end
 
     // SAV and active video
