@@ -3,6 +3,7 @@
 # checksum file that is rewritten only when the sums differ.
 
 include tools/tools.mk
+include tools/layout.mk
 include model/model.mk
 .DEFAULT_GOAL := all
 
@@ -18,8 +19,13 @@ REPORTS := $(BUILD)/reports/ihp-sg13g2/heron_sdirx/base
 SIGNOFF_EARLY := build/signoff/heron_sdirx.flow_early
 
 FLOW_HOOKS := $(wildcard flow/*.tcl) flow/config.mk
+ROUTE_SETTINGS := flow/route/settings.mk tools/layout.mk
+ROUTE_THREADS ?= 6
+ROUTE_MAKE = $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-case equiv signoff-early picture clean-flow
+.PHONY: cts grt route final clock-check clock-check-case
 all: place
 
 # Checksums of each stage's inputs
@@ -33,6 +39,11 @@ $(BUILD)/sums/synth.sum: $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
 $(BUILD)/sums/floorplan.sum: $(BUILD)/synth/synth.v $(SDC) $(FLOW_HOOKS)
 $(BUILD)/sums/place.sum: $(RESULTS)/2_floorplan.odb $(SDC) $(FLOW_HOOKS)
 $(BUILD)/sums/placed.sum: $(RESULTS)/3_place.odb $(SDC) flow/placed_reports.tcl scripts/check_constraints.tcl
+$(BUILD)/sums/cts.sum: $(RESULTS)/3_place.odb $(SDC) $(ROUTE_SETTINGS) $(wildcard flow/route/cts_*.tcl) \
+                       flow/route/sram_clock.tcl flow/route/aligner_leaves.tcl
+$(BUILD)/sums/grt.sum: $(RESULTS)/4_cts.odb $(ROUTE_SETTINGS) flow/routing_layers.tcl $(wildcard flow/route/grt_*.tcl)
+$(BUILD)/sums/route.sum: $(RESULTS)/5_1_grt.odb $(ROUTE_SETTINGS)
+$(BUILD)/sums/final.sum: $(RESULTS)/5_route.odb $(ROUTE_SETTINGS) flow/route/final_reports.tcl scripts/gds_pins.py
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -61,6 +72,55 @@ $(BUILD)/placed.def: $(BUILD)/sums/placed.sum
 	  SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib" \
 	  $(LAYOUT_RUN) flow/placed_reports.tcl > $(BUILD)/placed/placed.log 2>&1 || (tail -30 $(BUILD)/placed/placed.log; exit 1)
 	grep -E "^(Placed|Constraints)" $(BUILD)/placed/placed.log
+
+# Clock tree with the memory branch and the aligners' spare sinks, repaired at both corners
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(BUILD)/sums/cts.sum
+	$(ROUTE_MAKE) do-cts
+
+# Global route with repair and antenna diodes
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(BUILD)/sums/grt.sum
+	rm -f $(REPORTS)/congestion*.rpt
+	$(ROUTE_MAKE) do-grt
+
+# Detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(BUILD)/sums/route.sum
+	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and GDS for sign-off
+final: $(FINAL)/heron_sdirx.gds
+$(FINAL)/heron_sdirx.gds: $(BUILD)/sums/final.sum
+	$(ROUTE_MAKE) do-finish do-gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/heron_sdirx.def
+	cp $(RESULTS)/6_final.v $(FINAL)/heron_sdirx.v
+	python3 scripts/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/heron_sdirx.gds
+
+# Clock skew and insertion delay at the register leaves, slow and fast corners
+CLOCK_REPORT = CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib" \
+               CLOCK_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib" \
+               CLOCK_SDC=$(SDC) CLOCK_SPEF=$(BUILD)/clock_check.spef openroad -exit -no_init -threads 4 -no_splash scripts/clock_report.tcl
+CLOCK_SKEW_LIMIT ?= 0.150
+CLOCK_INSERTION_LIMIT ?= 1.5
+
+clock-check: $(FINAL)/heron_sdirx.gds
+	CLOCK_DEF=$(FINAL)/heron_sdirx.def CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	  $(CLOCK_REPORT) > $(BUILD)/clock_check.log 2>&1; \
+	  status=$$?; grep -E "^(Clock|PASS|FAIL)" $(BUILD)/clock_check.log; exit $$status
+
+# The check must fail a tree held to a skew of 1 ps
+clock-check-case: $(FINAL)/heron_sdirx.gds
+	mkdir -p $(BUILD)/cases
+	if CLOCK_DEF=$(FINAL)/heron_sdirx.def CLOCK_SKEW_LIMIT=0.001 CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	    $(CLOCK_REPORT) > $(BUILD)/cases/clock_tight.log 2>&1; then \
+	  echo "clock_report passed a skew limit of 1 ps"; exit 1; \
+	elif grep "^FAIL" $(BUILD)/cases/clock_tight.log; then \
+	  echo "tight skew limit detected"; \
+	else \
+	  tail -5 $(BUILD)/cases/clock_tight.log; echo "clock_report stopped without a verdict"; exit 1; \
+	fi
 
 # Floorplan and scan targets on the placed design
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

@@ -65,8 +65,6 @@ export POST_RESIZE_TCL = $(FLOW_DIR)placement_repair.tcl
 export SCAN_CORE_CHAINS = 16
 export SCAN_RING_CHAIN = 16
 
-# Later stages
-export HOLD_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clock tree, routing and fill
 export SKIP_REPORT_METRICS = 1
+include $(FLOW_DIR)route/settings.mk

@@ -1,13 +1,19 @@
 Runs
 ====
 
-One row per layout run. Slack is at the slow corner with 5% OCV and 0.22 ns setup uncertainty;
-before the clock tree, clocks are ideal and hold is not yet repaired. Records of the runs that
-decided something are beside this file.
+One row per layout run. Slack is at the slow corner with 5% OCV and 0.22 ns setup uncertainty.
+Before the clock tree, clocks are ideal and hold is not yet repaired. From run 003 on, setup and
+hold are the sign-off command's, on extracted parasitics, with hold the worst of the slow and fast
+corners; overflow counts the gcells over capacity after the global route's repairs, and DRC is the
+detailed router's markers. Records of the runs that decided something are beside this file.
 
-=====  ==============  =========  ==========  ========  ========  =========  ======  ================
-Run    Stage reached   Lanes      WNS (ns)    TNS (ns)  Hold      Overflow   DRC     Core (um)
-=====  ==============  =========  ==========  ========  ========  =========  ======  ================
-001    placement       8          +0.440      0         -0.538    not run    not run 2036.6 x 1697.2
-002    placement       6          +0.384      0         -0.635    not run    not run 1768.8 x 1474.2
-=====  ==============  =========  ==========  ========  ========  =========  ======  ================
+=====  ==============  =====  ==========  ========  ========  =========  ========  ================
+Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC       Core (um)
+=====  ==============  =====  ==========  ========  ========  =========  ========  ================
+001    placement       8      +0.440      0         -0.538    not run    not run   2036.6 x 1697.2
+002    placement       6      +0.384      0         -0.635    not run    not run   1768.8 x 1474.2
+003    GDS             6      +0.533      0         -0.003    0          0         1768.8 x 1474.2
+004    GDS             6      +0.259      0         +0.069    32         0         1768.8 x 1474.2
+005    GDS             6      -0.030      -0.030    +0.037    15         0         1768.8 x 1474.2
+006    GDS             6      -0.063      -0.063    +0.033    16         0         1768.8 x 1474.2
+=====  ==============  =====  ==========  ========  ========  =========  ========  ================

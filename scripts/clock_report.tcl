@@ -1,0 +1,103 @@
+# clk_core skew and insertion delay at the register leaves, slow and fast corners, against limits
+
+foreach lef $::env(CLOCK_LEFS) {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $::env(CLOCK_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(CLOCK_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_def $::env(CLOCK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+
+# Extracted wires once routed, placement estimates before. The extraction reaches the timer
+# only through a parasitics file.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $platform/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(CLOCK_SPEF)
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Register leaves: rising-edge flops, no memories and no clock gates
+set leaves {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend leaves $pin
+  }
+}
+if {![llength $leaves]} {
+  puts "FAIL no register leaves found on clk_core"
+  exit 1
+}
+
+# Arrival of the rising clock edge at each leaf, one corner at a time. The figures are the
+# midpoint of early and late arrival, so the 5% derates of the constraints, which are analysis
+# margins, do not count as skew or insertion delay. The late arrival is printed beside them.
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+set failures 0
+foreach corner {slow fast} {
+  set earliest 1e9
+  set latest -1e9
+  set latest_late -1e9
+  set latest_pin ""
+  set earliest_pin ""
+  set total 0.0
+  set count 0
+  foreach pin $leaves {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      continue
+    }
+    set arrival [expr {($early + $late) / 2}]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+    set latest_late [expr {max($latest_late, $late)}]
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count < [llength $leaves]} {
+    puts "FAIL $corner: [expr {[llength $leaves] - $count}] of [llength $leaves] leaves have no clk_core arrival"
+    incr failures
+    continue
+  }
+  set skew [expr {$latest - $earliest}]
+  puts [format "Clock clk_core %s: %d leaves, insertion %.3f to %.3f ns (mean %.3f, latest late %.3f), skew %.3f ns" \
+    $corner $count $earliest $latest [expr {$total / $count}] $latest_late $skew]
+  puts "Clock clk_core $corner: latest $latest_pin, earliest $earliest_pin"
+
+  if {$latest > $insertion_limit} {
+    puts [format "FAIL %s insertion delay %.3f ns over %.3f ns" $corner $latest $insertion_limit]
+    incr failures
+  }
+  if {$corner eq "slow" && $skew > $skew_limit} {
+    puts [format "FAIL %s skew %.3f ns over %.3f ns" $corner $skew $skew_limit]
+    incr failures
+  }
+}
+
+if {$failures} {
+  exit 1
+}
+puts [format "PASS clk_core skew within %.3f ns at slow, insertion within %.3f ns" $skew_limit $insertion_limit]
