@@ -78,3 +78,26 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "rst_*"
 driver = "sg13g2_buf_4"
+
+# Clock-domain crossings of the ring slave
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_frame.request_toggle", "u_ring.u_registers.acknowledge_toggle", "u_ring.u_registers.core_up", "u_ring.u_frame.u_sync_core_up.stable", "u_ring_reset.stable"]
+reason = "request and acknowledge toggles of the register handshake, and each domain's view of the other's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_frame.held_command", "u_ring.u_frame.held_address", "u_ring.u_frame.held_data", "u_ring.u_registers.read_data"]
+reason = "held stable from the request toggle until the synchronized acknowledge returns, and taken only after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous resets released through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers while shifting, and the resets are held inactive"
