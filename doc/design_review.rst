@@ -98,3 +98,71 @@ their ``+test=`` argument. Findings added during the specification work follow t
      - minor
      - A two-lane ``group_aligner`` serves the last pair.
      - elaboration at ``LANES`` 6 and 10 (lint)
+
+Findings of the specification work
+----------------------------------
+
+The Murphi models, the reference model and the testbench found these faults in the specification
+after the review. Each is fixed in the specification as stated, except M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The EAV's first beat leaves 15 cycles after its last raw bit with 3-cycle gaps: the line end
+       and the next release took two cycles, and the release reads the TRS's first word before the
+       TRS1 word.
+     - serious
+     - A line end releases the next line in the same cycle when every lane holds it.
+     - ``line_numbers`` (longest gaps), ``workload``
+   * - M1
+     - Lanes a few cycles apart count ``SHORT_LINE`` or ``LONG_LINE`` on every clean line.
+     - minor
+     - A line ends, and a lane is judged short, only against a reference that holds a word; a lane
+       with no visible word makes the group wait.
+     - ``short_long``, ``workload`` (counters compared)
+   * - M2, M3
+     - A discard wait stays armed for a line the lane already passed, so a good line one frame later
+       is refused; a forced release and the lane's acceptance of the same line in one cycle let the
+       late line into the table.
+     - serious
+     - The wait ends at the lane's next EAV and is already set in the release cycle.
+     - ``lagging``
+   * - M4
+     - Markers repeat once a frame, and with 4-line frames of short lines two different lines are
+       released together.
+     - minor
+     - Frames must be more than twice as long as the lines one buffer holds, and ``THRESHOLD`` below
+       a line's length.
+     - interface rule; every run keeps it
+   * - M5
+     - A line start kept through a lock loss longer than a frame meets a different line of the same
+       marker on relock.
+     - serious
+     - A dropped line or a lock loss marks the lane's table entries stale, and an idle group removes
+       stale heads.
+     - ``lock_loss`` (stale line start after a long lock loss)
+   * - M6
+     - A substituted lane whose EAVs are all lost at a full buffer never ends its discard wait.
+     - minor
+     - The wait ends at the lane's next EAV beat, whatever becomes of it.
+     - ``hold`` (late wait through a long hold)
+   * - M7
+     - After a relock and a hold, a forced release takes the lowest-positioned lane's newer line while
+       an older line waits at another lane's head; the older line then leaves after it.
+     - minor
+     - Open: the fix needs a marker order compare in the one-cycle release loop. Seen only in an
+       earlier, larger message model; not reproduced at the final sizes.
+     - none yet
+   * - S2
+     - A single wrong LN word on a frame's last line, with a good CRC, sets a wrong frame length, and
+       good lines of the next frame leave twice.
+     - serious
+     - The frame length is learned only from a previous line that agreed with the flywheel.
+     - ``line_numbers``
