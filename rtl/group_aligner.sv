@@ -29,9 +29,11 @@ module group_aligner #(
   input  logic [LANES-1:0]         next_head_valid,
   input  logic [LANES-1:0][8:0]    next_head_address,
   input  logic [LANES-1:0][10:0]   next_head_marker,
-  input  logic [LANES-1:0][10:0]   resolve_marker,
-  input  logic [LANES-1:0]         eav_resolved,
   input  logic [LANES-1:0]         table_two_free,
+
+  // EAV TRS1 beats of the front ends
+  input  logic [LANES-1:0]         eav_beat,
+  input  logic [LANES-1:0][10:0]   eav_marker,
 
   output logic [LANES-1:0][8:0]    read_pointer,
   output logic [LANES-1:0]         read_enable,
@@ -432,9 +434,9 @@ module group_aligner #(
       end
     end
 
-    // Marker awaited for discarding after a substitution. The write side judges an EAV that
-    // it resolves in the release cycle against the new marker already, so the comparison
-    // with each candidate head is made ahead and picked by the forced choice.
+    // Marker awaited for discarding after a substitution. An EAV whose TRS1 beat comes in the
+    // release cycle is judged against the new marker already, so the comparison with each
+    // candidate head is made ahead and picked by the forced choice.
     logic        await_valid;
     logic [10:0] await_marker;
     logic        await_equal;
@@ -443,24 +445,24 @@ module group_aligner #(
     localparam logic [LANES-1:0] PAIR_MASK = LANES'(3) << (2 * (j / 2));
     localparam logic [LANES-1:0] LANE_MASK = LANES'(1) << j;
 
-    assign await_equal = resolve_marker[j] == await_marker;
+    assign await_equal = eav_marker[j] == await_marker;
     assign choice = forced_choice_quad | (forced_choice_dual & PAIR_MASK) | (forced_choice_single & LANE_MASK);
 
     always_comb begin
       for (int k = 0; k < LANES; k++) begin
-        head_equal[k] = resolve_marker[j] == head_marker[k];
+        head_equal[k] = eav_marker[j] == head_marker[k];
       end
     end
 
     assign late_match[j] = substitute[j] ? |(choice & head_equal) : (await_valid && await_equal);
 
-    // every resolved EAV ends the wait, also one resolved in the release cycle
+    // the next EAV beat ends the wait, also one in the release cycle
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         await_valid <= 1'b0;
         await_marker <= 11'd0;
       end else begin
-        await_valid <= !eav_resolved[j] && (substitute[j] || await_valid);
+        await_valid <= !eav_beat[j] && (substitute[j] || await_valid);
         if (substitute[j]) begin
           await_marker <= forced_marker_single[j] | forced_marker_dual[j/2] | forced_marker_quad;
         end

@@ -114,8 +114,6 @@ module heron_sdirx #(
   logic [LANES-1:0]        read_enable;
   logic [LANES-1:0][7:0]   read_address;
   logic [LANES-1:0]        pop;
-  logic [LANES-1:0][10:0]  resolve_marker;
-  logic [LANES-1:0]        eav_resolved;
   logic [LANES-1:0]        table_two_free;
   logic [LANES-1:0]        late_match;
   logic [LANES-1:0]        subst_line;
@@ -193,8 +191,6 @@ module heron_sdirx #(
       .next_head_address (next_head_address[i]),
       .next_head_marker  (next_head_marker[i]),
       .read_word         (read_word[i]),
-      .resolve_marker    (resolve_marker[i]),
-      .eav_resolved      (eav_resolved[i]),
       .table_two_free    (table_two_free[i]),
       .late_line         (late_line[i]),
       .dropped_line      (dropped_line[i])
@@ -244,9 +240,9 @@ module heron_sdirx #(
       .next_head_valid   (next_head_valid[BASE+:SIZE]),
       .next_head_address (next_head_address[BASE+:SIZE]),
       .next_head_marker  (next_head_marker[BASE+:SIZE]),
-      .resolve_marker    (resolve_marker[BASE+:SIZE]),
-      .eav_resolved      (eav_resolved[BASE+:SIZE]),
       .table_two_free    (table_two_free[BASE+:SIZE]),
+      .eav_beat          (trs_eav[BASE+:SIZE]),
+      .eav_marker        (eav_marker[BASE+:SIZE]),
       .read_pointer      (read_pointer[BASE+:SIZE]),
       .read_enable       (read_enable[BASE+:SIZE]),
       .read_address      (read_address[BASE+:SIZE]),

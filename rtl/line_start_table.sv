@@ -9,6 +9,7 @@ module line_start_table (
   input  logic [8:0]  push_address,
   input  logic [10:0] push_marker,
   input  logic        pop,
+  input  logic        mark_stale,
 
   output logic        head_valid,
   output logic        head_eav,
@@ -24,7 +25,9 @@ module line_start_table (
 
   localparam int ENTRIES = 8;
 
-  // valid bits fill from entry 0 upwards, and a free entry holds zeros
+  // Valid bits fill from entry 0 upwards, and a free entry holds zeros. A stale EAV entry
+  // is kept as a BREAK, because the read side treats the two alike and the address of
+  // either still ends a line that is being read.
   logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0]       entry_eav;
   logic [ENTRIES-1:0][8:0]  entry_address;
@@ -59,10 +62,10 @@ module line_start_table (
       shifted_marker = entry_marker;
     end
 
-    // a push lands in the lowest free entry
+    // a push lands in the lowest free entry, and is never stale
     for (int slot = 0; slot < ENTRIES; slot++) begin
       valid_next[slot] = shifted_valid[slot];
-      eav_next[slot] = shifted_eav[slot];
+      eav_next[slot] = shifted_eav[slot] && !mark_stale;
       address_next[slot] = shifted_address[slot];
       marker_next[slot] = shifted_marker[slot];
       if (push && !shifted_valid[slot] && (slot == 0 || shifted_valid[slot > 0 ? slot - 1 : 0])) begin
@@ -78,12 +81,12 @@ module line_start_table (
   assign next_head_address = address_next[0];
   assign next_head_marker = marker_next[0];
 
-  // entries are clocked only on a push or a pop
+  // entries are clocked only when they change
   logic table_clk;
 
   clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (push || pop),
+    .enable      (push || pop || mark_stale),
     .test_enable (scan_en),
     .gated_clk   (table_clk)
   );

@@ -34,8 +34,6 @@ module skew_buffer (
   output logic [8:0]  next_head_address,
   output logic [10:0] next_head_marker,
   output logic [31:0] read_word,
-  output logic [10:0] resolve_marker,
-  output logic        eav_resolved,
   output logic        table_two_free,
 
   // counter events
@@ -50,8 +48,15 @@ module skew_buffer (
   logic        word_trs_start;
   logic        word_resolve;
   logic        resolve_eav;
+  logic [10:0] resolve_marker;
   logic        resolve_loaded;
+  logic        resolve_late;
   logic        ignoring;
+
+  // An EAV is judged late at its TRS1 beat, and the decision travels with its resolve word.
+  logic        eav_late;
+
+  assign eav_late = eav_loaded && late_match;
 
   write_packer u_packer (
     .clk            (clk),
@@ -64,6 +69,7 @@ module skew_buffer (
     .trs_eav        (trs_eav),
     .eav_marker     (eav_marker),
     .eav_loaded     (eav_loaded),
+    .eav_late       (eav_late),
     .flush          (flush),
     .word_valid     (word_valid),
     .word           (word),
@@ -72,6 +78,7 @@ module skew_buffer (
     .resolve_eav    (resolve_eav),
     .resolve_marker (resolve_marker),
     .resolve_loaded (resolve_loaded),
+    .resolve_late   (resolve_late),
     .ignoring       (ignoring)
   );
 
@@ -91,15 +98,14 @@ module skew_buffer (
   logic full;
   logic written;
   logic resolving;
-  logic late;
   logic accepted;
+  logic eav_ignored;
 
   assign full = write_pointer[7:0] == read_pointer[7:0] && write_pointer[8] != read_pointer[8];
   assign written = word_valid && !lock_lost && !full;
-  assign late = resolve_loaded && late_match;
   assign resolving = written && word_resolve && pending;
-  assign eav_resolved = resolving && resolve_eav;
-  assign accepted = resolve_loaded && !late && two_free;
+  assign accepted = resolve_loaded && !resolve_late && two_free;
+  assign eav_ignored = beat_valid && beat_trs1 && trs_eav && ignoring;
   assign table_two_free = two_free;
 
   // write control
@@ -107,6 +113,8 @@ module skew_buffer (
   logic [8:0] pending_address_next;
   logic       pending_next;
   logic       writing_next;
+  logic       write_late;
+  logic       write_dropped;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -117,8 +125,8 @@ module skew_buffer (
     push_eav = 1'b0;
     push_address = pending ? pending_address : write_pointer;
     flush = 1'b0;
-    late_line = 1'b0;
-    dropped_line = beat_valid && beat_trs1 && trs_eav && ignoring;
+    write_late = 1'b0;
+    write_dropped = 1'b0;
 
     if (lock_lost || (word_valid && full)) begin
       // Abandon a pending TRS, and close the line in writing mode. A refused TRS start word
@@ -131,7 +139,7 @@ module skew_buffer (
       if (writing) begin
         push = 1'b1;
         writing_next = 1'b0;
-        dropped_line = dropped_line || !lock_lost;
+        write_dropped = !lock_lost;
       end
       flush = lock_lost || pending || writing || word_trs_start;
     end else if (written) begin
@@ -148,8 +156,8 @@ module skew_buffer (
           push_address = pending_address;
           writing_next = 1'b1;
         end else if (resolve_eav) begin
-          late_line = late;
-          dropped_line = dropped_line || !late;
+          write_late = resolve_late;
+          write_dropped = !resolve_late;
           write_pointer_next = pending_address;
           push = writing;
           push_address = pending_address;
@@ -162,6 +170,10 @@ module skew_buffer (
       end
     end
   end
+
+  // An EAV whose TRS1 beat comes while the packer ignores beats is counted at once.
+  assign late_line = write_late || (eav_ignored && eav_late);
+  assign dropped_line = write_dropped || (eav_ignored && !eav_late);
 
   // Visible words added this cycle: one for a plain word, two when a pending TRS becomes
   // visible (its TRS start and resolve words).
@@ -233,6 +245,11 @@ module skew_buffer (
     end
   end
 
+  // Counting a dropped line, or losing lock, makes every line start already in the table stale.
+  logic mark_stale;
+
+  assign mark_stale = dropped_line || lock_lost;
+
   line_start_table u_table (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -242,6 +259,7 @@ module skew_buffer (
     .push_address      (push_address),
     .push_marker       (resolve_marker),
     .pop               (pop),
+    .mark_stale        (mark_stale),
     .head_valid        (head_valid),
     .head_eav          (head_eav),
     .head_address      (head_address),

@@ -15,6 +15,7 @@ module write_packer (
   input  logic        trs_eav,
   input  logic [10:0] eav_marker,
   input  logic        eav_loaded,
+  input  logic        eav_late,
 
   // from the write control: empty everything at the end of this cycle
   input  logic        flush,
@@ -27,6 +28,7 @@ module write_packer (
   output logic        resolve_eav,
   output logic [10:0] resolve_marker,
   output logic        resolve_loaded,
+  output logic        resolve_late,
   output logic        ignoring
 );
 
@@ -198,16 +200,18 @@ module write_packer (
     end
   end
 
-  // TRS kind and marker, held from the TRS1 beat until its resolve word is written
+  // TRS kind, marker and late decision, held from the TRS1 beat until its resolve word is written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resolve_eav <= 1'b0;
       resolve_marker <= 11'd0;
       resolve_loaded <= 1'b0;
+      resolve_late <= 1'b0;
     end else if (beat_taken && beat_trs1) begin
       resolve_eav <= trs_eav;
       resolve_marker <= eav_marker;
       resolve_loaded <= eav_loaded;
+      resolve_late <= eav_late;
     end
   end
 
