@@ -81,28 +81,40 @@ module line_start_table (
   assign next_head_address = address_next[0];
   assign next_head_marker = marker_next[0];
 
-  // entries are clocked only when they change
-  logic table_clk;
+  // Entries are clocked only when they change. Each gate takes two entries, so that no
+  // gate drives more flops than one level of clock buffers can reach.
+  for (genvar pair = 0; pair < ENTRIES / 2; pair++) begin : g_entry_pair
+    logic             entry_clk;
+    logic [1:0]       pair_valid;
+    logic [1:0]       pair_eav;
+    logic [1:0][8:0]  pair_address;
+    logic [1:0][10:0] pair_marker;
 
-  clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (push || pop || mark_stale),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
-  );
+    clock_gate u_table_gate (
+      .clk         (clk),
+      .enable      (push || pop || mark_stale),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge table_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      entry_eav <= '0;
-      entry_address <= '0;
-      entry_marker <= '0;
-    end else begin
-      entry_valid <= valid_next;
-      entry_eav <= eav_next;
-      entry_address <= address_next;
-      entry_marker <= marker_next;
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_valid <= '0;
+        pair_eav <= '0;
+        pair_address <= '0;
+        pair_marker <= '0;
+      end else begin
+        pair_valid <= valid_next[2*pair+:2];
+        pair_eav <= eav_next[2*pair+:2];
+        pair_address <= address_next[2*pair+:2];
+        pair_marker <= marker_next[2*pair+:2];
+      end
     end
+
+    assign entry_valid[2*pair+:2] = pair_valid;
+    assign entry_eav[2*pair+:2] = pair_eav;
+    assign entry_address[2*pair+:2] = pair_address;
+    assign entry_marker[2*pair+:2] = pair_marker;
   end
 
 endmodule

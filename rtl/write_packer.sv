@@ -182,13 +182,23 @@ module write_packer (
     .gated_clk   (data_clk)
   );
 
+  // The write register has a gate of its own with the same enable, to keep each gate's
+  // clock subtree shallow.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial <= 24'd0;
       queue_word <= '0;
       queue_trs_start <= '0;
       queue_resolve <= '0;
-      word <= 32'd0;
     end else begin
       partial <= partial_next;
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
@@ -196,6 +206,13 @@ module write_packer (
         queue_trs_start[slot] <= line_trs_start[slot+1];
         queue_resolve[slot] <= line_resolve[slot+1];
       end
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 32'd0;
+    end else begin
       word <= line_word[0];
     end
   end
