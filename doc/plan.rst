@@ -282,10 +282,16 @@ An idle group does the following in each cycle, in this order of priority:
 4. If every member has an EAV head and all their markers are equal, the line is released normally with
    that marker.
 5. Otherwise, if every member lane is locked and some member with an EAV head has ``fill >= THRESHOLD``
-   or fewer than two free table entries, the line is released by force with the marker of the
-   lowest-positioned such member. Members whose
-   EAV head has that marker are read; the others are *substituted* for the whole line and count
+   or fewer than two free table entries, the line is released by force with the *oldest* marker among
+   the members' EAV heads, taken from the lowest-positioned member that holds it. Members whose EAV
+   head has that marker are read; the others are *substituted* for the whole line and count
    ``SUBST_LINE``, and each of them awaits that marker for discarding (see "Late lines").
+
+   A marker ``a`` is *older* than a marker ``b`` when ``b`` is ``succ(a)`` or ``succ(succ(a))``, with
+   the frame length ``F`` of the lane that holds ``a``. The oldest marker is one that no other EAV head
+   of the group is older than. Because a group's lanes arrive less than a line apart, and stale line
+   starts are removed, their heads never lie more than two lines apart. Releasing the oldest line keeps
+   every lane's lines in order: a lane past the threshold with a younger line waits one more line.
 6. Otherwise the group waits.
 
 A release in cycle ``m`` pops the head entry of every read member, reads the first word of the line
@@ -338,6 +344,12 @@ flywheel was loaded and its marker is ``M``: it is then never accepted and count
 its resolve word is written later or the packer ignores it. A later substitution replaces the awaited
 marker. Ending the wait at the TRS1 beat rather than at a written resolve word means that a wait
 cannot outlive its line when the lane's EAVs are lost at a full buffer.
+
+A wait that begins after the TRS1 beat of an EAV and before that EAV's resolve word is written (the
+lane was substituted in between) is judged at the resolve word instead: the line is then late when
+the flywheel was loaded and its marker is the awaited one, and that resolve word ends the wait.
+Without this, the line that the forced release has just substituted would still enter the table and
+leave a second time.
 This follows "Implementing the L1 trigger path", section 4.2, where an event that misses its timeout
 is filled with a substitute entry and its late arrival is counted and thrown away.
 
