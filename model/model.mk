@@ -1,29 +1,34 @@
-# Model checks of the release protocol, run outside CI: make -k -f model/model.mk model
+# Model checks of the release protocol, run outside CI
 
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 MODELS := release_messages release_pipeline
 
-# The proposed rule changes, all switched on
-FIXED_EDITS := -e 's/^  FIX_\([A-Z_]*\): 0;/  FIX_\1: 1;/'
+# Rule changes to switch on, by name without FIX_ (for example MODEL_FIXES=RESOLVE_WAIT)
+MODEL_FIXES ?=
+MODEL_EDITS := $(foreach fix,$(MODEL_FIXES),-e 's/^  FIX_$(fix): 0;/  FIX_$(fix): 1;/')
 
-.PHONY: model model-fixed model-tool
+.PHONY: model model-tool model-force
 .SECONDARY:
 
-model: model-tool $(MODELS:%=$(MODEL_BUILD)/%.result)
-model-fixed: model-tool $(MODELS:%=$(MODEL_BUILD)/%_fixed.result)
+# Both models always run, and the target fails at the end if either failed
+model: model-tool
+	@status=0; \
+	  for name in $(MODELS); do \
+	    $(MAKE) --no-print-directory $(MODEL_BUILD)/$$name.result || status=1; \
+	  done; \
+	  exit $$status
 
 model-tool:
 	@command -v rumur > /dev/null || { echo "rumur is not installed (Debian package rumur)"; exit 1; }
 
-$(MODEL_BUILD)/%.m: model/%.m
-	mkdir -p $(@D)
-	cp $< $@
-
-$(MODEL_BUILD)/%_fixed.m: model/%.m
-	mkdir -p $(@D)
-	sed $(FIXED_EDITS) $< > $@
+# The copy is rewritten only when the model or the switches change
+$(MODEL_BUILD)/%.m: model/%.m model-force
+	@mkdir -p $(@D)
+	@sed $(or $(MODEL_EDITS),-e '') $< > $@.new
+	@for fix in $(MODEL_FIXES); do grep -q "^  FIX_$$fix: 1;" $@.new || { echo "$*: no switch FIX_$$fix"; rm -f $@.new; exit 1; }; done
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<

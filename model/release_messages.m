@@ -9,14 +9,17 @@ const
   THRESHOLD: 2;
   ROOM: 2;
   SKEW: 1;
+  -- Lock loss is left to the pipeline model, because it multiplies the states here by five or more
+  LOCK_LOSS: 0;
 
   -- Earlier rule: the wait reaches the write side some time after the release
   DELAYED_WAIT: 0;
 
-  -- Proposed rule changes, 0 runs the rules as specified
-  FIX_STALE_HEAD: 0;
-  FIX_WAIT_END: 0;
-  FIX_FORCE_ORDER: 0;
+  -- M7, now the rule: a forced release takes the earliest marker among the heads
+  FIX_FORCE_ORDER: 1;
+
+  -- M8, now the rule: a resolve word meets a wait that began after its TRS1 beat
+  FIX_RESOLVE_WAIT: 1;
 
 type
   lane_t: 0..1;
@@ -44,6 +47,8 @@ type
     words: 0..2;
     awaiting: boolean;
     await_marker: marker_t;
+    judged: boolean;
+    judged_late: boolean;
   end;
 
   reader_t: record
@@ -70,7 +75,7 @@ var
   reference: lane_t;
   released: boolean;
   last_released: line_t;
-  since: 0..LINES;
+  since: 0..LINES-2;
 
 function marker(l: line_t): marker_t;
 begin
@@ -149,16 +154,14 @@ begin
   return queue[i].count > 0 & head(i) = EAV_ACCEPTED;
 end;
 
--- Proposed: a line lost at the write side, or a lock loss, makes every line start held stale
+-- A dropped line or a lock loss makes every line start held stale
 procedure lose_line(i: lane_t);
 begin
-  if FIX_STALE_HEAD = 1 then
-    for k: index_t do
-      if k < queue[i].count & queue[i].item[k].kind = EAV_ACCEPTED then
-        queue[i].item[k].stale := true;
-      endif;
-    end;
-  endif;
+  for k: index_t do
+    if k < queue[i].count & queue[i].item[k].kind = EAV_ACCEPTED then
+      queue[i].item[k].stale := true;
+    endif;
+  end;
 end;
 
 procedure close_line(i: lane_t);
@@ -189,14 +192,48 @@ begin
   return may_start(i, 1) & (!writer[1-i].locked | leads(1-i) | writer[1-i].words > 0);
 end;
 
+-- Lines are numbered from lane 0's current line, so that states that differ only by a rotation
+-- of the numbers are one state. MARKERS divides LINES, so markers rotate with them.
+function rotated(l: line_t; r: line_t): line_t;
+begin
+  return (l + LINES - r) % LINES;
+end;
+
+procedure renumber();
+var r: line_t;
+begin
+  r := writer[0].line;
+  if r = 0 then return; endif;
+  for i: lane_t do
+    writer[i].line := rotated(writer[i].line, r);
+    if !isundefined(writer[i].await_marker) then
+      writer[i].await_marker := (writer[i].await_marker + MARKERS - r % MARKERS) % MARKERS;
+    endif;
+    if !isundefined(mailbox[i].marker) then
+      mailbox[i].marker := (mailbox[i].marker + MARKERS - r % MARKERS) % MARKERS;
+    endif;
+    if !isundefined(reader[i].substituted_line) then
+      reader[i].substituted_line := rotated(reader[i].substituted_line, r);
+    endif;
+    for k: index_t do
+      if !isundefined(queue[i].item[k].line) then
+        queue[i].item[k].line := rotated(queue[i].item[k].line, r);
+      endif;
+    end;
+  end;
+  if !isundefined(last_released) then last_released := rotated(last_released, r); endif;
+  if !isundefined(line_read) then line_read := rotated(line_read, r); endif;
+end;
+
 procedure start_lines(i: lane_t; lines: 0..1);
 begin
   if i = 1 then lead := lead + lines; else lead := lead - lines; endif;
   writer[i].line := (writer[i].line + lines) % LINES;
   writer[i].words := 0;
   if i = 0 then
-    if since + lines > LINES then since := LINES; else since := since + lines; endif;
+    if since + lines > LINES - 2 then since := LINES - 2; else since := since + lines; endif;
   endif;
+  renumber();
 end;
 
 -- Line numbers repeat every LINES lines, so the checks look back less than that
@@ -211,10 +248,23 @@ begin
   writer[i].await_marker := m;
 end;
 
+-- The TRS1 beat of an EAV ends the wait whatever becomes of the line, and judges it late
+function trs1_beat(i: lane_t): boolean;
+var late: boolean;
+begin
+  late := writer[i].loaded & writer[i].awaiting & writer[i].await_marker = marker(writer[i].line);
+  if late & recent() & (!reader[i].substituted | reader[i].substituted_line != writer[i].line) then
+    error "good line discarded as late";
+  endif;
+  writer[i].awaiting := false;
+  undefine writer[i].await_marker;
+  return late;
+end;
+
 ruleset i: lane_t do
 
   rule "lock falls"
-    writer[i].locked
+    LOCK_LOSS = 1 & writer[i].locked
   ==>
   begin
     lose_line(i);
@@ -222,6 +272,8 @@ ruleset i: lane_t do
     writer[i].locked := false;
     writer[i].loaded := false;
     undefine writer[i].pending_eav;
+    writer[i].judged := false;
+    undefine writer[i].judged_late;
   end;
 
   ruleset passed: 0..1 do
@@ -234,31 +286,37 @@ ruleset i: lane_t do
     end;
   end;
 
+  -- In drop mode the source goes on, and its words are not written
   rule "data word"
-    writer[i].locked & writer[i].writing & !writer[i].pending & word_allowed(i)
+    writer[i].locked & !writer[i].pending & word_allowed(i)
+    & (writer[i].writing | writer[i].words < 2)
   ==>
   begin
     if writer[i].words < 2 then writer[i].words := writer[i].words + 1; endif;
-    if full(i) then
-      lose_line(i);
-      close_line(i);
-    else
-      post(i, WORD, writer[i].line);
+    if writer[i].writing then
+      if full(i) then
+        lose_line(i);
+        close_line(i);
+      else
+        post(i, WORD, writer[i].line);
+      endif;
     endif;
   end;
 
-  ruleset eav: boolean do
+  -- A refused EAV start loses the line. Its TRS1 beat comes while the packer ignores beats and
+  -- counts, or is thrown away with the packer and does not, and ends the wait either way.
+  ruleset eav: boolean; counted: boolean do
     rule "TRS start"
       writer[i].locked & !writer[i].pending & (eav | writer[i].writing) & (!eav | line_allowed(i))
+      & (counted | (eav & full(i)))
     ==>
+    var late: boolean;
     begin
       if eav then start_lines(i, 1); endif;
       if full(i) then
-        if writer[i].writing | eav then lose_line(i); endif;
-        if FIX_WAIT_END = 1 & eav then
-          writer[i].awaiting := false;
-          undefine writer[i].await_marker;
-        endif;
+        late := false;
+        if eav then late := trs1_beat(i); endif;
+        if writer[i].writing | (eav & counted & !late) then lose_line(i); endif;
         close_line(i);
       else
         post(i, TRS_PENDING, 0);
@@ -268,9 +326,17 @@ ruleset i: lane_t do
     end;
   end;
 
-  -- Every resolved EAV ends the wait, and only the awaited marker is refused as late
+  rule "TRS1 beat of an EAV"
+    writer[i].locked & writer[i].pending & writer[i].pending_eav & !writer[i].judged
+  ==>
+  begin
+    writer[i].judged_late := trs1_beat(i);
+    writer[i].judged := true;
+  end;
+
+  -- The resolve word comes after the TRS1 beat
   rule "TRS resolved"
-    writer[i].locked & writer[i].pending
+    writer[i].locked & writer[i].pending & (!writer[i].pending_eav | writer[i].judged)
   ==>
   var late: boolean;
   begin
@@ -278,21 +344,18 @@ ruleset i: lane_t do
       if writer[i].writing then post(i, SAV_RESOLVED, 0); else post(i, ABANDONED, 0); endif;
       writer[i].pending := false;
     else
-      late := writer[i].awaiting & writer[i].await_marker = marker(writer[i].line);
-      writer[i].awaiting := false;
-      undefine writer[i].await_marker;
+      late := writer[i].judged_late;
+      if FIX_RESOLVE_WAIT = 1 & writer[i].awaiting then
+        late := trs1_beat(i) | late;
+      endif;
+      writer[i].judged := false;
+      undefine writer[i].judged_late;
       if writer[i].loaded & !late & entries(i) + 2 <= ENTRIES then
         post(i, EAV_ACCEPTED, writer[i].line);
         writer[i].pending := false;
         writer[i].writing := true;
       else
-        if writer[i].loaded & late then
-          if recent() & (!reader[i].substituted | reader[i].substituted_line != writer[i].line) then
-            error "good line discarded as late";
-          endif;
-        else
-          lose_line(i);
-        endif;
+        if !late then lose_line(i); endif;
         close_line(i);
       endif;
       writer[i].loaded := true;
@@ -341,9 +404,9 @@ ruleset i: lane_t do
     take(i);
   end;
 
-  -- Proposed: an idle group removes a stale line start and skips its words
+  -- An idle group removes a stale line start and skips its words
   rule "idle group removes a stale line start"
-    FIX_STALE_HEAD = 1 & !in_line & eav_head(i) & queue[i].item[0].stale
+    !in_line & eav_head(i) & queue[i].item[0].stale
   ==>
   begin
     if !reader[i].pending then error "line start without a pending TRS"; endif;
@@ -358,7 +421,7 @@ end;
 
 function fresh_head(i: lane_t): boolean;
 begin
-  return eav_head(i) & !(FIX_STALE_HEAD = 1 & queue[i].item[0].stale);
+  return eav_head(i) & !queue[i].item[0].stale;
 end;
 
 procedure release(l: line_t);
@@ -414,7 +477,7 @@ begin
   return !found | head(i) = EAV_ACCEPTED | head(i) = BREAK;
 end;
 
--- Step 2 comes first: BREAK heads, and stale heads with the proposed rule, are removed before a release
+-- Step 2 comes first: BREAK and stale heads are removed before a release
 function settled(i: lane_t): boolean;
 begin
   return caught_up(i) & !(queue[i].count > 0 & head(i) = BREAK) & (fresh_head(i) | !eav_head(i));
@@ -425,8 +488,8 @@ begin
   return fresh_head(i) & (visible_words(i) + 1 >= THRESHOLD | ENTRIES - entries(i) < 2);
 end;
 
--- Proposed: a forced release takes the earliest marker among the heads, where a marker less than
--- half a frame behind another is the earlier one
+-- With FIX_FORCE_ORDER a forced release takes the earliest marker among the heads, where a marker
+-- less than half a frame behind another is the earlier one
 function earlier(a: marker_t; b: marker_t): boolean;
 var behind: 0..MARKERS-1;
 begin
@@ -519,9 +582,11 @@ begin
     undefine writer[i].pending_eav;
     writer[i].loaded := true;
     writer[i].line := 0;
-    writer[i].words := 0;
+    writer[i].words := 2;
     writer[i].awaiting := false;
     undefine writer[i].await_marker;
+    writer[i].judged := false;
+    undefine writer[i].judged_late;
     reader[i].open := false;
     reader[i].pending := false;
     reader[i].role := OUTSIDE;

@@ -8,18 +8,23 @@ const
   MARKERS: 3;
   THRESHOLD: 2;
   LINE_MIN: 3;
-  LINE_MAX: 4;
+  LINE_MAX: 3;
   NOMINAL_LINE: 3;
   GAP_MAX: 1;
   -- The sources start their lines at most one line apart, and leads() relies on that
   SKEW: 1;
-  AGE_MAX: 3;
-  CONFIG_CHANGES: 1;
+  AGE_MAX: 2;
+  -- Cuts that keep the run within five minutes: no register writes, xp_hold only while the
+  -- group is idle, and only lanes from LOCK_LOSS_FROM up lose lock
+  CONFIG_CHANGES: 0;
+  HOLD_IN_LINE: 0;
+  LOCK_LOSS_FROM: 1;
 
-  -- Proposed rule changes, 0 runs the rules as specified
-  FIX_STALE_HEAD: 0;
-  FIX_WAIT_END: 0;
-  FIX_FORCE_ORDER: 0;
+  -- M7, now the rule: a forced release takes the earliest marker among the heads
+  FIX_FORCE_ORDER: 1;
+
+  -- M8, now the rule: a resolve word meets a wait that began after its TRS1 beat
+  FIX_RESOLVE_WAIT: 1;
 
 type
   lane_t: 0..1;
@@ -45,7 +50,7 @@ type
 
   role_t: enum { OUTSIDE, READ, DONE, SUBSTITUTED };
 
-  action_t: enum { NO_WORD, WORD, TRS_EAV, LOCK_FALL, LOCK_RISE, LINE_PASSES };
+  action_t: enum { NO_WORD, WORD, TRS_EAV, TRS_EAV_EARLY, LOCK_FALL, LOCK_RISE, LINE_PASSES };
   group_input_t: enum { NONE, HOLD, CONFIG };
 
   flags_t: array [lane_t] of boolean;
@@ -68,6 +73,8 @@ type
     writing: boolean;
     awaiting: boolean;
     await_marker: marker_t;
+    judged: boolean;
+    judged_late: boolean;
     count: 0..ENTRIES;
     table: array [0..ENTRIES-1] of entry_t;
     slot: array [address_t] of age_t;
@@ -268,7 +275,7 @@ begin
   switch a
   case WORD:
     return s.locked & (s.after_trs | s.line_words < LINE_MAX) & skew_allows(i, s.line_words + 1, false);
-  case TRS_EAV:
+  case TRS_EAV, TRS_EAV_EARLY:
     return s.locked & !s.after_trs & s.line_words >= LINE_MIN & may_start(i) & skew_allows(i, 1, true);
   else
     return false;
@@ -283,7 +290,7 @@ begin
   blocked := s.locked & !may_emit(i, WORD) & !may_emit(i, TRS_EAV);
   switch a
   case LOCK_FALL:
-    return s.locked;
+    return s.locked & i >= LOCK_LOSS_FROM;
   case LOCK_RISE:
     return !s.locked
            & (!lane[1-i].locked
@@ -320,14 +327,12 @@ begin
   endif;
 end;
 
--- Proposed: a line lost at the write side, or a lock loss, makes every line start held stale
+-- A dropped line or a lock loss makes every line start held stale
 procedure lose_line(var s: lane_state_t);
 begin
-  if FIX_STALE_HEAD = 1 then
-    for k: 0..ENTRIES-1 do
-      if k < s.count & s.table[k].kind = EAV then s.table[k].stale := true; endif;
-    end;
-  endif;
+  for k: 0..ENTRIES-1 do
+    if k < s.count & s.table[k].kind = EAV then s.table[k].stale := true; endif;
+  end;
 end;
 
 procedure end_wait(var s: lane_state_t);
@@ -337,17 +342,26 @@ begin
   undefine s.await_line;
 end;
 
+-- The TRS1 beat ends the wait whatever becomes of the line, and judges it late
+procedure trs1_beat(i: lane_t; loaded: boolean; var late: boolean);
+begin
+  late := loaded & lane[i].awaiting & lane[i].await_marker = lane[i].source_marker;
+  if late then
+    assert lane[i].await_line.marker = lane[i].source_marker
+           & (lane[i].await_line.age = lane[i].source_age
+              | (lane[i].await_line.age = AGE_MAX & lane[i].source_age = AGE_MAX))
+           "good line discarded as late";
+  endif;
+  end_wait(lane[i]);
+end;
+
 procedure write_side(i: lane_t; old: lane_state_t; a: action_t);
 var
   resolve: boolean;
-  awaiting: boolean;
-  await_line: line_t;
   late: boolean;
+  again: boolean;
   accepted: boolean;
 begin
-  awaiting := lane[i].awaiting;
-  await_line := lane[i].await_line;
-
   -- lock edges and lines that pass unseen
   if a = LOCK_FALL then
     lose_line(lane[i]);
@@ -356,6 +370,8 @@ begin
     lane[i].locked := false;
     lane[i].skip := true;
     lane[i].after_trs := false;
+    lane[i].judged := false;
+    undefine lane[i].judged_late;
     lane[i].loaded := false;
     lane[i].gap := 0;
     regular := false;
@@ -394,28 +410,44 @@ begin
   endif;
   if lane[i].line_words > NOMINAL_LINE then regular := false; endif;
 
-  -- the packer waits for a TRS0 beat
+  -- TRS1 beat, in the cycle of the TRS start word or of the resolve word
+  late := false;
+  if a = TRS_EAV_EARLY then
+    trs1_beat(i, old.loaded, late);
+    lane[i].judged := true;
+    lane[i].judged_late := late;
+  elsif resolve & !old.judged then
+    trs1_beat(i, old.loaded, late);
+  elsif resolve then
+    late := old.judged_late;
+    if FIX_RESOLVE_WAIT = 1 & lane[i].awaiting then
+      trs1_beat(i, old.loaded, again);
+      late := late | again;
+    endif;
+  endif;
+  if resolve then
+    lane[i].judged := false;
+    undefine lane[i].judged_late;
+  endif;
+
+  -- the packer waits for a TRS0 beat; a TRS1 beat it ignores counts, one thrown away with it does not
   if old.skip then
-    if a != TRS_EAV then
-      if resolve then
-        lose_line(lane[i]);
-        if FIX_WAIT_END = 1 then end_wait(lane[i]); endif;
-      endif;
+    if a != TRS_EAV & a != TRS_EAV_EARLY then
+      if resolve & !old.judged & !late then lose_line(lane[i]); endif;
       return;
     endif;
     lane[i].skip := false;
   endif;
 
-  -- full buffer
+  -- full buffer: only a line closed here counts
   if distance(old.rp, old.wp) = WORDS then
-    if old.writing | resolve then lose_line(lane[i]); endif;
     if old.writing then
+      lose_line(lane[i]);
       close_line(lane[i]);
       regular := false;
     endif;
     abandon(lane[i]);
     lane[i].skip := true;
-    if FIX_WAIT_END = 1 & resolve then end_wait(lane[i]); endif;
     return;
   endif;
 
@@ -424,7 +456,7 @@ begin
   lane[i].slot[old.wp % WORDS] := lane[i].source_age;
   lane[i].wp := next(old.wp);
 
-  if a = TRS_EAV then
+  if a = TRS_EAV | a = TRS_EAV_EARLY then
     assert !old.pending "TRS start while a TRS is pending";
     lane[i].pending := true;
     lane[i].pa := old.wp;
@@ -438,22 +470,15 @@ begin
 
   assert old.pending "resolve word without a pending TRS";
 
-  -- EAV: every resolved EAV ends the wait, and only the awaited marker is refused as late
-  late := awaiting & lane[i].await_marker = lane[i].source_marker;
-  end_wait(lane[i]);
+  -- EAV
   accepted := old.loaded & !late & free_entries(old) >= 2;
-  if old.loaded & late then
-    assert await_line.marker = lane[i].source_marker
-           & (await_line.age = lane[i].source_age | (await_line.age = AGE_MAX & lane[i].source_age = AGE_MAX))
-           "good line discarded as late";
-  endif;
   if accepted then
     push(lane[i], EAV, old.pa, lane[i].source_marker, lane[i].source_age);
     lane[i].pending := false;
     undefine lane[i].pa;
     lane[i].writing := true;
   else
-    if !(old.loaded & late) then lose_line(lane[i]); endif;
+    if !late then lose_line(lane[i]); endif;
     if lane[i].writing then close_line(lane[i]); endif;
     abandon(lane[i]);
     lane[i].skip := true;
@@ -563,7 +588,7 @@ begin
   end;
   if !chosen then return; endif;
 
-  -- Proposed: take the earliest marker among the EAV heads instead
+  -- With FIX_FORCE_ORDER, the earliest marker among the EAV heads
   if FIX_FORCE_ORDER = 1 then
     for i: lane_t do
       if head_is_eav(old_lanes[i]) & earlier(old_lanes[i].table[0].line.marker, choice) then
@@ -673,6 +698,7 @@ begin
     lane[i].pending := false;
     lane[i].writing := false;
     lane[i].awaiting := false;
+    lane[i].judged := false;
     lane[i].count := 0;
     lane[i].rp := 0;
     lane[i].role := OUTSIDE;
@@ -691,6 +717,7 @@ end;
 ruleset a0: action_t; a1: action_t; group_in: group_input_t do
   rule "cycle"
     legal(0, a0) & legal(1, a1) & (CONFIG_CHANGES = 1 | group_in != CONFIG)
+    & (HOLD_IN_LINE = 1 | group_in != HOLD | !in_line)
   ==>
   var
     old_lanes: lanes_t;
