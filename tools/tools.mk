@@ -49,3 +49,9 @@ printf '%s\n' \
 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
   status=$$?; tail -20 equiv.log; exit $$status
 endef
+
+# Netlist simulation in four states from an unknown start, with the kit's cell models and the
+# memory's functional model: $(call SIM_NETLIST_CMD,TOP,FILES,PLUSARGS)
+SIM_THREADS ?= 4
+SIM_NETLIST_CMD = $(SIM_EXE) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps \
+                  --threads $(SIM_THREADS) --seed 1 --top $(1) $(2) $(3)
