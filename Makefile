@@ -180,3 +180,55 @@ ci:
 	  else failed=$$((failed+1)); echo "ci step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Scan shift through every chain and the four-state reset check, on the final netlist
+DFT_BUILD := build/dft
+DFT_NETLIST ?= $(FINAL)/heron_sdirx.v
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(SRAM_VIEWS)/verilog/$(SRAM_MASTER).v \
+               $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+XCHECK_BENCH := tb/tb_heron_pkg.sv tb/tb_sdi_lane.sv tb/tb_ring_master.sv tests/xcheck/reset_x_tb.sv
+.PHONY: scan-check scan-check-case xcheck xcheck-case
+
+# $(call scan_run,NETLIST,LOG): the bench also compares the chains' total with the scan flops in the netlist
+scan_run = $(call SIM_NETLIST_CMD,scan_shift_tb,$(CELL_MODELS) $(1) tests/scan/scan_shift_tb.sv,+flops=$$(grep -cE '^ sg13g2_sdf' $(1))) > $(2) 2>&1
+xcheck_run = $(call SIM_NETLIST_CMD,reset_x_tb,$(CELL_MODELS) $(1) $(XCHECK_BENCH)) > $(2) 2>&1
+
+scan-check: $(FINAL)/heron_sdirx.gds
+	mkdir -p $(DFT_BUILD)
+	$(call scan_run,$(DFT_NETLIST),$(DFT_BUILD)/scan.log); \
+	  status=$$?; grep -E "^(chain|scan flops|SCAN)" $(DFT_BUILD)/scan.log || tail -20 $(DFT_BUILD)/scan.log; \
+	  test $$status -eq 0 && grep -q "^SCAN PASS" $(DFT_BUILD)/scan.log
+
+# The scan check must find chain 5 inverted halfway along
+scan-check-case: $(FINAL)/heron_sdirx.gds
+	mkdir -p $(DFT_BUILD)/cases
+	python3 tests/cases/netlist_faults.py scan-invert 5 $(DFT_NETLIST) $(DFT_BUILD)/cases/scan_inverted.v
+	$(call scan_run,$(DFT_BUILD)/cases/scan_inverted.v,$(DFT_BUILD)/cases/scan_inverted.log); \
+	if grep -q "^SCAN PASS" $(DFT_BUILD)/cases/scan_inverted.log; then \
+	  echo "scan check passed an inverted chain"; exit 1; \
+	elif grep -q "^SCAN FAIL" $(DFT_BUILD)/cases/scan_inverted.log && grep -E "^chain  5 .* inverted$$" $(DFT_BUILD)/cases/scan_inverted.log; then \
+	  echo "inverted chain detected"; \
+	else \
+	  tail -5 $(DFT_BUILD)/cases/scan_inverted.log; echo "scan check stopped without the expected verdict"; exit 1; \
+	fi
+
+xcheck: $(FINAL)/heron_sdirx.gds
+	mkdir -p $(DFT_BUILD)
+	$(call xcheck_run,$(DFT_NETLIST),$(DFT_BUILD)/xcheck.log); \
+	  status=$$?; grep -E "unknown|^(samples|register|XCHECK)" $(DFT_BUILD)/xcheck.log || tail -20 $(DFT_BUILD)/xcheck.log; \
+	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(DFT_BUILD)/xcheck.log
+
+# The reset check must find xp_valid[0] unknown once its flop has lost its reset
+xcheck-case: $(FINAL)/heron_sdirx.gds
+	mkdir -p $(DFT_BUILD)/cases
+	python3 tests/cases/netlist_faults.py no-reset 'xp_valid[0]' $(DFT_NETLIST) $(DFT_BUILD)/cases/no_reset.v
+	$(call xcheck_run,$(DFT_BUILD)/cases/no_reset.v,$(DFT_BUILD)/cases/no_reset.log); \
+	if grep -q "^XCHECK PASS" $(DFT_BUILD)/cases/no_reset.log; then \
+	  echo "reset check passed a flop without reset"; exit 1; \
+	elif grep -q "^XCHECK FAIL" $(DFT_BUILD)/cases/no_reset.log && grep "xp_valid unknown: [01]*x$$" $(DFT_BUILD)/cases/no_reset.log; then \
+	  echo "flop without reset detected"; \
+	else \
+	  tail -5 $(DFT_BUILD)/cases/no_reset.log; echo "reset check stopped without the expected verdict"; exit 1; \
+	fi
