@@ -50,6 +50,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
 
   // line start table entry, BREAK when eav is 0
   typedef struct packed {
+    logic        stale;
     logic        eav;
     logic [8:0]  address;
     logic [10:0] marker;
@@ -61,6 +62,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     logic        resolve;
     logic        eav;
     logic        loaded;
+    logic        late;
     logic [10:0] marker;
     logic [31:0] data;
   } word_t;
@@ -210,6 +212,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
   logic [31:0]        sram_data     [LANES];
   logic [LANES-1:0]   await_set;
   logic [10:0]        await_set_marker [LANES];
+  logic [LANES-1:0]   mark_stale;
   logic [LANES-1:0]   error_set;
 
   bit debug;
@@ -268,8 +271,9 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     return lane_r[lane].entries[lane_r[lane].head];
   endfunction
 
+  // A stale EAV entry is removed like a BREAK and never takes part in a release.
   function automatic logic has_eav_head(input int lane);
-    return lane_r[lane].count != 0 && head_of(lane).eav;
+    return lane_r[lane].count != 0 && head_of(lane).eav && !head_of(lane).stale;
   endfunction
 
   // Table addresses keep the wrap bit, so the comparison with rp is over all 9 bits.
@@ -330,7 +334,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     have_marker = 1'b0;
     first_marker = '0;
     for (int j = base; j < base + size; j++) begin
-      if (lane_r[j].count != 0 && !head_of(j).eav)
+      if (lane_r[j].count != 0 && (!head_of(j).eav || head_of(j).stale))
         d.pop_break[j] = 1'b1;
       if (!has_eav_head(j))
         all_eav = 1'b0;
@@ -344,7 +348,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
         all_locked = 1'b0;
     end
 
-    // BREAK heads
+    // BREAK and stale heads
     if (d.pop_break != 0)
       return d;
 
@@ -588,9 +592,6 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     logic [8:0] address;
     logic pending;
     logic writing;
-    logic await_valid;
-    logic [10:0] await_marker;
-    logic late;
     logic accept;
     word_t w;
 
@@ -600,23 +601,21 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     writing = r.writing;
     w = r.write_word;
 
-    // A substitution in this cycle already sets the awaited marker for this cycle's EAV.
-    await_valid = await_set[i] | r.await_valid;
-    await_marker = await_set[i] ? await_set_marker[i] : r.await_marker;
     flush_packer[i] = 1'b0;
     push_valid[i] = 1'b0;
     push_entry[i] = '0;
     sram_write[i] = 1'b0;
 
-    // lock lost, closes the line without a count
+    // lock lost, closes the line without a count and makes the older line starts stale
     if (!r.lock) begin
+      mark_stale[i] = 1'b1;
       if (pending) begin
         wp = r.pa;
         pending = 1'b0;
       end
       if (writing) begin
         push_valid[i] = 1'b1;
-        push_entry[i] = '{eav: 1'b0, address: wp, marker: '0};
+        push_entry[i] = '{stale: 1'b0, eav: 1'b0, address: wp, marker: '0};
         writing = 1'b0;
       end
       flush_packer[i] = 1'b1;
@@ -634,8 +633,9 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
         flush_packer[i] = 1'b1;
       if (writing) begin
         event_count[i][DROPPED_LINE]++;
+        mark_stale[i] = 1'b1;
         push_valid[i] = 1'b1;
-        push_entry[i] = '{eav: 1'b0, address: wp, marker: '0};
+        push_entry[i] = '{stale: 1'b0, eav: 1'b0, address: wp, marker: '0};
         writing = 1'b0;
         flush_packer[i] = 1'b1;
       end
@@ -658,38 +658,36 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
         end
         pending = 1'b0;
       end else if (w.resolve && pending) begin
-        late = w.loaded && await_valid && await_marker == w.marker;
-        accept = w.loaded && !late && r.count <= 4'(TABLE_SIZE - 2);
+        accept = w.loaded && !w.late && r.count <= 4'(TABLE_SIZE - 2);
         pending = 1'b0;
-        await_valid = 1'b0;
         if (accept) begin
           push_valid[i] = 1'b1;
-          push_entry[i] = '{eav: 1'b1, address: r.pa, marker: w.marker};
+          push_entry[i] = '{stale: 1'b0, eav: 1'b1, address: r.pa, marker: w.marker};
           writing = 1'b1;
         end else begin
-          if (late)
+          if (w.late)
             event_count[i][LATE_LINE]++;
-          else
+          else begin
             event_count[i][DROPPED_LINE]++;
+            mark_stale[i] = 1'b1;
+          end
           wp = r.pa;
           if (writing) begin
             push_valid[i] = 1'b1;
-            push_entry[i] = '{eav: 1'b0, address: r.pa, marker: '0};
+            push_entry[i] = '{stale: 1'b0, eav: 1'b0, address: r.pa, marker: '0};
             writing = 1'b0;
           end
           flush_packer[i] = 1'b1;
         end
         if (debug)
           $display("%t model lane %0d EAV marker %0d loaded %0d %s", $time, i, w.marker, w.loaded,
-                   accept ? "accepted" : late ? "late" : "dropped");
+                   accept ? "accepted" : w.late ? "late" : "dropped");
       end
     end
 
     lane_n[i].wp = wp;
     lane_n[i].pending = pending;
     lane_n[i].writing = writing;
-    lane_n[i].await_valid = await_valid;
-    lane_n[i].await_marker = await_marker;
   endtask
 
   // Packer at edge 2
@@ -699,6 +697,10 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     int count;
     int held;
     logic first;
+    logic eav_beat;
+    logic await_valid;
+    logic [10:0] await_marker;
+    logic late;
     word_t w;
     word_t [QUEUE_SIZE-1:0] word_queue;
 
@@ -708,10 +710,30 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     bits = {40'b0, r.partial};
     held = int'(r.partial_bits);
 
+    // Late-line wait
+    // A substitution in this cycle already judges an EAV whose TRS1 beat comes in this cycle. Every
+    // EAV TRS1 beat ends the wait, whether its words are later written, ignored or thrown away.
+    eav_beat = emit[i] && emit_trs1[i] && emit_beat[i][26];
+    await_valid = await_set[i] | r.await_valid;
+    await_marker = await_set[i] ? await_set_marker[i] : r.await_marker;
+    late = eav_beat && emit_loaded[i] && await_valid && await_marker == emit_marker[i];
+    lane_n[i].await_valid = await_valid && !eav_beat;
+    lane_n[i].await_marker = await_marker;
+    if (debug && eav_beat && await_valid)
+      $display("%t model lane %0d EAV beat marker %0d loaded %0d ends the wait for %0d%s%s", $time, i,
+               emit_marker[i], emit_loaded[i], await_marker, late ? ", late" : "",
+               await_set[i] ? ", in the release cycle" : "");
+
     // An EAV whose TRS1 beat is ignored is counted here. A TRS1 beat that arrives in the cycle that
     // empties the packer is not ignored yet, so that EAV is lost without a count.
-    if (emit[i] && emit_trs1[i] && emit_beat[i][26] && r.ignore)
-      event_count[i][DROPPED_LINE]++;
+    if (eav_beat && r.ignore) begin
+      if (late)
+        event_count[i][LATE_LINE]++;
+      else begin
+        event_count[i][DROPPED_LINE]++;
+        mark_stale[i] = 1'b1;
+      end
+    end
 
     if (emit[i] && (emit_trs0[i] || !r.ignore)) begin
       if (emit_trs0[i]) begin
@@ -737,6 +759,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
           w.resolve = 1'b1;
           w.eav = emit_beat[i][26];
           w.loaded = emit_loaded[i];
+          w.late = late;
           w.marker = emit_marker[i];
         end
         word_queue[count] = w;
@@ -1036,6 +1059,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     end
     pop_head = '0;
     await_set = '0;
+    mark_stale = '0;
     error_set = '0;
     applied_enable_n = applied_enable;
     applied_mode_n = applied_mode;
@@ -1062,8 +1086,11 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
       unpack(i);
     crossbar();
 
-    // line start tables
+    // line start tables, where an entry pushed in a cycle that marks the table stale stays fresh
     for (int i = 0; i < LANES; i++) begin
+      if (mark_stale[i])
+        for (int k = 0; k < TABLE_SIZE; k++)
+          lane_n[i].entries[k].stale = 1'b1;
       if (push_valid[i])
         lane_n[i].entries[3'(lane_r[i].head + lane_r[i].count)] = push_entry[i];
       lane_n[i].head = lane_r[i].head + 3'(pop_head[i]);

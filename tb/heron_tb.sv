@@ -39,9 +39,11 @@ module heron_tb;
 
   localparam logic [15:0] ID_VALUE = {8'(LANES), 8'h01};
   localparam int LAGGING_LANES[3] = '{1, 2, 4};
-  localparam int SHORT_LANES[3] = '{0, 2, 4};
-  localparam int LONG_LANES[3] = '{0, 3, 4};
+  localparam int LATE_LANES[3] = '{0, 3, 5};
+  localparam int SHORT_LANES[4] = '{0, 2, 4, 5};
+  localparam int LONG_LANES[5] = '{0, 2, 3, 4, 5};
   localparam int LOCK_LANES[3] = '{0, 3, 5};
+  localparam int LONG_LOCK_LANES[3] = '{1, 2, 4};
 
   real period_ns = 7.272;
   real ring_period_ns = 40.0;
@@ -448,8 +450,15 @@ module heron_tb;
     $display("FIGURE cycles %0d", window);
   endtask
 
+  // Lanes 0 and 3 of the quad start 140 cycles late, past the threshold of 64 words. Lane 5, the
+  // pair's reference, starts 94 cycles after lane 4, about the threshold, so that about half of its
+  // EAVs have their TRS1 beat in the cycle of the forced release that substitutes the lane.
   task automatic run_quads();
+    write_register(REG_THRESHOLD, 16'h0040);
     configure(4'b01_10, 16'h01B1);
+    source_start_cycle[0] = 140;
+    source_start_cycle[3] = 140;
+    source_start_cycle[5] = 83;
     start_traffic();
     wait_line(0, 20);
     write_register(REG_GROUP_MODE, 16'h0007);
@@ -458,16 +467,22 @@ module heron_tb;
     compare_status();
     if (east.kind_lines[2] < 15 || east.kind_lines[3] < 15)
       fail($sformatf("quad lines: %0d 2SI, %0d square division", east.kind_lines[2], east.kind_lines[3]));
+    foreach (LATE_LANES[index]) begin
+      expect_counter_at_least(LATE_LANES[index], SUBST_LINE, 2);
+      expect_counter_at_least(LATE_LANES[index], LATE_LINE, 1);
+    end
   endtask
 
-  // Lines of 125 words, so lags of 87 to 102 words pass the threshold of 64 and stay within a line
+  // Lines of 125 words, so lags of 87 to 102 words on lanes 1 and 2 pass the threshold of 64 and
+  // stay within a line. Lane 4 lags lane 5 by 94 cycles, about the threshold, so that some of its
+  // EAVs have their TRS1 beat in the cycle of the forced release that substitutes the lane.
   task automatic run_lagging();
     write_register(REG_THRESHOLD, 16'h0040);
     write_register(REG_SUBST_LIMIT, 16'h0003);
     configure(4'b01_01, 16'h0144);
     source_start_cycle[1] = 140;
     source_start_cycle[2] = 140;
-    source_start_cycle[4] = 140;
+    source_start_cycle[4] = 105;
     for (int lane = 0; lane < LANES; lane++) source_loose[lane] = 1'b1;
     start_traffic();
     wait_line(0, 16);
@@ -485,9 +500,13 @@ module heron_tb;
     if (!model_error[2] || !model_error[4]) fail("ERROR of another lane cleared");
   endtask
 
-  // One lane of each dual loses lock mid-line: a reference, a second position, and the pair's
+  // One lane of each dual loses lock mid-line: a reference, a second position, and the pair's.
+  // Then the other lane of each dual loses lock for longer than a frame while its partner holds a
+  // line start (stale_line_start_after_lock_loss). That start goes stale once the partner drops a
+  // line, so on relock no line leaves with a line of another frame, and no good line is late.
   task automatic run_lock_loss();
     int relock_seq;
+    write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b01_01, 16'h0444);
     start_traffic();
     wait_line(0, 8);
@@ -500,15 +519,34 @@ module heron_tb;
     loosen_lanes(0, LANES - 1, 3, 4);
     settle_lanes(0, LANES - 1, 8);
     wait_line(0, relock_seq + 14);
+    for (int lane = 0; lane < LANES; lane++)
+      if (east.last_seq[lane] < relock_seq + 6)
+        fail($sformatf("lane %0d did not restart after relock (line %0d)", lane, east.last_seq[lane]));
+
+    while (beat_at_pins(1) < 30) @(posedge clk_core);
+    loosen_lanes(0, LANES - 1, 1, 1);
+    foreach (LONG_LOCK_LANES[index]) source_lock[LONG_LOCK_LANES[index]] = 1'b0;
+    wait_cycles(1800);
+    foreach (LONG_LOCK_LANES[index]) source_lock[LONG_LOCK_LANES[index]] = 1'b1;
+    relock_seq = seq_at_pins(0);
+    loosen_lanes(0, LANES - 1, 3, 4);
+    settle_lanes(0, LANES - 1, 8);
+    wait_line(0, relock_seq + 12);
     stop_traffic();
     compare_status();
     for (int lane = 0; lane < LANES; lane++)
       if (east.last_seq[lane] < relock_seq + 6)
-        fail($sformatf("lane %0d did not restart after relock (line %0d)", lane, east.last_seq[lane]));
+        fail($sformatf("lane %0d did not restart after the long lock loss (line %0d)", lane, east.last_seq[lane]));
     foreach (LOCK_LANES[index]) expect_counter_at_least(LOCK_LANES[index], SUBST_LINE, 1);
+    foreach (LONG_LOCK_LANES[index]) begin
+      expect_counter_at_least(LONG_LOCK_LANES[index], SUBST_LINE, 1);
+      if (counter_read[LONG_LOCK_LANES[index]][LATE_LINE] != 0)
+        fail($sformatf("lane %0d refused a line as late after its long lock loss", LONG_LOCK_LANES[index]));
+    end
   endtask
 
   task automatic run_short_long();
+    write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b01_01, 16'h0141);
     start_traffic();
     while (source_next_seq[0] < 11 || source_next_seq[4] < 11) @(posedge clk_core);
@@ -519,13 +557,17 @@ module heron_tb;
     source_add_bits[4] = 50;
     wait_line(0, 22);
     write_register(REG_GROUP_MODE, 16'h0007);
-    write_register(REG_LANE_POSITION, 16'h01B1);
-    for (int lane = 0; lane < 4; lane++) source_pid_link[lane] = cfg_lane_position[2*lane +: 2];
+    write_register(REG_LANE_POSITION, 16'h04B1);
+    for (int lane = 0; lane < LANES; lane++) source_pid_link[lane] = cfg_lane_position[2*lane +: 2];
     while (source_next_seq[2] < 28 || source_next_seq[5] < 28) @(posedge clk_core);
     source_drop_bits[2] = 130;
     source_drop_bits[5] = 50;
+    while (source_next_seq[3] < 31 || source_next_seq[4] < 31) @(posedge clk_core);
+    source_drop_bits[1] = 70;
+    source_drop_bits[4] = 90;
     while (source_next_seq[3] < 34) @(posedge clk_core);
     source_add_bits[3] = 70;
+    source_add_bits[5] = 50;
     wait_line(0, 40);
     stop_traffic();
     compare_status();
@@ -537,6 +579,7 @@ module heron_tb;
 
   // A wire error on an LN word mid-frame, and a wrong LN with a good CRC on the last line of a frame
   task automatic run_line_numbers();
+    write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b01_10, 16'h0172);
     for (int lane = 0; lane < 4; lane++) source_gaps[lane] = '{3};
     start_traffic();
@@ -555,6 +598,7 @@ module heron_tb;
   endtask
 
   task automatic run_errors();
+    write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b00_01, 16'h0044);
     for (int lane = 0; lane < LANES; lane += 2) source_pid_shift[lane] = 1;
     start_traffic();
@@ -579,10 +623,13 @@ module heron_tb;
     if (model_pid_status != 6'b000010) fail($sformatf("PID_STATUS %b, expected only the wrong format", model_pid_status));
   endtask
 
+  // Lines of 80 words against a threshold of 72. A short hold comes first, then one that meets a
+  // BREAK head, and then the two holds of late_wait_through_long_hold.
   task automatic run_hold();
+    int pair_line;
     for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 64;
     write_register(REG_THRESHOLD, 16'h0048);
-    configure(4'b01_01, 16'h0144);
+    configure(4'b01_01, 16'h0444);
     start_traffic();
     wait_line(0, 6);
     while (beat_at_pins(0) < 40) @(posedge clk_core);
@@ -590,10 +637,41 @@ module heron_tb;
     @(negedge clk_core) xp_hold = 1'b1;
     wait_cycles(6);
     @(negedge clk_core) xp_hold = 1'b0;
-    wait_line(0, 11);
-    loosen_lanes(0, LANES - 1, 2, 2);
+
+    // Lane 1 is cut just after a release, and the hold lets lane 0 pass the threshold on its next
+    // line. Lane 1 ends the line short, and its BREAK head is removed in the cycle in which lane 0
+    // could already force the next line, which must wait one more cycle.
+    wait_line(0, 9);
+    do @(posedge clk_core); while (!lane_released[0]);
+    loosen_lanes(0, LANES - 1, 1, 5);
+    @(negedge clk_core);
+    source_lock[1] = 1'b0;
+    xp_hold = 1'b1;
+    wait_cycles(6);
+    @(negedge clk_core) source_lock[1] = 1'b1;
+    wait_cycles(194);
+    @(negedge clk_core) xp_hold = 1'b0;
+
+    // late_wait_through_long_hold: lane 4, the pair's reference, is cut late in a line and relocks
+    // within it, so it drops the next two lines, which lane 5 keeps. A hold until lane 4's next line
+    // passes the threshold leaves lane 5 with that line too and a buffer all but full. Lane 5 is
+    // substituted, and its next EAVs are lost at the full buffer through the long hold. Its first
+    // line after the hold then carries the awaited marker and must be accepted.
+    wait_line(4, 15);
+    do @(posedge clk_core); while (!lane_released[4]);
+    pair_line = seq_at_pins(4);
+    while (beat_at_pins(4) < 48) @(posedge clk_core);
+    loosen_lanes(0, LANES - 1, 2, 12);
+    @(negedge clk_core);
+    source_lock[4] = 1'b0;
+    xp_hold = 1'b1;
+    wait_cycles(8);
+    @(negedge clk_core) source_lock[4] = 1'b1;
+    while (seq_at_pins(4) < pair_line + 3 || beat_at_pins(4) < 58) @(posedge clk_core);
+    @(negedge clk_core) xp_hold = 1'b0;
+    do @(posedge clk_core); while (!lane_released[4]);
     @(negedge clk_core) xp_hold = 1'b1;
-    wait_cycles(1200);
+    wait_cycles(720);
     @(negedge clk_core) xp_hold = 1'b0;
     loosen_lanes(0, LANES - 1, 8, 8);
     wait_line(0, seq_at_pins(0) + 14);
@@ -601,6 +679,10 @@ module heron_tb;
     compare_status();
     if (counter_read[0][DROPPED_LINE] + counter_read[4][DROPPED_LINE] < 3)
       fail("long hold dropped no lines");
+    expect_counter_at_least(1, SHORT_LINE, 1);
+    expect_counter_at_least(5, LONG_LINE, 1);
+    expect_counter_at_least(5, SUBST_LINE, 1);
+    if (counter_read[5][LATE_LINE] != 0) fail("lane 5 refused a line as late after the long hold");
   endtask
 
   task automatic run_regroup();
@@ -627,8 +709,10 @@ module heron_tb;
     if (east.kind_lines[2] < 4) fail($sformatf("%0d lines left as a 2SI quad", east.kind_lines[2]));
   endtask
 
+  // Lines of 200 words stay longer than THRESHOLD at its reset value, which holds after the reset
   task automatic run_core_reset();
     logic [15:0] value;
+    for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 160;
     write_register(REG_THRESHOLD, 16'h0090);
     configure(4'b01_10, 16'h0172);
     start_traffic();
@@ -657,7 +741,7 @@ module heron_tb;
   endtask
 
   task automatic run_ring_reset();
-    write_register(REG_THRESHOLD, 16'h00A0);
+    write_register(REG_THRESHOLD, 16'h0068);
     configure(4'b01_10, 16'h0172);
     start_traffic();
     wait_line(0, 8);
@@ -747,7 +831,7 @@ module heron_tb;
     expect_register(REG_THRESHOLD, 16'h00C3);
 
     // Traffic with one lane disabled and one without lock
-    write_register(REG_THRESHOLD, 16'h00C0);
+    write_register(REG_THRESHOLD, 16'h0070);
     write_register(REG_SUBST_LIMIT, 16'h0008);
     write_register(REG_LOST_LANE_ENABLE, 16'h0000);
     write_register(REG_LANE_ENABLE, 16'h001F);
