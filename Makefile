@@ -25,7 +25,7 @@ ROUTE_MAKE = $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_A
 FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-case equiv signoff-early picture clean-flow
-.PHONY: cts grt route final clock-check clock-check-case
+.PHONY: cts grt route eco final clock-check clock-check-case
 all: place
 
 # Checksums of each stage's inputs
@@ -43,7 +43,8 @@ $(BUILD)/sums/cts.sum: $(RESULTS)/3_place.odb $(SDC) $(ROUTE_SETTINGS) $(wildcar
                        flow/route/sram_clock.tcl flow/route/aligner_leaves.tcl
 $(BUILD)/sums/grt.sum: $(RESULTS)/4_cts.odb $(ROUTE_SETTINGS) flow/routing_layers.tcl $(wildcard flow/route/grt_*.tcl)
 $(BUILD)/sums/route.sum: $(RESULTS)/5_1_grt.odb $(ROUTE_SETTINGS)
-$(BUILD)/sums/final.sum: $(RESULTS)/5_route.odb $(ROUTE_SETTINGS) flow/route/final_reports.tcl scripts/gds_pins.py
+$(BUILD)/sums/eco.sum: $(RESULTS)/5_route.odb $(ROUTE_SETTINGS) flow/route/eco_timing.tcl flow/routing_layers.tcl
+$(BUILD)/sums/final.sum: $(RESULTS)/5_4_eco.odb $(ROUTE_SETTINGS) flow/route/final_reports.tcl scripts/gds_pins.py
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -89,10 +90,20 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(BUILD)/sums/route.sum
 	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF, netlist and GDS for sign-off
+# Setup repair on extracted parasitics, an ECO on the routed database
+eco: $(RESULTS)/5_4_eco.odb
+$(RESULTS)/5_4_eco.odb: $(BUILD)/sums/eco.sum
+	rm -f $@
+	$(ROUTE_MAKE) run RUN_SCRIPT=flow/route/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep -E "^ECO" $(BUILD)/logs/ihp-sg13g2/heron_sdirx/base/5_4_eco.log
+	test -f $@
+
+# Final database, DEF, netlist and GDS for sign-off, from the ECO's database in place of
+# the density fill, which the flow leaves out
 final: $(FINAL)/heron_sdirx.gds
 $(FINAL)/heron_sdirx.gds: $(BUILD)/sums/final.sum
-	$(ROUTE_MAKE) do-finish do-gds
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ROUTE_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.def $(FINAL)/heron_sdirx.def
 	cp $(RESULTS)/6_final.v $(FINAL)/heron_sdirx.v
