@@ -292,6 +292,9 @@ An idle group does the following in each cycle, in this order of priority:
    of the group is older than. Because a group's lanes arrive less than a line apart, and stale line
    starts are removed, their heads never lie more than two lines apart. Releasing the oldest line keeps
    every lane's lines in order: a lane past the threshold with a younger line waits one more line.
+   The order is judged from registered flags, so a decision uses each lane's ``F`` as it stood in the
+   cycle before: a new ``F`` takes part from the third cycle after its CRC beat's stage-2 cycle. When
+   no head is the oldest (possible only with frames of a few lines), the group does not force.
 6. Otherwise the group waits.
 
 A release in cycle ``m`` pops the head entry of every read member, reads the first word of the line

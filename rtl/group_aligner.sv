@@ -29,17 +29,23 @@ module group_aligner #(
   input  logic [LANES-1:0]         next_head_valid,
   input  logic [LANES-1:0][8:0]    next_head_address,
   input  logic [LANES-1:0][10:0]   next_head_marker,
+  input  logic [LANES-1:0][1:0][10:0] next_head_following,
   input  logic [LANES-1:0]         table_two_free,
 
   // EAV TRS1 beats of the front ends
   input  logic [LANES-1:0]         eav_beat,
   input  logic [LANES-1:0][10:0]   eav_marker,
 
+  // EAV resolve words written
+  input  logic [LANES-1:0]         eav_resolve,
+  input  logic [LANES-1:0][10:0]   resolve_marker,
+
   output logic [LANES-1:0][8:0]    read_pointer,
   output logic [LANES-1:0]         read_enable,
   output logic [LANES-1:0][7:0]    read_address,
   output logic [LANES-1:0]         pop,
   output logic [LANES-1:0]         late_match,
+  output logic [LANES-1:0]         resolve_wait_match,
 
   // counter events and sticky errors
   output logic [LANES-1:0]         subst_line,
@@ -151,6 +157,28 @@ module group_aligner #(
     end
   end
 
+  // pairwise order of the heads: older[k][c] when lane c's marker is one or two lines after
+  // lane k's, under lane k's frame length
+  logic [LANES-1:0][LANES-1:0] older;
+  logic [LANES-1:0][LANES-1:0] older_next;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int c = 0; c < LANES; c++) begin
+        older_next[k][c] = k != c && (next_head_marker[c] == next_head_following[k][0]
+                                      || next_head_marker[c] == next_head_following[k][1]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      older <= older_next;
+    end
+  end
+
   // decisions of every possible group, summed per lane
   logic [LANES-1:0] discard;
   logic [LANES-1:0] read_release;
@@ -200,6 +228,7 @@ module group_aligner #(
       .fill_ge1          (fill_ge1[j]),
       .force_ready       (force_ready[j]),
       .marker_equal      (1'b1),
+      .older             (1'b0),
       .next_position     (2'd0),
       .head_marker       (head_marker[j]),
       .in_line           (in_line_single[j]),
@@ -226,9 +255,12 @@ module group_aligner #(
     logic            record_valid_group;
     logic            record_release_group;
     logic [1:0][1:0] equal;
+    logic [1:0][1:0] pair_older;
 
     assign equal[0] = {marker_equal[2*d][2*d+1], 1'b1};
     assign equal[1] = {1'b1, marker_equal[2*d+1][2*d]};
+    assign pair_older[0] = {older[2*d][2*d+1], 1'b0};
+    assign pair_older[1] = {1'b0, older[2*d+1][2*d]};
 
     release_group #(
       .MEMBERS (2)
@@ -245,6 +277,7 @@ module group_aligner #(
       .fill_ge1          (fill_ge1[2*d+:2]),
       .force_ready       (force_ready[2*d+:2]),
       .marker_equal      (equal),
+      .older             (pair_older),
       .next_position     (dual_position_next[2*d+:2]),
       .head_marker       (head_marker[2*d+:2]),
       .in_line           (in_line_dual[d]),
@@ -286,6 +319,7 @@ module group_aligner #(
       .fill_ge1          (fill_ge1),
       .force_ready       (force_ready),
       .marker_equal      (marker_equal),
+      .older             (older),
       .next_position     (applied_position_next),
       .head_marker       (head_marker),
       .in_line           (in_line_quad),
@@ -456,13 +490,29 @@ module group_aligner #(
 
     assign late_match[j] = substitute[j] ? |(choice & head_equal) : (await_valid && await_equal);
 
-    // the next EAV beat ends the wait, also one in the release cycle
+    // A wait that is still set at an EAV's resolve word began after that EAV's TRS1 beat, which
+    // ends every earlier wait. The resolve word is judged against it in the same way.
+    logic             resolve_await_equal;
+    logic [LANES-1:0] resolve_head_equal;
+
+    assign resolve_await_equal = resolve_marker[j] == await_marker;
+
+    always_comb begin
+      for (int k = 0; k < LANES; k++) begin
+        resolve_head_equal[k] = resolve_marker[j] == head_marker[k];
+      end
+    end
+
+    assign resolve_wait_match[j] = substitute[j] ? |(choice & resolve_head_equal)
+                                                 : (await_valid && resolve_await_equal);
+
+    // the next EAV beat or EAV resolve word ends the wait, also one in the release cycle
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         await_valid <= 1'b0;
         await_marker <= 11'd0;
       end else begin
-        await_valid <= !eav_beat[j] && (substitute[j] || await_valid);
+        await_valid <= !eav_beat[j] && !eav_resolve[j] && (substitute[j] || await_valid);
         if (substitute[j]) begin
           await_marker <= forced_marker_single[j] | forced_marker_dual[j/2] | forced_marker_quad;
         end

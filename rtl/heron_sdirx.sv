@@ -85,6 +85,8 @@ module heron_sdirx #(
   logic [LANES-1:0]        trs_eav;
   logic [LANES-1:0][10:0]  eav_marker;
   logic [LANES-1:0]        eav_loaded;
+  logic [LANES-1:0][10:0]  frame_length;
+  logic [LANES-1:0][10:0]  frame_length_minus_one;
   logic [LANES-1:0]        locked;
   logic [LANES-1:0]        lock_lost;
   logic [LANES-1:0]        ln_mismatch;
@@ -107,6 +109,10 @@ module heron_sdirx #(
   logic [LANES-1:0]        next_head_valid;
   logic [LANES-1:0][8:0]   next_head_address;
   logic [LANES-1:0][10:0]  next_head_marker;
+  logic [LANES-1:0][1:0][10:0] next_head_following;
+  logic [LANES-1:0]        eav_resolve;
+  logic [LANES-1:0][10:0]  resolve_marker;
+  logic [LANES-1:0]        resolve_wait_match;
   logic [LANES-1:0][31:0]  read_word;
   logic [LANES-1:0]        late_line;
   logic [LANES-1:0]        dropped_line;
@@ -147,6 +153,8 @@ module heron_sdirx #(
       .trs_eav     (trs_eav[i]),
       .eav_marker  (eav_marker[i]),
       .eav_loaded  (eav_loaded[i]),
+      .frame_length (frame_length[i]),
+      .frame_length_minus_one (frame_length_minus_one[i]),
       .locked      (locked[i]),
       .lock_lost   (lock_lost[i]),
       .ln_mismatch (ln_mismatch[i]),
@@ -176,11 +184,14 @@ module heron_sdirx #(
       .eav_marker        (eav_marker[i]),
       .eav_loaded        (eav_loaded[i]),
       .lock_lost         (lock_lost[i]),
+      .frame_length      (frame_length[i]),
+      .frame_length_minus_one (frame_length_minus_one[i]),
       .read_pointer      (read_pointer[i]),
       .read_enable       (read_enable[i]),
       .read_address      (read_address[i]),
       .pop               (pop[i]),
       .late_match        (late_match[i]),
+      .resolve_wait_match (resolve_wait_match[i]),
       .visible_pointer   (visible_pointer[i]),
       .visible_added     (visible_added[i]),
       .head_valid        (head_valid[i]),
@@ -190,8 +201,11 @@ module heron_sdirx #(
       .next_head_valid   (next_head_valid[i]),
       .next_head_address (next_head_address[i]),
       .next_head_marker  (next_head_marker[i]),
+      .next_head_following (next_head_following[i]),
       .read_word         (read_word[i]),
       .table_two_free    (table_two_free[i]),
+      .eav_resolve       (eav_resolve[i]),
+      .resolve_marker    (resolve_marker[i]),
       .late_line         (late_line[i]),
       .dropped_line      (dropped_line[i])
     );
@@ -240,14 +254,18 @@ module heron_sdirx #(
       .next_head_valid   (next_head_valid[BASE+:SIZE]),
       .next_head_address (next_head_address[BASE+:SIZE]),
       .next_head_marker  (next_head_marker[BASE+:SIZE]),
+      .next_head_following (next_head_following[BASE+:SIZE]),
       .table_two_free    (table_two_free[BASE+:SIZE]),
       .eav_beat          (trs_eav[BASE+:SIZE]),
       .eav_marker        (eav_marker[BASE+:SIZE]),
+      .eav_resolve       (eav_resolve[BASE+:SIZE]),
+      .resolve_marker    (resolve_marker[BASE+:SIZE]),
       .read_pointer      (read_pointer[BASE+:SIZE]),
       .read_enable       (read_enable[BASE+:SIZE]),
       .read_address      (read_address[BASE+:SIZE]),
       .pop               (pop[BASE+:SIZE]),
       .late_match        (late_match[BASE+:SIZE]),
+      .resolve_wait_match (resolve_wait_match[BASE+:SIZE]),
       .subst_line        (subst_line[BASE+:SIZE]),
       .short_line        (short_line[BASE+:SIZE]),
       .long_line         (long_line[BASE+:SIZE]),

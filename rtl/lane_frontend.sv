@@ -21,6 +21,8 @@ module lane_frontend (
   output logic        trs_eav,
   output logic [10:0] eav_marker,
   output logic        eav_loaded,
+  output logic [10:0] frame_length,
+  output logic [10:0] frame_length_minus_one,
   output logic        locked,
   output logic        lock_lost,
 
@@ -163,19 +165,21 @@ module lane_frontend (
 
   // Line checks and flywheel
   line_flywheel u_flywheel (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .locked      (locked),
-    .beat_valid  (beat_valid),
-    .beat        (beat),
-    .beat_trs0   (beat_trs0),
-    .beat_trs1   (beat_trs1),
-    .trs_eav     (trs_eav),
-    .eav_marker  (eav_marker),
-    .eav_loaded  (eav_loaded),
-    .ln_mismatch (ln_mismatch),
-    .crc_error   (crc_error)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .locked       (locked),
+    .beat_valid   (beat_valid),
+    .beat         (beat),
+    .beat_trs0    (beat_trs0),
+    .beat_trs1    (beat_trs1),
+    .trs_eav      (trs_eav),
+    .eav_marker   (eav_marker),
+    .eav_loaded   (eav_loaded),
+    .frame_length (frame_length),
+    .frame_length_minus_one (frame_length_minus_one),
+    .ln_mismatch  (ln_mismatch),
+    .crc_error    (crc_error)
   );
 
 endmodule

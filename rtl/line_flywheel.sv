@@ -14,6 +14,8 @@ module line_flywheel (
   input  logic        trs_eav,
   output logic [10:0] eav_marker,
   output logic        eav_loaded,
+  output logic [10:0] frame_length,
+  output logic [10:0] frame_length_minus_one,
   output logic        ln_mismatch,
   output logic        crc_error
 );
@@ -165,7 +167,6 @@ module line_flywheel (
 
   // Flywheel
   logic [10:0] flywheel;
-  logic [10:0] frame_length;
   logic        loaded;
   logic        last_agreed;
   logic        last_disagreed;
@@ -188,11 +189,14 @@ module line_flywheel (
     end
   end
 
+  // F - 1 is kept beside F, so that the release decision's order compare needs no subtraction
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_length <= '0;
+      frame_length_minus_one <= 11'h7FF;
     end else if (crc_beat && line_good && last_agreed && received_ln == 11'd1) begin
       frame_length <= last_ln;
+      frame_length_minus_one <= last_ln - 11'd1;
     end
   end
 

@@ -10,6 +10,8 @@ module line_start_table (
   input  logic [10:0] push_marker,
   input  logic        pop,
   input  logic        mark_stale,
+  input  logic [10:0] frame_length,
+  input  logic [10:0] frame_length_minus_one,
 
   output logic        head_valid,
   output logic        head_eav,
@@ -20,7 +22,8 @@ module line_start_table (
   // head after this cycle's push and pop
   output logic        next_head_valid,
   output logic [8:0]  next_head_address,
-  output logic [10:0] next_head_marker
+  output logic [10:0] next_head_marker,
+  output logic [1:0][10:0] next_head_following
 );
 
   localparam int ENTRIES = 8;
@@ -77,9 +80,53 @@ module line_start_table (
     end
   end
 
+  // With no head left after the pop, the next head shows the push candidate whether it is
+  // pushed or not. The read side uses these only for a valid head, and the write decision, which
+  // a release of this cycle can change, then stays out of the address and marker paths.
   assign next_head_valid = valid_next[0];
-  assign next_head_address = address_next[0];
-  assign next_head_marker = marker_next[0];
+  assign next_head_address = shifted_valid[0] ? shifted_address[0] : push_address;
+  assign next_head_marker = shifted_valid[0] ? shifted_marker[0] : push_marker;
+
+  // The two markers after the next head's, under this lane's frame length. They are formed for
+  // each entry that can become the head, so that only the final choice follows the pop.
+  logic [1:0][10:0] first_following;
+  logic [1:0][10:0] second_following;
+  logic [1:0][10:0] push_following;
+
+  assign first_following = following(entry_marker[0]);
+  assign second_following = following(entry_marker[1]);
+  assign push_following = following(push_marker);
+
+  always_comb begin
+    if (pop) begin
+      next_head_following = entry_valid[1] ? second_following : push_following;
+    end else begin
+      next_head_following = entry_valid[0] ? first_following : push_following;
+    end
+  end
+
+  logic frame_known;
+  logic single_line_frame;
+
+  assign frame_known = frame_length != 11'd0;
+  assign single_line_frame = frame_length == 11'd1;
+
+  function automatic logic [1:0][10:0] following(input logic [10:0] marker);
+    logic wraps;
+    logic wraps_after;
+    begin
+      wraps = frame_known && marker == frame_length;
+      wraps_after = frame_known && marker == frame_length_minus_one;
+      following[0] = wraps ? 11'd1 : marker + 11'd1;
+      if (wraps) begin
+        following[1] = single_line_frame ? 11'd1 : 11'd2;
+      end else if (wraps_after) begin
+        following[1] = 11'd1;
+      end else begin
+        following[1] = marker + 11'd2;
+      end
+    end
+  endfunction
 
   // Entries are clocked only when they change. Each gate takes two entries, so that no
   // gate drives more flops than one level of clock buffers can reach.

@@ -1,10 +1,10 @@
 // Release decision and line state of one group of one, two or four lanes.
 // An idle group removes BREAK heads, then releases a line when all members hold the same
-// marker, or by force when a member passes the threshold, with the other members
-// substituted. A group in line steps all its read members together, ends the line when its
-// reference reaches the next table entry, and releases the next line in that same cycle when
-// every member already holds it. Every decision input is a registered flag, so the outputs
-// that steer the SRAM read addresses are a few AND-OR levels deep.
+// marker, or by force with the oldest head marker when a member passes the threshold, with
+// the members that lack it substituted. A group in line steps all its read members together,
+// ends the line when its reference reaches the next table entry, and releases the next line in
+// that same cycle when every member already holds it. Every decision input is a registered
+// flag, so the outputs that steer the SRAM read addresses are a few AND-OR levels deep.
 module release_group #(
   parameter int MEMBERS = 4
 ) (
@@ -23,6 +23,8 @@ module release_group #(
   input  logic [MEMBERS-1:0]             fill_ge1,
   input  logic [MEMBERS-1:0]             force_ready,
   input  logic [MEMBERS-1:0][MEMBERS-1:0] marker_equal,
+  // older[k][c]: the head marker of member k is older than that of member c
+  input  logic [MEMBERS-1:0][MEMBERS-1:0] older,
   // a single-lane group has no order to keep
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [MEMBERS-1:0][1:0]        next_position,
@@ -82,6 +84,7 @@ module release_group #(
   logic forced;
   logic release_now;
   logic [MEMBERS-1:0] candidate;
+  logic [MEMBERS-1:0] oldest;
   logic [MEMBERS-1:0] chosen;
   logic [MEMBERS-1:0] match;
   logic [MEMBERS-1:0] new_reference;
@@ -102,12 +105,21 @@ module release_group #(
   assign agree = &head_eav && all_equal;
   assign candidate = head_eav & force_ready;
   assign normal = free && agree;
-  assign forced = free && !agree && &locked && |candidate;
+  // Heads that are older than each other, which takes frames of a few lines, leave no oldest
+  // marker. The group then makes no forced release, because one that reads no member would
+  // never end its line.
+  assign forced = free && !agree && &locked && |candidate && |oldest;
 
-  // forced release: the lowest-positioned candidate gives the marker
+  // forced release: the oldest head marker, from the lowest-positioned member that holds it
   always_comb begin
     for (int c = 0; c < MEMBERS; c++) begin
-      chosen[c] = candidate[c] && !(|(candidate & lower[c]));
+      oldest[c] = head_eav[c];
+      for (int k = 0; k < MEMBERS; k++) begin
+        oldest[c] = oldest[c] && !(head_eav[k] && older[k][c]);
+      end
+    end
+    for (int c = 0; c < MEMBERS; c++) begin
+      chosen[c] = oldest[c] && !(|(oldest & lower[c]));
     end
     for (int j = 0; j < MEMBERS; j++) begin
       match[j] = head_eav[j] && |(chosen & marker_equal[j]);

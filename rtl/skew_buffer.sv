@@ -16,6 +16,8 @@ module skew_buffer (
   input  logic [10:0] eav_marker,
   input  logic        eav_loaded,
   input  logic        lock_lost,
+  input  logic [10:0] frame_length,
+  input  logic [10:0] frame_length_minus_one,
 
   // read side
   input  logic [8:0]  read_pointer,
@@ -23,6 +25,7 @@ module skew_buffer (
   input  logic [7:0]  read_address,
   input  logic        pop,
   input  logic        late_match,
+  input  logic        resolve_wait_match,
 
   output logic [8:0]  visible_pointer,
   output logic [1:0]  visible_added,
@@ -33,8 +36,13 @@ module skew_buffer (
   output logic        next_head_valid,
   output logic [8:0]  next_head_address,
   output logic [10:0] next_head_marker,
+  output logic [1:0][10:0] next_head_following,
   output logic [31:0] read_word,
   output logic        table_two_free,
+
+  // EAV resolve word written this cycle, and its marker
+  output logic        eav_resolve,
+  output logic [10:0] resolve_marker,
 
   // counter events
   output logic        late_line,
@@ -48,7 +56,6 @@ module skew_buffer (
   logic        word_trs_start;
   logic        word_resolve;
   logic        resolve_eav;
-  logic [10:0] resolve_marker;
   logic        resolve_loaded;
   logic        resolve_late;
   logic        ignoring;
@@ -99,12 +106,22 @@ module skew_buffer (
   logic written;
   logic resolving;
   logic accepted;
+  logic accepted_in_time;
+  logic late_at_resolve;
   logic eav_ignored;
+  logic line_late;
 
   assign full = write_pointer[7:0] == read_pointer[7:0] && write_pointer[8] != read_pointer[8];
   assign written = word_valid && !lock_lost && !full;
   assign resolving = written && word_resolve && pending;
-  assign accepted = resolve_loaded && !resolve_late && two_free;
+  assign eav_resolve = resolving && resolve_eav;
+
+  // A wait set after the TRS1 beat is judged here, at the resolve word. The match can come
+  // from a release of this same cycle, so it is applied last.
+  assign accepted_in_time = resolve_loaded && !resolve_late && two_free;
+  assign late_at_resolve = eav_resolve && resolve_loaded && resolve_wait_match;
+  assign line_late = resolve_late || (resolve_loaded && resolve_wait_match);
+  assign accepted = accepted_in_time && !resolve_wait_match;
   assign eav_ignored = beat_valid && beat_trs1 && trs_eav && ignoring;
   assign table_two_free = two_free;
 
@@ -123,6 +140,7 @@ module skew_buffer (
     writing_next = writing;
     push = 1'b0;
     push_eav = 1'b0;
+    // a resolve word always ends a pending TRS, so its entries take pa from here too
     push_address = pending ? pending_address : write_pointer;
     flush = 1'b0;
     write_late = 1'b0;
@@ -153,14 +171,12 @@ module skew_buffer (
         if (resolve_eav && accepted) begin
           push = 1'b1;
           push_eav = 1'b1;
-          push_address = pending_address;
           writing_next = 1'b1;
         end else if (resolve_eav) begin
-          write_late = resolve_late;
-          write_dropped = !resolve_late;
+          write_late = line_late;
+          write_dropped = !line_late;
           write_pointer_next = pending_address;
           push = writing;
-          push_address = pending_address;
           writing_next = 1'b0;
           flush = 1'b1;
         end else if (!writing) begin
@@ -176,17 +192,24 @@ module skew_buffer (
   assign dropped_line = write_dropped || (eav_ignored && !eav_late);
 
   // Visible words added this cycle: one for a plain word, two when a pending TRS becomes
-  // visible (its TRS start and resolve words).
+  // visible (its TRS start and resolve words). The sum is formed before the late judgment at
+  // the resolve word, which then only holds the pointer.
+  logic [1:0] added_in_time;
+  logic [8:0] visible_pointer_advanced;
+
   always_comb begin
-    visible_added = 2'd0;
+    added_in_time = 2'd0;
     if (written) begin
-      if (resolving && (resolve_eav ? accepted : writing)) begin
-        visible_added = 2'd2;
+      if (resolving && (resolve_eav ? accepted_in_time : writing)) begin
+        added_in_time = 2'd2;
       end else if (!pending && !word_trs_start) begin
-        visible_added = 2'd1;
+        added_in_time = 2'd1;
       end
     end
   end
+
+  assign visible_added = late_at_resolve ? 2'd0 : added_in_time;
+  assign visible_pointer_advanced = visible_pointer + 9'(added_in_time);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,7 +223,7 @@ module skew_buffer (
       pending_address <= pending_address_next;
       pending <= pending_next;
       writing <= writing_next;
-      visible_pointer <= visible_pointer + 9'(visible_added);
+      visible_pointer <= late_at_resolve ? visible_pointer : visible_pointer_advanced;
     end
   end
 
@@ -260,6 +283,8 @@ module skew_buffer (
     .push_marker       (resolve_marker),
     .pop               (pop),
     .mark_stale        (mark_stale),
+    .frame_length      (frame_length),
+    .frame_length_minus_one (frame_length_minus_one),
     .head_valid        (head_valid),
     .head_eav          (head_eav),
     .head_address      (head_address),
@@ -267,7 +292,8 @@ module skew_buffer (
     .two_free          (two_free),
     .next_head_valid   (next_head_valid),
     .next_head_address (next_head_address),
-    .next_head_marker  (next_head_marker)
+    .next_head_marker  (next_head_marker),
+    .next_head_following (next_head_following)
   );
 
 endmodule
