@@ -212,6 +212,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
   logic [31:0]        sram_data     [LANES];
   logic [LANES-1:0]   await_set;
   logic [10:0]        await_set_marker [LANES];
+  logic [LANES-1:0]   await_resolved;
   logic [LANES-1:0]   mark_stale;
   logic [LANES-1:0]   error_set;
 
@@ -312,6 +313,13 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     return x + 11'd1;
   endfunction
 
+  // Marker a is older than b when b is one or two lines after it, in the frame of a's lane
+  function automatic logic older(input logic [10:0] a, input logic [10:0] b, input logic [10:0] frame_length);
+    logic [10:0] next;
+    next = succ(a, frame_length);
+    return b == next || b == succ(next, frame_length);
+  endfunction
+
   // Idle decision of the group at base, steps 2 to 6
   function automatic idle_decision_t decide_idle(input int base);
     idle_decision_t d;
@@ -325,6 +333,8 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     logic [10:0] first_marker;
     logic [1:0] position;
     logic [1:0] best;
+    logic trigger;
+    logic oldest;
 
     d = '0;
     size = size_of(kind_of(applied_mode, base));
@@ -367,13 +377,24 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
 
     // forced release, on a fill at the threshold or a table without room for another EAV
     else if (all_locked) begin
+      trigger = 1'b0;
+      for (int j = base; j < base + size; j++) begin
+        table_full = lane_r[j].count > 4'(TABLE_SIZE - 2);
+        if (has_eav_head(j) && (fill_of(j) >= {1'b0, cfg_threshold} || table_full))
+          trigger = 1'b1;
+      end
+
+      // The oldest head leaves first, from its lowest-positioned holder. Heads that are not within
+      // two lines of each other are both taken as oldest, and the lower position wins.
       forcing = -1;
       best = '0;
       for (int j = base; j < base + size; j++) begin
         position = position_of(applied_mode, applied_position, j);
-        table_full = lane_r[j].count > 4'(TABLE_SIZE - 2);
-        if (has_eav_head(j) && (fill_of(j) >= {1'b0, cfg_threshold} || table_full) &&
-            (forcing < 0 || position < best)) begin
+        oldest = 1'b1;
+        for (int k = base; k < base + size; k++)
+          if (k != j && has_eav_head(k) && older(head_of(k).marker, head_of(j).marker, lane_r[k].frame_length))
+            oldest = 1'b0;
+        if (trigger && has_eav_head(j) && oldest && (forcing < 0 || position < best)) begin
           forcing = j;
           best = position;
         end
@@ -593,6 +614,9 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     logic pending;
     logic writing;
     logic accept;
+    logic late;
+    logic await_valid;
+    logic [10:0] await_marker;
     word_t w;
 
     r = lane_r[i];
@@ -658,14 +682,19 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
         end
         pending = 1'b0;
       end else if (w.resolve && pending) begin
-        accept = w.loaded && !w.late && r.count <= 4'(TABLE_SIZE - 2);
+        // A wait set after this EAV's TRS1 beat is judged at its resolve word, which ends it
+        await_valid = await_set[i] | r.await_valid;
+        await_marker = await_set[i] ? await_set_marker[i] : r.await_marker;
+        late = w.late || (await_valid && w.loaded && await_marker == w.marker);
+        await_resolved[i] = await_valid;
+        accept = w.loaded && !late && r.count <= 4'(TABLE_SIZE - 2);
         pending = 1'b0;
         if (accept) begin
           push_valid[i] = 1'b1;
           push_entry[i] = '{stale: 1'b0, eav: 1'b1, address: r.pa, marker: w.marker};
           writing = 1'b1;
         end else begin
-          if (w.late)
+          if (late)
             event_count[i][LATE_LINE]++;
           else begin
             event_count[i][DROPPED_LINE]++;
@@ -680,8 +709,9 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
           flush_packer[i] = 1'b1;
         end
         if (debug)
-          $display("%t model lane %0d EAV marker %0d loaded %0d %s", $time, i, w.marker, w.loaded,
-                   accept ? "accepted" : w.late ? "late" : "dropped");
+          $display("%t model lane %0d EAV marker %0d loaded %0d %s%s", $time, i, w.marker, w.loaded,
+                   accept ? "accepted" : late ? "late" : "dropped",
+                   await_valid ? $sformatf(", ends the wait for %0d", await_marker) : "");
       end
     end
 
@@ -717,7 +747,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     await_valid = await_set[i] | r.await_valid;
     await_marker = await_set[i] ? await_set_marker[i] : r.await_marker;
     late = eav_beat && emit_loaded[i] && await_valid && await_marker == emit_marker[i];
-    lane_n[i].await_valid = await_valid && !eav_beat;
+    lane_n[i].await_valid = await_valid && !eav_beat && !await_resolved[i];
     lane_n[i].await_marker = await_marker;
     if (debug && eav_beat && await_valid)
       $display("%t model lane %0d EAV beat marker %0d loaded %0d ends the wait for %0d%s%s", $time, i,
@@ -1059,6 +1089,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     end
     pop_head = '0;
     await_set = '0;
+    await_resolved = '0;
     mark_stale = '0;
     error_set = '0;
     applied_enable_n = applied_enable;

@@ -474,15 +474,16 @@ module heron_tb;
   endtask
 
   // Lines of 125 words, so lags of 87 to 102 words on lanes 1 and 2 pass the threshold of 64 and
-  // stay within a line. Lane 4 lags lane 5 by 94 cycles, about the threshold, so that some of its
-  // EAVs have their TRS1 beat in the cycle of the forced release that substitutes the lane.
+  // stay within a line. Lane 4 lags lane 5 by 93 cycles, about the threshold, so that some of its
+  // EAVs have their TRS1 beat just before the forced release that substitutes the lane and their
+  // resolve word after it (forced_release_before_resolve_word). Those lines must count as late.
   task automatic run_lagging();
     write_register(REG_THRESHOLD, 16'h0040);
     write_register(REG_SUBST_LIMIT, 16'h0003);
     configure(4'b01_01, 16'h0144);
     source_start_cycle[1] = 140;
     source_start_cycle[2] = 140;
-    source_start_cycle[4] = 105;
+    source_start_cycle[4] = 104;
     for (int lane = 0; lane < LANES; lane++) source_loose[lane] = 1'b1;
     start_traffic();
     wait_line(0, 16);
@@ -623,11 +624,17 @@ module heron_tb;
     if (model_pid_status != 6'b000010) fail($sformatf("PID_STATUS %b, expected only the wrong format", model_pid_status));
   endtask
 
-  // Lines of 80 words against a threshold of 72. A short hold comes first, then one that meets a
-  // BREAK head, and then the two holds of late_wait_through_long_hold.
+  // Lines of 80 words against a threshold of 72, and of 140 words on lanes 2 and 3, so that their
+  // buffers hold less than two lines. A short hold comes first, then one that meets a BREAK head,
+  // then forced_release_order_after_relock and the two holds of late_wait_through_long_hold.
   task automatic run_hold();
     int pair_line;
+    int late_line;
+    logic [15:0] dropped;
     for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 64;
+    source_line_beats[2] = 112;
+    source_line_beats[3] = 112;
+    source_start_cycle[3] = 20;
     write_register(REG_THRESHOLD, 16'h0048);
     configure(4'b01_01, 16'h0444);
     start_traffic();
@@ -652,11 +659,10 @@ module heron_tb;
     wait_cycles(194);
     @(negedge clk_core) xp_hold = 1'b0;
 
-    // late_wait_through_long_hold: lane 4, the pair's reference, is cut late in a line and relocks
-    // within it, so it drops the next two lines, which lane 5 keeps. A hold until lane 4's next line
-    // passes the threshold leaves lane 5 with that line too and a buffer all but full. Lane 5 is
-    // substituted, and its next EAVs are lost at the full buffer through the long hold. Its first
-    // line after the hold then carries the awaited marker and must be accepted.
+    // forced_release_order_after_relock: lane 4, the pair's reference, is cut late in a line and
+    // relocks within it, so it drops the next two lines, which lane 5 keeps. A hold until lane 4's
+    // next line passes the threshold makes the group force a line. The two older lines of lane 5
+    // must leave first, with lane 4 substituted, and then lane 4's line with lane 5's.
     wait_line(4, 15);
     do @(posedge clk_core); while (!lane_released[4]);
     pair_line = seq_at_pins(4);
@@ -669,20 +675,35 @@ module heron_tb;
     @(negedge clk_core) source_lock[4] = 1'b1;
     while (seq_at_pins(4) < pair_line + 3 || beat_at_pins(4) < 58) @(posedge clk_core);
     @(negedge clk_core) xp_hold = 1'b0;
-    do @(posedge clk_core); while (!lane_released[4]);
+
+    // late_wait_through_long_hold: a hold from a release of the pair of lanes 2 and 3 lasts until
+    // lane 2, which leads, drops its next line at a full buffer. Lane 2 then holds only the line
+    // after, and lane 3 the older one, which is forced out with lane 2 substituted
+    // (forced_release_order_after_full_buffer). A second hold keeps lane 2's buffer full while its
+    // next EAVs come, and ends so that the first line it takes afterwards carries the awaited
+    // marker one frame on. That line must be accepted.
+    wait_line(2, seq_at_pins(2) + 3);
+    do @(posedge clk_core); while (!lane_released[2]);
+    late_line = seq_at_pins(2);
+    loosen_lanes(0, LANES - 1, 1, 24);
+    dropped = model_counters[16*(8*2 + DROPPED_LINE) +: 16];
     @(negedge clk_core) xp_hold = 1'b1;
-    wait_cycles(720);
+    while (model_counters[16*(8*2 + DROPPED_LINE) +: 16] == dropped) @(posedge clk_core);
+    @(negedge clk_core) xp_hold = 1'b0;
+    do @(posedge clk_core); while (!lane_released[2]);
+    @(negedge clk_core) xp_hold = 1'b1;
+    while (seq_at_pins(2) < late_line + 7 || beat_at_pins(2) < 25) @(posedge clk_core);
     @(negedge clk_core) xp_hold = 1'b0;
     loosen_lanes(0, LANES - 1, 8, 8);
     wait_line(0, seq_at_pins(0) + 14);
     stop_traffic();
     compare_status();
-    if (counter_read[0][DROPPED_LINE] + counter_read[4][DROPPED_LINE] < 3)
-      fail("long hold dropped no lines");
     expect_counter_at_least(1, SHORT_LINE, 1);
     expect_counter_at_least(5, LONG_LINE, 1);
-    expect_counter_at_least(5, SUBST_LINE, 1);
-    if (counter_read[5][LATE_LINE] != 0) fail("lane 5 refused a line as late after the long hold");
+    expect_counter_at_least(4, SUBST_LINE, 2);
+    expect_counter_at_least(2, DROPPED_LINE, 2);
+    expect_counter_at_least(2, SUBST_LINE, 1);
+    if (counter_read[2][LATE_LINE] != 0) fail("lane 2 refused a line as late after the long hold");
   endtask
 
   task automatic run_regroup();

@@ -35,6 +35,7 @@ module tb_xp_checker (
   int held_cycle[LANES][5];
 
   int last_seq[LANES];
+  int group_seq[LANES];
   bit verbose = 1'b0;
   bit hold_history[8];
 
@@ -220,6 +221,16 @@ module tb_xp_checker (
       return;
     end
     open_seq[base] = seq;
+
+    // A group never sends a line again or after a younger one, whether its lanes were read or
+    // substituted for it
+    for (int slot = 0; slot < open_size[base]; slot++) begin
+      lane = open_member[base][slot];
+      if (seq <= group_seq[lane])
+        fail($sformatf("cycle %0d group %0d: line %0d leaves after line %0d of lane %0d", out_cycle, base, seq,
+                       group_seq[lane], lane));
+      group_seq[lane] = seq;
+    end
     for (int slot = 0; slot < open_size[base]; slot++) begin
       lane = open_member[base][slot];
       if (open_subst[base][slot]) continue;
@@ -388,6 +399,7 @@ module tb_xp_checker (
     for (int lane = 0; lane < LANES; lane++) begin
       open[lane] = 1'b0;
       last_seq[lane] = -1;
+      group_seq[lane] = -1;
       valid_count[lane] = 0;
     end
     for (int index = 0; index < 8; index++) hold_history[index] = 1'b0;
