@@ -292,6 +292,10 @@ An idle group does the following in each cycle, in this order of priority:
    of the group is older than. Because a group's lanes arrive less than a line apart, and stale line
    starts are removed, their heads never lie more than two lines apart. Releasing the oldest line keeps
    every lane's lines in order: a lane past the threshold with a younger line waits one more line.
+   With lines shorter than about 103 beats a buffer can hold three line starts, and after a dropped
+   line two heads can then lie three lines apart. Neither is then older than the other, both count as
+   oldest, and the lowest-positioned one is taken, so a younger line can leave first. 3G-SDI lines are
+   far longer, and the bench's short lines meet this case once (run ``hold``).
    The order is judged from registered flags, so a decision uses each lane's ``F`` as it stood in the
    cycle before: a new ``F`` takes part from the third cycle after its CRC beat's stage-2 cycle. When
    no head is the oldest (possible only with frames of a few lines), the group does not force.
