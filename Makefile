@@ -178,7 +178,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Testbench, mutants and the lock, as sign-off judges them
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 bench-check:
 	signoff run signoff/heron_sdirx.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
@@ -243,3 +243,16 @@ xcheck-case: $(FINAL)/heron_sdirx.gds
 	else \
 	  tail -5 $(DFT_BUILD)/cases/no_reset.log; echo "reset check stopped without the expected verdict"; exit 1; \
 	fi
+
+# Sign-off: every stage from a clean checkout, the sign-off command, then the project's own checks.
+# Every check runs, and the target fails at the end if any failed.
+OWN_CHECKS := check-floorplan clock-check scan-check xcheck
+signoff:
+	@$(MAKE) --no-print-directory final
+	@failed=0; \
+	signoff run signoff/heron_sdirx.toml -j $(THREADS) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { failed=1; echo "own check failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+.PHONY: signoff

@@ -415,6 +415,24 @@ the two instances of a chip. The largest shares per lane are the front end (abou
 skew buffer (about 1,800) and the lane's eight counters with their snapshots in the core registers
 (about 1,000).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``20d95da``: 44,626 cells after synthesis (42,706 logic cells, buffers
+and ties aside), 7,442 registers, 1.288 mm2 of which the six SRAMs take 0.578 mm2 (run 008). The outline that 52%
+utilization gives is fixed from here on:
+
+=================  ================================================
+Item               Value
+=================  ================================================
+die                1,816.32 x 1,519.56 um, long side west to east
+core               1,796.2 x 1,496.9 um (1.2 to 1), 10 um inside the die
+utilization        52.1% at the floorplan, counted after scan replacement
+=================  ================================================
+
+A later RTL change needs a reason from a report, a review or a failing test, and is recorded with
+it in ``runs/`` or in the review table.
+
 Floorplan
 ---------
 
@@ -424,12 +442,12 @@ replacement plus SRAM area, over the core area. With six lanes:
 =====================================  ===============================================
 Item                                   Value
 =====================================  ===============================================
-standard cells after synthesis         0.672 mm2 (41,043 cells with buffers)
-cells after scan replacement           about 0.785 mm2
+standard cells after synthesis         0.710 mm2 (44,632 cells with buffers)
+cells after scan replacement           about 0.82 mm2
 SRAMs                                  6 x 702.83 x 136.97 um = 0.578 mm2
-core at 52%                            1,768.8 x 1,474.2 um (2.61 mm2), 1.2 to 1, long side west to east
+core at 52%                            1,796.2 x 1,496.9 um (2.69 mm2), 1.2 to 1, long side west to east
 SRAM column                            3 x (2 x 136.97 + 80) + 2 x 10 = 1,081.8 um
-column margin                          392 um of the core height
+column margin                          415 um of the core height
 =====================================  ===============================================
 
 The SRAMs stand in one column at the middle of the die, lane 0 at the south, as facing pairs: the

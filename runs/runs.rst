@@ -17,4 +17,5 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 005    GDS             6      -0.030      -0.030    +0.037    15         0         1768.8 x 1474.2
 006    GDS             6      -0.063      -0.063    +0.033    16         0         1768.8 x 1474.2
 007    GDS             6      +0.608      0         +0.032    12         0         1791.8 x 1493.1
+008    sign-off        6      +0.398      0         +0.043    19         0         1796.2 x 1496.9
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================

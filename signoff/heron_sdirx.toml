@@ -101,3 +101,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers while shifting, and the resets are held inactive"
+
+# The kit's extra DRC rules run on one core each and take over half an hour a deck on this die;
+# the release bars leave them out above 10,000 cells, and so does every run here.
+[decks]
+extra_rules = false
