@@ -47,7 +47,8 @@ their ``+test=`` argument. Findings added during the specification work follow t
      - ``LOST_LANE_ENABLE`` exists in revision A as stored, read-back configuration; the lock path is
        the named signal ``lane_locked``; the clock tree leaves 6 spare sinks on ungated leaves beside
        each ``group_aligner``.
-     - ``registers`` (the enable register); revision B ECO run (not yet run)
+     - ``registers`` (the enable register); runs 005 to 008 (spare sinks: 114 and 99 beside the two
+       aligners in run 008); the revision B ECO run itself is not yet run
    * - R5
      - Two duals become a 2SI quad mid-line and are released at once with lanes 64 beats apart, and
        beats in flight cross the crossbar with the new tags.
@@ -81,7 +82,8 @@ their ``+test=`` argument. Findings added during the specification work follow t
        macro clock is balanced with the register leaves.
      - minor
      - Macro clock pins are clocked about 0.6 ns ahead of the register leaves.
-     - first clock tree run (not yet run)
+     - runs 003 to 008: the memory clock branch about 0.5 to 0.7 ns ahead; hold met at every corner
+       (+0.043 ns in run 008)
    * - R10
      - A hold longer than about 370 cycles overflows 256 words.
      - minor
