@@ -40,8 +40,15 @@ From the sign-off report::
             error run: runs/signoff.csv has no row for heron_sdirx: run once with --record, and commit it
     SIGNOFF FAIL heron_sdirx (not signed off): 29 passed; failed: record
 
-Every check but ``record`` passed; ``record`` needs the committed figures of a ``--record`` run,
-which a second whole run wrote (``runs/signoff.csv``).
+Every check but ``record`` passed; ``record`` needs the committed figures of a ``--record`` run.
+A second whole run on the same files, with ``--record``, wrote them to ``runs/signoff.csv`` and
+ended::
+
+    PASS  drc          3 of 3 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS heron_sdirx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The block is still not signed off, because the project's clock check below fails.
 
 The project's own checks on the final netlist: the floorplan check passed, the scan shift passed
 through all 17 chains (16 of 457 or 458 flops, one of 117, 7,442 in all), and the four-state reset
