@@ -106,8 +106,10 @@ its two source lanes is.
 
 ``xp_hold`` is sampled by a register at the east edge. A ``xp_hold`` seen high at the rising edge that
 ends cycle ``t`` stops all groups from reading their buffers in cycle ``t + 1``, and the beats already
-read still come out: at most 4 more beats per lane, ending by cycle ``t + 4``. Beats stop and restart
-on word boundaries, and no beat is lost or repeated. When the hold is held long enough to fill a
+read still drain: at most 4 more beats per lane, ending by cycle ``t + 4``, each valid for one cycle
+like any other beat. The crosspoint must accept them. The outputs never freeze on a beat, so a beat
+that stays valid for several cycles is several beats. Beats stop and restart on word boundaries, and
+no beat is lost or repeated. When the hold is held long enough to fill a
 buffer, the lane loses the rest of its line at the write side (see the plan, section "Skew buffer").
 
 Latency
@@ -231,7 +233,9 @@ Where requests meet
   ``LANE_POSITION`` takes effect in the core domain at once, but a group applies it only when it next
   decides at a line start. Beats already released keep their old group kind, position and order. A
   lane whose group changes stops at its next line start, and the new group is released at the first
-  line that all its lanes hold.
+  line that all its lanes hold. A group whose member lost lock mid-line still reaches that line start,
+  because the lost lane's line ends where its lock fell, so software can regroup the remaining lanes
+  while the lost one stays down.
 * SRAM write and read of one word: a word is read no earlier than the cycle after its write, so the
   read always returns the new word. The macro has no other conflict to resolve.
 * ``xp_hold`` against a release: the hold wins. A group that would be released in the cycle after a

@@ -177,15 +177,32 @@ Packer (edge 2)
 Each beat emitted by the aligner is packed into 32-bit SRAM words, four beats to five words, earliest
 bit in bit 0. The packer holds a partial word and a queue of whole words.
 
-1. A TRS0 beat first completes a non-empty partial word with zeros, so every TRS starts a word.
+1. A TRS0 beat that may be an EAV's first completes a non-empty partial word with zeros, so every EAV
+   starts a word. A TRS0 beat taken as a SAV's (below) is not padded.
 2. The beat's 40 bits are appended. Every 32 bits make a whole word, queued in order.
-3. The first word of a TRS0 beat is tagged *TRS start*. The first word completed by the TRS1 beat
-   (which holds the TRS0's last 8 bits and the TRS1's first 24) is tagged *resolve*, with the TRS kind
-   and, for an EAV, the marker and whether the flywheel was loaded.
+3. The first word of a TRS0 beat that starts a word (padded, or packed at a word boundary) is tagged
+   *TRS start*. The first word completed by the TRS1 beat (which holds the rest of the TRS0 and the
+   start of the TRS1) is tagged *resolve*, with the TRS kind, whether the TRS started a word, and, for
+   an EAV, the marker and whether the flywheel was loaded.
 4. At the end of every cycle the oldest queued word, if any, moves into the write register, from which
    it is written at the end of the next cycle.
 
 Under the PHY rule the queue never holds more than three words.
+
+The kind of a TRS is known only from its TRS1 beat, one beat after the TRS0 beat that decides the
+padding, so the packer takes the kind from the distance to the lane's last EAV. It counts in
+``since`` the beats that the aligner emits after the last EAV's TRS1 beat (up to 2,047), and at each
+EAV's TRS1 beat ``line`` takes the value of ``since`` (one beat less than the line's length) and
+``since`` restarts at 0. Both have a flag that says they are known: ``since`` is known from an EAV's
+TRS1 beat on, and ``line`` when it was taken from a known ``since``; the lane's falling lock makes
+both unknown. A TRS0 beat is taken as a SAV when both are known and ``since`` is less than half of
+``line`` (``line`` shifted right by one bit). Every other TRS0 beat may be an EAV and is padded.
+The horizontal blanking of every SDI line is shorter than half the line, so an EAV is always padded
+and a SAV is padded only in the first line after the lock, or when the lane lost the EAV before it.
+A SAV whose preamble a bit error damaged is packed as data, like the SAV it replaces, so the words
+after it keep the group's packing and only the SAV's own words are wrong. Each lane's first line that
+can be accepted starts after two EAVs in lock, so ``line`` is known by its SAV. An EAV taken as a SAV
+(a line far shorter than the last) did not start a word, and its line is not accepted.
 
 Write control (edge 3)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -211,11 +228,17 @@ In each cycle with a word in the write register:
   - SAV in writing mode: the words become visible. SAV in drop mode: ``wp = pa``, and the lane stays
     in drop mode.
   - EAV: the line is *accepted* when the flywheel was loaded, the line is not late (see "Late lines"),
-    the table has at least two free entries at the start of the cycle, and no pending TRS was
-    abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the
+    its TRS started a word, the table has at least two free entries at the start of the cycle, and
+    no pending TRS was abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the
     line start table, makes the words visible, and puts the lane in writing mode. A line that is not
     accepted counts ``LATE_LINE`` if it is late, else ``DROPPED_LINE``; then ``wp = pa``, and in
     writing mode the line is closed and the lane enters drop mode.
+
+  A resolve word of a TRS that did not start a word ends no pending TRS, because the TRS's words
+  were visible when written. For a SAV nothing more happens. An EAV is not accepted and counts
+  ``LATE_LINE`` if it is late, else ``DROPPED_LINE``. In writing mode the line is closed after the
+  resolve word (at ``wp`` as it stands after the write), so the TRS's words so far end the line, and
+  the lane enters drop mode.
 
 *Closing* a line adds an entry ``BREAK(a)`` at the address ``a`` where the next word would have gone
 (``pa`` when a TRS is pending, after setting ``wp = pa``; else ``wp``).
@@ -363,10 +386,19 @@ is filled with a substitute entry and its late arrival is counted and thrown awa
 Lost lock
 ~~~~~~~~~
 
-In revision A a group with a member that is not locked makes no forced release (step 5 needs every
-member locked), so it waits for the lock to return. Its other lanes fill their buffers, close their
-lines when full, and drop whole lines at their write side until the group reads again. The group
-restarts with the first line start that all its lanes hold, or by force once the lanes are locked.
+A lane that loses lock while its group is in line closes its line with a BREAK entry. When the
+read side reaches it, the lane is done and sends substitute beats to the end of the reference's line;
+when the lane is the reference, the line ends there. So the group always finishes its line and
+becomes idle, and a configuration change waiting for its quad is applied then, whether or not the
+lane relocks.
+
+In revision A an idle group with a member that is not locked makes no forced release (step 5 needs
+every member locked), so it waits for the lock to return. Its other lanes fill their buffers and close
+their lines when full. Each such line counts ``DROPPED_LINE``, which makes the lane's table entries
+stale, so the idle group removes them (step 2) and discards the lane's words (step 1), and the lane
+starts writing again at its next accepted EAV. No lane therefore stays above the threshold with
+words that nobody reads, however long the lock is lost. The group restarts with the first line start
+that all its lanes hold, or by force once the lanes are locked.
 The signal that carries each lane's lock into the decision is ``lane_locked`` in ``group_aligner``.
 
 ``LOST_LANE_ENABLE`` is stored and read back, and has no effect in revision A.
@@ -380,8 +412,8 @@ the applied kind and positions. The read data is captured at the end of ``m + 1`
 
 Unpacking is done per group in cycle ``m + 2``. The group keeps a residue count ``u`` (0, 8, 16, 24 or
 32 bits) shared by its read members, each of which keeps its own residue bits. A release sets ``u`` to 0
-first. If the reference's new word is ``32'h000F_FFFF`` (the start of a TRS) and ``u`` is not 0, the
-residue is padding and ``u`` is set to 0. The word is then appended above the residue. When 40 bits or
+first; no other event sets it, because a line's words follow its EAV without padding. The word is
+then appended above the residue. When 40 bits or
 more are held, the lowest 40 of each member leave as a beat and ``u`` drops by 40. The first beat after
 a release is the line's start of line. A substituted or done member gives a black beat
 (``40'h10200_10200``) for each beat of the group.
