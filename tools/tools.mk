@@ -55,3 +55,6 @@ endef
 SIM_THREADS ?= 4
 SIM_NETLIST_CMD = $(SIM_EXE) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps \
                   --threads $(SIM_THREADS) --seed 1 --top $(1) $(2) $(3)
+
+# RTL bench run in four states, with the same cell and memory models: $(call SIM_RTL_CMD,TOP,FILES,PLUSARGS)
+SIM_RTL_CMD = $(SIM_NETLIST_CMD)
