@@ -162,7 +162,9 @@ user words' parity bits are not checked, and the search starts afresh in every c
 is not locked.
 
 Each right packet is checked against the lane's group as the configuration registers give it: the link
-number must equal the lane's position, and the format must equal the last format received by the
+number must equal the lane's position in that group (0 for a single link, bit 0 of the position
+field in a dual link, as in "Groups" below, whatever the rest of the field holds), and the format
+must equal the last format received by the
 group's lowest-numbered lane (for that lane itself, including its own packet of the same cycle).
 Until that lane has received a packet since reset, only the link number is checked. A disagreement
 sets the lane's ``PID_STATUS`` bit and counts ``PID_MISMATCH``; an agreeing packet clears the bit, and

@@ -57,7 +57,6 @@ module group_aligner #(
   output logic [LANES-1:0]         record_valid,
   output logic [LANES-1:0]         record_release,
   output logic [LANES-1:0]         record_black,
-  output logic [LANES-1:0]         record_reference,
   output logic [LANES-1:0][1:0]    record_kind,
   output logic [LANES-1:0][1:0]    record_position
 );
@@ -187,7 +186,6 @@ module group_aligner #(
   logic [LANES-1:0] lane_record_valid;
   logic [LANES-1:0] lane_record_release;
   logic [LANES-1:0] lane_record_black;
-  logic [LANES-1:0] lane_record_reference;
   logic [10:0]      forced_marker_dual [PAIRS];
   logic [10:0]      forced_marker_quad;
   logic [10:0]      forced_marker_single [LANES];
@@ -201,13 +199,13 @@ module group_aligner #(
   // per lane outputs of each set of groups
   logic [LANES-1:0] single_discard, single_pop, single_read_release, single_read_step, single_substitute;
   logic [LANES-1:0] single_short, single_long, single_record_valid, single_record_release;
-  logic [LANES-1:0] single_record_black, single_record_reference;
+  logic [LANES-1:0] single_record_black;
   logic [LANES-1:0] dual_discard, dual_pop, dual_read_release, dual_read_step, dual_substitute;
   logic [LANES-1:0] dual_short, dual_long, dual_record_valid, dual_record_release;
-  logic [LANES-1:0] dual_record_black, dual_record_reference;
+  logic [LANES-1:0] dual_record_black;
   logic [LANES-1:0] quad_discard, quad_pop, quad_read_release, quad_read_step, quad_substitute;
   logic [LANES-1:0] quad_short, quad_long, quad_record_valid, quad_record_release;
-  logic [LANES-1:0] quad_record_black, quad_record_reference;
+  logic [LANES-1:0] quad_record_black;
 
   for (genvar j = 0; j < LANES; j++) begin : g_single
     logic record_valid_group;
@@ -243,8 +241,7 @@ module group_aligner #(
       .forced_choice     (forced_choice_single[j]),
       .record_valid      (record_valid_group),
       .record_release    (record_release_group),
-      .record_black      (single_record_black[j]),
-      .record_reference  (single_record_reference[j])
+      .record_black      (single_record_black[j])
     );
 
     assign single_record_valid[j] = record_valid_group;
@@ -292,8 +289,7 @@ module group_aligner #(
       .forced_choice     (forced_choice_dual[2*d+:2]),
       .record_valid      (record_valid_group),
       .record_release    (record_release_group),
-      .record_black      (dual_record_black[2*d+:2]),
-      .record_reference  (dual_record_reference[2*d+:2])
+      .record_black      (dual_record_black[2*d+:2])
     );
 
     assign dual_record_valid[2*d+:2] = {2{record_valid_group}};
@@ -334,8 +330,7 @@ module group_aligner #(
       .forced_choice     (forced_choice_quad),
       .record_valid      (record_valid_group),
       .record_release    (record_release_group),
-      .record_black      (quad_record_black),
-      .record_reference  (quad_record_reference)
+      .record_black      (quad_record_black)
     );
 
     assign quad_record_valid = {LANES{record_valid_group}};
@@ -354,7 +349,6 @@ module group_aligner #(
     assign quad_record_valid = '0;
     assign quad_record_release = '0;
     assign quad_record_black = '0;
-    assign quad_record_reference = '0;
   end
 
   // Groups that the applied mode leaves out give zeros, so an OR picks the active one.
@@ -369,7 +363,6 @@ module group_aligner #(
   assign lane_record_valid = single_record_valid | dual_record_valid | quad_record_valid;
   assign lane_record_release = single_record_release | dual_record_release | quad_record_release;
   assign lane_record_black = single_record_black | dual_record_black | quad_record_black;
-  assign lane_record_reference = single_record_reference | dual_record_reference | quad_record_reference;
   assign subst_line = substitute;
 
   // read pointers, fill and flags of each lane
@@ -539,14 +532,12 @@ module group_aligner #(
         record_valid[j] <= 1'b0;
         record_release[j] <= 1'b0;
         record_black[j] <= 1'b0;
-        record_reference[j] <= 1'b0;
         record_kind[j] <= 2'd0;
         record_position[j] <= 2'd0;
       end else begin
         record_valid[j] <= lane_record_valid[j];
         record_release[j] <= lane_record_release[j];
         record_black[j] <= lane_record_black[j];
-        record_reference[j] <= lane_record_reference[j];
         record_kind[j] <= kind;
         record_position[j] <= kind_position[j];
       end

@@ -129,7 +129,6 @@ module heron_sdirx #(
   logic [LANES-1:0]        record_valid;
   logic [LANES-1:0]        record_release;
   logic [LANES-1:0]        record_black;
-  logic [LANES-1:0]        record_reference;
   logic [LANES-1:0][1:0]   record_kind;
   logic [LANES-1:0][1:0]   record_position;
   logic                    hold;
@@ -273,7 +272,6 @@ module heron_sdirx #(
       .record_valid      (record_valid[BASE+:SIZE]),
       .record_release    (record_release[BASE+:SIZE]),
       .record_black      (record_black[BASE+:SIZE]),
-      .record_reference  (record_reference[BASE+:SIZE]),
       .record_kind       (record_kind[BASE+:SIZE]),
       .record_position   (record_position[BASE+:SIZE])
     );
@@ -288,7 +286,6 @@ module heron_sdirx #(
     .record_valid     (record_valid),
     .record_release   (record_release),
     .record_black     (record_black),
-    .record_reference (record_reference),
     .record_kind      (record_kind),
     .record_position  (record_position),
     .read_word        (read_word),

@@ -14,7 +14,6 @@ module lane_crossbar #(
   input  logic [LANES-1:0]         record_valid,
   input  logic [LANES-1:0]         record_release,
   input  logic [LANES-1:0]         record_black,
-  input  logic [LANES-1:0]         record_reference,
   input  logic [LANES-1:0][1:0]    record_kind,
   input  logic [LANES-1:0][1:0]    record_position,
 
@@ -31,7 +30,6 @@ module lane_crossbar #(
 );
 
   localparam int QUADS = LANES / 4;
-  localparam logic [31:0] TRS_START = 32'h000F_FFFF;
   localparam logic [39:0] BLACK = 40'h10200_10200;
 
   // hold from the crosspoint
@@ -47,7 +45,6 @@ module lane_crossbar #(
   logic [LANES-1:0]      unpack_valid;
   logic [LANES-1:0]      unpack_release;
   logic [LANES-1:0]      unpack_black;
-  logic [LANES-1:0]      unpack_reference;
   logic [LANES-1:0][1:0] unpack_kind;
   logic [LANES-1:0][1:0] unpack_position;
 
@@ -56,29 +53,16 @@ module lane_crossbar #(
       unpack_valid <= '0;
       unpack_release <= '0;
       unpack_black <= '0;
-      unpack_reference <= '0;
       unpack_kind <= '0;
       unpack_position <= '0;
     end else begin
       unpack_valid <= record_valid;
       unpack_release <= record_release;
       unpack_black <= record_black;
-      unpack_reference <= record_reference;
       unpack_kind <= record_kind;
       unpack_position <= record_position;
     end
   end
-
-  // the reference's word starts a TRS
-  logic [LANES-1:0] reference_trs;
-
-  assign reference_trs = unpack_reference & trs_words(read_word);
-
-  function automatic logic [LANES-1:0] trs_words(input logic [LANES-1:0][31:0] words);
-    for (int lane = 0; lane < LANES; lane++) begin
-      trs_words[lane] = words[lane] == TRS_START;
-    end
-  endfunction
 
   // beats after unpacking
   logic [LANES-1:0]       beat_valid;
@@ -89,30 +73,18 @@ module lane_crossbar #(
   logic [LANES-1:0][1:0]  beat_position;
 
   for (genvar j = 0; j < LANES; j++) begin : g_unpack
-    localparam int BASE = (j < 4 * QUADS) ? (j / 4) * 4 : 4 * QUADS;
-
     // residue in bytes of 8 bits (0 to 4), the same in every member of a group
     logic [2:0]  residue_count;
     logic [31:0] residue;
     logic        sol_pending;
-    logic        group_trs;
     logic [2:0]  count_start;
     logic [2:0]  count_kept;
     logic        beat_out;
     logic [39:0] beat_assembled;
     logic [31:0] residue_next;
 
-    // a TRS start word from the group's reference makes any residue padding
-    always_comb begin
-      case (unpack_kind[j])
-        2'd0: group_trs = reference_trs[j];
-        2'd1: group_trs = |reference_trs[(j/2)*2+:2];
-        default: group_trs = |reference_trs[BASE+:((BASE + 4 <= LANES) ? 4 : 2)];
-      endcase
-    end
-
     assign count_start = unpack_release[j] ? 3'd0 : residue_count;
-    assign count_kept = group_trs ? 3'd0 : count_start;
+    assign count_kept = count_start;
     assign beat_out = count_kept != 3'd0;
 
     always_comb begin

@@ -1,4 +1,4 @@
-// Payload ID check of every lane against its group and configured position
+// Payload ID check of every lane against its group and its position in the group
 module payload_id_check #(
   parameter int LANES = 8
 ) (
@@ -39,6 +39,7 @@ module payload_id_check #(
   always_comb begin
     int         base;
     logic [1:0] mode;
+    logic [1:0] position;
     logic [7:0] reference;
     logic       reference_known;
 
@@ -46,16 +47,19 @@ module payload_id_check #(
       mode = group_mode[2*(lane/4) +: 2];
       if (mode == 2'd0) begin
         base = lane;
+        position = 2'd0;
       end else if (mode == 2'd1) begin
         base = lane - lane % 2;
+        position = {1'b0, lane_position[2*lane]};
       end else begin
         base = lane - lane % 4;
+        position = lane_position[2*lane +: 2];
       end
 
       reference = pid_valid[base] ? pid_format[8*base +: 8] : last_format[8*base +: 8];
       reference_known = pid_valid[base] | format_known[base];
 
-      disagree[lane] = pid_link[2*lane +: 2] != lane_position[2*lane +: 2]
+      disagree[lane] = pid_link[2*lane +: 2] != position
                        || (reference_known && pid_format[8*lane +: 8] != reference);
     end
   end

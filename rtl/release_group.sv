@@ -45,8 +45,7 @@ module release_group #(
   // record for the read pipeline
   output logic                           record_valid,
   output logic                           record_release,
-  output logic [MEMBERS-1:0]             record_black,
-  output logic [MEMBERS-1:0]             record_reference
+  output logic [MEMBERS-1:0]             record_black
 );
 
   // lower[c][k]: member k comes before member c (lower position, then lower lane). It is
@@ -182,7 +181,6 @@ module release_group #(
   assign record_valid = release_now || step;
   assign record_release = release_now;
   assign record_black = release_now ? substitute : (step ? (~read_member | done | done_now) : '0);
-  assign record_reference = release_now ? new_reference : reference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

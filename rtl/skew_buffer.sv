@@ -58,6 +58,7 @@ module skew_buffer (
   logic        resolve_eav;
   logic        resolve_loaded;
   logic        resolve_late;
+  logic        resolve_word_start;
   logic        ignoring;
 
   // An EAV is judged late at its TRS1 beat, and the decision travels with its resolve word.
@@ -77,6 +78,7 @@ module skew_buffer (
     .eav_marker     (eav_marker),
     .eav_loaded     (eav_loaded),
     .eav_late       (eav_late),
+    .lock_lost      (lock_lost),
     .flush          (flush),
     .word_valid     (word_valid),
     .word           (word),
@@ -86,6 +88,7 @@ module skew_buffer (
     .resolve_marker (resolve_marker),
     .resolve_loaded (resolve_loaded),
     .resolve_late   (resolve_late),
+    .resolve_word_start (resolve_word_start),
     .ignoring       (ignoring)
   );
 
@@ -105,6 +108,7 @@ module skew_buffer (
   logic full;
   logic written;
   logic resolving;
+  logic unpadded_eav;
   logic accepted;
   logic accepted_in_time;
   logic late_at_resolve;
@@ -114,12 +118,15 @@ module skew_buffer (
   assign full = write_pointer[7:0] == read_pointer[7:0] && write_pointer[8] != read_pointer[8];
   assign written = word_valid && !lock_lost && !full;
   assign resolving = written && word_resolve && pending;
-  assign eav_resolve = resolving && resolve_eav;
+
+  // An EAV taken for a SAV did not start a word, so its line cannot be accepted.
+  assign unpadded_eav = written && word_resolve && resolve_eav && !resolve_word_start;
+  assign eav_resolve = (resolving && resolve_eav) || unpadded_eav;
 
   // A wait set after the TRS1 beat is judged here, at the resolve word. The match can come
   // from a release of this same cycle, so it is applied last.
   assign accepted_in_time = resolve_loaded && !resolve_late && two_free;
-  assign late_at_resolve = eav_resolve && resolve_loaded && resolve_wait_match;
+  assign late_at_resolve = resolving && resolve_eav && resolve_loaded && resolve_wait_match;
   assign line_late = resolve_late || (resolve_loaded && resolve_wait_match);
   assign accepted = accepted_in_time && !resolve_wait_match;
   assign eav_ignored = beat_valid && beat_trs1 && trs_eav && ignoring;
@@ -165,6 +172,14 @@ module skew_buffer (
       if (word_trs_start) begin
         pending_next = 1'b1;
         pending_address_next = write_pointer;
+      end
+      if (unpadded_eav) begin
+        write_late = line_late;
+        write_dropped = !line_late;
+        push = writing;
+        push_address = write_pointer + 9'd1;
+        writing_next = 1'b0;
+        flush = 1'b1;
       end
       if (resolving) begin
         pending_next = 1'b0;

@@ -1,7 +1,9 @@
 // Write packer: aligned 40-bit beats into 32-bit SRAM words, four beats to five words.
-// Every TRS0 beat starts a new word, so each line starts at word phase 0. Up to two words
-// are queued per beat and one word a cycle moves on into the write register, which the
-// write control consumes in the next cycle.
+// A TRS0 beat that may start an EAV is padded to a new word, so each line starts at word
+// phase 0; one that comes within half a line of the last EAV is a SAV and is packed as data,
+// so a SAV lost to a bit error changes nothing after it. Up to two words are queued per beat
+// and one word a cycle moves on into the write register, which the write control consumes
+// in the next cycle.
 module write_packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +18,7 @@ module write_packer (
   input  logic [10:0] eav_marker,
   input  logic        eav_loaded,
   input  logic        eav_late,
+  input  logic        lock_lost,
 
   // from the write control: empty everything at the end of this cycle
   input  logic        flush,
@@ -29,6 +32,7 @@ module write_packer (
   output logic [10:0] resolve_marker,
   output logic        resolve_loaded,
   output logic        resolve_late,
+  output logic        resolve_word_start,
   output logic        ignoring
 );
 
@@ -49,7 +53,39 @@ module write_packer (
 
   assign beat_taken = beat_valid && (packing || beat_trs0);
   assign ignoring = !packing;
-  assign padding = beat_trs0 && partial_bytes != 2'd0;
+
+  // beats since the last EAV, and half the last line
+  logic [10:0] since_count;
+  logic        since_known;
+  logic [9:0]  half_line;
+  logic        line_known;
+  logic        sav_expected;
+  logic        word_start;
+
+  assign sav_expected = since_known && line_known && since_count < {1'b0, half_line};
+  assign padding = beat_trs0 && partial_bytes != 2'd0 && !sav_expected;
+  assign word_start = partial_bytes == 2'd0 || !sav_expected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_count <= 11'd0;
+      since_known <= 1'b0;
+      half_line <= 10'd0;
+      line_known <= 1'b0;
+    end else if (lock_lost) begin
+      since_known <= 1'b0;
+      line_known <= 1'b0;
+    end else if (beat_valid) begin
+      if (beat_trs1 && trs_eav) begin
+        half_line <= since_count[10:1];
+        line_known <= since_known;
+        since_count <= 11'd0;
+        since_known <= 1'b1;
+      end else if (since_count != 11'h7FF) begin
+        since_count <= since_count + 11'd1;
+      end
+    end
+  end
 
   // words made by this beat
   logic [1:0]  new_count;
@@ -111,7 +147,7 @@ module write_packer (
             partial_next = 24'd0;
           end
         endcase
-        new_trs_start_first = beat_trs0;
+        new_trs_start_first = beat_trs0 && word_start;
         new_resolve_first = beat_trs1;
       end
     end
@@ -218,17 +254,25 @@ module write_packer (
   end
 
   // TRS kind, marker and late decision, held from the TRS1 beat until its resolve word is written
+  logic trs_word_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      trs_word_start <= 1'b0;
       resolve_eav <= 1'b0;
       resolve_marker <= 11'd0;
       resolve_loaded <= 1'b0;
       resolve_late <= 1'b0;
-    end else if (beat_taken && beat_trs1) begin
-      resolve_eav <= trs_eav;
-      resolve_marker <= eav_marker;
-      resolve_loaded <= eav_loaded;
-      resolve_late <= eav_late;
+      resolve_word_start <= 1'b0;
+    end else begin
+      if (beat_taken && beat_trs0) trs_word_start <= word_start;
+      if (beat_taken && beat_trs1) begin
+        resolve_eav <= trs_eav;
+        resolve_marker <= eav_marker;
+        resolve_loaded <= eav_loaded;
+        resolve_late <= eav_late;
+        resolve_word_start <= trs_word_start;
+      end
     end
   end
 
