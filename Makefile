@@ -183,7 +183,7 @@ bench-check:
 	signoff run signoff/heron_sdirx.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # The README's test command: every CI step runs, and a summary line closes the log
-CI_STEPS := bench-check ci-flow
+CI_STEPS := bench-check phy-rule-case ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -242,6 +242,22 @@ xcheck-case: $(FINAL)/heron_sdirx.gds
 	  echo "flop without reset detected"; \
 	else \
 	  tail -5 $(DFT_BUILD)/cases/no_reset.log; echo "reset check stopped without the expected verdict"; exit 1; \
+	fi
+
+# The bench's PHY rule check must fail a run in which one lane sends three beats in consecutive cycles
+BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+CASE_BUILD ?= build/cases
+.PHONY: phy-rule-case
+phy-rule-case:
+	mkdir -p $(CASE_BUILD)
+	$(call SIM_RTL_CMD,heron_tb,$(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=line_numbers +phy_rule_breach +period_ns=7.272) \
+	  > $(CASE_BUILD)/phy_rule_breach.log 2>&1; \
+	if grep -q "^BENCH PASS" $(CASE_BUILD)/phy_rule_breach.log; then \
+	  echo "bench passed three beats in consecutive cycles"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(CASE_BUILD)/phy_rule_breach.log && grep "PHY rule broken, three valid beats" $(CASE_BUILD)/phy_rule_breach.log; then \
+	  echo "PHY rule breach detected"; \
+	else \
+	  tail -5 $(CASE_BUILD)/phy_rule_breach.log; echo "bench stopped without the expected verdict"; exit 1; \
 	fi
 
 # Sign-off: every stage from a clean checkout, the sign-off command, then the project's own checks.

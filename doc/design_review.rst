@@ -105,7 +105,7 @@ Findings of the specification work
 ----------------------------------
 
 The Murphi models, the reference model and the testbench found these faults in the specification
-after the review. Each is fixed in the specification as stated, except M7.
+after the review. Each is fixed in the specification as stated.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +158,84 @@ after the review. Each is fixed in the specification as stated, except M7.
    * - M7
      - After a relock and a hold, a forced release takes the lowest-positioned lane's newer line while
        an older line waits at another lane's head; the older line then leaves after it.
-     - minor
-     - Open: the fix needs a marker order compare in the one-cycle release loop. Seen only in an
-       earlier, larger message model; not reproduced at the final sizes.
-     - none yet
+     - serious
+     - A forced release takes the oldest marker among the members' EAV heads; the RTL registers
+       pairwise order flags of the next heads beside their equality flags.
+     - ``hold`` (forced release order after a relock and after a full buffer)
+   * - M8
+     - A forced release between a lane's EAV TRS1 beat and its resolve word substitutes the lane,
+       but the line was judged at the TRS1 beat, so it is accepted and leaves a second time.
+     - serious
+     - A wait that begins in that window is judged at the resolve word, which ends it.
+     - ``quads`` (forced release before the resolve word)
    * - S2
      - A single wrong LN word on a frame's last line, with a good CRC, sets a wrong frame length, and
        good lines of the next frame leave twice.
      - serious
      - The frame length is learned only from a previous line that agreed with the flywheel.
      - ``line_numbers``
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave five cases, V1 to V5, each of which held for
+the plan. The specification had already settled V1, V3, V4 and V5 when they came, and took a fix for
+V2. Each now has a bench case of its own, named in the last column. The regrouping case also showed
+that the payload ID check compared a single's link number with its raw position field; it now
+uses the lane's position in its group (0 for a single), as the specification now states (V6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A quad stops at beat 400 of a 1080p line when lane 3 loses lock. The other lanes pass the
+       threshold before the next line start and then drop every line, holding the middle of the
+       stopped line that nobody reads, so the group never restarts.
+     - serious
+     - Already handled. The lost lane's line ends at its BREAK, so the group finishes the line. Each
+       line the other lanes drop marks their table entries stale, and the idle group removes them
+       and discards the lanes' words, so they start again at their next accepted EAV.
+     - ``lock_loss`` (stopped group over the threshold)
+   * - V2
+     - A bit error in one lane's SAV preamble: that lane does not pad at the SAV, the group's shared
+       unpacking phase restarts at the reference's SAV word, and the lane's whole active line leaves
+       16 bits off.
+     - serious
+     - Fixed. Only a TRS0 beat that may start an EAV is padded; a TRS0 within half a line of the
+       lane's last EAV is taken as a SAV and packed as data, and the unpacking phase is set only at
+       a release. An EAV taken as a SAV is not accepted.
+     - ``errors`` (damaged SAV, on a lane and on its group's reference)
+   * - V3
+     - With only the longest spacing ruled, a PHY may send 40 beats in consecutive cycles, which the
+       packer cannot write at one word a cycle within the latency limit.
+     - serious
+     - Already handled by the interface rule that no three valid beats come in consecutive cycles.
+       The bench asserts both PHY rules at the west pins and drives the densest and the sparsest
+       legal patterns.
+     - ``line_numbers`` (PHY burst rule), and the breach case ``make phy-rule-case``
+   * - V4
+     - A quad whose lane lost lock mid-line cannot be regrouped, because the new configuration waits
+       for a line start that the stopped group never reaches.
+     - serious
+     - Already handled. The lost lane's BREAK ends its line, so the group reaches its line start and
+       applies the change while the lane stays down.
+     - ``regroup`` (regroup after a lost lane)
+   * - V5
+     - The meaning of ``xp_hold`` for beats already read is open, so the crosspoint may expect frozen
+       outputs where the block drains, or the reverse.
+     - minor
+     - Already handled. The interface states that up to 4 beats per lane drain after the sampling
+       edge, each valid for one cycle, and that the crosspoint must accept them.
+     - ``hold`` (hold drain)
+   * - V6
+     - A lane regrouped as a single keeps its quad position in ``LANE_POSITION``, and its payload ID
+       with link number 0 counts ``PID_MISMATCH``, where a single link's position is 0.
+     - minor
+     - Fixed. The link number is compared with the lane's position in its group.
+     - ``regroup`` (single position in the payload ID)

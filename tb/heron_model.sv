@@ -36,7 +36,6 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
 
   localparam logic [39:0] TRS0_BEAT  = 40'h00000_FFFFF;
   localparam logic [39:0] BLACK_BEAT = 40'h10200_10200;
-  localparam logic [31:0] TRS_WORD   = 32'h000F_FFFF;
 
   // counter numbers
   localparam int LN_MISMATCH  = 0;
@@ -60,6 +59,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
   typedef struct packed {
     logic        trs_start;
     logic        resolve;
+    logic        started;
     logic        eav;
     logic        loaded;
     logic        late;
@@ -111,6 +111,11 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     word_t [QUEUE_SIZE-1:0]       word_queue;
     logic [3:0]                   queue_count;
     logic                         ignore;
+    logic                         trs_started;
+    logic [10:0]                  since;
+    logic                         since_known;
+    logic [10:0]                  line;
+    logic                         line_known;
     logic                         write_valid;
     word_t                        write_word;
 
@@ -460,8 +465,9 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     lane_n[i].valid = phy_valid[i];
     lane_n[i].lock = phy_lock[i] & cfg_lane_enable[i];
 
-    // The LN and CRC expectation, the SAV flags and the payload ID search are cleared with the lock
-    // as well, so nothing of a line spans a loss of lock. The flywheel and F are kept.
+    // The LN and CRC expectation, the SAV flags, the payload ID search and the packer's distance to
+    // the last EAV are cleared with the lock as well, so nothing of a line spans a loss of lock. The
+    // flywheel and F are kept.
     if (!r.lock) begin
       lane_n[i].previous_valid = 1'b0;
       lane_n[i].aligned = 1'b0;
@@ -474,6 +480,8 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
       lane_n[i].previous_agreed = 1'b0;
       lane_n[i].y_window = '0;
       lane_n[i].y_count = '0;
+      lane_n[i].since_known = 1'b0;
+      lane_n[i].line_known = 1'b0;
       return;
     end
     if (!r.valid)
@@ -675,20 +683,19 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
       if (w.trs_start) begin
         pending = 1'b1;
         lane_n[i].pa = address;
-      end else if (w.resolve && !w.eav && pending) begin
+      end else if (w.resolve && !w.eav && w.started && pending) begin
         if (!writing) begin
           wp = r.pa;
           flush_packer[i] = 1'b1;
         end
         pending = 1'b0;
-      end else if (w.resolve && pending) begin
+      end else if (w.resolve && w.eav && (pending || !w.started)) begin
         // A wait set after this EAV's TRS1 beat is judged at its resolve word, which ends it
         await_valid = await_set[i] | r.await_valid;
         await_marker = await_set[i] ? await_set_marker[i] : r.await_marker;
         late = w.late || (await_valid && w.loaded && await_marker == w.marker);
         await_resolved[i] = await_valid;
-        accept = w.loaded && !late && r.count <= 4'(TABLE_SIZE - 2);
-        pending = 1'b0;
+        accept = w.started && w.loaded && !late && r.count <= 4'(TABLE_SIZE - 2);
         if (accept) begin
           push_valid[i] = 1'b1;
           push_entry[i] = '{stale: 1'b0, eav: 1'b1, address: r.pa, marker: w.marker};
@@ -700,17 +707,23 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
             event_count[i][DROPPED_LINE]++;
             mark_stale[i] = 1'b1;
           end
-          wp = r.pa;
+
+          // An EAV packed as data has no pending TRS, and its words so far end the line.
+          if (w.started)
+            wp = r.pa;
           if (writing) begin
             push_valid[i] = 1'b1;
-            push_entry[i] = '{stale: 1'b0, eav: 1'b0, address: r.pa, marker: '0};
+            push_entry[i] = '{stale: 1'b0, eav: 1'b0, address: wp, marker: '0};
             writing = 1'b0;
           end
-          flush_packer[i] = 1'b1;
+          if (w.started || r.writing)
+            flush_packer[i] = 1'b1;
         end
+        if (w.started)
+          pending = 1'b0;
         if (debug)
-          $display("%t model lane %0d EAV marker %0d loaded %0d %s%s", $time, i, w.marker, w.loaded,
-                   accept ? "accepted" : late ? "late" : "dropped",
+          $display("%t model lane %0d EAV marker %0d loaded %0d%s %s%s", $time, i, w.marker, w.loaded,
+                   w.started ? "" : " unpadded", accept ? "accepted" : late ? "late" : "dropped",
                    await_valid ? $sformatf(", ends the wait for %0d", await_marker) : "");
       end
     end
@@ -728,6 +741,8 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     int held;
     logic first;
     logic eav_beat;
+    logic sav_taken;
+    logic started;
     logic await_valid;
     logic [10:0] await_marker;
     logic late;
@@ -765,10 +780,26 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
       end
     end
 
+    // Distance to the last EAV
+    // The counts run on every emitted beat, whether the packer takes it or ignores it.
+    if (emit[i]) begin
+      if (eav_beat) begin
+        lane_n[i].line = r.since;
+        lane_n[i].line_known = r.since_known;
+        lane_n[i].since = '0;
+        lane_n[i].since_known = 1'b1;
+      end else if (r.since != 11'h7FF)
+        lane_n[i].since = r.since + 11'd1;
+    end
+
+    // A TRS0 beat in the first half of the line can only be a SAV's, so it is packed as data and a
+    // damaged SAV does not shift the rest of its line. Any other TRS0 beat is padded to a word.
+    sav_taken = r.since_known && r.line_known && r.since < (r.line >> 1);
+
     if (emit[i] && (emit_trs0[i] || !r.ignore)) begin
       if (emit_trs0[i]) begin
         lane_n[i].ignore = 1'b0;
-        if (held != 0) begin
+        if (held != 0 && !sav_taken) begin
           w = '0;
           w.data = bits[31:0];
           word_queue[count] = w;
@@ -776,17 +807,20 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
           bits = '0;
           held = 0;
         end
+        lane_n[i].trs_started = held == 0;
       end
+      started = emit_trs0[i] && held == 0;
       bits[held +: 40] = emit_beat[i];
       held += 40;
       first = 1'b1;
       while (held >= 32) begin
         w = '0;
         w.data = bits[31:0];
-        if (first && emit_trs0[i])
+        if (first && started)
           w.trs_start = 1'b1;
         if (first && emit_trs1[i]) begin
           w.resolve = 1'b1;
+          w.started = r.trs_started;
           w.eav = emit_beat[i][26];
           w.loaded = emit_loaded[i];
           w.late = late;
@@ -987,8 +1021,6 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     if (record.valid) begin
       held = record.release_line ? 0 : int'(group_r[base].residue_bits);
       sol = record.release_line ? 1'b1 : group_r[base].sol_pending;
-      if (record.word[record.reference_lane] == TRS_WORD && held != 0)
-        held = 0;
       for (int j = 0; j < LANES; j++)
         if (record.read[j]) begin
           residue = lane_r[j].residue & ((64'd1 << held) - 64'd1);

@@ -174,6 +174,46 @@ module heron_tb;
     );
   end
 
+  // phy_burst_rule: on a locked lane no three valid beats come in consecutive cycles, and valid
+  // beats are at most 3 cycles apart. A source that has sent its last line keeps its lock without
+  // beats, so the gap rule ends with its data.
+  int west_last_valid[LANES];
+  int west_run[LANES];
+
+  always @(posedge clk_core) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!phy_lock[lane] || (source_stopped[lane] && source_queued[lane] == 0)) begin
+        west_last_valid[lane] = -1;
+        west_run[lane] = 0;
+      end else if (phy_valid[lane]) begin
+        west_run[lane]++;
+        assert (west_run[lane] < 3)
+          else fail($sformatf("cycle %0d west lane %0d: PHY rule broken, three valid beats in consecutive cycles",
+                              cycle, lane));
+        west_last_valid[lane] = cycle;
+      end else begin
+        west_run[lane] = 0;
+        assert (west_last_valid[lane] < 0 || cycle - west_last_valid[lane] < 3)
+          else fail($sformatf("cycle %0d west lane %0d: PHY rule broken, no valid beat since cycle %0d", cycle, lane,
+                              west_last_valid[lane]));
+        if (west_last_valid[lane] >= 0 && cycle - west_last_valid[lane] >= 3) west_last_valid[lane] = -1;
+      end
+    end
+  end
+
+  // With +phy_rule_breach one lane sends three beats in consecutive cycles, and the rule above
+  // must fail the run
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      west_last_valid[lane] = -1;
+      west_run[lane] = 0;
+    end
+    if ($test$plusargs("phy_rule_breach")) begin
+      wait_line(2, 6);
+      source_burst[2] = 2;
+    end
+  end
+
   tb_ring_master ring (
     .clk_ring       (clk_ring),
     .rst_ring_n     (rst_ring_n),
@@ -255,6 +295,13 @@ module heron_tb;
     east.set_config(cfg_group_mode, cfg_lane_position);
   endfunction
 
+  // A grouping can take effect before the write's answer comes back round the ring, so the
+  // checker takes it when the write leaves
+  function automatic void expect_grouping(logic [7:0] address, logic [15:0] data);
+    if (address == REG_GROUP_MODE) east.set_config(data[2*QUADS-1:0] & GROUP_MODE_BITS, cfg_lane_position);
+    if (address == REG_LANE_POSITION) east.set_config(cfg_group_mode, data[2*LANES-1:0]);
+  endfunction
+
   // One frame out and its answer back
   task automatic ring_access(logic [7:0] hop, logic [7:0] command, logic [7:0] address, logic [15:0] data,
                              output logic [39:0] answer, output bit got);
@@ -274,6 +321,7 @@ module heron_tb;
     bit got;
     bit refused;
     command = {write, 7'h00} | extra_bits;
+    if (write && !refusal_expected) expect_grouping(address, data);
     ring_access(8'h00, command, address, data, answer, got);
     value = answer[15:0];
     if (!got) return;
@@ -360,6 +408,29 @@ module heron_tb;
     write_register(REG_LANE_POSITION, position);
     for (int lane = 0; lane < LANES; lane++)
       source_pid_link[lane] = mode[2*(lane/4) +: 2] == 2'd0 ? 2'd0 : position[2*lane +: 2];
+  endtask
+
+  // Every lane takes a new line length from one common line on, so that a group's lines stay equal
+  task automatic set_line_length(int beats);
+    int first_seq;
+    int pending;
+    bit changed[LANES];
+    first_seq = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (source_next_seq[lane] + 1 > first_seq) first_seq = source_next_seq[lane] + 1;
+      changed[lane] = 1'b0;
+    end
+    pending = LANES;
+    while (pending > 0) begin
+      @(posedge clk_core);
+      for (int lane = 0; lane < LANES; lane++)
+        if (!changed[lane] && source_next_seq[lane] == first_seq) begin
+          source_line_beats[lane] = beats;
+          changed[lane] = 1'b1;
+          pending--;
+        end
+    end
+    for (int lane = 0; lane < LANES; lane++) wait_line(lane, first_seq);
   endtask
 
   // Sources start together, each after its own delay
@@ -505,8 +576,11 @@ module heron_tb;
   // Then the other lane of each dual loses lock for longer than a frame while its partner holds a
   // line start (stale_line_start_after_lock_loss). That start goes stale once the partner drops a
   // line, so on relock no line leaves with a line of another frame, and no good line is late.
+  // Last comes stopped_group_over_threshold on a square-division quad with 1080p lines.
   task automatic run_lock_loss();
     int relock_seq;
+    int cut_seq;
+    logic [15:0] dropped[3];
     write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b01_01, 16'h0444);
     start_traffic();
@@ -533,11 +607,49 @@ module heron_tb;
     loosen_lanes(0, LANES - 1, 3, 4);
     settle_lanes(0, LANES - 1, 8);
     wait_line(0, relock_seq + 12);
-    stop_traffic();
-    compare_status();
     for (int lane = 0; lane < LANES; lane++)
       if (east.last_seq[lane] < relock_seq + 6)
         fail($sformatf("lane %0d did not restart after the long lock loss (line %0d)", lane, east.last_seq[lane]));
+
+    // stopped_group_over_threshold: lines of 1,100 beats (1,375 words) against the reset THRESHOLD
+    // of 192 words, and lanes 0 to 3 as one square-division quad
+    set_line_length(1100);
+    write_register(REG_THRESHOLD, 16'h00C0);
+    configure(4'b01_11, 16'h04B1);
+    loosen_lanes(0, LANES - 1, 1, 1);
+    wait_line(0, seq_at_pins(0) + 2);
+
+    // Lane 3 is cut at beat 400 and stays down for three lines. Lanes 0 to 2 pass the threshold
+    // in each of them and must drop the line rather than wait above it.
+    cut_seq = seq_at_pins(3) + 1;
+    wait_line(3, cut_seq);
+    while (beat_at_pins(3) < 400) @(posedge clk_core);
+    write_register(REG_CONTROL, 16'h0001);
+    loosen_lanes(0, 3, 1, 3);
+    source_lock[3] = 1'b0;
+    for (int lane = 0; lane < 3; lane++) read_register(REG_COUNTERS + 8'(8 * lane + DROPPED_LINE), dropped[lane]);
+    while (seq_at_pins(3) < cut_seq + 3 || beat_at_pins(3) < 400) @(posedge clk_core);
+    source_lock[3] = 1'b1;
+    relock_seq = seq_at_pins(3);
+    settle_lanes(0, 3, 3);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < 3; lane++) begin
+      logic [15:0] value;
+      read_register(REG_COUNTERS + 8'(8 * lane + DROPPED_LINE), value);
+      if (value < dropped[lane] + 3)
+        fail($sformatf("lane %0d dropped %0d lines while lane 3 was down for three", lane, value - dropped[lane]));
+    end
+
+    // Lanes 0 to 2 leave again from the first line after the relock, with black on lane 3 until
+    // it holds a line start, at most four lines on
+    wait_line(0, relock_seq + 5);
+    for (int lane = 0; lane < 3; lane++)
+      if (east.last_seq[lane] < relock_seq + 2)
+        fail($sformatf("lane %0d still stopped two lines after lane 3 relocked (line %0d)", lane, east.last_seq[lane]));
+    if (east.last_seq[3] < relock_seq + 4)
+      fail($sformatf("lane 3 did not rejoin its quad within four lines of its relock (line %0d)", east.last_seq[3]));
+    stop_traffic();
+    compare_status();
     foreach (LOCK_LANES[index]) expect_counter_at_least(LOCK_LANES[index], SUBST_LINE, 1);
     foreach (LONG_LOCK_LANES[index]) begin
       expect_counter_at_least(LONG_LOCK_LANES[index], SUBST_LINE, 1);
@@ -578,11 +690,14 @@ module heron_tb;
     if (east.kind_lines[3] < 10) fail($sformatf("%0d lines left as a square-division quad", east.kind_lines[3]));
   endtask
 
-  // A wire error on an LN word mid-frame, and a wrong LN with a good CRC on the last line of a frame
+  // A wire error on an LN word mid-frame, and a wrong LN with a good CRC on the last line of a frame.
+  // The quad gets the sparsest beats that the PHY rule allows and the pair the densest
+  // (phy_burst_rule), both held to the latency limit.
   task automatic run_line_numbers();
     write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b01_10, 16'h0172);
     for (int lane = 0; lane < 4; lane++) source_gaps[lane] = '{3};
+    for (int lane = 4; lane < LANES; lane++) source_gaps[lane] = '{1, 2};
     start_traffic();
     while (source_next_seq[4] < 11) @(posedge clk_core);
     source_ln_hit[4] = 1'b1;
@@ -598,10 +713,13 @@ module heron_tb;
     $display("largest latency %0d cycles", east.latency_max);
   endtask
 
+  // Blanking of 9 to 11 beats puts every SAV off a word boundary
   task automatic run_errors();
+    int blanking[6] = '{9, 9, 10, 10, 11, 9};
     write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b00_01, 16'h0044);
     for (int lane = 0; lane < LANES; lane += 2) source_pid_shift[lane] = 1;
+    for (int lane = 0; lane < LANES; lane++) source_hanc_beats[lane] = blanking[lane % 6];
     start_traffic();
     for (int lane = 0; lane < LANES; lane++) begin
       while (source_next_seq[lane] < 11) @(posedge clk_core);
@@ -610,6 +728,14 @@ module heron_tb;
     end
     while (source_next_seq[3] < 13) @(posedge clk_core);
     source_shift_bits[3] = 13;
+
+    // damaged_sav: a wire error breaks the SAV preamble of lane 1, its dual's second lane, in line
+    // 15, and of lane 2, its dual's reference, in line 17. Only that beat may differ, and the rest
+    // of each line must leave right, on time and in step with the partner lane.
+    while (source_next_seq[1] < 15) @(posedge clk_core);
+    source_damaged_sav[1] = 1'b1;
+    while (source_next_seq[2] < 17) @(posedge clk_core);
+    source_damaged_sav[2] = 1'b1;
     wait_line(3, 20);
     if (model_pid_status != '1) fail($sformatf("PID_STATUS %b after a wrong link number on every lane", model_pid_status));
     expect_register(REG_PID_STATUS, 16'(model_pid_status));
@@ -624,9 +750,42 @@ module heron_tb;
     if (model_pid_status != 6'b000010) fail($sformatf("PID_STATUS %b, expected only the wrong format", model_pid_status));
   endtask
 
+  // hold_drain: bursts of holds of 1 to 3 cycles, 1 to 5 cycles apart, that start at varied points
+  // of the lines, then holds that start in a release cycle and in the cycle after it. Every lane
+  // must drain at most 4 beats after each edge that samples the hold, and lose or repeat none.
+  task automatic hold_pulses();
+    int lengths[7] = '{1, 2, 3, 1, 3, 2, 1};
+    int gaps[9] = '{1, 4, 2, 5, 3, 1, 2, 5, 3};
+    int released[3] = '{0, 2, 4};
+    int pulse;
+    pulse = 0;
+    for (int burst = 0; burst < 10; burst++) begin
+      settle_lanes(0, LANES - 1, 3);
+      @(negedge clk_core);
+      for (int count = 0; count < 6 + burst % 3; count++) begin
+        xp_hold = 1'b1;
+        repeat (lengths[pulse % 7]) @(negedge clk_core);
+        xp_hold = 1'b0;
+        repeat (gaps[pulse % 9]) @(negedge clk_core);
+        pulse++;
+      end
+      wait_cycles(70 + 29 * (burst % 5));
+    end
+    for (int count = 0; count < 12; count++) begin
+      settle_lanes(0, LANES - 1, 3);
+      do @(negedge clk_core); while (!lane_released[released[count % 3]]);
+      if (count % 2 == 1) @(negedge clk_core);
+      xp_hold = 1'b1;
+      repeat (lengths[count % 7]) @(negedge clk_core);
+      xp_hold = 1'b0;
+    end
+    settle_lanes(0, LANES - 1, 3);
+  endtask
+
   // Lines of 80 words against a threshold of 72, and of 140 words on lanes 2 and 3, so that their
   // buffers hold less than two lines. A short hold comes first, then one that meets a BREAK head,
-  // then forced_release_order_after_relock and the two holds of late_wait_through_long_hold.
+  // then forced_release_order_after_relock, the two holds of late_wait_through_long_hold, and
+  // hold_drain last.
   task automatic run_hold();
     int pair_line;
     int late_line;
@@ -696,6 +855,8 @@ module heron_tb;
     @(negedge clk_core) xp_hold = 1'b0;
     loosen_lanes(0, LANES - 1, 8, 8);
     wait_line(0, seq_at_pins(0) + 14);
+    hold_pulses();
+    wait_line(0, seq_at_pins(0) + 4);
     stop_traffic();
     compare_status();
     expect_counter_at_least(1, SHORT_LINE, 1);
@@ -708,6 +869,10 @@ module heron_tb;
 
   task automatic run_regroup();
     int released_seq;
+    int cut_seq;
+    int relock_seq;
+    int singles;
+    logic [15:0] pid_status;
     for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 200;
     configure(4'b01_01, 16'h0144);
     start_traffic();
@@ -725,9 +890,41 @@ module heron_tb;
     for (int lane = 0; lane < 4; lane++) source_pid_link[lane] = 2'(lane);
     if (!lane_in_line[0] || !lane_in_line[2]) fail("regrouping write did not land mid-line");
     wait_line(0, released_seq + 8);
+    if (east.kind_lines[2] < 4) fail($sformatf("%0d lines left as a 2SI quad", east.kind_lines[2]));
+
+    // regroup_after_lost_lane: lane 3 is cut early in a line and stays down, and the quad becomes
+    // four singles. The write lands while the quad still sends that line, so that the design and
+    // the model apply it in the same cycle. The quad still ends its line, so lanes 0 to 2 must
+    // leave as singles within three lines while lane 3 is down, and lane 3 joins as a single once
+    // it relocks.
+    cut_seq = seq_at_pins(3) + 1;
+    wait_line(3, cut_seq);
+    while (beat_at_pins(3) < 20) @(posedge clk_core);
+    loosen_lanes(0, 3, 1, 3);
+    source_lock[3] = 1'b0;
+    singles = east.kind_lines[0];
+    // The position fields keep the quad's 1 to 3, which a single link ignores, so each single's
+    // payload ID with link 0 must agree (single_position_in_payload_id).
+    configure(4'b01_00, 16'h01E4);
+    for (int lane = 0; lane < 4; lane++) source_pid_link[lane] = 2'd0;
+    if (!lane_in_line[0]) fail("the quad ended its line before the regrouping write came back");
+    wait_line(0, cut_seq + 4);
+    for (int lane = 0; lane < 3; lane++)
+      if (east.last_seq[lane] < cut_seq + 3)
+        fail($sformatf("lane %0d did not leave as a single while lane 3 was down (line %0d)", lane, east.last_seq[lane]));
+    if (east.kind_lines[0] < singles + 6)
+      fail($sformatf("%0d single lines while lane 3 was down", east.kind_lines[0] - singles));
+    while (beat_at_pins(3) < 100) @(posedge clk_core);
+    source_lock[3] = 1'b1;
+    relock_seq = seq_at_pins(3);
+    loosen(3, relock_seq - 1, relock_seq + 3);
+    wait_line(3, relock_seq + 5);
+    if (east.last_seq[3] < relock_seq + 4)
+      fail($sformatf("lane 3 did not leave as a single after its relock (line %0d)", east.last_seq[3]));
     stop_traffic();
     compare_status();
-    if (east.kind_lines[2] < 4) fail($sformatf("%0d lines left as a 2SI quad", east.kind_lines[2]));
+    read_register(REG_PID_STATUS, pid_status);
+    if (pid_status[3:0] != 4'h0) fail($sformatf("PID_STATUS %h: a single disagreed with link 0", pid_status));
   endtask
 
   // Lines of 200 words stay longer than THRESHOLD at its reset value, which holds after the reset

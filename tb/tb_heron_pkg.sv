@@ -15,6 +15,9 @@ package tb_heron_pkg;
   int line_damage[LANES][$];
   bit line_loose[LANES][$];
 
+  // Single beats that a wire error reached, by index into the lane's sent beats
+  int beat_damage[LANES][$];
+
   // Cycle of every raw beat at the west pins, by lane
   int raw_cycle[LANES][$];
 
@@ -59,6 +62,8 @@ package tb_heron_pkg;
   int source_next_seq[LANES];
   bit source_stopped[LANES];
   int source_queued[LANES];
+  bit source_damaged_sav[LANES];
+  int source_burst[LANES];
 
   function automatic void source_defaults();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -87,6 +92,8 @@ package tb_heron_pkg;
       source_next_seq[lane] = 0;
       source_stopped[lane] = 1'b0;
       source_queued[lane] = 0;
+      source_damaged_sav[lane] = 1'b0;
+      source_burst[lane] = 0;
     end
   endfunction
 
@@ -106,6 +113,7 @@ package tb_heron_pkg;
       line_start_bit[lane].delete();
       line_damage[lane].delete();
       line_loose[lane].delete();
+      beat_damage[lane].delete();
       raw_cycle[lane].delete();
       settled_seq[lane] = 4;
     end
@@ -167,6 +175,12 @@ package tb_heron_pkg;
     mix = mix * 32'h2C1B_3C6D;
     mix = mix ^ (mix >> 12);
     return 10'h004 + 10'(mix % 1016);
+  endfunction
+
+  function automatic bit beat_damaged(int lane, int index);
+    for (int entry = 0; entry < beat_damage[lane].size(); entry++)
+      if (beat_damage[lane][entry] == index) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int arrival_cycle(int lane, int seq, int word);

@@ -23,6 +23,7 @@ module tb_sdi_lane #(
   int accumulator_count;
   longint stream_bits;
   int drop_pending;
+  longint flip_bit = -1;
   logic [39:0] raw_queue[$];
   logic [63:0] junk_state;
 
@@ -38,6 +39,7 @@ module tb_sdi_lane #(
       drop_pending--;
       return;
     end
+    if (stream_bits == flip_bit) value = ~value;
     accumulator[accumulator_count] = value;
     accumulator_count++;
     stream_bits++;
@@ -94,6 +96,7 @@ module tb_sdi_lane #(
     int length;
     int active_beats;
     int fault_beat;
+    int sav_beat;
     int damage;
     bit last_line;
     logic [9:0] ln0;
@@ -173,6 +176,12 @@ module tb_sdi_lane #(
       source_shift_bits[LANE] = 0;
     end
 
+    // A wire error on bit 2 of the SAV's TRS0 beat reaches bits 2 to 12 of the descrambled beat,
+    // all within its run of ones, so the SAV is not found and only that beat differs
+    sav_beat = source_damaged_sav[LANE] && !last_line ? 4 + source_hanc_beats[LANE] : -1;
+    if (sav_beat >= 0) beat_damage[LANE].push_back(sent_beats[LANE].size() + sav_beat);
+    source_damaged_sav[LANE] = 1'b0;
+
     // Store the line, then code it, losing or adding bits mid-line if asked
     line_first[LANE].push_back(sent_beats[LANE].size());
     line_length[LANE].push_back(length);
@@ -189,6 +198,7 @@ module tb_sdi_lane #(
         source_drop_bits[LANE] = 0;
         source_add_bits[LANE] = 0;
       end
+      if (index == sav_beat) flip_bit = stream_bits + 2;
       push_plain_beat(beats[index]);
     end
     source_bad_ln[LANE] = 1'b0;
@@ -220,8 +230,13 @@ module tb_sdi_lane #(
         phy_valid <= 1'b1;
         phy_data <= raw_queue.pop_front();
         raw_cycle[LANE].push_back(cycle);
-        next_valid_cycle += source_gaps[LANE][gap_index];
-        gap_index = (gap_index + 1) % source_gaps[LANE].size();
+        if (source_burst[LANE] > 0) begin
+          next_valid_cycle++;
+          source_burst[LANE]--;
+        end else begin
+          next_valid_cycle += source_gaps[LANE][gap_index];
+          gap_index = (gap_index + 1) % source_gaps[LANE].size();
+        end
         source_queued[LANE] = raw_queue.size();
       end else begin
         phy_valid <= 1'b0;

@@ -38,6 +38,7 @@ module tb_xp_checker (
   int group_seq[LANES];
   bit verbose = 1'b0;
   bit hold_history[8];
+  int drain_count[LANES][8];
 
   // Results
   int lines_checked;
@@ -148,7 +149,7 @@ module tb_xp_checker (
                      out_cycle, base, lane, seq, index, line_length[lane][seq]));
       return;
     end
-    if (beat != sent_beats[lane][line_first[lane][seq] + index])
+    if (beat != sent_beats[lane][line_first[lane][seq] + index] && !beat_damaged(lane, line_first[lane][seq] + index))
       fail($sformatf("cycle %0d group %0d lane %0d line %0d beat %0d: expected %h seen %h",
                      out_cycle, base, lane, seq, index, sent_beats[lane][line_first[lane][seq] + index], beat));
     if (flag != expected_flag && !(open_loose[base] && open_kind[base] == 2))
@@ -354,6 +355,21 @@ module tb_xp_checker (
     if (xp_valid != '0 && hold_history[4])
       fail($sformatf("cycle %0d: beats five cycles after a hold", cycle));
 
+    // hold_drain: after each edge that samples the hold high, each lane sends at most 4 beats,
+    // one a cycle, and none after cycle t+4 until reading resumes
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int age = 0; age < 4; age++)
+        if (hold_history[age] && xp_valid[lane]) begin
+          drain_count[lane][(cycle - 1 - age) % 8]++;
+          assert (drain_count[lane][(cycle - 1 - age) % 8] <= 4)
+            else fail($sformatf("cycle %0d lane %0d: beat %0d after the hold seen at the end of cycle %0d", cycle, lane,
+                                drain_count[lane][(cycle - 1 - age) % 8], cycle - 1 - age));
+        end
+      assert (!(hold_history[4] && xp_valid[lane]))
+        else fail($sformatf("cycle %0d lane %0d: beat after the drain of the hold seen at the end of cycle %0d", cycle,
+                            lane, cycle - 5));
+    end
+
     if (measure_from >= 0 && cycle >= measure_from && (measure_to < 0 || cycle < measure_to))
       for (int lane = 0; lane < LANES; lane++) valid_count[lane] += int'(xp_valid[lane]);
 
@@ -393,6 +409,7 @@ module tb_xp_checker (
   always @(posedge clk) begin
     for (int index = 7; index > 0; index--) hold_history[index] = hold_history[index - 1];
     hold_history[0] = judge && xp_hold;
+    for (int lane = 0; lane < LANES; lane++) drain_count[lane][cycle % 8] = 0;
   end
 
   initial begin
