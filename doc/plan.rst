@@ -467,6 +467,13 @@ utilization        52.1% at the floorplan, counted after scan replacement
 A later RTL change needs a reason from a report, a review or a failing test, and is recorded with
 it in ``runs/`` or in the review table.
 
+Two such changes came from the second review (``doc/design_review.rst``, V2 and V6): the packer pads
+only a TRS0 that may start an EAV, and the payload ID check compares a link number with the lane's
+position in its group. They added 138 registers (the beat counters of the packers) and removed the
+unpacker's TRS word compare, for 45,627 cells and 7,580 registers in all, 1.301 mm2 with the SRAMs
+(run 009). The outline above stays, now at 52.5% utilization after scan replacement, and the flow takes it
+from ``CORE_FROZEN_SIZE`` in its settings rather than from the netlist.
+
 Floorplan
 ---------
 

@@ -31,6 +31,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORE_TARGET_UTILIZATION = 0.52
 export CORE_WIDTH_TO_HEIGHT = 1.2
 export CORE_MARGIN = 10
+# Core outline fixed at the RTL freeze (width, height in um)
+export CORE_FROZEN_SIZE = 1796.16 1496.88
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)core_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_replace.tcl
 

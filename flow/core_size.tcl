@@ -32,6 +32,13 @@ set row_height [expr {[$site getHeight] / 1000.0}]
 set core_height [expr {round(sqrt($core_area / $ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $ratio / $site_width) * $site_width}]
 
+# The outline of the RTL freeze, when given, stands in for the computed one
+if {[info exists ::env(CORE_FROZEN_SIZE)] && [llength $::env(CORE_FROZEN_SIZE)] == 2} {
+  lassign $::env(CORE_FROZEN_SIZE) core_width core_height
+  set core_width [expr {round($core_width / $site_width) * $site_width}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+}
+
 # Margin rounded to whole rows and sites, so the rows line up with the die
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
