@@ -24,7 +24,7 @@ ROUTE_THREADS ?= 6
 ROUTE_MAKE = $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-case equiv signoff-early picture clean-flow
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-case equiv signoff-early picture layout-picture clean-flow
 .PHONY: cts grt route eco final clock-check clock-check-case
 all: place
 
@@ -43,7 +43,8 @@ $(BUILD)/sums/cts.sum: $(RESULTS)/3_place.odb $(SDC) $(ROUTE_SETTINGS) $(wildcar
                        flow/route/sram_clock.tcl flow/route/aligner_leaves.tcl
 $(BUILD)/sums/grt.sum: $(RESULTS)/4_cts.odb $(ROUTE_SETTINGS) flow/routing_layers.tcl $(wildcard flow/route/grt_*.tcl)
 $(BUILD)/sums/route.sum: $(RESULTS)/5_1_grt.odb $(ROUTE_SETTINGS)
-$(BUILD)/sums/eco.sum: $(RESULTS)/5_route.odb $(ROUTE_SETTINGS) flow/route/eco_timing.tcl flow/routing_layers.tcl
+$(BUILD)/sums/eco.sum: $(RESULTS)/5_route.odb $(ROUTE_SETTINGS) flow/route/eco_timing.tcl flow/routing_layers.tcl \
+                       scripts/scale_spef.py
 $(BUILD)/sums/final.sum: $(RESULTS)/5_4_eco.odb $(ROUTE_SETTINGS) flow/route/final_reports.tcl scripts/gds_pins.py
 
 # Synthesis
@@ -173,6 +174,11 @@ picture: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=doc/images/placement.png \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/placement_picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || (tail $(BUILD)/picture.log; exit 1)
+
+# Picture of the routed block for the README (Python with the klayout module)
+PYTHON_EXE ?= python3
+layout-picture: $(FINAL)/heron_sdirx.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/heron_sdirx.gds doc/images/layout.png
 
 clean-flow:
 	rm -rf $(BUILD)
