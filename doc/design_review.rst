@@ -210,7 +210,8 @@ uses the lane's position in its group (0 for a single), as the specification now
      - Fixed. Only a TRS0 beat that may start an EAV is padded; a TRS0 within half a line of the
        lane's last EAV is taken as a SAV and packed as data, and the unpacking phase is set only at
        a release. An EAV taken as a SAV is not accepted.
-     - ``errors`` (damaged SAV, on a lane and on its group's reference)
+     - ``errors`` (damaged SAV, on a lane and on its group's reference); ``lock_loss`` (an EAV
+       taken as a SAV after the line length falls from 1,100 to 67 beats)
    * - V3
      - With only the longest spacing ruled, a PHY may send 40 beats in consecutive cycles, which the
        packer cannot write at one word a cycle within the latency limit.

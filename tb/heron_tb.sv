@@ -411,8 +411,7 @@ module heron_tb;
   endtask
 
   // Every lane takes a new line length from one common line on, so that a group's lines stay equal
-  task automatic set_line_length(int beats);
-    int first_seq;
+  task automatic set_line_length(int beats, output int first_seq);
     int pending;
     bit changed[LANES];
     first_seq = 0;
@@ -576,10 +575,12 @@ module heron_tb;
   // Then the other lane of each dual loses lock for longer than a frame while its partner holds a
   // line start (stale_line_start_after_lock_loss). That start goes stale once the partner drops a
   // line, so on relock no line leaves with a line of another frame, and no good line is late.
-  // Last comes stopped_group_over_threshold on a square-division quad with 1080p lines.
+  // Then comes stopped_group_over_threshold on a square-division quad with 1080p lines, and last
+  // eav_taken_for_sav and forced_order_by_position on lines of 67 beats.
   task automatic run_lock_loss();
     int relock_seq;
     int cut_seq;
+    int long_seq;
     logic [15:0] dropped[3];
     write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b01_01, 16'h0444);
@@ -613,7 +614,7 @@ module heron_tb;
 
     // stopped_group_over_threshold: lines of 1,100 beats (1,375 words) against the reset THRESHOLD
     // of 192 words, and lanes 0 to 3 as one square-division quad
-    set_line_length(1100);
+    set_line_length(1100, long_seq);
     write_register(REG_THRESHOLD, 16'h00C0);
     configure(4'b01_11, 16'h04B1);
     loosen_lanes(0, LANES - 1, 1, 1);
@@ -648,6 +649,8 @@ module heron_tb;
         fail($sformatf("lane %0d still stopped two lines after lane 3 relocked (line %0d)", lane, east.last_seq[lane]));
     if (east.last_seq[3] < relock_seq + 4)
       fail($sformatf("lane 3 did not rejoin its quad within four lines of its relock (line %0d)", east.last_seq[3]));
+    eav_taken_for_sav();
+    forced_order_by_position();
     stop_traffic();
     compare_status();
     foreach (LOCK_LANES[index]) expect_counter_at_least(LOCK_LANES[index], SUBST_LINE, 1);
@@ -656,6 +659,109 @@ module heron_tb;
       if (counter_read[LONG_LOCK_LANES[index]][LATE_LINE] != 0)
         fail($sformatf("lane %0d refused a line as late after its long lock loss", LONG_LOCK_LANES[index]));
     end
+  endtask
+
+  // eav_taken_for_sav: every lane drops from lines of 1,100 beats to 67 at one common line. The EAV
+  // that ends the first short line comes 65 beats after the last one, less than half of 1,098, so it
+  // is packed as a SAV's, and 67 beats leave it three bytes past a word boundary, where its TRS0
+  // beat ends a word. Its line is refused on every lane, the short line before it ends with that
+  // EAV's first beat, and the next EAV is accepted.
+  task automatic eav_taken_for_sav();
+    int short_seq;
+    logic [15:0] dropped[LANES];
+    logic [15:0] value;
+    write_register(REG_THRESHOLD, 16'h0040);
+    settle_lanes(0, LANES - 1, 1);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++) read_register(REG_COUNTERS + 8'(8 * lane + DROPPED_LINE), dropped[lane]);
+    set_line_length(67, short_seq);
+    for (int lane = 0; lane < LANES; lane++) allow_tail(lane, short_seq, unpadded_eav_tail(67));
+    for (int lane = 0; lane < LANES; lane++) wait_line(lane, short_seq + 7);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(REG_COUNTERS + 8'(8 * lane + DROPPED_LINE), value);
+      if (value != dropped[lane] + 1)
+        fail($sformatf("lane %0d dropped %0d lines at the EAV packed as a SAV, expected 1", lane, value - dropped[lane]));
+      if (!east.line_left[lane][short_seq])
+        fail($sformatf("lane %0d: the first short line %0d did not leave", lane, short_seq));
+      if (east.line_left[lane][short_seq + 1])
+        fail($sformatf("lane %0d: line %0d, whose EAV was packed as a SAV, left", lane, short_seq + 1));
+      for (int seq = short_seq + 2; seq < short_seq + 6; seq++)
+        if (!east.line_left[lane][seq])
+          fail($sformatf("lane %0d: line %0d did not leave whole after the refused line", lane, seq));
+    end
+  endtask
+
+  // Lane cut late in line seq, and relocked 8 cycles on. The hold starts at the cut.
+  task automatic cut_late(int lane, int seq);
+    while (seq_at_pins(lane) < seq || beat_at_pins(lane) < 58) @(posedge clk_core);
+    @(negedge clk_core);
+    source_lock[lane] = 1'b0;
+    xp_hold = 1'b1;
+    wait_cycles(8);
+    @(negedge clk_core) source_lock[lane] = 1'b1;
+  endtask
+
+  // The lanes in cut are cut late in the line of LN first_ln and drop the next two lines. A hold
+  // until their third line after the cut is in makes each group force a line while the lanes in
+  // kept, at a higher position, hold the two older lines. Those must leave first, with the cut
+  // lanes substituted.
+  task automatic cut_and_force(logic [LANES-1:0] cut, logic [LANES-1:0] kept, int first_ln);
+    int seq;
+    bit waiting;
+    logic [15:0] substituted[LANES];
+    logic [15:0] value;
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++) read_register(REG_COUNTERS + 8'(8 * lane + SUBST_LINE), substituted[lane]);
+    seq = 0;
+    for (int lane = 0; lane < LANES; lane++) if (seq_at_pins(lane) + 2 > seq) seq = seq_at_pins(lane) + 2;
+    while ((source_first_ln[0] - 1 + seq) % source_frame_lines[0] + 1 != first_ln) seq++;
+    fork
+      if (cut[0]) cut_late(0, seq);
+      if (cut[1]) cut_late(1, seq);
+      if (cut[2]) cut_late(2, seq);
+      if (cut[3]) cut_late(3, seq);
+      if (cut[4]) cut_late(4, seq);
+      if (cut[5]) cut_late(5, seq);
+    join
+    do begin
+      @(posedge clk_core);
+      waiting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (cut[lane] && (seq_at_pins(lane) < seq + 3 || beat_at_pins(lane) < 8)) waiting = 1'b1;
+    end while (waiting);
+    for (int lane = 0; lane < LANES; lane++) loosen(lane, seq - 1, seq + 3);
+    @(negedge clk_core) xp_hold = 1'b0;
+    settle_lanes(0, LANES - 1, 6);
+    for (int lane = 0; lane < LANES; lane++) wait_line(lane, seq + 10);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (cut[lane]) begin
+        read_register(REG_COUNTERS + 8'(8 * lane + SUBST_LINE), value);
+        if (value < substituted[lane] + 2)
+          fail($sformatf("lane %0d substituted for %0d lines after its cut, expected 2", lane, value - substituted[lane]));
+      end
+      if (kept[lane])
+        for (int older = seq + 1; older <= seq + 2; older++)
+          if (!east.line_left[lane][older])
+            fail($sformatf("lane %0d: line %0d, older than the cut lanes' head, did not leave", lane, older));
+    end
+  endtask
+
+  // forced_order_by_position: in the square-division quad lane 3 (position 2) keeps markers 8 and 1
+  // against 2 on the other lanes across the frame wrap, and lane 1 holds position 0. The pair
+  // takes lane 5 at position 0, and lane 4 keeps 8 and 1 against lane 5's 2, then 4 and 5
+  // against 6. The position write lands just after a release of the pair, so that the design and
+  // the model apply it at the same line end.
+  task automatic forced_order_by_position();
+    write_register(REG_THRESHOLD, 16'h0048);
+    do @(posedge clk_core); while (!lane_released[4]);
+    write_register(REG_LANE_POSITION, 16'h01B1);
+    source_pid_link[4] = 2'd1;
+    source_pid_link[5] = 2'd0;
+    wait_line(0, seq_at_pins(0) + 2);
+    cut_and_force(6'b100111, 6'b011000, 7);
+    cut_and_force(6'b100000, 6'b010000, 3);
   endtask
 
   task automatic run_short_long();

@@ -14,6 +14,7 @@ package tb_heron_pkg;
   longint line_start_bit[LANES][$];
   int line_damage[LANES][$];
   bit line_loose[LANES][$];
+  int line_tail[LANES][$];
 
   // Single beats that a wire error reached, by index into the lane's sent beats
   int beat_damage[LANES][$];
@@ -34,6 +35,24 @@ package tb_heron_pkg;
       if (seq >= 0) flags[seq] = 1'b1;
     line_loose[lane] = flags;
     if (last + 1 > settled_seq[lane]) settled_seq[lane] = last + 1;
+  endfunction
+
+  // A line closed after the resolve word of an EAV packed as data ends with the first beats of that
+  // EAV, which the checker then takes from the next line as sent
+  function automatic void allow_tail(int lane, int seq, int beats);
+    int tails[$];
+    tails = line_tail[lane];
+    if (seq >= 0 && seq < tails.size()) tails[seq] = beats;
+    line_tail[lane] = tails;
+  endfunction
+
+  // Beats of such a tail after a line of the given length that started a word: the line's last
+  // partial word, the TRS0 beat, and the first word that the TRS1 beat completes
+  function automatic int unpadded_eav_tail(int beats);
+    int written_bits;
+    if (40 * beats % 32 == 0) return 0;
+    written_bits = ((40 * beats + 40) / 32 + 1) * 32;
+    return written_bits / 40 - beats;
   endfunction
 
   // Source settings and requests, by lane
@@ -113,6 +132,7 @@ package tb_heron_pkg;
       line_start_bit[lane].delete();
       line_damage[lane].delete();
       line_loose[lane].delete();
+      line_tail[lane].delete();
       beat_damage[lane].delete();
       raw_cycle[lane].delete();
       settled_seq[lane] = 4;

@@ -188,6 +188,7 @@ module tb_sdi_lane #(
     line_start_bit[LANE].push_back(stream_bits);
     line_damage[LANE].push_back(damage);
     line_loose[LANE].push_back(source_loose[LANE]);
+    line_tail[LANE].push_back(0);
     foreach (beats[index]) sent_beats[LANE].push_back(beats[index]);
     fault_beat = 6 + source_hanc_beats[LANE] + active_beats / 2;
     for (int index = 0; index < length; index++) begin

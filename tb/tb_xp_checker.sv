@@ -36,6 +36,7 @@ module tb_xp_checker (
 
   int last_seq[LANES];
   int group_seq[LANES];
+  bit line_left[LANES][4096];
   bit verbose = 1'b0;
   bit hold_history[8];
   int drain_count[LANES][8];
@@ -144,6 +145,10 @@ module tb_xp_checker (
       open_done[base][slot] = index;
       return;
     end
+    if (index >= line_length[lane][seq] && index < line_length[lane][seq] + line_tail[lane][seq]) begin
+      check_tail(base, slot, index, beat, flag, out_cycle);
+      return;
+    end
     if (index >= line_length[lane][seq]) begin
       fail($sformatf("cycle %0d group %0d lane %0d line %0d: beat %0d past the %0d beats sent",
                      out_cycle, base, lane, seq, index, line_length[lane][seq]));
@@ -156,6 +161,24 @@ module tb_xp_checker (
       fail($sformatf("cycle %0d group %0d lane %0d line %0d beat %0d: substitute flag %0d expected %0d",
                      out_cycle, base, lane, seq, index, flag, expected_flag));
     if (open_timed[base] && slot == first_read(base)) check_latency(base, index, out_cycle);
+  endfunction
+
+  // Tail beats come from the next line's EAV, unflagged
+  function automatic void check_tail(int base, int slot, int index, logic [39:0] beat, bit flag, int out_cycle);
+    int lane;
+    int seq;
+    int sent_index;
+    lane = open_member[base][slot];
+    seq = open_seq[base];
+    if (seq + 1 >= line_first[lane].size()) begin
+      fail($sformatf("cycle %0d group %0d lane %0d line %0d: tail beat %0d before the next EAV was sent", out_cycle,
+                     base, lane, seq, index));
+      return;
+    end
+    sent_index = line_first[lane][seq + 1] + index - line_length[lane][seq];
+    if (beat != sent_beats[lane][sent_index] || flag)
+      fail($sformatf("cycle %0d group %0d lane %0d line %0d tail beat %0d: expected %h of the next EAV, seen %h flag %0d",
+                     out_cycle, base, lane, seq, index, sent_beats[lane][sent_index], beat, flag));
   endfunction
 
   function automatic int first_read(int base);
@@ -191,11 +214,33 @@ module tb_xp_checker (
   endfunction
 
   // The identification beat names the line; every lane of the group must carry the same one
+  // A position write can land just before or just after a line start of the same group kind, so
+  // the line may follow either configuration. The identification beats tell which.
+  function automatic bit members_carry(int config_index, int base);
+    int lane;
+    int member;
+    for (int slot = 0; slot < open_size[base]; slot++) begin
+      if (held_beat[base][slot][0] == BLACK_BEAT && held_flag[base][slot][0]) continue;
+      if (held_beat[base][slot][4] == BLACK_BEAT && held_flag[base][slot][4]) continue;
+      member = member_at(config_index, base, open_size[base], slot);
+      if (id_decode(held_beat[base][slot][4], lane) < 0 || lane != member) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void identify(int base, int out_cycle);
     int seq;
     int lane;
     int found;
+    int other;
     seq = -1;
+    other = 1 - open_config[base];
+    if (!members_carry(open_config[base], base) && kind_of_mode(config_mode[other][2*(base/4) +: 2]) == open_kind[base]
+        && members_carry(other, base)) begin
+      open_config[base] = other;
+      for (int position = 0; position < open_size[base]; position++)
+        open_member[base][position] = member_at(other, base, open_size[base], position);
+    end
     for (int slot = 0; slot < open_size[base]; slot++) begin
       open_subst[base][slot] = held_beat[base][slot][0] == BLACK_BEAT && held_flag[base][slot][0];
       open_done[base][slot] = NO_DAMAGE;
@@ -243,6 +288,7 @@ module tb_xp_checker (
       if (seq <= last_seq[lane])
         fail($sformatf("cycle %0d lane %0d: line %0d leaves after line %0d", out_cycle, lane, seq, last_seq[lane]));
       last_seq[lane] = seq;
+      if (seq < 4096) line_left[lane][seq] = 1'b1;
     end
     lines_checked++;
     kind_lines[open_kind[base]]++;
@@ -277,9 +323,11 @@ module tb_xp_checker (
     if (open_limit[base] != NO_DAMAGE || open_loose[base]) return;
     for (int slot = 0; slot < open_size[base]; slot++) begin
       lane = open_member[base][slot];
-      if (!open_subst[base][slot] && open_count[base] != line_length[lane][open_seq[base]])
-        fail($sformatf("cycle %0d group %0d lane %0d line %0d: %0d beats left, %0d sent", out_cycle, base, lane,
-                       open_seq[base], open_count[base], line_length[lane][open_seq[base]]));
+      if (!open_subst[base][slot]
+          && open_count[base] != line_length[lane][open_seq[base]] + line_tail[lane][open_seq[base]])
+        fail($sformatf("cycle %0d group %0d lane %0d line %0d: %0d beats left, %0d sent and %0d of the next EAV",
+                       out_cycle, base, lane, open_seq[base], open_count[base], line_length[lane][open_seq[base]],
+                       line_tail[lane][open_seq[base]]));
     end
   endfunction
 
@@ -420,6 +468,8 @@ module tb_xp_checker (
       valid_count[lane] = 0;
     end
     for (int index = 0; index < 8; index++) hold_history[index] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int seq = 0; seq < 4096; seq++) line_left[lane][seq] = 1'b0;
     verbose = $test$plusargs("verbose");
     config_mode[0] = '0;
     config_mode[1] = '0;
