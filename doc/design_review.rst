@@ -69,7 +69,7 @@ their ``+test=`` argument. Findings added during the specification work follow t
        cycles on about seven words per lane per line.
      - serious
      - A 7-edge base pipeline; the interface rule that valid beats are 1 to 3 cycles apart and never three
-       in a row; flush at every TRS; 7 + 3 + 3 + 1 = 14.
+       in a row; flush at every EAV (at every TRS before V2); 7 + 3 + 3 + 1 = 14.
      - ``workload`` (``FIGURE latency_cycles``), ``line_numbers`` (longest gaps)
    * - R8
      - Ordering by received link number is undefined until ST 352 arrives and when two lanes claim one

@@ -62,8 +62,21 @@ both plan targets at the slow corner, as in run 008::
 
     Clock clk_core slow: 7463 leaves, insertion 1.559 to 1.766 ns (mean 1.650, latest late 1.855), skew 0.207 ns
 
-The sign-off figures and the whole run's verdict are in ``runs/signoff.csv`` and the README, from
-the whole run with ``--record`` on the committed files.
+The whole sign-off run with ``--record`` on the committed files (``signoff run
+signoff/heron_sdirx.toml -j 8 --record``, 28 minutes) wrote ``runs/signoff.csv`` and ended::
+
+    PASS  slack        39 of 39 items passed, 353 s
+    PASS  clocks       16 of 16 items passed, 768 s
+    PASS  ir           2 of 2 items passed, 1040 s
+    PASS  lvs          10 of 10 items passed, 1436 s
+    PASS  mutants      2 of 2 items passed, 1466 s
+    PASS  drc          3 of 3 items passed, 1641 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS heron_sdirx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The block is still not signed off as a whole, because the project's clock check fails.
 
 Not run or not checked: the kit's extra DRC rules and the density rules (``extra_rules`` is false,
 as the release bars have it above 10,000 cells), the stricter antenna deck of the closing notes, and
