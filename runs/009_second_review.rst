@@ -62,6 +62,15 @@ both plan targets at the slow corner, as in run 008::
 
     Clock clk_core slow: 7463 leaves, insertion 1.559 to 1.766 ns (mean 1.650, latest late 1.855), skew 0.207 ns
 
+Two clock tree trials started from this run's placement, each read at the tree builder's own
+estimate (``CTS-0901``), against 1.593 to 1.690 ns and 1,493 buffers for the run. Letting the
+builder copy clock gates (``-clone_clock_gates``) changed nothing, and leaving out the distance
+between buffers, which the machine's notes say the builder does not need, gave 1.674 to 1.780 ns
+with 1,256 buffers. Neither was taken further. The builder reports that the tree reaches a clock
+gate 0.7 ns before the gate's last register (``CTS-0927``), so the gated branches set the depth of
+the whole tree; the cure would be to feed the gates from a higher level of the tree, which has not
+been tried.
+
 The whole sign-off run with ``--record`` on the committed files (``signoff run
 signoff/heron_sdirx.toml -j 8 --record``, 28 minutes) wrote ``runs/signoff.csv`` and ended::
 
