@@ -197,7 +197,7 @@ revb-bench-check: revb-src
 	signoff run signoff/heron_sdirx_revb.toml -j $(THREADS) --only $(REVB_FUNCTION_CHECKS) --out build/signoff/revb_function
 
 # The README's test command: every CI step runs, and a summary line closes the log
-CI_STEPS := bench-check phy-rule-case revb-bench-check ci-flow
+CI_STEPS := bench-check phy-rule-case lanes10-check revb-bench-check ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -272,6 +272,40 @@ phy-rule-case:
 	  echo "PHY rule breach detected"; \
 	else \
 	  tail -5 $(CASE_BUILD)/phy_rule_breach.log; echo "bench stopped without the expected verdict"; exit 1; \
+	fi
+
+# Ten lanes, the top of the accepted range: lint of the RTL, then a bench of its own with both
+# quads, the last pair and the register map against the reference model. The kit's models are
+# left out of the lint.
+LANES10_BUILD ?= build/lanes10
+LANES10_BENCH := tb/tb_heron_pkg.sv tb/tb_ring_master.sv tb/tb_sdi_lane.sv tb/tb_xp_checker.sv tb/heron_model.sv \
+                 tests/lanes10/lanes10_tb.sv
+lanes10_run = $(call SIM_RTL_CMD,lanes10_tb,$(CELL_MODELS) $(1) $(LANES10_BENCH),+define+HERON_TB_LANES=10 +period_ns=7.272) \
+              > $(2) 2>&1
+.PHONY: lanes10-check lanes10-case
+
+lanes10-check:
+	mkdir -p $(LANES10_BUILD)
+	printf '`verilator_config\nlint_off -file "%s/*"\n' $(PDK_ROOT) > $(LANES10_BUILD)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -GLANES=10 --top-module heron_sdirx -DFUNCTIONAL \
+	  $(LANES10_BUILD)/kit.vlt $(CELL_MODELS) $(RTL_FILES) > $(LANES10_BUILD)/lint.log 2>&1 \
+	  || (grep -E "^%(Warning|Error)" $(LANES10_BUILD)/lint.log | head -20; echo "lint failed at 10 lanes"; exit 1)
+	$(call lanes10_run,$(RTL_FILES),$(LANES10_BUILD)/bench.log); \
+	  status=$$?; grep -E "^(BENCH|lines|line starts)" $(LANES10_BUILD)/bench.log || tail -20 $(LANES10_BUILD)/bench.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(LANES10_BUILD)/bench.log
+
+# The ten-lane bench must fail a copy of the RTL that builds no aligner for the last pair
+lanes10-case:
+	mkdir -p $(LANES10_BUILD)/case
+	sed 's|q < (LANES + 2) / 4;|q < LANES / 4;|' rtl/heron_sdirx.sv > $(LANES10_BUILD)/case/heron_sdirx.sv
+	if cmp -s rtl/heron_sdirx.sv $(LANES10_BUILD)/case/heron_sdirx.sv; then echo "aligner loop not found"; exit 1; fi
+	$(call lanes10_run,$(filter-out rtl/heron_sdirx.sv,$(RTL_FILES)) $(LANES10_BUILD)/case/heron_sdirx.sv,$(LANES10_BUILD)/case/no_pair.log); \
+	if grep -q "^BENCH PASS" $(LANES10_BUILD)/case/no_pair.log; then \
+	  echo "bench passed ten lanes without the last pair's aligner"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(LANES10_BUILD)/case/no_pair.log && grep -m 2 -E "lane [89]: expected" $(LANES10_BUILD)/case/no_pair.log; then \
+	  echo "missing pair aligner detected"; \
+	else \
+	  tail -5 $(LANES10_BUILD)/case/no_pair.log; echo "bench stopped without the expected verdict"; exit 1; \
 	fi
 
 

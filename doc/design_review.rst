@@ -101,7 +101,9 @@ their ``+test=`` argument. Findings added during the specification work follow t
      - minor
      - A two-lane ``group_aligner`` serves the last pair.
      - every bench run at ``LANES`` 6, with the last pair as two singles (``errors``) and as a dual;
-       no run elaborates ``LANES`` 10
+       at ``LANES`` 10, ``make lanes10-check`` (the RTL's lint, and one bench run with both quads
+       as 2SI and as square division, lanes 8 and 9 as two singles and as a dual, and the register
+       map); duals within a quad are not run at 10 lanes
 
 Findings of the specification work
 ----------------------------------

@@ -1,7 +1,12 @@
 // Shared testbench state: lines as sent, their timing, and 3G-SDI word helpers
 package tb_heron_pkg;
 
+  // Another lane count is given at build time as HERON_TB_LANES
+`ifdef HERON_TB_LANES
+  localparam int LANES = `HERON_TB_LANES;
+`else
   localparam int LANES = 6;
+`endif
   localparam logic [39:0] BLACK_BEAT = 40'h10200_10200;
   localparam logic [39:0] TRS_BEAT = 40'h00000_FFFFF;
   localparam int NO_DAMAGE = 32'h7fff_ffff;
