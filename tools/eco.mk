@@ -69,16 +69,19 @@ $(REVB)/eco/revb.v: $(REVB)/sums/netlist.sum
 	  $(LAYOUT_RUN) eco/revb_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -5 $(@D)/netlist.log; rm -f $@; exit 1)
 	grep -E "^(Revision B|New register)" $(@D)/netlist.log
 
+# The ECO on a copy of the base's final database. The router's repair_timing moves cells for
+# timing unless told not to; the ECO's repairs move none, and legalization decides what moves.
+ECO_HELD_PLACE_ARGS := -skip_cell_moves
 # The ECO on a copy of the base's final database
 revb-eco: $(REVB_RESULTS)/6_1_fill.odb
 $(REVB)/sums/eco.sum: $(REVB_BASE_DB) $(REVB_BASE_SDC) $(REVB)/eco/revb.v $(REVB)/eco/chains.tsv eco/revb_eco.tcl \
-                      tools/eco_netlist.tcl $(ROUTE_SETTINGS) flow/config.mk flow/routing_layers.tcl scripts/scale_spef.py
+                      tools/eco_netlist.tcl tools/eco.mk $(ROUTE_SETTINGS) flow/config.mk flow/routing_layers.tcl scripts/scale_spef.py
 $(REVB_RESULTS)/6_1_fill.odb: $(REVB)/sums/eco.sum
 	rm -f $@
 	mkdir -p $(REVB_RESULTS)
 	cp $(REVB_BASE_DB) $(REVB_RESULTS)/5_5_base.odb
 	cp $(REVB_BASE_SDC) $(REVB_RESULTS)/5_route.sdc
-	ECO_NETLIST_TCL=tools/eco_netlist.tcl ECO_TARGET_NETLIST=$(REVB)/eco/revb.v ECO_SCAN_TABLE=$(REVB)/eco/chains.tsv \
+	ECO_NETLIST_TCL=tools/eco_netlist.tcl ECO_HELD_PLACE_ARGS="$(ECO_HELD_PLACE_ARGS)" ECO_TARGET_NETLIST=$(REVB)/eco/revb.v ECO_SCAN_TABLE=$(REVB)/eco/chains.tsv \
 	  $(REVB_FLOW_MAKE) run RUN_SCRIPT=eco/revb_eco.tcl RUN_LOG_NAME_STEM=5_5_revb_eco > /dev/null
 	grep -E "^(Netlist ECO|ECO)" $(REVB_LOGS)/5_5_revb_eco.log
 	test -f $@
