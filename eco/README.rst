@@ -38,20 +38,27 @@ clock leaves                          a new flop starts at the centre of the pin
 scan chains                           a new flop goes into the chain of its nearest scan flop of the
                                       same clock, after it, or before it where that flop ends the
                                       chain, so no chain gets a new last flop
-legalization                          only new cells and cells of another master or place are
-                                      placed, with every other cell locked
+legalization                          new cells are placed with every base cell held; of the base
+                                      cells that a repair moved, or made too large for their room,
+                                      the 540 most critical may move and the others go back, at the
+                                      largest size of their family that fits
+rebuild on global routes              the changed nets are routed globally and the grafted logic is
+                                      repaired on those routes, where the repair can rebuild its
+                                      cones, then legalized as above
 routing                               the wires of every net whose pins changed or moved are
                                       removed and routed again, globally then in detail
-setup repair                          up to three rounds on extracted wires, each routed again, in
-                                      which cells grow and buffers come in, but no cell shrinks or
+setup repair                          up to four rounds on extracted wires (with the vias'
+                                      resistance of the technology LEF), each routed again, in
+                                      which cells change size and buffers come in, but no cell
                                       moves for it and the clock buffers are locked
 fill                                  fill cells go back into every gap
 ====================================  ==============================================================
 
 The fill is taken out at the start and put back at the end, which the sign-off command's frozen
-check does not count. Cells that the repair makes larger are placed again if they no longer fit,
-and these are the moved cells. ``revb_eco.rpt`` in the ECO's reports lists them with the counts,
-and gives the leaf and the chain that each new flop joined.
+check does not count. The moved cells are the base cells that legalization leaves away from their
+place, at most 540 of the base's 54,698 cells (0.99%), against the goal of 1%. ``revb_eco.rpt``
+in the ECO's reports lists them with the counts, and gives the leaf and the chain that each new
+flop joined.
 
 Make targets
 ------------

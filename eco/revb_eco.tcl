@@ -47,17 +47,131 @@ proc snapshot {} {
 }
 snapshot
 
-# Places the cells that are new, or of another master or place than in the base, such as a
-# gate that the netlist ECO takes elsewhere for a new function. Every other cell is locked, so
-# only these move.
+# Masters of a cell's family (its name up to the drive strength), narrowest first
+proc family_masters {master_name} {
+  global family_cache
+  if {![regexp {^(.*)_\d+$} $master_name -> family]} {
+    return {}
+  }
+  if {![info exists family_cache($family)]} {
+    set members {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp {^(.*)_\d+$} [$master getName] -> other] && $other eq $family} {
+          lappend members [list [$master getWidth] $master]
+        }
+      }
+    }
+    set family_cache($family) [lsort -integer -index 0 $members]
+  }
+  return $family_cache($family)
+}
+
+# Cells of the base that the repairs may leave moved, at most
+set move_budget 540
+
+# Places new cells with every cell of the base held at its place. A base cell that a repair moved,
+# or made too large for the room before its right neighbour, counts as moved. The most critical
+# of these, up to the budget, are legalized where they stand; the others go back to their place,
+# at the largest size of their family that fits there. A repair that rebuilds logic moves many
+# cells (over 900) and upsizes others that no longer fit, while only a few of these carry the
+# late paths.
 proc legalize {} {
-  global block before
+  global block before move_budget
+  set db [ord::get_db]
+
+  # base cells by row, at their places in the base
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      lassign [dict get $before [$inst getName]] master x y orient
+      dict lappend rows $y [list $x $inst]
+    }
+  }
+
+  # cells that would leave their place, with the size that fits there and their slack
+  set candidates {}
+  foreach {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set i 0} {$i < $count} {incr i} {
+      set inst [lindex $cells $i 1]
+      lassign [dict get $before [$inst getName]] master x y orient
+      if {[$inst getPlacementStatus] ni {PLACED LOCKED}} {
+        continue
+      }
+      set displaced [expr {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]}]
+      set fit ""
+      if {[[$inst getMaster] getName] ne $master} {
+        set room [expr {$i + 1 < $count ? [lindex $cells [expr {$i + 1}] 0] - $x : 1 << 30}]
+        foreach span [dict get $row_spans $y] {
+          lassign $span row_min row_max
+          if {$row_min <= $x && $row_max > $x} {
+            set room [expr {min($room, $row_max - $x)}]
+          }
+        }
+        if {[[$inst getMaster] getWidth] > $room} {
+          set family [family_masters $master]
+          if {[lsearch -index 1 $family [$inst getMaster]] < 0} {
+            set fit none
+          } else {
+            set fit [$db findMaster $master]
+            foreach member $family {
+              lassign $member width member_master
+              if {$width <= $room && $width >= [$fit getWidth]} {
+                set fit $member_master
+              }
+            }
+          }
+        }
+      }
+      if {!$displaced && $fit eq ""} {
+        continue
+      }
+      set slack 1e9
+      if {$fit ne "none"} {
+        foreach pin [get_pins -of_objects [get_cells [list [$inst getName]]]] {
+          set pin_slack [get_property $pin slack_max]
+          if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+            set slack $pin_slack
+          }
+        }
+      } else {
+        set slack -1e9
+      }
+      lappend candidates [list $slack $inst $fit]
+    }
+  }
+
+  # the most critical may move; the others are sized first and then put back, because a cell
+  # moved while neighbours change size can be pushed aside again
+  set candidates [lsort -real -index 0 $candidates]
+  set moving [lrange $candidates 0 [expr {$move_budget - 1}]]
+  set returning [lrange $candidates $move_budget end]
+  foreach candidate $returning {
+    lassign $candidate slack inst fit
+    if {$fit ne ""} {
+      $inst swapMaster $fit
+    }
+  }
+  foreach candidate $returning {
+    lassign $candidate slack inst fit
+    lassign [dict get $before [$inst getName]] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+  }
+
+  set free [lmap candidate $moving {lindex $candidate 1}]
   set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $free} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -66,6 +180,7 @@ proc legalize {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  puts "ECO legalize: [llength $returning] cells put back, [llength $moving] left to move"
   check_placement -verbose
 }
 
@@ -101,11 +216,40 @@ proc unroute_changes {} {
   return $count
 }
 
+# Resistance of each cut layer as the technology LEF gives it. The platform's RC settings,
+# which the estimates need, leave the vias 0.002 ohm, where the LEF and sign-off's extraction
+# have 20 ohm (22 for contacts), and the rebuilt loop then read 0.25 ns faster than at sign-off.
+set cut_resistance {}
+set lef [open $::env(TECH_LEF)]
+set layer ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    dict set cut_resistance $layer {}
+  } elseif {[dict exists $cut_resistance $layer] && [dict get $cut_resistance $layer] eq "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set cut_resistance $layer $ohms
+  }
+}
+close $lef
+
 # Slack on extracted wires, each corner on its own scaled parasitics as sign-off reads them
 proc time_wires {stage} {
+  global cut_resistance
   set scaler [file dirname [file normalize $::env(FLOW_DIR)]]/scripts/scale_spef.py
   set spef $::env(RESULTS_DIR)/5_5_revb_$stage.spef
+  set tech [ord::get_db_tech]
+  set estimate_resistance {}
+  dict for {layer ohms} $cut_resistance {
+    if {$ohms ne ""} {
+      dict set estimate_resistance $layer [[$tech findLayer $layer] getResistance]
+      [$tech findLayer $layer] setResistance $ohms
+    }
+  }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  dict for {layer ohms} $estimate_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   write_spef $spef
   foreach {corner factor} {slow 1.12 fast 0.88} {
     exec python3 $scaler $spef [file rootname $spef]_$corner.spef $factor
@@ -332,6 +476,17 @@ foreach flop $new_flops {
 
 # New cells into the rows, then routed with the changed nets
 legalize
+
+# The grafted logic is repaired on global routes first, where the repair can rebuild its cones
+# and place them. On extracted wires it only sizes and buffers, which left the loop 1.1 ns late.
+unroute_changes
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "ECO global routes: setup %.3f ns" [worst_slack -max]]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.3 -skip_size_down {*}$::env(ECO_HELD_PLACE_ARGS)
+legalize
+puts [format "ECO rebuilt: setup %.3f ns" [worst_slack -max]]
 puts "ECO routing: [unroute_changes] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_revb_drc.rpt -verbose 0
@@ -357,18 +512,16 @@ foreach net [$block getNets] {
   }
 }
 
-# The router's timer reads the release loop 0.1 to 0.43 ns faster than sign-off does. A margin
-# of 0.4 ns for that gained 0.1 ns on one change of the release logic and lost 0.15 ns on
-# another, moving up to 1.1% of the cells, so the base's margin stays.
-set setup_margin $::env(ECO_SETUP_MARGIN)
+# With the vias' resistance, the router's timer reads the rebuilt loop within 30 ps of sign-off
+set setup_margin 0.2
 
-# Setup repair on the routed wires, up to three rounds, then slew, load and fanout, which the
-# netlist ECO ignores. Run the other way round, the setup repair added no buffers and ended
-# 1.4 ns short. No cell shrinks or moves for the repairs.
+# Setup repair on the routed wires, up to four rounds, then slew, load and fanout, which the
+# netlist ECO ignores. Run the other way round, the setup repair added no buffers. The repairs
+# move no cell, and legalize holds the moved ones to the budget.
 set round 0
-while {[incr round] <= 3 && ($round == 1 || [worst_slack -max] < $setup_margin)} {
+while {[incr round] <= 4 && ($round == 1 || [worst_slack -max] < $setup_margin)} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_size_down -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$::env(ECO_HELD_PLACE_ARGS)
   repair_design
   legalize
   set changed [unroute_changes]
