@@ -75,7 +75,7 @@ module tb_xp_checker (
     found = -1;
     if (size == 1) return base;
     for (int lane = base; lane < base + size; lane++)
-      if (int'(config_position[config_index][2*lane +: 2]) == position) begin
+      if ((int'(config_position[config_index][2*lane +: 2]) & (size - 1)) == position) begin
         if (found >= 0) return -2;
         found = lane;
       end
