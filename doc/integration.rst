@@ -206,6 +206,13 @@ hold. The views scale the flow's nominal extraction, while the sign-off command 
 a chip that times the block flat with the views' parasitics sees a smaller hold margin at the fast
 corner than the sign-off run.
 
+Revision B's sign-off (run 012) gave setup slack +0.086 ns at the slow corner and hold slack
++0.043 ns at the fast one. Its views read setup +0.214 ns and hold +0.080 ns at slow and +0.012 ns
+at fast in func mode. The views' extraction takes the vias' resistance as the final database holds
+it, a tenth of the technology LEF's value that sign-off uses, and the views read revision B's long
+release loop paths 0.13 ns faster than sign-off does. A chip that times the block flat should take
+the loop's margin from the sign-off figure.
+
 Not run
 -------
 

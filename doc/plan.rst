@@ -170,6 +170,13 @@ Until that lane has received a packet since reset, only the link number is check
 sets the lane's ``PID_STATUS`` bit and counts ``PID_MISMATCH``; an agreeing packet clears the bit, and
 the bit changes only when a packet arrives. The check never holds or changes the data.
 
+The reader registers the beat's Y words and then the packet's verdict, so a packet is checked in
+the second core cycle after the aligned beat that holds its checksum. It is checked against the
+``GROUP_MODE`` and ``LANE_POSITION`` values that the core holds in that cycle, as written and not
+as the group aligners have applied them, and ``PID_STATUS`` and ``PID_MISMATCH`` change in the
+next cycle. A packet that arrives while a regroup waits for its groups to fall idle is therefore
+checked against the new grouping.
+
 Skew buffer
 -----------
 
@@ -974,6 +981,11 @@ takes about 8 more and 10 replaced. The limit that binds the ECO is the specific
 most 1% of the instances, and its new flops join existing clock leaves and scan chains. About 170
 cells touched in the aligners' area, at 52.5% utilization, are expected to stay well inside it. These
 are estimates, and the ECO run gives the real counts.
+
+Synthesized alone, revision B's quad aligner grows by about 150 cells and the pair's by about 65,
+with the 6 flops. The ECO of run 012 added 1,925 cells, removed 651, resized 686 and moved 522
+(0.93% of the placed cells): most of these are the buffers, larger cells and rebuilt gates with
+which the repairs brought the grafted logic into the loop's timing (``runs/012_revision_b_closure.rst``).
 
 The marker agreement compares every pair of members. ``group_aligner`` registers ``marker_equal``
 for every ordered pair of its lanes, and ``release_group`` requires all pairs with the lower lane

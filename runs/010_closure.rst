@@ -67,6 +67,18 @@ west side from lane 3's row into the channel. Every pin channel takes its two la
 the west, so each mouth carries about 90 such wires; the flow's rule of no overflow before detailed
 routing is still missed by this one edge.
 
+That edge turned out to be a marker of an earlier route. The global-route stage routes three
+times: first, after ``repair_design`` and after ``repair_timing``. The edge was 21 tracks for 20
+only in the second route; the third moved one net (``u_lane[3].u_skew.u_packer.resolve_word_start``)
+off it, ended with no overflow and so stored no congestion markers, and the second route's marker
+stayed in the database, where our hook counted it (the router says as much in GRT-1279). The
+route guides of the third route, which detailed routing takes, have 20 nets across the edge. The
+hook (``flow/route/grt_post.tcl``) now clears the markers before its own empty route, counts only
+what that route finds, and stops the flow on any overflow; on the route after ``repair_design``
+it reports the one edge. The layout is unchanged (the final DEF is the same file). The overflow
+figures of this record's trials and of runs 004 to 009 were read the same way and may describe
+the route after ``repair_design`` rather than the last one; they were not measured again.
+
 Clock tree
 ----------
 

@@ -5,7 +5,10 @@ One row per layout run. Slack is at the slow corner with 5% OCV and 0.22 ns setu
 Before the clock tree, clocks are ideal and hold is not yet repaired. From run 003 on, setup and
 hold are the sign-off command's, on extracted parasitics, with hold the worst of the slow and fast
 corners; overflow counts the gcells over capacity after the global route's repairs, and DRC is the
-detailed router's markers. Records of the runs that decided something are beside this file.
+detailed router's markers. Up to run 010 the overflow was read from a congestion report that can
+repeat an earlier route's markers (run 010's record), so those figures may be the route's before
+its last repair; run 010's last route had none, where 1 was first reported. Records of the runs
+that decided something are beside this file.
 
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
 Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC       Core (um)
@@ -19,6 +22,7 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 007    GDS             6      +0.608      0         +0.032    12         0         1791.8 x 1493.1
 008    sign-off        6      +0.398      0         +0.043    19         0         1796.2 x 1496.9
 009    sign-off        6      +0.123      0         +0.050    4          0         1796.2 x 1496.9
-010    sign-off        6      +0.441      0         +0.038    1          0         1796.2 x 1496.9
+010    sign-off        6      +0.441      0         +0.038    0 (1)      0         1796.2 x 1496.9
 011    sign-off (B)    6      -1.416      -663.8    +0.043    ECO        0         1796.2 x 1496.9
+012    sign-off (B)    6      +0.086      0         +0.043    ECO        0         1796.2 x 1496.9
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
