@@ -197,7 +197,7 @@ revb-bench-check: revb-src
 	signoff run signoff/heron_sdirx_revb.toml -j $(THREADS) --only $(REVB_FUNCTION_CHECKS) --out build/signoff/revb_function
 
 # The README's test command: every CI step runs, and a summary line closes the log
-CI_STEPS := bench-check phy-rule-case lanes10-check revb-bench-check ci-flow
+CI_STEPS := bench-check phy-rule-case lanes10-check revb-bench-check revb-feature-cases ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -273,6 +273,58 @@ phy-rule-case:
 	else \
 	  tail -5 $(CASE_BUILD)/phy_rule_breach.log; echo "bench stopped without the expected verdict"; exit 1; \
 	fi
+
+# Revision B's lost-lane runs against hand mutants of its RTL. Each mutant changes one line of one
+# file in a copy and disables or bends one feature of revision B, and at least one run must fail
+# on it. The unchanged RTL must pass the same runs first.
+REVB_CASE_BUILD := $(REVB)/feature_cases
+REVB_CASE_RUNS := lost_quad_square lost_quad_2si lost_pair lost_changes
+REVB_BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(REVB_DESIGN_JSON))
+.PHONY: revb-feature-cases
+
+revb-feature-cases: revb-src
+	@rm -rf $(REVB_CASE_BUILD) && mkdir -p $(REVB_CASE_BUILD)/unchanged; \
+	failed=0; \
+	bench_runs() { \
+	  caught=""; \
+	  silent=""; \
+	  for run in $(REVB_CASE_RUNS); do \
+	    $(call SIM_RTL_CMD,heron_tb,$(CELL_MODELS) $$2 $(REVB_BENCH_FILES),+test=$$run +period_ns=7.272) > $$1/$$run.log 2>&1; \
+	    if grep -q "^BENCH FAIL" $$1/$$run.log; then caught="$$caught $$run"; \
+	    elif ! grep -q "^BENCH PASS" $$1/$$run.log; then silent="$$silent $$run"; failed=1; fi; \
+	  done; \
+	}; \
+	bench_runs $(REVB_CASE_BUILD)/unchanged "$(REVB_RTL_FILES)"; \
+	if [ -n "$$caught$$silent" ]; then echo "unchanged revision B fails:$$caught, no verdict:$$silent"; exit 1; fi; \
+	echo "unchanged revision B passes $(REVB_CASE_RUNS)"; \
+	mutant() { \
+	  dir=$(REVB_CASE_BUILD)/$$1; \
+	  mkdir -p $$dir; \
+	  sed "$$3" $(REVB_SOURCE)/rtl/$$2 > $$dir/$$2; \
+	  if ! grep -qF "$$4" $$dir/$$2 || [ "$$(diff $(REVB_SOURCE)/rtl/$$2 $$dir/$$2 | grep -c '^>')" -ne 1 ]; then \
+	    echo "$$1: the edit of $$2 did not take"; failed=1; return; \
+	  fi; \
+	  bench_runs $$dir "$$(echo " $(REVB_RTL_FILES) " | sed "s% $(REVB_SOURCE)/rtl/$$2 % $$dir/$$2 %")"; \
+	  if [ -n "$$silent" ]; then printf '%-24s no verdict from%s (%s)\n' $$1 "$$silent" $$dir; \
+	  elif [ -n "$$caught" ]; then printf '%-24s caught by%s\n' $$1 "$$caught"; \
+	  else printf '%-24s SURVIVED\n' $$1; failed=1; fi; \
+	}; \
+	mutant absent_never_set group_aligner.sv "s%absent <= absent_next;%absent <= '0;%" "absent <= '0;"; \
+	mutant rejoin_ignored group_aligner.sv "s%rejoin = eav_beat & eav_loaded;%rejoin = '0;%" "rejoin = '0;"; \
+	mutant rejoin_unloaded group_aligner.sv "s%rejoin = eav_beat & eav_loaded;%rejoin = eav_beat;%" "rejoin = eav_beat;"; \
+	mutant enable_groups_swapped group_aligner.sv "s%(duals_next \(.*\)) || (quad_next \(.*\));%(duals_next \2) || (quad_next \1);%" \
+	  "(duals_next && quad_lost_enable) || (quad_next && pair_lost_enable[j / 2]);"; \
+	mutant markers_of_absent group_aligner.sv "s%(absent_next\[j\] || absent_next\[k\])%1'b0%" "(j < k && 1'b0)"; \
+	mutant absent_clear_removed group_aligner.sv "s%absent_clear = record_release & record_black & absent;%absent_clear = '0;%" \
+	  "absent_clear = '0;"; \
+	mutant head_ready_present release_group.sv "s%head_ready = head_eav | absent;%head_ready = head_eav;%" "head_ready = head_eav;"; \
+	mutant agree_without_present release_group.sv "s% && all_equal && any_present;% \&\& all_equal;%" "agree = &head_ready && all_equal;"; \
+	mutant absent_read release_group.sv "s%read_all ? present :%read_all ? '1 :%" "read_release = read_all ? '1 :"; \
+	mutant absent_not_substituted release_group.sv "s%(read_all ? absent : '0)%'0%" "substitute = forced ? ~match : '0;"; \
+	mutant marker_not_awaited release_group.sv "s%((active && any_absent) ? first_member : '0)%'0%" "marker_source = forced ? chosen : '0;"; \
+	mutant handover_removed release_group.sv "s%handover_ready = reference_lost && others_left;%handover_ready = 1'b0;%" \
+	  "handover_ready = 1'b0;"; \
+	test $$failed -eq 0
 
 # Ten lanes, the top of the accepted range: lint of the RTL, then a bench of its own with both
 # quads, the last pair and the register map against the reference model. The kit's models are

@@ -79,6 +79,8 @@ Target                       Result
 ``make revb-scan-check``     shift through every chain of the revision B netlist
 ``make revb-xcheck``         four-state reset check of the revision B netlist, with the patched
                              bench
+``make revb-feature-cases``  the lost-lane runs on one-line mutants of revision B's release
+                             logic, each of which at least one run must fail
 ===========================  ====================================================================
 
 The targets read the base from the base flow's results, which ``make final`` builds where they
