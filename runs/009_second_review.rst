@@ -4,7 +4,7 @@ Run 009: the second review's RTL changes, the frozen outline, and repair at sign
 The second review (``doc/design_review.rst``, V1 to V6) changed the RTL twice after the freeze: the
 packer pads only a TRS0 that may start an EAV (V2), and the payload ID check compares a link number
 with the lane's position in its group (V6). The netlist grew by the packers' beat counters, 138
-registers, to 45,627 cells (gatesyn's count, 45,621 by the sign-off command's) and 7,580 registers.
+registers, to 45,627 cells (synthesis's count, 45,621 by the sign-off command's) and 7,580 registers.
 The whole flow from synthesis to GDS takes about 5 minutes at 8 threads (6 for the stages after
 placement) and the sign-off command's whole run 25 minutes at 8.
 
