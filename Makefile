@@ -324,6 +324,9 @@ revb-feature-cases: revb-src
 	mutant marker_not_awaited release_group.sv "s%((active && any_absent) ? first_member : '0)%'0%" "marker_source = forced ? chosen : '0;"; \
 	mutant handover_removed release_group.sv "s%handover_ready = reference_lost && others_left;%handover_ready = 1'b0;%" \
 	  "handover_ready = 1'b0;"; \
+	mutant quad_enable_bit heron_sdirx.sv "s%QUAD_BIT = (q < QUADS) ? LANES / 2 + q : 0;%QUAD_BIT = 0;%" "QUAD_BIT = 0;"; \
+	mutant pair_enable_bits heron_sdirx.sv "s%(lost_lane_enable\[2\*q+:SIZE/2\])%(lost_lane_enable[q+:SIZE/2])%" \
+	  "(lost_lane_enable[q+:SIZE/2])"; \
 	test $$failed -eq 0
 
 # Ten lanes, the top of the accepted range: lint of the RTL, then a bench of its own with both
