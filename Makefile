@@ -26,6 +26,7 @@ ROUTE_THREADS ?= 6
 ROUTE_MAKE = $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 FINAL := $(BUILD)/final
 include tools/eco.mk
+include derivative/derivative.mk
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-case equiv signoff-early picture layout-picture clean-flow
 .PHONY: cts grt route eco final clock-check clock-check-case

@@ -1,0 +1,30 @@
+"""Write the eight-lane derivative's design description from its patched copy.
+
+Usage: design.py SOURCE OUT.json
+"""
+import json
+import os
+import sys
+
+source, out = sys.argv[1], sys.argv[2]
+with open(os.path.join(source, "design.json")) as handle:
+    design = json.load(handle)
+
+
+def copied(path):
+    copy = os.path.join(source, path)
+    if not os.path.exists(copy):
+        sys.exit(f"design.py: {copy} is missing")
+    return copy
+
+
+design["top"] = "heron_sdirx8"
+design["files"] = [copied(path) for path in design["files"]]
+design["bench"]["files"] = [copied(path) for path in design["bench"]["files"]]
+design["bench"]["defines"] = {"HERON_TB_LANES": "8"}
+design["model"] = copied(design["model"])
+design["flow"] = {"config": "derivative/config.mk", "sdc": ["constraints/heron_sdirx.sdc"]}
+
+with open(out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
