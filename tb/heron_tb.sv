@@ -10,6 +10,8 @@ module heron_tb;
 
   // The last pair's GROUP_MODE field stores its low bit only
   localparam logic [2*QUADS-1:0] GROUP_MODE_BITS = LANES % 4 == 2 ? {2'b01, {(2*QUADS-2){1'b1}}} : '1;
+  localparam logic [15:0] LANE_BITS = 16'((1 << LANES) - 1);
+  localparam logic [15:0] POSITION_BITS = 16'((1 << 2 * LANES) - 1);
 
   // Registers
   localparam logic [7:0] REG_ID = 8'h00;
@@ -417,12 +419,24 @@ module heron_tb;
     while (seq_at_pins(lane) < seq) @(posedge clk_core);
   endtask
 
+  // The runs' positions name lanes 0 to 5. At 8 lanes lanes 6 and 7 take those of lanes 4 and 5
+  // with bit 1 set, which keeps them apart as quad 1's second dual and gives quad 1 four positions.
+  function automatic logic [15:0] upper_pair(logic [15:0] position);
+    if (LANES == 8) position[15:12] = position[11:8] ^ 4'b1010;
+    return position;
+  endfunction
+
+  function automatic logic [1:0] link_number(logic [1:0] kind, logic [1:0] position);
+    return kind == 2'd0 ? 2'd0 : kind == 2'd1 ? {1'b0, position[0]} : position;
+  endfunction
+
   // Group modes and positions, with each lane's payload ID link number set to its position
   task automatic configure(logic [2*QUADS-1:0] mode, logic [15:0] position);
+    position = upper_pair(position);
     write_register(REG_GROUP_MODE, 16'(mode));
     write_register(REG_LANE_POSITION, position);
     for (int lane = 0; lane < LANES; lane++)
-      source_pid_link[lane] = mode[2*(lane/4) +: 2] == 2'd0 ? 2'd0 : position[2*lane +: 2];
+      source_pid_link[lane] = link_number(mode[2*(lane/4) +: 2], position[2*lane +: 2]);
   endtask
 
   // Every lane takes a new line length from one common line on, so that a group's lines stay equal
@@ -449,7 +463,7 @@ module heron_tb;
 
   // Sources start together, each after its own delay
   task automatic start_traffic(int lanes = LANES);
-    int skew[8] = '{0, 9, 4, 17, 2, 13, 25, 6};
+    int skew[8] = '{0, 9, 4, 17, 2, 13, 3, 14};
     int offset[8] = '{3, 17, 29, 0, 11, 38, 22, 7};
     for (int lane = 0; lane < lanes; lane++) begin
       source_offset_bits[lane] = offset[lane];
@@ -546,7 +560,15 @@ module heron_tb;
     source_start_cycle[5] = 83;
     start_traffic();
     wait_line(0, 20);
-    write_register(REG_GROUP_MODE, 16'h0007);
+
+    // At 8 lanes the write changes quad 1 too, whose second dual ends its lines about 80 cycles
+    // ahead of the others. It leaves at a release of quad 0, so that it lands and its answer
+    // returns before that dual's next line end, and the design and the model apply it at the
+    // same line start.
+    if (LANES == 8) do @(posedge clk_core); while (!lane_released[0]);
+    write_register(REG_GROUP_MODE, LANES == 8 ? 16'h000B : 16'h0007);
+    for (int lane = 4; lane < LANES; lane++)
+      source_pid_link[lane] = link_number(cfg_group_mode[3:2], cfg_lane_position[2*lane +: 2]);
     wait_line(0, 40);
     stop_traffic();
     compare_status();
@@ -776,9 +798,14 @@ module heron_tb;
   task automatic forced_order_by_position();
     write_register(REG_THRESHOLD, 16'h0048);
     do @(posedge clk_core); while (!lane_released[4]);
-    write_register(REG_LANE_POSITION, 16'h01B1);
-    source_pid_link[4] = 2'd1;
-    source_pid_link[5] = 2'd0;
+    write_register(REG_LANE_POSITION, upper_pair(16'h01B1));
+    for (int lane = 4; lane < LANES; lane += 2) begin
+      source_pid_link[lane] = 2'd1;
+      source_pid_link[lane + 1] = 2'd0;
+    end
+
+    // At 8 lanes the pair's two duals share quad 1, whose position change waits for both to be idle
+    if (LANES == 8) settle_lanes(4, LANES - 1, 2);
     wait_line(0, seq_at_pins(0) + 2);
     cut_and_force(6'b100111, 6'b011000, 7);
     cut_and_force(6'b100000, 6'b010000, 3);
@@ -933,8 +960,9 @@ module heron_tb;
     source_add_bits[4] = 50;
     wait_line(0, 22);
     write_register(REG_GROUP_MODE, 16'h0007);
-    write_register(REG_LANE_POSITION, 16'h04B1);
-    for (int lane = 0; lane < LANES; lane++) source_pid_link[lane] = cfg_lane_position[2*lane +: 2];
+    write_register(REG_LANE_POSITION, upper_pair(16'h04B1));
+    for (int lane = 0; lane < LANES; lane++)
+      source_pid_link[lane] = link_number(cfg_group_mode[2*(lane/4) +: 2], cfg_lane_position[2*lane +: 2]);
     while (source_next_seq[2] < 28 || source_next_seq[5] < 28) @(posedge clk_core);
     source_drop_bits[2] = 130;
     source_drop_bits[5] = 50;
@@ -1149,7 +1177,7 @@ module heron_tb;
     end
     released_seq = seq_at_pins(0);
     write_register(REG_GROUP_MODE, 16'h0006);
-    write_register(REG_LANE_POSITION, 16'h01E4);
+    write_register(REG_LANE_POSITION, upper_pair(16'h01E4));
     for (int lane = 0; lane < 4; lane++) source_pid_link[lane] = 2'(lane);
     if (!lane_in_line[0] || !lane_in_line[2]) fail("regrouping write did not land mid-line");
     wait_line(0, released_seq + 8);
@@ -1258,17 +1286,17 @@ module heron_tb;
 
     // Every configuration bit written and read back, unlisted bits ignored
     write_register(REG_LANE_ENABLE, 16'hFF5A);
-    expect_register(REG_LANE_ENABLE, 16'h001A);
+    expect_register(REG_LANE_ENABLE, 16'hFF5A & LANE_BITS);
     write_register(REG_LANE_ENABLE, 16'h00A5);
-    expect_register(REG_LANE_ENABLE, 16'h0025);
+    expect_register(REG_LANE_ENABLE, 16'h00A5 & LANE_BITS);
     write_register(REG_GROUP_MODE, 16'hFFF6);
-    expect_register(REG_GROUP_MODE, 16'h0006);
+    expect_register(REG_GROUP_MODE, 16'hFFF6 & 16'(GROUP_MODE_BITS));
     write_register(REG_GROUP_MODE, 16'h0009);
-    expect_register(REG_GROUP_MODE, 16'h0001);
+    expect_register(REG_GROUP_MODE, 16'h0009 & 16'(GROUP_MODE_BITS));
     write_register(REG_LANE_POSITION, 16'h5AC3);
-    expect_register(REG_LANE_POSITION, 16'h0AC3);
+    expect_register(REG_LANE_POSITION, 16'h5AC3 & POSITION_BITS);
     write_register(REG_LANE_POSITION, 16'hA53C);
-    expect_register(REG_LANE_POSITION, 16'h053C);
+    expect_register(REG_LANE_POSITION, 16'hA53C & POSITION_BITS);
     write_register(REG_LANE_POSITION_HI, 16'hFFFF);
     expect_register(REG_LANE_POSITION_HI, 16'h0000);
     write_register(REG_THRESHOLD, 16'hFF5A);
