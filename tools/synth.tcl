@@ -24,6 +24,12 @@ set top heron_sdirx
 if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
   set top $::env(SYNTH_TOP)
 }
+
+# Units kept whole where their sizes are wanted, each built in place
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_UNITS)
+}
+
 read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
