@@ -1007,6 +1007,7 @@ module heron_tb;
   // Blanking of 9 to 11 beats puts every SAV off a word boundary
   task automatic run_errors();
     int blanking[6] = '{9, 9, 10, 10, 11, 9};
+    int cut_seq;
     write_register(REG_THRESHOLD, 16'h0070);
     configure(4'b00_01, 16'h0044);
     for (int lane = 0; lane < LANES; lane += 2) source_pid_shift[lane] = 1;
@@ -1031,9 +1032,24 @@ module heron_tb;
     if (model_pid_status != '1) fail($sformatf("PID_STATUS %b after a wrong link number on every lane", model_pid_status));
     expect_register(REG_PID_STATUS, 16'(model_pid_status));
     source_pid_format[1] = 8'h8A;
+
+    // single_lock_loss: at 8 lanes lane 6, a single of quad 1, loses lock mid-line for about
+    // 300 cycles. Its group goes idle at the lane's BREAK and must remove it before the lane's
+    // next line can leave.
+    if (LANES == 8) begin
+      cut_seq = seq_at_pins(6) + 1;
+      wait_line(6, cut_seq);
+      while (beat_at_pins(6) < 40) @(posedge clk_core);
+      loosen(6, cut_seq - 1, cut_seq + 3);
+      source_lock[6] = 1'b0;
+      wait_cycles(300);
+      source_lock[6] = 1'b1;
+    end
     wait_line(3, 28);
     stop_traffic();
     compare_status();
+    if (LANES == 8 && east.last_seq[6] < cut_seq + 4)
+      fail($sformatf("lane 6 did not leave as a single after its relock (line %0d)", east.last_seq[6]));
     for (int lane = 0; lane < LANES; lane++) begin
       expect_counter_at_least(lane, CRC_ERROR, 1);
       expect_counter_at_least(lane, PID_MISMATCH, 1);
