@@ -198,7 +198,7 @@ revb-bench-check: revb-src
 	signoff run signoff/heron_sdirx_revb.toml -j $(THREADS) --only $(REVB_FUNCTION_CHECKS) --out build/signoff/revb_function
 
 # The README's test command: every CI step runs, and a summary line closes the log
-CI_STEPS := bench-check phy-rule-case lanes10-check revb-bench-check revb-feature-cases ci-flow
+CI_STEPS := bench-check phy-rule-case lanes10-check sdirx8-check revb-bench-check revb-feature-cases ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

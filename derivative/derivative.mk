@@ -15,8 +15,8 @@ $(SDIRX8)/sums/%.sum: FORCE
 	@md5sum $(sort $(filter-out FORCE,$^)) > $@.new 2>/dev/null; \
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Revision B's patched copy, with its top renamed and LANES 8 by default. Each edit is checked,
-# so a source that no longer matches stops the build.
+# Revision B's patched copy, with its top renamed and LANES 8 by default, in a file of the new
+# name. Each edit is checked, so a source that no longer matches stops the build.
 sdirx8-src: $(SDIRX8_DESIGN_JSON)
 $(SDIRX8)/sums/src.sum: $(REVB)/sums/src.sum derivative/derivative.mk derivative/design.py
 $(SDIRX8_DESIGN_JSON): $(SDIRX8)/sums/src.sum $(REVB_DESIGN_JSON)
@@ -28,6 +28,7 @@ $(SDIRX8_DESIGN_JSON): $(SDIRX8)/sums/src.sum $(REVB_DESIGN_JSON)
 	  || { echo "$(SDIRX8_TOP): the top module was not renamed"; exit 1; }
 	grep -q '^  parameter int LANES = 8$$' $(SDIRX8_SOURCE)/rtl/heron_sdirx.sv \
 	  || { echo "$(SDIRX8_TOP): LANES does not default to 8"; exit 1; }
+	mv $(SDIRX8_SOURCE)/rtl/heron_sdirx.sv $(SDIRX8_SOURCE)/rtl/$(SDIRX8_TOP).sv
 	for bench in $(SDIRX8_BENCHES); do \
 	  sed -i 's/^  heron_sdirx \(dut (\|#($$\)/  $(SDIRX8_TOP) \1/' $(SDIRX8_SOURCE)/$$bench; \
 	  grep -q '^  $(SDIRX8_TOP) \(dut (\|#($$\)' $(SDIRX8_SOURCE)/$$bench \
@@ -45,3 +46,53 @@ $(SDIRX8)/synth/synth.v: $(SDIRX8)/sums/synth.sum
 	mkdir -p $(@D)
 	$(SYNTH_CMD) $(@D) $(SDC) $(SDIRX8_RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-040|worst slack" $(@D)/synth.log
+
+# Lint of the derivative's RTL, then its sustained workload against the reference model. The
+# kit's models are left out of the lint.
+SDIRX8_CHECK := $(SDIRX8)/check
+SDIRX8_BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SDIRX8_DESIGN_JSON))
+sdirx8_run = $(call SIM_RTL_CMD,heron_tb,$(CELL_MODELS) $(1) $(SDIRX8_BENCH_FILES),+define+HERON_TB_LANES=8 +test=workload +period_ns=7.272) \
+             > $(2) 2>&1
+.PHONY: sdirx8-check sdirx8-case
+
+sdirx8-check: sdirx8-src
+	mkdir -p $(SDIRX8_CHECK)
+	printf '`verilator_config\nlint_off -file "%s/*"\n' $(PDK_ROOT) > $(SDIRX8_CHECK)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module $(SDIRX8_TOP) -DFUNCTIONAL \
+	  $(SDIRX8_CHECK)/kit.vlt $(CELL_MODELS) $(SDIRX8_RTL_FILES) > $(SDIRX8_CHECK)/lint.log 2>&1 \
+	  || (grep -E "^%(Warning|Error)" $(SDIRX8_CHECK)/lint.log | head -20; echo "lint failed at 8 lanes"; exit 1)
+	$(call sdirx8_run,$(SDIRX8_RTL_FILES),$(SDIRX8_CHECK)/workload.log); \
+	  status=$$?; grep -E "^(BENCH|FIGURE|lines)" $(SDIRX8_CHECK)/workload.log || tail -20 $(SDIRX8_CHECK)/workload.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(SDIRX8_CHECK)/workload.log
+
+# The bench must fail a copy whose second quad's aligner is built for a pair, which leaves
+# lanes 6 and 7 without one
+sdirx8-case: sdirx8-src
+	mkdir -p $(SDIRX8_CHECK)/case
+	sed 's|localparam int SIZE = (q < QUADS) ? 4 : 2;|localparam int SIZE = (q < QUADS - 1) ? 4 : 2;|' \
+	  $(SDIRX8_SOURCE)/rtl/$(SDIRX8_TOP).sv > $(SDIRX8_CHECK)/case/$(SDIRX8_TOP).sv
+	if cmp -s $(SDIRX8_SOURCE)/rtl/$(SDIRX8_TOP).sv $(SDIRX8_CHECK)/case/$(SDIRX8_TOP).sv; then echo "aligner size not found"; exit 1; fi
+	$(call sdirx8_run,$(filter-out $(SDIRX8_SOURCE)/rtl/$(SDIRX8_TOP).sv,$(SDIRX8_RTL_FILES)) $(SDIRX8_CHECK)/case/$(SDIRX8_TOP).sv,$(SDIRX8_CHECK)/case/pair_aligner.log); \
+	if grep -q "^BENCH PASS" $(SDIRX8_CHECK)/case/pair_aligner.log; then \
+	  echo "bench passed eight lanes with a pair's aligner on quad 1"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(SDIRX8_CHECK)/case/pair_aligner.log && grep -m 2 -E "lane [67]: expected" $(SDIRX8_CHECK)/case/pair_aligner.log; then \
+	  echo "pair aligner on quad 1 detected"; \
+	else \
+	  tail -5 $(SDIRX8_CHECK)/case/pair_aligner.log; echo "bench stopped without the expected verdict"; exit 1; \
+	fi
+
+# Size by unit at 8 lanes and, for comparison, of revision B at 6: synthesis with the units
+# kept whole, each built in place
+SDIRX8_UNITS := lane_frontend payload_id_reader skew_buffer payload_id_check group_aligner lane_crossbar ring_slave
+.PHONY: sdirx8-units
+
+sdirx8-units: $(SDIRX8)/units/8/synth.log $(SDIRX8)/units/6/synth.log
+$(SDIRX8)/units/8/synth.log: SYNTH_TOP := $(SDIRX8_TOP)
+$(SDIRX8)/units/8/synth.log: $(SDIRX8_DESIGN_JSON) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_UNITS="$(SDIRX8_UNITS)" $(SYNTH_CMD) $(@D) $(SDC) $(SDIRX8_RTL_FILES) > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	mv $@.new $@
+$(SDIRX8)/units/6/synth.log: $(REVB_DESIGN_JSON) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_UNITS="$(SDIRX8_UNITS)" $(SYNTH_CMD) $(@D) $(SDC) $(REVB_RTL_FILES) > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	mv $@.new $@
