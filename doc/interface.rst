@@ -204,6 +204,31 @@ In this build (``LANES`` 6) ``ID`` reads 0x0601, ``LANE_ENABLE``, ``ERROR``,
 ``LANE_POSITION`` bits 11:0, and ``LOST_LANE_ENABLE`` bits 3:0 (pairs 0 to 2 in bits 2:0, the quad
 in bit 3). ``LANE_POSITION_HI`` reads 0. The other bits read 0.
 
+The eight-lane derivative Heron-SDIRX-8 (``LANES`` 8, top module ``heron_sdirx8``) has two quads and
+no last pair. Its register map at 8 lanes:
+
+======================  =========  ====================================================================
+Register                Bits       Content at 8 lanes
+======================  =========  ====================================================================
+``ID``                  15:0       reads 0x0801
+``ERROR``               7:0        lane ``i`` in bit ``i``
+``LANE_ENABLE``         7:0        lane ``i`` in bit ``i``, reset 0x00FF
+``GROUP_MODE``          3:0        quad 0 (lanes 0 to 3) in bits 1:0, quad 1 (lanes 4 to 7) in bits 3:2,
+                                   each field taking all four values
+``LANE_POSITION``       15:0       lanes 0 to 7, lane ``i`` in bits 2i+1:2i
+``LANE_POSITION_HI``    none       reads 0
+``LOST_LANE_ENABLE``    5:0        pairs 0 to 3 (lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7) as dual groups
+                                   in bits 3:0, quad 0 in bit 4 and quad 1 in bit 5
+``LOCK_STATUS``         7:0        lane ``i`` in bit ``i``
+``PID_STATUS``          7:0        lane ``i`` in bit ``i``
+counters                           0x10 to 0x4F, counter ``k`` of lane ``i`` at 0x10 + 8i + k; 0x50 and
+                                   above read 0
+======================  =========  ====================================================================
+
+All other registers, the ports other than the lane buses, and the 17 scan chains are as in this
+build. The buses ``phy_data`` and ``xp_data`` are 320 bits wide, ``xp_tag`` 40 bits and the lane
+flags 8 bits.
+
 ``GROUP_MODE`` values for quad ``q`` (lanes 4q to 4q+3): 0 four single links, 1 two dual links (lanes
 4q and 4q+1, and 4q+2 and 4q+3), 2 one 2SI quad link, 3 one square-division quad link. With ``LANES``
 6 or 10 the last two lanes form a pair whose field stores one bit: 0 (two single links) or 1 (one

@@ -1018,3 +1018,104 @@ through the aligner's shifter late in the cycle, keeps its existing route. The f
 aligners' side of the column, so they cross no macro. The six ``absent`` flops use the spare sinks
 beside the aligners, four in the quad's and two in the pair's, and join the scan chains there. At 8
 lanes each quad's aligner would take four.
+
+Eight-lane derivative
+---------------------
+
+Heron-SDIRX-8 is the block at ``LANES`` 8, the count that the plan first asked for. It has revision
+B's function and is laid out from scratch, not as an ECO. Its RTL is revision B's (the base RTL with
+the patches of ``eco/`` applied) under the top module ``heron_sdirx8``, so its LEF macro and GDS cell
+have a name of their own. ``make sdirx8-src`` makes the copy in ``build/sdirx8/src`` as revision B's
+copy is made, renames the top, sets the default of ``LANES`` to 8, moves the top to
+``rtl/heron_sdirx8.sv`` and fails if an edit does not take. Instance names are those of the base
+(``u_lane[i].u_skew``, ``u_quad[q].u_aligner`` and so on). With every ``LOST_LANE_ENABLE`` bit at 0 the derivative behaves as revision A, and the sections
+above hold with 8 lanes in place of 6.
+
+Lanes, quads and pairs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Eight lanes make two quads and no last pair, so both group aligners are quad aligners and each
+quad's ``GROUP_MODE`` field takes all four values. The dual groups are pairs inside the quads.
+
+=====  =========  ========================  ===================================  ==================
+Quad   Lanes      Aligner                   Pairs (dual groups)                  Quad's enable bit
+=====  =========  ========================  ===================================  ==================
+0      0 to 3     ``u_quad[0].u_aligner``   pair 0 (lanes 0, 1), pair 1 (2, 3)   bit 4
+1      4 to 7     ``u_quad[1].u_aligner``   pair 2 (lanes 4, 5), pair 3 (6, 7)   bit 5
+=====  =========  ========================  ===================================  ==================
+
+Lanes 4 and 5 as a dual are therefore one of two groups of quad 1, where at 6 lanes they were the
+pair's only group. A regroup of quad 1 waits until both its groups are idle (section "Groups"), so a
+change of the registers can hold one dual of quad 1 at a line start until the other ends its line.
+The 14-cycle latency bound is not promised for that line. A 2SI quad 1 leaves on output lanes 4 to 7
+as quad 0 does on output lanes 0 to 3.
+
+Registers at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map is the same, with wider fields. ``ID`` reads 0x0801, and the lane registers (``LANE_ENABLE``,
+``ERROR``, ``LOCK_STATUS`` and ``PID_STATUS``) hold bits 7:0. The counters take addresses 0x10 to
+0x4F. The interface page gives the whole map at 8 lanes. The fields that follow the grouping are:
+
+======================  =====  ================================================================
+Register                Bits   Fields
+======================  =====  ================================================================
+``GROUP_MODE``          3:0    quad 0 in bits 1:0, quad 1 in bits 3:2
+``LANE_POSITION``       15:0   lane ``i`` in bits 2i+1:2i, lanes 0 to 7
+``LANE_POSITION_HI``    none   reads 0
+``LOST_LANE_ENABLE``    5:0    pair ``k`` in bit ``k`` (bits 3:0), quad 0 in bit 4, quad 1 in bit 5
+======================  =====  ================================================================
+
+Scan
+~~~~
+
+The derivative keeps the base's 17 chains and scan ports: 16 chains in ``clk_core`` and one in
+``clk_ring``. Synthesis gives 10,089 registers, of which 117 are in ``clk_ring`` (the ring frame's
+115 and the ring reset synchronizer's 2, as at 6 lanes), so the core chains hold 623 or 624 flops
+each. The layout swaps and stitches them as in the base.
+
+Size at eight lanes
+~~~~~~~~~~~~~~~~~~~
+
+``make sdirx8-synth`` synthesizes the derivative flat with the base's script and settings:
+62,620 cells, 10,089 of them registers, and 1.751 mm2, of which the eight SRAMs take 0.770 mm2.
+Revision B at 6 lanes gives 45,615 cells, 7,586 registers and 1.301 mm2 with the same script
+(``make revb-synth``). The estimate of the layout that synthesis makes meets the clock at both
+counts. The derivative's limits give its size as 64,000 cells, and the sign-off command's size check
+holds synthesis to 1.5 times that.
+
+The table gives the size by unit. It comes from ``make sdirx8-units``, which synthesizes both
+counts again with each unit kept whole and built in place, so its totals are about 1% above the
+flat runs. Cells count each SRAM as one cell, and the areas include the SRAMs.
+
+======================  ==========  ===============  =================  =====================
+Unit                    Instances   Cells (6 / 8)    Registers (6 / 8)  Area, mm2 (6 / 8)
+======================  ==========  ===============  =================  =====================
+``lane_frontend``       a lane      10,854 / 14,546  1,542 / 2,056      0.169 / 0.225
+``payload_id_reader``   a lane      2,451 / 3,240    342 / 456          0.036 / 0.048
+``skew_buffer``         a lane      13,957 / 19,094  2,658 / 3,544      0.809 / 1.082
+``payload_id_check``    one         406 / 607        66 / 88            0.007 / 0.009
+``group_aligner``       two         5,883 / 8,803    404 / 570          0.073 / 0.108
+``lane_crossbar``       one         3,914 / 5,815    823 / 1,097        0.068 / 0.096
+``ring_slave``          one         8,419 / 10,917   1,747 / 2,274      0.144 / 0.187
+top level               one         160 / 252        4 / 4              0.001 / 0.002
+**total**                           46,044 / 63,274  7,586 / 10,089     1.306 / 1.757
+======================  ==========  ===============  =================  =====================
+
+At 8 lanes a lane takes about 1,820 cells of front end, 405 of payload ID reader and 2,390 of skew
+buffer with its SRAM, and the ring slave grows by about 625 cells a lane for the lane's eight
+counters and their snapshots. The group
+aligners grow by half, because the 6-lane block's second aligner serves a pair (1,522 cells against
+4,361 for a quad aligner), and the crossbar grows with its output lanes.
+
+Function and its bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off bench of the derivative is revision B's bench compiled at 8 lanes (``HERON_TB_LANES``
+8 in the design description that ``make sdirx8-src`` writes). Its runs are written for any even lane
+count from 6: at 8 lanes lanes 6 and 7 take the positions of lanes 4 and 5 with bit 1 set, so that
+they form quad 1's second dual or complete quad 1. The twelve runs then cover both quads as 2SI and
+square-division groups at once (run ``quads``), quad 1 as two duals in the sustained workload, quad 1
+as four singles with a lock loss on lane 6 (run ``errors``), revision B's lost-lane runs on quad 0
+and on the dual of lanes 6 and 7 inside quad 1, and the reset and register runs. ``make
+sdirx8-check`` lints the RTL at 8 lanes and runs the sustained workload against the reference model.
