@@ -1119,3 +1119,25 @@ square-division groups at once (run ``quads``), quad 1 as two duals in the susta
 as four singles with a lock loss on lane 6 (run ``errors``), revision B's lost-lane runs on quad 0
 and on the dual of lanes 6 and 7 inside quad 1, and the reset and register runs. ``make
 sdirx8-check`` lints the RTL at 8 lanes and runs the sustained workload against the reference model.
+
+The sign-off command's function checks on the derivative (``signoff run signoff/heron_sdirx8.toml
+--only lock,design,bench,coverage,mutants`` at commit ``3aaa172``) gave:
+
+=======================  ======================  ==============================================
+Item                     Limit                   Result
+=======================  ======================  ==============================================
+bench                    twelve runs pass        all pass, 27 s of simulation together
+lane fill (workload)     at least 54%            55.0%
+latency (workload)       at most 14 cycles       13 cycles
+line coverage            at least 90%            98.9% (1,139 of 1,152)
+branch coverage          at least 90%            97.8% (448 of 458)
+mutants, all             26 of 30                29 of 30
+mutants, control         14 of 20                19 of 20
+=======================  ======================  ==============================================
+
+The two survivors are the two that survive at 6 lanes, here in quad 1's aligner: ``read_member``
+of a single group held at 1 (mutant 93) and lane 1's comparison of its EAV marker with head 1 in a
+dual (mutant 25). ``make sdirx8-mutant-proof`` proves each equal to the RTL from reset on a quad
+aligner, and ``make sdirx8-mutant-proof-case`` shows that the same proof finds the comparison with
+head 0. The design check stays open until the derivative's flow configuration, which the design
+description names, is in the tree (``signoff/pending``).
