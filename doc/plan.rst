@@ -1116,8 +1116,9 @@ The sign-off bench of the derivative is revision B's bench compiled at 8 lanes (
 count from 6: at 8 lanes lanes 6 and 7 take the positions of lanes 4 and 5 with bit 1 set, so that
 they form quad 1's second dual or complete quad 1. The twelve runs then cover both quads as 2SI and
 square-division groups at once (run ``quads``), quad 1 as two duals in the sustained workload, quad 1
-as four singles with a lock loss on lane 6 (run ``errors``), revision B's lost-lane runs on quad 0
-and on the dual of lanes 6 and 7 inside quad 1, and the reset and register runs. ``make
+as four singles with a lock loss on lane 6 (run ``errors``), revision B's lost-lane runs on quad 0,
+on quad 1 with its own bit alone set, and on the dual of lanes 6 and 7 inside quad 1, and the reset
+and register runs. ``make
 sdirx8-check`` lints the RTL at 8 lanes and runs the sustained workload against the reference model.
 
 The sign-off command's function checks on the derivative (``signoff run signoff/heron_sdirx8.toml
