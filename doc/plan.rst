@@ -1028,8 +1028,8 @@ the patches of ``eco/`` applied) under the top module ``heron_sdirx8``, so its L
 have a name of their own. ``make sdirx8-src`` makes the copy in ``build/sdirx8/src`` as revision B's
 copy is made, renames the top, sets the default of ``LANES`` to 8, moves the top to
 ``rtl/heron_sdirx8.sv`` and fails if an edit does not take. Instance names are those of the base
-(``u_lane[i].u_skew``, ``u_quad[q].u_aligner`` and so on). With every ``LOST_LANE_ENABLE`` bit at 0 the derivative behaves as revision A, and the sections
-above hold with 8 lanes in place of 6.
+(``u_lane[i].u_skew``, ``u_quad[q].u_aligner`` and so on). With every ``LOST_LANE_ENABLE`` bit at
+0 the derivative behaves as revision A, and the sections above hold with 8 lanes in place of 6.
 
 Lanes, quads and pairs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1104,9 +1104,9 @@ top level               one         160 / 252        4 / 4              0.001 / 
 
 At 8 lanes a lane takes about 1,820 cells of front end, 405 of payload ID reader and 2,390 of skew
 buffer with its SRAM, and the ring slave grows by about 625 cells a lane for the lane's eight
-counters and their snapshots. The group
-aligners grow by half, because the 6-lane block's second aligner serves a pair (1,522 cells against
-4,361 for a quad aligner), and the crossbar grows with its output lanes.
+counters and their snapshots. The group aligners grow by half, because the 6-lane block's second
+aligner serves a pair (1,522 cells against 4,361 for a quad aligner), and the crossbar grows with
+its output lanes.
 
 Function and its bench
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1118,16 +1118,16 @@ they form quad 1's second dual or complete quad 1. The twelve runs then cover bo
 square-division groups at once (run ``quads``), quad 1 as two duals in the sustained workload, quad 1
 as four singles with a lock loss on lane 6 (run ``errors``), revision B's lost-lane runs on quad 0,
 on quad 1 with its own bit alone set, and on the dual of lanes 6 and 7 inside quad 1, and the reset
-and register runs. ``make
-sdirx8-check`` lints the RTL at 8 lanes and runs the sustained workload against the reference model.
+and register runs. ``make sdirx8-check`` lints the RTL at 8 lanes and runs the sustained workload
+against the reference model.
 
 The sign-off command's function checks on the derivative (``signoff run signoff/heron_sdirx8.toml
---only lock,design,bench,coverage,mutants`` at commit ``3aaa172``) gave:
+--only lock,design,bench,coverage,mutants`` at commit ``0603824``) gave:
 
 =======================  ======================  ==============================================
 Item                     Limit                   Result
 =======================  ======================  ==============================================
-bench                    twelve runs pass        all pass, 27 s of simulation together
+bench                    twelve runs pass        all pass, 22 s of simulation together
 lane fill (workload)     at least 54%            55.0%
 latency (workload)       at most 14 cycles       13 cycles
 line coverage            at least 90%            98.9% (1,139 of 1,152)
@@ -1136,7 +1136,7 @@ mutants, all             26 of 30                29 of 30
 mutants, control         14 of 20                19 of 20
 =======================  ======================  ==============================================
 
-The two survivors are the two that survive at 6 lanes, here in quad 1's aligner: ``read_member``
+The two survivors are revision B's two at 6 lanes, here in quad 1's aligner: ``read_member``
 of a single group held at 1 (mutant 93) and lane 1's comparison of its EAV marker with head 1 in a
 dual (mutant 25). ``make sdirx8-mutant-proof`` proves each equal to the RTL from reset on a quad
 aligner, and ``make sdirx8-mutant-proof-case`` shows that the same proof finds the comparison with
