@@ -21,7 +21,7 @@ REPORTS := $(BUILD)/reports/ihp-sg13g2/heron_sdirx/base
 SIGNOFF_EARLY := build/signoff/heron_sdirx.flow_early
 
 FLOW_HOOKS := $(wildcard flow/*.tcl) flow/config.mk
-ROUTE_SETTINGS := flow/route/settings.mk tools/layout.mk
+ROUTE_SETTINGS := flow/route/settings.mk tools/layout.mk flow/parasitics.tcl
 ROUTE_THREADS ?= 6
 ROUTE_MAKE = $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 FINAL := $(BUILD)/final

@@ -10,7 +10,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_5_base.odb
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)routing_layers.tcl
 
@@ -216,45 +216,9 @@ proc unroute_changes {} {
   return $count
 }
 
-# Resistance of each cut layer as the technology LEF gives it. The platform's RC settings,
-# which the estimates need, leave the vias 0.002 ohm, where the LEF and sign-off's extraction
-# have 20 ohm (22 for contacts), and the rebuilt loop then read 0.25 ns faster than at sign-off.
-set cut_resistance {}
-set lef [open $::env(TECH_LEF)]
-set layer ""
-while {[gets $lef line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    dict set cut_resistance $layer {}
-  } elseif {[dict exists $cut_resistance $layer] && [dict get $cut_resistance $layer] eq "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    dict set cut_resistance $layer $ohms
-  }
-}
-close $lef
-
 # Slack on extracted wires, each corner on its own scaled parasitics as sign-off reads them
 proc time_wires {stage} {
-  global cut_resistance
-  set scaler [file dirname [file normalize $::env(FLOW_DIR)]]/scripts/scale_spef.py
-  set spef $::env(RESULTS_DIR)/5_5_revb_$stage.spef
-  set tech [ord::get_db_tech]
-  set estimate_resistance {}
-  dict for {layer ohms} $cut_resistance {
-    if {$ohms ne ""} {
-      dict set estimate_resistance $layer [[$tech findLayer $layer] getResistance]
-      [$tech findLayer $layer] setResistance $ohms
-    }
-  }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  dict for {layer ohms} $estimate_resistance {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  write_spef $spef
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    exec python3 $scaler $spef [file rootname $spef]_$corner.spef $factor
-    read_spef -corner $corner [file rootname $spef]_$corner.spef
-  }
+  parasitics::extract $::env(RESULTS_DIR)/5_5_revb_$stage
   puts [format "ECO %s: setup %.3f ns, TNS %.3f ns, hold %.3f ns" $stage \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }

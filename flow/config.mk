@@ -27,6 +27,9 @@ export TYP_LIB_FILES = $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire and via values of every stage's timer, as sign-off reads them
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)parasitics.tcl
+
 # Floorplan
 export CORE_TARGET_UTILIZATION = 0.52
 export CORE_WIDTH_TO_HEIGHT = 1.2

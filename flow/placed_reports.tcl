@@ -7,7 +7,8 @@ foreach lib $::env(SLOW_LIBS) {
 }
 check_constraints $::env(SDC_FILE) $::env(BUILD_DIR)/placed/check_setup.rpt
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(PARASITICS_CORNER) slow
+source flow/parasitics.tcl
 estimate_parasitics -placement
 
 # Timing at the slow corner

@@ -14,10 +14,8 @@ read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
-# Extracted wires once routed, placement estimates before. The extraction reaches the timer
-# only through a parasitics file.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-source $platform/setRC.tcl
+# Extracted wires once routed, placement estimates before, with the flow's wire and via values
+source [file join [file dirname [info script]] .. flow parasitics.tcl]
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -26,9 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(CLOCK_SPEF)
-  read_spef $::env(CLOCK_SPEF)
+  parasitics::extract [file rootname $::env(CLOCK_SPEF)]
 } else {
   estimate_parasitics -placement
 }

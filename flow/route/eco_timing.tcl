@@ -12,27 +12,14 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_route.odb
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)routing_layers.tcl
 
-# Extracted wires, through a parasitics file as the timer reads them at sign-off. The extraction
-# rules are nominal only, and sign-off reads their capacitance 12% higher at the slow corner and
-# 12% lower at the fast one, which cost up to 0.39 ns on long nets into the release loop (run 009),
-# so each corner gets its own scaled copy.
-proc read_corner_parasitics {spef} {
-  set scaler [file dirname [file normalize $::env(FLOW_DIR)]]/scripts/scale_spef.py
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    set scaled [file rootname $spef]_$corner.spef
-    exec python3 $scaler $spef $scaled $factor
-    read_spef -corner $corner $scaled
-  }
-}
-
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_corner_parasitics $spef
+# Extracted wires, as sign-off reads them, each corner through its own scaled parasitics file.
+# Placement estimates and global routes had hidden up to 0.39 ns on long nets into the release
+# loop (run 009).
+parasitics::extract $::env(RESULTS_DIR)/5_4_eco_before
 puts [format "ECO before: setup %.3f ns, TNS %.3f ns, hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
@@ -79,9 +66,7 @@ global_connect
 check_placement
 
 # Slack on the new wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_corner_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
+parasitics::extract $::env(RESULTS_DIR)/5_4_eco
 puts [format "ECO after: setup %.3f ns, TNS %.3f ns, hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
