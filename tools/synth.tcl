@@ -1,4 +1,4 @@
-# Synthesis of heron_sdirx: gatesyn tools/synth.tcl OUT_DIR SDC FILES..
+# Synthesis of heron_sdirx or the top in SYNTH_TOP: gatesyn tools/synth.tcl OUT_DIR SDC FILES..
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set platform $::env(PLATFORM_DIR)
@@ -20,8 +20,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top heron_sdirx {*}$rtl_files
-link_design heron_sdirx
+set top heron_sdirx
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+  set top $::env(SYNTH_TOP)
+}
+read_rtl -top $top {*}$rtl_files
+link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Hand-instantiated clock gates stay, the enables tied high included

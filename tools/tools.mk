@@ -6,13 +6,14 @@ EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
 THREADS ?= 8
 
-# Synthesis: tools/synth.tcl OUT_DIR SDC FILES..
+# Synthesis: tools/synth.tcl OUT_DIR SDC FILES.., of the top in SYNTH_TOP
+SYNTH_TOP ?= heron_sdirx
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* \
                  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 SYNTH_CMD = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             SRAM_SLOW_LIB=$(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
             SRAM_LEF=$(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef \
-            SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+            SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TOP=$(SYNTH_TOP) \
             $(SYNTH_EXE) tools/synth.tcl
 
 # Layout: the stock flow on the router, and single scripts
