@@ -27,12 +27,15 @@ $(REVB_DESIGN_JSON): $(REVB)/sums/src.sum
 	done
 	python3 eco/revb_design.py $(REVB_SOURCE) $@
 
-# Synthesis of the patched RTL, with the base's script and settings
+# Synthesis of the patched RTL, with the base's script and settings but built for speed: only the
+# cones of the changed registers are grafted into the base, and on run 013's base the balanced
+# build's cones stayed 48 ps late after every repair round on routed wires (run 014)
+REVB_SYNTH_GOAL := speed
 revb-synth: $(REVB)/synth/synth.v
-$(REVB)/sums/synth.sum: $(REVB_DESIGN_JSON) $(REVB)/sums/src.sum $(SDC) tools/synth.tcl tools/tools.mk
+$(REVB)/sums/synth.sum: $(REVB_DESIGN_JSON) $(REVB)/sums/src.sum $(SDC) tools/synth.tcl tools/tools.mk tools/eco.mk
 $(REVB)/synth/synth.v: $(REVB)/sums/synth.sum
 	mkdir -p $(@D)
-	$(SYNTH_CMD) $(@D) $(SDC) $(REVB_RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
+	SYNTH_GOAL=$(REVB_SYNTH_GOAL) $(SYNTH_CMD) $(@D) $(SDC) $(REVB_RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-040|worst slack" $(@D)/synth.log
 
 # The ECO runs in the flow's own settings, on a variant of its own

@@ -31,7 +31,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Hand-instantiated clock gates stay, the enables tied high included
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -effort medium -stages $out_dir/stages
+set goal balanced
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+  set goal $::env(SYNTH_GOAL)
+}
+synthesize -effort medium -goal $goal -stages $out_dir/stages
 write_netlist -flat -noattr $out_dir/synth.v
 
 report_results

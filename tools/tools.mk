@@ -17,7 +17,7 @@ SYNTH_CMD = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             $(SYNTH_EXE) tools/synth.tcl
 
 # Layout: the stock flow on the router, and single scripts
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
             WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
             SYNTH_NETLIST_FILES=$(BUILD)/synth/synth.v
 LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
@@ -28,7 +28,7 @@ LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 EQUIV_DIR = $(BUILD)/equiv
 define EQUIV_RECIPE
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-$(SYNTH_EXE) ref --top heron_sdirx --lib $(SLOW_STDCELL_LIB) --lib $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
+$(SYNTH_EXE) ref --top $(DESIGN) --lib $(SLOW_STDCELL_LIB) --lib $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
   --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
   > $(EQUIV_DIR)/ref.log 2>&1
 python3 scripts/drop_port.py scan_out $(BUILD)/placed.v $(EQUIV_DIR)/in/net.v
@@ -36,8 +36,8 @@ printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
   "  - ['in/net.v', 'in/ref.v.boxes']" \
-  "verilog_design1_top: 'heron_sdirx'" \
-  "verilog_design2_top: 'heron_sdirx'" \
+  "verilog_design1_top: '$(DESIGN)'" \
+  "verilog_design2_top: '$(DESIGN)'" \
   "liberty_files: ['$(SLOW_STDCELL_LIB)', '$(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib']" \
   "mode: replace" \
   "golden_x: free" \
