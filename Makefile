@@ -9,18 +9,20 @@ include tools/mutant_proof.mk
 include model/model.mk
 .DEFAULT_GOAL := all
 
-BUILD := build/flow
+BUILD ?= build/flow
+DESIGN ?= heron_sdirx
+FLOW_CONFIG ?= flow/config.mk
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC := constraints/heron_sdirx.sdc
 SRAM_MASTER := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-RESULTS := $(BUILD)/results/ihp-sg13g2/heron_sdirx/base
-REPORTS := $(BUILD)/reports/ihp-sg13g2/heron_sdirx/base
+RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
 SIGNOFF_EARLY := build/signoff/heron_sdirx.flow_early
 
-FLOW_HOOKS := $(wildcard flow/*.tcl) flow/config.mk
+FLOW_HOOKS := $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG)
 ROUTE_SETTINGS := flow/route/settings.mk tools/layout.mk flow/parasitics.tcl
 ROUTE_THREADS ?= 6
 ROUTE_MAKE = $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
@@ -99,19 +101,19 @@ eco: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_4_eco.odb: $(BUILD)/sums/eco.sum
 	rm -f $@
 	$(ROUTE_MAKE) run RUN_SCRIPT=flow/route/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	grep -E "^ECO" $(BUILD)/logs/ihp-sg13g2/heron_sdirx/base/5_4_eco.log
+	grep -E "^ECO" $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base/5_4_eco.log
 	test -f $@
 
 # Final database, DEF, netlist and GDS for sign-off, from the ECO's database in place of
 # the density fill, which the flow leaves out
-final: $(FINAL)/heron_sdirx.gds
-$(FINAL)/heron_sdirx.gds: $(BUILD)/sums/final.sum
+final: $(FINAL)/$(DESIGN).gds
+$(FINAL)/$(DESIGN).gds: $(BUILD)/sums/final.sum
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
 	$(ROUTE_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(FINAL)
-	cp $(RESULTS)/6_final.def $(FINAL)/heron_sdirx.def
-	cp $(RESULTS)/6_final.v $(FINAL)/heron_sdirx.v
-	python3 scripts/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/heron_sdirx.gds
+	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
+	python3 scripts/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
 
 # Clock skew and insertion delay at the register leaves, slow and fast corners
 CLOCK_REPORT = CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_SLOW_LIBS="$(SLOW_STDCELL_LIB) $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib" \
@@ -120,15 +122,15 @@ CLOCK_REPORT = CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_SLOW_LIBS="$(SLOW_STDCELL_LIB) $
 CLOCK_SKEW_LIMIT ?= 0.150
 CLOCK_INSERTION_LIMIT ?= 1.5
 
-clock-check: $(FINAL)/heron_sdirx.gds
-	CLOCK_DEF=$(FINAL)/heron_sdirx.def CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+clock-check: $(FINAL)/$(DESIGN).gds
+	CLOCK_DEF=$(FINAL)/$(DESIGN).def CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 	  $(CLOCK_REPORT) > $(BUILD)/clock_check.log 2>&1; \
 	  status=$$?; grep -E "^(Clock|PASS|FAIL)" $(BUILD)/clock_check.log; exit $$status
 
 # The check must fail a tree held to a skew of 1 ps
-clock-check-case: $(FINAL)/heron_sdirx.gds
+clock-check-case: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(BUILD)/cases
-	if CLOCK_DEF=$(FINAL)/heron_sdirx.def CLOCK_SKEW_LIMIT=0.001 CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	if CLOCK_DEF=$(FINAL)/$(DESIGN).def CLOCK_SKEW_LIMIT=0.001 CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 	    $(CLOCK_REPORT) > $(BUILD)/cases/clock_tight.log 2>&1; then \
 	  echo "clock_report passed a skew limit of 1 ps"; exit 1; \
 	elif grep "^FAIL" $(BUILD)/cases/clock_tight.log; then \
@@ -136,6 +138,14 @@ clock-check-case: $(FINAL)/heron_sdirx.gds
 	else \
 	  tail -5 $(BUILD)/cases/clock_tight.log; echo "clock_report stopped without a verdict"; exit 1; \
 	fi
+
+# Release loop of each group aligner at the slow corner, on the flow's extraction of the final DEF
+LOOP_REPORT = LOOP_LEFS="$(CHECK_LEFS)" LOOP_LIBS="$(SLOW_STDCELL_LIB) $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib" \
+              LOOP_SDC=$(SDC) openroad -exit -no_init -threads 4 -no_splash scripts/release_loop_report.tcl
+.PHONY: release-loop
+release-loop: $(FINAL)/$(DESIGN).gds
+	LOOP_DEF=$(FINAL)/$(DESIGN).def LOOP_SPEF=$(BUILD)/release_loop.spef $(LOOP_REPORT) > $(BUILD)/release_loop.log 2>&1; \
+	  status=$$?; grep -E "^(Release loop|FAIL)" $(BUILD)/release_loop.log || tail -5 $(BUILD)/release_loop.log; exit $$status
 
 # Floorplan and scan targets on the placed design
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -180,8 +190,9 @@ picture: $(BUILD)/placed.def
 
 # Picture of the routed block for the README (Python with the klayout module)
 PYTHON_EXE ?= python3
-layout-picture: $(FINAL)/heron_sdirx.gds
-	$(PYTHON_EXE) scripts/floorplan_picture.py $(FINAL)/heron_sdirx.def doc/images/layout.png
+LAYOUT_PICTURE ?= doc/images/layout.png
+layout-picture: $(FINAL)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(FINAL)/$(DESIGN).def $(LAYOUT_PICTURE)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -208,7 +219,7 @@ ci:
 
 # Scan shift through every chain and the four-state reset check, on the final netlist
 DFT_BUILD := build/dft
-DFT_NETLIST ?= $(FINAL)/heron_sdirx.v
+DFT_NETLIST ?= $(FINAL)/$(DESIGN).v
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(SRAM_VIEWS)/verilog/$(SRAM_MASTER).v \
@@ -220,14 +231,14 @@ XCHECK_BENCH := tb/tb_heron_pkg.sv tb/tb_sdi_lane.sv tb/tb_ring_master.sv tests/
 scan_run = $(call SIM_NETLIST_CMD,scan_shift_tb,$(CELL_MODELS) $(1) tests/scan/scan_shift_tb.sv,+flops=$$(grep -cE '^ sg13g2_sdf' $(1))) > $(2) 2>&1
 xcheck_run = $(call SIM_NETLIST_CMD,reset_x_tb,$(CELL_MODELS) $(1) $(XCHECK_BENCH)) > $(2) 2>&1
 
-scan-check: $(FINAL)/heron_sdirx.gds
+scan-check: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(DFT_BUILD)
 	$(call scan_run,$(DFT_NETLIST),$(DFT_BUILD)/scan.log); \
 	  status=$$?; grep -E "^(chain|scan flops|SCAN)" $(DFT_BUILD)/scan.log || tail -20 $(DFT_BUILD)/scan.log; \
 	  test $$status -eq 0 && grep -q "^SCAN PASS" $(DFT_BUILD)/scan.log
 
 # The scan check must find chain 5 inverted halfway along
-scan-check-case: $(FINAL)/heron_sdirx.gds
+scan-check-case: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(DFT_BUILD)/cases
 	python3 tests/cases/netlist_faults.py scan-invert 5 $(DFT_NETLIST) $(DFT_BUILD)/cases/scan_inverted.v
 	$(call scan_run,$(DFT_BUILD)/cases/scan_inverted.v,$(DFT_BUILD)/cases/scan_inverted.log); \
@@ -239,14 +250,14 @@ scan-check-case: $(FINAL)/heron_sdirx.gds
 	  tail -5 $(DFT_BUILD)/cases/scan_inverted.log; echo "scan check stopped without the expected verdict"; exit 1; \
 	fi
 
-xcheck: $(FINAL)/heron_sdirx.gds
+xcheck: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(DFT_BUILD)
 	$(call xcheck_run,$(DFT_NETLIST),$(DFT_BUILD)/xcheck.log); \
 	  status=$$?; grep -E "unknown|^(samples|register|XCHECK)" $(DFT_BUILD)/xcheck.log || tail -20 $(DFT_BUILD)/xcheck.log; \
 	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(DFT_BUILD)/xcheck.log
 
 # The reset check must find xp_valid[0] unknown once its flop has lost its reset
-xcheck-case: $(FINAL)/heron_sdirx.gds
+xcheck-case: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(DFT_BUILD)/cases
 	python3 tests/cases/netlist_faults.py no-reset 'xp_valid[0]' $(DFT_NETLIST) $(DFT_BUILD)/cases/no_reset.v
 	$(call xcheck_run,$(DFT_BUILD)/cases/no_reset.v,$(DFT_BUILD)/cases/no_reset.log); \
@@ -392,3 +403,33 @@ revb-clock-check: $(REVB_FINAL)/heron_sdirx.gds
 	  $(CLOCK_REPORT) > $(REVB)/clock_check.log 2>&1; \
 	  status=$$?; grep -E "^(Clock|PASS|FAIL)" $(REVB)/clock_check.log; exit $$status
 .PHONY: signoff revb-clock-check revb-bench-check
+
+# The flow's own slack on a final database against the sign-off run's, endpoint by endpoint:
+# the ten worst setup and hold endpoints and the release loop into the SRAMs' read ports
+AGREEMENT_PATHS ?= 10
+# $(call agreement_rule,TARGET,ODB,SIGNOFF_DIR)
+define agreement_rule
+.PHONY: $(1)
+$(1):
+	mkdir -p $(dir $(2))agreement
+	SLOW_LIB_FILES="$(SLOW_STDCELL_LIB) $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib" \
+	  FAST_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_DIR=flow/ SDC_FILE=$(SDC) REPORT_ODB=$(2) \
+	  REPORT_DIR=$(dir $(2))agreement REPORT_PATHS=$(AGREEMENT_PATHS) \
+	  $(LAYOUT_RUN) flow/route/slack_report.tcl > $(dir $(2))agreement/slack_report.log 2>&1 \
+	  || (tail -20 $(dir $(2))agreement/slack_report.log; exit 1)
+	grep "^Flow slack" $(dir $(2))agreement/slack_report.log
+	python3 scripts/slack_agreement.py $(dir $(2))agreement/flow_slack.tsv $(3) $(dir $(2))agreement/agreement.txt
+endef
+$(eval $(call agreement_rule,slack-agreement,$(RESULTS)/6_final.odb,build/signoff/$(DESIGN)))
+$(eval $(call agreement_rule,revb-slack-agreement,$(REVB_RESULTS)/6_final.odb,build/signoff/heron_sdirx_revb))
+
+# Heron-SDIRX-8: the eight-lane derivative, laid out from its own synthesis by the same rules,
+# in build/sdirx8/flow, with its settings in derivative/config.mk
+SDIRX8_FLOW := build/sdirx8/flow
+SDIRX8_MAKE = $(MAKE) --no-print-directory BUILD=$(SDIRX8_FLOW) DESIGN=heron_sdirx8 FLOW_CONFIG=derivative/config.mk \
+              DESIGN_JSON=build/sdirx8/design.json SYNTH_TOP=heron_sdirx8 LAYOUT_PICTURE=doc/images/layout8.png
+SDIRX8_TARGETS := place final check-floorplan check-floorplan-case equiv release-loop clock-check layout-picture slack-agreement
+.PHONY: $(SDIRX8_TARGETS:%=sdirx8-%)
+$(SDIRX8_TARGETS:%=sdirx8-%): sdirx8-%: sdirx8-src
+	$(SDIRX8_MAKE) $*

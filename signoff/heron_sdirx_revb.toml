@@ -1,6 +1,10 @@
 # Heron-SDIRX, revision B: the functional ECO on the base's routed database
-include = "signoff/heron_sdirx.limits.toml"
+include = ["signoff/heron_sdirx.limits.toml", "signoff/decks_$decks.toml"]
 design = "build/revb/design.json"
+
+# Deck set: "release" as the release bars have it, or "full" for the kit's every rule
+[vars]
+decks = "release"
 
 [files]
 synth = "build/revb/synth/synth.v"
@@ -126,10 +130,6 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers while shifting, and the resets are held inactive"
 
-# The kit's extra DRC rules run on one core each and take over half an hour a deck on this die;
-# the release bars leave them out above 10,000 cells, and so does every run here.
-[decks]
-extra_rules = false
 
 # The pin order of revision B equals the committed one: the ECO moves no pin
 [[rebuilt]]
