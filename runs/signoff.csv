@@ -2,20 +2,20 @@ name,figure,value
 heron_sdirx,bench_cycles,16000
 heron_sdirx,bench_lane_fill_pct,55
 heron_sdirx,bench_latency_cycles,13
-heron_sdirx,cell_area_um2,915330
+heron_sdirx,cell_area_um2,925582
 heron_sdirx,core_area_um2,2.68864e+06
 heron_sdirx,die_area_um2,2.76001e+06
 heron_sdirx,die_aspect,1.19529
 heron_sdirx,excepted_endpoints,15340
 heron_sdirx,exceptions,10
-heron_sdirx,hold_slack_ns,0.037609
+heron_sdirx,hold_slack_ns,0.036852
 heron_sdirx,max_delays_ns,47.272
 heron_sdirx,period_ns,7.272
-heron_sdirx,power_mw,72.1273
-heron_sdirx,setup_slack_ns,0.440971
+heron_sdirx,power_mw,73.9996
+heron_sdirx,setup_slack_ns,0.856117
 heron_sdirx,synth_cells,45621
 heron_sdirx,timed_endpoints,46824
-heron_sdirx,wire_length_um,2.95097e+06
+heron_sdirx,wire_length_um,2.94258e+06
 heron_sdirx_revb,bench_cycles,16000
 heron_sdirx_revb,bench_lane_fill_pct,55
 heron_sdirx_revb,bench_latency_cycles,13
