@@ -8,6 +8,7 @@ foreach lib $::env(VIEWS_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] .. parasitics.tcl]
 read_spef -corner slow $::env(VIEWS_SLOW_SPEF)
 read_spef -corner fast $::env(VIEWS_FAST_SPEF)
 set ::clock_tree_built 1

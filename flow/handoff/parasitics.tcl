@@ -1,4 +1,5 @@
-# Parasitics of the final database, extracted with the kit's nominal rules
+# Parasitics of the final database, extracted as sign-off extracts them, with a scaled copy a corner
+define_corners slow fast
+source [file join [file dirname [info script]] .. parasitics.tcl]
 read_db $::env(VIEWS_ODB)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEWS_SPEF)
+parasitics::extract $::env(VIEWS_SPEF_STEM)

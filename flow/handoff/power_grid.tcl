@@ -5,6 +5,7 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEWS_ODB)
+source [file join [file dirname [info script]] .. parasitics.tcl]
 read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
