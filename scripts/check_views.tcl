@@ -1,11 +1,12 @@
-# Hand-off views against the flat layout, one corner a run
+# Hand-off views against the flat layout, one corner and one mode a run
 # CHECK_VIEWS_PART is "model" (the abstract and the timing view, as a chip reads them) or "flat" (the
 # final DEF with that corner's parasitics, then the comparison with what the model part wrote).
 
 set part $::env(CHECK_VIEWS_PART)
 set corner $::env(CHECK_VIEWS_CORNER)
+set mode $::env(CHECK_VIEWS_MODE)
 set figures_file $::env(CHECK_VIEWS_FIGURES)
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 
 # The two clocks are asynchronous, so the timer's note that they share no period is expected
@@ -16,36 +17,42 @@ proc fail {message} {
   exit 1
 }
 
-# Port figures of the loaded design: an input's setup (the capture period less the latest arrival
-# that meets it, relative to the clock at its port) and an output's clock-to-output, both at the
-# worst path. Clock uncertainty is left out on both sides, since a view carries none. An arrival
-# counts from the input delay, ahead of any driving cell, so a driving cell's delay is part of the
-# setup figure.
-proc port_figures {ports} {
+# Port figures of the loaded design at the worst path of one side, relative to the clock at its
+# port. Latest (max): an input's setup (the capture period less the latest arrival that meets it)
+# and an output's clock-to-output. Earliest (min): an input's hold (the earliest arrival that meets
+# it) and an output's earliest clock-to-output. Clock uncertainty is left out, since a view carries
+# none. An arrival counts from the input delay, ahead of any driving cell, so a driving cell's delay
+# is part of the setup and hold figures.
+proc port_figures {ports side} {
   set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
   set figures {}
   foreach name $ports {
     set port [get_ports $name]
-    if {[get_property $port direction] eq "input"} {
-      set path_end [lindex [find_timing_paths -from $port -path_delay max] 0]
+    set input [expr {[get_property $port direction] eq "input"}]
+    if {$input} {
+      set path_end [lindex [find_timing_paths -from $port -path_delay $side] 0]
     } else {
-      set path_end [lindex [find_timing_paths -to $port -path_delay max] 0]
+      set path_end [lindex [find_timing_paths -to $port -path_delay $side] 0]
     }
     if {$path_end eq ""} {
       dict set figures $name [list none 0]
       continue
     }
     set points [get_property $path_end points]
-    if {[get_property $port direction] eq "input"} {
-      set clock [get_property $path_end endpoint_clock]
-      set latest [expr {[get_property $path_end slack] + [get_property [lindex $points 0] arrival]}]
-      if {$clock eq ""} {
-        dict set figures $name [list bound $latest]
-      } else {
-        dict set figures $name [list setup [expr {[get_property $clock period] - $latest}]]
-      }
+    if {!$input} {
+      dict set figures $name [list [dict get {max output min earliest} $side] [get_property [lindex $points end] arrival]]
+      continue
+    }
+    set clock [get_property $path_end endpoint_clock]
+    set start [get_property [lindex $points 0] arrival]
+    set slack [get_property $path_end slack]
+    if {$clock eq ""} {
+      dict set figures $name [list bound [expr {$slack + $start}]]
+    } elseif {$side eq "max"} {
+      dict set figures $name [list setup [expr {[get_property $clock period] - $slack - $start}]]
     } else {
-      dict set figures $name [list output [get_property [lindex $points end] arrival]]
+      dict set figures $name [list hold [expr {$start - $slack}]]
     }
   }
   return $figures
@@ -150,7 +157,7 @@ if {$part eq "model"} {
     lappend declarations "  $direction $range$base;"
     lappend connections ".$base\($base\)"
   }
-  set wrapper [file join $::env(CHECK_VIEWS_WORK) heron_views_top.v]
+  set wrapper [file rootname $figures_file]_top.v
   set channel [open $wrapper w]
   puts $channel "module heron_views_top ([join [dict keys $buses] {, }]);"
   puts $channel [join $declarations \n]
@@ -163,9 +170,11 @@ if {$part eq "model"} {
 
   set channel [open $figures_file w]
   puts $channel [list lef [list width [$master getWidth] height [$master getHeight] pins $pins]]
-  puts $channel [list ports [port_figures [dict keys $pins]]]
+  foreach side {max min} {
+    puts $channel [list $side [port_figures [dict keys $pins] $side]]
+  }
   close $channel
-  puts "Model $corner: abstract [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um,\
+  puts "Model $corner, mode $mode: abstract [expr {[$master getWidth] / 1000.0}] x [expr {[$master getHeight] / 1000.0}] um,\
     [dict size $pins] signal pins, supplies on TopMetal1; timing view read and linked"
   exit 0
 }
@@ -219,59 +228,62 @@ foreach name [lsort -unique [concat [dict keys $layout_pins] [dict keys [dict ge
   }
 }
 
-# Timing view against the flat timing, port by port
+# Timing view against the flat timing, port by port, latest and earliest arrivals
 set tolerance_ns [expr {$::env(CHECK_VIEWS_TOLERANCE_PS) / 1000.0}]
 set tolerance_share [expr {$::env(CHECK_VIEWS_TOLERANCE_PCT) / 100.0}]
-set view_figures [dict get $model ports]
-set flat_figures [port_figures [dict keys [dict get $lef pins]]]
-set rows {}
-dict for {name flat} $flat_figures {
-  regexp {^(\w+)} $name -> group
-  lassign $flat kind flat_value
-  lassign [dict get $view_figures $name] view_kind view_value
-  if {![compared $name]} {
-    dict set rows $group [list $kind 0 "" 0 0 0 skip]
-    continue
-  }
-  set difference [expr {$view_value - $flat_value}]
-  set allowed [expr {max($tolerance_ns, $tolerance_share * abs($flat_value))}]
-  set verdict [expr {$view_kind ne $kind || abs($difference) > $allowed ? "fail" : "pass"}]
-  if {$verdict eq "fail"} {
-    lappend problems [format "%s: view %s %.3f ns, flat %s %.3f ns" $name $view_kind $view_value $kind $flat_value]
-  }
-  # Each group keeps its count and its worst port, a failing one first
-  set count 1
-  if {[dict exists $rows $group]} {
-    lassign [dict get $rows $group] - count - - - worst worst_verdict
-    incr count
-    set failing [expr {$verdict eq "fail"}]
-    set worst_failing [expr {$worst_verdict eq "fail"}]
-    if {$failing < $worst_failing || ($failing == $worst_failing && abs($difference) <= abs($worst))} {
-      dict set rows $group [lreplace [dict get $rows $group] 1 1 $count]
+puts [format "Views %s, mode %s, %s, tolerance %s ps or %s%%" $corner $mode $::env(CHECK_VIEWS_TITLE) \
+  $::env(CHECK_VIEWS_TOLERANCE_PS) $::env(CHECK_VIEWS_TOLERANCE_PCT)]
+foreach side {max min} {
+  set view_figures [dict get $model $side]
+  set flat_figures [port_figures [dict keys [dict get $lef pins]] $side]
+  set rows {}
+  dict for {name flat} $flat_figures {
+    regexp {^(\w+)} $name -> group
+    lassign $flat kind flat_value
+    lassign [dict get $view_figures $name] view_kind view_value
+    if {![compared $name]} {
+      dict set rows $group [list $kind 0 "" 0 0 0 skip]
       continue
     }
+    set difference [expr {$view_value - $flat_value}]
+    set allowed [expr {max($tolerance_ns, $tolerance_share * abs($flat_value))}]
+    set verdict [expr {$view_kind ne $kind || abs($difference) > $allowed ? "fail" : "pass"}]
+    if {$verdict eq "fail"} {
+      lappend problems [format "%s: view %s %.3f ns, flat %s %.3f ns" $name $view_kind $view_value $kind $flat_value]
+    }
+    # Each group keeps its count and its worst port, a failing one first
+    set count 1
+    if {[dict exists $rows $group]} {
+      lassign [dict get $rows $group] - count - - - worst worst_verdict
+      incr count
+      set failing [expr {$verdict eq "fail"}]
+      set worst_failing [expr {$worst_verdict eq "fail"}]
+      if {$failing < $worst_failing || ($failing == $worst_failing && abs($difference) <= abs($worst))} {
+        dict set rows $group [lreplace [dict get $rows $group] 1 1 $count]
+        continue
+      }
+    }
+    dict set rows $group [list $kind $count $name $view_value $flat_value $difference $verdict]
   }
-  dict set rows $group [list $kind $count $name $view_value $flat_value $difference $verdict]
-}
 
-puts [format "Views %s, mode func, %s, tolerance %s ps or %s%%" $corner $::env(CHECK_VIEWS_TITLE) \
-  $::env(CHECK_VIEWS_TOLERANCE_PS) $::env(CHECK_VIEWS_TOLERANCE_PCT)]
-puts [format "%-15s %-6s %5s  %-16s %9s %9s %9s  %s" group figure ports "worst port" "view ns" "flat ns" "diff ps" result]
-dict for {group row} $rows {
-  lassign $row kind count name view_value flat_value difference verdict
-  if {$verdict eq "skip"} {
-    puts [format "%-15s %-6s %5s  %s" $group - - "not compared: set_max_delay -ignore_clock_latency"]
-  } elseif {$kind eq "none"} {
-    puts [format "%-15s %-6s %5d  %-16s %9s %9s %9s  %s" $group none $count $name - - - "no timed path on either side"]
-  } else {
-    puts [format "%-15s %-6s %5d  %-16s %9.3f %9.3f %9.1f  %s" $group $kind $count $name $view_value $flat_value \
-      [expr {1000 * $difference}] $verdict]
+  puts [dict get {max "Latest arrivals: setup and clock to output" min "Earliest arrivals: hold and earliest clock to output"} $side]
+  puts [format "%-15s %-8s %5s  %-16s %9s %9s %9s  %s" group figure ports "worst port" "view ns" "flat ns" "diff ps" result]
+  dict for {group row} $rows {
+    lassign $row kind count name view_value flat_value difference verdict
+    if {$verdict eq "skip"} {
+      puts [format "%-15s %-8s %5s  %s" $group - - "not compared: set_max_delay -ignore_clock_latency"]
+    } elseif {$kind eq "none"} {
+      puts [format "%-15s %-8s %5d  %-16s %9s %9s %9s  %s" $group none $count $name - - - "no timed path on either side"]
+    } else {
+      puts [format "%-15s %-8s %5d  %-16s %9.3f %9.3f %9.1f  %s" $group $kind $count $name $view_value $flat_value \
+        [expr {1000 * $difference}] $verdict]
+    }
   }
 }
 foreach problem $problems {
   puts "FAIL $problem"
 }
 if {[llength $problems]} {
-  fail "$corner: [llength $problems] differences between the views and the layout"
+  fail "$corner, mode $mode: [llength $problems] differences between the views and the layout"
 }
-puts "PASS $corner: abstract equal to the layout's outline and pins, timing view within tolerance at every compared port"
+puts "PASS $corner, mode $mode: abstract equal to the layout's outline and pins, timing view within tolerance at every compared port, latest and earliest"
