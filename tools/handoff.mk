@@ -203,16 +203,17 @@ check-views-case: $(VIEWS_DIR)/heron_sdirx.lef $(VIEWS_WORK)/views.sdc $(VIEWS_D
 	fi
 
 # The check must fail a fast view whose xp_hold hold arcs were made 1 ns longer and whose ring_tx_strobe
-# early arcs were made 1 ns slower, and pass its setup arcs and latest clock-to-output as built
+# early arcs were cut to a tenth, and pass its setup arcs and latest clock-to-output as built. The timer
+# takes the larger of a pin's two arc groups as the late one, so the early arcs are made faster.
 check-views-hold-case: $(VIEWS_DIR)/heron_sdirx.lef $(VIEWS_WORK)/views.sdc $(VIEWS_DIR)/heron_sdirx_fast.lib \
                        $(VIEWS_DIR)/heron_sdirx_fast.spef
 	mkdir -p $(CHECK_VIEWS_DIR)/hold_case
 	sed -e '/pin("xp_hold")/,/timing_type : setup_rising/ s/"0\./"1./g' \
-	  -e '/pin("ring_tx_strobe")/,/pin("/ { /sdf_cond/,/fall_transition/ s/"0\./"1./g }' \
+	  -e '/pin("ring_tx_strobe")/,/pin("/ { /sdf_cond/,/fall_transition/ s/\([",]\)0\./\10.0/g }' \
 	  $(VIEWS_DIR)/heron_sdirx_fast.lib > $(CHECK_VIEWS_DIR)/hold_case/heron_sdirx_fast.lib
 	! cmp -s $(VIEWS_DIR)/heron_sdirx_fast.lib $(CHECK_VIEWS_DIR)/hold_case/heron_sdirx_fast.lib
 	@if $(call check_views_run,func,fast,$(CHECK_VIEWS_DIR)/hold_case/heron_sdirx_fast.lib,$(CHECK_VIEWS_DIR)/hold_case,views); then \
-	  echo "check-views passed a view with a longer xp_hold hold and a slower early ring_tx_strobe"; exit 1; \
+	  echo "check-views passed a view with a longer xp_hold hold and a faster early ring_tx_strobe"; exit 1; \
 	elif grep "^FAIL xp_hold: view hold" $(CHECK_VIEWS_DIR)/hold_case/flat_func_fast_views.log && \
 	     grep "^FAIL ring_tx_strobe: view earliest" $(CHECK_VIEWS_DIR)/hold_case/flat_func_fast_views.log && \
 	     ! grep -E "^FAIL [^ ]+: view (setup|output)" $(CHECK_VIEWS_DIR)/hold_case/flat_func_fast_views.log; then \
