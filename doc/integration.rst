@@ -20,6 +20,8 @@ File                                   Content
 ``heron_sdirx.gds``                    final merged GDS, pin shapes on the drawing datatype too
 ``heron_sdirx.lef``                    abstract: outline, pins on their layers, obstructions
 ``heron_sdirx_slow.lib``, ``_fast``    timing views, functional mode, one corner each
+``heron_sdirx_shift_slow.lib``,        timing views, scan shift mode, one corner each
+``heron_sdirx_shift_fast.lib``
 ``heron_sdirx.v``                      final netlist
 ``heron_sdirx_power.v``                final netlist with VDD and VSS connections, fill cells left out
 ``heron_sdirx_slow.spef``, ``_fast``   extracted parasitics, capacitance scaled by 1.12 and 0.88
@@ -29,21 +31,55 @@ File                                   Content
 ``pin_order.csv``                      pin order by edge, the source of ``doc/pin_order.csv``
 =====================================  ===============================================================
 
-The timing views are written with one corner loaded and from the constraints without their driving
-cells, so the chip's own drivers are not counted twice. Their delay arcs (clock to output) carry no
-on-chip variation, so the chip applies its 5% derate to them as to any cell. Their setup arcs
-already hold the block's 5% derate on its inside paths, because a delay derate does not act on a
-check. A view's arcs count from the clock pin through the block's tree, so the arcs of the reset
-inputs do not stand for the block's reset constraint, which ignores clock latency (see "Resets").
+The parasitics are extracted as the sign-off command extracts them, with the kit's nominal rules
+and each cut layer at the technology LEF's resistance (20 ohm a via, 22 ohm a contact). The same
+settings serve every timer of the flow. The final database itself holds 2.0 ohm a via (Via1 to
+Via4), a tenth of the LEF's value, because the platform's RC settings give the vias 2.0e-3 in the
+timer's unit of resistance, which is the kilo-ohm of the Liberty files. Only in a session that has
+read no Liberty would the same setting mean 0.002 ohm.
+
+Each timing view holds one mode at one corner, because the timer writes a view from a single mode
+and corner. A chip that times scan shift through the block loads the shift views in place of the
+functional ones. The views are written with one corner loaded and from the constraints without
+their driving cells, so the chip's own drivers are not counted twice. Their delay arcs (clock to
+output) carry no on-chip variation, so the chip applies its 5% derate to them as to any cell.
+Their setup and hold arcs already hold the block's 5% derate on its inside paths, because a delay
+derate does not act on a check. A view's arcs count from the clock pin through the block's tree,
+so the arcs of the reset inputs do not stand for the block's reset constraint, which ignores clock
+latency (see "Resets").
 
 ``make check-views`` reads the abstract and each timing view in OpenROAD, times the block alone in
-a small top, and compares each port's setup and clock-to-output with flat timing of the final DEF
-on that corner's parasitics, both with the constraints as the views were written and with the
-sign-off driving cell (``sg13g2_buf_4``) on the inputs. On run 010's layout every compared port
-agrees within its tolerance of 10 ps or 2% at both corners, the largest difference being 10.6 ps on
-a path of over 0.5 ns. Each input's buffer stands at its pin, so the driver sees a short wire that
-a lumped load describes well; in run 009 ``phy_lock[0]`` ran 1.25 mm to its buffer and its view read
-44 ps pessimistic.
+a small top, and compares each port's figures with flat timing of the final DEF on that corner's
+parasitics. For an input these are its setup and its hold requirement, and for an output its
+latest and its earliest clock-to-output, all taken at the port's worst path relative to the clock
+at the block's pin. Each comparison runs twice, with the constraints as the views were written and
+with the sign-off driving cell (``sg13g2_buf_4``) on the data inputs.
+
+==========  ============  ==============================================  ======================
+Mode        Corners       Figures of each port                            Tolerance
+==========  ============  ==============================================  ======================
+func        slow, fast    setup and hold requirement of each input,       10 ps, or 2% of the
+                          latest and earliest clock-to-output of each     flat figure where
+                          output                                          that is larger
+shift       slow, fast    the same, under shift mode's constraints        the same
+==========  ============  ==============================================  ======================
+
+The resets are not compared, since their bound ignores clock latency. On the views of run 010's
+layout and on those of revision B (run 012), every compared port agrees within its tolerance, in
+both modes, at both corners and with either set of constraints. The largest difference is 7.7 ps
+in both revisions, on the hold requirement of ``ring_rx_data[0]`` at the slow corner; the largest
+in setup is 4.0 ps (``phy_data[77]``). Each data input's buffer stands at its pin, so its driver
+sees a short wire that a lumped load describes well. In run 009 ``phy_lock[0]`` ran 1.25 mm to its
+buffer and its view read 44 ps pessimistic.
+
+The clock pins are the exception, and the comparison leaves them without a driver. ``clk_core``
+reaches the tree's root buffer over a wire of about 630 ohm and 57 fF in all (slow corner), and
+``clk_ring`` over one of about 530 ohm and 63 fF. A view can give that wire only as a lumped pin
+capacitance, with its delay from an ideal edge inside every arc. With the sign-off driver on the
+clock pins too, the views read the block's clock 9 to 15 ps later than flat timing does (setup of
+the inputs up to 12.6 ps smaller and clock-to-output up to 15.2 ps larger at the slow corner, run
+010's layout). A chip that drives a clock pin with a cell of that size should allow that much on
+the views' input setup and output hold figures.
 
 Outline
 -------
@@ -109,13 +145,13 @@ each clock pin to its registers:
 ===================  ================  ================  ==================================================
 Clock, sinks         Slow (ns)         Fast (ns)         Source
 ===================  ================  ================  ==================================================
-clk_core, registers  1.474             0.596             latest sink in the timing views, zero input slew
+clk_core, registers  1.520             0.665             latest sink in the timing views, zero input slew
                                                          (views built from the layout of run 010)
-clk_core, SRAMs      0.723             0.307             earliest sink in the same views; the SRAM branch
+clk_core, SRAMs      0.750             0.333             earliest sink in the same views; the SRAM branch
                                                          runs about 0.6 ns ahead of the registers
 clk_core, registers  1.412 to 1.587,   0.632 to 0.708,   ``make clock-check`` with the sign-off driver,
                      mean 1.492        mean 0.669        run 010
-clk_ring, registers  0.460 to 0.472    0.197 to 0.201    timing views, zero input slew (run 010)
+clk_ring, registers  0.475 to 0.484    0.208 to 0.212    timing views, zero input slew (run 010)
 ===================  ================  ================  ==================================================
 
 The port budgets below count from the mean clock arrival at the block's registers. A chip register
@@ -193,25 +229,25 @@ static IR drop              0.10% (1.21 mV)       run 010, sign-off command; fed
                                                   straps (23 for VDD, 24 for VSS, the block's supply pins)
 power, default activity     110 mW                views built from the layout of run 010, the router's
                                                   own analysis at the typical corner
-static IR drop              0.43% VDD, 0.68% VSS  same, fed over the same straps
+static IR drop              0.58% VDD, 0.82% VSS  same, fed over the same straps, vias at the technology
+                                                  LEF's resistance
 ==========================  ====================  ========================================================
 
 Timing
 ------
 
 Run 010's sign-off gave setup slack +0.441 ns at the slow corner and hold slack +0.038 ns. The
-reports among the views (views built from the layout of run 010) read setup +0.416 ns, and hold
-+0.077 ns at slow and +0.011 ns at fast, in func mode. Shift mode has setup +16.847 ns and the same
-hold. The views scale the flow's nominal extraction, while the sign-off command extracts afresh, so
-a chip that times the block flat with the views' parasitics sees a smaller hold margin at the fast
-corner than the sign-off run.
+reports among the views (views built from the layout of run 010) read setup +0.377 ns, and hold
++0.110 ns at slow and +0.040 ns at fast, in func mode. Shift mode has setup +16.836 ns and the same
+hold. The views scale the flow's own extraction, while the sign-off command extracts afresh with
+the kit's rules file of its own, so the two differ by a few tens of picoseconds.
 
 Revision B's sign-off (run 012) gave setup slack +0.086 ns at the slow corner and hold slack
-+0.043 ns at the fast one. Its views read setup +0.214 ns and hold +0.080 ns at slow and +0.012 ns
-at fast in func mode. The views' extraction takes the vias' resistance as the final database holds
-it, a tenth of the technology LEF's value that sign-off uses, and the views read revision B's long
-release loop paths 0.13 ns faster than sign-off does. A chip that times the block flat should take
-the loop's margin from the sign-off figure.
++0.043 ns at the fast one. Its views read setup +0.035 ns and hold +0.113 ns at slow and +0.045 ns
+at fast in func mode, and setup +16.836 ns in shift mode. The worst path of both is the release
+loop, from a line start table's flag to the quad aligner's ``older`` register, and the views give
+that path 0.051 ns less slack than sign-off does. A chip that times the block from the views
+therefore sees the loop with a little less margin than it has.
 
 Not run
 -------
@@ -220,5 +256,3 @@ Not run
   allow above 10,000 cells)
 * the stricter copy of the kit's antenna deck, which finds antennas on nets across the block's edge
 * IR drop with the chip's real feed points
-* a comparison of the views' hold arcs and earliest clock-to-output with flat timing, and timing
-  views of shift mode
