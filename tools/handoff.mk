@@ -4,6 +4,7 @@
 # (make views VIEWS_REV=b VIEWS_ODB=... VIEWS_DEF=... VIEWS_GDS=... VIEWS_NETLIST=...). The sources
 # are named by path and never listed as prerequisites, so that no view rebuilds the layout.
 VIEWS_REV ?= a
+VIEWS_NAME ?= heron_sdirx
 VIEWS_ODB ?= build/flow/results/ihp-sg13g2/heron_sdirx/base/6_final.odb
 VIEWS_DEF ?= build/flow/final/heron_sdirx.def
 VIEWS_GDS ?= build/flow/final/heron_sdirx.gds
@@ -19,9 +20,9 @@ VIEWS_TIMING := func_slow func_fast shift_slow shift_fast
 views_mode = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
 
-# Timing views: functional mode as heron_sdirx_CORNER.lib, shift mode as heron_sdirx_shift_CORNER.lib
-views_lib_func = $(VIEWS_DIR)/heron_sdirx_$(1).lib
-views_lib_shift = $(VIEWS_DIR)/heron_sdirx_shift_$(1).lib
+# Timing views: functional mode as $(VIEWS_NAME)_CORNER.lib, shift mode as $(VIEWS_NAME)_shift_CORNER.lib
+views_lib_func = $(VIEWS_DIR)/$(VIEWS_NAME)_$(1).lib
+views_lib_shift = $(VIEWS_DIR)/$(VIEWS_NAME)_shift_$(1).lib
 VIEWS_MODELS := $(foreach run,$(VIEWS_TIMING),$(call views_lib_$(call views_mode,$(run)),$(call views_corner,$(run))))
 
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -33,11 +34,11 @@ VIEWS_LIBS_typ = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_V
 VIEWS_CHECKS_slow = max min
 VIEWS_CHECKS_fast = min
 
-VIEWS_FILES := $(VIEWS_DIR)/heron_sdirx.gds $(VIEWS_DIR)/heron_sdirx.lef \
+VIEWS_FILES := $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).lef \
                $(VIEWS_MODELS) \
-               $(VIEWS_DIR)/heron_sdirx.v $(VIEWS_DIR)/heron_sdirx_power.v \
-               $(VIEWS_CORNERS:%=$(VIEWS_DIR)/heron_sdirx_%.spef) \
-               $(VIEWS_MODES:%=$(VIEWS_DIR)/heron_sdirx_%.sdc) \
+               $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_power.v \
+               $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef) \
+               $(VIEWS_MODES:%=$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc) \
                $(VIEWS_TIMING:%=$(VIEWS_REPORTS)/timing_%.rpt) $(VIEWS_REPORTS)/ir_drop.rpt \
                $(VIEWS_DIR)/pin_order.csv
 
@@ -59,17 +60,17 @@ $(VIEWS_DIR)/sources.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # GDS and netlist as the layout wrote them
-$(VIEWS_DIR)/heron_sdirx.gds: $(VIEWS_DIR)/sources.sum
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_DIR)/sources.sum
 	cp $(VIEWS_GDS) $@
-$(VIEWS_DIR)/heron_sdirx.v: $(VIEWS_DIR)/sources.sum
+$(VIEWS_DIR)/$(VIEWS_NAME).v: $(VIEWS_DIR)/sources.sum
 	cp $(VIEWS_NETLIST) $@
 
 # Abstract
-$(VIEWS_DIR)/heron_sdirx.lef: $(VIEWS_DIR)/sources.sum flow/handoff/abstract.tcl
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_DIR)/sources.sum flow/handoff/abstract.tcl
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@ $(call views_run,abstract,flow/handoff/abstract.tcl)
 
 # Netlist with supply connections
-$(VIEWS_DIR)/heron_sdirx_power.v: $(VIEWS_DIR)/sources.sum flow/handoff/netlist.tcl
+$(VIEWS_DIR)/$(VIEWS_NAME)_power.v: $(VIEWS_DIR)/sources.sum flow/handoff/netlist.tcl
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST_OUT=$@ $(call views_run,netlist,flow/handoff/netlist.tcl)
 
 # Parasitics: one extraction with the technology LEF's cut resistance, and a scaled copy a corner,
@@ -77,7 +78,7 @@ $(VIEWS_DIR)/heron_sdirx_power.v: $(VIEWS_DIR)/sources.sum flow/handoff/netlist.
 $(VIEWS_WORK)/nominal.spef: $(VIEWS_DIR)/sources.sum flow/handoff/parasitics.tcl flow/parasitics.tcl scripts/scale_spef.py
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF_STEM=$(VIEWS_WORK)/nominal PLATFORM_DIR=$(VIEWS_PLATFORM) \
 	  $(call views_run,parasitics,flow/handoff/parasitics.tcl)
-$(VIEWS_DIR)/heron_sdirx_%.spef: $(VIEWS_WORK)/nominal.spef
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_WORK)/nominal.spef
 	cp $(VIEWS_WORK)/nominal_$*.spef $@
 
 # Constraints for the timing views, without driving cells
@@ -87,30 +88,30 @@ $(VIEWS_WORK)/views.sdc: $(VIEWS_DIR)/sources.sum constraints/heron_sdirx.sdc
 
 # Timing views, each mode and corner in a session of its own
 views_model = SIGNOFF_MODE=$(1) VIEWS_CORNER=$(2) PARASITICS_CORNER=$(2) VIEWS_LIBS="$(VIEWS_LIBS_$(2))" \
-  VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/heron_sdirx_$(2).spef VIEWS_SDC=$(VIEWS_WORK)/views.sdc \
-  VIEWS_LIBRARY=$(basename $(notdir $(3))) VIEWS_LIB=$(3) $(call views_run,timing_model_$(1)_$(2),flow/handoff/timing_model.tcl)
+  VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$(2).spef VIEWS_SDC=$(VIEWS_WORK)/views.sdc \
+  VIEWS_NAME=$(VIEWS_NAME) VIEWS_LIBRARY=$(basename $(notdir $(3))) VIEWS_LIB=$(3) $(call views_run,timing_model_$(1)_$(2),flow/handoff/timing_model.tcl)
 VIEWS_MODEL_SOURCES = $(VIEWS_WORK)/views.sdc flow/handoff/timing_model.tcl flow/parasitics.tcl
-$(VIEWS_CORNERS:%=$(VIEWS_DIR)/heron_sdirx_%.lib): $(VIEWS_DIR)/heron_sdirx_%.lib: $(VIEWS_DIR)/heron_sdirx_%.spef \
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib): $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef \
                                                    $(VIEWS_MODEL_SOURCES)
 	$(call views_model,func,$*,$@)
-$(VIEWS_CORNERS:%=$(VIEWS_DIR)/heron_sdirx_shift_%.lib): $(VIEWS_DIR)/heron_sdirx_shift_%.lib: \
-                                                         $(VIEWS_DIR)/heron_sdirx_%.spef $(VIEWS_MODEL_SOURCES)
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(VIEWS_NAME)_shift_%.lib): $(VIEWS_DIR)/$(VIEWS_NAME)_shift_%.lib: \
+                                                         $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_MODEL_SOURCES)
 	$(call views_model,shift,$*,$@)
 
 # Constraints of each mode as the layout resolves them
-$(VIEWS_DIR)/heron_sdirx_%.sdc: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/heron_sdirx_%.spef) constraints/heron_sdirx.sdc \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef) constraints/heron_sdirx.sdc \
                                 flow/handoff/constraints.tcl flow/parasitics.tcl
 	SIGNOFF_MODE=$* VIEWS_SLOW_LIBS="$(VIEWS_LIBS_slow)" VIEWS_FAST_LIBS="$(VIEWS_LIBS_fast)" VIEWS_ODB=$(VIEWS_ODB) \
-	  VIEWS_SLOW_SPEF=$(VIEWS_DIR)/heron_sdirx_slow.spef VIEWS_FAST_SPEF=$(VIEWS_DIR)/heron_sdirx_fast.spef \
+	  VIEWS_SLOW_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_slow.spef VIEWS_FAST_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_fast.spef \
 	  VIEWS_SDC=constraints/heron_sdirx.sdc VIEWS_SDC_OUT=$@ $(call views_run,constraints_$*,flow/handoff/constraints.tcl)
 
 # Timing reports by mode and corner, the stem being MODE_CORNER
-$(VIEWS_REPORTS)/timing_%.rpt: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/heron_sdirx_%.spef) constraints/heron_sdirx.sdc \
+$(VIEWS_REPORTS)/timing_%.rpt: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef) constraints/heron_sdirx.sdc \
                                flow/handoff/timing_reports.tcl flow/parasitics.tcl
 	SIGNOFF_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) PARASITICS_CORNER=$(call views_corner,$*) \
 	  VIEWS_REV=$(VIEWS_REV) \
 	  VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" VIEWS_ODB=$(VIEWS_ODB) \
-	  VIEWS_SPEF=$(VIEWS_DIR)/heron_sdirx_$(call views_corner,$*).spef VIEWS_SDC=constraints/heron_sdirx.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$(call views_corner,$*).spef VIEWS_SDC=constraints/heron_sdirx.sdc \
 	  VIEWS_CHECKS="$(VIEWS_CHECKS_$(call views_corner,$*))" VIEWS_REPORT=$@ \
 	  $(call views_run,timing_$*,flow/handoff/timing_reports.tcl)
 
@@ -151,11 +152,11 @@ check_views_title_drivers = sign-off constraints, driving cells on the data inpu
 # $(call check_views_run,MODE,CORNER,LIB,FOLDER,CONSTRAINTS): the model part, then the flat part, one openroad
 # session each. It prints the parts' verdicts and the tables, and is false unless the flat part passed.
 check_views_run = mkdir -p $(4) && \
-  export CHECK_VIEWS_MODE=$(1) CHECK_VIEWS_CORNER=$(2) CHECK_VIEWS_LIB=$(3) CHECK_VIEWS_WORK=$(4) \
+  export CHECK_VIEWS_NAME=$(VIEWS_NAME) CHECK_VIEWS_MODE=$(1) CHECK_VIEWS_CORNER=$(2) CHECK_VIEWS_LIB=$(3) CHECK_VIEWS_WORK=$(4) \
     CHECK_VIEWS_FIGURES=$(4)/model_$(1)_$(2)_$(5).tcl \
-    CHECK_VIEWS_TECH_LEF=$(VIEWS_PLATFORM)/lef/sg13g2_tech.lef CHECK_VIEWS_LEF=$(VIEWS_DIR)/heron_sdirx.lef \
+    CHECK_VIEWS_TECH_LEF=$(VIEWS_PLATFORM)/lef/sg13g2_tech.lef CHECK_VIEWS_LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
     CHECK_VIEWS_CELL_LEFS="$(CHECK_VIEWS_LEFS)" CHECK_VIEWS_CELL_LIBS="$(VIEWS_LIBS_$(2))" \
-    CHECK_VIEWS_DEF=$(VIEWS_DEF) CHECK_VIEWS_SPEF=$(VIEWS_DIR)/heron_sdirx_$(2).spef \
+    CHECK_VIEWS_DEF=$(VIEWS_DEF) CHECK_VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$(2).spef \
     CHECK_VIEWS_SDC=$(check_views_sdc_$(5)) CHECK_VIEWS_TITLE="$(check_views_title_$(5))" \
     CHECK_VIEWS_TOLERANCE_PS=$(CHECK_VIEWS_TOLERANCE_PS) CHECK_VIEWS_TOLERANCE_PCT=$(CHECK_VIEWS_TOLERANCE_PCT) && \
   rm -f $(4)/model_$(1)_$(2)_$(5).log $(4)/flat_$(1)_$(2)_$(5).log && \
@@ -173,8 +174,8 @@ check_views_run = mkdir -p $(4) && \
 # stops the build.
 CHECK_VIEWS_RUNS := $(foreach run,$(VIEWS_TIMING),$(run)_views $(run)_drivers)
 check_views_word = $(word $(1),$(subst _, ,$(2)))
-$(CHECK_VIEWS_DIR)/%.table: $(VIEWS_DIR)/heron_sdirx.lef $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc \
-                            $(VIEWS_MODELS) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/heron_sdirx_%.spef) scripts/check_views.tcl FORCE
+$(CHECK_VIEWS_DIR)/%.table: $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_WORK)/views.sdc $(VIEWS_WORK)/drivers.sdc \
+                            $(VIEWS_MODELS) $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef) scripts/check_views.tcl FORCE
 	@mkdir -p $(@D)
 	@$(call check_views_run,$(call check_views_word,1,$*),$(call check_views_word,2,$*),$(call \
 	  views_lib_$(call check_views_word,1,$*),$(call check_views_word,2,$*)),$(@D),$(call check_views_word,3,$*)) \
@@ -188,13 +189,13 @@ check-views: $(CHECK_VIEWS_RUNS:%=$(CHECK_VIEWS_DIR)/%.table)
 	done; \
 	test $$failed -eq 0
 
-# The check must fail a slow view whose ring_tx_strobe arcs were made 1 ns slower
-check-views-case: $(VIEWS_DIR)/heron_sdirx.lef $(VIEWS_WORK)/views.sdc $(VIEWS_DIR)/heron_sdirx_slow.lib $(VIEWS_DIR)/heron_sdirx_slow.spef
+# The check must fail a slow view with 1 ns added to every table value of ring_tx_strobe's arcs
+check-views-case: $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_WORK)/views.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_slow.lib $(VIEWS_DIR)/$(VIEWS_NAME)_slow.spef
 	mkdir -p $(CHECK_VIEWS_DIR)/case
-	sed '/pin("ring_tx_strobe")/,/pin("rst_core_n")/ s/"1\./"2./g' $(VIEWS_DIR)/heron_sdirx_slow.lib \
-	  > $(CHECK_VIEWS_DIR)/case/heron_sdirx_slow.lib
-	! cmp -s $(VIEWS_DIR)/heron_sdirx_slow.lib $(CHECK_VIEWS_DIR)/case/heron_sdirx_slow.lib
-	@if $(call check_views_run,func,slow,$(CHECK_VIEWS_DIR)/case/heron_sdirx_slow.lib,$(CHECK_VIEWS_DIR)/case,views); then \
+	perl -pe 'if (/pin\("ring_tx_strobe"\)/ .. /pin\("rst_core_n"\)/) { s/(?<=["\s,])(\d+\.\d+)(?=[,"])/sprintf("%.5f", $$1 + 1)/ge unless /index_/ }' \
+	  $(VIEWS_DIR)/$(VIEWS_NAME)_slow.lib > $(CHECK_VIEWS_DIR)/case/$(VIEWS_NAME)_slow.lib
+	! cmp -s $(VIEWS_DIR)/$(VIEWS_NAME)_slow.lib $(CHECK_VIEWS_DIR)/case/$(VIEWS_NAME)_slow.lib
+	@if $(call check_views_run,func,slow,$(CHECK_VIEWS_DIR)/case/$(VIEWS_NAME)_slow.lib,$(CHECK_VIEWS_DIR)/case,views); then \
 	  echo "check-views passed a view with a slower ring_tx_strobe"; exit 1; \
 	elif grep "^FAIL ring_tx_strobe: view output" $(CHECK_VIEWS_DIR)/case/flat_func_slow_views.log; then \
 	  echo "changed arc detected"; \
@@ -205,14 +206,14 @@ check-views-case: $(VIEWS_DIR)/heron_sdirx.lef $(VIEWS_WORK)/views.sdc $(VIEWS_D
 # The check must fail a fast view whose xp_hold hold arcs were made 1 ns longer and whose ring_tx_strobe
 # early arcs were cut to a tenth, and pass its setup arcs and latest clock-to-output as built. The timer
 # takes the larger of a pin's two arc groups as the late one, so the early arcs are made faster.
-check-views-hold-case: $(VIEWS_DIR)/heron_sdirx.lef $(VIEWS_WORK)/views.sdc $(VIEWS_DIR)/heron_sdirx_fast.lib \
-                       $(VIEWS_DIR)/heron_sdirx_fast.spef
+check-views-hold-case: $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_WORK)/views.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_fast.lib \
+                       $(VIEWS_DIR)/$(VIEWS_NAME)_fast.spef
 	mkdir -p $(CHECK_VIEWS_DIR)/hold_case
 	sed -e '/pin("xp_hold")/,/timing_type : setup_rising/ s/"0\./"1./g' \
 	  -e '/pin("ring_tx_strobe")/,/pin("/ { /sdf_cond/,/fall_transition/ s/\([",]\)0\./\10.0/g }' \
-	  $(VIEWS_DIR)/heron_sdirx_fast.lib > $(CHECK_VIEWS_DIR)/hold_case/heron_sdirx_fast.lib
-	! cmp -s $(VIEWS_DIR)/heron_sdirx_fast.lib $(CHECK_VIEWS_DIR)/hold_case/heron_sdirx_fast.lib
-	@if $(call check_views_run,func,fast,$(CHECK_VIEWS_DIR)/hold_case/heron_sdirx_fast.lib,$(CHECK_VIEWS_DIR)/hold_case,views); then \
+	  $(VIEWS_DIR)/$(VIEWS_NAME)_fast.lib > $(CHECK_VIEWS_DIR)/hold_case/$(VIEWS_NAME)_fast.lib
+	! cmp -s $(VIEWS_DIR)/$(VIEWS_NAME)_fast.lib $(CHECK_VIEWS_DIR)/hold_case/$(VIEWS_NAME)_fast.lib
+	@if $(call check_views_run,func,fast,$(CHECK_VIEWS_DIR)/hold_case/$(VIEWS_NAME)_fast.lib,$(CHECK_VIEWS_DIR)/hold_case,views); then \
 	  echo "check-views passed a view with a longer xp_hold hold and a faster early ring_tx_strobe"; exit 1; \
 	elif grep "^FAIL xp_hold: view hold" $(CHECK_VIEWS_DIR)/hold_case/flat_func_fast_views.log && \
 	     grep "^FAIL ring_tx_strobe: view earliest" $(CHECK_VIEWS_DIR)/hold_case/flat_func_fast_views.log && \
