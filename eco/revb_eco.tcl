@@ -499,6 +499,32 @@ while {[incr round] <= 4 && ($round == 1 || [worst_slack -max] < $setup_margin)}
   time_wires repair_$round
 }
 
+# Slew and load once more, with every cell of the base held, so that the repair buffers a long net
+# rather than growing its driver. A driver that a round grew goes back to its old size when it no
+# longer fits its room, and on run 013's base that left a buf_1 driving 0.13 pF into lane 2's read
+# address, at 1.08 ns of slew against the SRAM's 0.60 ns (run 014).
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+repair_design
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+legalize
+set changed [unroute_changes]
+puts "ECO routing: $changed nets routed again after the last repair of limits"
+global_route -end_incremental
+if {$changed} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_revb_drc.rpt -verbose 0
+  snapshot
+  time_wires limits
+}
+
 if {[set unrouted [unroute_changes]]} {
   error "revision B: $unrouted nets are left to route"
 }
