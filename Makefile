@@ -150,7 +150,7 @@ release-loop: $(FINAL)/$(DESIGN).gds
 # Floorplan and scan targets on the placed design
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef
-CHECK_FLOORPLAN = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG=flow/config.mk \
+CHECK_FLOORPLAN = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CONFIG="flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))" \
                   openroad -exit -no_init -threads 1 -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/placed.def
@@ -375,25 +375,40 @@ lanes10-case:
 	fi
 
 
-# Sign-off: every stage from a clean checkout, the sign-off command, then the project's own checks.
-# Every check runs, and the target fails at the end if any failed.
+# Sign-off: every stage from a clean checkout, the sign-off command under the release bars, whose
+# record check holds the rebuilt layouts to the figures in runs/signoff.csv, then the project's own
+# checks. The configurations' runs go side by side, each with its own folder and log. Every check
+# runs, and the target fails at the end if any failed.
 OWN_CHECKS := check-floorplan clock-check scan-check xcheck
-# Both revisions to GDS and their views, the sign-off command with --record on each, and the
-# project's own checks of both
 REVB_VIEWS = VIEWS_REV=b VIEWS_ODB=$(REVB_RESULTS)/6_final.odb VIEWS_DEF=$(REVB_FINAL)/heron_sdirx.def \
              VIEWS_GDS=$(REVB_FINAL)/heron_sdirx.gds VIEWS_NETLIST=$(REVB_FINAL)/heron_sdirx.v
 REVB_OWN_CHECKS := revb-clock-check revb-scan-check revb-xcheck
+SIGNOFF_CONFIGS := heron_sdirx heron_sdirx_revb
+SIGNOFF_THREADS ?= 5
+SIGNOFF_LOGS := build/signoff_logs
 
 signoff:
 	@$(MAKE) --no-print-directory final views
 	@$(MAKE) --no-print-directory revb-final
 	@$(MAKE) --no-print-directory views $(REVB_VIEWS)
-	@failed=0; \
-	for config in heron_sdirx heron_sdirx_revb; do \
-	  signoff run signoff/$$config.toml -j $(THREADS) --record || failed=1; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) --release > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do grep -E "^(FAIL|ERROR|OPEN)|^SIGNOFF" $(SIGNOFF_LOGS)/$$config.log; done; \
 	for check in $(OWN_CHECKS) $(REVB_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { failed=1; echo "own check failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
+# Whole sign-off runs that write their figures to runs/signoff.csv, one configuration at a time, on
+# the layouts as built
+signoff-record:
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) --record || failed=1; \
 	done; \
 	test $$failed -eq 0
 
@@ -402,7 +417,7 @@ revb-clock-check: $(REVB_FINAL)/heron_sdirx.gds
 	CLOCK_DEF=$(REVB_FINAL)/heron_sdirx.def CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 	  $(CLOCK_REPORT) > $(REVB)/clock_check.log 2>&1; \
 	  status=$$?; grep -E "^(Clock|PASS|FAIL)" $(REVB)/clock_check.log; exit $$status
-.PHONY: signoff revb-clock-check revb-bench-check
+.PHONY: signoff signoff-record revb-clock-check revb-bench-check
 
 # The flow's own slack on a final database against the sign-off run's, endpoint by endpoint:
 # the ten worst setup and hold endpoints and the release loop into the SRAMs' read ports

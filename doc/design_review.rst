@@ -347,3 +347,55 @@ the last column are those of the revision B testbench.
      - Stated in the interface, with no gates added. Software clears the group's bit or the lane's
        ``ERROR`` bit as it needs.
      - ``lost_pair`` (disabled lane under the bit)
+
+Findings on the hand-off of release 1.0
+---------------------------------------
+
+Release 1.0 was read against what chip integration needs from a hand-off. Four findings followed,
+each with its case, fix and covering run, in the same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The views' SPEF took the cut layers' resistance from the final database, 2 ohm a via, where
+       sign-off takes the technology LEF's 20 ohm. The views read revision B's release loop 0.13 ns
+       faster than sign-off, so a chip timing the block flat with that SPEF saw a loop better than it
+       is.
+     - serious
+     - The views extract through ``flow/parasitics.tcl`` with the LEF's cut resistance. The views
+       check then missed its 10 ps by 2.6 ps on inputs with the sign-off driving cell. The cause
+       was the driver on the clock pins, which in the view sees a lumped pin load and in the layout
+       the real wire to the root buffer. The check keeps the drivers on the data inputs and ideal
+       clock pins on both sides, and the integration notes give the 9 to 15 ps that a driver on a
+       clock pin costs.
+     - ``make check-views`` on runs 013 and 014, ``make check-views-case``
+   * - H2
+     - The flow's timers took the platform's RC settings: the placed report, the tree's and global
+       route's repairs, the routed repair, the clock check and the release-loop report read vias at
+       2 ohm. The router read run 010's loop 50 ps better than sign-off, and the same fault had
+       left revision B 1.416 ns short (run 011).
+     - serious
+     - One script, ``flow/parasitics.tcl``, gives every stage and report the LEF's cut resistance
+       and each corner's capacitance scale. ``make slack-agreement`` compares the flow's slack with
+       sign-off's endpoint by endpoint.
+     - run 013 (setup within 10 ps on nine of the ten worst endpoints), run 014
+   * - H3
+     - The views' hold arcs and earliest clock-to-output were never compared with flat timing, and no
+       timing view of shift mode existed, although the chip times its scan chains through the block.
+     - medium
+     - The views check compares each input's hold requirement and each output's earliest
+       clock-to-output at both corners, and shift-mode views are built and compared the same way.
+     - ``make check-views`` (func and shift, slow and fast), ``make check-views-hold-case``
+   * - H4
+     - The kit's extra DRC rules and its density rules had never run on the layout.
+     - medium
+     - Run once on each final layout with ``-D decks=full --only drc``. The extra rules and the
+       density results are in the run records, and each density marker is listed with its reason.
+     - the full-deck runs of runs 013 and 014

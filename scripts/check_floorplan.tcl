@@ -1,20 +1,21 @@
 # Holds a placed design and the flow's settings to the floorplan and scan targets.
-# Inputs come in CHECK_CONFIG, CHECK_FLOORPLAN_DEF, CHECK_PLACED_DEF and CHECK_LEFS.
+# Inputs come in CHECK_CONFIG (one or more files), CHECK_FLOORPLAN_DEF, CHECK_PLACED_DEF and CHECK_LEFS.
 # Exits 1 on any failed check.
 
-set config_file $::env(CHECK_CONFIG)
 set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
 set placed_def $::env(CHECK_PLACED_DEF)
 
-# Settings from the flow configuration
+# Settings from the flow configuration, a later file overriding an earlier one
 set settings {}
-set config [open $config_file]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config_file $::env(CHECK_CONFIG) {
+  set config [open $config_file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 set failures 0
 proc verdict {ok text} {
@@ -208,7 +209,7 @@ foreach bterm [$block getBTerms] {
   set first_net $net
   set clocks {}
   set length 0
-  set ends_at ""
+  set ends_at {}
   while {$length < 100000} {
     set next ""
     foreach sink [sinks $net] {
@@ -216,7 +217,7 @@ foreach bterm [$block getBTerms] {
       if {$kind eq "pin" && [[$item getMTerm] getName] eq "SCD"} {
         set next [$item getInst]
       } elseif {$kind eq "port" && $net ne $first_net} {
-        set ends_at $item
+        lappend ends_at $item
       }
     }
     if {$next eq ""} {
@@ -235,8 +236,9 @@ foreach bterm [$block getBTerms] {
   } else {
     dict lappend lengths [dict keys $clocks] $length
   }
-  verdict [expr {$ends_at eq "scan_out\[$index\]" && [dict size $clocks] == 1}] \
-    "chain $index: $length flops on [dict keys $clocks], ends at $ends_at"
+  # The last flop may also be a functional output register, whose Q reaches its own port too
+  verdict [expr {"scan_out\[$index\]" in $ends_at && [dict size $clocks] == 1}] \
+    "chain $index: $length flops on [dict keys $clocks], ends at [join [lsort $ends_at] {, }]"
 }
 set expected [expr {[dict get $settings SCAN_CORE_CHAINS] + 1}]
 verdict [expr {$chains == $expected}] "$chains scan chains, expected $expected"

@@ -69,12 +69,13 @@ if {$part eq "model"} {
   read_lef $::env(CHECK_VIEWS_LEF)
 
   # Abstract
-  set master [[ord::get_db] findMaster heron_sdirx]
+  set block_name $::env(CHECK_VIEWS_NAME)
+  set master [[ord::get_db] findMaster $block_name]
   if {$master eq "NULL"} {
-    fail "the abstract holds no macro heron_sdirx"
+    fail "the abstract holds no macro $block_name"
   }
   if {[$master getType] ne "BLOCK"} {
-    fail "heron_sdirx is of class [$master getType], not BLOCK"
+    fail "$block_name is of class [$master getType], not BLOCK"
   }
   set pins {}
   set supplies {}
@@ -118,9 +119,9 @@ if {$part eq "model"} {
     read_liberty $lib
   }
   read_liberty $::env(CHECK_VIEWS_LIB)
-  set cells [get_lib_cells -quiet */heron_sdirx]
+  set cells [get_lib_cells -quiet */$block_name]
   if {[llength $cells] != 1} {
-    fail "the timing view holds [llength $cells] cells heron_sdirx"
+    fail "the timing view holds [llength $cells] cells $block_name"
   }
   set library_pins {}
   foreach pin [get_lib_pins -of_objects $cells] {
@@ -161,7 +162,7 @@ if {$part eq "model"} {
   set channel [open $wrapper w]
   puts $channel "module heron_views_top ([join [dict keys $buses] {, }]);"
   puts $channel [join $declarations \n]
-  puts $channel "  heron_sdirx block ([join $connections {, }]);"
+  puts $channel "  $block_name block ([join $connections {, }]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $wrapper

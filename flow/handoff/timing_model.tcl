@@ -12,4 +12,4 @@ read_sdc $::env(VIEWS_SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name heron_sdirx $::env(VIEWS_LIB)
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(VIEWS_NAME) $::env(VIEWS_LIB)
