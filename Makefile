@@ -20,7 +20,7 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS := $(BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
-SIGNOFF_EARLY := build/signoff/heron_sdirx.flow_early
+SIGNOFF_EARLY = build/signoff/$(DESIGN).flow_early
 
 FLOW_HOOKS := $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG)
 ROUTE_SETTINGS := flow/route/settings.mk tools/layout.mk flow/parasitics.tcl
@@ -177,7 +177,7 @@ equiv: $(BUILD)/placed.def
 
 # Constraints and taps of the placed design in every mode
 signoff-early: $(BUILD)/placed.def
-	signoff run signoff/heron_sdirx.toml -j $(THREADS) --early $(BUILD)/placed.def --out $(SIGNOFF_EARLY)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/placed.def --out $(SIGNOFF_EARLY)
 
 # The flow that CI runs on every landing
 ci-flow: place check-floorplan check-floorplan-case equiv signoff-early
@@ -209,7 +209,7 @@ revb-bench-check: revb-src
 	signoff run signoff/heron_sdirx_revb.toml -j $(THREADS) --only $(REVB_FUNCTION_CHECKS) --out build/signoff/revb_function
 
 # The README's test command: every CI step runs, and a summary line closes the log
-CI_STEPS := bench-check phy-rule-case lanes10-check sdirx8-check revb-bench-check revb-feature-cases ci-flow
+CI_STEPS := bench-check phy-rule-case lanes10-check sdirx8-check revb-bench-check revb-feature-cases ci-flow sdirx8-ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -225,12 +225,14 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(SRAM_VIEWS)/verilog/$(SRAM_MASTER).v \
                $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-XCHECK_BENCH := tb/tb_heron_pkg.sv tb/tb_sdi_lane.sv tb/tb_ring_master.sv tests/xcheck/reset_x_tb.sv
+XCHECK_BENCH ?= tb/tb_heron_pkg.sv tb/tb_sdi_lane.sv tb/tb_ring_master.sv tests/xcheck/reset_x_tb.sv
+SCAN_BENCH ?= tests/scan/scan_shift_tb.sv
+DFT_DEFINES ?=
 .PHONY: scan-check scan-check-case xcheck xcheck-case
 
 # $(call scan_run,NETLIST,LOG): the bench also compares the chains' total with the scan flops in the netlist
-scan_run = $(call SIM_NETLIST_CMD,scan_shift_tb,$(CELL_MODELS) $(1) tests/scan/scan_shift_tb.sv,+flops=$$(grep -cE '^ sg13g2_sdf' $(1))) > $(2) 2>&1
-xcheck_run = $(call SIM_NETLIST_CMD,reset_x_tb,$(CELL_MODELS) $(1) $(XCHECK_BENCH)) > $(2) 2>&1
+scan_run = $(call SIM_NETLIST_CMD,scan_shift_tb,$(CELL_MODELS) $(1) $(SCAN_BENCH),$(DFT_DEFINES) +flops=$$(grep -cE '^ sg13g2_sdf' $(1))) > $(2) 2>&1
+xcheck_run = $(call SIM_NETLIST_CMD,reset_x_tb,$(CELL_MODELS) $(1) $(XCHECK_BENCH),$(DFT_DEFINES)) > $(2) 2>&1
 
 scan-check: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(DFT_BUILD)
@@ -376,30 +378,31 @@ lanes10-case:
 	fi
 
 
-# Sign-off: every stage from a clean checkout, the sign-off command under the release bars, whose
-# record check holds the rebuilt layouts to the figures in runs/signoff.csv, then the project's own
-# checks. The configurations' runs go side by side, each with its own folder and log. Every check
-# runs, and the target fails at the end if any failed.
+# Sign-off: every stage of the three configurations from a clean checkout, the sign-off command
+# under the release bars, whose record check holds the rebuilt layouts to the figures in
+# runs/signoff.csv, then the project's own checks. Two configurations' runs go side by side, each with
+# its own folder and log; a whole run takes up to 8 GB, and two keep the machine's memory in hand.
+# Every check runs, and the target fails at the end if any failed.
 OWN_CHECKS := check-floorplan clock-check scan-check xcheck
 REVB_VIEWS = VIEWS_REV=b VIEWS_ODB=$(REVB_RESULTS)/6_final.odb VIEWS_DEF=$(REVB_FINAL)/heron_sdirx.def \
              VIEWS_GDS=$(REVB_FINAL)/heron_sdirx.gds VIEWS_NETLIST=$(REVB_FINAL)/heron_sdirx.v
 REVB_OWN_CHECKS := revb-clock-check revb-scan-check revb-xcheck
-SIGNOFF_CONFIGS := heron_sdirx heron_sdirx_revb
-SIGNOFF_THREADS ?= 5
+SIGNOFF_CONFIGS := heron_sdirx8 heron_sdirx heron_sdirx_revb
+SIGNOFF_JOBS ?= 2
+SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS := build/signoff_logs
 
 signoff:
 	@$(MAKE) --no-print-directory final views
 	@$(MAKE) --no-print-directory revb-final
 	@$(MAKE) --no-print-directory views $(REVB_VIEWS)
-	@mkdir -p $(SIGNOFF_LOGS); failed=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) --release > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
+	@$(MAKE) --no-print-directory sdirx8-views
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG \
+	  sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_THREADS) --release > $(SIGNOFF_LOGS)/CONFIG.log 2>&1' \
+	  || failed=1; \
 	for config in $(SIGNOFF_CONFIGS); do grep -E "^(FAIL|ERROR|OPEN)|^SIGNOFF" $(SIGNOFF_LOGS)/$$config.log; done; \
-	for check in $(OWN_CHECKS) $(REVB_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(REVB_OWN_CHECKS) $(SDIRX8_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { failed=1; echo "own check failed: $$check"; }; \
 	done; \
 	test $$failed -eq 0
@@ -441,11 +444,27 @@ $(eval $(call agreement_rule,slack-agreement,$(RESULTS)/6_final.odb,build/signof
 $(eval $(call agreement_rule,revb-slack-agreement,$(REVB_RESULTS)/6_final.odb,build/signoff/heron_sdirx_revb))
 
 # Heron-SDIRX-8: the eight-lane derivative, laid out from its own synthesis by the same rules,
-# in build/sdirx8/flow, with its settings in derivative/config.mk
+# in build/sdirx8/flow, with its settings in derivative/config.mk. Its scan and reset checks run the
+# copied benches at 8 lanes.
 SDIRX8_FLOW := build/sdirx8/flow
 SDIRX8_MAKE = $(MAKE) --no-print-directory BUILD=$(SDIRX8_FLOW) DESIGN=heron_sdirx8 FLOW_CONFIG=derivative/config.mk \
-              DESIGN_JSON=build/sdirx8/design.json SYNTH_TOP=heron_sdirx8 LAYOUT_PICTURE=doc/images/layout8.png
-SDIRX8_TARGETS := place final check-floorplan check-floorplan-case equiv release-loop clock-check layout-picture slack-agreement
-.PHONY: $(SDIRX8_TARGETS:%=sdirx8-%)
+              DESIGN_JSON=$(SDIRX8_DESIGN_JSON) SYNTH_TOP=heron_sdirx8 LAYOUT_PICTURE=doc/images/layout8.png \
+              SCAN_BENCH=$(SDIRX8_SOURCE)/tests/scan/scan_shift_tb.sv DFT_BUILD=build/sdirx8/dft \
+              XCHECK_BENCH="$(addprefix $(SDIRX8_SOURCE)/,tb/tb_heron_pkg.sv tb/tb_sdi_lane.sv tb/tb_ring_master.sv tests/xcheck/reset_x_tb.sv)" \
+              DFT_DEFINES=+define+HERON_TB_LANES=8
+SDIRX8_TARGETS := synth place final check-floorplan check-floorplan-case equiv signoff-early release-loop clock-check \
+                  scan-check xcheck layout-picture slack-agreement
+SDIRX8_VIEWS = VIEWS_REV=8 VIEWS_NAME=heron_sdirx8 VIEWS_ODB=$(SDIRX8_FLOW)/results/ihp-sg13g2/heron_sdirx8/base/6_final.odb \
+               VIEWS_DEF=$(SDIRX8_FLOW)/final/heron_sdirx8.def VIEWS_GDS=$(SDIRX8_FLOW)/final/heron_sdirx8.gds \
+               VIEWS_NETLIST=$(SDIRX8_FLOW)/final/heron_sdirx8.v
+SDIRX8_OWN_CHECKS := sdirx8-check-floorplan sdirx8-clock-check sdirx8-scan-check sdirx8-xcheck
+.PHONY: $(SDIRX8_TARGETS:%=sdirx8-%) sdirx8-views sdirx8-ci-flow
 $(SDIRX8_TARGETS:%=sdirx8-%): sdirx8-%: sdirx8-src
 	$(SDIRX8_MAKE) $*
+
+# Hand-off views of the derivative in build/handoff/8, named after its top
+sdirx8-views: sdirx8-final
+	$(MAKE) --no-print-directory views $(SDIRX8_VIEWS)
+
+# The derivative's flow through placement, with the floorplan check, equivalence and the early check
+sdirx8-ci-flow: sdirx8-place sdirx8-check-floorplan sdirx8-equiv sdirx8-signoff-early

@@ -8,7 +8,7 @@ SDIRX8_DESIGN_JSON := $(SDIRX8)/design.json
 SDIRX8_RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SDIRX8_DESIGN_JSON))
 SDIRX8_BENCHES := tb/heron_tb.sv tests/lanes10/lanes10_tb.sv tests/scan/scan_shift_tb.sv tests/xcheck/reset_x_tb.sv
 
-.PHONY: sdirx8-src sdirx8-synth
+.PHONY: sdirx8-src
 
 $(SDIRX8)/sums/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -34,18 +34,13 @@ $(SDIRX8_DESIGN_JSON): $(SDIRX8)/sums/src.sum $(REVB_DESIGN_JSON)
 	  grep -q '^  $(SDIRX8_TOP) \(dut (\|#($$\)' $(SDIRX8_SOURCE)/$$bench \
 	    || { echo "$(SDIRX8_TOP): $$bench does not instantiate it"; exit 1; }; \
 	done
+	sed -i 's/^  localparam int LANES = 6;$$/  localparam int LANES = 8;/' $(SDIRX8_SOURCE)/tests/scan/scan_shift_tb.sv
+	grep -q '^  localparam int LANES = 8;$$' $(SDIRX8_SOURCE)/tests/scan/scan_shift_tb.sv \
+	  || { echo "$(SDIRX8_TOP): the scan bench's lane count was not set"; exit 1; }
 	! grep -rnw heron_sdirx $(SDIRX8_SOURCE)/rtl $(SDIRX8_SOURCE)/tb $(SDIRX8_SOURCE)/tests --include='*.sv' \
 	  || { echo "$(SDIRX8_TOP): the old top is still named above"; exit 1; }
 	python3 derivative/design.py $(SDIRX8_SOURCE) $@
 
-# Synthesis of the derivative, with the base's script and settings
-sdirx8-synth: $(SDIRX8)/synth/synth.v
-$(SDIRX8)/sums/synth.sum: $(SDIRX8_DESIGN_JSON) $(SDIRX8)/sums/src.sum $(SDC) tools/synth.tcl tools/tools.mk
-$(SDIRX8)/synth/synth.v: SYNTH_TOP := $(SDIRX8_TOP)
-$(SDIRX8)/synth/synth.v: $(SDIRX8)/sums/synth.sum
-	mkdir -p $(@D)
-	$(SYNTH_CMD) $(@D) $(SDC) $(SDIRX8_RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
-	grep -E "FLOW-040|worst slack" $(@D)/synth.log
 
 # Lint of the derivative's RTL, then its sustained workload against the reference model. The
 # kit's models are left out of the lint.

@@ -1,11 +1,22 @@
 # Heron-SDIRX-8, the eight-lane derivative: revision B's function at LANES 8, laid out anew
-include = "signoff/heron_sdirx8.limits.toml"
+include = ["signoff/heron_sdirx8.limits.toml", "signoff/decks_$decks.toml"]
 design = "build/sdirx8/design.json"
 
+# Deck set: "release" as the release bars have it, or "full" for the kit's every rule
+[vars]
+decks = "release"
+
 [files]
-synth = "build/sdirx8/synth/synth.v"
-def = "build/sdirx8/final/heron_sdirx8.def"
-gds = "build/sdirx8/final/heron_sdirx8.gds"
+synth = "build/sdirx8/flow/synth/synth.v"
+def = "build/sdirx8/flow/final/heron_sdirx8.def"
+gds = "build/sdirx8/flow/final/heron_sdirx8.gds"
+
+# Outline, fixed from the derivative's first synthesis: 52% utilization, 1.2 to 1, long side west
+# to east
+[[goal]]
+figure = "die_area_um2"          # 2111.04 x 1765.26 um
+min = 3726400
+max = 3726650
 
 [[mode]]
 name = "func"
@@ -101,3 +112,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers while shifting, and the resets are held inactive"
+
+# Pin order for chip assembly, generated from the final DEF by scripts/pin_order.py
+[[rebuilt]]
+committed = "doc/pin_order8.csv"
+built = "build/handoff/8/pin_order.csv"
