@@ -64,11 +64,11 @@ func        slow, fast    setup and hold requirement of each input,       10 ps,
 shift       slow, fast    the same, under shift mode's constraints        the same
 ==========  ============  ==============================================  ======================
 
-The resets are not compared, since their bound ignores clock latency. On the views of run 010's
-layout and on those of revision B (run 012), every compared port agrees within its tolerance, in
-both modes, at both corners and with either set of constraints. The largest difference is 7.7 ps
+The resets are not compared, since their bound ignores clock latency. On the views of run 013's
+layout and on those of revision B (run 014), every compared port agrees within its tolerance, in
+both modes, at both corners and with either set of constraints. The largest difference is 7.8 ps
 in both revisions, on the hold requirement of ``ring_rx_data[0]`` at the slow corner; the largest
-in setup is 4.0 ps (``phy_data[77]``). Each data input's buffer stands at its pin, so its driver
+in setup is 4.3 ps (``phy_data[76]``). Each data input's buffer stands at its pin, so its driver
 sees a short wire that a lumped load describes well. In run 009 ``phy_lock[0]`` ran 1.25 mm to its
 buffer and its view read 44 ps pessimistic.
 
@@ -145,19 +145,19 @@ each clock pin to its registers:
 ===================  ================  ================  ==================================================
 Clock, sinks         Slow (ns)         Fast (ns)         Source
 ===================  ================  ================  ==================================================
-clk_core, registers  1.520             0.665             latest sink in the timing views, zero input slew
-                                                         (views built from the layout of run 010)
-clk_core, SRAMs      0.750             0.333             earliest sink in the same views; the SRAM branch
+clk_core, registers  1.757             0.776             latest sink in the timing views, zero input slew
+                                                         (views built from the layout of run 013)
+clk_core, SRAMs      1.138             0.485             earliest sink in the same views; the SRAM branch
                                                          runs about 0.6 ns ahead of the registers
-clk_core, registers  1.412 to 1.587,   0.632 to 0.708,   ``make clock-check`` with the sign-off driver,
-                     mean 1.492        mean 0.669        run 010
-clk_ring, registers  0.475 to 0.484    0.208 to 0.212    timing views, zero input slew (run 010)
+clk_core, registers  1.673 to 1.873,   0.720 to 0.809,   ``make clock-check`` with the sign-off driver,
+                     mean 1.754        mean 0.754        run 013
+clk_ring, registers  0.412 to 0.425    0.189 to 0.196    timing views, zero input slew (run 013)
 ===================  ================  ================  ==================================================
 
 The port budgets below count from the mean clock arrival at the block's registers. A chip register
 that faces the block meets them as signed off when its clock arrives with the block's mean
-insertion delay, 1.492 ns at slow and 0.669 ns at fast, counted from the input of the sign-off
-driver at ``clk_core``.
+insertion delay, 1.754 ns at slow and 0.754 ns at fast, counted from the input of the sign-off
+driver at ``clk_core`` (run 013; revision B's is 1.765 ns and 0.759 ns, run 014).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -181,8 +181,8 @@ Ports                           Mode    Input (ns)    Output (ns)   Driver      
 Outside their own mode the ports keep a budget so that they stay timed: the scan ports take the east
 budget (3.6 ns) in func mode, and the functional ports their func budgets in shift mode. In func
 mode ``scan_en`` and ``test_mode`` must be low, and in shift mode both are high. The largest input
-loads in the views are ``clk_core`` (0.066 pF), ``rst_core_n`` (0.037 pF) and ``rst_ring_n``
-(0.033 pF); every data input loads its driver with 0.008 pF or less (slow view, run 010).
+loads in the views are ``clk_ring`` (0.070 pF), ``clk_core`` (0.061 pF), ``rst_core_n`` (0.037 pF)
+and ``rst_ring_n`` (0.034 pF); every data input loads its driver with 0.008 pF or less (slow view, run 013).
 
 Resets
 ------
@@ -223,31 +223,29 @@ adds to the block's.
 ==========================  ====================  ========================================================
 Figure                      Value                 Source and feed
 ==========================  ====================  ========================================================
-power, bench workload       72.1 mW               run 010, sign-off command, typical corner; clock
-                                                  13.5 mW, SRAMs 13.5 mW
-static IR drop              0.10% (1.21 mV)       run 010, sign-off command; fed over all TopMetal1
+power, bench workload       74.0 mW               run 013, sign-off command, typical corner; clock
+                                                  15.4 mW, SRAMs 13.5 mW (revision B, run 014: 74.3 mW)
+static IR drop              0.16% (1.89 mV)       run 013, sign-off command; fed over all TopMetal1
                                                   straps (23 for VDD, 24 for VSS, the block's supply pins)
-power, default activity     110 mW                views built from the layout of run 010, the router's
-                                                  own analysis at the typical corner
-static IR drop              0.58% VDD, 0.82% VSS  same, fed over the same straps, vias at the technology
-                                                  LEF's resistance
+power, default activity     113 mW                views built from the layout of run 013, the router's
+                                                  own analysis at the typical corner (revision B 133 mW)
+static IR drop              0.65% VDD, 0.68% VSS  same, fed over the same straps, vias at the technology
+                                                  LEF's resistance (revision B 0.66% and 1.16%)
 ==========================  ====================  ========================================================
 
 Timing
 ------
 
-Run 010's sign-off gave setup slack +0.441 ns at the slow corner and hold slack +0.038 ns. The
-reports among the views (views built from the layout of run 010) read setup +0.377 ns, and hold
-+0.110 ns at slow and +0.040 ns at fast, in func mode. Shift mode has setup +16.836 ns and the same
-hold. The views scale the flow's own extraction, while the sign-off command extracts afresh with
-the kit's rules file of its own, so the two differ by a few tens of picoseconds.
+Run 013's sign-off gave setup slack +0.856 ns at the slow corner and hold slack +0.037 ns. The
+reports among the views (views built from the layout of run 013) read setup +0.854 ns, and hold
++0.094 ns at slow and +0.039 ns at fast, in func mode. Shift mode has setup +18.338 ns and the same
+hold. The views scale the flow's own extraction, which takes the same rules and cut resistance as
+the sign-off command's, and the two agree within a few picoseconds here.
 
-Revision B's sign-off (run 012) gave setup slack +0.086 ns at the slow corner and hold slack
-+0.043 ns at the fast one. Its views read setup +0.035 ns and hold +0.113 ns at slow and +0.045 ns
-at fast in func mode, and setup +16.836 ns in shift mode. The worst path of both is the release
-loop, from a line start table's flag to the quad aligner's ``older`` register, and the views give
-that path 0.051 ns less slack than sign-off does. A chip that times the block from the views
-therefore sees the loop with a little less margin than it has.
+Revision B's sign-off (run 014) gave setup slack +0.128 ns at the slow corner and hold slack
++0.034 ns at the fast one. Its views read setup +0.105 ns and hold +0.093 ns at slow and +0.038 ns
+at fast in func mode, and setup +18.338 ns in shift mode. The worst path of both is the release
+loop, from a line start table's flag to quad 0's aligner state.
 
 Not run
 -------

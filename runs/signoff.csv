@@ -19,18 +19,18 @@ heron_sdirx,wire_length_um,2.94258e+06
 heron_sdirx_revb,bench_cycles,16000
 heron_sdirx_revb,bench_lane_fill_pct,55
 heron_sdirx_revb,bench_latency_cycles,13
-heron_sdirx_revb,cell_area_um2,929292
-heron_sdirx_revb,cells_moved_pct,0.932709
+heron_sdirx_revb,cell_area_um2,943771
+heron_sdirx_revb,cells_moved_pct,0.927706
 heron_sdirx_revb,core_area_um2,2.68864e+06
 heron_sdirx_revb,die_area_um2,2.76001e+06
 heron_sdirx_revb,die_aspect,1.19529
 heron_sdirx_revb,excepted_endpoints,15352
 heron_sdirx_revb,exceptions,10
-heron_sdirx_revb,hold_slack_ns,0.042632
+heron_sdirx_revb,hold_slack_ns,0.033757
 heron_sdirx_revb,max_delays_ns,47.272
 heron_sdirx_revb,period_ns,7.272
-heron_sdirx_revb,power_mw,72.3324
-heron_sdirx_revb,setup_slack_ns,0.085737
-heron_sdirx_revb,synth_cells,45609
+heron_sdirx_revb,power_mw,74.2816
+heron_sdirx_revb,setup_slack_ns,0.128079
+heron_sdirx_revb,synth_cells,47192
 heron_sdirx_revb,timed_endpoints,46860
-heron_sdirx_revb,wire_length_um,3.10851e+06
+heron_sdirx_revb,wire_length_um,3.1328e+06
