@@ -212,15 +212,17 @@ foreach bterm [$block getBTerms] {
   set ends_at {}
   while {$length < 100000} {
     set next ""
+    set ports {}
     foreach sink [sinks $net] {
       lassign $sink kind item
       if {$kind eq "pin" && [[$item getMTerm] getName] eq "SCD"} {
         set next [$item getInst]
       } elseif {$kind eq "port" && $net ne $first_net} {
-        lappend ends_at $item
+        lappend ports $item
       }
     }
     if {$next eq ""} {
+      set ends_at $ports
       break
     }
     incr length
