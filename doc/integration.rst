@@ -244,13 +244,78 @@ the sign-off command's, and the two agree within a few picoseconds here.
 
 Revision B's sign-off (run 014) gave setup slack +0.128 ns at the slow corner and hold slack
 +0.034 ns at the fast one. Its views read setup +0.105 ns and hold +0.093 ns at slow and +0.038 ns
-at fast in func mode, and setup +18.338 ns in shift mode. The worst path of both is the release
-loop, from a line start table's flag to quad 0's aligner state.
+at fast in func mode, and setup +18.338 ns in shift mode. Sign-off's worst path runs from lane 1's
+line start table flag to a counter of the ring registers that the release drives, and the release
+loop itself has 0.148 ns to spare into quad 0's aligner state (``scripts/release_loop_report.tcl``
+on revision B's final DEF).
+
+Eight-lane derivative
+---------------------
+
+Heron-SDIRX-8 is a block of its own, with revision B's function at eight lanes (two quads, 16
+inputs a chip with two instances). Its views are built by ``make sdirx8-views`` into
+``build/handoff/8/`` and are named after its top, ``heron_sdirx8`` (``heron_sdirx8.lef``,
+``heron_sdirx8.gds``, ``heron_sdirx8_slow.lib`` and so on), so that its LEF macro, GDS cell and
+Liberty cell sit beside the six-lane block's in one library. The name comes from the top module of
+its RTL, which the flow takes as the design's name; the six-lane files keep ``heron_sdirx``.
+The views are checked against flat timing as the six-lane block's are (``make check-views`` with
+the derivative's paths). Every port agrees within tolerance but two: with the sign-off driving cell
+on the data inputs, ``scan_in[13]`` reads 22 ps and ``scan_in[14]`` 12 ps off flat timing, because
+their first cells stand about 0.7 mm from their pins. A chip that drives them with such a cell
+should take their setup and hold from flat timing or allow that much.
+
+=======================  ====================================================================
+Item                     Value
+=======================  ====================================================================
+die                      2111.04 x 1765.26 um, long side west to east, origin at (0, 0)
+core                     2090.88 x 1742.58 um, from (10.08, 11.34) to (2100.96, 1753.92)
+pins                     771 signal pins: 336 west (lanes 0 to 7, each facing its SRAM row),
+                         377 east (output lanes 0 to 7 and ``xp_hold``), 58 south, the same
+                         layers as the six-lane block; ``doc/pin_order8.csv`` gives each one
+supplies                 VDD and VSS on TopMetal1 straps, south to north at a 75.6 um pitch,
+                         27 straps for VDD and 28 for VSS, which are its supply pins
+left to the chip         TopMetal2
+clk_core insertion       1.715 to 1.917 ns at slow (mean 1.810), 0.724 to 0.816 ns at fast
+                         (mean 0.770), ``make sdirx8-clock-check`` with the sign-off driver;
+                         1.798 and 0.777 ns to the latest register in the views, 0.962 and
+                         0.418 ns to the SRAMs
+clk_ring insertion       0.690 to 0.700 ns at slow, 0.321 to 0.328 ns at fast (views)
+power, bench workload    94.4 mW at the typical corner, clock 19.8 mW, SRAMs 15.9 mW (run 015,
+                         sign-off command)
+static IR drop           0.09% (1.05 mV), sign-off command, fed over all the TopMetal1 straps
+power, default activity  151 mW, with 0.48% drop on VDD and 0.53% on VSS (views' own analysis)
+=======================  ====================================================================
+
+Its register map at eight lanes is in the interface page. ``ID`` reads 0x0801, and
+``LOST_LANE_ENABLE`` has bits 3:0 for the four pairs and bits 5:4 for the two quads.
+
+Fill and density
+----------------
+
+The block carries no fill. The kit's extra DRC rules and its density rules ran once on revision A's
+final layout (run 013, ``signoff run ... -D decks=full --only drc``): the main and extra rules found
+nothing, and every density rule that failed failed for want of fill. The chip's fill, which the
+kit's fill script lays inside the chip's seal ring over the whole die, is to bring these layers up;
+whether it reaches the minimums over the block's SRAMs, which take no fill inside, was not checked.
+
+==============================  ==================================  ====================================
+Rule                            Measured on the block               Place
+==============================  ==================================  ====================================
+``AFil.g`` Activ, 35% to 55%    30.5%                               whole die
+``M1.j`` Metal1, 35% to 60%     26.6%                               whole die
+``M2.j`` to ``M5.j``            14.0%, 16.8%, 14.7% and 8.1%        whole die
+``M2Fil.h`` to ``M5Fil.h``,     under 25% in 11, 9, 11 and 12 of    800 x 800 um windows over the die
+25% in every window             the windows
+``TM1.c`` TopMetal1, 25%        5.6%                                whole die
+``TM2.c`` TopMetal2, 25%        0%, the layer is the chip's         whole die
+==============================  ==================================  ====================================
 
 Not run
 -------
 
-* the kit's extra DRC rules and the density rules (``extra_rules`` is false, as the release bars
-  allow above 10,000 cells)
 * the stricter copy of the kit's antenna deck, which finds antennas on nets across the block's edge
 * IR drop with the chip's real feed points
+* the kit's extra rules on the derivative's layout, and four of the six parts of them on revision
+  B's (run 014): its full-deck run gave the same density results as revision A's and found nothing
+  in the two parts that ended, and was stopped to free memory for the release runs before the other
+  four ended; the whole sign-off runs leave these rules out, as the release bars do

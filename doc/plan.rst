@@ -1140,5 +1140,52 @@ The two survivors are revision B's two at 6 lanes, here in quad 1's aligner: ``r
 of a single group held at 1 (mutant 93) and lane 1's comparison of its EAV marker with head 1 in a
 dual (mutant 25). ``make sdirx8-mutant-proof`` proves each equal to the RTL from reset on a quad
 aligner, and ``make sdirx8-mutant-proof-case`` shows that the same proof finds the comparison with
-head 0. The design check stays open until the derivative's flow configuration, which the design
-description names, is in the tree (``signoff/pending``).
+head 0.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline comes from the derivative's first synthesis, counted as the base's was: cell area after
+scan replacement plus SRAM area, at 52% utilization, 1.2 to 1 with the long side west to east.
+
+=====================================  ===============================================
+Item                                   Value
+=====================================  ===============================================
+cells after scan replacement           1.128 mm2 (1,127,944 um2)
+SRAMs                                  8 x 702.83 x 136.97 um = 0.770 mm2
+core at 52%                            1.898 mm2 / 0.52 = 3.650 mm2
+core, on rows of 3.78 um               2,090.88 x 1,742.58 um (3.644 mm2, 52.1%)
+die, with 10.08 and 11.34 um margins   2,111.04 x 1,765.26 um (3.727 mm2), aspect 1.196
+SRAM column                            4 x (2 x 136.97 + 79.2) + 3 gaps = 1,454.7 um
+column margin                          288 um of the core height
+=====================================  ===============================================
+
+From here on the outline is fixed (``CORE_FROZEN_SIZE`` in ``derivative/config.mk``), and the
+sign-off configuration holds the die area to it as a goal.
+
+The eight SRAMs stand in one column of four facing pairs at the middle of the die, lane 0 at the
+south, as in the base. Two columns were weighed and not taken: each quad's loop would then span
+two columns and a channel of cells between them, and every lane's data would cross both columns
+on Metal5. In one column the core's height leaves room for the full 80 um channels (rounded to 11
+gcells, 79.2 um), and the same rules as the base hold: each pin edge on the 7.2 um gcell grid, 15 um
+keep-outs on the column's sides and between pairs, no cells under the column's south end, the
+Metal2 corridor beside the column, and every input's buffer at its pin. Quad 0 takes the two
+southern pairs and quad 1 the two northern ones, so each quad's loop spans its own 720 um of the
+column and never the other quad's. The placer places the aligners and the line start tables by
+connectivity, as in the base; regions were not tried again, after runs 007 and 010. In run 015 the
+ring slave's 2,274 registers filled the south-east, east of quad 0's memories, so quad 0's tables
+went west of the column beside their write side and its aligner mostly into the pin channels
+between its memories, while quad 1's tables and aligner stand east of the column at its rows. Both
+loops close with margin (0.81 and 1.09 ns at the slow corner, run 015). The crossbar's output
+registers stand along the east edge.
+
+Lane ``i``'s west pins and output lane ``i``'s east pins face SRAM row ``i``, as in the base. The
+first layout (run 015) kept global routing free of overflow on that order: after repair no gcell
+edge was over capacity, the four layers' use was 21 to 23% on Metal2 to Metal4 and 17% on
+Metal5, and the tightest gcell, inside the channel of lanes 2 and 3, stood at 107% of what detailed
+routing can fill, with 0.1% of the die above 100%. No other order was needed.
+
+The clock tree follows the base's plan: the memories' clock pins are taken off the tree and clocked
+about 0.6 ns early on a branch of their own, each aligner keeps spare sinks on ungated leaves, and
+the tree builder keeps its skew bound of 0.1 ns. Its leaves are 11 stages deep on this die, and the
+project's clock check misses the plan's targets at the slow corner, as on the base (run 015).
