@@ -15,8 +15,8 @@ How the ECO works
 -----------------
 
 The ECO starts from the base's final database (``6_final.odb`` of the base flow) and never
-writes it. Synthesis of the patched RTL gives the new logic, and the router's own netlist ECO
-brings in only the gates behind the register inputs whose function changed. Registers pair by
+writes it. Synthesis of the patched RTL, built for speed, gives the new logic, and the router's own netlist
+ECO brings in only the gates behind the register inputs whose function changed. Registers pair by
 name, so every register of the base keeps its cell and place. The clock tree is not rebuilt. A
 new flop is connected to a spare sink of an existing leaf and joins an existing scan chain.
 
@@ -47,16 +47,19 @@ rebuild on global routes              the changed nets are routed globally and t
                                       cones, then legalized as above
 routing                               the wires of every net whose pins changed or moved are
                                       removed and routed again, globally then in detail
-setup repair                          up to four rounds on extracted wires (with the vias'
-                                      resistance of the technology LEF), each routed again, in
-                                      which cells change size and buffers come in, but no cell
+setup repair                          up to four rounds on extracted wires (through
+                                      ``flow/parasitics.tcl``, as every stage), each routed again,
+                                      in which cells change size and buffers come in, but no cell
                                       moves for it and the clock buffers are locked
+last repair of limits                 slew and load once more with every base cell held, so that
+                                      a long net gets a buffer rather than a larger driver that
+                                      legalization would shrink again
 fill                                  fill cells go back into every gap
 ====================================  ==============================================================
 
 The fill is taken out at the start and put back at the end, which the sign-off command's frozen
 check does not count. The moved cells are the base cells that legalization leaves away from their
-place, at most 540 of the base's 54,698 cells (0.99%), against the goal of 1%. ``revb_eco.rpt``
+place, at most 540 of the base's 55,053 cells (0.98%), against the goal of 1%; run 014 moved 526. ``revb_eco.rpt``
 in the ECO's reports lists them with the counts, and gives the leaf and the chain that each new
 flop joined.
 
@@ -69,7 +72,9 @@ Target                       Result
 ``make revb-src``            ``rtl/``, ``tb/``, ``tests/`` and ``design.json`` copied to
                              ``build/revb/src`` and patched, stopping at a patch that does not
                              apply
-``make revb-synth``          ``build/revb/synth/synth.v``, with the base's synthesis settings
+``make revb-synth``          ``build/revb/synth/synth.v``, with the base's synthesis settings,
+                             built for speed (the grafted cones of run 012's balanced build stayed
+                             48 ps late on run 013's base)
 ``make revb-eco``            the ECO's database, ``6_1_fill.odb`` of the flow variant ``revb``
                              under ``build/revb/flow``
 ``make revb-final``          final DEF, netlist and GDS in ``build/revb/final``, made as

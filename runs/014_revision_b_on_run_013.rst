@@ -101,5 +101,9 @@ mutants                        29 of 30, 19 of 20              29 of 30, 19 of 2
 
 The two survivors are those of run 012, which ``make revb-mutant-proof`` proves equal to the RTL.
 The hand-off views of this layout agree with flat timing within 7.8 ps at every compared port in
-both modes and at both corners (``make check-views``), and read the loop's setup at +0.105 ns,
-23 ps under sign-off. The clock check stays pending with the figures above.
+both modes and at both corners (``make check-views``), and read the worst setup at +0.105 ns,
+23 ps under sign-off. Sign-off's worst path runs from lane 1's line start table flag to a counter of
+the ring registers that the release drives (+0.128 ns); the release loop itself, timed by
+``scripts/release_loop_report.tcl`` on the final DEF, has 0.148 ns to spare into quad 0's
+``at_end[0]`` and 0.859 ns to lane 2's read address. The clock check stays pending with the figures
+above.

@@ -25,4 +25,6 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 010    sign-off        6      +0.441      0         +0.038    0 (1)      0         1796.2 x 1496.9
 011    sign-off (B)    6      -1.416      -663.8    +0.043    ECO        0         1796.2 x 1496.9
 012    sign-off (B)    6      +0.086      0         +0.043    ECO        0         1796.2 x 1496.9
+013    sign-off        6      +0.856      0         +0.037    0          0         1796.2 x 1496.9
+014    sign-off (B)    6      +0.128      0         +0.034    ECO        0         1796.2 x 1496.9
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
