@@ -36,9 +36,11 @@ missing = 0
 with open(flow_file) as handle:
     for row in csv.DictReader(handle, delimiter="\t"):
         kind, check = checks[row["check"]]
-        key = (kind, check, row["endpoint"])
         flow = float(row["slack_ns"])
-        signoff = tables[row["corner"]].get(key)
+        # An output port's checks are named apart from a register's
+        signoff = tables[row["corner"]].get((kind, check, row["endpoint"]))
+        if signoff is None:
+            signoff = tables[row["corner"]].get((kind, f"output {check}", row["endpoint"]))
         if signoff is None:
             missing += 1
             rows.append((row["check"], row["corner"], row["endpoint"], flow, None))
