@@ -396,6 +396,8 @@ each with its case, fix and covering run, in the same form as above.
    * - H4
      - The kit's extra DRC rules and its density rules had never run on the layout.
      - medium
-     - Run once on each final layout with ``-D decks=full --only drc``. The extra rules and the
-       density results are in the run records, and each density marker is listed with its reason.
-     - the full-deck runs of runs 013 and 014
+     - Run with ``-D decks=full --only drc``. On run 013 the main and extra rules found nothing, and
+       every density marker, listed with its reason in the integration notes, comes from the block
+       carrying no fill. On run 014 the density rules gave the same and two of the six parts of the
+       extra rules ended clean; the run was stopped before the other four ended.
+     - the full-deck run of run 013; run 014's in part, the rest open

@@ -108,6 +108,14 @@ coverage                       98.9% lines, 97.8% branches
 mutants                        29 of 30, 19 of 20 (survivors 25 and 93, proved)
 =============================  ==============================================
 
+``make sdirx8-slack-agreement`` compares the flow's slack with sign-off's on the ten worst setup
+and hold endpoints of each corner and the loop's read port. Setup agrees within 9 ps on seven of
+the ten; the router reads quad 0's two worst loop paths 93 and 84 ps worse than sign-off, at the
+``o21ai_1`` whose edge takes 1.67 ns, quad 1's ``at_end[2]`` 48 ps worse, and the loop's read port
+31 ps worse. Hold agrees within 12 ps
+but at ``xp_tag[21]``, an output port, where the router reads 60 ps less than sign-off. Every
+difference above 12 ps lies on the safe side.
+
 The own checks on the final netlist and layout: the floorplan check passes, the scan shift runs
 through all 17 chains (10,089 flops) and the four-state reset check passes (``ID`` 0x0801). The
 hand-off views (``make sdirx8-views``) read setup +0.719 ns and hold +0.059 ns at the fast corner.

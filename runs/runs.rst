@@ -29,3 +29,21 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 014    sign-off (B)    6      +0.128      0         +0.034    ECO        0         1796.2 x 1496.9
 015    sign-off        8      +0.812      0         +0.056    0          0         2090.9 x 1742.6
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
+
+Release runs
+------------
+
+Each release run is ``make signoff`` from a clean checkout with an empty ``build/``: every
+configuration rebuilt to GDS and its views, then the sign-off command under the release bars, whose
+record check compares the figures with ``runs/signoff.csv``.
+
+Release 1.0.1, commit ``ea7e646``, 54 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
+
+The own checks that followed: the floorplan check passes on revision A, scan shift and four-state
+reset on both revisions, and both clock checks fail as listed in ``signoff/pending``, with the
+figures of runs 013 and 014.
