@@ -73,12 +73,39 @@ if {$::env(INPUT_BUFFER_AFTER_REPAIR)} {
     puts [format "Input buffers: %s had its first cell %s %.1f um from the pin" [$bterm getName] \
       [$first getName] [ord::dbu_to_microns $distance]]
   }
+  # A buffer that the legalizer could not keep within reach of its pin, where the rows near the
+  # pin are taken or blocked, gains nothing and is taken out again
   if {[llength $restored]} {
     detailed_placement
-    check_placement -verbose
+    set kept {}
+    set removed {}
     foreach buffer $restored {
+      set bterm [lindex [[[$buffer findITerm A] getNet] getBTerms] 0]
+      set pin_box [$bterm getBBox]
+      lassign [$buffer getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - ([$pin_box xMin] + [$pin_box xMax]) / 2)
+                          + abs($inst_y - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+      if {$distance <= $reach} {
+        lappend kept $buffer
+      } else {
+        lappend removed [$buffer getName]
+        puts [format "Input buffers: %s legalized %.1f um from the pin, taken out" [$bterm getName] \
+          [ord::dbu_to_microns $distance]]
+      }
+    }
+    if {[llength $removed]} {
+      remove_buffers {*}$removed
+      foreach name $removed {
+        if {[$block findInst $name] ne "NULL"} {
+          error "input buffers: $name was not taken out"
+        }
+      }
+    }
+    check_placement -verbose
+    foreach buffer $kept {
       $buffer setDoNotTouch 1
     }
+    set restored $kept
     estimate_parasitics -placement
   }
   puts "Input buffers: [llength $restored] put back beside their pins after repair"

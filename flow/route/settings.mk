@@ -15,7 +15,7 @@ export INPUT_BUFFER_REACH = 20
 # Buffers put back beside their pins after the tree's repair, for inputs whose only cell stands
 # farther than the reach in um (FLOW_CONFIG sets it on for the eight-lane block)
 export INPUT_BUFFER_AFTER_REPAIR = 0
-export INPUT_BUFFER_REPAIR_REACH = 50
+export INPUT_BUFFER_REPAIR_REACH = 100
 export ALIGNER_SPARE_SINKS = 6
 export ALIGNER_LEAF_REACH = 30
 
