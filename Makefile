@@ -23,7 +23,7 @@ REPORTS := $(BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
 SIGNOFF_EARLY = build/signoff/$(DESIGN).flow_early
 
 FLOW_HOOKS := $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG)
-ROUTE_SETTINGS := flow/route/settings.mk tools/layout.mk flow/parasitics.tcl
+ROUTE_SETTINGS := flow/route/settings.mk tools/layout.mk flow/parasitics.tcl $(FLOW_CONFIG)
 ROUTE_THREADS ?= 6
 ROUTE_MAKE = $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 FINAL := $(BUILD)/final
