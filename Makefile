@@ -383,10 +383,10 @@ lanes10-case:
 # runs/signoff.csv, then the project's own checks. Two configurations' runs go side by side, each with
 # its own folder and log; a whole run takes up to 8 GB, and two keep the machine's memory in hand.
 # Every check runs, and the target fails at the end if any failed.
-OWN_CHECKS := check-floorplan clock-check scan-check xcheck
+OWN_CHECKS := check-floorplan clock-check scan-check xcheck views-check
 REVB_VIEWS = VIEWS_REV=b VIEWS_ODB=$(REVB_RESULTS)/6_final.odb VIEWS_DEF=$(REVB_FINAL)/heron_sdirx.def \
              VIEWS_GDS=$(REVB_FINAL)/heron_sdirx.gds VIEWS_NETLIST=$(REVB_FINAL)/heron_sdirx.v
-REVB_OWN_CHECKS := revb-clock-check revb-scan-check revb-xcheck
+REVB_OWN_CHECKS := revb-clock-check revb-scan-check revb-xcheck revb-views-check
 SIGNOFF_CONFIGS := heron_sdirx8 heron_sdirx heron_sdirx_revb
 SIGNOFF_JOBS ?= 2
 SIGNOFF_THREADS ?= 7
@@ -457,7 +457,7 @@ SDIRX8_TARGETS := synth place final check-floorplan check-floorplan-case equiv s
 SDIRX8_VIEWS = VIEWS_REV=8 VIEWS_NAME=heron_sdirx8 VIEWS_ODB=$(SDIRX8_FLOW)/results/ihp-sg13g2/heron_sdirx8/base/6_final.odb \
                VIEWS_DEF=$(SDIRX8_FLOW)/final/heron_sdirx8.def VIEWS_GDS=$(SDIRX8_FLOW)/final/heron_sdirx8.gds \
                VIEWS_NETLIST=$(SDIRX8_FLOW)/final/heron_sdirx8.v
-SDIRX8_OWN_CHECKS := sdirx8-check-floorplan sdirx8-clock-check sdirx8-scan-check sdirx8-xcheck
+SDIRX8_OWN_CHECKS := sdirx8-check-floorplan sdirx8-clock-check sdirx8-scan-check sdirx8-xcheck sdirx8-views-check
 .PHONY: $(SDIRX8_TARGETS:%=sdirx8-%) sdirx8-views sdirx8-ci-flow
 $(SDIRX8_TARGETS:%=sdirx8-%): sdirx8-%: sdirx8-src
 	$(SDIRX8_MAKE) $*
@@ -465,6 +465,16 @@ $(SDIRX8_TARGETS:%=sdirx8-%): sdirx8-%: sdirx8-src
 # Hand-off views of the derivative in build/handoff/8, named after its top
 sdirx8-views: sdirx8-final
 	$(MAKE) --no-print-directory views $(SDIRX8_VIEWS)
+
+# Each configuration's views against flat timing (check-views), CHECK_VIEWS_JOBS comparisons at a time
+CHECK_VIEWS_JOBS ?= 4
+.PHONY: views-check revb-views-check sdirx8-views-check
+views-check:
+	$(MAKE) --no-print-directory -j $(CHECK_VIEWS_JOBS) check-views
+revb-views-check:
+	$(MAKE) --no-print-directory -j $(CHECK_VIEWS_JOBS) check-views $(REVB_VIEWS)
+sdirx8-views-check: sdirx8-views
+	$(MAKE) --no-print-directory -j $(CHECK_VIEWS_JOBS) check-views $(SDIRX8_VIEWS)
 
 # The derivative's flow through placement, with the floorplan check, equivalence and the early check
 sdirx8-ci-flow: sdirx8-place sdirx8-check-floorplan sdirx8-equiv sdirx8-signoff-early
