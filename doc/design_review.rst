@@ -401,3 +401,30 @@ each with its case, fix and covering run, in the same form as above.
        carrying no fill. On run 014 the density rules gave the same and two of the six parts of the
        extra rules ended clean; the run was stopped before the other four ended.
      - the full-deck run of run 013; run 014's in part, the rest open
+
+Findings on the eight-lane derivative's hand-off
+------------------------------------------------
+
+The derivative's views check of run 015 gave one finding, in the same form as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - With the sign-off driving cell on the data inputs, the derivative's views read
+       ``scan_in[13]`` 22 ps and ``scan_in[14]`` 12 ps off flat timing, against 10 ps. The repair
+       after the tree had replaced the buffers of ``scan_in[12]`` to ``scan_in[15]`` by cells 557
+       to 693 um from their pins, so the driver saw a wire that a view holds only as a lumped load.
+     - medium
+     - After that repair, an input whose only cell stands over 100 um from its pin gets a buffer
+       beside the pin, held against later repairs. It is taken out again where the rows near the
+       pin are blocked, as they are for the resets. The re-layout first lost 0.7 ns on quad 0's loop
+       through three small gates across the memory column. The derivative's routed setup repair now
+       works to 0.4 ns, which upsized one gate and brought the loop to +0.851 ns.
+     - ``make sdirx8-views-check`` on run 016 (8 of 8 comparisons pass, scan inputs within 1 ps),
+       ``make check-views-case``

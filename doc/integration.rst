@@ -258,11 +258,11 @@ inputs a chip with two instances). Its views are built by ``make sdirx8-views`` 
 ``heron_sdirx8.gds``, ``heron_sdirx8_slow.lib`` and so on), so that its LEF macro, GDS cell and
 Liberty cell sit beside the six-lane block's in one library. The name comes from the top module of
 its RTL, which the flow takes as the design's name; the six-lane files keep ``heron_sdirx``.
-The views are checked against flat timing as the six-lane block's are (``make check-views`` with
-the derivative's paths). Every port agrees within tolerance but two: with the sign-off driving cell
-on the data inputs, ``scan_in[13]`` reads 22 ps and ``scan_in[14]`` 12 ps off flat timing, because
-their first cells stand about 0.7 mm from their pins. A chip that drives them with such a cell
-should take their setup and hold from flat timing or allow that much.
+The views are checked against flat timing as the six-lane block's are (``make sdirx8-views-check``),
+and every compared port agrees within tolerance in both modes at both corners, with and without the
+sign-off driving cells (run 016). Run 015's views missed on ``scan_in[13]`` (22 ps) and
+``scan_in[14]`` (12 ps), whose first cells a repair had left about 0.7 mm from their pins; run 016
+puts a buffer beside each such pin after that repair (``runs/016_input_buffers.rst``).
 
 =======================  ====================================================================
 Item                     Value
@@ -275,15 +275,15 @@ pins                     771 signal pins: 336 west (lanes 0 to 7, each facing it
 supplies                 VDD and VSS on TopMetal1 straps, south to north at a 75.6 um pitch,
                          27 straps for VDD and 28 for VSS, which are its supply pins
 left to the chip         TopMetal2
-clk_core insertion       1.715 to 1.917 ns at slow (mean 1.810), 0.724 to 0.816 ns at fast
-                         (mean 0.770), ``make sdirx8-clock-check`` with the sign-off driver;
-                         1.798 and 0.777 ns to the latest register in the views, 0.962 and
-                         0.418 ns to the SRAMs
-clk_ring insertion       0.690 to 0.700 ns at slow, 0.321 to 0.328 ns at fast (views)
-power, bench workload    94.4 mW at the typical corner, clock 19.8 mW, SRAMs 15.9 mW (run 015,
+clk_core insertion       1.719 to 1.936 ns at slow (mean 1.809), 0.726 to 0.808 ns at fast
+                         (mean 0.768), ``make sdirx8-clock-check`` with the sign-off driver,
+                         run 016; 1.812 and 0.772 ns to the latest register in the views,
+                         0.959 and 0.417 ns to the SRAMs (zero input slew)
+clk_ring insertion       0.700 to 0.711 ns at slow, 0.330 to 0.336 ns at fast (views)
+power, bench workload    94.3 mW at the typical corner, clock 19.8 mW, SRAMs 15.9 mW (run 016,
                          sign-off command)
 static IR drop           0.09% (1.05 mV), sign-off command, fed over all the TopMetal1 straps
-power, default activity  151 mW, with 0.48% drop on VDD and 0.53% on VSS (views' own analysis)
+power, default activity  151 mW, with 0.47% drop on VDD and 0.51% on VSS (views' own analysis)
 =======================  ====================================================================
 
 Its register map at eight lanes is in the interface page. ``ID`` reads 0x0801, and

@@ -28,6 +28,7 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 013    sign-off        6      +0.856      0         +0.037    0          0         1796.2 x 1496.9
 014    sign-off (B)    6      +0.128      0         +0.034    ECO        0         1796.2 x 1496.9
 015    sign-off        8      +0.812      0         +0.056    0          0         2090.9 x 1742.6
+016    sign-off        8      +0.851      0         +0.061    0          0         2090.9 x 1742.6
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
 
 Release runs
