@@ -398,9 +398,9 @@ each with its case, fix and covering run, in the same form as above.
      - medium
      - Run with ``-D decks=full --only drc``. On run 013 the main and extra rules found nothing, and
        every density marker, listed with its reason in the integration notes, comes from the block
-       carrying no fill. On run 014 the density rules gave the same and two of the six parts of the
-       extra rules ended clean; the run was stopped before the other four ended.
-     - the full-deck run of run 013; run 014's in part, the rest open
+       carrying no fill. On run 014 the main and extra rules found nothing too, and the same 12
+       density rules failed for the same reason.
+     - the full-deck runs of runs 013 and 014 (``runs/full_decks.rst``)
 
 Findings on the eight-lane derivative's hand-off
 ------------------------------------------------

@@ -293,8 +293,10 @@ Fill and density
 ----------------
 
 The block carries no fill. The kit's extra DRC rules and its density rules ran once on revision A's
-final layout (run 013, ``signoff run ... -D decks=full --only drc``): the main and extra rules found
-nothing, and every density rule that failed failed for want of fill. The chip's fill, which the
+final layout (run 013) and on revision B's (run 014), each with ``signoff run ... -D decks=full
+--only drc`` (``runs/full_decks.rst``): the main and extra rules found nothing on either, and every
+density rule that failed failed for want of fill, the same 12 rules on both. The table gives
+revision A's figures; revision B's lie within 0.6 points of them. The chip's fill, which the
 kit's fill script lays inside the chip's seal ring over the whole die, is to bring these layers up;
 whether it reaches the minimums over the block's SRAMs, which take no fill inside, was not checked.
 
@@ -315,7 +317,4 @@ Not run
 
 * the stricter copy of the kit's antenna deck, which finds antennas on nets across the block's edge
 * IR drop with the chip's real feed points
-* the kit's extra rules on the derivative's layout, and four of the six parts of them on revision
-  B's (run 014): its full-deck run gave the same density results as revision A's and found nothing
-  in the two parts that ended, and was stopped to free memory for the release runs before the other
-  four ended; the whole sign-off runs leave these rules out, as the release bars do
+* the kit's extra rules and density rules on the derivative's layout
