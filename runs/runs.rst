@@ -61,3 +61,16 @@ Release 1.1, commit ``9248055``, 72 minutes, the three runs side by side::
 The own checks: the floorplan check passes on revision A and the derivative, scan shift and
 four-state reset on all three, and the three clock checks fail as listed in ``signoff/pending``,
 with the figures of runs 013, 014 and 015.
+
+Release 1.1.1, commit ``1c107fb``, 116 minutes, two runs side by side::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
+
+The own checks: the floorplan check passes on revision A and the derivative, scan shift and
+four-state reset on all three, the views check in all 24 comparisons (8 a configuration), and the
+three clock checks fail as listed in ``signoff/pending``, with the figures of runs 013, 014 and 016.
