@@ -296,7 +296,10 @@ The block carries no fill. The kit's extra DRC rules and its density rules ran o
 final layout (run 013) and on revision B's (run 014), each with ``signoff run ... -D decks=full
 --only drc`` (``runs/full_decks.rst``): the main and extra rules found nothing on either, and every
 density rule that failed failed for want of fill, the same 12 rules on both. The table gives
-revision A's figures; revision B's lie within 0.6 points of them. The chip's fill, which the
+revision A's figures; revision B's lie within 0.6 points of them. On the derivative's layout (run
+016) the main deck and four of the six parts of the extra rules found nothing, its density
+markers fall on the same rules and on ``M1Fil.h`` in 2 windows, and the other two parts of the
+extra rules were stopped unfinished by the command's time-out (``runs/full_decks.rst``). The chip's fill, which the
 kit's fill script lays inside the chip's seal ring over the whole die, is to bring these layers up;
 whether it reaches the minimums over the block's SRAMs, which take no fill inside, was not checked.
 
@@ -317,4 +320,5 @@ Not run
 
 * the stricter copy of the kit's antenna deck, which finds antennas on nets across the block's edge
 * IR drop with the chip's real feed points
-* the kit's extra rules and density rules on the derivative's layout
+* parts 0 and 4 of the kit's extra rules on the derivative's layout, which the sign-off command's
+  time-out stopped at 180 minutes

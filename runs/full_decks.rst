@@ -21,9 +21,27 @@ revision A, 013     0 markers        0 markers in each      12 rules fail,      
                                                             no fill
 revision B, 014     0 markers        0 markers in each      12 rules fail,      124 min at ``-j 8``
                                                             no fill
+Heron-SDIRX-8, 016  0 markers        0 markers in parts 1,  13 rules with       191 min at ``-j 5``, then
+                                     2, 3 and 5; parts 0    markers, no fill    stopped by the time-out
+                                     and 4 not finished
 ==================  ===============  =====================  ==================  =========================
 
-The sign-off command's verdict on these runs is FAIL, for the density rules alone. Revision B's
+On the derivative, parts 0 and 4 of the extra rules were still running when the sign-off
+command's time-out stopped them at 180 minutes (their logs stay empty until a part ends), so the
+command gave no verdict on the deck::
+
+    ERROR drc          2 of 3 items passed, 11422 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every
+            time-out); see .../full_drc_8/drc/extra4.log
+
+The derivative's density part ended, and its markers (read from its report, since the command
+gave no verdict) fall on the same 12 rules as the six-lane layouts' and on ``M1Fil.h`` in 2 of the
+800 x 800 um windows; the windowed rules mark 18, 14, 17 and 20 windows on Metal2 to Metal5. Parts 0
+and 4 took 111 to 126 minutes on the six-lane layouts, and the derivative's die is 1.37
+times larger. ``signoff/decks_full.toml`` now sets ``patience = 6``, which allows twice as long;
+that run has not been made, so the extra rules' parts 0 and 4 stay unrun on the derivative.
+
+The sign-off command's verdict on the six-lane runs is FAIL, for the density rules alone. Revision B's
 run (the same 12 rules and places as revision A's)::
 
     FAIL  drc          3 of 15 items passed, 7432 s
@@ -42,19 +60,19 @@ Each part of the extra rules ended with::
 
 The density deck's measurements:
 
-=========  =======  =======  ==============
-Layer      A (013)  B (014)  Rule
-=========  =======  =======  ==============
-Activ      30.54%   30.71%   35% to 55%
-GatPoly    17.42%   17.38%   at least 15%
-Metal1     26.62%   26.82%   35% to 60%
-Metal2     13.95%   14.12%   35% to 60%
-Metal3     16.76%   17.03%   35% to 60%
-Metal4     14.65%   15.05%   35% to 60%
-Metal5      8.10%    8.68%   35% to 60%
-TopMetal1   5.61%    5.61%   25% to 70%
-TopMetal2   0.00%    0.00%   25% to 70%
-=========  =======  =======  ==============
+=========  =======  =======  ========  ==============
+Layer      A (013)  B (014)  8 (016)   Rule
+=========  =======  =======  ========  ==============
+Activ      30.54%   30.71%   31.06%    35% to 55%
+GatPoly    17.42%   17.38%   18.10%    at least 15%
+Metal1     26.62%   26.82%   26.53%    35% to 60%
+Metal2     13.95%   14.12%   13.78%    35% to 60%
+Metal3     16.76%   17.03%   16.91%    35% to 60%
+Metal4     14.65%   15.05%   14.45%    35% to 60%
+Metal5      8.10%    8.68%    8.38%    35% to 60%
+TopMetal1   5.61%    5.61%    5.66%    25% to 70%
+TopMetal2   0.00%    0.00%    0.00%    25% to 70%
+=========  =======  =======  ========  ==============
 
 Every failed rule is a minimum density, global or per 800 x 800 um window, and fails because the
 block carries no fill. The reasons and what the chip's fill is to do are in ``doc/integration.rst``,
@@ -64,17 +82,17 @@ densities lie within 0.6 points of revision A's.
 Parts and times
 ---------------
 
-=======  ==========  ==========
-Part     A (s)       B (s)
-=======  ==========  ==========
-extra0   7,586       7,070
-extra1   1,513       1,426
-extra2   1,726       1,597
-extra3   1,575       1,607
-extra4   7,289       6,674
-extra5   789         981
-density  1,548       1,245
-main     2,126       2,211
-=======  ==========  ==========
+=======  ==========  ==========  ===================
+Part     A (s)       B (s)       8 (s)
+=======  ==========  ==========  ===================
+extra0   7,586       7,070       over 10,800, stopped
+extra1   1,513       1,426       1,734
+extra2   1,726       1,597       2,081
+extra3   1,575       1,607       2,232
+extra4   7,289       6,674       over 10,800, stopped
+extra5   789         981         1,179
+density  1,548       1,245       1,778
+main     2,126       2,211       3,978
+=======  ==========  ==========  ===================
 
 The main deck runs in three parts (front, back, wells), whose times are added here.
