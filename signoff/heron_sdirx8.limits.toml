@@ -87,3 +87,8 @@ figure = "die_aspect"            # west-east width over south-north height
 value = "die_width_um / die_height_um"
 min = 1.19
 max = 1.21
+
+[[goal]]
+figure = "die_area_um2"          # 2111.04 x 1765.26 um, fixed from the derivative's first synthesis
+min = 3726400
+max = 3726600
