@@ -22,8 +22,10 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS := $(BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
 SIGNOFF_EARLY = build/signoff/$(DESIGN).flow_early
 
-FLOW_HOOKS := $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG)
-ROUTE_SETTINGS := flow/route/settings.mk tools/layout.mk flow/parasitics.tcl $(FLOW_CONFIG)
+# A configuration's own hook scripts lie beside its settings file
+CONFIG_HOOKS = $(filter-out flow/%,$(wildcard $(dir $(FLOW_CONFIG))*.tcl))
+FLOW_HOOKS = $(wildcard flow/*.tcl) flow/config.mk $(FLOW_CONFIG) $(CONFIG_HOOKS)
+ROUTE_SETTINGS = flow/route/settings.mk tools/layout.mk flow/parasitics.tcl $(FLOW_CONFIG) $(CONFIG_HOOKS)
 ROUTE_THREADS ?= 6
 ROUTE_MAKE = $(FLOW_MAKE) NUM_CORES=$(ROUTE_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 FINAL := $(BUILD)/final
@@ -96,6 +98,16 @@ $(RESULTS)/5_1_grt.odb: $(BUILD)/sums/grt.sum
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(BUILD)/sums/route.sum
 	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(CLOCK_ECO),$(CLOCK_ECO_RECIPE))
+
+# A configuration's clock balance on the routed wires, where its settings folder holds one
+CLOCK_ECO = $(wildcard $(dir $(FLOW_CONFIG))clock_eco.tcl)
+define CLOCK_ECO_RECIPE
+rm -f $(RESULTS)/5_route_balanced.odb
+$(ROUTE_MAKE) run RUN_SCRIPT=$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_3_clock_eco > /dev/null
+grep -E "^Clock ECO" $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base/5_3_clock_eco.log
+mv $(RESULTS)/5_route_balanced.odb $(RESULTS)/5_route.odb
+endef
 
 # Setup repair on extracted parasitics, an ECO on the routed database
 eco: $(RESULTS)/5_4_eco.odb

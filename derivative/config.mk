@@ -16,3 +16,28 @@ export INPUT_BUFFER_AFTER_REPAIR = 1
 # and global routing had read them up to 0.6 ns better than extraction (0.674 ns against
 # 0.079 ns with the base's 0.05 ns, in the layout that first had the step above)
 export ECO_SETUP_MARGIN = 0.4
+
+# Rows beside the clock and reset pins, in the column's closed south end
+export DERIVATIVE_DIR = derivative/
+export POST_MACRO_PLACE_TCL = $(DERIVATIVE_DIR)floorplan_post.tcl
+export COLUMN_NOTCH_MARGIN = 30
+export COLUMN_NOTCH_HEIGHT = 30
+
+# Clock trunk after global placement: tap regions of each side (bands, regions a band), and
+# the tree builder's nets, one tree under each tap and one under the ring clock's root
+export POST_GLOBAL_PLACE_TCL = $(DERIVATIVE_DIR)place_post.tcl
+export CLOCK_TAPS_WEST = 6 1
+export CLOCK_TAPS_EAST = 4 3
+export CLOCK_LEAF_SINKS = $(CTS_CLUSTER_SIZE)
+export CLOCK_GATE_SPAN = 120
+CLOCK_TAP_COUNT := $(shell echo $$(( $(word 1,$(CLOCK_TAPS_WEST)) * $(word 2,$(CLOCK_TAPS_WEST)) + $(word 1,$(CLOCK_TAPS_EAST)) * $(word 2,$(CLOCK_TAPS_EAST)) )))
+export CTS_ARGS += -clk_nets {$(addprefix clock_tap_,$(shell seq 0 $$(($(CLOCK_TAP_COUNT) - 1)))) clock_ring}
+
+# Clock groups evened out on the routed wires: buffers ahead of early taps and gates, each counted
+# at its delay into a tap buffer, then smaller tap buffers or leaf drivers for what is left
+export CLOCK_ECO_DELAYS = sg13g2_buf_8 0.13
+export CLOCK_ECO_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+export CLOCK_ECO_SIZE_STEP = 0.02
+
+# Clock trunk and the trees' upper levels on the two lowest-resistance signal layers
+export FASTROUTE_TCL = $(DERIVATIVE_DIR)routing_layers.tcl
