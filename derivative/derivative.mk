@@ -16,9 +16,12 @@ $(SDIRX8)/sums/%.sum: FORCE
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Revision B's patched copy, with its top renamed and LANES 8 by default, in a file of the new
-# name. Each edit is checked, so a source that no longer matches stops the build.
+# name, and the derivative's own RTL change on top. Each edit is checked, so a source that no
+# longer matches stops the build.
+SDIRX8_PATCHES := derivative/group_apply.patch
+
 sdirx8-src: $(SDIRX8_DESIGN_JSON)
-$(SDIRX8)/sums/src.sum: $(REVB)/sums/src.sum derivative/derivative.mk derivative/design.py
+$(SDIRX8)/sums/src.sum: $(REVB)/sums/src.sum derivative/derivative.mk derivative/design.py $(SDIRX8_PATCHES)
 $(SDIRX8_DESIGN_JSON): $(SDIRX8)/sums/src.sum $(REVB_DESIGN_JSON)
 	rm -rf $(SDIRX8_SOURCE) && mkdir -p $(SDIRX8)
 	cp -r $(REVB_SOURCE) $(SDIRX8_SOURCE)
@@ -29,6 +32,11 @@ $(SDIRX8_DESIGN_JSON): $(SDIRX8)/sums/src.sum $(REVB_DESIGN_JSON)
 	grep -q '^  parameter int LANES = 8$$' $(SDIRX8_SOURCE)/rtl/heron_sdirx.sv \
 	  || { echo "$(SDIRX8_TOP): LANES does not default to 8"; exit 1; }
 	mv $(SDIRX8_SOURCE)/rtl/heron_sdirx.sv $(SDIRX8_SOURCE)/rtl/$(SDIRX8_TOP).sv
+	for patch in $(abspath $(SDIRX8_PATCHES)); do \
+	  echo "applying $$patch"; \
+	  (cd $(SDIRX8_SOURCE) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch) \
+	    || { echo "$(SDIRX8_TOP): $$patch does not apply"; rm -rf $(SDIRX8_SOURCE); exit 1; }; \
+	done
 	for bench in $(SDIRX8_BENCHES); do \
 	  sed -i 's/^  heron_sdirx \(dut (\|#($$\)/  $(SDIRX8_TOP) \1/' $(SDIRX8_SOURCE)/$$bench; \
 	  grep -q '^  $(SDIRX8_TOP) \(dut (\|#($$\)' $(SDIRX8_SOURCE)/$$bench \
