@@ -3,20 +3,26 @@ Release protocol models
 
 The release protocol decides which lines leave a group and when, so we check it in Murphi. There are
 two models of one dual group (two lanes), at the smallest size where lines, lanes and releases
-collide. ``make model`` generates each checker with rumur, compiles it with ``cc -O2 -mcx16`` and
-runs it on four threads for at most five minutes. Both models always run, and the target fails at
-the end if either found an error, timed out or stopped short of its summary. Outputs and traces go to
-``build/model/`` (``MODEL_BUILD`` moves them). ``MODEL_FIXES`` switches on rule changes by name, for
-example ``make model MODEL_FIXES="RESOLVE_WAIT FORCE_ORDER"``.
+collide, each beside the quad's other dual, which holds no words. ``make model`` generates each
+checker with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on four threads for at most five
+minutes. It makes four runs: both models without register writes, and the pipeline model with writes
+under Heron-SDIRX-8's rule and under the rule of revisions A and B (``build/model/writes/`` and
+``build/model/writes_ab/``). Every run goes ahead, and the target fails at the end if any found an
+error, timed out or stopped short of its summary. Outputs and traces go to ``build/model/``
+(``MODEL_BUILD`` moves them). ``MODEL_FIXES`` switches on rule changes by name, for example ``make
+model MODEL_FIXES="RESOLVE_WAIT FORCE_ORDER"``, and ``MODEL_SET`` sets any constant at the top of a
+model, for example ``MODEL_SET="GROUP_APPLY=0"``.
 
 Both models follow the specification as revised, sections "Skew buffer" and "Read side" of the plan
 and the lane rules of the interface. In particular a dropped line or a lock loss makes the lane's
 line starts stale, an idle group removes stale heads as it removes BREAK heads, and the lane's next
 EAV ends a discard wait at its TRS1 beat. The specification has since taken the fixes of M7 and M8,
 so the switches ``FIX_FORCE_ORDER`` and ``FIX_RESOLVE_WAIT`` are 1 in the files and ``make model``
-checks the rules as written today. It passed: the message model in 74 s with 2,267,478 states and
-the pipeline model in 112 s with 178,950 states, four threads each, no error found. Setting either
-switch to 0 brings back its counterexample below.
+checks the rules as written today. It passed: the message model in 84 s with 2,267,478 states and
+the pipeline model in 85 s with 178,950 states, and with register writes the pipeline model in
+165 s with 82,309 states under Heron-SDIRX-8's rule and in 50 s with 38,305 states under
+that of revisions A and B, four threads each, no error found. Setting either fix switch to 0 brings
+back its counterexample below.
 
 Pipeline model
 --------------
@@ -53,6 +59,57 @@ explored. In drop mode the source goes on sending words that are not written. Li
 numbers modulo 6 with 3 markers, renumbered from lane 0's current line after each line start, so
 traces show line numbers relative to lane 0.
 
+Register writes
+---------------
+
+A write to ``LANE_ENABLE``, ``GROUP_MODE`` or ``LANE_POSITION`` can hold a group at its next
+release, and which groups it holds depends on the configuration. ``GROUP_APPLY`` selects the rule in
+both models. At 0 it is the rule of revisions A and B: any change holds every group of the quad until
+all of them are idle. At 1 it is Heron-SDIRX-8's configuration per group (plan, section
+"Configuration per group"): a position change holds only the group of its lanes, an enable change
+holds nothing, and a mode change holds the whole quad. To see one group hold another, the models
+put the quad's other dual beside the modelled one. It only starts and ends lines, and a change holds
+it as the rule says. Its state matters only while a change waits, so the models leave it undefined
+in between, and a write finds it either idle or in line.
+
+The writes are inputs: in the pipeline model one per cycle, in place of ``xp_hold``, and in the
+message model a rule that may fire at any time. There are four of them:
+
+* the dual's own position, which swaps the lane with the lower position, so the other lane becomes
+  the reference of the next release that reads both;
+* the other dual's position;
+* the quad's mode, which holds both duals and is then applied without a new grouping;
+* an enable, which under rule 1 holds nothing, because the register acts through the lane's lock
+  and the pipeline model covers that as a lock loss.
+
+Under rule 0 every change holds both duals and is applied at once, so a mode or enable write acts
+exactly as the other dual's position write, and the run of rule 0 leaves those two out
+(``WRITE_KINDS`` 2). A change is applied at the end of a cycle that the groups it holds began idle,
+and a held group makes no release in that cycle, as in the design. In the message model the apply is
+a rule of its own, which may fire at any time while those groups are idle.
+
+The invariant "a ready group waits only for a change of its own positions or of the mode" fails
+when a group that could release is held by any other change. The dual is ready when it could release
+normally or by force, or release the next line at its line end (pipeline model), and the other dual
+when it tries to start a line (pipeline model only). Under rule 0 both models break the invariant at
+once, which is review row D2 at the smallest size, and ``make model-held-case`` runs both with writes
+under rule 0 and passes only when each reports it. The pipeline trace takes two cycles:
+
+====== ==================================================================================
+Cycle  Inputs and outcome
+====== ==================================================================================
+1      lane 0 sends a TRS start word, lane 1 pauses, and the dual's position is written
+       while the other dual is idle
+2      the other dual would start a line, but the dual's position change holds it, and both
+       duals, idle, apply that change at the end of the cycle
+====== ==================================================================================
+
+Had the dual been in line, the other dual would have waited for its line end, which is the lost
+line of the design. The message model finds the same, with the other dual's position written while
+the dual could release. Under rule 1 the pipeline model's writes run keeps the
+invariant, and its deadlock check shows that a group held by its own change is always released
+again.
+
 Checks
 ------
 
@@ -65,7 +122,9 @@ Both models check:
   released;
 * order: every release takes a line younger than the one before (pipeline) or not the same line
   twice (messages), and an EAV refused as late is the line that the lane was substituted for;
-* deadlock: from every reachable state the group can be released again (a liveness property).
+* deadlock: from every reachable state the group can be released again (a liveness property);
+* configuration: a group that could release waits only for a change of its own positions or of the
+  mode.
 
 The pipeline model also checks that ``SHORT_LINE`` and ``LONG_LINE`` are not counted while every line
 has had its nominal length, no line was cut by a full buffer and no lock was lost. The pipeline
@@ -90,7 +149,9 @@ skew between the lanes         under one line      under one line      under one
 lines told apart               by age 0, 1, 2+     by number mod 6     not applicable
 lock loss                      lane 1 only         none                every lane
 ``xp_hold``                    while idle          not modelled        any cycle
-register writes                none                none                any cycle
+other groups of the quad       one dual, no words  one dual, no words  up to three
+register writes                in a run of their   counterexample run  any cycle
+                               own                 only
 =============================  ==================  ==================  =========================
 
 The sizes keep to the interface: ``THRESHOLD`` is below the shortest line, and a buffer holds at most
@@ -100,8 +161,16 @@ than the other stays fewer words into it than the other is into its own.
 The earlier versions of both models ran past five minutes with the stale and wait rules in place, so
 they were cut as follows. Each cut is a constant at the top of its file.
 
-* Pipeline model, no register writes (``CONFIG_CHANGES``): the waiting configuration change and its
-  apply are not exercised. In the decision they only block releases, as ``hold`` does.
+* Pipeline model, register writes only in a run of their own (``CONFIG_CHANGES``). With gaps on
+  both lanes the writes run did not finish within five minutes, neither with lock loss on lane 1
+  (810,000 states after 380 s) nor without lock loss and ``xp_hold`` (360,000 states after 203 s).
+  The writes run therefore has no lock loss (``LOCK_LOSS_FROM`` 2), no ``xp_hold`` (``XP_HOLD`` 0)
+  and gaps on lane 1 alone (``GAP_FROM`` 1). A change that waits blocks releases as a hold does, so
+  backlogs, full buffers and dropped lines are still reached, and lane 1's gaps let it lag far
+  enough for forced releases. With gaps on neither lane no forced release was reached at all.
+* Message model, register writes only in the counterexample run. With writes of the dual's own
+  position alone it had explored 12.5 million states after 147 s, and with all four writes 18 million
+  after 240 s, without finishing. The writes of the passing runs are left to the pipeline model.
 * Pipeline model, ``xp_hold`` only while the group is idle (``HOLD_IN_LINE``): a hold in the middle of
   a line is not exercised. A hold while idle builds the same backlog, so full buffers, drops and
   forced releases after a long hold are still reached. This cut alone took the state count from
@@ -135,6 +204,10 @@ as specified                                   messages  31,051       0 s      M
 ``MODEL_FIXES="RESOLVE_WAIT FORCE_ORDER"``     pipeline  178,950      99 s     no error
 ``MODEL_FIXES="RESOLVE_WAIT FORCE_ORDER"``     messages  2,267,478    68 s     no error
 both fixes and ``DELAYED_WAIT``                messages  24,410       0 s      line released twice
+writes, rule 1 (``build/model/writes``)        pipeline  82,309       165 s    no error
+writes, rule 0 (``build/model/writes_ab``)     pipeline  38,305       50 s     no error
+writes, rule 0, ``make model-held-case``       pipeline  74           0 s      M9
+writes, rule 0, ``make model-held-case``       messages  449          0 s      M9
 =============================================  ========  ===========  =======  =================
 
 The times include the liveness check, which takes most of the pipeline model's run. The machine was
@@ -170,6 +243,7 @@ M6     good line discarded as late                   messages  ``late_wait_throu
 M7     line released out of order, then twice        messages  ``forced_release_order_after_relock``,
                                                                ``forced_release_order_after_full_buffer``
 M8     line released out of order, or twice          both      ``forced_release_before_resolve_word``
+M9     a ready group held by another group's change  both      ``group_duals``, ``group_singles``
 =====  ============================================  ========  ============================================
 
 **M1 to M4** were found on the first version of the rules and are covered by the specification. The
@@ -223,6 +297,12 @@ whenever a lane lags its partner by about ``THRESHOLD`` words, the usual point o
 word is written ends at that resolve word, and the line is late if its marker is the awaited one.
 The waits of M6 still end at the TRS1 beat. The specification took this rule in "Late lines".
 
+**M9. A write for one group held another.** Under the rule of revisions A and B a position write
+for one dual, or any enable write, holds the quad's other dual at its next release until both are
+idle. In the design a dual whose lines start about half a line after the other's then waits longer
+than its buffers last and loses the line. Heron-SDIRX-8 takes rule 1, and revisions A and B keep
+rule 0 with this outcome as a known limitation. The bench cases run both.
+
 Decisions where the specification is silent
 -------------------------------------------
 
@@ -247,7 +327,8 @@ What the models leave out
 -------------------------
 
 Besides the cuts above, the models leave out packing and unpacking (they work in SRAM words), the
-read pipeline after the decision, regrouping between single and dual groups, quads, revision B,
+read pipeline after the decision, regrouping between single and dual groups (a mode change is
+applied without a new grouping), single groups, quad groups, the other dual's words, revision B,
 ``SUBST_LIMIT`` and the ``ERROR`` bit, and the flywheel's reload rule. The pipeline model has no SAV,
 which the message model covers. Counters are checked only for ``SHORT_LINE`` and ``LONG_LINE``, and
 ``LATE_LINE`` only through the check that a refused line is the substituted one.

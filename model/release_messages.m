@@ -1,5 +1,5 @@
 -- Release protocol as messages: each lane's write side posts its events in order, and the group
--- aligner takes them at its own pace.
+-- aligner takes them at its own pace, beside the quad's other dual.
 
 const
   DEPTH: 4;
@@ -11,6 +11,20 @@ const
   SKEW: 1;
   -- Lock loss is left to the pipeline model, because it multiplies the states here by five or more
   LOCK_LOSS: 0;
+
+  -- Register writes, and the rule they follow. GROUP_APPLY 0: any change holds every group of
+  -- the quad until all of them are idle (revisions A and B). 1: a position change holds only the
+  -- group of its lanes, an enable change holds none, and a mode change holds the quad
+  -- (Heron-SDIRX-8). Under rule 0 a mode or enable write acts as the other dual's position write,
+  -- and WRITE_KINDS 2 leaves them out.
+  CONFIG_CHANGES: 0;
+  GROUP_APPLY: 1;
+  CHECK_HELD: 1;
+  WRITE_POSITION: 0;
+  WRITE_OTHER_POSITION: 1;
+  WRITE_MODE: 2;
+  WRITE_ENABLE: 3;
+  WRITE_KINDS: 4;
 
   -- Earlier rule: the wait reaches the write side some time after the release
   DELAYED_WAIT: 0;
@@ -27,6 +41,7 @@ type
   marker_t: 0..MARKERS-1;
   index_t: 0..DEPTH-1;
   lead_t: 0..2*SKEW;
+  write_t: 0..WRITE_KINDS-1;
 
   message_kind_t: enum { WORD, TRS_PENDING, EAV_ACCEPTED, SAV_RESOLVED, ABANDONED, BREAK };
   message_t: record
@@ -76,6 +91,15 @@ var
   released: boolean;
   last_released: line_t;
   since: 0..LINES-2;
+
+  -- The other dual holds no words here and counts only while a change waits. A position write
+  -- swaps which lane of a dual has the lower position.
+  order: lane_t;
+  applied_order: lane_t;
+  other_waiting: boolean;
+  mode_waiting: boolean;
+  enable_waiting: boolean;
+  other_in_line: boolean;
 
 function marker(l: line_t): marker_t;
 begin
@@ -444,7 +468,7 @@ begin
       reader[i].substituted := false;
       undefine reader[i].substituted_line;
       take(i);
-      if first then reference := i; first := false; endif;
+      first := false;
     else
       reader[i].role := SUBSTITUTED;
       reader[i].substituted := true;
@@ -457,6 +481,11 @@ begin
       endif;
     endif;
   end;
+  if reader[applied_order].role = READ then
+    reference := applied_order;
+  else
+    reference := 1 - applied_order;
+  endif;
   released := true;
   last_released := l;
   since := 0;
@@ -507,9 +536,45 @@ begin
          & (i = 0 | !fresh_head(0) | earlier(marker(queue[1].item[0].line), marker(queue[0].item[0].line)));
 end;
 
+-- Changes that hold the dual and the other dual, and those of their own lanes or of the grouping
+function dual_waits(): boolean;
+begin
+  if GROUP_APPLY = 0 then
+    return order != applied_order | other_waiting | mode_waiting | enable_waiting;
+  endif;
+  return order != applied_order | mode_waiting;
+end;
+
+function other_waits(): boolean;
+begin
+  if GROUP_APPLY = 0 then return dual_waits(); endif;
+  return other_waiting | mode_waiting;
+end;
+
+function dual_own_change(): boolean;
+begin
+  return order != applied_order | mode_waiting;
+end;
+
+function any_change(): boolean;
+begin
+  return order != applied_order | other_waiting | mode_waiting | enable_waiting;
+end;
+
+function normal_ready(): boolean;
+begin
+  return !in_line & settled(0) & settled(1) & fresh_head(0) & fresh_head(1)
+         & marker(queue[0].item[0].line) = marker(queue[1].item[0].line);
+end;
+
+function force_ready(): boolean;
+begin
+  return !in_line & settled(0) & settled(1) & writer[0].locked & writer[1].locked
+         & (force_choice(0) | force_choice(1)) & !normal_ready();
+end;
+
 rule "normal release"
-  !in_line & settled(0) & settled(1) & fresh_head(0) & fresh_head(1)
-  & marker(queue[0].item[0].line) = marker(queue[1].item[0].line)
+  normal_ready() & !dual_waits()
 ==>
 begin
   release(queue[0].item[0].line);
@@ -518,8 +583,7 @@ end;
 ruleset i: lane_t do
   rule "forced release"
     !in_line & settled(0) & settled(1) & writer[0].locked & writer[1].locked
-    & force_choice(i)
-    & !(fresh_head(0) & fresh_head(1) & marker(queue[0].item[0].line) = marker(queue[1].item[0].line))
+    & force_choice(i) & !normal_ready() & !dual_waits()
   ==>
   begin
     release(queue[i].item[0].line);
@@ -573,6 +637,70 @@ begin
   undefine reference;
 end;
 
+-- Register writes. Between changes the other dual is left undefined, and a write finds it idle
+-- or in line.
+ruleset kind: write_t; other_found: boolean do
+  rule "register write"
+    CONFIG_CHANGES = 1 & (!isundefined(other_in_line) | !other_found)
+  ==>
+  begin
+    if isundefined(other_in_line) then other_in_line := other_found; endif;
+    switch kind
+    case WRITE_POSITION:
+      order := 1 - order;
+    case WRITE_OTHER_POSITION:
+      other_waiting := !other_waiting;
+    case WRITE_MODE:
+      mode_waiting := !mode_waiting;
+    case WRITE_ENABLE:
+      if GROUP_APPLY = 0 then enable_waiting := !enable_waiting; endif;
+    endswitch;
+    if !any_change() then undefine other_in_line; endif;
+  end;
+end;
+
+rule "other dual ends its line"
+  !isundefined(other_in_line) & other_in_line
+==>
+begin
+  other_in_line := false;
+end;
+
+rule "other dual starts a line"
+  !isundefined(other_in_line) & !other_in_line & !other_waits()
+==>
+begin
+  other_in_line := true;
+end;
+
+-- A change is applied while the groups that it holds are idle
+rule "changes applied"
+  !isundefined(other_in_line) & (GROUP_APPLY = 0 | mode_waiting) & !in_line & !other_in_line
+==>
+begin
+  applied_order := order;
+  other_waiting := false;
+  mode_waiting := false;
+  enable_waiting := false;
+  undefine other_in_line;
+end;
+
+rule "dual applies its positions"
+  GROUP_APPLY = 1 & !mode_waiting & !in_line & order != applied_order
+==>
+begin
+  applied_order := order;
+  if !any_change() then undefine other_in_line; endif;
+end;
+
+rule "other dual applies its positions"
+  GROUP_APPLY = 1 & !mode_waiting & other_waiting & !isundefined(other_in_line) & !other_in_line
+==>
+begin
+  other_waiting := false;
+  if !any_change() then undefine other_in_line; endif;
+end;
+
 startstate
 begin
   for i: lane_t do
@@ -604,6 +732,15 @@ begin
   released := false;
   undefine last_released;
   since := 0;
+  order := 0;
+  applied_order := 0;
+  other_waiting := false;
+  mode_waiting := false;
+  enable_waiting := false;
+  undefine other_in_line;
 end;
+
+invariant "a ready group waits only for a change of its own positions or of the mode"
+  CHECK_HELD = 0 | !((normal_ready() | force_ready()) & dual_waits() & !dual_own_change());
 
 liveness "the group releases again" in_line;

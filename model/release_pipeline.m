@@ -1,5 +1,5 @@
 -- Release protocol of one dual group, cycle by cycle: two lanes' write control and line start
--- tables, and the group aligner's idle and in-line decisions.
+-- tables, and the group aligner's idle and in-line decisions, beside the quad's other dual.
 
 const
   WORDS: 4;
@@ -15,10 +15,32 @@ const
   SKEW: 1;
   AGE_MAX: 2;
   -- Cuts that keep the run within five minutes: no register writes, xp_hold only while the
-  -- group is idle, and only lanes from LOCK_LOSS_FROM up lose lock
+  -- group is idle, and only lanes from LOCK_LOSS_FROM up lose lock. The run with register
+  -- writes also has no xp_hold, and only lanes from GAP_FROM up pause.
   CONFIG_CHANGES: 0;
   HOLD_IN_LINE: 0;
   LOCK_LOSS_FROM: 1;
+  XP_HOLD: 1;
+  GAP_FROM: 0;
+
+  -- Rule of a register write. 0: any change holds every group of the quad until all of them
+  -- are idle (revisions A and B). 1: a position change holds only the group of its lanes, an
+  -- enable change holds none, and a mode change holds the quad (Heron-SDIRX-8).
+  GROUP_APPLY: 1;
+  CHECK_HELD: 1;
+
+  -- Inputs of the group in a cycle. The writes and the other dual's moves exist only with
+  -- CONFIG_CHANGES, because every rule instance costs time in the deadlock check. Under the
+  -- rule of revisions A and B a mode or enable write acts as the other dual's position write,
+  -- and WRITE_KINDS 2 leaves them out.
+  NONE: 0;
+  HOLD: 1;
+  WRITE_POSITION: 2;
+  WRITE_OTHER_POSITION: 3;
+  WRITE_MODE: 4;
+  WRITE_ENABLE: 5;
+  WRITE_KINDS: 4;
+  GROUP_INPUTS: 2 + WRITE_KINDS * CONFIG_CHANGES;
 
   -- M7, now the rule: a forced release takes the earliest marker among the heads
   FIX_FORCE_ORDER: 1;
@@ -51,7 +73,8 @@ type
   role_t: enum { OUTSIDE, READ, DONE, SUBSTITUTED };
 
   action_t: enum { NO_WORD, WORD, TRS_EAV, TRS_EAV_EARLY, LOCK_FALL, LOCK_RISE, LINE_PASSES };
-  group_input_t: enum { NONE, HOLD, CONFIG };
+  group_input_t: 0..GROUP_INPUTS-1;
+  move_t: 0..CONFIG_CHANGES;
 
   flags_t: array [lane_t] of boolean;
 
@@ -95,10 +118,20 @@ var
   in_line: boolean;
   reference: lane_t;
   hold: boolean;
-  config_waiting: boolean;
   released: boolean;
   last_released: line_t;
   regular: boolean;
+
+  -- Register writes. The other dual holds no words here, it only starts and ends lines, and
+  -- its state counts only while a change waits. A position write swaps which lane of a dual
+  -- has the lower position.
+  order: lane_t;
+  applied_order: lane_t;
+  other_waiting: boolean;
+  mode_waiting: boolean;
+  enable_waiting: boolean;
+  other_in_line: boolean;
+  held: boolean;
 
 -- Pointers
 
@@ -298,7 +331,7 @@ begin
   case LINE_PASSES:
     return !s.locked & may_start(i);
   case NO_WORD:
-    return !s.locked | s.gap < GAP_MAX | blocked;
+    return !s.locked | (i >= GAP_FROM & s.gap < GAP_MAX) | blocked;
   else
     return may_emit(i, a);
   endswitch;
@@ -517,7 +550,7 @@ begin
       read_word(lane[i]);
       pop(lane[i]);
       lane[i].role := READ;
-      if first then reference := i; first := false; endif;
+      first := false;
     else
       lane[i].role := SUBSTITUTED;
       undefine lane[i].read_line;
@@ -525,6 +558,11 @@ begin
     endif;
   end;
   assert !first "release without a read member";
+  if lane[applied_order].role = READ then
+    reference := applied_order;
+  else
+    reference := 1 - applied_order;
+  endif;
   line := chosen;
   released := true;
   last_released := chosen;
@@ -539,6 +577,36 @@ begin
   return behind >= 1 & 2 * behind < MARKERS;
 end;
 
+-- Changes that hold each dual, and those of its own lanes or of the grouping
+function dual_waits(): boolean;
+begin
+  if GROUP_APPLY = 0 then
+    return order != applied_order | other_waiting | mode_waiting | enable_waiting;
+  endif;
+  return order != applied_order | mode_waiting;
+end;
+
+function other_waits(): boolean;
+begin
+  if GROUP_APPLY = 0 then return dual_waits(); endif;
+  return other_waiting | mode_waiting;
+end;
+
+function dual_own_change(): boolean;
+begin
+  return order != applied_order | mode_waiting;
+end;
+
+function other_own_change(): boolean;
+begin
+  return other_waiting | mode_waiting;
+end;
+
+procedure note_held();
+begin
+  if CHECK_HELD = 1 then held := true; endif;
+end;
+
 function stale_head(s: lane_state_t): boolean;
 begin
   return head_is_eav(s) & s.table[0].stale;
@@ -549,6 +617,14 @@ begin
   return head_is_eav(old_lanes[0]) & head_is_eav(old_lanes[1])
          & !stale_head(old_lanes[0]) & !stale_head(old_lanes[1])
          & old_lanes[0].table[0].line.marker = old_lanes[1].table[0].line.marker;
+end;
+
+function force_ready(old_lanes: lanes_t): boolean;
+begin
+  return old_lanes[0].locked & old_lanes[1].locked
+         & exists i: lane_t do
+             head_is_eav(old_lanes[i]) & (fill(old_lanes[i]) >= THRESHOLD | free_entries(old_lanes[i]) < 2)
+           end;
 end;
 
 procedure idle_group(old_lanes: lanes_t; var wait: flags_t; var line: line_t);
@@ -570,14 +646,20 @@ begin
   end;
   if any_break then return; endif;
 
-  if config_waiting | hold then return; endif;
+  if hold then return; endif;
+  if dual_waits() then
+    if !dual_own_change() & (normal_release(old_lanes) | force_ready(old_lanes)) then
+      note_held();
+    endif;
+    return;
+  endif;
 
   if normal_release(old_lanes) then
     release(old_lanes, old_lanes[0].table[0].line.marker, wait, line);
     return;
   endif;
 
-  if !(old_lanes[0].locked & old_lanes[1].locked) then return; endif;
+  if !force_ready(old_lanes) then return; endif;
   chosen := false;
   for i: lane_t do
     if !chosen & head_is_eav(old_lanes[i])
@@ -625,8 +707,10 @@ begin
     end;
     in_line := false;
     undefine reference;
-    if !config_waiting & normal_release(old_lanes) then
+    if normal_release(old_lanes) & !dual_waits() then
       release(old_lanes, old_lanes[0].table[0].line.marker, wait, line);
+    elsif normal_release(old_lanes) & !dual_own_change() then
+      note_held();
     endif;
     return;
   endif;
@@ -680,6 +764,58 @@ begin
   s.rp := 0;
 end;
 
+-- The other dual ends its line, or starts one unless a change holds it
+procedure other_group(move: boolean);
+begin
+  if !move | isundefined(other_in_line) then return; endif;
+  if other_in_line then
+    other_in_line := false;
+  elsif !other_waits() then
+    other_in_line := true;
+  elsif !other_own_change() then
+    note_held();
+  endif;
+end;
+
+-- Changes are applied at the end of a cycle that the groups began idle
+procedure apply_changes(dual_idle: boolean; other_idle: boolean);
+begin
+  if GROUP_APPLY = 0 | mode_waiting then
+    if dual_idle & other_idle then
+      applied_order := order;
+      other_waiting := false;
+      mode_waiting := false;
+      enable_waiting := false;
+    endif;
+    return;
+  endif;
+  if dual_idle then applied_order := order; endif;
+  if other_idle then other_waiting := false; endif;
+end;
+
+function any_change(): boolean;
+begin
+  return order != applied_order | other_waiting | mode_waiting | enable_waiting;
+end;
+
+-- Between changes the other dual is left undefined, and a write finds it idle or in line
+procedure write_register(group_in: group_input_t; other_found: boolean);
+begin
+  if group_in >= WRITE_POSITION & isundefined(other_in_line) then other_in_line := other_found; endif;
+  switch group_in
+  case WRITE_POSITION:
+    order := 1 - order;
+  case WRITE_OTHER_POSITION:
+    other_waiting := !other_waiting;
+  case WRITE_MODE:
+    mode_waiting := !mode_waiting;
+  case WRITE_ENABLE:
+    if GROUP_APPLY = 0 then enable_waiting := !enable_waiting; endif;
+  else
+  endswitch;
+  if !any_change() then undefine other_in_line; endif;
+end;
+
 -- Reset
 
 startstate
@@ -706,27 +842,37 @@ begin
   in_line := false;
   undefine reference;
   hold := false;
-  config_waiting := false;
   released := false;
   undefine last_released;
   regular := true;
+  order := 0;
+  applied_order := 0;
+  other_waiting := false;
+  mode_waiting := false;
+  enable_waiting := false;
+  undefine other_in_line;
+  held := false;
 end;
 
--- One clock cycle: the inputs are each lane's word and lock, and xp_hold or a register write
+-- One clock cycle: the inputs are each lane's word and lock, xp_hold or a register write, and
+-- whether the other dual moves
 
-ruleset a0: action_t; a1: action_t; group_in: group_input_t do
+ruleset a0: action_t; a1: action_t; group_in: group_input_t; other_move: move_t do
   rule "cycle"
-    legal(0, a0) & legal(1, a1) & (CONFIG_CHANGES = 1 | group_in != CONFIG)
-    & (HOLD_IN_LINE = 1 | group_in != HOLD | !in_line)
+    legal(0, a0) & legal(1, a1)
+    & (group_in != HOLD | (XP_HOLD = 1 & (HOLD_IN_LINE = 1 | !in_line)))
   ==>
   var
     old_lanes: lanes_t;
     was_in_line: boolean;
+    other_was_idle: boolean;
     wait: flags_t;
     line: line_t;
   begin
     old_lanes := lane;
     was_in_line := in_line;
+    other_was_idle := true;
+    if !isundefined(other_in_line) then other_was_idle := !other_in_line; endif;
     for i: lane_t do wait[i] := false; end;
     undefine line;
 
@@ -735,8 +881,8 @@ ruleset a0: action_t; a1: action_t; group_in: group_input_t do
       line_group(old_lanes, wait, line);
     else
       idle_group(old_lanes, wait, line);
-      if config_waiting then config_waiting := false; endif;
     endif;
+    other_group(other_move = 1);
 
     for i: lane_t do
       if wait[i] then
@@ -751,7 +897,8 @@ ruleset a0: action_t; a1: action_t; group_in: group_input_t do
     normalize(lane[0]);
     normalize(lane[1]);
 
-    if group_in = CONFIG then config_waiting := true; endif;
+    apply_changes(!was_in_line, other_was_idle);
+    write_register(group_in, other_move = 1);
     hold := group_in = HOLD;
   end;
 end;
@@ -773,6 +920,11 @@ invariant "table entries lie between rp and wp in order"
                     <= distance(lane[i].rp, lane[i].table[k].address)))
     end
   end;
+
+-- Configuration
+
+invariant "a ready group waits only for a change of its own positions or of the mode"
+  !held;
 
 -- Deadlock
 
