@@ -32,7 +32,7 @@ FINAL := $(BUILD)/final
 include tools/eco.mk
 include derivative/derivative.mk
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-case equiv signoff-early picture layout-picture clean-flow
+.PHONY: all synth floorplan place ci-flow check-floorplan check-floorplan-case check-floorplan-final check-input-reach-case equiv signoff-early picture layout-picture clean-flow
 .PHONY: cts grt route eco final clock-check clock-check-case
 all: place
 
@@ -181,6 +181,27 @@ check-floorplan-case:
 	  echo "bad floorplan detected"; \
 	else \
 	  tail -5 $(BUILD)/cases/bad_floorplan.log; echo "check_floorplan stopped without a verdict"; exit 1; \
+	fi
+
+# The floorplan check with the final layout, whose inputs must have their first cells beside the
+# pins where the configuration asks for it
+check-floorplan-final: $(BUILD)/placed.def $(FINAL)/$(DESIGN).gds
+	CHECK_FLOORPLAN_DEF=$(BUILD)/floorplan.def CHECK_PLACED_DEF=$(BUILD)/placed.def CHECK_FINAL_DEF=$(FINAL)/$(DESIGN).def \
+	  $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|Floorplan)" $(BUILD)/check_floorplan_final.log; exit $$status
+
+# The input rule must catch a clock root 300 um from its pin
+check-input-reach-case:
+	mkdir -p $(BUILD)/cases
+	CHECK_CONFIG="flow/config.mk derivative/config.mk" CHECK_FLOORPLAN_DEF=tests/cases/bad_floorplan.def \
+	  CHECK_PLACED_DEF=tests/cases/bad_floorplan.def CHECK_FINAL_DEF=tests/cases/far_input.def \
+	  CHECK_LEFS="$(CHECK_LEFS)" openroad -exit -no_init -threads 1 -no_splash scripts/check_floorplan.tcl \
+	  > $(BUILD)/cases/far_input.log 2>&1; \
+	if grep -q "^FAIL 1 of 2 inputs with a first cell over" $(BUILD)/cases/far_input.log \
+	    && grep -E "^Floorplan: clk_core has a first cell 3[0-9]{2}\.[0-9] um" $(BUILD)/cases/far_input.log; then \
+	  echo "far clock root detected"; \
+	else \
+	  tail -5 $(BUILD)/cases/far_input.log; echo "the input rule did not catch the far clock root"; exit 1; \
 	fi
 
 # Placed netlist against the RTL
@@ -464,12 +485,12 @@ SDIRX8_MAKE = $(MAKE) --no-print-directory BUILD=$(SDIRX8_FLOW) DESIGN=heron_sdi
               SCAN_BENCH=$(SDIRX8_SOURCE)/tests/scan/scan_shift_tb.sv DFT_BUILD=build/sdirx8/dft \
               XCHECK_BENCH="$(addprefix $(SDIRX8_SOURCE)/,tb/tb_heron_pkg.sv tb/tb_sdi_lane.sv tb/tb_ring_master.sv tests/xcheck/reset_x_tb.sv)" \
               DFT_DEFINES=+define+HERON_TB_LANES=8
-SDIRX8_TARGETS := synth place final check-floorplan check-floorplan-case equiv signoff-early release-loop clock-check \
+SDIRX8_TARGETS := synth place final check-floorplan check-floorplan-case check-floorplan-final equiv signoff-early release-loop clock-check \
                   scan-check xcheck layout-picture slack-agreement
 SDIRX8_VIEWS = VIEWS_REV=8 VIEWS_NAME=heron_sdirx8 VIEWS_ODB=$(SDIRX8_FLOW)/results/ihp-sg13g2/heron_sdirx8/base/6_final.odb \
                VIEWS_DEF=$(SDIRX8_FLOW)/final/heron_sdirx8.def VIEWS_GDS=$(SDIRX8_FLOW)/final/heron_sdirx8.gds \
                VIEWS_NETLIST=$(SDIRX8_FLOW)/final/heron_sdirx8.v
-SDIRX8_OWN_CHECKS := sdirx8-check-floorplan sdirx8-clock-check sdirx8-scan-check sdirx8-xcheck sdirx8-views-check
+SDIRX8_OWN_CHECKS := sdirx8-check-floorplan-final sdirx8-clock-check sdirx8-scan-check sdirx8-xcheck sdirx8-views-check
 .PHONY: $(SDIRX8_TARGETS:%=sdirx8-%) sdirx8-views sdirx8-ci-flow
 $(SDIRX8_TARGETS:%=sdirx8-%): sdirx8-%: sdirx8-src
 	$(SDIRX8_MAKE) $*

@@ -41,3 +41,6 @@ export CLOCK_ECO_SIZE_STEP = 0.02
 
 # Clock trunk and the trees' upper levels on the two lowest-resistance signal layers
 export FASTROUTE_TCL = $(DERIVATIVE_DIR)routing_layers.tcl
+
+# Floorplan check on the final layout: every input's first cell within this reach of its pin (um)
+export INPUT_FIRST_CELL_REACH = 100

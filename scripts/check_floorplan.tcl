@@ -257,7 +257,8 @@ if {[dict exists $lengths clk_core]} {
 # Scan enable buffer tree: no net of it above the library's fanout of 8
 set widest 0
 set tree_nets 0
-set pending [list [[$block findBTerm scan_en] getNet]]
+set scan_enable [$block findBTerm scan_en]
+set pending [expr {$scan_enable eq "NULL" ? {} : [list [$scan_enable getNet]]}]
 while {[llength $pending]} {
   set pending [lassign $pending net]
   incr tree_nets
@@ -271,6 +272,48 @@ while {[llength $pending]} {
   }
 }
 verdict [expr {$tree_nets > 1 && $widest <= 8}] "scan_en buffer tree of $tree_nets nets, widest fanout $widest"
+
+# Inputs at their pins: every cell that an input drives lies within INPUT_FIRST_CELL_REACH of the
+# pin on the final layout, clocks and resets included. A configuration without the setting is not
+# held to it.
+if {[dict exists $settings INPUT_FIRST_CELL_REACH]} {
+  set reach [dict get $settings INPUT_FIRST_CELL_REACH]
+  if {![info exists ::env(CHECK_FINAL_DEF)]} {
+    puts "Floorplan: inputs within $reach um of their pins are checked on the final layout (CHECK_FINAL_DEF)"
+  } else {
+    odb::dbChip_destroy [[ord::get_db] getChip]
+    read_def $::env(CHECK_FINAL_DEF)
+    set block [ord::get_db_block]
+    set inputs 0
+    set far {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr inputs
+      set pin [$bterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set farthest 0
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set dx [expr {abs([$box xMin] + [$box xMax] - 2 * $pin_x) / 2.0}]
+        set dy [expr {abs([$box yMin] + [$box yMax] - 2 * $pin_y) / 2.0}]
+        set distance [expr {($dx + $dy) * 1e-3}]
+        set farthest [expr {max($farthest, $distance)}]
+      }
+      if {$farthest > $reach} {
+        lappend far [list [$bterm getName] $farthest]
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 1 $far] {
+      puts [format "Floorplan: %s has a first cell %.1f um from its pin" {*}$entry]
+    }
+    verdict [expr {$inputs > 0 && [llength $far] == 0}] \
+      "[llength $far] of $inputs inputs with a first cell over $reach um from the pin"
+  }
+}
 
 puts "Floorplan check: $failures failed"
 if {$failures} {
