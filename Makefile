@@ -288,6 +288,34 @@ phy-rule-case:
 	  tail -5 $(CASE_BUILD)/phy_rule_breach.log; echo "bench stopped without the expected verdict"; exit 1; \
 	fi
 
+# Per-group configuration apply: both cases on revisions A and B at 6 lanes, where each untouched
+# group must lose the one line that the whole quad's wait costs it, and on the derivative at 8 lanes,
+# where it must lose none. Each configuration's files and bench defines come from its design
+# description.
+GROUP_BUILD := build/group_apply
+GROUP_RUNS := group_duals group_singles
+bench_sources = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(1))
+bench_defines = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join("+define+%s=%s" % item for item in (d["bench"].get("defines") or {}).items()))' $(1))
+# $(call group_run,CONFIGURATION,DESIGN_JSON,TEST): the run's status follows its log
+group_run = $(call SIM_RTL_CMD,heron_tb,$(CELL_MODELS) $(call bench_sources,$(2)),$(call bench_defines,$(2)) +test=$(3) +period_ns=7.272) \
+            > $(GROUP_BUILD)/$(1)_$(3).log 2>&1; group_verdict $(GROUP_BUILD)/$(1)_$(3).log $$?;
+.PHONY: group-apply-check
+
+group-apply-check: revb-src sdirx8-src
+	@rm -rf $(GROUP_BUILD) && mkdir -p $(GROUP_BUILD); \
+	start=$$(date +%s); \
+	failed=0; \
+	group_verdict() { \
+	  grep -E "^(LANE_|BENCH)" $$1; \
+	  if [ $$2 -eq 0 ] && grep -q "^BENCH PASS" $$1; then echo "$$1: passed"; \
+	  elif grep -q "^BENCH FAIL" $$1; then echo "$$1: FAILED"; failed=1; \
+	  else tail -5 $$1; echo "$$1: no verdict"; failed=1; fi; \
+	}; \
+	$(foreach test,$(GROUP_RUNS),$(call group_run,a,design.json,$(test)) $(call group_run,b,$(REVB_DESIGN_JSON),$(test)) \
+	  $(call group_run,8,$(SDIRX8_DESIGN_JSON),$(test))) \
+	echo "group apply runs: $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
 # Revision B's lost-lane runs against hand mutants of its RTL. Each mutant changes one line of one
 # file in a copy and disables or bends one feature of revision B, and at least one run must fail
 # on it. The unchanged RTL must pass the same runs first.

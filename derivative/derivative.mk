@@ -46,7 +46,7 @@ $(SDIRX8_DESIGN_JSON): $(SDIRX8)/sums/src.sum $(REVB_DESIGN_JSON)
 # kit's models are left out of the lint.
 SDIRX8_CHECK := $(SDIRX8)/check
 SDIRX8_BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SDIRX8_DESIGN_JSON))
-sdirx8_run = $(call SIM_RTL_CMD,heron_tb,$(CELL_MODELS) $(1) $(SDIRX8_BENCH_FILES),+define+HERON_TB_LANES=8 +test=workload +period_ns=7.272) \
+sdirx8_run = $(call SIM_RTL_CMD,heron_tb,$(CELL_MODELS) $(1) $(SDIRX8_BENCH_FILES),+define+HERON_TB_LANES=8 +define+HERON_TB_GROUP_APPLY +test=workload +period_ns=7.272) \
              > $(2) 2>&1
 .PHONY: sdirx8-check sdirx8-case
 

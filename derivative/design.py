@@ -21,7 +21,7 @@ def copied(path):
 design["top"] = "heron_sdirx8"
 design["files"] = [copied(path.replace("rtl/heron_sdirx.sv", "rtl/heron_sdirx8.sv")) for path in design["files"]]
 design["bench"]["files"] = [copied(path) for path in design["bench"]["files"]]
-design["bench"]["defines"] = {"HERON_TB_LANES": "8"}
+design["bench"]["defines"] = {"HERON_TB_LANES": "8", "HERON_TB_GROUP_APPLY": "1"}
 design["model"] = copied(design["model"])
 design["flow"] = {"config": "derivative/config.mk", "sdc": ["constraints/heron_sdirx.sdc"]}
 

@@ -368,6 +368,40 @@ module heron_tb;
     register_access(1'b0, address, 16'h0000, 1'b0, value);
   endtask
 
+  // A ring write is carried out in the fifth core cycle after the one in which the node takes the
+  // frame's last byte, so it lands on the sixth core edge after that byte. This task hands the write
+  // to the model from that edge on, where write_register hands it over when the answer returns, so
+  // that decisions in the first cycles after a write compare as well. The write lands before the
+  // answer can return, so the task waits for both.
+  task automatic write_register_now(logic [7:0] address, logic [15:0] data);
+    logic [39:0] answer;
+    bit got;
+    int sent;
+    sent = ring.last_sent_cycle;
+    expect_grouping(address, data);
+    fork
+      begin
+        int taken;
+        do @(posedge clk_ring); while (ring.last_sent_cycle == sent);
+        #1ps;
+        taken = cycle;
+
+        // A clear pulse is requested a cycle ahead, for the cycle of the write itself
+        if (address == REG_ERROR || address == REG_CONTROL) begin
+          while (cycle < taken + 4) @(negedge clk_core);
+          @(posedge clk_core);
+          #1ps;
+        end else begin
+          while (cycle < taken + 6) @(negedge clk_core);
+        end
+        apply_write(address, data);
+      end
+      ring_access(8'h00, 8'h80, address, data, answer, got);
+    join
+    if (got && answer != {8'hFF, 8'h81, address, data})
+      fail($sformatf("ring write %h: answer %h", {8'h00, 8'h80, address, data}, answer));
+  endtask
+
   task automatic expect_register(logic [7:0] address, logic [15:0] expected);
     logic [15:0] value;
     read_register(address, value);
@@ -1382,6 +1416,146 @@ module heron_tb;
         if (counter_read[lane][counter] != 0) fail($sformatf("lane %0d counter %0d not cleared", lane, counter));
   endtask
 
+  // Per-group configuration apply, on quad 1 at 8 lanes and quad 0 at 6. Lines of 1,100 beats (1080p)
+  // take about 2,000 cycles at 55% valid, and a lane's 256 words last about 370 of them. The
+  // quad's groups start their lines apart, and each write changes the group whose lines start last,
+  // just after it has released one, so that the untouched groups reach their next line start while
+  // it is still in line.
+  localparam int APPLY_BASE = LANES == 8 ? 4 : 0;
+  localparam int APPLY_LINE_CYCLES = 2000;
+
+  int apply_idle[LANES];
+  int apply_longest[LANES];
+
+  // Longest time each lane's group spent idle
+  always @(posedge clk_core) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      apply_idle[lane] = lane_in_line[lane] ? 0 : apply_idle[lane] + 1;
+      if (apply_idle[lane] > apply_longest[lane]) apply_longest[lane] = apply_idle[lane];
+    end
+  end
+
+  // The quad under test in the given kind, and every other quad or pair as duals
+  task automatic apply_configure(logic [1:0] kind);
+    logic [15:0] mode;
+    logic [15:0] position;
+    mode = 16'h0005;
+    mode[2*(APPLY_BASE/4) +: 2] = kind;
+    position = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (kind != 2'd0 || lane / 4 != APPLY_BASE / 4) position[2*lane +: 2] = 2'(lane % 2);
+    write_register(REG_GROUP_MODE, mode);
+    write_register(REG_LANE_POSITION, position);
+    for (int lane = 0; lane < LANES; lane++)
+      source_pid_link[lane] = link_number(cfg_group_mode[2*(lane/4) +: 2], cfg_lane_position[2*lane +: 2]);
+  endtask
+
+  task automatic read_apply_counters(logic [LANES-1:0] lanes, output int dropped[LANES], output int short[LANES]);
+    logic [15:0] value;
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++) begin
+      dropped[lane] = 0;
+      short[lane] = 0;
+      if (!lanes[lane]) continue;
+      read_register(REG_COUNTERS + 8'(8 * lane + DROPPED_LINE), value);
+      dropped[lane] = int'(value);
+      read_register(REG_COUNTERS + 8'(8 * lane + SHORT_LINE), value);
+      short[lane] = int'(value);
+    end
+  endtask
+
+  // One write for the touched lanes, after a release of the trigger lane's group (or at once), then
+  // four lines of the quad. Each untouched lane must send all four lines and count no DROPPED_LINE
+  // or SHORT_LINE, and the checker holds their words to the latency limit. In revisions A and B the
+  // write makes the whole quad wait, and each untouched lane loses the given number of lines, each
+  // counted as DROPPED_LINE. Their latency is then not checked.
+  task automatic apply_step(string name, logic [LANES-1:0] touched, logic [LANES-1:0] untouched, int trigger,
+                            logic [7:0] address, logic [15:0] data, int lost);
+    int first[LANES];
+    int dropped_before[LANES];
+    int short_before[LANES];
+    int dropped[LANES];
+    int short[LANES];
+    int missing;
+    read_apply_counters(untouched, dropped_before, short_before);
+    if (trigger >= 0) do @(posedge clk_core); while (!lane_released[trigger]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      first[lane] = seq_at_pins(lane);
+      apply_longest[lane] = 0;
+      if (touched[lane]) loosen(lane, first[lane] - 1, first[lane] + 6);
+      if (untouched[lane] && !GROUP_APPLY) loosen(lane, first[lane], first[lane] + 2);
+    end
+    write_register_now(address, data);
+    $display("cycle %0d: %s write %h", cycle, name, data);
+    for (int lane = APPLY_BASE; lane < APPLY_BASE + 4; lane++) wait_line(lane, first[lane] + 5);
+    read_apply_counters(untouched, dropped, short);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!untouched[lane]) continue;
+      missing = 0;
+      for (int seq = first[lane]; seq < first[lane] + 4; seq++)
+        if (!east.line_left[lane][seq]) begin
+          missing++;
+          $display("%s: lane %0d line %0d, at the pins from cycle %0d, did not leave", name, lane, seq,
+                   arrival_cycle(lane, seq, 0));
+        end
+      $display("%s: lane %0d idle for up to %0d cycles, sent %0d of lines %0d to %0d, DROPPED_LINE +%0d, SHORT_LINE +%0d",
+               name, lane, apply_longest[lane], 4 - missing, first[lane], first[lane] + 3,
+               dropped[lane] - dropped_before[lane], short[lane] - short_before[lane]);
+      if (missing != lost)
+        fail($sformatf("%s: lane %0d lost %0d of lines %0d to %0d, expected %0d", name, lane, missing, first[lane],
+                       first[lane] + 3, lost));
+      if (dropped[lane] - dropped_before[lane] != lost)
+        fail($sformatf("%s: lane %0d counted %0d DROPPED_LINE, expected %0d", name, lane,
+                       dropped[lane] - dropped_before[lane], lost));
+      if (short[lane] != short_before[lane])
+        fail($sformatf("%s: lane %0d counted %0d SHORT_LINE", name, lane, short[lane] - short_before[lane]));
+    end
+  endtask
+
+  // Two duals whose lines start half a line apart. The second dual's last lane is disabled, enabled
+  // again, and then the dual's lanes swap positions.
+  task automatic run_group_duals();
+    logic [LANES-1:0] touched;
+    logic [LANES-1:0] untouched;
+    logic [15:0] position;
+    int lost;
+    touched = LANES'(4'b1100) << APPLY_BASE;
+    untouched = LANES'(4'b0011) << APPLY_BASE;
+    lost = GROUP_APPLY ? 0 : 1;
+    for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 1100;
+    apply_configure(2'd1);
+    source_start_cycle[APPLY_BASE + 2] = APPLY_LINE_CYCLES / 2;
+    source_start_cycle[APPLY_BASE + 3] = APPLY_LINE_CYCLES / 2;
+    start_traffic();
+    wait_line(APPLY_BASE + 2, 4);
+    apply_step("LANE_ENABLE clear", touched, untouched, APPLY_BASE + 2, REG_LANE_ENABLE,
+               LANE_BITS & ~(16'h0001 << (APPLY_BASE + 3)), lost);
+    apply_step("LANE_ENABLE set", touched, untouched, -1, REG_LANE_ENABLE, LANE_BITS, 0);
+    position = 16'(cfg_lane_position);
+    position[2*(APPLY_BASE + 2) +: 4] = 4'b0001;
+    source_pid_link[APPLY_BASE + 2] = 2'd1;
+    source_pid_link[APPLY_BASE + 3] = 2'd0;
+    apply_step("LANE_POSITION", touched, untouched, APPLY_BASE + 2, REG_LANE_POSITION, position, lost);
+    stop_traffic();
+    compare_status();
+  endtask
+
+  // Four singles whose lines start a quarter of a line apart, and a position write for the last
+  task automatic run_group_singles();
+    logic [15:0] position;
+    for (int lane = 0; lane < LANES; lane++) source_line_beats[lane] = 1100;
+    apply_configure(2'd0);
+    for (int lane = 1; lane < 4; lane++) source_start_cycle[APPLY_BASE + lane] = lane * APPLY_LINE_CYCLES / 4;
+    start_traffic();
+    wait_line(APPLY_BASE + 3, 4);
+    position = 16'(cfg_lane_position);
+    position[2*(APPLY_BASE + 3) +: 2] = 2'd1;
+    apply_step("LANE_POSITION", LANES'(4'b1000) << APPLY_BASE, LANES'(4'b0111) << APPLY_BASE, APPLY_BASE + 3,
+               REG_LANE_POSITION, position, GROUP_APPLY ? 0 : 1);
+    stop_traffic();
+    compare_status();
+  endtask
+
   // Watchdog
   initial begin
     #(1ms);
@@ -1403,19 +1577,21 @@ module heron_tb;
     repeat (4) @(posedge clk_ring);
 
     case (test_name)
-      "workload":     run_workload();
-      "quads":        run_quads();
-      "lagging":      run_lagging();
-      "lock_loss":    run_lock_loss();
-      "short_long":   run_short_long();
-      "line_numbers": run_line_numbers();
-      "errors":       run_errors();
-      "hold":         run_hold();
-      "regroup":      run_regroup();
-      "core_reset":   run_core_reset();
-      "ring_reset":   run_ring_reset();
-      "registers":    run_registers();
-      default:        fail({"unknown test ", test_name});
+      "workload":      run_workload();
+      "quads":         run_quads();
+      "lagging":       run_lagging();
+      "lock_loss":     run_lock_loss();
+      "short_long":    run_short_long();
+      "line_numbers":  run_line_numbers();
+      "errors":        run_errors();
+      "hold":          run_hold();
+      "regroup":       run_regroup();
+      "core_reset":    run_core_reset();
+      "ring_reset":    run_ring_reset();
+      "registers":     run_registers();
+      "group_duals":   run_group_duals();
+      "group_singles": run_group_singles();
+      default:         fail({"unknown test ", test_name});
     endcase
 
     east.cut_all();

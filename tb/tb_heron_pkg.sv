@@ -7,6 +7,14 @@ package tb_heron_pkg;
 `else
   localparam int LANES = 6;
 `endif
+
+  // The derivative applies each group's configuration on its own, given as HERON_TB_GROUP_APPLY
+`ifdef HERON_TB_GROUP_APPLY
+  localparam bit GROUP_APPLY = 1'b1;
+`else
+  localparam bit GROUP_APPLY = 1'b0;
+`endif
+
   localparam logic [39:0] BLACK_BEAT = 40'h10200_10200;
   localparam logic [39:0] TRS_BEAT = 40'h00000_FFFFF;
   localparam int NO_DAMAGE = 32'h7fff_ffff;

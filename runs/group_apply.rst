@@ -1,0 +1,60 @@
+Per-group configuration apply on the bench
+==========================================
+
+A write to ``LANE_ENABLE``, ``GROUP_MODE`` or ``LANE_POSITION`` makes the whole quad wait until
+every group in it is idle. We run two bench cases against that on 1080p lines (1,100 beats, about
+2,000 cycles at 55% valid), in which a lane's 256 words last about 370 cycles:
+
+* ``group_duals``: the quad as two duals whose lines start half a line (1,000 cycles) apart.
+  Software disables the second dual's last lane, enables it again, and then swaps the positions of
+  the second dual's lanes. Each write leaves just after the second dual has released a line.
+* ``group_singles``: the quad as four singles whose lines start a quarter of a line apart, and a
+  position write for the last single just after its release.
+
+The quad is quad 1 at 8 lanes (lanes 4 to 7) and quad 0 at 6 lanes (lanes 0 to 3). After each
+write the bench waits four lines of the quad, then reads the untouched lanes' ``DROPPED_LINE`` and
+``SHORT_LINE`` and looks for lines that did not leave. ``make group-apply-check`` runs both cases
+on revision A, revision B and Heron-SDIRX-8.
+
+Before the change
+-----------------
+
+On the derivative's RTL as released (1.1.1), the untouched dual reaches its next line start about
+900 cycles after the write lands, waits there for the other dual's line end, about 1,100 cycles
+more, and drops the line. Both lanes count one ``DROPPED_LINE``, and the same happens at the
+position write. The bench holds the derivative to no loss, so both cases fail::
+
+    LANE_ENABLE clear: lane 4 line 6, at the pins from cycle 12268, did not leave
+    LANE_ENABLE clear: lane 4 idle for up to 2000 cycles, sent 3 of lines 5 to 8, DROPPED_LINE +1, SHORT_LINE +0
+    BENCH ERROR [group_duals] LANE_ENABLE clear: lane 4 lost 1 of lines 5 to 8, expected 0
+    BENCH ERROR [group_duals] LANE_ENABLE clear: lane 4 counted 1 DROPPED_LINE, expected 0
+    LANE_ENABLE set: lane 4 idle for up to 2 cycles, sent 4 of lines 11 to 14, DROPPED_LINE +0, SHORT_LINE +0
+    LANE_POSITION: lane 4 line 17, at the pins from cycle 34268, did not leave
+    LANE_POSITION: lane 4 idle for up to 2000 cycles, sent 3 of lines 16 to 19, DROPPED_LINE +1, SHORT_LINE +0
+    BENCH ERROR [group_duals] LANE_POSITION: lane 4 lost 1 of lines 16 to 19, expected 0
+    BENCH ERROR [group_duals] LANE_POSITION: lane 4 counted 1 DROPPED_LINE, expected 0
+    BENCH FAIL 8 errors
+
+    LANE_POSITION: lane 4 line 6, at the pins from cycle 12268, did not leave
+    LANE_POSITION: lane 5 line 6, at the pins from cycle 12780, did not leave
+    LANE_POSITION: lane 6 line 6, at the pins from cycle 13270, did not leave
+    BENCH ERROR [group_singles] LANE_POSITION: lane 6 counted 1 DROPPED_LINE, expected 0
+    BENCH FAIL 6 errors
+
+Lane 5 repeats lane 4's lines in ``group_duals``. Enabling the lane again costs no line, because
+the second dual is then idle and waits for its lane, so the quad applies the write at the first
+dual's next line end, two cycles late.
+
+Revisions A and B at 6 lanes show the same loss on lanes 0 to 2, and there the bench expects it:
+each untouched lane must lose exactly one line and count exactly one ``DROPPED_LINE`` at each
+``LANE_ENABLE`` clear and position write, and no ``SHORT_LINE``. Both cases pass on both
+revisions::
+
+    LANE_ENABLE clear: lane 0 line 6, at the pins from cycle 12266, did not leave
+    LANE_ENABLE clear: lane 0 idle for up to 2000 cycles, sent 3 of lines 5 to 8, DROPPED_LINE +1, SHORT_LINE +0
+    LANE_POSITION: lane 0 line 17, at the pins from cycle 34266, did not leave
+    LANE_POSITION: lane 2 idle for up to 2000 cycles, sent 3 of lines 5 to 8, DROPPED_LINE +1, SHORT_LINE +0
+    build/group_apply/a_group_duals.log: passed
+    build/group_apply/b_group_singles.log: passed
+
+The six runs take 28 to 37 s together.
