@@ -319,12 +319,14 @@ Where requests meet
 * Ring write against a snapshot: both are ring accesses and the ring has one access at a time, so they
   happen in the order of their frames.
 * Configuration change against traffic: a write to ``LANE_ENABLE``, ``GROUP_MODE`` or
-  ``LANE_POSITION`` takes effect in the core domain at once, but a group applies it only when it next
+  ``LANE_POSITION`` takes effect in the core domain at once, and ``LANE_ENABLE`` acts on the lane's
+  lock from the next cycle. A group applies a new grouping or new positions only when it next
   decides at a line start. Beats already released keep their old group kind, position and order. A
   lane whose group changes stops at its next line start, and the new group is released at the first
   line that all its lanes hold. A group whose member lost lock mid-line still reaches that line start,
   because the lost lane's line ends where its lock fell, so software can regroup the remaining lanes
-  while the lost one stays down.
+  while the lost one stays down. Which other groups wait for the write depends on the revision (see
+  below).
 * SRAM write and read of one word: a word is read no earlier than the cycle after its write, so the
   read always returns the new word. The macro has no other conflict to resolve.
 * ``xp_hold`` against a release: the hold wins. A group that would be released in the cycle after a
@@ -334,6 +336,37 @@ Where requests meet
   groups' decisions from cycle ``w + 2``, so a line start in ``w`` or ``w + 1`` still follows the old
   value, and so does a lost reference lane whose loss point is read in those cycles. A line already
   released keeps its read and black lanes to its end.
+
+Configuration writes and the other groups
+-----------------------------------------
+
+In revisions A and B a change of ``LANE_ENABLE``, ``GROUP_MODE`` or ``LANE_POSITION`` within a quad
+(or the pair) stops every group of that quad at its next line start, until all of them are idle, and
+only then is it applied. This is a known limitation of both revisions. A lane's 256 words last about
+370 cycles at the 3G rate. A group that waits longer than that drops the line at which it waits: the
+line never leaves, and each of the group's lanes counts ``DROPPED_LINE`` once. A shorter wait sends
+the line late by the wait, and the 14-cycle latency bound does not hold for it. The wait ends when the
+last group of the quad ends its line, so a write costs each group at most one line.
+
+Heron-SDIRX-8 applies each group's fields on their own:
+
+======================================  ===================================  ===================================
+Write                                   Revisions A and B                    Heron-SDIRX-8
+======================================  ===================================  ===================================
+``LANE_ENABLE``                         every group of the quad waits        no group waits
+``LANE_POSITION`` fields of one         every group of the quad waits        that group waits for its own line
+group's lanes                                                                end, the others go on
+``GROUP_MODE`` field of a quad          every group of the quad waits        every group of the quad waits
+======================================  ===================================  ===================================
+
+For example, take a quad as two duals with 1080p lines (1,100 beats, about 2,000 cycles) whose lines
+start half a line apart, and a write for the second dual (one lane's ``LANE_ENABLE`` bit, or its lanes'
+positions) just after that dual has started a line. In revisions A and B the first dual waits about
+1,000 cycles at its next line start and loses that line, with one ``DROPPED_LINE`` on each of its
+lanes. In Heron-SDIRX-8 it sends every line within the 14-cycle bound and counts no ``DROPPED_LINE``
+or ``SHORT_LINE``. With four singles whose lines start a quarter of a line apart and a position write
+for the last of them, each of the other three loses one line in revisions A and B, and none in
+Heron-SDIRX-8.
 
 Resets
 ------

@@ -294,9 +294,40 @@ member and is never locked.
 The group aligner works from an *applied* copy of ``LANE_ENABLE``, ``GROUP_MODE`` and
 ``LANE_POSITION``. When the registers of a quad (or the pair) differ from its applied copy, its groups
 make no new release, and once every group of the quad is idle the applied copy takes the registers'
-values at the end of that cycle. Decisions under the new grouping start in the next cycle.
+values at the end of that cycle. Decisions under the new grouping start in the next cycle. This is
+the rule of revisions A and B. Heron-SDIRX-8 applies each group's own fields when that group is idle
+(section "Configuration per group").
 
 A group is *idle* between lines and *in line* while it sends one. It starts idle.
+
+Because the whole quad waits, a write for one group of a quad also stops the quad's other groups at
+their next line start, until the last group of the quad has ended its line. This is a known
+limitation of revisions A and B. A 3G lane writes about 0.68 words a cycle, so its 256 words last
+about 370 cycles, while a 1080p line (1,100 beats, 1,375 words) takes about 2,000. A group whose
+wait at a line start is shorter than its buffers last sends the line late by the wait, and the
+14-cycle latency bound does not hold for it. A group that waits longer fills its buffers, so each of its lanes closes the line
+as full and counts ``DROPPED_LINE`` (section "Write control"). Its line starts go stale and are
+removed once the change is applied, and the group goes on with its next line, so it loses exactly
+that line. The wait is at most the rest of the last group's line, so a write never costs a group
+more than one line. With 1080p lines on quad 0:
+
+====  ==============================================  ==============================  ===========================
+Case  Grouping and write                              Wait of the untouched groups    Outcome for them
+====  ==============================================  ==============================  ===========================
+1     two duals whose lines start 1,000 cycles        lanes 0 and 1, about 1,000      that line is lost, and each
+      apart; bit 3 of ``LANE_ENABLE`` cleared, or     cycles at their next line       lane counts one
+      the fields of lanes 2 and 3 in                  start                           ``DROPPED_LINE``
+      ``LANE_POSITION`` swapped, just after lanes
+      2 and 3 start a line
+2     case 1 with bit 3 set again while lanes 2 and   lanes 0 and 1, from their       the next line leaves two
+      3 wait for lane 3's lock                        line end to the next cycle      cycles late, none is lost
+3     four singles whose lines start 500 cycles       lane 0 about 1,500 cycles,      one line lost on each, one
+      apart; lane 3's field of ``LANE_POSITION``      lane 1 about 1,000, lane 2      ``DROPPED_LINE`` each
+      written just after lane 3 starts a line         about 500
+====  ==============================================  ==============================  ===========================
+
+No untouched lane counts ``SHORT_LINE`` or ``LONG_LINE``, and their other lines meet the latency
+bound. The bench runs ``group_duals`` and ``group_singles`` check these outcomes on both revisions.
 
 The registered hold ``hold`` is ``xp_hold`` of the previous cycle. While ``hold`` is 1 no group
 releases or steps; the rest of the idle work goes on.
@@ -1045,10 +1076,53 @@ Quad   Lanes      Aligner                   Pairs (dual groups)                 
 =====  =========  ========================  ===================================  ==================
 
 Lanes 4 and 5 as a dual are therefore one of two groups of quad 1, where at 6 lanes they were the
-pair's only group. A regroup of quad 1 waits until both its groups are idle (section "Groups"), so a
-change of the registers can hold one dual of quad 1 at a line start until the other ends its line.
-The 14-cycle latency bound is not promised for that line. A 2SI quad 1 leaves on output lanes 4 to 7
-as quad 0 does on output lanes 0 to 3.
+pair's only group. Under the rule of revisions A and B a write for lanes 6 and 7 would then cost
+lanes 4 and 5 a line (section "Groups"), so the derivative applies its configuration per group
+(below). A 2SI quad 1 leaves on output lanes 4 to 7 as quad 0 does on output lanes 0 to 3.
+
+Configuration per group
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In Heron-SDIRX-8 a quad's aligner keeps its applied copy of ``GROUP_MODE`` for the whole quad and
+of ``LANE_POSITION`` for each group, and has no applied copy of ``LANE_ENABLE``. A change *waits for
+a group* when the quad's ``GROUP_MODE`` field differs from the applied one, or when the position
+field of one of the group's members (under the applied grouping) differs from its applied one.
+This takes the place of "a configuration change waiting for the quad" in idle step 3 and in-line
+step 1, so a group for which nothing waits releases as if no write had come.
+
+* ``LANE_POSITION``. A group whose position fields differ makes no new release, and at the end of
+  a cycle that it starts idle its members' applied fields take the registers' values. Decisions
+  under the new positions start in the next cycle. A write that changes the fields of several groups
+  is applied by each group at its own line end.
+* ``LANE_ENABLE``. The register acts only through ``lock1`` (section "Decoding (ahead of edge 1)"),
+  and nothing waits.
+* ``GROUP_MODE``. The whole quad waits as in revisions A and B, and once every group of the quad is
+  idle the applied mode and all four lanes' applied positions take the registers' values at the end
+  of that cycle. A position change pending at the same time is applied with it.
+
+The cases of section "Groups" then come out as follows on quad 1:
+
+====  ==============================================  ==============================  ===========================
+Case  Grouping and write                              Wait of the untouched groups    Outcome for them
+====  ==============================================  ==============================  ===========================
+1     two duals whose lines start 1,000 cycles        none                            no line lost, no
+      apart; bit 7 of ``LANE_ENABLE`` cleared, or                                     ``DROPPED_LINE`` or
+      the fields of lanes 6 and 7 in                                                  ``SHORT_LINE``, latency
+      ``LANE_POSITION`` swapped, just after lanes                                     within 14 cycles
+      6 and 7 start a line
+2     case 1 with bit 7 set again while lanes 6 and   none                            as case 1
+      7 wait for lane 7's lock
+3     four singles whose lines start 500 cycles       none                            as case 1
+      apart; lane 7's field of ``LANE_POSITION``
+      written just after lane 7 starts a line
+4     any grouping; ``GROUP_MODE`` of quad 1          until every group of quad 1     as in revisions A and B
+      written                                         is idle
+====  ==============================================  ==============================  ===========================
+
+The touched group itself waits for its own line end only. In case 1 lane 7 stays a member of its dual
+and is never locked while it is disabled. With the dual's bit in ``LOST_LANE_ENABLE`` clear the dual
+then waits for it as after a lock loss (section "Lost lock"), and lane 6 drops its lines until lane
+7 is enabled again.
 
 Registers at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1119,7 +1193,13 @@ square-division groups at once (run ``quads``), quad 1 as two duals in the susta
 as four singles with a lock loss on lane 6 (run ``errors``), revision B's lost-lane runs on quad 0,
 on quad 1 with its own bit alone set, and on the dual of lanes 6 and 7 inside quad 1, and the reset
 and register runs. ``make sdirx8-check`` lints the RTL at 8 lanes and runs the sustained workload
-against the reference model.
+against the reference model. The design description also sets ``HERON_TB_GROUP_APPLY``, which
+gives the reference model and the bench the derivative's configuration per group.
+
+``make group-apply-check`` runs the bench cases of configuration per group, ``group_duals`` (cases 1
+and 2 of section "Configuration per group") and ``group_singles`` (case 3), on quad 1 of the
+derivative and on quad 0 of both six-lane revisions. They use 1080p lines and are not among the
+sign-off runs.
 
 The sign-off command's function checks on the derivative (``signoff run signoff/heron_sdirx8.toml
 --only lock,design,bench,coverage,mutants`` at commit ``0603824``) gave:
