@@ -3,7 +3,11 @@
 // registered at the start of the cycle (the *_r variables) and builds the next state in the *_n
 // copies, which are all registered together at the end of the cycle. Configuration arrives on the
 // cfg_* ports as it stands in the core registers, so the ring itself is left to the testbench.
-module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
+// GROUP_APPLY gives the derivative's configuration per group in place of the whole quad's wait.
+module heron_model #(
+  parameter int LANES = tb_heron_pkg::LANES,
+  parameter bit GROUP_APPLY = tb_heron_pkg::GROUP_APPLY
+) (
   input  logic                       clk_core,
   input  logic                       rst_core_n,
   input  logic [40*LANES-1:0]        phy_data,
@@ -252,13 +256,18 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
     return position[2*lane +: 2] & 2'(size_of(kind_of(mode, lane)) - 1);
   endfunction
 
-  function automatic logic change_waiting(input int quad);
+  // Configuration change waiting for the group at base: any change in its quad, or with GROUP_APPLY
+  // its quad's mode and its own members' positions
+  function automatic logic change_waiting(input int base);
+    int quad;
     logic differ;
+    quad = base / 4;
     differ = cfg_group_mode[2*quad +: 2] != applied_mode[2*quad +: 2];
     for (int j = 4*quad; j < 4*quad + 4 && j < LANES; j++) begin
-      if (cfg_lane_enable[j] != applied_enable[j])
+      if (!GROUP_APPLY && cfg_lane_enable[j] != applied_enable[j])
         differ = 1'b1;
-      if (cfg_lane_position[2*j +: 2] != applied_position[2*j +: 2])
+      if ((!GROUP_APPLY || base_of(applied_mode, j) == base)
+          && cfg_lane_position[2*j +: 2] != applied_position[2*j +: 2])
         differ = 1'b1;
     end
     return differ;
@@ -368,7 +377,7 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
       return d;
 
     // configuration change or hold
-    if (change_waiting(base / 4) || hold_r)
+    if (change_waiting(base) || hold_r)
       return d;
 
     // normal release
@@ -1175,13 +1184,24 @@ module heron_model #(parameter int LANES = tb_heron_pkg::LANES) (
       lane_n[i].error = (lane_r[i].error & !cfg_clear_error[i]) | error_set[i];
     end
 
-    // applied configuration, once every group of the quad was idle at the start of the cycle
+    // applied configuration, once every group of the quad was idle at the start of the cycle. With
+    // GROUP_APPLY and the quad's mode unchanged, each group that was idle takes its own members'
+    // positions, and the applied enable feeds nothing.
     for (int quad = 0; quad < QUADS; quad++) begin
       idle[quad] = 1'b1;
       for (int j = 4*quad; j < 4*quad + 4 && j < LANES; j++)
         if (base_of(applied_mode, j) == j && group_r[j].in_line)
           idle[quad] = 1'b0;
-      if (change_waiting(quad) && idle[quad]) begin
+      if (GROUP_APPLY && cfg_group_mode[2*quad +: 2] == applied_mode[2*quad +: 2]) begin
+        for (int j = 4*quad; j < 4*quad + 4 && j < LANES; j++) begin
+          base = base_of(applied_mode, j);
+          applied_enable_n[j] = cfg_lane_enable[j];
+          if (!group_r[base].in_line)
+            applied_position_n[2*j +: 2] = cfg_lane_position[2*j +: 2];
+          if (debug && base == j && !group_r[base].in_line && change_waiting(base))
+            $display("%t model group %0d applies its positions", $time, base);
+        end
+      end else if (change_waiting(4*quad) && idle[quad]) begin
         applied_mode_n[2*quad +: 2] = cfg_group_mode[2*quad +: 2];
         for (int j = 4*quad; j < 4*quad + 4 && j < LANES; j++) begin
           applied_enable_n[j] = cfg_lane_enable[j];
