@@ -209,7 +209,8 @@ revb-bench-check: revb-src
 	signoff run signoff/heron_sdirx_revb.toml -j $(THREADS) --only $(REVB_FUNCTION_CHECKS) --out build/signoff/revb_function
 
 # The README's test command: every CI step runs, and a summary line closes the log
-CI_STEPS := bench-check phy-rule-case lanes10-check sdirx8-check revb-bench-check revb-feature-cases ci-flow sdirx8-ci-flow
+CI_STEPS := bench-check phy-rule-case lanes10-check sdirx8-check revb-bench-check revb-feature-cases group-apply-check \
+            group-apply-case ci-flow sdirx8-ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -315,6 +316,27 @@ group-apply-check: revb-src sdirx8-src
 	  $(call group_run,8,$(SDIRX8_DESIGN_JSON),$(test))) \
 	echo "group apply runs: $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
+
+# The 8-lane duals case must fail on the derivative's copy with its group apply patch taken off,
+# where the whole quad waits and the untouched dual drops a line at each write
+GROUP_CASE := $(GROUP_BUILD)/case
+GROUP_CASE_RTL = $(foreach file,$(SDIRX8_RTL_FILES),$(if $(filter %/group_aligner.sv %/$(SDIRX8_TOP).sv,$(file)),$(GROUP_CASE)/rtl/$(notdir $(file)),$(file)))
+.PHONY: group-apply-case
+
+group-apply-case: sdirx8-src
+	rm -rf $(GROUP_CASE) && mkdir -p $(GROUP_CASE)/rtl
+	cp $(SDIRX8_SOURCE)/rtl/group_aligner.sv $(SDIRX8_SOURCE)/rtl/$(SDIRX8_TOP).sv $(GROUP_CASE)/rtl/
+	cd $(GROUP_CASE) && patch -R -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(abspath derivative/group_apply.patch) > patch.log \
+	  || { cat patch.log; echo "the group apply patch does not come off"; exit 1; }
+	$(call SIM_RTL_CMD,heron_tb,$(CELL_MODELS) $(GROUP_CASE_RTL) $(SDIRX8_BENCH_FILES),$(call bench_defines,$(SDIRX8_DESIGN_JSON)) +test=group_duals +period_ns=7.272) \
+	  > $(GROUP_CASE)/whole_quad.log 2>&1; \
+	if grep -q "^BENCH PASS" $(GROUP_CASE)/whole_quad.log; then \
+	  echo "bench passed the whole quad's wait at 8 lanes"; exit 1; \
+	elif grep -q "^BENCH FAIL" $(GROUP_CASE)/whole_quad.log && grep -m 2 -E "^LANE_POSITION: lane [45] .*DROPPED_LINE \+1," $(GROUP_CASE)/whole_quad.log; then \
+	  echo "lost line detected"; \
+	else \
+	  tail -5 $(GROUP_CASE)/whole_quad.log; echo "bench stopped without the expected verdict"; exit 1; \
+	fi
 
 # Revision B's lost-lane runs against hand mutants of its RTL. Each mutant changes one line of one
 # file in a copy and disables or bends one feature of revision B, and at least one run must fail

@@ -1427,10 +1427,10 @@ module heron_tb;
   int apply_idle[LANES];
   int apply_longest[LANES];
 
-  // Longest time each lane's group spent idle
+  // Longest gap between beats on each output lane
   always @(posedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      apply_idle[lane] = lane_in_line[lane] ? 0 : apply_idle[lane] + 1;
+      apply_idle[lane] = xp_valid[lane] ? 0 : apply_idle[lane] + 1;
       if (apply_idle[lane] > apply_longest[lane]) apply_longest[lane] = apply_idle[lane];
     end
   end
@@ -1477,11 +1477,13 @@ module heron_tb;
     int dropped[LANES];
     int short[LANES];
     int missing;
+    int base;
     read_apply_counters(untouched, dropped_before, short_before);
     if (trigger >= 0) do @(posedge clk_core); while (!lane_released[trigger]);
     for (int lane = 0; lane < LANES; lane++) begin
       first[lane] = seq_at_pins(lane);
       apply_longest[lane] = 0;
+      east.group_latency_max[lane] = 0;
       if (touched[lane]) loosen(lane, first[lane] - 1, first[lane] + 6);
       if (untouched[lane] && !GROUP_APPLY) loosen(lane, first[lane], first[lane] + 2);
     end
@@ -1491,6 +1493,7 @@ module heron_tb;
     read_apply_counters(untouched, dropped, short);
     for (int lane = 0; lane < LANES; lane++) begin
       if (!untouched[lane]) continue;
+      base = lane - lane % (cfg_group_mode[2*(lane/4) +: 2] == 2'd0 ? 1 : 2);
       missing = 0;
       for (int seq = first[lane]; seq < first[lane] + 4; seq++)
         if (!east.line_left[lane][seq]) begin
@@ -1498,9 +1501,11 @@ module heron_tb;
           $display("%s: lane %0d line %0d, at the pins from cycle %0d, did not leave", name, lane, seq,
                    arrival_cycle(lane, seq, 0));
         end
-      $display("%s: lane %0d idle for up to %0d cycles, sent %0d of lines %0d to %0d, DROPPED_LINE +%0d, SHORT_LINE +%0d",
+      $display("%s: lane %0d had no beat for up to %0d cycles, sent %0d of lines %0d to %0d, DROPPED_LINE +%0d, SHORT_LINE +%0d, latency up to %0d cycles",
                name, lane, apply_longest[lane], 4 - missing, first[lane], first[lane] + 3,
-               dropped[lane] - dropped_before[lane], short[lane] - short_before[lane]);
+               dropped[lane] - dropped_before[lane], short[lane] - short_before[lane], east.group_latency_max[base]);
+      if (GROUP_APPLY && east.group_latency_max[base] == 0)
+        fail($sformatf("%s: no word of lane %0d's group was timed", name, lane));
       if (missing != lost)
         fail($sformatf("%s: lane %0d lost %0d of lines %0d to %0d, expected %0d", name, lane, missing, first[lane],
                        first[lane] + 3, lost));

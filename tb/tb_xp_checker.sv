@@ -52,6 +52,7 @@ module tb_xp_checker (
   int latency_max;
   int latency_max_window;
   int latency_words;
+  int group_latency_max[LANES];
 
   function automatic void set_config(logic [2*QUADS-1:0] mode, logic [2*LANES-1:0] position);
     if (mode == config_mode[0] && position == config_position[0]) return;
@@ -205,6 +206,7 @@ module tb_xp_checker (
       latency = out_cycle - latest;
       latency_words++;
       if (latency > latency_max) latency_max = latency;
+      if (latency > group_latency_max[base]) group_latency_max[base] = latency;
       if (out_cycle >= measure_from && (measure_to < 0 || out_cycle < measure_to) && latency > latency_max_window)
         latency_max_window = latency;
       if (latency > LATENCY_LIMIT)
@@ -466,6 +468,7 @@ module tb_xp_checker (
       last_seq[lane] = -1;
       group_seq[lane] = -1;
       valid_count[lane] = 0;
+      group_latency_max[lane] = 0;
     end
     for (int index = 0; index < 8; index++) hold_history[index] = 1'b0;
     for (int lane = 0; lane < LANES; lane++)
