@@ -101,7 +101,11 @@ The earlier versions of both models ran past five minutes with the stale and wai
 they were cut as follows. Each cut is a constant at the top of its file.
 
 * Pipeline model, no register writes (``CONFIG_CHANGES``): the waiting configuration change and its
-  apply are not exercised. In the decision they only block releases, as ``hold`` does.
+  apply are not exercised. In the decision they only block releases, as ``hold`` does. Heron-SDIRX-8's
+  configuration per group changes which groups of a quad a write blocks, not what a blocked group
+  does, so with one group the models stand for all three configurations. The per-group rule is left
+  to the testbench's reference model (``GROUP_APPLY``) and the bench cases ``group_duals`` and
+  ``group_singles``.
 * Pipeline model, ``xp_hold`` only while the group is idle (``HOLD_IN_LINE``): a hold in the middle of
   a line is not exercised. A hold while idle builds the same backlog, so full buffers, drops and
   forced releases after a long hold are still reached. This cut alone took the state count from

@@ -58,3 +58,57 @@ revisions::
     build/group_apply/b_group_singles.log: passed
 
 The six runs take 28 to 37 s together.
+
+After the change
+----------------
+
+The derivative's copy now takes ``derivative/group_apply.patch``, in which each group applies its
+own lanes' positions when it is idle, a ``GROUP_MODE`` change still waits for the whole quad, and
+``LANE_ENABLE`` has no applied copy. The reference model follows it when ``HERON_TB_GROUP_APPLY`` is
+set, which the derivative's design description does. The bench now also reports each untouched
+lane's longest gap between output beats and its group's largest latency, both taken from the
+design's outputs. On the derivative::
+
+    LANE_ENABLE clear: lane 4 had no beat for up to 3 cycles, sent 4 of lines 5 to 8, DROPPED_LINE +0, SHORT_LINE +0, latency up to 10 cycles
+    LANE_ENABLE set: lane 4 had no beat for up to 3 cycles, sent 4 of lines 11 to 14, DROPPED_LINE +0, SHORT_LINE +0, latency up to 10 cycles
+    LANE_POSITION: lane 4 had no beat for up to 3 cycles, sent 4 of lines 16 to 19, DROPPED_LINE +0, SHORT_LINE +0, latency up to 10 cycles
+    build/group_apply/8_group_duals.log: passed
+    LANE_POSITION: lane 4 had no beat for up to 3 cycles, sent 4 of lines 5 to 8, DROPPED_LINE +0, SHORT_LINE +0, latency up to 12 cycles
+    LANE_POSITION: lane 6 had no beat for up to 3 cycles, sent 4 of lines 5 to 8, DROPPED_LINE +0, SHORT_LINE +0, latency up to 10 cycles
+    build/group_apply/8_group_singles.log: passed
+    group apply runs: 33 s
+
+and on revision A, with revision B the same::
+
+    LANE_ENABLE clear: lane 0 had no beat for up to 2002 cycles, sent 3 of lines 5 to 8, DROPPED_LINE +1, SHORT_LINE +0, latency up to 12 cycles
+    LANE_ENABLE set: lane 0 had no beat for up to 4 cycles, sent 4 of lines 11 to 14, DROPPED_LINE +0, SHORT_LINE +0, latency up to 12 cycles
+    LANE_POSITION: lane 0 had no beat for up to 2002 cycles, sent 3 of lines 16 to 19, DROPPED_LINE +1, SHORT_LINE +0, latency up to 12 cycles
+
+=====================================  ======================  ======================  ======================
+Untouched lanes, each write            Revisions A and B       Derivative, 1.1.1       Derivative, patched
+=====================================  ======================  ======================  ======================
+lines lost, enable clear or position   1 (expected)            1 (fails)               0
+``DROPPED_LINE``                       +1 (expected)           +1 (fails)              +0
+``SHORT_LINE``                         +0                      +0                      +0
+longest gap between beats              2,002 cycles            2,002 cycles            3 cycles
+largest latency of timed words         12 cycles               10 cycles               10 to 12 cycles
+=====================================  ======================  ======================  ======================
+
+The 6-lane latency leaves out the three lines around each write, which the bench does not time
+there. The released derivative's gap and latency come from ``make group-apply-case`` (below), which
+runs the current bench on it. On the patched derivative all twelve sign-off runs pass as well (``signoff run
+signoff/heron_sdirx8.toml --only lock,design,bench``: 16 of 16 items, with lane fill 55.0% and
+latency 13 cycles in the sustained workload). Before the patch three of them failed against the
+model that already applied per group (``lock_loss``, ``short_long,regroup`` and ``lost_pair``),
+because each writes positions of one dual of quad 1 while the other dual is in line.
+
+``make group-apply-case`` takes the patch off the derivative's copy again and runs
+``group_duals``, which must fail on the lost line::
+
+    LANE_POSITION: lane 4 had no beat for up to 2002 cycles, sent 3 of lines 16 to 19, DROPPED_LINE +1, SHORT_LINE +0, latency up to 10 cycles
+    lost line detected
+
+Not covered: the cases run only with the second group of a quad touched and the first untouched,
+always on 1080p lines, and a ``GROUP_MODE`` write against traffic runs only in the older runs
+(``quads``, ``regroup``, ``short_long``), which check it against the model but do not measure the
+other groups' wait.
