@@ -1424,14 +1424,14 @@ module heron_tb;
   localparam int APPLY_BASE = LANES == 8 ? 4 : 0;
   localparam int APPLY_LINE_CYCLES = 2000;
 
-  int apply_idle[LANES];
-  int apply_longest[LANES];
+  int beat_gap[LANES];
+  int longest_gap[LANES];
 
   // Longest gap between beats on each output lane
   always @(posedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      apply_idle[lane] = xp_valid[lane] ? 0 : apply_idle[lane] + 1;
-      if (apply_idle[lane] > apply_longest[lane]) apply_longest[lane] = apply_idle[lane];
+      beat_gap[lane] = xp_valid[lane] ? 0 : beat_gap[lane] + 1;
+      if (beat_gap[lane] > longest_gap[lane]) longest_gap[lane] = beat_gap[lane];
     end
   end
 
@@ -1482,7 +1482,7 @@ module heron_tb;
     if (trigger >= 0) do @(posedge clk_core); while (!lane_released[trigger]);
     for (int lane = 0; lane < LANES; lane++) begin
       first[lane] = seq_at_pins(lane);
-      apply_longest[lane] = 0;
+      longest_gap[lane] = 0;
       east.group_latency_max[lane] = 0;
       if (touched[lane]) loosen(lane, first[lane] - 1, first[lane] + 6);
       if (untouched[lane] && !GROUP_APPLY) loosen(lane, first[lane], first[lane] + 2);
@@ -1502,7 +1502,7 @@ module heron_tb;
                    arrival_cycle(lane, seq, 0));
         end
       $display("%s: lane %0d had no beat for up to %0d cycles, sent %0d of lines %0d to %0d, DROPPED_LINE +%0d, SHORT_LINE +%0d, latency up to %0d cycles",
-               name, lane, apply_longest[lane], 4 - missing, first[lane], first[lane] + 3,
+               name, lane, longest_gap[lane], 4 - missing, first[lane], first[lane] + 3,
                dropped[lane] - dropped_before[lane], short[lane] - short_before[lane], east.group_latency_max[base]);
       if (GROUP_APPLY && east.group_latency_max[base] == 0)
         fail($sformatf("%s: no word of lane %0d's group was timed", name, lane));
