@@ -289,12 +289,12 @@ phy-rule-case:
 	  tail -5 $(CASE_BUILD)/phy_rule_breach.log; echo "bench stopped without the expected verdict"; exit 1; \
 	fi
 
-# Per-group configuration apply: both cases on revisions A and B at 6 lanes, where each untouched
+# Per-group configuration apply: the cases on revisions A and B at 6 lanes, where each untouched
 # group must lose the one line that the whole quad's wait costs it, and on the derivative at 8 lanes,
 # where it must lose none. Each configuration's files and bench defines come from its design
 # description.
 GROUP_BUILD := build/group_apply
-GROUP_RUNS := group_duals group_singles
+GROUP_RUNS := group_duals group_singles mode_restore
 bench_sources = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(1))
 bench_defines = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join("+define+%s=%s" % item for item in (d["bench"].get("defines") or {}).items()))' $(1))
 # $(call group_run,CONFIGURATION,DESIGN_JSON,TEST): the run's status follows its log
@@ -307,7 +307,7 @@ group-apply-check: revb-src sdirx8-src
 	start=$$(date +%s); \
 	failed=0; \
 	group_verdict() { \
-	  grep -E "^(LANE_|BENCH)" $$1; \
+	  grep -E "^(LANE_|mode_restore|BENCH)" $$1; \
 	  if [ $$2 -eq 0 ] && grep -q "^BENCH PASS" $$1; then echo "$$1: passed"; \
 	  elif grep -q "^BENCH FAIL" $$1; then echo "$$1: FAILED"; failed=1; \
 	  else tail -5 $$1; echo "$$1: no verdict"; failed=1; fi; \

@@ -105,7 +105,8 @@ they were cut as follows. Each cut is a constant at the top of its file.
   configuration per group changes which groups of a quad a write blocks, not what a blocked group
   does, so with one group the models stand for all three configurations. The per-group rule is left
   to the testbench's reference model (``GROUP_APPLY``) and the bench cases ``group_duals`` and
-  ``group_singles``.
+  ``group_singles``. ``make model`` passed again after that change, with the same state counts
+  (2,267,478 and 178,950, in 75 s and 89 s).
 * Pipeline model, ``xp_hold`` only while the group is idle (``HOLD_IN_LINE``): a hold in the middle of
   a line is not exercised. A hold while idle builds the same backlog, so full buffers, drops and
   forced releases after a long hold are still reached. This cut alone took the state count from

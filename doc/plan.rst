@@ -1117,7 +1117,17 @@ Case  Grouping and write                              Wait of the untouched grou
       written just after lane 7 starts a line
 4     any grouping; ``GROUP_MODE`` of quad 1          until every group of quad 1     as in revisions A and B
       written                                         is idle
+5     two duals as in case 1; ``GROUP_MODE`` of       until the mode is written       the dual applies its
+      quad 1 written, the field of lane 4 or 5 in     back, then one cycle            positions and releases in
+      ``LANE_POSITION`` changed, and the mode                                         the next cycle, before
+      written back while lanes 4 and 5 are held                                       lanes 6 and 7 end their
+      idle                                                                            line
 ====  ==============================================  ==============================  ===========================
+
+In case 5 the held dual is the one with the position change, and it stops waiting as soon as the
+mode is back, because nothing else waits for it. Revisions A and B keep it waiting until lanes 6
+and 7 end their line (on quad 0, lanes 2 and 3), and when the duals' lines start 550 cycles apart it
+drops that line.
 
 The touched group itself waits for its own line end only. In case 1 lane 7 stays a member of its dual
 and is never locked while it is disabled. With the dual's bit in ``LOST_LANE_ENABLE`` clear the dual
@@ -1198,8 +1208,16 @@ gives the reference model and the bench the derivative's configuration per group
 
 ``make group-apply-check`` runs the bench cases of configuration per group, ``group_duals`` (cases 1
 and 2 of section "Configuration per group") and ``group_singles`` (case 3), on quad 1 of the
-derivative and on quad 0 of both six-lane revisions. They use 1080p lines and are not among the
-sign-off runs.
+derivative and on quad 0 of both six-lane revisions, and ``mode_restore`` (case 5) on both quads of
+the derivative and on quad 0 of the revisions. The first two use 1080p lines and are not among the
+sign-off runs. ``mode_restore`` uses lines of 600 beats and joins the derivative's reset run
+(``core_reset,ring_reset,mode_restore``), because the sign-off command takes no more runs. It is
+there for a mutant of the sign-off draw on the patched RTL that applied a group's positions while a
+mode change still waited (number 31, ``!mode_waiting`` held at 1 in quad 0's aligner), which the
+other runs missed and which releases that dual one cycle early in case 5. The run changes one lane's
+field at a time, in bit 1, which a dual ignores, and each of the eight lanes takes a turn, because
+such a mutant may touch one lane's field alone, and a group whose other lane still waits shows
+nothing.
 
 The sign-off command's function checks on the derivative (``signoff run signoff/heron_sdirx8.toml
 --only lock,design,bench,coverage,mutants`` at commit ``0603824``) gave:

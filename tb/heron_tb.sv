@@ -1561,6 +1561,80 @@ module heron_tb;
     compare_status();
   endtask
 
+  // mode_restore: a GROUP_MODE write for every quad is taken back while the quads wait for it, and
+  // one dual of each quad, held at its line start by that wait, has a position change of its own
+  // pending. In the derivative that dual applies its positions in its first cycle without the mode
+  // change and releases in the next, before the quad's other dual ends its line. In revisions A and
+  // B it waits for the whole quad, longer than its buffers last, and drops the line. The change sets
+  // or clears bit 1 of one lane's field, which a dual ignores, so that only that lane's field waits,
+  // and the lanes take turns.
+  task automatic mode_restore_step(int changed);
+    logic [15:0] mode;
+    logic [15:0] position;
+    int first[LANES];
+    int dropped_before[LANES];
+    int short_before[LANES];
+    int dropped[LANES];
+    int short[LANES];
+    int missing;
+    logic [LANES-1:0] held_lanes;
+    int held;
+    bit waiting;
+    held = changed & 2;
+    held_lanes = '0;
+    for (int lane = held; lane < 4 * (LANES / 4); lane += 4) held_lanes[lane +: 2] = 2'b11;
+    read_apply_counters(held_lanes, dropped_before, short_before);
+
+    // Both writes land while the held duals are still in line
+    do @(posedge clk_core); while (!lane_released[held ^ 2]);
+    for (int lane = 0; lane < 4 * (LANES / 4); lane++) begin
+      first[lane] = seq_at_pins(lane);
+      loosen(lane, first[lane] - 1, first[lane] + 3);
+    end
+    mode = 16'(cfg_group_mode);
+    write_register_now(REG_GROUP_MODE, LANES == 8 ? 16'h0000 : mode & 16'hFFFC);
+    position = 16'(cfg_lane_position);
+    for (int lane = changed; lane < 4 * (LANES / 4); lane += 4) position[2*lane + 1] = ~position[2*lane + 1];
+    write_register_now(REG_LANE_POSITION, position);
+    for (int lane = held; lane < 4 * (LANES / 4); lane += 4)
+      if (!lane_in_line[lane]) fail($sformatf("the dual of lane %0d ended its line before the writes landed", lane));
+
+    // The held duals stop at their line starts, and the mode is restored
+    do begin
+      @(posedge clk_core);
+      waiting = 1'b0;
+      for (int lane = held; lane < 4 * (LANES / 4); lane += 4) if (lane_in_line[lane]) waiting = 1'b1;
+    end while (waiting);
+    wait_cycles(20);
+    write_register_now(REG_GROUP_MODE, mode);
+    for (int lane = 0; lane < 4 * (LANES / 4); lane++) wait_line(lane, first[lane] + 5);
+    read_apply_counters(held_lanes, dropped, short);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!held_lanes[lane]) continue;
+      missing = 0;
+      for (int seq = first[lane]; seq < first[lane] + 4; seq++) if (!east.line_left[lane][seq]) missing++;
+      $display("mode_restore: lane %0d sent %0d of lines %0d to %0d, DROPPED_LINE +%0d", lane, 4 - missing,
+               first[lane], first[lane] + 3, dropped[lane] - dropped_before[lane]);
+      if (missing != (GROUP_APPLY ? 0 : 1) || dropped[lane] - dropped_before[lane] != (GROUP_APPLY ? 0 : 1))
+        fail($sformatf("mode_restore: lane %0d lost %0d lines and counted %0d DROPPED_LINE", lane, missing,
+                       dropped[lane] - dropped_before[lane]));
+    end
+  endtask
+
+  // Lines of 600 beats, the second dual of each quad 550 cycles behind the first
+  task automatic run_mode_restore();
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_line_beats[lane] = 600;
+      if (lane < 4 * (LANES / 4) && lane % 4 >= 2) source_start_cycle[lane] = 550;
+    end
+    apply_configure(2'd1);
+    start_traffic();
+    wait_line(2, 4);
+    for (int changed = 0; changed < 4; changed++) mode_restore_step(changed);
+    stop_traffic();
+    compare_status();
+  endtask
+
   // Watchdog
   initial begin
     #(1ms);
@@ -1596,6 +1670,7 @@ module heron_tb;
       "registers":     run_registers();
       "group_duals":   run_group_duals();
       "group_singles": run_group_singles();
+      "mode_restore":  run_mode_restore();
       default:         fail({"unknown test ", test_name});
     endcase
 
