@@ -1240,6 +1240,12 @@ dual (mutant 25). ``make sdirx8-mutant-proof`` proves each equal to the RTL from
 aligner, and ``make sdirx8-mutant-proof-case`` shows that the same proof finds the comparison with
 head 0.
 
+On the RTL with configuration per group, and the reset run with ``mode_restore``, the same checks
+give the same figures: the twelve runs pass in 25 s of simulation, coverage is 98.9% of lines and
+97.8% of branches, and 29 of 30 and 19 of 20 mutants are caught. The survivors are the same two
+changes (numbers 26 and 93 of that draw), and ``make sdirx8-mutant-proof`` still proves both. The
+draw's mutant 31, in the new apply logic, is caught by ``mode_restore`` alone.
+
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -108,6 +108,40 @@ because each writes positions of one dual of quad 1 while the other dual is in l
     LANE_POSITION: lane 4 had no beat for up to 2002 cycles, sent 3 of lines 16 to 19, DROPPED_LINE +1, SHORT_LINE +0, latency up to 10 cycles
     lost line detected
 
+Mutants on the patched RTL
+--------------------------
+
+The sign-off command's function checks on the patched derivative (``signoff run
+signoff/heron_sdirx8.toml --only lock,design,bench,coverage,mutants``) passed, with one new
+survivor in the apply logic::
+
+    31,all,survived,,".../group_aligner.sv:102: '!mode_waiting' stuck at 1, in the logic of u_quad[0].u_aligner.apply_position"
+
+With it, a group that is idle while a ``GROUP_MODE`` change waits takes its new positions at once.
+That shows only when the mode change is taken back before the quad is idle: the group then no
+longer waits for its positions and releases one cycle early. No run wrote a mode and took it back.
+The new run ``mode_restore`` does that while one dual of each quad is held at its line start with
+one lane's position field changed, each lane in turn, because a mutant of one lane's term leaves
+the group waiting for the other lane when both fields change. It joins the derivative's reset run.
+Hand mutants of the term for each lane index of the aligner all fail it (a release one cycle
+early), and the sign-off draw again::
+
+    31,all,caught,"test=core_reset,ring_reset,mode_restore",".../group_aligner.sv:102: '!mode_waiting' stuck at 1, ..."
+
+=======================  ======================  ======================  ======================
+Item                     Limit                   Patched, before         With ``mode_restore``
+=======================  ======================  ======================  ======================
+bench                    twelve runs pass        16 of 16 items, 24 s    16 of 16 items, 25 s
+line coverage            at least 90%            98.9%                   98.9%
+branch coverage          at least 90%            97.8%                   97.8%
+mutants, all             26 of 30                28 of 30                29 of 30
+mutants, control         14 of 20                19 of 20                19 of 20
+=======================  ======================  ======================  ======================
+
+The other survivors, 26 and 93, are the two that ``make sdirx8-mutant-proof`` proves, and it still
+passes on the patched RTL. Revisions A and B pass ``lock``, ``design`` and ``bench`` with the new
+bench (16 of 16 items each); their RTL, runs and figures do not change.
+
 Not covered: the cases run only with the second group of a quad touched and the first untouched,
 always on 1080p lines, and a ``GROUP_MODE`` write against traffic runs only in the older runs
 (``quads``, ``regroup``, ``short_long``), which check it against the model but do not measure the
