@@ -1185,7 +1185,152 @@ edge was over capacity, the four layers' use was 21 to 23% on Metal2 to Metal4 a
 Metal5, and the tightest gcell, inside the channel of lanes 2 and 3, stood at 107% of what detailed
 routing can fill, with 0.1% of the die above 100%. No other order was needed.
 
-The clock tree follows the base's plan: the memories' clock pins are taken off the tree and clocked
-about 0.6 ns early on a branch of their own, each aligner keeps spare sinks on ungated leaves, and
-the tree builder keeps its skew bound of 0.1 ns. Its leaves are 11 stages deep on this die, and the
-project's clock check misses the plan's targets at the slow corner, as on the base (run 015).
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+On this die the tree builder alone made leaves 11 stages deep and missed the targets of section
+"Clocks and resets" at the slow corner (1.719 to 1.936 ns and 0.216 ns in run 016). The derivative's
+``clk_core`` is therefore carried by a trunk that the layout scripts build from the placed registers,
+and the tree builder only builds the local trees under the trunk's taps.
+
+The clock and reset pins stay where pin placement puts them, on the south edge:
+
+================  ==========
+Pin               x (um)
+================  ==========
+``clk_core``      992.06
+``clk_ring``      1034.30
+``rst_core_n``    1076.54
+``rst_ring_n``    1118.78
+================  ==========
+
+They lie under the column's south end (y 11.34 to 165.43), which a hard placement blockage closes
+to cells. In run 016 the clock root therefore stood about 300 um from its pin, and the resets' first
+cells 324 to 493 um from theirs. We open rows beside the pins instead of moving them. A notch of the
+blockage, 30 um wider than the pins on each side and 30 um tall (``COLUMN_NOTCH_MARGIN`` and
+``COLUMN_NOTCH_HEIGHT``), becomes a soft blockage over x 962.1 to 1149.0 um and y up to 41.3 um.
+Global placement still keeps logic out of it, and the clock roots and the reset buffers are placed
+in it at their pins. The ring clock's root, ``clock_ring``, stands at ``clk_ring``'s pin, and the
+tree builder builds the ring's tree under it.
+
+Two roots, ``clock_root_west`` and ``clock_root_east``, stand beside ``clk_core``'s pin on the
+port's net, which also feeds the memory branch's root. Each root drives the bands of its side of the
+column, and each band buffer drives its band's taps and gate taps. Every trunk cell is a
+``sg13g2_buf_16``, placed and fixed by the script:
+
+======  =====  ==============  ====  ===============
+Side    Bands  Regions a band  Taps  Registers a tap
+======  =====  ==============  ====  ===============
+west    6      1               6     260
+east    4      3               12    325
+======  =====  ==============  ====  ===============
+
+The trunk is built after global placement, from the placed sinks where the scan chains are
+stitched, and fixed before detailed placement, so the regions follow the registers where the placer
+put them. Each side's ungated registers are cut into bands from south to north and each band into
+regions from west to east, all of equal register count (``CLOCK_TAPS_WEST`` and
+``CLOCK_TAPS_EAST`` give bands and regions a band). The east side has larger regions because it also
+holds the ring slave's registers. A tap stands at the mean of its registers. Each gate tap drives up
+to 8 gates from the mean of its gates, and hangs on the nearest band with a free place, so that no
+band drives more than 8 cells (the kit's fanout limit). Run 017 has 56 gate taps. A band buffer
+stands at the middle of what it drives.
+
+Of the 9,972 register clock pins of ``clk_core``, 5,460 are ungated and 4,512 sit behind the 96
+clock gates. The gate, ``sg13g2_slgcp_1``, is an X1 cell and slower than a ``buf_16`` level (0.23
+against 0.16 ns in the budget below), so a gated branch gets one buffer level fewer than an ungated
+one and the gate takes the place of that level. Before the trunk is built, each gate is copied by
+location until it drives at most two ``sg13g2_buf_8`` leaf drivers of at most 8 registers and its
+registers span at most 120 um in half perimeter (``CLOCK_GATE_SPAN``). The copies share the gate's
+enable and test enable. Run 017 has 346 gates (96 and 250 copies) and 760 gated leaf drivers. The
+stages from the pin, as routed in run 017:
+
+==========  ==================================================================  ======
+Register    Cells from the pin                                                  Count
+==========  ==================================================================  ======
+ungated     root, band, tap, then two to four levels of the builder's tree      5 to 7
+            (``buf_16``, ``buf_8``, ``buf_2``)
+gated       root, band, gate tap, gate, leaf driver (``buf_8``)                 5
+==========  ==================================================================  ======
+
+The tree builder builds one tree under each tap and none elsewhere. Its nets are the 18 tap nets and
+the ring clock's root net, with sinks clustered by 8, a skew bound of 0.1 ns and a slew aim of
+0.08 ns at the registers. Root and band nets take a non-default rule of double width and spacing,
+and the clock nets above the register leaves are routed on Metal4 and Metal5. The memories block
+Metal2 and Metal4 over the column, while Metal3 and Metal5 cross it, so the trunk's south-north runs
+pass beside the column.
+
+The memory branch is the base's. Its root, a ``buf_16`` on the port's net, stands at the column's
+south-west corner (about 677, 153 um). One ``buf_16`` at the west mouth of each of the four pin
+channels drives one ``buf_8`` leaf in the channel, which clocks the four memory clock pins of its
+facing pair. The memories are clocked 0.6 ns ahead of the mean register leaf, and delay cells go
+ahead of the root while the memories are early by more than half a cell against that advance.
+
+The groups are balanced on the routed database. At the clock-tree stage the placement estimate
+prices the long trunk wires at the flow's clock-wire average (2.49 ohm/um), far above Metal4 and
+Metal5 at double width. In run 017 it read the taps' inputs at 1.08 to 1.45 ns, on average 0.24 ns
+later than the routed layout did, so balancing at that stage would balance the wrong figures. After
+detailed routing an ECO evens out the groups on extracted wires, a group being a tap's tree or a
+gate with its leaf drivers. Early groups first get ``sg13g2_buf_8`` delay cells ahead of their tap
+or gate, each counted at 0.13 ns and added only where the group stays early. Smaller tap buffers or
+gate leaf drivers then take up what is left, and delay cells are added once more. The latest leaf is
+never made later.
+
+Insertion budget
+^^^^^^^^^^^^^^^^
+
+The budget is printed by ``scripts/clock_budget.py`` (with ``FLOW_HOME`` set, or the Liberty's
+path as its argument). It takes the cells' delays and output transitions from the kit's slow
+Liberty by interpolation at the slew that reaches each cell, and the wire values and the slow
+corner's capacitance scale (1.12) from the flow's parasitic settings. Clock nets above the leaves
+are priced at Metal4 and Metal5 values, the trunk's with the resistance halved for double width,
+and the register leaves at Metal2 and Metal3 values. Wire delay is the Elmore delay to the latest
+sink, and the slew at a net's end adds the wire's ramp to the driver's transition. The geometry is the floorplan's, with the registers spread evenly over each side, so each band's
+middle lies at the middle of its strip, and with the two tree levels under a tap that fanout 8
+needs for 260 or 325 registers. The pin-to-root leg is the load-dependent delay of the
+constraints' driving cell (``sg13g2_buf_4``), as the timer counts it. The latest paths at the slow
+corner:
+
+=============  ==========  ==================  =========  =======  =======  =======  =======  =======
+Path           Stage       Cell                Load       Wire     Cell     Wire     Slew     Arrival
+                                               (pF)       (um)     (ns)     (ns)     (ns)     (ns)
+=============  ==========  ==================  =========  =======  =======  =======  =======  =======
+ungated, west  pin         ``sg13g2_buf_4``    0.107      473      0.134    0.000    0.186    0.134
+               root        ``sg13g2_buf_16``   0.456      2,226    0.304    0.193    0.331    0.631
+               band        ``sg13g2_buf_16``   0.186      582      0.272    0.000    0.102    0.902
+               tap         ``sg13g2_buf_16``   0.192      816      0.188    0.012    0.097    1.103
+               tree level  ``sg13g2_buf_16``   0.108      345      0.160    0.003    0.065    1.266
+               leaf        ``sg13g2_buf_8``    0.052      153      0.141    0.001    0.062    1.407
+gated, west    pin         ``sg13g2_buf_4``    0.107      473      0.134    0.000    0.186    0.134
+               root        ``sg13g2_buf_16``   0.456      2,226    0.304    0.193    0.331    0.631
+               band        ``sg13g2_buf_16``   0.186      582      0.272    0.005    0.102    0.907
+               gate tap    ``sg13g2_buf_16``   0.096      412      0.159    0.002    0.061    1.068
+               gate        ``sg13g2_slgcp_1``  0.022      30       0.234    0.000    0.154    1.302
+               leaf        ``sg13g2_buf_8``    0.043      105      0.178    0.001    0.059    1.481
+=============  ==========  ==================  =========  =======  =======  =======  =======  =======
+
+The load is the driven net's wire and pin capacitance, the wire length is the whole net's, and the
+slew is the one at the next cell's input. The latest path is the gated one, at 1.481 ns, 19 ps
+inside the 1.5 ns target. That is no margin, since one more level under a tap costs about 0.16 ns,
+so the budget does not show the target with margin. The structure is still built, and the
+project's clock check on the routed and balanced layout decides.
+
+The budget is an estimate, and it differs from the extracted layout of run 017 in three places:
+
+* Its root stage (0.304 ns) is slower than the routed 0.18 ns, and its tap inputs (0.90 ns) lie
+  just above the routed 0.70 to 0.89 ns. The budget charges the root with the whole net's
+  capacitance, where the timer's effective-capacitance delay sees less of it behind the trunk's
+  resistance, and even spreading puts the north band 2,226 um of wire from the root against at most
+  1,850 um routed.
+* Its latest leaf (1.481 ns) is earlier than the routed 1.547 ns, mainly because the routed trees
+  have up to four levels under a tap where the budget takes two.
+* Its gate tap and gate (0.159 and 0.234 ns) are faster than the routed 0.20 and 0.25 to 0.27 ns.
+  We have not yet broken the routed figures down into load and slew.
+
+The pin-to-root leg (0.134 against 0.114 ns) and the gated leaf driver (0.178 against 0.18 ns)
+agree within 0.02 ns.
+
+Skew is budgeted at 100 ps for the tree, the builder's own bound, which leaves 50 ps of the 150 ps
+limit to routing. The routing term is taken from the first routed layout (run 017). Before the ECO
+its leaves spread from 1.154 to 1.547 ns, and the tap inputs alone over 0.19 ns (0.70 to 0.89 ns).
+Beyond the tree's 0.1 ns that is a routing term of 0.293 ns, which the balancing ECO has to bring
+down to 50 ps, so the skew budget has no margin either.
