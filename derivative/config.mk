@@ -31,6 +31,7 @@ export CLOCK_TAPS_EAST = 4 3
 export CLOCK_LEAF_SINKS = $(CTS_CLUSTER_SIZE)
 export CLOCK_GATE_SPAN = 120
 CLOCK_TAP_COUNT := $(shell echo $$(( $(word 1,$(CLOCK_TAPS_WEST)) * $(word 2,$(CLOCK_TAPS_WEST)) + $(word 1,$(CLOCK_TAPS_EAST)) * $(word 2,$(CLOCK_TAPS_EAST)) )))
+export PRE_CTS_TCL = $(DERIVATIVE_DIR)cts_pre.tcl
 export CTS_ARGS += -clk_nets {$(addprefix clock_tap_,$(shell seq 0 $$(($(CLOCK_TAP_COUNT) - 1)))) clock_ring}
 
 # Clock groups evened out on the routed wires: buffers ahead of early taps and gates, each counted
