@@ -16,7 +16,7 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)parasitics.tcl
-source $::env(DERIVATIVE_DIR)routing_layers.tcl
+source $::env(FLOW_DIR)routing_layers.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 

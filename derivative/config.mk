@@ -32,6 +32,7 @@ export CLOCK_LEAF_SINKS = $(CTS_CLUSTER_SIZE)
 export CLOCK_GATE_SPAN = 120
 CLOCK_TAP_COUNT := $(shell echo $$(( $(word 1,$(CLOCK_TAPS_WEST)) * $(word 2,$(CLOCK_TAPS_WEST)) + $(word 1,$(CLOCK_TAPS_EAST)) * $(word 2,$(CLOCK_TAPS_EAST)) )))
 export PRE_CTS_TCL = $(DERIVATIVE_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(DERIVATIVE_DIR)cts_post.tcl
 export CTS_ARGS += -clk_nets {$(addprefix clock_tap_,$(shell seq 0 $$(($(CLOCK_TAP_COUNT) - 1)))) clock_ring}
 
 # Clock groups evened out on the routed wires: buffers ahead of early taps and gates, each counted
@@ -39,9 +40,6 @@ export CTS_ARGS += -clk_nets {$(addprefix clock_tap_,$(shell seq 0 $$(($(CLOCK_T
 export CLOCK_ECO_DELAYS = sg13g2_buf_8 0.13
 export CLOCK_ECO_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 export CLOCK_ECO_SIZE_STEP = 0.02
-
-# Clock trunk and the trees' upper levels on the two lowest-resistance signal layers
-export FASTROUTE_TCL = $(DERIVATIVE_DIR)routing_layers.tcl
 
 # Floorplan check on the final layout: every input's first cell within this reach of its pin (um)
 export INPUT_FIRST_CELL_REACH = 100
