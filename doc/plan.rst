@@ -1318,15 +1318,15 @@ in it at their pins. The ring clock's root, ``clock_ring``, stands at ``clk_ring
 tree builder builds the ring's tree under it.
 
 Two roots, ``clock_root_west`` and ``clock_root_east``, stand beside ``clk_core``'s pin on the
-port's net, which also feeds the memory branch's root. Each root drives the bands of its side of the
+port's net, which also feeds the memory branch. Each root drives the bands of its side of the
 column, and each band buffer drives its band's taps and gate taps. Every trunk cell is a
 ``sg13g2_buf_16``, placed and fixed by the script:
 
 ======  =====  ==============  ====  ===============
 Side    Bands  Regions a band  Taps  Registers a tap
 ======  =====  ==============  ====  ===============
-west    6      1               6     260
-east    4      3               12    325
+west    6      1               6     262 or 263
+east    4      3               12    323 or 324
 ======  =====  ==============  ====  ===============
 
 The trunk is built after global placement, from the placed sinks where the scan chains are
@@ -1336,17 +1336,17 @@ regions from west to east, all of equal register count (``CLOCK_TAPS_WEST`` and
 ``CLOCK_TAPS_EAST`` give bands and regions a band). The east side has larger regions because it also
 holds the ring slave's registers. A tap stands at the mean of its registers. Each gate tap drives up
 to 8 gates from the mean of its gates, and hangs on the nearest band with a free place, so that no
-band drives more than 8 cells (the kit's fanout limit). Run 017 has 56 gate taps. A band buffer
+band drives more than 8 cells (the kit's fanout limit). Run 019 has 55 gate taps. A band buffer
 stands at the middle of what it drives.
 
-Of the 9,972 register clock pins of ``clk_core``, 5,460 are ungated and 4,512 sit behind the 96
-clock gates. The gate, ``sg13g2_slgcp_1``, is an X1 cell and slower than a ``buf_16`` level (0.23
-against 0.16 ns in the budget below), so a gated branch gets one buffer level fewer than an ungated
-one and the gate takes the place of that level. Before the trunk is built, each gate is copied by
-location until it drives at most two ``sg13g2_buf_8`` leaf drivers of at most 8 registers and its
-registers span at most 120 um in half perimeter (``CLOCK_GATE_SPAN``). The copies share the gate's
-enable and test enable. Run 017 has 346 gates (96 and 250 copies) and 760 gated leaf drivers. The
-stages from the pin, as routed in run 017:
+Of the 9,964 register clock pins of ``clk_core`` in run 019, 5,452 are ungated and 4,512 sit behind
+the 96 clock gates. The gate, ``sg13g2_slgcp_1``, is an X1 cell and slower than a ``buf_16`` level
+(0.23 against 0.16 ns in the budget below), so a gated branch gets one buffer level fewer than an
+ungated one and the gate takes the place of that level. Before the trunk is built, each gate is
+copied by location until it drives at most two ``sg13g2_buf_8`` leaf drivers of at most 8 registers
+and its registers span at most 120 um in half perimeter (``CLOCK_GATE_SPAN``). The copies share the
+gate's enable and test enable. Run 019 has 439 gates (96 and 343 copies) and 758 gated leaf
+drivers. The stages from the pin, as routed in run 019:
 
 ==========  ==================================================================  ======
 Register    Cells from the pin                                                  Count
@@ -1358,20 +1358,24 @@ gated       root, band, gate tap, gate, leaf driver (``buf_8``)                 
 
 The tree builder builds one tree under each tap and none elsewhere. Its nets are the 18 tap nets and
 the ring clock's root net, with sinks clustered by 8, a skew bound of 0.1 ns and a slew aim of
-0.08 ns at the registers. Root and band nets take a non-default rule of double width and spacing,
-and the clock nets above the register leaves are routed on Metal4 and Metal5. The memories block
-Metal2 and Metal4 over the column, while Metal3 and Metal5 cross it, so the trunk's south-north runs
-pass beside the column.
+0.08 ns at the registers. The kit's fanout limit of 8 is set as a constraint ahead of it, since
+without one the builder left a tap buffer driving 12 cells. Root and band nets take a non-default
+rule of double width and spacing, and the router chooses their layers from Metal2 to Metal5. The
+memories block Metal2 and Metal4 over the column, while Metal3 and Metal5 cross it, so the trunk's
+south-north runs pass beside the column.
 
-The memory branch is the base's. Its root, a ``buf_16`` on the port's net, stands at the column's
-south-west corner (about 677, 153 um). One ``buf_16`` at the west mouth of each of the four pin
-channels drives one ``buf_8`` leaf in the channel, which clocks the four memory clock pins of its
-facing pair. The memories are clocked 0.6 ns ahead of the mean register leaf, and delay cells go
-ahead of the root while the memories are early by more than half a cell against that advance.
+The memory branch is the base's. One ``buf_16`` at the west mouth of each of the four pin channels
+drives one ``buf_8`` leaf in the channel, which clocks the four memory clock pins of its facing pair,
+and a ``buf_16`` root feeds the channel buffers from the port's net. The memories are clocked 0.6 ns
+ahead of the mean register leaf, and delay cells go ahead of the root while the memories are early
+by more than half a cell against that advance. The base places the root at the column's south-west
+corner, 462 um from the pin, so that the pin's driver saw the wire to it. In the derivative the
+branch's first cell is moved beside the pin once the branch is built, and its wire hangs on a
+``buf_16`` instead.
 
 The groups are balanced on the routed database. At the clock-tree stage the placement estimate
 prices the long trunk wires at the flow's clock-wire average (2.49 ohm/um), far above Metal4 and
-Metal5 at double width. In run 017 it read the taps' inputs at 1.08 to 1.45 ns, on average 0.24 ns
+Metal5 at double width. In run 019 it read the taps' inputs at 0.94 to 1.31 ns, 0.14 to 0.42 ns
 later than the routed layout did, so balancing at that stage would balance the wrong figures. After
 detailed routing an ECO evens out the groups on extracted wires, a group being a tap's tree or a
 gate with its leaf drivers. Early groups first get ``sg13g2_buf_8`` delay cells ahead of their tap
@@ -1388,53 +1392,49 @@ Liberty by interpolation at the slew that reaches each cell, and the wire values
 corner's capacitance scale (1.12) from the flow's parasitic settings. Clock nets above the leaves
 are priced at Metal4 and Metal5 values, the trunk's with the resistance halved for double width,
 and the register leaves at Metal2 and Metal3 values. Wire delay is the Elmore delay to the latest
-sink, and the slew at a net's end adds the wire's ramp to the driver's transition. The geometry is the floorplan's, with the registers spread evenly over each side, so each band's
-middle lies at the middle of its strip, and with the two tree levels under a tap that fanout 8
-needs for 260 or 325 registers. The pin-to-root leg is the load-dependent delay of the
-constraints' driving cell (``sg13g2_buf_4``), as the timer counts it. The latest paths at the slow
-corner:
+sink, and the slew at a net's end adds the wire's ramp to the driver's transition. The geometry is
+the floorplan's, with the registers spread evenly over each side, so each band's middle lies at the
+middle of its strip, and with the two tree levels under a tap that fanout 8 needs for 262 or 323
+registers. The pin-to-root leg is the load-dependent delay of the constraints' driving cell
+(``sg13g2_buf_4``), as the timer counts it, into the two roots and the memory branch's first cell
+beside the pin. The latest paths at the slow corner:
 
 =============  ==========  ==================  =========  =======  =======  =======  =======  =======
 Path           Stage       Cell                Load       Wire     Cell     Wire     Slew     Arrival
                                                (pF)       (um)     (ns)     (ns)     (ns)     (ns)
 =============  ==========  ==================  =========  =======  =======  =======  =======  =======
-ungated, west  pin         ``sg13g2_buf_4``    0.107      473      0.134    0.000    0.186    0.134
-               root        ``sg13g2_buf_16``   0.456      2,226    0.304    0.193    0.331    0.631
-               band        ``sg13g2_buf_16``   0.186      582      0.272    0.000    0.102    0.902
-               tap         ``sg13g2_buf_16``   0.192      816      0.188    0.012    0.097    1.103
-               tree level  ``sg13g2_buf_16``   0.108      345      0.160    0.003    0.065    1.266
-               leaf        ``sg13g2_buf_8``    0.052      153      0.141    0.001    0.062    1.407
-gated, west    pin         ``sg13g2_buf_4``    0.107      473      0.134    0.000    0.186    0.134
-               root        ``sg13g2_buf_16``   0.456      2,226    0.304    0.193    0.331    0.631
-               band        ``sg13g2_buf_16``   0.186      582      0.272    0.005    0.102    0.907
-               gate tap    ``sg13g2_buf_16``   0.096      412      0.159    0.002    0.061    1.068
-               gate        ``sg13g2_slgcp_1``  0.022      30       0.234    0.000    0.154    1.302
-               leaf        ``sg13g2_buf_8``    0.043      105      0.178    0.001    0.059    1.481
+ungated, west  pin         ``sg13g2_buf_4``    0.051      20       0.065    0.000    0.103    0.065
+               root        ``sg13g2_buf_16``   0.456      2,226    0.267    0.193    0.331    0.525
+               band        ``sg13g2_buf_16``   0.186      582      0.272    0.000    0.102    0.797
+               tap         ``sg13g2_buf_16``   0.192      816      0.188    0.012    0.097    0.997
+               tree level  ``sg13g2_buf_16``   0.108      345      0.160    0.003    0.065    1.160
+               leaf        ``sg13g2_buf_8``    0.052      153      0.141    0.001    0.062    1.302
+gated, west    pin         ``sg13g2_buf_4``    0.051      20       0.065    0.000    0.103    0.065
+               root        ``sg13g2_buf_16``   0.456      2,226    0.267    0.193    0.331    0.525
+               band        ``sg13g2_buf_16``   0.186      582      0.272    0.005    0.102    0.802
+               gate tap    ``sg13g2_buf_16``   0.096      412      0.159    0.002    0.061    0.963
+               gate        ``sg13g2_slgcp_1``  0.022      30       0.234    0.000    0.154    1.197
+               leaf        ``sg13g2_buf_8``    0.043      105      0.178    0.001    0.059    1.375
 =============  ==========  ==================  =========  =======  =======  =======  =======  =======
 
 The load is the driven net's wire and pin capacitance, the wire length is the whole net's, and the
-slew is the one at the next cell's input. The latest path is the gated one, at 1.481 ns, 19 ps
-inside the 1.5 ns target. That is no margin, since one more level under a tap costs about 0.16 ns,
-so the budget does not show the target with margin. The structure is still built, and the
-project's clock check on the routed and balanced layout decides.
+slew is the one at the next cell's input. The latest path is the gated one, at 1.375 ns, 125 ps
+inside the 1.5 ns target. One more level under a tap costs about 0.16 ns, so that margin holds for
+the trunk and the two levels the budget takes, not for a deeper tree.
 
-The budget is an estimate, and it differs from the extracted layout of run 017 in three places:
+The budget is an estimate, and it differs from the extracted layout of run 019:
 
-* Its root stage (0.304 ns) is slower than the routed 0.18 ns, and its tap inputs (0.90 ns) lie
-  just above the routed 0.70 to 0.89 ns. The budget charges the root with the whole net's
-  capacitance, where the timer's effective-capacitance delay sees less of it behind the trunk's
-  resistance, and even spreading puts the north band 2,226 um of wire from the root against at most
-  1,850 um routed.
-* Its latest leaf (1.481 ns) is earlier than the routed 1.547 ns, mainly because the routed trees
-  have up to four levels under a tap where the budget takes two.
-* Its gate tap and gate (0.159 and 0.234 ns) are faster than the routed 0.20 and 0.25 to 0.27 ns.
-  We have not yet broken the routed figures down into load and slew.
-
-The pin-to-root leg (0.134 against 0.114 ns) and the gated leaf driver (0.178 against 0.18 ns)
-agree within 0.02 ns.
+* Its root stage (0.267 ns) is slower than the routed 0.16 ns, and its tap inputs (0.80 ns) lie
+  among the routed 0.78 to 0.97 ns. The budget charges the root with the whole net's capacitance,
+  where the timer's effective-capacitance delay sees less of it behind the trunk's resistance, and
+  even spreading puts the north band 2,226 um of wire from the root against at most 1,911 um
+  routed.
+* Its latest leaf (1.375 ns) is earlier than the routed 1.477 ns before the ECO, mainly because the
+  routed trees have up to four levels under a tap where the budget takes two.
+* Its gate tap and gate (0.159 and 0.234 ns) are close to the routed 0.18 and 0.16 to 0.25 ns.
 
 Skew is budgeted at 100 ps for the tree, the builder's own bound, which leaves 50 ps of the 150 ps
 limit to routing. The routing term is taken from the first routed layout (run 017). Before the ECO
 its leaves spread from 1.154 to 1.547 ns, and the tap inputs alone over 0.19 ns (0.70 to 0.89 ns).
 Beyond the tree's 0.1 ns that is a routing term of 0.293 ns, which the balancing ECO has to bring
-down to 50 ps, so the skew budget has no margin either.
+down to 50 ps, so the skew budget has no margin.

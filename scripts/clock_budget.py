@@ -18,7 +18,7 @@ ROOTS = {
     "west": (PIN[0] - BUFFER_16_WIDTH - 2.0, PIN[1]),
     "east": (PIN[0] + 2.0, PIN[1]),
 }
-MEMORY_ROOT = (677.16, 153.43)
+MEMORY_ROOT = (PIN[0], PIN[1] + 3.78)
 
 # Trunk and trees
 SIDES = {
@@ -428,7 +428,7 @@ def side_paths(side):
 
 
 def port_net():
-    """The pin's net: both roots beside the pin and the memory branch's root."""
+    """The pin's net: both roots and the memory branch's first cell, all beside the pin."""
     net = Net(PIN, UPPER_LAYERS)
     load = CELLS[TRUNK_CELL].input_capacitance * 1000
     ends = [net.add(0, root, load) for root in ROOTS.values()]
