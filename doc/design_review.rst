@@ -428,3 +428,80 @@ The derivative's views check of run 015 gave one finding, in the same form as ab
        works to 0.4 ns, which upsized one gate and brought the loop to +0.851 ns.
      - ``make sdirx8-views-check`` on run 016 (8 of 8 comparisons pass, scan inputs within 1 ps),
        ``make check-views-case``
+
+Findings on the derivative and on its clock plan
+------------------------------------------------
+
+Two reviews, one of the eight-lane derivative and one of a plan for its clock tree, gave seven
+findings. Release 1.2 changes the derivative alone, so the six-lane revisions keep the behaviour of
+row D2 and their clock rows stay pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D2
+     - A write to one group's ``LANE_ENABLE`` or ``LANE_POSITION`` held every group of the quad
+       until all were idle. With two 1080p duals half a line apart, the untouched dual waited longer
+       than its 256 words last (about 370 cycles), counted ``DROPPED_LINE`` and lost the line.
+     - serious
+     - In the derivative each group applies its own positions when it is idle, ``LANE_ENABLE`` holds
+       no group, and only a ``GROUP_MODE`` change waits for the whole quad (``derivative/group_apply.patch``).
+       Revisions A and B are frozen and specify the whole-quad wait and the lost line as a known
+       limitation.
+     - ``make group-apply-check`` (two duals with enable and position writes, four singles with a
+       position write, at 8 lanes and on both six-lane revisions), ``make group-apply-case``, the
+       release protocol models' invariant and ``make model-held-case``, the ``mode_restore`` run in
+       the derivative's sign-off bench
+   * - D3
+     - The block takes the whole 3% of IR drop that the sheet gives, and the chip's own drop adds to
+       it.
+     - minor
+     - No change. The sheet gives the 3% to this block, which has one level. The integration notes
+       give the block's measured share and say that the chip's drop adds.
+     - the sign-off IR reports; IR drop with the chip's feed points is not run
+   * - C1
+     - ``sg13g2_slgcp_1`` is an X1 cell, so a gate and its leaf take 0.44 to 0.53 ns against 0.29 ns
+       for a ``buf_16`` level and a leaf at the slow corner. Leaves behind gates at the same depth as
+       ungated ones would be 150 to 240 ps late.
+     - serious
+     - Each gate drives at most two ``buf_8`` leaf drivers (gates copied by location), and a gated
+       branch has one buffer level fewer: root, band, gate tap, gate, leaf driver, against root,
+       band, tap and the tree's levels.
+     - run 019's tables of taps and of gated against ungated leaves at the tree stage and routed
+       (``runs/017_clock_trunk.rst``)
+   * - C2
+     - ``clk_core``'s pin lies under the column's south-end keep-out, so the root stood about 300 um
+       away and the resets' first cells 324 to 493 um, and the trunk budget ignored the column's
+       geometry.
+     - serious
+     - Rows are opened beside the clock and reset pins (a soft notch in the keep-out), the roots,
+       the reset buffers and the memory branch's first cell stand at their pins, and the budget is
+       derived from the geometry (``scripts/clock_budget.py``, 1.375 ns for the latest path).
+     - ``make sdirx8-check-floorplan-final`` (every input's first cell within 100 um of its pin),
+       ``make check-input-reach-case``, the own clock check of run 019 at the tree stage and routed
+   * - C3
+     - The skew budget of 30, 80 and 40 ps left no margin, and the routed trees had gained 69 to
+       166 ps over the builder's estimate.
+     - serious
+     - The tree is budgeted at 100 ps, and the routing term is taken from the first routed layout
+       (0.293 ns before balancing, run 017). A balancing ECO on the routed database takes it down.
+       Run 019 reads 0.208 ns and misses the 150 ps target, which stays pending.
+     - ``make sdirx8-clock-check`` on runs 017 to 019, with the tree-stage figure beside the routed one
+   * - C4
+     - Laying out revision A again would unfreeze revision B's base, whose ECO took nine trials.
+     - serious
+     - Release 1.2 changes the derivative alone. Revisions A and B rebuild unchanged, and their
+       clock rows stay pending with the limit their floorplan sets.
+     - ``make signoff`` with both six-lane records compared
+   * - C5
+     - Taps fixed before placement cannot sit at the centres of equal-count regions, because the
+       placer works by connectivity.
+     - minor
+     - The trunk and its regions are built after global placement from the placed registers, where
+       the scan chains are stitched, and fixed before detailed placement.
+     - run 019's tap table (262 or 263 and 323 or 324 registers a tap)
