@@ -243,7 +243,7 @@ revb-bench-check: revb-src
 
 # The README's test command: every CI step runs, and a summary line closes the log
 CI_STEPS := bench-check phy-rule-case lanes10-check sdirx8-check revb-bench-check revb-feature-cases group-apply-check \
-            group-apply-case ci-flow sdirx8-ci-flow
+            group-apply-case check-input-reach-case ci-flow sdirx8-ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
