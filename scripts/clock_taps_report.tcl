@@ -134,6 +134,34 @@ foreach tap [lsort -dictionary [dict keys $taps]] {
 }
 puts [format "Clock taps %s: all leaves %.3f to %.3f ns, skew %.3f ns" $corner $all_low $all_high [expr {$all_high - $all_low}]]
 
+# Memory clock pins against the mean register leaf
+set memory {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend memory [arrival [get_full_name $pin]]
+  }
+}
+set register_mean 0.0
+set register_count 0
+dict for {tap leaves} $taps {
+  foreach leaf $leaves {
+    set register_mean [expr {$register_mean + [lindex $leaf 0]}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_mean / $register_count}]
+if {[llength $memory]} {
+  set memory_mean 0.0
+  foreach value $memory {
+    set memory_mean [expr {$memory_mean + $value / [llength $memory]}]
+  }
+  puts [format "Memories %s: %d clock pins at %.3f to %.3f ns (mean %.3f), registers' mean %.3f ns, advance %.3f ns" \
+    $corner [llength $memory] [tcl::mathfunc::min {*}$memory] [tcl::mathfunc::max {*}$memory] $memory_mean \
+    $register_mean [expr {$register_mean - $memory_mean}]]
+} else {
+  puts "Memories $corner: no memory clock pin found"
+}
+
 # Latest leaf, stage by stage
 set latest ""
 set latest_value -1e9
