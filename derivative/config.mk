@@ -38,7 +38,9 @@ export CTS_ARGS += -clk_nets {$(addprefix clock_tap_,$(shell seq 0 $$(($(CLOCK_T
 # Clock groups evened out on the routed wires: buffers ahead of early taps and gates, each counted
 # at its delay into a tap buffer, then smaller tap buffers or leaf drivers for what is left
 export CLOCK_ECO_DELAYS = sg13g2_buf_8 0.13
-export CLOCK_ECO_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+# buf_2 and buf_1 are left out: as leaf drivers of 8 registers they broke the sign-off clock slew
+# limit of 150 ps at the typical corner on 278 register pins (up to 172 ps)
+export CLOCK_ECO_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export CLOCK_ECO_SIZE_STEP = 0.02
 
 # Floorplan check on the final layout: every input's first cell within this reach of its pin (um)
