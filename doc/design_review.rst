@@ -490,7 +490,7 @@ row D2 and their clock rows stay pending.
      - serious
      - The tree is budgeted at 100 ps, and the routing term is taken from the first routed layout
        (0.293 ns before balancing, run 017). A balancing ECO on the routed database takes it down.
-       Run 019 reads 0.208 ns and misses the 150 ps target, which stays pending.
+       Run 019 reads 0.165 ns and misses the 150 ps target by 15 ps, which stays pending.
      - ``make sdirx8-clock-check`` on runs 017 to 019, with the tree-stage figure beside the routed one
    * - C4
      - Laying out revision A again would unfreeze revision B's base, whose ECO took nine trials.

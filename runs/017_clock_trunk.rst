@@ -5,8 +5,8 @@ Runs 017 to 019 lay out Heron-SDIRX-8 from synthesis on the fixed outline with t
 distribution that the plan's section "Clock distribution" describes: roots at the pin, bands,
 taps of equal register count, gate taps, and a balancing ECO on the routed wires. Runs 017 and 018
 use the RTL of release 1.1.1. Run 019 is the release layout, on the RTL with configuration per
-group, with the tree builder held to the fanout limit and the memory branch's first cell at the
-pin. Revisions A and B are not laid out again.
+group, with the tree builder held to the fanout limit, the memory branch's first cell at the pin
+and the ECO's drivers kept to the clock slew limit. Revisions A and B are not laid out again.
 
 Cause
 -----
@@ -47,8 +47,8 @@ Changes
 
        Clock ECO before: 457 groups, latest leaves 1.124 to 1.477 ns
        Clock ECO round 1: 418 changes (cells), 581 nets routed again, latest leaves 1.324 to 1.471 ns
-       Clock ECO round 2: 268 changes (sizes), 692 nets routed again, latest leaves 1.335 to 1.491 ns
-       Clock ECO round 3: 24 changes (cells), 60 nets routed again, latest leaves 1.348 to 1.491 ns
+       Clock ECO round 2: 107 changes (sizes), 214 nets routed again, latest leaves 1.328 to 1.479 ns
+       Clock ECO round 3: 33 changes (cells), 78 nets routed again, latest leaves 1.347 to 1.479 ns
 
    These are late arrivals, which the ECO compares. The clock check reads midpoints.
 
@@ -62,6 +62,10 @@ Changes
    driver no longer sees the wire, and the roots' inputs moved from 0.125 to 0.067 ns::
 
        Memory clock: sram_clock_root_buffer moved to 992.2 15.1 um, beside the pin
+
+6. Clock slew (run 019). Sized down to ``buf_2`` and ``buf_1``, the ECO's leaf drivers of 8
+   registers gave edges of up to 172 ps at 278 register pins at the typical corner, where the
+   sign-off limit is 150 ps. The ECO now sizes down to ``buf_4`` at most.
 
 What was tried and dropped
 --------------------------
@@ -93,12 +97,16 @@ run 017, tree stage (estimate)          1.558 to 2.487 ns   0.929 ns            
 run 017, routed, no balance             1.154 to 1.547 ns   0.393 ns            not read
 run 018, routed, balanced               1.347 to 1.555 ns   0.209 ns            0.624 to 0.769 ns
 run 019, tree stage (estimate)          1.418 to 2.009 ns   0.590 ns            0.738 to 1.123 ns
-run 019, routed, balanced               1.269 to 1.478 ns   0.208 ns            0.593 to 0.747 ns
+run 019 with buf_1 and buf_2 drivers    1.269 to 1.478 ns   0.208 ns            0.593 to 0.747 ns
+run 019, routed, balanced               1.303 to 1.468 ns   0.165 ns            0.608 to 0.744 ns
 ======================================  ==================  ==================  =================
 
-Run 019 meets the insertion target with 22 ps to spare and misses the skew target by 58 ps at the
-slow corner. At the fast corner the skew is 0.153 ns. Layouts of the same structure moved the skew
-between 0.173 and 0.209 ns.
+Run 019 meets the insertion target with 32 ps to spare and misses the skew target by 15 ps at the
+slow corner. At the fast corner the skew is 0.136 ns. Layouts of the same structure read skews
+between 0.165 and 0.209 ns. The memory clock pins arrive at 0.629 to 0.679 ns at the slow corner,
+0.733 ns ahead of the mean register leaf (0.350 ns at the fast corner), so the memories keep more
+than their 0.6 ns advance; the tree stage had set it to 0.58 ns on the placement estimate, before
+the branch's first cell moved to the pin.
 
 Run 019 by tap, slow corner (``scripts/clock_taps_report.tcl``; tap input, then the range of its
 ungated leaves, in ns):
@@ -109,21 +117,21 @@ Tap    Registers  Tree stage (estimate)   Routed, balanced
 0      262        0.938: 1.606 to 1.703   0.782: 1.340 to 1.378
 1      263        1.056: 1.560 to 1.585   0.932: 1.397 to 1.410
 2      262        1.138: 1.653 to 1.721   0.933: 1.382 to 1.408
-3      262        1.216: 1.848 to 1.885   0.893: 1.406 to 1.437
+3      262        1.216: 1.848 to 1.885   0.893: 1.407 to 1.437
 4      263        1.284: 1.813 to 1.884   0.934: 1.448 to 1.465
-5      262        1.288: 1.863 to 1.903   0.923: 1.380 to 1.408
+5      262        1.288: 1.863 to 1.903   0.924: 1.380 to 1.408
 6      323        1.013: 1.531 to 1.644   0.892: 1.415 to 1.441
-7      324        0.985: 1.462 to 1.471   0.875: 1.348 to 1.365
+7      324        0.985: 1.462 to 1.471   0.875: 1.349 to 1.365
 8      323        0.994: 1.474 to 1.485   0.882: 1.359 to 1.369
 9      323        1.266: 1.816 to 1.848   0.952: 1.382 to 1.399
 10     323        1.262: 1.798 to 1.808   0.942: 1.423 to 1.436
 11     323        1.271: 1.817 to 1.828   0.946: 1.432 to 1.440
-12     323        1.268: 1.934 to 1.972   0.775: 1.396 to 1.415
-13     324        1.298: 1.858 to 1.887   0.966: 1.396 to 1.411
-14     323        1.310: 1.891 to 1.907   0.969: 1.393 to 1.408
+12     323        1.268: 1.934 to 1.972   0.781: 1.406 to 1.424
+13     324        1.298: 1.858 to 1.887   0.974: 1.405 to 1.420
+14     323        1.310: 1.891 to 1.907   0.977: 1.402 to 1.417
 15     323        1.218: 1.772 to 1.832   0.903: 1.352 to 1.389
 16     323        1.191: 1.810 to 1.836   0.894: 1.417 to 1.432
-17     323        1.240: 1.777 to 1.810   0.904: 1.426 to 1.436
+17     323        1.240: 1.777 to 1.810   0.904: 1.426 to 1.437
 =====  =========  ======================  ======================
 
 Gated against ungated leaves (ns):
@@ -132,8 +140,8 @@ Gated against ungated leaves (ns):
 Leaves             Tree stage, slow        Routed, slow            Routed, fast
 =================  ======================  ======================  ======================
 ungated, 5,452     1.462 to 1.972          1.340 to 1.465          0.630 to 0.727
-gated, 4,512       1.418 to 2.009          1.269 to 1.478          0.593 to 0.747
-gate tap inputs    0.930 to 1.341          0.623 to 0.815          not listed
+gated, 4,512       1.418 to 2.009          1.303 to 1.468          0.608 to 0.744
+gate tap inputs    0.930 to 1.341          0.623 to 0.815          0.320 to 0.455
 =================  ======================  ======================  ======================
 
 Both the latest and the earliest leaf are gated, so the skew that is left lies between gates. Their
@@ -145,24 +153,24 @@ Run 019's latest leaf, routed, slow corner (ns; wire from the stage before):
 ==========================================  ==============  ======  ======  ======  =======
 Cell                                        Master          In      Out     Delay   Wire um
 ==========================================  ==============  ======  ======  ======  =======
-clock_root_west_buffer                      buf_16          0.067   0.224   0.157   0
-clock_band_west_3_buffer                    buf_16          0.424   0.713   0.289   1,609
-clock_gate_tap_23_buffer                    buf_16          0.746   0.926   0.180   312
-clock_balance21533 (ECO)                    buf_8           0.935   1.053   0.118   183
-u_lane[4].u_skew.u_packer.u_word_gate copy  slgcp_1         1.054   1.216   0.163   6
-its leaf driver (ECO-sized)                 buf_1           1.217   1.475   0.259   18
-u_lane[4].u_skew.u_packer.word[16]          register        1.478                   22
+clock_root_east_buffer                      buf_16          0.068   0.223   0.155   0
+clock_band_east_2_buffer                    buf_16          0.421   0.732   0.311   1,831
+clock_gate_tap_48_buffer                    buf_16          0.815   1.024   0.209   572
+clock_balance21761 (ECO)                    buf_8           1.032   1.146   0.114   32
+u_crossbar.g_unpack[6].u_residue_gate copy  slgcp_1         1.147   1.287   0.140   10
+its leaf driver (ECO-sized)                 buf_4           1.287   1.464   0.177   11
+u_crossbar.g_unpack[6].residue[24]          register        1.468                   44
 ==========================================  ==============  ======  ======  ======  =======
 
 The latest leaf is itself a balanced one: without the ECO the latest leaf read 1.477 ns late. Of a
-register's path, the pin's leg takes 0.07 ns, the root and its wire of up to 1.9 mm to a band 0.36
-ns, the band 0.29 ns, and a tap with its tree or a gate tap with its gate and leaf driver 0.55 to
-0.75 ns. The budget in the plan foresaw 1.481 ns for the latest gated path.
+register's path, the pin's leg takes 0.07 ns, the root and its wire of up to 1.9 mm to a band
+0.35 ns, the band 0.31 ns, and a tap with its tree or a gate tap with its gate and leaf driver 0.55
+to 0.75 ns. The budget in the plan foresaw 1.375 ns for the latest gated path.
 
 Not done
 --------
 
-* The skew target needs about 60 ps more. The delay cells' step of 0.13 ns and the misprediction
+* The skew target needs 15 ps more. The delay cells' step of 0.13 ns and the misprediction
   of sized drivers set what the ECO can reach. The job allows no further attempt, and the pending
   row gives the figures.
 * The memory branch is the base's, fed from the port. Its advance was set at the tree stage on the
