@@ -29,7 +29,13 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 014    sign-off (B)    6      +0.128      0         +0.034    ECO        0         1796.2 x 1496.9
 015    sign-off        8      +0.812      0         +0.056    0          0         2090.9 x 1742.6
 016    sign-off        8      +0.851      0         +0.061    0          0         2090.9 x 1742.6
+017    GDS             8      not read    not read  not read  0          0         2090.9 x 1742.6
+018    GDS             8      not read    not read  not read  0          0         2090.9 x 1742.6
+019    sign-off        8      +0.830      0         +0.061    0          0         2090.9 x 1742.6
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
+
+Runs 017 to 019 carry the derivative's clock trunk (``runs/017_clock_trunk.rst``); only their clock
+figures were read before run 019, whose sign-off run with ``--record`` gives the row.
 
 Release runs
 ------------

@@ -19,20 +19,20 @@ heron_sdirx,wire_length_um,2.94258e+06
 heron_sdirx8,bench_cycles,16000
 heron_sdirx8,bench_lane_fill_pct,55
 heron_sdirx8,bench_latency_cycles,13
-heron_sdirx8,cell_area_um2,1.24493e+06
+heron_sdirx8,cell_area_um2,1.28866e+06
 heron_sdirx8,core_area_um2,3.64353e+06
 heron_sdirx8,die_area_um2,3.72653e+06
 heron_sdirx8,die_aspect,1.19588
-heron_sdirx8,excepted_endpoints,20374
+heron_sdirx8,excepted_endpoints,20358
 heron_sdirx8,exceptions,10
-heron_sdirx8,hold_slack_ns,0.061031
+heron_sdirx8,hold_slack_ns,0.061361
 heron_sdirx8,max_delays_ns,47.272
 heron_sdirx8,period_ns,7.272
-heron_sdirx8,power_mw,94.3302
-heron_sdirx8,setup_slack_ns,0.850596
-heron_sdirx8,synth_cells,62612
-heron_sdirx8,timed_endpoints,62312
-heron_sdirx8,wire_length_um,4.05476e+06
+heron_sdirx8,power_mw,106.524
+heron_sdirx8,setup_slack_ns,0.829842
+heron_sdirx8,synth_cells,63523
+heron_sdirx8,timed_endpoints,62950
+heron_sdirx8,wire_length_um,4.18791e+06
 heron_sdirx_revb,bench_cycles,16000
 heron_sdirx_revb,bench_lane_fill_pct,55
 heron_sdirx_revb,bench_latency_cycles,13
