@@ -22,10 +22,14 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             SYNTH_NETLIST_FILES=$(BUILD)/synth/synth.v
 LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 
-# Equivalence of the placed netlist with the RTL, scan held off and its outputs removed.
+# Equivalence of the placed netlist with the RTL, scan held off and its outputs removed. Where the
+# layout copies clock gates (GATE_COPIES=1), the checker relates the registers only from a reset:
+# without one it found no relation and gave no answer on the derivative.
 # The checker refuses links and inputs in its own folder, so it runs in the real folder
 # with its inputs one level down.
 EQUIV_DIR = $(BUILD)/equiv
+comma := ,
+EQUIV_RESET = "reset: {rst_core_n: 0$(comma) rst_ring_n: 0}" "reset_cycles: 4"
 define EQUIV_RECIPE
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 $(SYNTH_EXE) ref --top $(DESIGN) --lib $(SLOW_STDCELL_LIB) --lib $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
@@ -44,6 +48,7 @@ printf '%s\n' \
   "coarse_cells: true" \
   "clock: ['clk_core', 'clk_ring']" \
   "control_rule: off" \
+  $(if $(filter 1,$(GATE_COPIES)),$(EQUIV_RESET)) \
   "constants: {scan_en: 0}" \
   "budget_wall_s: 1200" \
   > $(EQUIV_DIR)/job.yaml
