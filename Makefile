@@ -530,7 +530,7 @@ $(eval $(call agreement_rule,revb-slack-agreement,$(REVB_RESULTS)/6_final.odb,bu
 # in build/sdirx8/flow, with its settings in derivative/config.mk. Its scan and reset checks run the
 # copied benches at 8 lanes.
 SDIRX8_FLOW := build/sdirx8/flow
-SDIRX8_MAKE = $(MAKE) --no-print-directory BUILD=$(SDIRX8_FLOW) DESIGN=heron_sdirx8 FLOW_CONFIG=derivative/config.mk \
+SDIRX8_MAKE = $(MAKE) --no-print-directory BUILD=$(SDIRX8_FLOW) DESIGN=heron_sdirx8 FLOW_CONFIG=derivative/config.mk GATE_COPIES=1 \
               DESIGN_JSON=$(SDIRX8_DESIGN_JSON) SYNTH_TOP=heron_sdirx8 LAYOUT_PICTURE=doc/images/layout8.png \
               SCAN_BENCH=$(SDIRX8_SOURCE)/tests/scan/scan_shift_tb.sv DFT_BUILD=build/sdirx8/dft \
               XCHECK_BENCH="$(addprefix $(SDIRX8_SOURCE)/,tb/tb_heron_pkg.sv tb/tb_sdi_lane.sv tb/tb_ring_master.sv tests/xcheck/reset_x_tb.sv)" \
