@@ -260,9 +260,15 @@ Liberty cell sit beside the six-lane block's in one library. The name comes from
 its RTL, which the flow takes as the design's name; the six-lane files keep ``heron_sdirx``.
 The views are checked against flat timing as the six-lane block's are (``make sdirx8-views-check``),
 and every compared port agrees within tolerance in both modes at both corners, with and without the
-sign-off driving cells (run 016). Run 015's views missed on ``scan_in[13]`` (22 ps) and
-``scan_in[14]`` (12 ps), whose first cells a repair had left about 0.7 mm from their pins; run 016
-puts a buffer beside each such pin after that repair (``runs/016_input_buffers.rst``).
+sign-off driving cells (run 019).
+
+The derivative's clock is a trunk built for its floorplan (``doc/plan.rst``, "Clock distribution";
+``runs/017_clock_trunk.rst``). The pins are where the six-lane block has them, on the south edge
+under the SRAM column, and a notch of the column's closed south end (x 962.1 to 1149.0 um, up to
+y 41.3 um) holds the cells that the clock and reset pins drive, so that every input's first cell
+lies within 100 um of its pin. ``clk_core`` drives two roots and the memory branch's first cell,
+all ``sg13g2_buf_16`` beside the pin, and nothing else. The memory clock pins are clocked about
+0.7 ns ahead of the mean register leaf.
 
 =======================  ====================================================================
 Item                     Value
@@ -275,15 +281,23 @@ pins                     771 signal pins: 336 west (lanes 0 to 7, each facing it
 supplies                 VDD and VSS on TopMetal1 straps, south to north at a 75.6 um pitch,
                          27 straps for VDD and 28 for VSS, which are its supply pins
 left to the chip         TopMetal2
-clk_core insertion       1.719 to 1.936 ns at slow (mean 1.809), 0.726 to 0.808 ns at fast
-                         (mean 0.768), ``make sdirx8-clock-check`` with the sign-off driver,
-                         run 016; 1.812 and 0.772 ns to the latest register in the views,
-                         0.959 and 0.417 ns to the SRAMs (zero input slew)
-clk_ring insertion       0.700 to 0.711 ns at slow, 0.330 to 0.336 ns at fast (views)
-power, bench workload    94.3 mW at the typical corner, clock 19.8 mW, SRAMs 15.9 mW (run 016,
-                         sign-off command)
-static IR drop           0.09% (1.05 mV), sign-off command, fed over all the TopMetal1 straps
-power, default activity  151 mW, with 0.47% drop on VDD and 0.51% on VSS (views' own analysis)
+clk_core insertion       1.303 to 1.468 ns at slow (mean 1.397), 0.608 to 0.744 ns at fast
+                         (mean 0.681), ``make sdirx8-clock-check`` with the sign-off driver,
+                         run 019; 1.287 and 0.620 ns to the latest register in the views
+                         (zero input slew)
+memory clock pins        0.629 to 0.679 ns at slow, 0.733 ns ahead of the mean register leaf;
+                         0.304 to 0.345 ns at fast, 0.350 ns ahead (run 019, with the sign-off
+                         driver)
+clk_ring insertion       0.495 to 0.508 ns at slow, 0.229 to 0.236 ns at fast (views, run 019),
+                         from a root at the pin
+power, bench workload    106.5 mW at the typical corner (run 019, sign-off command), against
+                         94.3 mW with run 016's stock tree; the trunk, the gate copies and
+                         the balancing cells add to the clock's share
+static IR drop           0.13% (1.62 mV) on VDD at the clock roots in the notch, 0.11% on VSS
+                         (run 019, sign-off command, fed over all the TopMetal1 straps); the
+                         chip's own drop adds to this share of the sheet's 3%
+power, default activity  169 mW, with 0.76% drop on VDD at the clock roots in the notch and
+                         0.98% on VSS at a tap beside the column (views' own analysis, run 019)
 =======================  ====================================================================
 
 Its register map at eight lanes is in the interface page. ``ID`` reads 0x0801, and
@@ -296,10 +310,10 @@ The block carries no fill. The kit's extra DRC rules and its density rules ran o
 final layout (run 013) and on revision B's (run 014), each with ``signoff run ... -D decks=full
 --only drc`` (``runs/full_decks.rst``): the main and extra rules found nothing on either, and every
 density rule that failed failed for want of fill, the same 12 rules on both. The table gives
-revision A's figures; revision B's lie within 0.6 points of them. On the derivative's layout (run
-016) the main deck and four of the six parts of the extra rules found nothing, its density
+revision A's figures; revision B's lie within 0.6 points of them. On the derivative's layouts (runs
+016 and 019) the main deck and four of the six parts of the extra rules found nothing, its density
 markers fall on the same rules and on ``M1Fil.h`` in 2 windows, and the other two parts of the
-extra rules were stopped unfinished by the command's time-out (``runs/full_decks.rst``). The chip's fill, which the
+extra rules have not reached an end (``runs/full_decks.rst``). The chip's fill, which the
 kit's fill script lays inside the chip's seal ring over the whole die, is to bring these layers up;
 whether it reaches the minimums over the block's SRAMs, which take no fill inside, was not checked.
 
@@ -320,5 +334,6 @@ Not run
 
 * the stricter copy of the kit's antenna deck, which finds antennas on nets across the block's edge
 * IR drop with the chip's real feed points
-* parts 0 and 4 of the kit's extra rules on the derivative's layout, which the sign-off command's
-  time-out stopped at 180 minutes
+* parts 0 and 4 of the kit's extra rules on the derivative's layout: the sign-off command's time-out
+  stopped them at 180 minutes on run 016, and on run 019 they were still running when release 1.2
+  landed

@@ -24,7 +24,20 @@ revision B, 014     0 markers        0 markers in each      12 rules fail,      
 Heron-SDIRX-8, 016  0 markers        0 markers in parts 1,  13 rules with       191 min at ``-j 5``, then
                                      2, 3 and 5; parts 0    markers, no fill    stopped by the time-out
                                      and 4 not finished
+Heron-SDIRX-8, 019  0 markers        0 markers in parts 1,  13 rules with       started 11:43 at ``-j 4``;
+                                     2, 3 and 5; parts 0    markers, no fill    parts 0 and 4 still ran
+                                     and 4 not finished                         when this was written
 ==================  ===============  =====================  ==================  =========================
+
+Run 019's full-deck run (``patience = 6``) began at 11:43 on the release layout, whose DEF and
+netlist equal those of the release run. Its main deck (front, back and wells), parts 1, 2, 3 and 5
+of the extra rules and the density part had ended by 13:27 with the results above; the density
+markers fall on the same rules and windows as run 016's (``M2Fil.h`` to ``M5Fil.h`` in 18, 14, 17
+and 20 windows, ``M1Fil.h`` in 2). At 13:30 part 4 had run for 100 minutes and part 0, which
+started at 12:20 once a core was free, for 70 minutes. Both were still running when the release
+landed, and the end of the working session stops them, so the extra rules' parts 0 and 4 have still
+not reached an end on the derivative. A run with ``-j 8``, so that both long parts start at once, needs about
+four hours on this layout.
 
 On the derivative, parts 0 and 4 of the extra rules were still running when the sign-off
 command's time-out stopped them at 180 minutes (their logs stay empty until a part ends), so the
