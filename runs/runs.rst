@@ -80,3 +80,22 @@ Release 1.1.1, commit ``1c107fb``, 116 minutes, two runs side by side::
 The own checks: the floorplan check passes on revision A and the derivative, scan shift and
 four-state reset on all three, the views check in all 24 comparisons (8 a configuration), and the
 three clock checks fail as listed in ``signoff/pending``, with the figures of runs 013, 014 and 016.
+
+Release 1.2, commit ``9d5935c``, 74 minutes, two runs side by side while a full-deck DRC run
+shared the machine::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
+
+The own checks: the floorplan check passes on revision A and on the derivative's final layout (0 of
+369 inputs with a first cell over 100 um from its pin), scan shift and four-state reset on all
+three, the views check in all 24 comparisons, and the three clock checks fail as listed in
+``signoff/pending``, with the figures of runs 013, 014 and 019 (the derivative's on skew alone,
+0.165 ns, with insertion met at 1.468 ns). Revisions A and B rebuilt with DEF and netlists equal
+byte for byte to a rebuild of release 1.1.1's commit ``1c107fb``, and GDS equal but for the date
+records. The derivative's figures equal run 019's record to the last digit kept, and its DEF and
+netlist equal those of the build on which the full-deck DRC ran.
