@@ -310,10 +310,10 @@ The block carries no fill. The kit's extra DRC rules and its density rules ran o
 final layout (run 013) and on revision B's (run 014), each with ``signoff run ... -D decks=full
 --only drc`` (``runs/full_decks.rst``): the main and extra rules found nothing on either, and every
 density rule that failed failed for want of fill, the same 12 rules on both. The table gives
-revision A's figures; revision B's lie within 0.6 points of them. On the derivative's layouts (runs
-016 and 019) the main deck and four of the six parts of the extra rules found nothing, its density
-markers fall on the same rules and on ``M1Fil.h`` in 2 windows, and the other two parts of the
-extra rules have not reached an end (``runs/full_decks.rst``). The chip's fill, which the
+revision A's figures; revision B's lie within 0.6 points of them. On the derivative's released layout
+(run 019) the main deck and all six parts of the extra rules found nothing, and its density
+markers fall on the same 12 rules and on ``M1Fil.h`` in 2 windows (``runs/full_decks.rst``; on run
+016's layout two parts of the extra rules had not ended). The chip's fill, which the
 kit's fill script lays inside the chip's seal ring over the whole die, is to bring these layers up;
 whether it reaches the minimums over the block's SRAMs, which take no fill inside, was not checked.
 
@@ -334,6 +334,3 @@ Not run
 
 * the stricter copy of the kit's antenna deck, which finds antennas on nets across the block's edge
 * IR drop with the chip's real feed points
-* parts 0 and 4 of the kit's extra rules on the derivative's layout: the sign-off command's time-out
-  stopped them at 180 minutes on run 016, and on run 019 they were still running when release 1.2
-  landed
