@@ -399,8 +399,9 @@ each with its case, fix and covering run, in the same form as above.
      - Run with ``-D decks=full --only drc``. On run 013 the main and extra rules found nothing, and
        every density marker, listed with its reason in the integration notes, comes from the block
        carrying no fill. On run 014 the main and extra rules found nothing too, and the same 12
-       density rules failed for the same reason.
-     - the full-deck runs of runs 013 and 014 (``runs/full_decks.rst``)
+       density rules failed for the same reason. On the derivative's run 019 the main and extra
+       rules found nothing, and the same 12 density rules and ``M1Fil.h`` failed for want of fill.
+     - the full-deck runs of runs 013, 014 and 019 (``runs/full_decks.rst``)
 
 Findings on the eight-lane derivative's hand-off
 ------------------------------------------------
