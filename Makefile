@@ -243,7 +243,7 @@ revb-bench-check: revb-src
 
 # The README's test command: every CI step runs, and a summary line closes the log
 CI_STEPS := bench-check phy-rule-case lanes10-check sdirx8-check revb-bench-check revb-feature-cases group-apply-check \
-            group-apply-case check-input-reach-case ci-flow sdirx8-ci-flow
+            group-apply-case check-input-reach-case antenna-strict-case ci-flow sdirx8-ci-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -526,6 +526,34 @@ endef
 $(eval $(call agreement_rule,slack-agreement,$(RESULTS)/6_final.odb,build/signoff/$(DESIGN)))
 $(eval $(call agreement_rule,revb-slack-agreement,$(REVB_RESULTS)/6_final.odb,build/signoff/heron_sdirx_revb))
 
+# The stricter antenna check on the final GDS: the kit's antenna deck with the diode judged at each
+# metal and via step, so that a gate whose driver is joined only on a higher metal is held to the
+# limit without a diode (scripts/antenna_strict.py writes the variant into the build folder). It
+# takes 30 to 60 minutes a layout and is not one of make signoff's own checks.
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= 4
+# $(call antenna_run,GDS,TOP,FOLDER[,--expect-markers]); the deck reads relative paths from the GDS's
+# folder, and exits 0 even when it cannot write its report, which the report's reader then fails
+define antenna_run
+	mkdir -p $(3)
+	python3 scripts/antenna_strict.py $(ANTENNA_KIT_DECK) $(3)/strict.drc
+	rm -f $(3)/antenna.lyrdb
+	klayout -b -r $(3)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3))/antenna.lyrdb \
+	  -rd threads=$(ANTENNA_THREADS) > $(3)/antenna.log 2>&1 || (tail -20 $(3)/antenna.log; exit 1)
+	python3 scripts/antenna_report.py $(3)/antenna.lyrdb $(4)
+endef
+.PHONY: antenna-strict revb-antenna-strict antenna-strict-case
+antenna-strict: $(FINAL)/$(DESIGN).gds
+	$(call antenna_run,$(FINAL)/$(DESIGN).gds,$(DESIGN),$(BUILD)/antenna_strict)
+revb-antenna-strict: $(REVB_FINAL)/heron_sdirx.gds
+	$(call antenna_run,$(REVB_FINAL)/heron_sdirx.gds,heron_sdirx,$(REVB)/antenna_strict)
+# The check must report a gate whose Metal1 antenna reaches its diode only through Metal2, which
+# the kit's deck passes
+antenna-strict-case:
+	mkdir -p build/antenna_case
+	$(PYTHON_EXE) scripts/antenna_case_gds.py build/antenna_case/case.gds
+	$(call antenna_run,build/antenna_case/case.gds,antenna_case,build/antenna_case,--expect-markers)
+
 # Heron-SDIRX-8: the eight-lane derivative, laid out from its own synthesis by the same rules,
 # in build/sdirx8/flow, with its settings in derivative/config.mk. Its scan and reset checks run the
 # copied benches at 8 lanes.
@@ -535,7 +563,7 @@ SDIRX8_MAKE = $(MAKE) --no-print-directory BUILD=$(SDIRX8_FLOW) DESIGN=heron_sdi
               SCAN_BENCH=$(SDIRX8_SOURCE)/tests/scan/scan_shift_tb.sv DFT_BUILD=build/sdirx8/dft \
               XCHECK_BENCH="$(addprefix $(SDIRX8_SOURCE)/,tb/tb_heron_pkg.sv tb/tb_sdi_lane.sv tb/tb_ring_master.sv tests/xcheck/reset_x_tb.sv)" \
               DFT_DEFINES=+define+HERON_TB_LANES=8
-SDIRX8_TARGETS := synth place final check-floorplan check-floorplan-case check-floorplan-final equiv signoff-early release-loop clock-check \
+SDIRX8_TARGETS := synth place final check-floorplan check-floorplan-case check-floorplan-final equiv signoff-early release-loop clock-check antenna-strict \
                   scan-check xcheck layout-picture slack-agreement
 SDIRX8_VIEWS = VIEWS_REV=8 VIEWS_NAME=heron_sdirx8 VIEWS_ODB=$(SDIRX8_FLOW)/results/ihp-sg13g2/heron_sdirx8/base/6_final.odb \
                VIEWS_DEF=$(SDIRX8_FLOW)/final/heron_sdirx8.def VIEWS_GDS=$(SDIRX8_FLOW)/final/heron_sdirx8.gds \
