@@ -332,5 +332,7 @@ Rule                            Measured on the block               Place
 Not run
 -------
 
-* the stricter copy of the kit's antenna deck, which finds antennas on nets across the block's edge
+* the stricter antenna check on the chip's GDS, which alone sees the nets that cross the block's
+  edge; inside the block it found no marker on any of the three layouts (``make antenna-strict``,
+  ``runs/full_decks.rst``)
 * IR drop with the chip's real feed points

@@ -122,3 +122,37 @@ main     2,126       2,211       3,978                 2,035
 =======  ==========  ==========  ====================  ==========
 
 The main deck runs in three parts (front, back, wells), whose times are added here.
+
+The stricter antenna check
+--------------------------
+
+The kit's antenna deck decides once for each net whether a protection diode is present, with every
+layer of the net connected, and holds a net that has one to the limit with a diode (``Ant.e``,
+20,000, against ``Ant.b``'s 200 without). A gate whose driver's diffusion is joined to it only on a
+higher metal is then counted as protected while the lower metals are built. ``make antenna-strict``
+(``revb-antenna-strict``, ``sdirx8-antenna-strict``) runs, on the final GDS, a variant of the
+installed deck that ``scripts/antenna_strict.py`` writes into the build folder: at each metal and
+via step, a net that already reaches a diode larger than 0.16 um2 with only the layers up to that
+step connected counts a ratio of 0, and any other step counts its full ratio against the limit
+without a diode. ``scripts/antenna_report.py`` reads the report; one that lacks any of the deck's
+31 rules fails. ``make antenna-strict-case``, in CI, must report a gate of 0.26 um2 whose 20 x 20 um
+Metal1 plate reaches its diode only through Metal2 (a Metal1 ratio of about 1,540), and reports
+``Ant.b`` on Metal1 and on each cumulative step above it, 7 markers.
+
+It ran once on each released layout, from the release run's builds of commit ``5406e6e`` (whose
+layout inputs are the release's), four threads each, the three side by side:
+
+==================  ========  =========  ===========
+Layout              Markers   Wall time  Peak memory
+==================  ========  =========  ===========
+revision A, 013     0         24 min     3.3 GB
+revision B, 014     0         25 min     3.6 GB
+Heron-SDIRX-8, 019  0         35 min     4.7 GB
+==================  ========  =========  ===========
+
+The check is not one of ``make signoff``'s own checks, as it would add over half an hour to it.
+Nets that cross the block's edge are the chip's to check: the derivative's abstract gives the chip's
+router a gate area on each of its 369 inputs, a diffusion area on its outputs and the partial metal
+areas of the pins' wires (``build/handoff/8/heron_sdirx8.lef``), and the check above on the chip's
+GDS would see the whole net.
+
