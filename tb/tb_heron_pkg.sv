@@ -131,6 +131,10 @@ package tb_heron_pkg;
     end
   endfunction
 
+  // The next line built has the first word of its EAV read 0x3FE in C and Y. The source clears the
+  // request when it uses it, so source_defaults need not.
+  bit source_eav_word_error[LANES];
+
   int error_count;
   string run_name = "";
 

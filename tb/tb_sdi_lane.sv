@@ -129,6 +129,15 @@ module tb_sdi_lane #(
     if (source_bad_ln[LANE]) ln0[2] = ~ln0[2];
     ln1 = {1'b1, 3'b000, ln[10:7], 2'b00};
     beats.push_back({ln1, ln1, ln0, ln0});
+
+    // eav_word_error: the CRC covers the words as sent. The receiver misses this EAV, so the line
+    // before runs on into this one and only its own beats are checked.
+    if (source_eav_word_error[LANE] && !last_line) begin
+      beats[0] = 40'h00000_FFBFE;
+      if (seq > 0) line_damage[LANE][seq - 1] = line_length[LANE][seq - 1];
+      source_eav_word_error[LANE] = 1'b0;
+    end
+
     for (int index = 0; index < 3; index++) feed_crc(beats[index]);
     if (source_ln_hit[LANE]) beats[2][12] = ~beats[2][12];
     beat = {~crc_y[17], crc_y[17:9], ~crc_c[17], crc_c[17:9], ~crc_y[8], crc_y[8:0], ~crc_c[8], crc_c[8:0]};
