@@ -1091,6 +1091,115 @@ module heron_tb;
     if (model_pid_status != 6'b000010) fail($sformatf("PID_STATUS %b, expected only the wrong format", model_pid_status));
   endtask
 
+  // Lines of output lane 0 as they leave, by sequence number
+  localparam int WATCH_LINES = 256;
+  bit trs_watch = 1'b0;
+  int watch_seq = -1;
+  int watch_index = 0;
+  int watch_trs = -1;
+  int watched_length[WATCH_LINES] = '{default: 0};
+  logic [39:0] watched_last[WATCH_LINES] = '{default: 40'h0};
+
+  // A TRS0 beat past a line's first beat must be its SAV's, with a SAV's TRS1 beat after it
+  always @(negedge clk_core) begin
+    logic [39:0] beat;
+    int lane;
+    if (trs_watch && xp_valid[0]) begin
+      beat = xp_data[39:0];
+      if (xp_sol[0]) begin
+        if (watch_trs >= 0)
+          fail($sformatf("cycle %0d lane 0 line %0d (LN %0d): TRS preamble %h as its last beat %0d", cycle, watch_seq,
+                         line_number_of(0, watch_seq), TRS_BEAT, watch_trs));
+        watch_index = 0;
+        watch_seq = -1;
+        watch_trs = -1;
+      end else begin
+        watch_index++;
+      end
+      if (watch_index == 4) begin
+        watch_seq = id_decode(beat, lane);
+        if (watch_seq >= 0 && lane != 0) watch_seq = -1;
+      end
+      if (watch_trs >= 0) begin
+        if (beat[19:0] != 20'h00000 || !beat[29] || beat[26])
+          fail($sformatf("cycle %0d lane 0 line %0d (LN %0d): TRS preamble %h at beat %0d, then %h", cycle, watch_seq,
+                         line_number_of(0, watch_seq), TRS_BEAT, watch_trs, beat));
+        watch_trs = -1;
+      end
+      if (watch_index > 0 && beat == TRS_BEAT) watch_trs = watch_index;
+      if (watch_seq >= 0 && watch_seq < WATCH_LINES) begin
+        watched_length[watch_seq] = watch_index + 1;
+        watched_last[watch_seq] = beat;
+      end
+    end
+  end
+
+  task automatic read_watch_counters(output logic [15:0] dropped, output logic [15:0] mismatch);
+    write_register(REG_CONTROL, 16'h0001);
+    read_register(REG_COUNTERS + 8'(DROPPED_LINE), dropped);
+    read_register(REG_COUNTERS + 8'(LN_MISMATCH), mismatch);
+  endtask
+
+  // damaged_eav: lane 0, a single, gets lines with the SAV at beat 54, frames of 16 lines and beats
+  // in 60% of the cycles. In every frame the first word of the EAV of LN 13 reads 0x3FE in C and Y.
+  // That EAV is lost, so LN 12 runs on into LN 13, but LN 14 must leave with its own beats and LN 15
+  // whole, no line may be dropped, and no EAV preamble may leave inside a line. The four frames have
+  // lines of 153 to 156 beats, which put LN 15's EAV 8, 16, 24 and 0 bits past a word boundary.
+  task automatic run_damaged_eav();
+    int lengths[4] = '{153, 154, 155, 156};
+    int damaged;
+    logic [15:0] dropped_before;
+    logic [15:0] mismatch_before;
+    logic [15:0] dropped;
+    logic [15:0] mismatch;
+    source_line_beats[0] = lengths[0];
+    source_hanc_beats[0] = 50;
+    source_frame_lines[0] = 16;
+    source_gaps[0] = '{1, 2, 1, 2, 1, 3};
+    trs_watch = 1'b1;
+    start_traffic(1);
+    for (int step = 0; step < 4; step++) begin
+      damaged = 16 * step + 12;
+      wait_line(0, damaged - 6);
+      read_watch_counters(dropped_before, mismatch_before);
+      while (source_next_seq[0] < damaged) @(posedge clk_core);
+      if (source_next_seq[0] != damaged) fail($sformatf("line %0d was built before its EAV was damaged", damaged));
+      source_eav_word_error[0] = 1'b1;
+
+      // The next frame's length goes in before its first line is built
+      while (source_next_seq[0] < damaged + 4) @(posedge clk_core);
+      if (source_next_seq[0] != damaged + 4) fail($sformatf("line %0d was built before its length was set", damaged + 4));
+      if (step < 3) source_line_beats[0] = lengths[step + 1];
+      wait_line(0, damaged + 4);
+      read_watch_counters(dropped, mismatch);
+
+      $display("damaged_eav: lines of %0d beats, LN 15's EAV %0d bits past a word boundary", lengths[step],
+               40 * lengths[step] % 32);
+      for (int seq = damaged - 1; seq <= damaged + 3; seq++)
+        if (watched_length[seq] == 0) $display("damaged_eav: line %0d (LN %0d) did not leave", seq, line_number_of(0, seq));
+        else $display("damaged_eav: line %0d (LN %0d) left with %0d beats, the last %h", seq, line_number_of(0, seq),
+                      watched_length[seq], watched_last[seq]);
+      $display("damaged_eav: DROPPED_LINE +%0d, LN_MISMATCH +%0d", dropped - dropped_before, mismatch - mismatch_before);
+
+      if (watched_length[damaged + 1] == 0)
+        fail($sformatf("lane 0 line %0d (LN 14) did not leave", damaged + 1));
+      else if (watched_length[damaged + 1] != line_length[0][damaged + 1])
+        fail($sformatf("lane 0 line %0d (LN 14) left with %0d beats, the last %h, expected its own %0d", damaged + 1,
+                       watched_length[damaged + 1], watched_last[damaged + 1], line_length[0][damaged + 1]));
+      if (watched_length[damaged + 2] == 0)
+        fail($sformatf("lane 0 line %0d (LN 15) did not leave", damaged + 2));
+      else if (watched_length[damaged + 2] != line_length[0][damaged + 2])
+        fail($sformatf("lane 0 line %0d (LN 15) left with %0d beats, expected %0d", damaged + 2,
+                       watched_length[damaged + 2], line_length[0][damaged + 2]));
+      if (dropped != dropped_before)
+        fail($sformatf("lane 0 counted %0d DROPPED_LINE (%0d to %0d) around the damaged EAV of line %0d, expected none",
+                       dropped - dropped_before, dropped_before, dropped, damaged));
+    end
+    stop_traffic();
+    trs_watch = 1'b0;
+    compare_status();
+  endtask
+
   // hold_drain: bursts of holds of 1 to 3 cycles, 1 to 5 cycles apart, that start at varied points
   // of the lines, then holds that start in a release cycle and in the cycle after it. Every lane
   // must drain at most 4 beats after each edge that samples the hold, and lose or repeat none.
@@ -1663,6 +1772,7 @@ module heron_tb;
       "short_long":    run_short_long();
       "line_numbers":  run_line_numbers();
       "errors":        run_errors();
+      "damaged_eav":   run_damaged_eav();
       "hold":          run_hold();
       "regroup":       run_regroup();
       "core_reset":    run_core_reset();
