@@ -135,6 +135,10 @@ package tb_heron_pkg;
   // request when it uses it, so source_defaults need not.
   bit source_eav_word_error[LANES];
 
+  // LN words of a lane's next line carry this number in place of its own (0 for none), and its
+  // CRC covers them
+  int source_forced_ln[LANES] = '{default: 0};
+
   int error_count;
   string run_name = "";
 

@@ -128,6 +128,13 @@ module tb_sdi_lane #(
     ln0 = {~ln[6], ln[6:0], 2'b00};
     if (source_bad_ln[LANE]) ln0[2] = ~ln0[2];
     ln1 = {1'b1, 3'b000, ln[10:7], 2'b00};
+    if (source_forced_ln[LANE] > 0) begin
+      logic [10:0] forced;
+      forced = 11'(source_forced_ln[LANE]);
+      ln0 = {~forced[6], forced[6:0], 2'b00};
+      ln1 = {1'b1, 3'b000, forced[10:7], 2'b00};
+      source_forced_ln[LANE] = 0;
+    end
     beats.push_back({ln1, ln1, ln0, ln0});
 
     // eav_word_error: the CRC covers the words as sent. The receiver misses this EAV, so the line
