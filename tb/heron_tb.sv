@@ -1038,6 +1038,112 @@ module heron_tb;
     $display("largest latency %0d cycles", east.latency_max);
   endtask
 
+  // line_one: one line of lane 0, in the dual of lanes 0 and 1, carries LN 1 in both LN words
+  // with a right CRC. Case a puts it on the last line of a frame (LN 8) three frames in, and case b,
+  // after a core reset, on the line of LN 4. Each must count one LN_MISMATCH and change no marker, so
+  // every line of the dual leaves with both lanes read, and nothing of it lasts.
+  logic [15:0] line_one_count[2][8];
+
+  // Snapshot, then every counter of lanes 0 and 1
+  task automatic line_one_snapshot();
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < 2; lane++)
+      for (int counter = 0; counter < 8; counter++)
+        read_register(REG_COUNTERS + 8'(8 * lane + counter), line_one_count[lane][counter]);
+  endtask
+
+  // Line number that a line's LN words carried as sent
+  function automatic int sent_line_number(int lane, int seq);
+    logic [39:0] beat;
+    beat = sent_beats[lane][line_first[lane][seq] + 2];
+    return int'({beat[35:32], beat[18:12]});
+  endfunction
+
+  // Forty lines from first on, with their counts from the snapshot at beat 80 of the line before
+  // to the one at beat 80 of the line after
+  task automatic line_one_window(string name, int first, int mismatches);
+    logic [15:0] earlier[2][8];
+    int count[8];
+    int unread;
+    string numbers;
+    for (int lane = 0; lane < 2; lane++)
+      for (int counter = 0; counter < 8; counter++) earlier[lane][counter] = line_one_count[lane][counter];
+    while (seq_at_pins(0) < first + 40 || beat_at_pins(0) < 80) @(posedge clk_core);
+    line_one_snapshot();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int counter = 0; counter < 8; counter++)
+        count[counter] = int'(16'(line_one_count[lane][counter] - earlier[lane][counter]));
+      unread = 0;
+      numbers = "";
+      for (int seq = first; seq < first + 40; seq++)
+        if (!east.line_left[lane][seq]) begin
+          unread++;
+          numbers = {numbers, $sformatf(" %0d", line_number_of(lane, seq))};
+        end
+      $display("line_one %s, lines %0d to %0d: lane %0d LN_MISMATCH +%0d, SUBST_LINE +%0d, LATE_LINE +%0d, DROPPED_LINE +%0d, CRC_ERROR +%0d, %0d lines not read%s",
+               name, first, first + 39, lane, count[LN_MISMATCH], count[SUBST_LINE], count[LATE_LINE],
+               count[DROPPED_LINE], count[CRC_ERROR], unread, unread > 0 ? {" (LN", numbers, ")"} : "");
+      if (count[LN_MISMATCH] != (lane == 0 ? mismatches : 0))
+        fail($sformatf("case %s: lane %0d counted %0d LN_MISMATCH in lines %0d to %0d, expected %0d", name, lane,
+                       count[LN_MISMATCH], first, first + 39, lane == 0 ? mismatches : 0));
+      if (count[SUBST_LINE] != 0)
+        fail($sformatf("case %s: lane %0d counted %0d SUBST_LINE in lines %0d to %0d, expected 0", name, lane,
+                       count[SUBST_LINE], first, first + 39));
+      if (count[LATE_LINE] != 0 || count[DROPPED_LINE] != 0)
+        fail($sformatf("case %s: lane %0d lost lines %0d to %0d, LATE_LINE %0d and DROPPED_LINE %0d, expected 0", name,
+                       lane, first, first + 39, count[LATE_LINE], count[DROPPED_LINE]));
+      if (count[CRC_ERROR] != 0)
+        fail($sformatf("case %s: lane %0d counted %0d CRC_ERROR in lines %0d to %0d, and every CRC was sent right",
+                       name, lane, count[CRC_ERROR], first, first + 39));
+      if (unread != 0)
+        fail($sformatf("case %s: %0d of lane %0d's lines %0d to %0d did not leave with the lane read (LN%s)", name,
+                       unread, lane, first, first + 39, numbers));
+    end
+  endtask
+
+  // The wrong line is seq, then windows of forty lines, the first of which holds its LN_MISMATCH
+  task automatic line_one_case(string name, int seq, int windows);
+    while (source_next_seq[0] < seq) @(posedge clk_core);
+    if (source_next_seq[0] != seq) fail($sformatf("case %s: line %0d was built before its LN could be set", name, seq));
+    source_forced_ln[0] = 1;
+    while (seq_at_pins(0) < seq - 1 || beat_at_pins(0) < 80) @(posedge clk_core);
+    line_one_snapshot();
+    for (int window = 0; window < windows; window++) begin
+      line_one_window(name, seq + 40 * window, window == 0 ? 1 : 0);
+      if (window == 0 && sent_line_number(0, seq) != 1)
+        fail($sformatf("case %s: line %0d of lane 0 was sent with LN %0d, not 1", name, seq, sent_line_number(0, seq)));
+    end
+  endtask
+
+  // Lines of 166 beats with the SAV at beat 44, 60% of cycles valid, lane 1 about 9 cycles behind.
+  // After the core reset the positions are written ahead of the mode, so that no line of the dual
+  // leaves with both lanes at position 0.
+  task automatic run_line_one();
+    int seq;
+    for (int lane = 0; lane < 2; lane++) begin
+      source_line_beats[lane] = 166;
+      source_hanc_beats[lane] = 40;
+      source_gaps[lane] = '{1, 2, 2};
+    end
+    configure(4'b01_01, 16'h0444);
+    start_traffic(2);
+    line_one_case("a", 31, 2);
+
+    loosen_lanes(0, 1, 2, 1);
+    core_reset(100);
+    repeat (4) @(posedge clk_ring);
+    write_register(REG_LANE_POSITION, upper_pair(16'h0444));
+    configure(4'b01_01, 16'h0444);
+    loosen_lanes(0, 1, 2, 6);
+
+    // Case b three frames after the reset
+    seq = seq_at_pins(0) + 24;
+    while (line_number_of(0, seq) != 4) seq++;
+    line_one_case("b", seq, 1);
+    stop_traffic();
+    compare_status();
+  endtask
+
   // Blanking of 9 to 11 beats puts every SAV off a word boundary
   task automatic run_errors();
     int blanking[6] = '{9, 9, 10, 10, 11, 9};
@@ -1771,6 +1877,7 @@ module heron_tb;
       "lock_loss":     run_lock_loss();
       "short_long":    run_short_long();
       "line_numbers":  run_line_numbers();
+      "line_one":      run_line_one();
       "errors":        run_errors();
       "damaged_eav":   run_damaged_eav();
       "hold":          run_hold();
