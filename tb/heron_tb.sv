@@ -642,6 +642,117 @@ module heron_tb;
     if (!model_error[2] || !model_error[4]) fail("ERROR of another lane cleared");
   endtask
 
+  // late_lock: lanes 0 and 1 form a dual on one source, with lines of 113 beats, frames of 15 lines
+  // and 60% valid beats, lane 1 up to 20 cycles behind. Lane 0 is locked from the start and lane 1
+  // two frames and one line later, so at lane 1's first frame wrap its flywheel has no frame length
+  // yet while lane 0's has. From lane 1's first line with a marker on, both lanes must be read in
+  // every line over three frame wraps. The run does this with bit 0 of LOST_LANE_ENABLE clear, and
+  // again with it set after a core reset, which clears both frame lengths.
+  localparam int LATE_LOCK_BEATS = 113;
+  localparam int LATE_LOCK_FRAME = 15;
+  localparam int LATE_LOCK_LAG = 20;
+  localparam int LATE_LOCK_LINES = 50;
+
+  task automatic late_lock_setup(bit lost_enable);
+    write_register(REG_THRESHOLD, 16'h0040);
+    write_register(REG_LOST_LANE_ENABLE, 16'(lost_enable));
+    configure(4'b01_01, 16'h0444);
+    expect_register(REG_LOST_LANE_ENABLE, 16'(lost_enable));
+  endtask
+
+  // Lane 0 locks at the start of line start_seq, lane 1 at the start of lane 0's line 31 lines on
+  task automatic late_lock_phase(string name, bit lost_enable, int start_seq);
+    int lock_seq;
+    int first_seq;
+    int end_seq;
+    int wraps;
+    int lag;
+    int shortest_lag;
+    int longest_lag;
+    wait_line(0, start_seq);
+    @(negedge clk_core) source_lock[0] = 1'b1;
+    wait_line(0, start_seq + 2 * LATE_LOCK_FRAME + 1);
+    @(negedge clk_core) source_lock[1] = 1'b1;
+
+    // The lock rises after lane 1's SAV, so that the CRC check of its next line fails and that of
+    // the line after loads the flywheel. The third EAV is the first with a marker.
+    lock_seq = seq_at_pins(1);
+    if (beat_at_pins(1) < source_hanc_beats[1] + 8)
+      fail($sformatf("%s: lane 1 locked at beat %0d of line %0d, before its SAV", name, beat_at_pins(1), lock_seq));
+    first_seq = lock_seq + 3;
+    end_seq = lock_seq + LATE_LOCK_LINES;
+    settle_lanes(0, 1, 5);
+
+    for (int lane = 0; lane < 2; lane++) wait_line(lane, end_seq);
+    while (beat_at_pins(1) < 20) @(posedge clk_core);
+
+    // In revision B with the bit set the group has already sent lane 1's first line with a marker
+    // when that line comes, so the lane is read from the next one
+    if (lost_enable && !east.line_left[1][first_seq] && east.line_left[0][first_seq]) begin
+      $display("%s: lane 1's first line with a marker, %0d, left black", name, first_seq);
+      first_seq++;
+    end
+    $display("%s: lane 1 locked at the end of line %0d, lines %0d to %0d checked", name, lock_seq, first_seq,
+             end_seq - 1);
+
+    // Lane 1's lag and the frame wraps that the input needs
+    wraps = 0;
+    shortest_lag = LATE_LOCK_LAG;
+    longest_lag = 0;
+    for (int seq = start_seq; seq < end_seq; seq++) begin
+      if (seq > first_seq && line_number_of(0, seq) == 1) wraps++;
+      for (int word = 0; word < 2 * LATE_LOCK_BEATS; word++) begin
+        lag = arrival_cycle(1, seq, word) - arrival_cycle(0, seq, word);
+        if (lag < shortest_lag) shortest_lag = lag;
+        if (lag > longest_lag) longest_lag = lag;
+      end
+    end
+    $display("%s: %0d frame wraps, lane 1 %0d to %0d cycles behind lane 0", name, wraps, shortest_lag, longest_lag);
+    if (wraps < 3) fail($sformatf("%s: %0d frame wraps after lane 1's first line", name, wraps));
+    if (shortest_lag < 0 || longest_lag > LATE_LOCK_LAG)
+      fail($sformatf("%s: lane 1 %0d to %0d cycles behind lane 0", name, shortest_lag, longest_lag));
+
+    // Both lanes read in every line
+    for (int seq = first_seq; seq < end_seq; seq++)
+      for (int lane = 0; lane < 2; lane++)
+        if (!east.line_left[lane][seq])
+          fail($sformatf("%s: lane %0d line %0d (LN %0d) %s", name, lane, seq, line_number_of(lane, seq),
+                         east.line_left[1 - lane][seq] ? $sformatf("left black beside lane %0d's", 1 - lane)
+                                                        : "did not leave"));
+  endtask
+
+  task automatic run_late_lock();
+    int start_seq;
+    for (int lane = 0; lane < 2; lane++) begin
+      source_line_beats[lane] = LATE_LOCK_BEATS;
+      source_frame_lines[lane] = LATE_LOCK_FRAME;
+    end
+    source_gaps[0] = '{2, 1, 2, 2, 1, 2};
+    source_gaps[1] = '{1, 2, 2, 2, 1, 2};
+    source_start_cycle[1] = 10;
+    source_lock[1] = 1'b0;
+    late_lock_setup(1'b0);
+    start_traffic(2);
+    late_lock_phase("bit 0 clear", 1'b0, 0);
+
+    // Both locks fall in the core reset, and lane 0 locks again at a frame's first line
+    fork
+      core_reset(40);
+      begin
+        do @(negedge clk_core); while (rst_core_n);
+        source_lock[0] = 1'b0;
+        source_lock[1] = 1'b0;
+      end
+    join
+    wait_cycles(10);
+    late_lock_setup(1'b1);
+    start_seq = seq_at_pins(0) + 2;
+    while (line_number_of(0, start_seq) != 1) start_seq++;
+    late_lock_phase("bit 0 set", 1'b1, start_seq);
+    stop_traffic();
+    compare_status();
+  endtask
+
   // One lane of each dual loses lock mid-line: a reference, a second position, and the pair's.
   // Then the other lane of each dual loses lock for longer than a frame while its partner holds a
   // line start (stale_line_start_after_lock_loss). That start goes stale once the partner drops a
@@ -1874,6 +1985,7 @@ module heron_tb;
       "workload":      run_workload();
       "quads":         run_quads();
       "lagging":       run_lagging();
+      "late_lock":     run_late_lock();
       "lock_loss":     run_lock_loss();
       "short_long":    run_short_long();
       "line_numbers":  run_line_numbers();
