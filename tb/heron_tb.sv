@@ -653,6 +653,12 @@ module heron_tb;
   localparam int LATE_LOCK_LAG = 20;
   localparam int LATE_LOCK_LINES = 50;
 
+  // Snapshot of lanes 0 and 1, counter k of lane i at 8i + k
+  task automatic late_lock_counters(output logic [15:0] values[16]);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int index = 0; index < 16; index++) read_register(REG_COUNTERS + 8'(index), values[index]);
+  endtask
+
   task automatic late_lock_setup(bit lost_enable);
     write_register(REG_THRESHOLD, 16'h0040);
     write_register(REG_LOST_LANE_ENABLE, 16'(lost_enable));
@@ -664,11 +670,15 @@ module heron_tb;
   task automatic late_lock_phase(string name, bit lost_enable, int start_seq);
     int lock_seq;
     int first_seq;
+    int count_seq;
     int end_seq;
     int wraps;
     int lag;
     int shortest_lag;
     int longest_lag;
+    int counts[8];
+    logic [15:0] first_counts[16];
+    logic [15:0] last_counts[16];
     wait_line(0, start_seq);
     @(negedge clk_core) source_lock[0] = 1'b1;
     wait_line(0, start_seq + 2 * LATE_LOCK_FRAME + 1);
@@ -680,11 +690,17 @@ module heron_tb;
     if (beat_at_pins(1) < source_hanc_beats[1] + 8)
       fail($sformatf("%s: lane 1 locked at beat %0d of line %0d, before its SAV", name, beat_at_pins(1), lock_seq));
     first_seq = lock_seq + 3;
+    count_seq = first_seq + 3;
     end_seq = lock_seq + LATE_LOCK_LINES;
     settle_lanes(0, 1, 5);
 
+    // Counters from a few lines after lane 1 is first read
+    for (int lane = 0; lane < 2; lane++) wait_line(lane, count_seq);
+    while (beat_at_pins(1) < 20) @(posedge clk_core);
+    late_lock_counters(first_counts);
     for (int lane = 0; lane < 2; lane++) wait_line(lane, end_seq);
     while (beat_at_pins(1) < 20) @(posedge clk_core);
+    late_lock_counters(last_counts);
 
     // In revision B with the bit set the group has already sent lane 1's first line with a marker
     // when that line comes, so the lane is read from the next one
@@ -719,6 +735,19 @@ module heron_tb;
           fail($sformatf("%s: lane %0d line %0d (LN %0d) %s", name, lane, seq, line_number_of(lane, seq),
                          east.line_left[1 - lane][seq] ? $sformatf("left black beside lane %0d's", 1 - lane)
                                                         : "did not leave"));
+
+    // No line lost between the snapshots. A lane may still count LN_MISMATCH at a frame wrap.
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int counter = 0; counter < 8; counter++)
+        counts[counter] = int'(last_counts[8 * lane + counter]) - int'(first_counts[8 * lane + counter]);
+      $display("%s: lane %0d from line %0d to %0d: LN_MISMATCH %0d, LATE_LINE %0d, SUBST_LINE %0d, SHORT_LINE %0d, LONG_LINE %0d, DROPPED_LINE %0d",
+               name, lane, count_seq, end_seq, counts[LN_MISMATCH], counts[LATE_LINE], counts[SUBST_LINE],
+               counts[SHORT_LINE], counts[LONG_LINE], counts[DROPPED_LINE]);
+      if (counts[SUBST_LINE] != 0 || counts[DROPPED_LINE] != 0 || counts[LATE_LINE] != 0)
+        fail($sformatf("%s: lane %0d from line %0d to %0d counted SUBST_LINE %0d, DROPPED_LINE %0d and LATE_LINE %0d (LN_MISMATCH %0d), expected none",
+                       name, lane, count_seq, end_seq, counts[SUBST_LINE], counts[DROPPED_LINE], counts[LATE_LINE],
+                       counts[LN_MISMATCH]));
+    end
   endtask
 
   task automatic run_late_lock();
