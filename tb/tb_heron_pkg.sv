@@ -98,6 +98,12 @@ package tb_heron_pkg;
   bit source_damaged_eav[LANES];
   int source_burst[LANES];
 
+  // Payload ID on every line, and a format that a lane's source takes from one line on
+  bit source_pid_every_line[LANES] = '{default: 1'b0};
+  bit source_pid_switch[LANES] = '{default: 1'b0};
+  int source_pid_switch_seq[LANES];
+  logic [7:0] source_pid_switch_format[LANES];
+
   function automatic void source_defaults();
     for (int lane = 0; lane < LANES; lane++) begin
       source_line_beats[lane] = 100;

@@ -151,11 +151,19 @@ module tb_sdi_lane #(
     if (source_bad_crc[LANE]) beat[10] = ~beat[10];
     beats.push_back(beat);
 
-    // Horizontal blanking: identification beat, then the payload ID on one line a frame
+    // Horizontal blanking: identification beat, then the payload ID on one line a frame or on all
     beats.push_back(id_beat(LANE, seq));
     for (int index = 1; index < source_hanc_beats[LANE]; index++) beats.push_back(BLACK_BEAT);
+
+    // Format change from one line on
+    if (source_pid_switch[LANE] && seq == source_pid_switch_seq[LANE]) begin
+      source_pid_format[LANE] = source_pid_switch_format[LANE];
+      source_pid_switch[LANE] = 1'b0;
+    end
+
     shift = source_pid_shift[LANE];
-    if (ln == source_pid_ln[LANE] && source_hanc_beats[LANE] >= 7 + shift && !last_line) begin
+    if ((ln == source_pid_ln[LANE] || source_pid_every_line[LANE]) && source_hanc_beats[LANE] >= 7 + shift
+        && !last_line) begin
       pid_words[0] = 10'h000;
       pid_words[1] = 10'h3FF;
       pid_words[2] = 10'h3FF;
