@@ -1771,6 +1771,199 @@ module heron_tb;
         if (counter_read[lane][counter] != 0) fail($sformatf("lane %0d counter %0d not cleared", lane, counter));
   endtask
 
+  // pid_lines: lanes 0 and 1 form a dual whose links carry a payload ID on every line, lane 1 8 to
+  // 28 cycles ahead of lane 0. Both links change their format at one line while both lanes are
+  // locked, and again two lines after lane 0 has lost its lock for eight lines, once with
+  // LOST_LANE_ENABLE bit 0 clear and once with it set. The links agree line by line, so neither
+  // lane may count PID_MISMATCH or show its PID_STATUS bit at any point.
+  localparam int PID_LINE_BEATS = 160;
+
+  // The checksum is the first Y word of beat 10
+  localparam int PID_CHECKSUM_WORD = 20;
+
+  bit pid_monitor = 1'b0;
+  int pid_model_cycles = 0;
+  int pid_model_first = -1;
+  int pid_model_total = 0;
+  int pid_reads = 0;
+  int pid_reads_set = 0;
+  int pid_status_cycle = -1;
+  logic [15:0] pid_status_seen = 16'h0000;
+  logic [15:0] pid_counts_before[2];
+
+  // Cycles in which the model shows a PID_STATUS bit of the dual
+  always @(negedge clk_core) begin
+    if (pid_monitor && model_pid_status[1:0] != 2'b00) begin
+      if (pid_model_cycles == 0) pid_model_first = cycle;
+      pid_model_cycles++;
+      pid_model_total++;
+    end
+  end
+
+  // Both links take the format from the given line on
+  function automatic void pid_format_from(int seq, logic [7:0] format);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (source_next_seq[lane] > seq)
+        fail($sformatf("lane %0d: line %0d was built before its format change", lane, seq));
+      source_pid_switch_seq[lane] = seq;
+      source_pid_switch_format[lane] = format;
+      source_pid_switch[lane] = 1'b1;
+    end
+  endfunction
+
+  // First line that neither source has built yet
+  function automatic int pid_next_line();
+    return source_next_seq[0] > source_next_seq[1] ? source_next_seq[0] : source_next_seq[1];
+  endfunction
+
+  // PID_STATUS read over the ring in a loop until the lane is at the given line
+  task automatic pid_watch(int lane, int seq);
+    logic [15:0] value;
+    while (seq_at_pins(lane) < seq) begin
+      read_register(REG_PID_STATUS, value);
+      pid_reads++;
+      if (value != 16'h0000) begin
+        if (pid_reads_set == 0) begin
+          pid_status_seen = value;
+          pid_status_cycle = cycle;
+        end
+        pid_reads_set++;
+      end
+    end
+  endtask
+
+  task automatic pid_mismatch_counts(output logic [15:0] counts[2]);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < 2; lane++) read_register(REG_COUNTERS + 8'(8 * lane + PID_MISMATCH), counts[lane]);
+  endtask
+
+  task automatic pid_step_begin();
+    pid_mismatch_counts(pid_counts_before);
+    pid_reads = 0;
+    pid_reads_set = 0;
+    pid_status_cycle = -1;
+    pid_model_cycles = 0;
+    pid_model_first = -1;
+  endtask
+
+  task automatic pid_step_end(string name);
+    logic [15:0] counts[2];
+    int added[2];
+    pid_mismatch_counts(counts);
+    for (int lane = 0; lane < 2; lane++) added[lane] = int'(counts[lane]) - int'(pid_counts_before[lane]);
+    $display("%s: PID_MISMATCH +%0d on lane 0 and +%0d on lane 1, PID_STATUS set in %0d of %0d reads, in the model for %0d cycles",
+             name, added[0], added[1], pid_reads_set, pid_reads, pid_model_cycles);
+    for (int lane = 0; lane < 2; lane++)
+      if (added[lane] != 0) fail($sformatf("%s: lane %0d counted PID_MISMATCH %0d, expected 0", name, lane, added[lane]));
+    if (pid_reads_set != 0)
+      fail($sformatf("%s: PID_STATUS read %h in cycle %0d and set in %0d of %0d reads, expected clear", name,
+                     pid_status_seen, pid_status_cycle, pid_reads_set, pid_reads));
+    if (pid_model_cycles != 0)
+      fail($sformatf("%s: the model's PID_STATUS was set for %0d cycles from cycle %0d", name, pid_model_cycles,
+                     pid_model_first));
+  endtask
+
+  // Both links change their format at one line while both lanes are locked. A line below 0 is the
+  // first that neither source has built.
+  task automatic pid_format_change(string name, int seq, logic [7:0] format);
+    int lead;
+    pid_step_begin();
+    if (seq < 0) seq = pid_next_line();
+    pid_format_from(seq, format);
+    pid_watch(0, seq + 3);
+    lead = arrival_cycle(0, seq, PID_CHECKSUM_WORD) - arrival_cycle(1, seq, PID_CHECKSUM_WORD);
+    $display("%s: lane 1 ahead of lane 0 by %0d cycles at the checksum of line %0d", name, lead, seq);
+    if (lead < 8 || lead > 28) fail($sformatf("%s: lane 1 ahead by %0d cycles at line %0d, not 8 to 28", name, lead, seq));
+    pid_step_end(name);
+  endtask
+
+  // Lane 0 loses its lock at beat 50 of a line and gets it back at beat 50 eight lines later.
+  // Both links take the new format two lines after the loss.
+  task automatic pid_lost_lane(string name, logic [7:0] format);
+    int seq;
+    int reads;
+    int reads_set;
+    int model_cycles;
+    pid_step_begin();
+    seq = seq_at_pins(0) + 1;
+    pid_watch(0, seq);
+    while (beat_at_pins(0) < 50) @(posedge clk_core);
+    loosen_lanes(0, 1, 1, 1);
+    source_lock[0] = 1'b0;
+    pid_format_from(seq + 2, format);
+    reads = pid_reads;
+    reads_set = pid_reads_set;
+    model_cycles = pid_model_cycles;
+    pid_watch(0, seq + 8);
+    while (beat_at_pins(0) < 50) @(posedge clk_core);
+    source_lock[0] = 1'b1;
+    reads = pid_reads - reads;
+    reads_set = pid_reads_set - reads_set;
+    model_cycles = pid_model_cycles - model_cycles;
+    $display("%s: lane 0 away from line %0d to %0d, PID_STATUS set in %0d of %0d reads, in the model for %0d cycles",
+             name, seq, seq + 8, reads_set, reads, model_cycles);
+    if (reads == 0) fail($sformatf("%s: PID_STATUS was not read while lane 0 was away", name));
+    if (reads_set != 0)
+      fail($sformatf("%s: PID_STATUS set in %0d of %0d reads while lane 0 was away, expected clear", name, reads_set,
+                     reads));
+    loosen_lanes(0, 1, 3, 4);
+    settle_lanes(0, 1, 8);
+    pid_watch(0, seq + 12);
+    pid_step_end(name);
+  endtask
+
+  task automatic run_pid_lines();
+    int gaps[$];
+    logic [15:0] value;
+
+    // Lane 0 takes 60% of the cycles. Lane 1 runs faster for 108 beats and slower for 54, at the
+    // same mean, so that its lead drifts between 9 and 27 cycles over the run.
+    for (int lane = 0; lane < 2; lane++) begin
+      source_line_beats[lane] = PID_LINE_BEATS;
+      source_frame_lines[lane] = 16;
+      source_pid_every_line[lane] = 1'b1;
+    end
+    source_gaps[0] = '{1, 2, 2};
+    for (int index = 0; index < 54; index++) begin
+      gaps.push_back(1);
+      gaps.push_back(2);
+    end
+    for (int index = 0; index < 54; index++) gaps.push_back(2);
+    source_gaps[1] = gaps;
+    source_start_cycle[0] = 18;
+    configure(4'b00_01, 16'h0044);
+    start_traffic(2);
+    pid_monitor = 1'b1;
+
+    // Both lanes locked
+    pid_format_change("format 0x8A from line 14", 14, 8'h8A);
+    pid_format_change("format 0x89 again", -1, 8'h89);
+
+    // Lane 0 lost, with the pair's bit clear and then set
+    pid_lost_lane("lane 0 lost, LOST_LANE_ENABLE clear", 8'h8A);
+    pid_format_change("format 0x89 again", -1, 8'h89);
+    write_register_now(REG_LOST_LANE_ENABLE, 16'h0001);
+    pid_lost_lane("lane 0 lost, LOST_LANE_ENABLE set", 8'h8A);
+    stop_traffic();
+    compare_status();
+
+    // Whole run, from the counters since reset
+    for (int lane = 0; lane < 2; lane++)
+      if (counter_read[lane][PID_MISMATCH] != 0)
+        fail($sformatf("lane %0d counted PID_MISMATCH %0d over the run, expected 0", lane,
+                       counter_read[lane][PID_MISMATCH]));
+    read_register(REG_PID_STATUS, value);
+    if (value != 16'h0000) fail($sformatf("PID_STATUS reads %h at the end, expected clear", value));
+    if (pid_model_total != 0) fail($sformatf("the model's PID_STATUS was set for %0d cycles over the run", pid_model_total));
+
+    // Sources back to one payload ID a frame for a run that follows
+    pid_monitor = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      source_pid_every_line[lane] = 1'b0;
+      source_pid_switch[lane] = 1'b0;
+    end
+  endtask
+
   // Per-group configuration apply, on quad 1 at 8 lanes and quad 0 at 6. Lines of 1,100 beats (1080p)
   // take about 2,000 cycles at 55% valid, and a lane's 256 words last about 370 of them. The
   // quad's groups start their lines apart, and each write changes the group whose lines start last,
@@ -2026,6 +2219,7 @@ module heron_tb;
       "core_reset":    run_core_reset();
       "ring_reset":    run_ring_reset();
       "registers":     run_registers();
+      "pid_lines":     run_pid_lines();
       "group_duals":   run_group_duals();
       "group_singles": run_group_singles();
       "mode_restore":  run_mode_restore();
