@@ -204,14 +204,19 @@ padding, so the packer takes the kind from the distance to the lane's last EAV. 
 EAV's TRS1 beat ``line`` takes the value of ``since`` (one beat less than the line's length) and
 ``since`` restarts at 0. Both have a flag that says they are known: ``since`` is known from an EAV's
 TRS1 beat on, and ``line`` when it was taken from a known ``since``; the lane's falling lock makes
-both unknown. A TRS0 beat is taken as a SAV when both are known and ``since`` is less than half of
-``line`` (``line`` shifted right by one bit). Every other TRS0 beat may be an EAV and is padded.
-The horizontal blanking of every SDI line is shorter than half the line, so an EAV is always padded
+both unknown. A TRS0 beat is taken as a SAV when both are known, ``since`` is less than half of
+``line`` (``line`` shifted right by one bit), and no SAV's TRS1 beat has come since the last EAV's
+TRS1 beat, because a line holds one SAV. Every other TRS0 beat may be an EAV and is padded. The
+horizontal blanking of every SDI line is shorter than half the line, so an EAV is always padded
 and a SAV is padded only in the first line after the lock, or when the lane lost the EAV before it.
 A SAV whose preamble a bit error damaged is packed as data, like the SAV it replaces, so the words
 after it keep the group's packing and only the SAV's own words are wrong. Each lane's first line that
-can be accepted starts after two EAVs in lock, so ``line`` is known by its SAV. An EAV taken as a SAV
-(a line far shorter than the last) did not start a word, and its line is not accepted.
+can be accepted starts after two EAVs in lock, so ``line`` is known by its SAV. After a lost EAV,
+``line`` holds about two lines, and the next EAV comes less than half of it after the last one. The
+SAV between them keeps that EAV padded, so a damaged EAV only merges its line into the line before,
+and the next EAV sets ``line`` right again. An EAV taken as a SAV did not start a word, and its line
+is not accepted. That needs a lost SAV as well as a line less than half as long as ``line``, as when
+a damaged SAV follows a damaged EAV, or comes where the line length falls by more than half.
 
 Write control (edge 3)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -243,8 +248,8 @@ In each cycle with a word in the write register:
     accepted counts ``LATE_LINE`` if it is late, else ``DROPPED_LINE``; then ``wp = pa``, and in
     writing mode the line is closed and the lane enters drop mode.
 
-  A resolve word of a TRS that did not start a word ends no pending TRS, because the TRS's words
-  were visible when written. For a SAV nothing more happens. An EAV is not accepted and counts
+  A resolve word of a TRS that did not start a word (an EAV that the packer took for a SAV, see
+  "Packer") ends no pending TRS, because the TRS's words were visible when written. For a SAV nothing more happens. An EAV is not accepted and counts
   ``LATE_LINE`` if it is late, else ``DROPPED_LINE``. In writing mode the line is closed after the
   resolve word (at ``wp`` as it stands after the write), so the TRS's words so far end the line, and
   the lane enters drop mode.

@@ -1,7 +1,7 @@
 // Write packer: aligned 40-bit beats into 32-bit SRAM words, four beats to five words.
 // A TRS0 beat that may start an EAV is padded to a new word, so each line starts at word
-// phase 0; one that comes within half a line of the last EAV is a SAV and is packed as data,
-// so a SAV lost to a bit error changes nothing after it. Up to two words are queued per beat
+// phase 0; the first TRS of a line that comes within half a line of the last EAV is a SAV and
+// is packed as data, so a SAV lost to a bit error changes nothing after it. Up to two words are queued per beat
 // and one word a cycle moves on into the write register, which the write control consumes
 // in the next cycle.
 module write_packer (
@@ -54,15 +54,18 @@ module write_packer (
   assign beat_taken = beat_valid && (packing || beat_trs0);
   assign ignoring = !packing;
 
-  // beats since the last EAV, and half the last line
+  // beats since the last EAV, half the last line, and a SAV since the last EAV
   logic [10:0] since_count;
   logic        since_known;
   logic [9:0]  half_line;
   logic        line_known;
+  logic        sav_seen;
   logic        sav_expected;
   logic        word_start;
 
-  assign sav_expected = since_known && line_known && since_count < {1'b0, half_line};
+  // A line holds one SAV. After a lost EAV the last line reads about two lines long, and the
+  // TRS after this line's SAV would otherwise be taken for a SAV as well.
+  assign sav_expected = since_known && line_known && !sav_seen && since_count < {1'b0, half_line};
   assign padding = beat_trs0 && partial_bytes != 2'd0 && !sav_expected;
   assign word_start = partial_bytes == 2'd0 || !sav_expected;
 
@@ -72,10 +75,15 @@ module write_packer (
       since_known <= 1'b0;
       half_line <= 10'd0;
       line_known <= 1'b0;
+      sav_seen <= 1'b0;
     end else if (lock_lost) begin
       since_known <= 1'b0;
       line_known <= 1'b0;
+      sav_seen <= 1'b0;
     end else if (beat_valid) begin
+      if (beat_trs1) begin
+        sav_seen <= !trs_eav;
+      end
       if (beat_trs1 && trs_eav) begin
         half_line <= since_count[10:1];
         line_known <= since_known;

@@ -801,9 +801,9 @@ module heron_model #(
         lane_n[i].since = r.since + 11'd1;
     end
 
-    // A TRS0 beat in the first half of the line can only be a SAV's, so it is packed as data and a
-    // damaged SAV does not shift the rest of its line. Any other TRS0 beat is padded to a word.
-    sav_taken = r.since_known && r.line_known && r.since < (r.line >> 1);
+    // The first TRS0 beat of a line in its first half can only be a SAV's, so it is packed as data
+    // and a damaged SAV does not shift the rest of its line. Any other TRS0 beat is padded to a word.
+    sav_taken = r.since_known && r.line_known && !r.sav_seen && r.since < (r.line >> 1);
 
     if (emit[i] && (emit_trs0[i] || !r.ignore)) begin
       if (emit_trs0[i]) begin

@@ -474,7 +474,7 @@ module heron_tb;
   endtask
 
   // Every lane takes a new line length from one common line on, so that a group's lines stay equal
-  task automatic set_line_length(int beats, output int first_seq);
+  task automatic set_line_length(int beats, output int first_seq, input bit damage_sav = 1'b0);
     int pending;
     bit changed[LANES];
     first_seq = 0;
@@ -488,6 +488,7 @@ module heron_tb;
       for (int lane = 0; lane < LANES; lane++)
         if (!changed[lane] && source_next_seq[lane] == first_seq) begin
           source_line_beats[lane] = beats;
+          source_damaged_sav[lane] = damage_sav;
           changed[lane] = 1'b1;
           pending--;
         end
@@ -875,11 +876,12 @@ module heron_tb;
     end
   endtask
 
-  // eav_taken_for_sav: every lane drops from lines of 1,100 beats to 67 at one common line. The EAV
-  // that ends the first short line comes 65 beats after the last one, less than half of 1,098, so it
-  // is packed as a SAV's, and 67 beats leave it three bytes past a word boundary, where its TRS0
-  // beat ends a word. Its line is refused on every lane, the short line before it ends with that
-  // EAV's first beat, and the next EAV is accepted.
+  // eav_taken_for_sav: every lane drops from lines of 1,100 beats to 67 at one common line, whose
+  // SAV a wire error breaks. The EAV that ends the first short line comes 65 beats after the last
+  // one with no SAV between, less than half of 1,098, so it is packed as a SAV's, and 67 beats leave
+  // it three bytes past a word boundary, where its TRS0 beat ends a word. Its line is refused on
+  // every lane, the short line before it ends with that EAV's first beat, and the next EAV is
+  // accepted.
   task automatic eav_taken_for_sav();
     int short_seq;
     logic [15:0] dropped[LANES];
@@ -888,7 +890,7 @@ module heron_tb;
     settle_lanes(0, LANES - 1, 1);
     write_register(REG_CONTROL, 16'h0001);
     for (int lane = 0; lane < LANES; lane++) read_register(REG_COUNTERS + 8'(8 * lane + DROPPED_LINE), dropped[lane]);
-    set_line_length(67, short_seq);
+    set_line_length(67, short_seq, 1'b1);
     for (int lane = 0; lane < LANES; lane++) allow_tail(lane, short_seq, unpadded_eav_tail(67));
     for (int lane = 0; lane < LANES; lane++) wait_line(lane, short_seq + 7);
     write_register(REG_CONTROL, 16'h0001);
