@@ -137,14 +137,31 @@ bits), a frame length ``F`` (0 while unknown), and a flag ``loaded``. ``succ(x)`
   - ``loaded``: if ``ln != fw``, count ``LN_MISMATCH``. If ``good`` and ``ln != fw``, and the previous
     line was also a good line that disagreed, with ``ln = succ(previous ln)``, then ``fw = ln``
     (reload). Otherwise a good disagreeing line is remembered for the next, and any other line forgets.
-  - If ``good`` and ``ln = 1``, and the previous line was good and agreed with the flywheel, ``F`` takes
-    the previous line's ``ln``. All of this step uses the ``F`` from before it. A line *agreed* when
-    the flywheel was loaded at its CRC beat and its ``ln`` equalled ``fw`` there, before that beat's
-    step; a line that loads the flywheel, or comes while it is not loaded, does not agree. A single
-    wrong LN word on a frame's last line therefore cannot set a wrong frame length.
+  - ``F`` is learnt from a frame wrap that three good lines in a row show. If ``good`` and ``ln = 2``,
+    the previous line was good with ``ln = 1``, and the line before that was good and *in
+    sequence*, ``F`` takes that line's ``ln``. A good line is in sequence when it agreed, or when
+    the line before it was good and its ``ln`` is that line's ``ln`` plus one (modulo 2048). All of
+    this step uses the ``F`` from before it. A line *agreed* when the flywheel was loaded at its CRC
+    beat and its ``ln`` equalled ``fw`` there, before that beat's step; a line that loads the
+    flywheel, or comes while it is not loaded, does not agree and is not good for this rule.
+
+One wrong LN word, even a 1 on a frame's last line, cannot set ``F``, because the lines after it do
+not read 1 and then 2. A wrong ``F``, which a source switch can leave, is mended at the next true wrap:
+the frame's last line follows its predecessor by one, so it is in sequence although the flywheel
+wrapped early or late. The first wrap after reset therefore sets ``F`` at line 2's CRC beat, and
+lines 1 and 2 of that frame get the markers ``F + 1`` and ``F + 2``, until line 2 reloads the
+flywheel.
+
+While its ``F`` is 0, a lane takes at the end of each cycle the ``F`` of the lowest-numbered lane of
+its group whose ``F`` is not 0, with the group as the configuration registers give it. A lane that
+locks after the other lanes of its group have learnt ``F`` then gives the group's markers across its
+first frame wrap, because the release compares the markers themselves. A lane that has learnt ``F``
+keeps it, and a wrong ``F`` taken from a group is mended at the lane's own next wrap. The marker
+given at a TRS1 beat in cycle ``n`` uses the ``F`` held in cycle ``n - 1``.
 
 The *previous line* is the line of the lane's previous CRC beat, checked or not. A line that reloads
-the flywheel is not remembered, and nothing is remembered while the flywheel is not loaded.
+the flywheel is not remembered for the reload rule, and nothing is remembered while the flywheel is
+not loaded.
 
 When the lane stops being locked, ``loaded``, the remembered lines, the SAV-seen flag and any expected
 TRS1, LN or CRC beat are cleared; ``fw`` and ``F`` are kept. A single bad LN word therefore counts once
@@ -365,7 +382,8 @@ An idle group does the following in each cycle, in this order of priority:
    oldest, and the lowest-positioned one is taken, so a younger line can leave first. 3G-SDI lines are
    far longer, and the bench's short lines meet this case once (run ``hold``).
    The order is judged from registered flags, so a decision uses each lane's ``F`` as it stood in the
-   cycle before: a new ``F`` takes part from the third cycle after its CRC beat's stage-2 cycle. When
+   cycle before: a new ``F`` takes part from the third cycle after its CRC beat's stage-2 cycle, and an
+   ``F`` taken from the group at the end of cycle ``n`` from cycle ``n + 2``. When
    no head is the oldest (possible only with frames of a few lines), the group does not force.
 6. Otherwise the group waits.
 

@@ -87,6 +87,7 @@ module heron_sdirx #(
   logic [LANES-1:0]        eav_loaded;
   logic [LANES-1:0][10:0]  frame_length;
   logic [LANES-1:0][10:0]  frame_length_minus_one;
+  logic [LANES-1:0][10:0]  group_frame_length;
   logic [LANES-1:0]        locked;
   logic [LANES-1:0]        lock_lost;
   logic [LANES-1:0]        ln_mismatch;
@@ -145,6 +146,7 @@ module heron_sdirx #(
       .phy_data    (phy_data[40*i+:40]),
       .phy_valid   (phy_valid[i]),
       .phy_lock    (phy_lock[i]),
+      .group_frame_length (group_frame_length[i]),
       .beat_valid  (beat_valid[i]),
       .beat        (beat[i]),
       .beat_trs0   (beat_trs0[i]),
@@ -211,6 +213,34 @@ module heron_sdirx #(
 
     assign counter_event[8*i+:8] = {pid_mismatch[i], dropped_line[i], long_line[i], short_line[i],
                                     subst_line[i], late_line[i], crc_error[i], ln_mismatch[i]};
+  end
+
+  // Frame length of each lane's group
+  // A lane that has seen no frame wrap yet takes F from the lowest lane of its group that has one,
+  // so that a lane joining a running group gives the group's markers from its first line. A single
+  // has no other lane to take it from.
+  logic [LANES/2-1:0][10:0]  pair_frame_length;
+  logic [QUADS-1:0][10:0]    quad_frame_length;
+
+  always_comb begin
+    for (int pair = 0; pair < LANES / 2; pair++) begin
+      pair_frame_length[pair] = frame_length[2*pair] != 11'd0 ? frame_length[2*pair] : frame_length[2*pair+1];
+    end
+
+    for (int quad = 0; quad < QUADS; quad++) begin
+      quad_frame_length[quad] = pair_frame_length[2*quad] != 11'd0 ? pair_frame_length[2*quad]
+                                                                    : pair_frame_length[2*quad+1];
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (group_mode[2*(lane/4)] == 1'b0 && group_mode[2*(lane/4)+1] == 1'b0) begin
+        group_frame_length[lane] = '0;
+      end else if (group_mode[2*(lane/4)+1] == 1'b0 || lane / 4 >= QUADS) begin
+        group_frame_length[lane] = pair_frame_length[lane/2];
+      end else begin
+        group_frame_length[lane] = quad_frame_length[lane/4];
+      end
+    end
   end
 
   payload_id_check #(

@@ -12,6 +12,7 @@ module lane_frontend (
   input  logic [39:0] phy_data,
   input  logic        phy_valid,
   input  logic        phy_lock,
+  input  logic [10:0] group_frame_length,
 
   // aligned beats
   output logic        beat_valid,
@@ -174,6 +175,7 @@ module lane_frontend (
     .beat_trs0    (beat_trs0),
     .beat_trs1    (beat_trs1),
     .trs_eav      (trs_eav),
+    .group_frame_length (group_frame_length),
     .eav_marker   (eav_marker),
     .eav_loaded   (eav_loaded),
     .frame_length (frame_length),

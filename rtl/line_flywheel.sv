@@ -1,7 +1,9 @@
 // Line number flywheel and CRC check of one lane. The aligned beats are taken
 // one cycle after the aligner emits them, so the checks never touch the data
 // path. The flywheel advances at each EAV and is corrected from the received
-// line numbers at the CRC beat, and the next marker is kept in a register.
+// line numbers at the CRC beat, and the next marker is kept in a register. The frame length
+// is learnt from a wrap seen in three good lines in a row, or taken from the lane's group
+// while the lane has none.
 module line_flywheel (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,6 +14,7 @@ module line_flywheel (
   input  logic        beat_trs0,
   input  logic        beat_trs1,
   input  logic        trs_eav,
+  input  logic [10:0] group_frame_length,
   output logic [10:0] eav_marker,
   output logic        eav_loaded,
   output logic [10:0] frame_length,
@@ -168,16 +171,27 @@ module line_flywheel (
   // Flywheel
   logic [10:0] flywheel;
   logic        loaded;
-  logic        last_agreed;
+  logic        last_good;
+  logic        last_in_sequence;
   logic        last_disagreed;
   logic [10:0] last_ln;
   logic [10:0] last_ln_next;
   logic        disagree;
   logic        reload;
+  logic        in_sequence;
+  logic        wrap_seen;
+  logic [10:0] wrap_length;
+  logic        wrap_confirmed;
 
   assign last_ln_next = frame_length != 11'd0 && last_ln == frame_length ? 11'd1 : last_ln + 11'd1;
   assign disagree = received_ln != flywheel;
   assign reload = last_disagreed && received_ln == last_ln_next;
+
+  // A good line is in sequence when it agreed, or when it follows a good line by one. A wrap is
+  // taken as the frame length only once the lines after it read 1 and then 2, so that one wrong
+  // line number cannot set F, and a wrong F is mended at the next wrap.
+  assign in_sequence = loaded && line_good && (!disagree || (last_good && received_ln == last_ln + 11'd1));
+  assign wrap_confirmed = loaded && line_good && wrap_seen && received_ln == 11'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,25 +208,42 @@ module line_flywheel (
     if (!rst_n) begin
       frame_length <= '0;
       frame_length_minus_one <= 11'h7FF;
-    end else if (crc_beat && line_good && last_agreed && received_ln == 11'd1) begin
-      frame_length <= last_ln;
-      frame_length_minus_one <= last_ln - 11'd1;
+    end else if (crc_beat && wrap_confirmed) begin
+      frame_length <= wrap_length;
+      frame_length_minus_one <= wrap_length - 11'd1;
+    end else if (frame_length == 11'd0 && group_frame_length != 11'd0) begin
+      frame_length <= group_frame_length;
+      frame_length_minus_one <= group_frame_length - 11'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded <= 1'b0;
-      last_agreed <= 1'b0;
+      last_good <= 1'b0;
+      last_in_sequence <= 1'b0;
       last_disagreed <= 1'b0;
+      wrap_seen <= 1'b0;
     end else if (!locked) begin
       loaded <= 1'b0;
-      last_agreed <= 1'b0;
+      last_good <= 1'b0;
+      last_in_sequence <= 1'b0;
       last_disagreed <= 1'b0;
+      wrap_seen <= 1'b0;
     end else if (crc_beat) begin
       loaded <= loaded | line_good;
-      last_agreed <= loaded & line_good & ~disagree;
+      last_good <= loaded & line_good;
+      last_in_sequence <= in_sequence;
       last_disagreed <= loaded & line_good & disagree & ~reload;
+      wrap_seen <= loaded & line_good & last_in_sequence & received_ln == 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_length <= '0;
+    end else if (crc_beat) begin
+      wrap_length <= last_ln;
     end
   end
 

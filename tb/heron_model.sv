@@ -96,11 +96,15 @@ module heron_model #(
     // flywheel
     logic [10:0]                  flywheel;
     logic [10:0]                  frame_length;
+    logic [10:0]                  marker_frame_length;
     logic                         loaded;
     logic                         disagree_valid;
     logic [10:0]                  disagree_ln;
-    logic                         previous_agreed;
+    logic                         previous_good;
+    logic                         previous_in_sequence;
     logic [10:0]                  previous_ln;
+    logic                         wrap_seen;
+    logic [10:0]                  wrap_length;
 
     // payload ID reader
     logic [10:0][9:0]             y_window;
@@ -212,6 +216,7 @@ module heron_model #(
   logic [LANES-1:0]   emit, emit_trs0, emit_trs1, emit_loaded;
   logic [39:0]        emit_beat     [LANES];
   logic [10:0]        emit_marker   [LANES];
+  logic [LANES-1:0]   frame_learnt;
   logic [LANES-1:0]   flush_packer;
   logic [LANES-1:0]   push_valid;
   entry_t             push_entry    [LANES];
@@ -456,6 +461,7 @@ module heron_model #(
     logic [8:0] sum;
     logic [1:0] link;
     logic format_differs;
+    logic in_sequence;
     int base;
 
     r = lane_r[i];
@@ -465,6 +471,10 @@ module heron_model #(
     emit_loaded[i] = 1'b0;
     emit_marker[i] = '0;
     emit_beat[i] = '0;
+    frame_learnt[i] = 1'b0;
+
+    // The design registers the next marker a cycle ahead, so a marker sees F one cycle late.
+    lane_n[i].marker_frame_length = r.frame_length;
 
     // edge 1
     if (phy_valid[i]) begin
@@ -486,7 +496,9 @@ module heron_model #(
       lane_n[i].line_sav = 1'b0;
       lane_n[i].loaded = 1'b0;
       lane_n[i].disagree_valid = 1'b0;
-      lane_n[i].previous_agreed = 1'b0;
+      lane_n[i].previous_good = 1'b0;
+      lane_n[i].previous_in_sequence = 1'b0;
+      lane_n[i].wrap_seen = 1'b0;
       lane_n[i].y_window = '0;
       lane_n[i].y_count = '0;
       lane_n[i].since_known = 1'b0;
@@ -530,7 +542,7 @@ module heron_model #(
     if (emit_trs1[i] && eav) begin
       emit_loaded[i] = r.loaded;
       if (r.loaded) begin
-        emit_marker[i] = succ(r.flywheel, r.frame_length);
+        emit_marker[i] = succ(r.flywheel, r.marker_frame_length);
         lane_n[i].flywheel = emit_marker[i];
       end
     end
@@ -576,14 +588,21 @@ module heron_model #(
           remember = 1'b0;
         end
       end
-      // F is learned only after a good line that agreed with the loaded flywheel
-      if (good && ln == 11'd1 && r.previous_agreed)
-        lane_n[i].frame_length = r.previous_ln;
+      // F is the line before a wrap that three good lines in a row show: one in sequence, then 1,
+      // then 2. A line is in sequence when it agreed or follows a good line by one.
+      if (r.loaded && good && ln == 11'd2 && r.wrap_seen) begin
+        lane_n[i].frame_length = r.wrap_length;
+        frame_learnt[i] = 1'b1;
+      end
+      in_sequence = r.loaded && good && (ln == r.flywheel || (r.previous_good && ln == r.previous_ln + 11'd1));
 
       // previous line, forgotten when it reloads the flywheel or came while not loaded
       lane_n[i].disagree_valid = remember && good && ln != r.flywheel;
       lane_n[i].disagree_ln = ln;
-      lane_n[i].previous_agreed = r.loaded && good && ln == r.flywheel;
+      lane_n[i].wrap_seen = r.loaded && good && ln == 11'd1 && r.previous_in_sequence;
+      lane_n[i].wrap_length = r.previous_ln;
+      lane_n[i].previous_good = r.loaded && good;
+      lane_n[i].previous_in_sequence = in_sequence;
       lane_n[i].previous_ln = ln;
     end else begin
       lane_n[i].crc_c = crc_word(crc_word(r.crc_c, beat[9:0]), beat[29:20]);
@@ -620,6 +639,19 @@ module heron_model #(
           lane_n[i].format_valid = 1'b1;
         end
       end
+    end
+  endtask
+
+  // A lane that has seen no frame wrap takes F from the lowest lane of its group that has one.
+  task automatic share_frame_length();
+    int base;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_r[i].frame_length != 0 || frame_learnt[i])
+        continue;
+      base = base_of(cfg_group_mode, i);
+      for (int j = LANES - 1; j >= 0; j--)
+        if (base_of(cfg_group_mode, j) == base && lane_r[j].frame_length != 0)
+          lane_n[i].frame_length = lane_r[j].frame_length;
     end
   endtask
 
@@ -1148,6 +1180,7 @@ module heron_model #(
     // lanes
     for (int i = 0; i < LANES; i++)
       front_end(i);
+    share_frame_length();
     for (int i = 0; i < LANES; i++)
       write_control(i);
     for (int i = 0; i < LANES; i++)
