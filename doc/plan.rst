@@ -245,7 +245,8 @@ modulo 512 counts the words that the read side may read, 0 to 256. The buffer is
 
 While a TRS's kind is unknown its words are written but not visible: a *pending* TRS at address
 ``pa`` holds ``vp`` at ``pa``. Otherwise ``vp = wp``. All decisions of one cycle use the values
-registered at its start.
+registered at its start, except that a TRS1 beat or resolve word is judged against a wait that a
+release of the same cycle sets (section "Late lines").
 
 In each cycle with a word in the write register:
 

@@ -88,6 +88,7 @@ module heron_sdirx #(
   logic [LANES-1:0][10:0]  frame_length;
   logic [LANES-1:0][10:0]  frame_length_minus_one;
   logic [LANES-1:0][10:0]  group_frame_length;
+  logic [LANES-1:0][10:0]  line_number;
   logic [LANES-1:0]        locked;
   logic [LANES-1:0]        lock_lost;
   logic [LANES-1:0]        ln_mismatch;
@@ -156,6 +157,7 @@ module heron_sdirx #(
       .eav_loaded  (eav_loaded[i]),
       .frame_length (frame_length[i]),
       .frame_length_minus_one (frame_length_minus_one[i]),
+      .line_number (line_number[i]),
       .locked      (locked[i]),
       .lock_lost   (lock_lost[i]),
       .ln_mismatch (ln_mismatch[i]),
@@ -251,6 +253,8 @@ module heron_sdirx #(
     .pid_valid     (pid_valid),
     .pid_format    (pid_format),
     .pid_link      (pid_link),
+    .line_number   (line_number),
+    .line_known    (eav_loaded),
     .group_mode    (group_mode),
     .lane_position (lane_position),
     .pid_status    (pid_status),

@@ -24,6 +24,7 @@ module lane_frontend (
   output logic        eav_loaded,
   output logic [10:0] frame_length,
   output logic [10:0] frame_length_minus_one,
+  output logic [10:0] line_number,
   output logic        locked,
   output logic        lock_lost,
 
@@ -180,6 +181,7 @@ module lane_frontend (
     .eav_loaded   (eav_loaded),
     .frame_length (frame_length),
     .frame_length_minus_one (frame_length_minus_one),
+    .line_number  (line_number),
     .ln_mismatch  (ln_mismatch),
     .crc_error    (crc_error)
   );

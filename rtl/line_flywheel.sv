@@ -19,6 +19,7 @@ module line_flywheel (
   output logic        eav_loaded,
   output logic [10:0] frame_length,
   output logic [10:0] frame_length_minus_one,
+  output logic [10:0] line_number,
   output logic        ln_mismatch,
   output logic        crc_error
 );
@@ -266,6 +267,7 @@ module line_flywheel (
   end
 
   assign eav_loaded = loaded;
+  assign line_number = flywheel;
 
   // Counter events
   always_ff @(posedge clk or negedge rst_n) begin

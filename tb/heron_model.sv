@@ -110,7 +110,9 @@ module heron_model #(
     logic [10:0][9:0]             y_window;
     logic [3:0]                   y_count;
     logic [7:0]                   format;
+    logic [10:0]                  format_line;
     logic                         format_valid;
+    logic                         pid_waiting;
     logic                         pid_status;
 
     // packer and write register
@@ -216,7 +218,10 @@ module heron_model #(
   logic [LANES-1:0]   emit, emit_trs0, emit_trs1, emit_loaded;
   logic [39:0]        emit_beat     [LANES];
   logic [10:0]        emit_marker   [LANES];
-  logic [LANES-1:0]   frame_learnt;
+  logic [LANES-1:0]   pid_seen, pid_line_known, frame_learnt;
+  logic [7:0]         pid_format    [LANES];
+  logic [1:0]         pid_link      [LANES];
+  logic [10:0]        pid_line      [LANES];
   logic [LANES-1:0]   flush_packer;
   logic [LANES-1:0]   push_valid;
   entry_t             push_entry    [LANES];
@@ -460,9 +465,7 @@ module heron_model #(
     logic [9:0] y;
     logic [8:0] sum;
     logic [1:0] link;
-    logic format_differs;
     logic in_sequence;
-    int base;
 
     r = lane_r[i];
     emit[i] = 1'b0;
@@ -471,6 +474,7 @@ module heron_model #(
     emit_loaded[i] = 1'b0;
     emit_marker[i] = '0;
     emit_beat[i] = '0;
+    pid_seen[i] = 1'b0;
     frame_learnt[i] = 1'b0;
 
     // The design registers the next marker a cycle ahead, so a marker sees F one cycle late.
@@ -611,9 +615,7 @@ module heron_model #(
 
     // payload ID, Y words in time order
     // A packet is recognised in a sliding window of the last eleven Y words, counted since the lock
-    // came, so overlapping packets count. Other lanes compare the format with the base lane's
-    // registered one, and the base lane with its own packet, which only leaves the link number.
-    base = base_of(cfg_group_mode, i);
+    // came, so overlapping packets count. The group check follows once every lane has had its beat.
     for (int w = 0; w < 2; w++) begin
       y = w == 0 ? beat[19:10] : beat[39:30];
       lane_n[i].y_window = {lane_n[i].y_window[9:0], y};
@@ -628,16 +630,57 @@ module heron_model #(
           sum = sum + lane_n[i].y_window[k][8:0];
         if (lane_n[i].y_window[0][8:0] == sum && lane_n[i].y_window[0][9] == !lane_n[i].y_window[0][8]) begin
           link = lane_n[i].y_window[1][7:6];
-          format_differs = base != i && lane_r[base].format_valid &&
-                           lane_n[i].y_window[4][7:0] != lane_r[base].format;
-          if (link != position_of(cfg_group_mode, cfg_lane_position, i) || format_differs) begin
-            lane_n[i].pid_status = 1'b1;
-            event_count[i][PID_MISMATCH]++;
-          end else
-            lane_n[i].pid_status = 1'b0;
-          lane_n[i].format = lane_n[i].y_window[4][7:0];
-          lane_n[i].format_valid = 1'b1;
+          pid_seen[i] = 1'b1;
+          pid_format[i] = lane_n[i].y_window[4][7:0];
+          pid_link[i] = link;
+          pid_line[i] = lane_n[i].flywheel;
+          pid_line_known[i] = lane_n[i].loaded;
         end
+      end
+    end
+  endtask
+
+  // Payload ID check against the group's base lane, line by line. A packet is compared with the
+  // base's packet of its line, from this cycle or the last one, or waits for it. Without a line,
+  // and on the base itself, only the link number is checked.
+  task automatic payload_id_check();
+    lane_t r;
+    lane_t rb;
+    int base;
+    logic same_now;
+    logic same_last;
+    logic compared;
+    logic [7:0] reference;
+    logic disagree;
+    logic late_same;
+
+    for (int i = 0; i < LANES; i++) begin
+      r = lane_r[i];
+      base = base_of(cfg_group_mode, i);
+      rb = lane_r[base];
+      if (pid_seen[i]) begin
+        same_now = base != i && pid_seen[base] && pid_line_known[base] && pid_line[base] == pid_line[i];
+        same_last = base != i && rb.format_valid && rb.format_line == pid_line[i];
+        compared = pid_line_known[i] && (same_now || same_last);
+        reference = same_now ? pid_format[base] : rb.format;
+        disagree = pid_link[i] != position_of(cfg_group_mode, cfg_lane_position, i) ||
+                   (compared && pid_format[i] != reference);
+        if (disagree)
+          event_count[i][PID_MISMATCH]++;
+        lane_n[i].pid_status = disagree;
+        lane_n[i].pid_waiting = base != i && pid_line_known[i] && !compared && !disagree;
+        lane_n[i].format = pid_format[i];
+        lane_n[i].format_line = pid_line[i];
+        lane_n[i].format_valid = pid_line_known[i];
+      end else begin
+        late_same = r.pid_waiting && pid_seen[base] && pid_line_known[base] && pid_line[base] == r.format_line;
+        if (late_same && pid_format[base] != r.format) begin
+          event_count[i][PID_MISMATCH]++;
+          lane_n[i].pid_status = 1'b1;
+        end
+        lane_n[i].pid_waiting = r.pid_waiting && lane_n[i].loaded && !late_same;
+        if (!lane_n[i].loaded)
+          lane_n[i].format_valid = 1'b0;
       end
     end
   endtask
@@ -1180,6 +1223,7 @@ module heron_model #(
     // lanes
     for (int i = 0; i < LANES; i++)
       front_end(i);
+    payload_id_check();
     share_frame_length();
     for (int i = 0; i < LANES; i++)
       write_control(i);
