@@ -118,7 +118,9 @@ Latency
 From the cycle in which the last bit of a word is at the west pins on the group's latest lane to the
 cycle in which that word is at the east pins, at most 14 ``clk_core`` cycles pass while no hold is
 asserted and the group is released. The base pipeline accounts for 7, the two waits for the next raw
-beat for up to 3 each, and the fifth word of four beats for 1. In revision B a group that runs without
+beat for up to 3 each, and the fifth word of four beats for 1. After a hold of H cycles the bound
+holds again once the words buffered during it have left, about 2H cycles after the hold ends at the
+3G rate, since they drain at one word a cycle while the lane adds about 0.68. In revision B a group that runs without
 a lost lane counts from its latest lane that is still read, except in the few cases that "Lost lanes
 (revision B)" names.
 
@@ -134,7 +136,8 @@ sends the next.
 Byte   Content
 =====  ==========================================================================================
 0      hop count
-1      command: bit 7 write (1) or read (0); bit 0 done; bit 1 refused; other bits are passed on
+1      command: bit 7 write (1) or read (0); bit 0 done; bit 1 refused (bits 0 and 1 clear in a
+       request); other bits are passed on
 2      register address
 3      data bits 15:8
 4      data bits 7:0
@@ -147,16 +150,18 @@ the answer: the hop count 0xFF, the command with bit 0 (done) set, the address, 
 read the data is the register's value, and for a write it is the data written. Nodes are therefore
 addressed by their place on the ring, and the two Heron-SDIRX instances of a chip need no strap pins.
 
-An access to a register in the core domain is carried out on about the sixth ``clk_core`` edge after
-the request, and its answer leaves 8 or 9 ``clk_ring`` cycles after the frame's last byte came in, at
-most 14. While the core domain is in reset, or while the previous access has not finished, an access
-to a core register is not carried out. Its answer is sent at once with bit 1 (refused) set and data
-0x0000. Accesses to core registers are also refused for about three ``clk_core`` cycles and three
-``clk_ring`` cycles after the core reset ends, while the two sides agree that the core is up. An access
-during which the core is reset is answered as refused, even if its write was already done (the reset
-then clears it). The ring-domain registers (``ID`` and ``RING_STATUS``) are always answered; a write
-to them is answered as done with the data written, and changes nothing. Addresses not in the table
-read 0.
+An access to a register in the core domain is carried out on about the sixth ``clk_core`` edge after the
+request, and its answer leaves 8 or 9 ``clk_ring`` cycles after the frame's last byte came in, at most
+14. While the core domain is in reset, or while the previous access has not finished, an access to a
+core register is not carried out. Its answer is sent at once with bits 0 and 1 (done and refused) set
+and data 0x0000, for example command 0x03 for a read. Accesses to core registers are also refused for
+about three ``clk_core`` cycles and three ``clk_ring`` cycles after the core reset ends, while the two
+sides agree that the core is up. An access is answered as refused when the core is reset at least four
+``clk_ring`` cycles before its answer starts, even if its write was already done (the reset then clears
+it). A later reset can leave a write answered as done and then cleared. The ring-domain registers
+(``ID`` and ``RING_STATUS``) are always answered; a write to them is answered as done with the data
+written, and changes nothing. Addresses not in the table are core addresses that read 0, so they are
+refused like core registers while the core is in reset.
 
 Frames that come in while the node is still sending are lost, so the master must keep to one frame
 on the ring at a time.
@@ -173,8 +178,8 @@ Address   Name                   Domain  Access   Content
 0x00      ``ID``                 ring    R        bits 15:8 ``LANES``, bits 7:0 revision (0x01; the same in
                                                   revision B)
 0x01      ``RING_STATUS``        ring    R        bit 0 core domain in reset, bit 1 access in progress
-0x02      ``CONTROL``            core    W        bit 0 snapshot the counters, bit 1 clear the counters;
-                                                  reads 0
+0x02      ``CONTROL``            core    W        bit 0 snapshot the counters, bit 1 clear the counters
+                                                  (alone: no snapshot); reads 0
 0x03      ``ERROR``              core    R/W1C    bit ``i``: lane ``i`` had ``SUBST_LIMIT`` consecutive
                                                   substituted lines (sticky)
 0x04      ``LANE_ENABLE``        core    R/W      bit ``i`` enables lane ``i``; reset value all ones
@@ -383,7 +388,7 @@ second ``clk_ring`` rising edge after ``rst_ring_n`` rises, and bytes that come 
 
 Each domain sees the other's reset, synchronized, and keeps its side of the handshake idle while the
 other is in reset. On leaving reset, each side takes the other side's current toggle as its last-seen
-value, so a reset of one domain alone never makes or repeats a register access. The first frame after
-either reset ends is carried out normally if the core is out of reset.
+value, so a reset of one domain alone never makes or repeats a register access. A frame whose first
+byte comes after both domains have left reset is carried out normally.
 
 With ``test_mode`` high the reset synchronizers are bypassed and the resets act directly.

@@ -30,8 +30,8 @@ Pipeline model
 ``model/release_pipeline.m`` has one rule per ``clk_core`` cycle. Its inputs in each cycle are, per
 lane, a word (data, TRS start of an EAV, the resolve word), a fall or return of lock, or a line that
 passes while the lane is unlocked, and for the group ``xp_hold``. Every decision of a cycle uses the
-values registered at its start, except that a release sets its wait before the lane's TRS1 beat of
-the same cycle is judged. The write side keeps ``wp``, ``pa``, the pending TRS, writing and drop mode,
+values registered at its start, except that a release sets its wait before the lane's TRS1 beat and
+resolve word of the same cycle are judged. The write side keeps ``wp``, ``pa``, the pending TRS, writing and drop mode,
 the packer flush, the flywheel ``loaded`` flag and the awaited marker. The line start table holds EAV
 and BREAK entries with their stale flags. The read side has the idle steps 1 to 6 with normal and
 forced release, and the in-line steps with the line end, short and long lines, the same-cycle

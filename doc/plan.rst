@@ -1,11 +1,12 @@
 Heron-SDIRX specification
 =========================
 
-Heron-SDIRX receives eight 3G-SDI lanes from the PHYs on the west edge, decodes and aligns each one,
-buffers it in its own two-port SRAM, and releases the lanes in groups (single, dual-link and quad-link)
-once every lane of a group holds the same video line. The aligned words leave on the east edge towards
-the crosspoint. A register ring slave on the south edge configures the block and reads its counters.
-The chip places the block twice, for sixteen inputs.
+Heron-SDIRX receives ``LANES`` 3G-SDI lanes from the PHYs on the west edge, decodes and aligns each
+one, buffers it in its own two-port SRAM, and releases the lanes in groups (single, dual-link and
+quad-link) once every lane of a group holds the same video line. The aligned words leave on the east
+edge towards the crosspoint. A register ring slave on the south edge configures the block and reads its
+counters. Revisions A and B have six lanes, so the chip's two instances take twelve inputs, and
+Heron-SDIRX-8 has eight.
 
 This page is the specification that the RTL, the reference model and the testbench are written from.
 What is seen at the ports and registers is in the interface page (``doc/interface.rst``); this page
@@ -178,14 +179,26 @@ checksum is right when its bits 8:0 equal the 9-bit sum of DID through the fourt
 user words' parity bits are not checked, and the search starts afresh in every cycle in which the lane
 is not locked.
 
-Each right packet is checked against the lane's group as the configuration registers give it: the link
+Each right packet is checked against the lane's group as the configuration registers give it. The link
 number must equal the lane's position in that group (0 for a single link, bit 0 of the position
-field in a dual link, as in "Groups" below, whatever the rest of the field holds), and the format
-must equal the last format received by the
-group's lowest-numbered lane (for that lane itself, including its own packet of the same cycle).
-Until that lane has received a packet since reset, only the link number is checked. A disagreement
-sets the lane's ``PID_STATUS`` bit and counts ``PID_MISMATCH``; an agreeing packet clears the bit, and
-the bit changes only when a packet arrives. The check never holds or changes the data.
+field in a dual link, as in "Groups" below, whatever the rest of the field holds). The format is
+compared line by line with the packets of the group's *base*, its lowest-numbered lane. A packet's
+*line* is the flywheel's ``fw`` in the cycle in which the packet is checked, and the packet has a line
+only while the flywheel is loaded. Each lane keeps its last packet's format and line, and that packet
+stops counting once the lane's flywheel is not loaded.
+
+* A packet of another lane is compared with the base's packet of the same line: the base's packet of
+  the same cycle when it has that line, otherwise the base's last packet when it has that line.
+* When the base has no packet of that line yet, the packet *waits*. It is compared when the base's
+  packet of its line arrives. A waiting packet is dropped unchecked when its lane's next packet
+  arrives first or its lane's flywheel stops being loaded.
+* The base's own packets, and packets without a line, are checked for the link number only.
+
+A disagreement sets the lane's ``PID_STATUS`` bit and counts ``PID_MISMATCH`` once for the packet. A
+packet that arrives sets the bit to its verdict, where a waiting packet counts as agreeing until it
+is compared, and a waiting packet that then disagrees sets the bit. A lane ahead of its base is
+therefore judged when the base's packet of the line comes, and a lane whose base is not locked is
+checked for its link number only. The check never holds or changes the data.
 
 The reader registers the beat's Y words and then the packet's verdict, so a packet is checked in
 the second core cycle after the aligned beat that holds its checksum. It is checked against the
@@ -441,8 +454,9 @@ cannot outlive its line when the lane's EAVs are lost at a full buffer.
 
 A wait that begins after the TRS1 beat of an EAV and before that EAV's resolve word is written (the
 lane was substituted in between) is judged at the resolve word instead: the line is then late when
-the flywheel was loaded and its marker is the awaited one, and that resolve word ends the wait.
-Without this, the line that the forced release has just substituted would still enter the table and
+the flywheel was loaded and its marker is the awaited one, and that resolve word ends the wait. A
+resolve word written in the release cycle itself is judged against the wait that the release sets,
+as a TRS1 beat of that cycle is. Without this, the line that the forced release has just substituted would still enter the table and
 leave a second time.
 This follows "Implementing the L1 trigger path", section 4.2, where an event that misses its timeout
 is filled with a substitute entry and its late arrival is counted and thrown away.
