@@ -179,8 +179,8 @@ after the review. Each is fixed in the specification as stated.
      - A single wrong LN word on a frame's last line, with a good CRC, sets a wrong frame length, and
        good lines of the next frame leave twice.
      - serious
-     - The frame length is learned only from a previous line that agreed with the flywheel.
-     - ``line_numbers``
+     - The frame length is learned only from a wrap that three good lines in a row show (row F2).
+     - ``line_numbers``, ``line_one``
 
 Second review
 -------------
@@ -214,11 +214,12 @@ uses the lane's position in its group (0 for a single), as the specification now
        unpacking phase restarts at the reference's SAV word, and the lane's whole active line leaves
        16 bits off.
      - serious
-     - Fixed. Only a TRS0 beat that may start an EAV is padded; a TRS0 within half a line of the
-       lane's last EAV is taken as a SAV and packed as data, and the unpacking phase is set only at
-       a release. An EAV taken as a SAV is not accepted.
+     - Fixed. Only a TRS0 beat that may start an EAV is padded; the first TRS0 of a line within
+       half a line of the lane's last EAV is taken as a SAV and packed as data (row F1), and the
+       unpacking phase is set only at a release. An EAV taken as a SAV is not accepted.
      - ``errors`` (damaged SAV, on a lane and on its group's reference); ``lock_loss`` (an EAV
-       taken as a SAV after the line length falls from 1,100 to 67 beats)
+       taken as a SAV after the line length falls from 1,100 to 67 beats and that line's SAV is
+       damaged)
    * - V3
      - With only the longest spacing ruled, a PHY may send 40 beats in consecutive cycles, which the
        packer cannot write at one word a cycle within the latency limit.
@@ -506,3 +507,55 @@ row D2 and their clock rows stay pending.
      - The trunk and its regions are built after global placement from the placed registers, where
        the scan chains are stitched, and fixed before detailed placement.
      - run 019's tap table (262 or 263 and 323 or 324 registers a tap)
+
+Function faults found after release 1.2
+---------------------------------------
+
+Four faults of the base design were found by working cases through the specification after
+release 1.2. Each was in the specification, the reference model and the RTL alike, so the bench
+passed, and each now has a bench run that failed before the fix. The fixes change the base RTL and
+so all three configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A bit error in an EAV preamble: the next EAV comes less than half of the last measured line
+       (about two lines) after the last one, so it is taken as a SAV and not padded. Three times in
+       four it then does not start a word, the line before it ends with that EAV's first beat, and
+       the next line is lost.
+     - serious
+     - A line holds one SAV, so a TRS0 beat after a SAV of the same line is always padded. A
+       damaged EAV now costs only its own line, which merges into the line before.
+     - ``damaged_eav``
+   * - F2
+     - A good line whose LN words read 1 sets ``F`` from the line before it, wherever it comes.
+       Read on a frame's last line it sets ``F`` one short for good, and every frame then loses
+       three or four lines to substitution.
+     - serious
+     - ``F`` is learnt only when a line in sequence is followed by lines reading 1 and 2, and a
+       line in sequence may disagree with the flywheel, so a wrong ``F`` is mended at the next wrap.
+     - ``line_one`` (the 1 on a frame's last line and on a line inside the frame)
+   * - F3
+     - A lane that locks after its group has learnt ``F`` has ``F`` 0, so its markers run on past
+       the wrap (``F + 1``, ``F + 2``) while the other lanes give 1 and 2. The group forces at the
+       threshold and the lane is substituted for two or three lines.
+     - serious
+     - While its ``F`` is 0, a lane takes the ``F`` of the lowest lane of its group that has one.
+     - ``late_lock`` (with ``LOST_LANE_ENABLE`` bit 0 clear and set)
+   * - F4
+     - The payload ID check compared each packet with the base lane's last format, of whatever line
+       and whether or not that lane was still locked. A format change while the base is lost, or
+       with a lane ahead of its base, counted ``PID_MISMATCH`` on lines that agree.
+     - serious
+     - Packets are compared line by line, by the flywheels' line numbers. A packet that comes
+       before the base's packet of its line waits for it, and a lane without a line, or a base
+       that is not locked, gives no format check.
+     - ``pid_lines`` (the base lost during a format change, with ``LOST_LANE_ENABLE`` bit 0 clear
+       and set, and a lane 8 to 28 cycles ahead)
