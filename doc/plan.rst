@@ -187,25 +187,26 @@ compared line by line with the packets of the group's *base*, its lowest-numbere
 only while the flywheel is loaded. Each lane keeps its last packet's format and line, and that packet
 stops counting once the lane's flywheel is not loaded.
 
-* A packet of another lane is compared with the base's packet of the same line: the base's packet of
-  the same cycle when it has that line, otherwise the base's last packet when it has that line.
-* When the base has no packet of that line yet, the packet *waits*. It is compared when the base's
-  packet of its line arrives. A waiting packet is dropped unchecked when its lane's next packet
-  arrives first or its lane's flywheel stops being loaded.
+* The link number is checked in the cycle in which the packet is checked.
+* From the next cycle on, a packet of another lane that has a line and the right link number
+  *waits* until the base's last packet is of the same line, and its format is then compared with
+  that packet's. A base packet of the same cycle is the base's last packet from the next cycle on,
+  so the two are compared then. A waiting packet is dropped unchecked when its lane's next packet
+  arrives or its lane's flywheel stops being loaded.
 * The base's own packets, and packets without a line, are checked for the link number only.
 
 A disagreement sets the lane's ``PID_STATUS`` bit and counts ``PID_MISMATCH`` once for the packet. A
-packet that arrives sets the bit to its verdict, where a waiting packet counts as agreeing until it
-is compared, and a waiting packet that then disagrees sets the bit. A lane ahead of its base is
-therefore judged when the base's packet of the line comes, and a lane whose base is not locked is
-checked for its link number only. The check never holds or changes the data.
+packet that arrives sets the bit to its link number's verdict, and a format that then disagrees sets
+it. A lane ahead of its base is therefore judged when the base's packet of the line comes, and a lane
+whose base is not locked is checked for its link number only. The check never holds or changes the
+data.
 
 The reader registers the beat's Y words and then the packet's verdict, so a packet is checked in
-the second core cycle after the aligned beat that holds its checksum. It is checked against the
-``GROUP_MODE`` and ``LANE_POSITION`` values that the core holds in that cycle, as written and not
-as the group aligners have applied them, and ``PID_STATUS`` and ``PID_MISMATCH`` change in the
-next cycle. A packet that arrives while a regroup waits for its groups to fall idle is therefore
-checked against the new grouping.
+the second core cycle after the aligned beat that holds its checksum. Each step uses the
+``GROUP_MODE`` and ``LANE_POSITION`` values that the core holds in its cycle, as written and not as
+the group aligners have applied them, and ``PID_STATUS`` and ``PID_MISMATCH`` change in the next
+cycle. A packet that arrives while a regroup waits for its groups to fall idle is therefore checked
+against the new grouping.
 
 Skew buffer
 -----------

@@ -1,7 +1,7 @@
-// Payload ID check of every lane against its group and its position in the group. The format
-// is compared line by line with the packet of the group's lowest lane, the base, that came in
-// the same line, as the flywheels number the lines. A packet that comes before the base's
-// packet of its line waits for it.
+// Payload ID check of every lane against its group and its position in the group. The link
+// number is checked as each packet arrives. The format is compared line by line, from the
+// next cycle on, with the last packet of the group's lowest lane, the base, once that packet
+// is of the same line as the flywheels number them, so a packet that comes first waits.
 module payload_id_check #(
   parameter int LANES = 8
 ) (
@@ -22,41 +22,18 @@ module payload_id_check #(
   logic [LANES-1:0][7:0]  last_format;
   logic [LANES-1:0][10:0] last_line;
   logic [LANES-1:0]       last_known;
-  logic [LANES-1:0]       waiting;
+  logic [LANES-1:0]       unchecked;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_format <= '0;
-      last_line <= '0;
-      last_known <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (pid_valid[lane]) begin
-          last_format[lane] <= pid_format[8*lane +: 8];
-          last_line[lane] <= line_number[lane];
-          last_known[lane] <= line_known[lane];
-        end else if (!line_known[lane]) begin
-          last_known[lane] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Comparison with the base's packet of the same line
-  // The base's packet of this cycle is used when it has the line, else its last one.
-  logic [LANES-1:0] disagree;
-  logic [LANES-1:0] late_disagree;
-  logic [LANES-1:0] waiting_next;
+  // Base of each lane's group, and the link number check
+  logic [LANES-1:0] link_wrong;
+  logic [LANES-1:0] has_base;
+  logic [LANES-1:0] same_line;
+  logic [LANES-1:0] format_wrong;
 
   always_comb begin
     int         base;
     logic [1:0] mode;
     logic [1:0] position;
-    logic       same_now;
-    logic       same_last;
-    logic       compared;
-    logic [7:0] reference;
-    logic       late_same;
 
     for (int lane = 0; lane < LANES; lane++) begin
       mode = group_mode[2*(lane/4) +: 2];
@@ -71,21 +48,38 @@ module payload_id_check #(
         position = lane_position[2*lane +: 2];
       end
 
-      same_now = base != lane && pid_valid[base] && line_known[base] && line_number[base] == line_number[lane];
-      same_last = base != lane && last_known[base] && last_line[base] == line_number[lane];
-      compared = line_known[lane] && (same_now || same_last);
-      reference = same_now ? pid_format[8*base +: 8] : last_format[base];
+      link_wrong[lane] = pid_link[2*lane +: 2] != position;
+      has_base[lane] = base != lane;
+      same_line[lane] = last_known[base] && last_line[base] == last_line[lane];
+      format_wrong[lane] = last_format[base] != last_format[lane];
+    end
+  end
 
-      disagree[lane] = pid_link[2*lane +: 2] != position
-                       || (compared && pid_format[8*lane +: 8] != reference);
+  logic [LANES-1:0] compared;
+  logic [LANES-1:0] late_wrong;
 
-      late_same = waiting[lane] && pid_valid[base] && line_known[base] && line_number[base] == last_line[lane];
-      late_disagree[lane] = !pid_valid[lane] && late_same && pid_format[8*base +: 8] != last_format[lane];
+  assign compared = unchecked & same_line & ~pid_valid & line_known;
+  assign late_wrong = compared & format_wrong;
 
-      if (pid_valid[lane]) begin
-        waiting_next[lane] = base != lane && line_known[lane] && !compared && !disagree[lane];
-      end else begin
-        waiting_next[lane] = waiting[lane] && line_known[lane] && !late_same;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_format <= '0;
+      last_line <= '0;
+      last_known <= '0;
+      unchecked <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pid_valid[lane]) begin
+          last_format[lane] <= pid_format[8*lane +: 8];
+          last_line[lane] <= line_number[lane];
+          last_known[lane] <= line_known[lane];
+          unchecked[lane] <= has_base[lane] && line_known[lane] && !link_wrong[lane];
+        end else if (!line_known[lane]) begin
+          last_known[lane] <= 1'b0;
+          unchecked[lane] <= 1'b0;
+        end else if (compared[lane]) begin
+          unchecked[lane] <= 1'b0;
+        end
       end
     end
   end
@@ -93,16 +87,14 @@ module payload_id_check #(
   // Status and events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= '0;
       pid_status <= '0;
       pid_mismatch <= '0;
     end else begin
-      waiting <= waiting_next;
-      pid_mismatch <= (pid_valid & disagree) | late_disagree;
+      pid_mismatch <= (pid_valid & link_wrong) | late_wrong;
       for (int lane = 0; lane < LANES; lane++) begin
         if (pid_valid[lane]) begin
-          pid_status[lane] <= disagree[lane];
-        end else if (late_disagree[lane]) begin
+          pid_status[lane] <= link_wrong[lane];
+        end else if (late_wrong[lane]) begin
           pid_status[lane] <= 1'b1;
         end
       end

@@ -640,47 +640,38 @@ module heron_model #(
     end
   endtask
 
-  // Payload ID check against the group's base lane, line by line. A packet is compared with the
-  // base's packet of its line, from this cycle or the last one, or waits for it. Without a line,
-  // and on the base itself, only the link number is checked.
+  // Payload ID check against the group's base lane, line by line. The link number is checked as a
+  // packet arrives. A packet with a line is then compared with the base's last packet, from the next
+  // cycle on, once that packet has its line. The base itself, and a packet without a line, only
+  // have the link number checked.
   task automatic payload_id_check();
     lane_t r;
     lane_t rb;
     int base;
-    logic same_now;
-    logic same_last;
-    logic compared;
-    logic [7:0] reference;
-    logic disagree;
-    logic late_same;
+    logic link_wrong;
 
     for (int i = 0; i < LANES; i++) begin
       r = lane_r[i];
       base = base_of(cfg_group_mode, i);
       rb = lane_r[base];
       if (pid_seen[i]) begin
-        same_now = base != i && pid_seen[base] && pid_line_known[base] && pid_line[base] == pid_line[i];
-        same_last = base != i && rb.format_valid && rb.format_line == pid_line[i];
-        compared = pid_line_known[i] && (same_now || same_last);
-        reference = same_now ? pid_format[base] : rb.format;
-        disagree = pid_link[i] != position_of(cfg_group_mode, cfg_lane_position, i) ||
-                   (compared && pid_format[i] != reference);
-        if (disagree)
+        link_wrong = pid_link[i] != position_of(cfg_group_mode, cfg_lane_position, i);
+        if (link_wrong)
           event_count[i][PID_MISMATCH]++;
-        lane_n[i].pid_status = disagree;
-        lane_n[i].pid_waiting = base != i && pid_line_known[i] && !compared && !disagree;
+        lane_n[i].pid_status = link_wrong;
+        lane_n[i].pid_waiting = base != i && pid_line_known[i] && !link_wrong;
         lane_n[i].format = pid_format[i];
         lane_n[i].format_line = pid_line[i];
         lane_n[i].format_valid = pid_line_known[i];
-      end else begin
-        late_same = r.pid_waiting && pid_seen[base] && pid_line_known[base] && pid_line[base] == r.format_line;
-        if (late_same && pid_format[base] != r.format) begin
+      end else if (!lane_n[i].loaded) begin
+        lane_n[i].pid_waiting = 1'b0;
+        lane_n[i].format_valid = 1'b0;
+      end else if (r.pid_waiting && rb.format_valid && rb.format_line == r.format_line) begin
+        lane_n[i].pid_waiting = 1'b0;
+        if (rb.format != r.format) begin
           event_count[i][PID_MISMATCH]++;
           lane_n[i].pid_status = 1'b1;
         end
-        lane_n[i].pid_waiting = r.pid_waiting && lane_n[i].loaded && !late_same;
-        if (!lane_n[i].loaded)
-          lane_n[i].format_valid = 1'b0;
       end
     end
   endtask
