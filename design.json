@@ -70,7 +70,11 @@
       "+test=regroup",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=damaged_eav",
+      "+test=line_one",
+      "+test=late_lock",
+      "+test=pid_lines"
     ],
     "timescale": "1ns/1ps"
   },

@@ -104,6 +104,13 @@ package tb_heron_pkg;
   int source_pid_switch_seq[LANES];
   logic [7:0] source_pid_switch_format[LANES];
 
+  // The next line built has the first word of its EAV read 0x3FE in C and Y
+  bit source_eav_word_error[LANES];
+
+  // LN words of a lane's next line carry this number in place of its own (0 for none), and its
+  // CRC covers them
+  int source_forced_ln[LANES];
+
   function automatic void source_defaults();
     for (int lane = 0; lane < LANES; lane++) begin
       source_line_beats[lane] = 100;
@@ -134,16 +141,12 @@ package tb_heron_pkg;
       source_damaged_sav[lane] = 1'b0;
       source_damaged_eav[lane] = 1'b0;
       source_burst[lane] = 0;
+      source_pid_every_line[lane] = 1'b0;
+      source_pid_switch[lane] = 1'b0;
+      source_eav_word_error[lane] = 1'b0;
+      source_forced_ln[lane] = 0;
     end
   endfunction
-
-  // The next line built has the first word of its EAV read 0x3FE in C and Y. The source clears the
-  // request when it uses it, so source_defaults need not.
-  bit source_eav_word_error[LANES];
-
-  // LN words of a lane's next line carry this number in place of its own (0 for none), and its
-  // CRC covers them
-  int source_forced_ln[LANES] = '{default: 0};
 
   int error_count;
   string run_name = "";
