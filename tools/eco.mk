@@ -27,10 +27,10 @@ $(REVB_DESIGN_JSON): $(REVB)/sums/src.sum
 	done
 	python3 eco/revb_design.py $(REVB_SOURCE) $@
 
-# Synthesis of the patched RTL, with the base's script and settings but built for speed: only the
-# cones of the changed registers are grafted into the base, and on run 013's base the balanced
-# build's cones stayed 48 ps late after every repair round on routed wires (run 014)
-REVB_SYNTH_GOAL := speed
+# Synthesis of the patched RTL, with the base's script and settings. Only the cones of the changed
+# registers are grafted into the base. On run 026's base the balanced build's cones closed, and the
+# speed build's stayed 0.40 ns late (run 027's trials).
+REVB_SYNTH_GOAL := balanced
 revb-synth: $(REVB)/synth/synth.v
 $(REVB)/sums/synth.sum: $(REVB_DESIGN_JSON) $(REVB)/sums/src.sum $(SDC) tools/synth.tcl tools/tools.mk tools/eco.mk
 $(REVB)/synth/synth.v: $(REVB)/sums/synth.sum
