@@ -7,6 +7,9 @@ export DESIGN_NICKNAME = heron_sdirx8
 
 # Core outline fixed from the derivative's first synthesis (width, height in um)
 export CORE_FROZEN_SIZE = 2090.88 1742.58
+# No ECO is made on this layout, so its cells are placed without the base's spare sites
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # Input buffers beside their pins after the tree's repair, which had left scan_in[12] to [15]
 # with their first cells 0.56 to 0.69 mm away (run 015)

@@ -67,6 +67,11 @@ export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# One free site on each side of every cell, in global and detailed placement, leaves revision B's
+# ECO room to graft and upsize the release logic beside the base's cells, where it may move at most
+# 1% of them. The fillers that take these sites come out again in the ECO.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl

@@ -1,4 +1,4 @@
-# Setup repair on extracted parasitics, as an ECO on the routed and filled database
+# Setup and hold repair on extracted parasitics, as an ECO on the routed and filled database
 # Placement estimates and global routes read some long wires on small cells far better than
 # extraction does, so the last setup repair runs on the routed wires themselves.
 
@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement
 

@@ -31,8 +31,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Setup repair on extracted wires after routing
+# Repair on extracted wires after routing. Hold is repaired last, because the memories' hold times
+# at the slow corner (up to 0.97 ns) are met only on the routed clock branch.
 export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
 
 # Final reports
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)route/final_reports.tcl
