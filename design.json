@@ -60,21 +60,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=quads",
-      "+test=lagging",
+      "+test=quads,lagging,late_lock",
       "+test=lock_loss",
-      "+test=short_long",
-      "+test=line_numbers",
-      "+test=errors",
-      "+test=hold",
-      "+test=regroup",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=registers",
-      "+test=damaged_eav",
-      "+test=line_one",
-      "+test=late_lock",
-      "+test=pid_lines"
+      "+test=short_long,regroup",
+      "+test=line_numbers,line_one",
+      "+test=errors,registers,damaged_eav",
+      "+test=hold,pid_lines",
+      "+test=core_reset,ring_reset"
     ],
     "timescale": "1ns/1ps"
   },

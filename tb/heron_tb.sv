@@ -1966,6 +1966,22 @@ module heron_tb;
     end
   endtask
 
+  // The next test of a run starts as the run did: the core in reset, the sources idle and their
+  // histories, the checker and the configuration cleared
+  task automatic restart_bench();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    xp_hold = 1'b0;
+    source_defaults();
+    config_reset_values();
+    wait_cycles(20);
+    clear_history();
+    east.restart();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk_ring);
+  endtask
+
   // Per-group configuration apply, on quad 1 at 8 lanes and quad 0 at 6. Lines of 1,100 beats (1080p)
   // take about 2,000 cycles at 55% valid, and a lane's 256 words last about 370 of them. The
   // quad's groups start their lines apart, and each write changes the group whose lines start last,
@@ -2198,42 +2214,51 @@ module heron_tb;
     clear_history();
     config_reset_values();
     void'($value$plusargs("test=%s", test_name));
-    run_name = test_name;
     #(100.0);
     rst_ring_n = 1'b1;
     #(47.0);
     rst_core_n = 1'b1;
     repeat (4) @(posedge clk_ring);
 
-    case (test_name)
-      "workload":      run_workload();
-      "quads":         run_quads();
-      "lagging":       run_lagging();
-      "late_lock":     run_late_lock();
-      "lock_loss":     run_lock_loss();
-      "short_long":    run_short_long();
-      "line_numbers":  run_line_numbers();
-      "line_one":      run_line_one();
-      "errors":        run_errors();
-      "damaged_eav":   run_damaged_eav();
-      "hold":          run_hold();
-      "regroup":       run_regroup();
-      "core_reset":    run_core_reset();
-      "ring_reset":    run_ring_reset();
-      "registers":     run_registers();
-      "pid_lines":     run_pid_lines();
-      "group_duals":   run_group_duals();
-      "group_singles": run_group_singles();
-      "mode_restore":  run_mode_restore();
-      default:         fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests, separated by commas
+    for (int first = 0, last = 0; first < test_name.len(); first = last + 1) begin
+      last = first;
+      while (last < test_name.len() && test_name[last] != ",") last++;
+      if (first > 0) restart_bench();
+      run_name = test_name.substr(first, last - 1);
 
-    east.cut_all();
-    if (ring.received.size() != 0) fail($sformatf("%0d ring frames came back unasked", ring.received.size()));
-    $display("lines %0d, substituted %0d, beats %0d, timed words %0d, largest latency %0d",
-             east.lines_checked, east.lines_substituted, east.beats_checked, east.latency_words,
-             east.latency_max);
-    if (east.lines_checked < 10) fail($sformatf("only %0d lines checked", east.lines_checked));
+      // Each test runs in a fork, so that it becomes a C++ function of its own in Verilator's
+      // model. Every task is inlined into its process, and the functions then compile side by side.
+      case (run_name)
+        "workload":         fork run_workload(); join
+        "quads":            fork run_quads(); join
+        "lagging":          fork run_lagging(); join
+        "late_lock":        fork run_late_lock(); join
+        "lock_loss":        fork run_lock_loss(); join
+        "short_long":       fork run_short_long(); join
+        "line_numbers":     fork run_line_numbers(); join
+        "line_one":         fork run_line_one(); join
+        "errors":           fork run_errors(); join
+        "damaged_eav":      fork run_damaged_eav(); join
+        "hold":             fork run_hold(); join
+        "regroup":          fork run_regroup(); join
+        "core_reset":       fork run_core_reset(); join
+        "ring_reset":       fork run_ring_reset(); join
+        "registers":        fork run_registers(); join
+        "pid_lines":        fork run_pid_lines(); join
+        "group_duals":      fork run_group_duals(); join
+        "group_singles":    fork run_group_singles(); join
+        "mode_restore":     fork run_mode_restore(); join
+        default:            fail({"unknown test ", run_name});
+      endcase
+
+      east.cut_all();
+      if (ring.received.size() != 0) fail($sformatf("%0d ring frames came back unasked", ring.received.size()));
+      $display("lines %0d, substituted %0d, beats %0d, timed words %0d, largest latency %0d",
+               east.lines_checked, east.lines_substituted, east.beats_checked, east.latency_words,
+               east.latency_max);
+      if (east.lines_checked < 10) fail($sformatf("only %0d lines checked", east.lines_checked));
+    end
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
     $finish;

@@ -256,6 +256,15 @@ module tb_sdi_lane #(
       phy_valid <= 1'b0;
       phy_data <= junk[39:0];
       next_valid_cycle = source_start_cycle[LANE];
+
+      // A source that the bench stops starts its stream afresh when it runs again
+      if (!source_running[LANE] && started) begin
+        started = 1'b0;
+        next_seq = 0;
+        gap_index = 0;
+        flip_bit = -1;
+        raw_queue.delete();
+      end
     end else begin
       if (!started) begin
         start_stream();

@@ -462,7 +462,8 @@ module tb_xp_checker (
     for (int lane = 0; lane < LANES; lane++) drain_count[lane][cycle % 8] = 0;
   end
 
-  initial begin
+  // State at the start of a test
+  function automatic void restart();
     for (int lane = 0; lane < LANES; lane++) begin
       open[lane] = 1'b0;
       last_seq[lane] = -1;
@@ -473,11 +474,12 @@ module tb_xp_checker (
     for (int index = 0; index < 8; index++) hold_history[index] = 1'b0;
     for (int lane = 0; lane < LANES; lane++)
       for (int seq = 0; seq < 4096; seq++) line_left[lane][seq] = 1'b0;
-    verbose = $test$plusargs("verbose");
     config_mode[0] = '0;
     config_mode[1] = '0;
     config_position[0] = '0;
     config_position[1] = '0;
+    measure_from = -1;
+    measure_to = -1;
     latency_max = 0;
     latency_max_window = 0;
     latency_words = 0;
@@ -485,6 +487,11 @@ module tb_xp_checker (
     lines_substituted = 0;
     for (int kind = 0; kind < 4; kind++) kind_lines[kind] = 0;
     beats_checked = 0;
+  endfunction
+
+  initial begin
+    restart();
+    verbose = $test$plusargs("verbose");
   end
 
 endmodule
