@@ -553,6 +553,10 @@ unpacker's TRS word compare, for 45,627 cells and 7,580 registers in all, 1.301 
 (run 009). The outline above stays, now at 52.5% utilization after scan replacement, and the flow takes it
 from ``CORE_FROZEN_SIZE`` in its settings rather than from the netlist.
 
+The four function faults of review rows F1 to F4 changed the packer, the flywheel, the frame length
+of a group and the payload ID check. They added 154 registers, for 46,339 cells and 7,734 registers,
+1.315 mm2 with the SRAMs (run 026), and the outline stays at 53.3% utilization at the floorplan.
+
 Floorplan
 ---------
 
