@@ -1180,10 +1180,11 @@ module heron_tb;
     $display("largest latency %0d cycles", east.latency_max);
   endtask
 
-  // line_one: one line of lane 0, in the dual of lanes 0 and 1, carries LN 1 in both LN words
-  // with a right CRC. Case a puts it on the last line of a frame (LN 8) three frames in, and case b,
-  // after a core reset, on the line of LN 4. Each must count one LN_MISMATCH and change no marker, so
-  // every line of the dual leaves with both lanes read, and nothing of it lasts.
+  // line_one: one line of a lane, in the dual of lanes 0 and 1, carries LN 1 in both LN words
+  // with a right CRC. Case a puts it on lane 0's last line of a frame (LN 8) three frames in, and
+  // case b, after a core reset, on lane 0's line of LN 4. Case c then puts it on lane 1's LN 8, so
+  // that the flywheel of each lane meets a wrong wrap. Each must count one LN_MISMATCH on that lane
+  // and change no marker, so every line of the dual leaves with both lanes read, and nothing of it lasts.
   logic [15:0] line_one_count[2][8];
 
   // Snapshot, then every counter of lanes 0 and 1
@@ -1203,14 +1204,14 @@ module heron_tb;
 
   // Forty lines from first on, with their counts from the snapshot at beat 80 of the line before
   // to the one at beat 80 of the line after
-  task automatic line_one_window(string name, int first, int mismatches);
+  task automatic line_one_window(string name, int wrong_lane, int first, int mismatches);
     logic [15:0] earlier[2][8];
     int count[8];
     int unread;
     string numbers;
     for (int lane = 0; lane < 2; lane++)
       for (int counter = 0; counter < 8; counter++) earlier[lane][counter] = line_one_count[lane][counter];
-    while (seq_at_pins(0) < first + 40 || beat_at_pins(0) < 80) @(posedge clk_core);
+    while (seq_at_pins(wrong_lane) < first + 40 || beat_at_pins(wrong_lane) < 80) @(posedge clk_core);
     line_one_snapshot();
     for (int lane = 0; lane < 2; lane++) begin
       for (int counter = 0; counter < 8; counter++)
@@ -1225,9 +1226,9 @@ module heron_tb;
       $display("line_one %s, lines %0d to %0d: lane %0d LN_MISMATCH +%0d, SUBST_LINE +%0d, LATE_LINE +%0d, DROPPED_LINE +%0d, CRC_ERROR +%0d, %0d lines not read%s",
                name, first, first + 39, lane, count[LN_MISMATCH], count[SUBST_LINE], count[LATE_LINE],
                count[DROPPED_LINE], count[CRC_ERROR], unread, unread > 0 ? {" (LN", numbers, ")"} : "");
-      if (count[LN_MISMATCH] != (lane == 0 ? mismatches : 0))
+      if (count[LN_MISMATCH] != (lane == wrong_lane ? mismatches : 0))
         fail($sformatf("case %s: lane %0d counted %0d LN_MISMATCH in lines %0d to %0d, expected %0d", name, lane,
-                       count[LN_MISMATCH], first, first + 39, lane == 0 ? mismatches : 0));
+                       count[LN_MISMATCH], first, first + 39, lane == wrong_lane ? mismatches : 0));
       if (count[SUBST_LINE] != 0)
         fail($sformatf("case %s: lane %0d counted %0d SUBST_LINE in lines %0d to %0d, expected 0", name, lane,
                        count[SUBST_LINE], first, first + 39));
@@ -1243,17 +1244,20 @@ module heron_tb;
     end
   endtask
 
-  // The wrong line is seq, then windows of forty lines, the first of which holds its LN_MISMATCH
-  task automatic line_one_case(string name, int seq, int windows);
-    while (source_next_seq[0] < seq) @(posedge clk_core);
-    if (source_next_seq[0] != seq) fail($sformatf("case %s: line %0d was built before its LN could be set", name, seq));
-    source_forced_ln[0] = 1;
-    while (seq_at_pins(0) < seq - 1 || beat_at_pins(0) < 80) @(posedge clk_core);
+  // The wrong line is the lane's line seq, then windows of forty lines, the first of which holds
+  // its LN_MISMATCH
+  task automatic line_one_case(string name, int wrong_lane, int seq, int windows);
+    while (source_next_seq[wrong_lane] < seq) @(posedge clk_core);
+    if (source_next_seq[wrong_lane] != seq)
+      fail($sformatf("case %s: line %0d of lane %0d was built before its LN could be set", name, seq, wrong_lane));
+    source_forced_ln[wrong_lane] = 1;
+    while (seq_at_pins(wrong_lane) < seq - 1 || beat_at_pins(wrong_lane) < 80) @(posedge clk_core);
     line_one_snapshot();
     for (int window = 0; window < windows; window++) begin
-      line_one_window(name, seq + 40 * window, window == 0 ? 1 : 0);
-      if (window == 0 && sent_line_number(0, seq) != 1)
-        fail($sformatf("case %s: line %0d of lane 0 was sent with LN %0d, not 1", name, seq, sent_line_number(0, seq)));
+      line_one_window(name, wrong_lane, seq + 40 * window, window == 0 ? 1 : 0);
+      if (window == 0 && sent_line_number(wrong_lane, seq) != 1)
+        fail($sformatf("case %s: line %0d of lane %0d was sent with LN %0d, not 1", name, seq, wrong_lane,
+                       sent_line_number(wrong_lane, seq)));
     end
   endtask
 
@@ -1269,7 +1273,7 @@ module heron_tb;
     end
     configure(4'b01_01, 16'h0444);
     start_traffic(2);
-    line_one_case("a", 31, 2);
+    line_one_case("a", 0, 31, 2);
 
     loosen_lanes(0, 1, 2, 1);
     core_reset(100);
@@ -1281,7 +1285,12 @@ module heron_tb;
     // Case b three frames after the reset
     seq = seq_at_pins(0) + 24;
     while (line_number_of(0, seq) != 4) seq++;
-    line_one_case("b", seq, 1);
+    line_one_case("b", 0, seq, 1);
+
+    // Case c on lane 1 at the next frame end
+    seq = seq_at_pins(1) + 2;
+    while (line_number_of(1, seq) != 8) seq++;
+    line_one_case("c", 1, seq, 1);
     stop_traffic();
     compare_status();
   endtask
