@@ -1786,7 +1786,9 @@ module heron_tb;
   // 28 cycles ahead of lane 0. Both links change their format at one line while both lanes are
   // locked, and again two lines after lane 0 has lost its lock for eight lines, once with
   // LOST_LANE_ENABLE bit 0 clear and once with it set. The links agree line by line, so neither
-  // lane may count PID_MISMATCH or show its PID_STATUS bit at any point.
+  // lane may count PID_MISMATCH or show its PID_STATUS bit at any point. The run ends with every
+  // lane running, first as duals on every pair and then with quads, and wrong formats on the lanes
+  // that are not a base.
   localparam int PID_LINE_BEATS = 160;
 
   // The checksum is the first Y word of beat 10
@@ -1811,9 +1813,10 @@ module heron_tb;
     end
   end
 
-  // Both links take the format from the given line on
-  function automatic void pid_format_from(int seq, logic [7:0] format);
-    for (int lane = 0; lane < 2; lane++) begin
+  // The given links take the format from the given line on
+  function automatic void pid_format_from(int seq, logic [7:0] format, logic [LANES-1:0] lanes = LANES'(2'b11));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane]) continue;
       if (source_next_seq[lane] > seq)
         fail($sformatf("lane %0d: line %0d was built before its format change", lane, seq));
       source_pid_switch_seq[lane] = seq;
@@ -1923,6 +1926,101 @@ module heron_tb;
     pid_step_end(name);
   endtask
 
+  // Lanes with a base other than themselves under the given grouping
+  function automatic logic [LANES-1:0] pid_non_base(logic [2*QUADS-1:0] mode);
+    logic [LANES-1:0] lanes;
+    for (int lane = 0; lane < LANES; lane++)
+      case (mode[2*(lane/4) +: 2])
+        2'd0:    lanes[lane] = 1'b0;
+        2'd1:    lanes[lane] = lane % 2 != 0;
+        default: lanes[lane] = lane % 4 != 0;
+      endcase
+    return lanes;
+  endfunction
+
+  // PID_STATUS read in a loop until every lane is at the given line, with the bits seen set
+  task automatic pid_poll(int seq, output logic [15:0] seen, output int reads);
+    logic [15:0] value;
+    seen = 16'h0000;
+    reads = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      while (seq_at_pins(lane) < seq) begin
+        read_register(REG_PID_STATUS, value);
+        seen |= value;
+        reads++;
+      end
+  endtask
+
+  // Wrong formats: the core restarts with every lane running under the given grouping. From line 2
+  // the links of the lanes that are not a base carry format 0x8A while the bases keep 0x89, until
+  // every lane has reached line 5. Each of those lanes must count PID_MISMATCH and show its
+  // PID_STATUS bit, no base may, and the bits must clear once the formats agree again.
+  task automatic pid_wrong_formats(string name, logic [2*QUADS-1:0] mode, logic [15:0] position);
+    logic [LANES-1:0] others;
+    logic [15:0] value;
+    logic [15:0] expected;
+    logic [15:0] seen;
+    logic [15:0] seen_wrong;
+    int reads;
+    int reads_wrong;
+    int restore_seq;
+    string counts;
+
+    restart_bench();
+    others = pid_non_base(mode);
+    for (int lane = 0; lane < LANES; lane++) source_pid_every_line[lane] = 1'b1;
+    write_register(REG_THRESHOLD, 16'h0040);
+    configure(mode, position);
+    pid_format_from(2, 8'h8A, others);
+    start_traffic();
+
+    // Formats agree in lines 0 and 1
+    pid_poll(1, seen, reads);
+    if (seen != 16'h0000) fail($sformatf("%s: PID_STATUS %h before the wrong formats", name, seen));
+
+    // Wrong on every lane that has a base
+    pid_poll(5, seen_wrong, reads_wrong);
+    if (seen_wrong != 16'(others))
+      fail($sformatf("%s: PID_STATUS bits %b seen in %0d reads of the wrong formats, expected %b", name,
+                     seen_wrong[LANES-1:0], reads_wrong, others));
+
+    // Formats agree again
+    restore_seq = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (source_next_seq[lane] > restore_seq) restore_seq = source_next_seq[lane];
+    pid_format_from(restore_seq, 8'h89, others);
+    pid_poll(restore_seq + 1, seen, reads);
+    if ((seen & ~16'(others)) != 16'h0000) fail($sformatf("%s: PID_STATUS %h shows a base lane", name, seen));
+    pid_poll(restore_seq + 2, seen, reads);
+    if (seen != 16'h0000 || reads == 0)
+      fail($sformatf("%s: PID_STATUS bits %b seen in %0d reads after the formats agreed again", name,
+                     seen[LANES-1:0], reads));
+    stop_traffic();
+
+    // PID_MISMATCH and PID_STATUS against the model
+    write_register(REG_CONTROL, 16'h0001);
+    counts = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(REG_COUNTERS + 8'(8 * lane + PID_MISMATCH), value);
+      expected = model_counters[16*(8*lane + PID_MISMATCH) +: 16];
+      counts = {counts, $sformatf(" %0d", value)};
+      if (value != expected)
+        fail($sformatf("%s: lane %0d counted PID_MISMATCH %0d, model %0d", name, lane, value, expected));
+      if (others[lane] && value == 0)
+        fail($sformatf("%s: lane %0d carried a wrong format and counted no PID_MISMATCH", name, lane));
+      if (!others[lane] && value != 0) fail($sformatf("%s: base lane %0d counted PID_MISMATCH %0d", name, lane, value));
+    end
+    expect_register(REG_PID_STATUS, 16'(model_pid_status));
+    if (model_pid_status != '0) fail($sformatf("%s: the model's PID_STATUS %b at the end", name, model_pid_status));
+    $display("%s: PID_STATUS %b in %0d reads up to line %0d, clear in %0d reads after, PID_MISMATCH by lane%s",
+             name, seen_wrong[LANES-1:0], reads_wrong, restore_seq - 1, reads, counts);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_pid_every_line[lane] = 1'b0;
+      source_pid_switch[lane] = 1'b0;
+    end
+  endtask
+
   task automatic run_pid_lines();
     int gaps[$];
     logic [15:0] value;
@@ -1973,6 +2071,10 @@ module heron_tb;
       source_pid_every_line[lane] = 1'b0;
       source_pid_switch[lane] = 1'b0;
     end
+
+    // Wrong formats on the lanes that have a base, as duals on every pair, then with the quads
+    pid_wrong_formats("wrong formats, duals", 4'b01_01, 16'h0444);
+    pid_wrong_formats("wrong formats, quads", LANES == 8 ? 4'b11_10 : 4'b01_10, 16'h04E4);
   endtask
 
   // The next test of a run starts as the run did: the core in reset, the sources idle and their
