@@ -497,10 +497,11 @@ module heron_tb;
   endtask
 
   // Sources start together, each after its own delay
-  task automatic start_traffic(int lanes = LANES);
+  task automatic start_traffic(int lanes = LANES, logic [LANES-1:0] selected = '1);
     int skew[8] = '{0, 9, 4, 17, 2, 13, 3, 14};
     int offset[8] = '{3, 17, 29, 0, 11, 38, 22, 7};
     for (int lane = 0; lane < lanes; lane++) begin
+      if (!selected[lane]) continue;
       source_offset_bits[lane] = offset[lane];
       source_start_cycle[lane] += cycle + 20 + skew[lane];
       source_running[lane] = 1'b1;
@@ -751,6 +752,178 @@ module heron_tb;
     end
   endtask
 
+  // The run goes on with two parts on fresh sources, for the frame length that a lane takes from
+  // its group. Lines are 16 beats long and start a few lines before a frame wrap, so that the lanes
+  // locked from the start learn F within a few lines. The late lane locks after that, and its first
+  // wrap comes a frame later with its own F still 0. In the first part lanes 0 and 1 form a dual
+  // with frames of 767 lines (bits 0 to 7 and 9 of F set), and the last two lanes are singles: one
+  // with frames of 767 lines that locks late, and one with frames of 40 lines that learns F first,
+  // which a single must not take. In the second part the third lane of a 2SI quad locks late.
+  localparam int FRAME_LINE_BEATS = 16;
+  localparam int FRAME_HANC_BEATS = 2;
+  localparam int LONG_FRAME = 767;
+  localparam int NEIGHBOUR_FRAME = 40;
+  localparam int QUAD_FRAME = 32;
+  localparam int FRAME_QUAD_BASE = LANES == 8 ? 4 : 0;
+
+  // Lines held back while the late lane was not locked leave one every 20 cycles, against one every
+  // 27 at the input, so the backlog takes up to 20 lines to clear and misses the latency limit
+  localparam int FRAME_SETTLE_LINES = 24;
+
+  task automatic frame_source(int lane, int frame, int lines_before_wrap, bit locked);
+    source_line_beats[lane] = FRAME_LINE_BEATS;
+    source_hanc_beats[lane] = FRAME_HANC_BEATS;
+    source_frame_lines[lane] = frame;
+    source_first_ln[lane] = frame - lines_before_wrap + 1;
+    source_lock[lane] = locked;
+    if (lane % 2 == 0) source_gaps[lane] = '{2, 1, 2, 2, 1, 2};
+    else source_gaps[lane] = '{1, 2, 2, 2, 1, 2};
+  endtask
+
+  // The lock rises past the SAV of a line at the pins, so that the next line's CRC check fails and
+  // the line after loads the flywheel. The third line is the first with a marker.
+  task automatic lock_after_sav(int lane, output int first_seq);
+    do @(negedge clk_core);
+    while (beat_at_pins(lane) < source_hanc_beats[lane] + 8 || beat_at_pins(lane) > source_line_beats[lane] - 3);
+    source_lock[lane] = 1'b1;
+    first_seq = seq_at_pins(lane) + 3;
+  endtask
+
+  // Snapshot of LN_MISMATCH, LATE_LINE, SUBST_LINE and DROPPED_LINE of the given lanes
+  task automatic frame_counters(logic [LANES-1:0] lanes, output logic [15:0] values[LANES][4]);
+    int kinds[4] = '{LN_MISMATCH, LATE_LINE, SUBST_LINE, DROPPED_LINE};
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 4; index++) begin
+        values[lane][index] = '0;
+        if (lanes[lane]) read_register(REG_COUNTERS + 8'(8 * lane + kinds[index]), values[lane][index]);
+      end
+    end
+  endtask
+
+  // Counts between two snapshots, against the LN_MISMATCH expected and no lost line
+  task automatic expect_frame_counts(string name, int lane, logic [15:0] first[LANES][4], logic [15:0] last[LANES][4],
+                                     int mismatches);
+    int counts[4];
+    for (int index = 0; index < 4; index++) counts[index] = int'(last[lane][index]) - int'(first[lane][index]);
+    $display("%s: lane %0d: LN_MISMATCH %0d, LATE_LINE %0d, SUBST_LINE %0d, DROPPED_LINE %0d", name, lane,
+             counts[0], counts[1], counts[2], counts[3]);
+    if (counts[0] != mismatches || counts[1] != 0 || counts[2] != 0 || counts[3] != 0)
+      fail($sformatf("%s: lane %0d counted LN_MISMATCH %0d, LATE_LINE %0d, SUBST_LINE %0d and DROPPED_LINE %0d, expected %0d and none",
+                     name, lane, counts[0], counts[1], counts[2], counts[3], mismatches));
+  endtask
+
+  // Every lane of a group leaves every line of a stretch
+  task automatic expect_lines_read(string name, logic [LANES-1:0] group, int first_seq, int end_seq);
+    int beside;
+    for (int seq = first_seq; seq < end_seq; seq++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!group[lane] || east.line_left[lane][seq]) continue;
+        beside = -1;
+        for (int other = 0; other < LANES; other++) if (group[other] && east.line_left[other][seq]) beside = other;
+        fail($sformatf("%s: lane %0d line %0d (LN %0d) %s", name, lane, seq, line_number_of(lane, seq),
+                       beside >= 0 ? $sformatf("left black beside lane %0d's", beside) : "did not leave"));
+      end
+    end
+  endtask
+
+  // First line after a lane's given line that carries LN 1
+  function automatic int next_wrap(int lane, int seq);
+    seq++;
+    while (line_number_of(lane, seq) != 1) seq++;
+    return seq;
+  endfunction
+
+  // Long frames on a dual and two singles
+  task automatic late_lock_long_frame();
+    int single;
+    int neighbour;
+    int dual_first;
+    int single_first;
+    int wrap_seq;
+    int end_seq;
+    logic [LANES-1:0] counted;
+    logic [15:0] first_counts[LANES][4];
+    logic [15:0] last_counts[LANES][4];
+    single = LANES - 2;
+    neighbour = LANES - 1;
+    frame_source(0, LONG_FRAME, 8, 1'b1);
+    frame_source(1, LONG_FRAME, 8, 1'b0);
+    frame_source(single, LONG_FRAME, 8, 1'b0);
+    frame_source(neighbour, NEIGHBOUR_FRAME, 4, 1'b1);
+    source_start_cycle[1] = 10;
+    write_register(REG_THRESHOLD, 16'h0040);
+    configure(4'b00_01, 16'h0444);
+    start_traffic(LANES, LANES'(3) | LANES'(3) << single);
+
+    // Lane 0 learns F at LN 2 of line 9, the neighbour at line 5
+    wait_line(0, 11);
+    wait_line(neighbour, 6);
+    lock_after_sav(1, dual_first);
+    lock_after_sav(single, single_first);
+    wrap_seq = next_wrap(1, dual_first);
+    end_seq = wrap_seq + 4;
+    settle_lanes(0, 1, FRAME_SETTLE_LINES);
+    settle_lanes(single, single, FRAME_SETTLE_LINES);
+
+    // Counters from a few lines after the late lanes are first read to past their first wrap
+    counted = LANES'(3) | LANES'(1) << single;
+    wait_line(0, dual_first + 3);
+    wait_line(1, dual_first + 3);
+    wait_line(single, single_first + 1);
+    frame_counters(counted, first_counts);
+    for (int lane = 0; lane < LANES; lane++) if (counted[lane]) wait_line(lane, end_seq + 1);
+    frame_counters(counted, last_counts);
+    $display("long frame: lane 1 read from line %0d, lane %0d from line %0d, first wrap at line %0d", dual_first,
+             single, single_first, wrap_seq);
+
+    // The dual gives lane 0's markers from lane 1's first line on. The late single keeps F at 0
+    // until its own wrap, where LN 1 and 2 disagree with the markers 768 and 769.
+    expect_lines_read("long frame", LANES'(3), dual_first, end_seq);
+    expect_lines_read("long frame", LANES'(1) << single, single_first, end_seq);
+    expect_frame_counts("long frame", 0, first_counts, last_counts, 0);
+    expect_frame_counts("long frame", 1, first_counts, last_counts, 0);
+    expect_frame_counts("long frame", single, first_counts, last_counts, 2);
+    stop_traffic();
+    compare_status();
+  endtask
+
+  // Late lane of a 2SI quad
+  task automatic late_lock_quad();
+    int late;
+    int first_seq;
+    int wrap_seq;
+    int end_seq;
+    logic [LANES-1:0] group;
+    logic [15:0] first_counts[LANES][4];
+    logic [15:0] last_counts[LANES][4];
+    late = FRAME_QUAD_BASE + 2;
+    group = LANES'(4'b1111) << FRAME_QUAD_BASE;
+    for (int lane = FRAME_QUAD_BASE; lane < FRAME_QUAD_BASE + 4; lane++)
+      frame_source(lane, QUAD_FRAME, 5, lane != late);
+    write_register(REG_THRESHOLD, 16'h0040);
+    configure(LANES == 8 ? 4'b10_01 : 4'b01_10, 16'h04E4);
+    start_traffic(LANES, group);
+
+    // The other lanes learn F at LN 2 of line 6
+    for (int lane = FRAME_QUAD_BASE; lane < FRAME_QUAD_BASE + 4; lane++) if (lane != late) wait_line(lane, 8);
+    lock_after_sav(late, first_seq);
+    wrap_seq = next_wrap(late, first_seq);
+    end_seq = wrap_seq + 4;
+    settle_lanes(FRAME_QUAD_BASE, FRAME_QUAD_BASE + 3, FRAME_SETTLE_LINES);
+
+    // Counters of the late lane only, so that the ring reads end soon after the frame
+    for (int lane = FRAME_QUAD_BASE; lane < FRAME_QUAD_BASE + 4; lane++) wait_line(lane, first_seq + 3);
+    frame_counters(LANES'(1) << late, first_counts);
+    for (int lane = FRAME_QUAD_BASE; lane < FRAME_QUAD_BASE + 4; lane++) wait_line(lane, end_seq + 1);
+    frame_counters(LANES'(1) << late, last_counts);
+    $display("quad: lane %0d read from line %0d, first wrap at line %0d", late, first_seq, wrap_seq);
+    expect_lines_read("quad", group, first_seq, end_seq);
+    expect_frame_counts("quad", late, first_counts, last_counts, 0);
+    stop_traffic();
+    compare_status();
+  endtask
+
   task automatic run_late_lock();
     int start_seq;
     for (int lane = 0; lane < 2; lane++) begin
@@ -781,6 +954,14 @@ module heron_tb;
     late_lock_phase("bit 0 set", 1'b1, start_seq);
     stop_traffic();
     compare_status();
+
+    // Frame length parts
+    east.cut_all();
+    restart_bench();
+    late_lock_long_frame();
+    east.cut_all();
+    restart_bench();
+    late_lock_quad();
   endtask
 
   // One lane of each dual loses lock mid-line: a reference, a second position, and the pair's.
