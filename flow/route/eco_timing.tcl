@@ -34,6 +34,11 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$::env(INPUT_BUFFER_AFTER_ROUTE)} {
+  source $::env(FLOW_DIR)route/input_buffers.tcl
+  set restored [input_buffers::restore [ord::microns_to_dbu $::env(INPUT_BUFFER_REPAIR_REACH)]]
+  puts "ECO: [llength $restored] input buffers put back beside their pins"
+}
 detailed_placement
 check_placement
 

@@ -16,6 +16,9 @@ export INPUT_BUFFER_REACH = 20
 # farther than the reach in um (FLOW_CONFIG sets it on for the eight-lane block)
 export INPUT_BUFFER_AFTER_REPAIR = 0
 export INPUT_BUFFER_REPAIR_REACH = 100
+# The same after the routed repair, where it moves no other cell: the base's layout up to routing,
+# on which revision B's ECO depends, stays as it is
+export INPUT_BUFFER_AFTER_ROUTE = 1
 export ALIGNER_SPARE_SINKS = 6
 export ALIGNER_LEAF_REACH = 30
 
