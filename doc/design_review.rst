@@ -435,7 +435,7 @@ Findings on the derivative and on its clock plan
 ------------------------------------------------
 
 Two reviews, one of the eight-lane derivative and one of a plan for its clock tree, gave seven
-findings. Release 1.2 changes the derivative alone, so the six-lane revisions keep the behaviour of
+findings. Release 1.2 changed the derivative alone, so the six-lane revisions keep the behaviour of
 row D2 and their clock rows stay pending.
 
 .. list-table::
@@ -453,7 +453,7 @@ row D2 and their clock rows stay pending.
      - serious
      - In the derivative each group applies its own positions when it is idle, ``LANE_ENABLE`` holds
        no group, and only a ``GROUP_MODE`` change waits for the whole quad (``derivative/group_apply.patch``).
-       Revisions A and B are frozen and specify the whole-quad wait and the lost line as a known
+       Revisions A and B keep the whole-quad wait and the lost line, specified as a known
        limitation.
      - ``make group-apply-check`` (two duals with enable and position writes, four singles with a
        position write, at 8 lanes and on both six-lane revisions), ``make group-apply-case``, the
@@ -497,8 +497,10 @@ row D2 and their clock rows stay pending.
    * - C4
      - Laying out revision A again would unfreeze revision B's base, whose ECO took nine trials.
      - serious
-     - Release 1.2 changes the derivative alone. Revisions A and B rebuild unchanged, and their
-       clock rows stay pending with the limit their floorplan sets.
+     - Release 1.2 changed the derivative alone. Release 1.3's function mends laid revision A out
+       again with the same tree scripts (run 026), and revision B's ECO on it closed once the base
+       kept a free site beside every cell (run 027, ``runs/020_function_faults.rst``). Their clock
+       rows stay pending with the limit their floorplan sets.
      - ``make signoff`` with both six-lane records compared
    * - C5
      - Taps fixed before placement cannot sit at the centres of equal-count regions, because the

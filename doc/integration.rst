@@ -64,13 +64,14 @@ func        slow, fast    setup and hold requirement of each input,       10 ps,
 shift       slow, fast    the same, under shift mode's constraints        the same
 ==========  ============  ==============================================  ======================
 
-The resets are not compared, since their bound ignores clock latency. On the views of run 013's
-layout and on those of revision B (run 014), every compared port agrees within its tolerance, in
-both modes, at both corners and with either set of constraints. The largest difference is 7.8 ps
+The resets are not compared, since their bound ignores clock latency. On the views of run 026's
+layout and on those of revision B (run 027), every compared port agrees within its tolerance, in
+both modes, at both corners and with either set of constraints. The largest difference is 7.2 ps
 in both revisions, on the hold requirement of ``ring_rx_data[0]`` at the slow corner; the largest
-in setup is 4.3 ps (``phy_data[76]``). Each data input's buffer stands at its pin, so its driver
+in setup is 3.4 ps (``phy_data[118]``). Each data input's buffer stands at its pin, so its driver
 sees a short wire that a lumped load describes well. In run 009 ``phy_lock[0]`` ran 1.25 mm to its
-buffer and its view read 44 ps pessimistic.
+buffer and its view read 44 ps pessimistic, and in run 026 before the routed repair put their
+buffers back, ``scan_in[14]`` and ``scan_in[15]`` ran 0.96 mm and read 37 ps optimistic.
 
 The clock pins are the exception, and the comparison leaves them without a driver. ``clk_core``
 reaches the tree's root buffer over a wire of about 630 ohm and 57 fF in all (slow corner), and
@@ -145,19 +146,20 @@ each clock pin to its registers:
 ===================  ================  ================  ==================================================
 Clock, sinks         Slow (ns)         Fast (ns)         Source
 ===================  ================  ================  ==================================================
-clk_core, registers  1.757             0.776             latest sink in the timing views, zero input slew
-                                                         (views built from the layout of run 013)
-clk_core, SRAMs      1.138             0.485             earliest sink in the same views; the SRAM branch
-                                                         runs about 0.6 ns ahead of the registers
-clk_core, registers  1.673 to 1.873,   0.720 to 0.809,   ``make clock-check`` with the sign-off driver,
-                     mean 1.754        mean 0.754        run 013
-clk_ring, registers  0.412 to 0.425    0.189 to 0.196    timing views, zero input slew (run 013)
+clk_core, registers  1.770             0.810             latest sink in the timing views, zero input slew
+                                                         (views built from the layout of run 026)
+clk_core, SRAMs      1.144             0.490             earliest sink in the same views; the SRAM branch
+                                                         runs 0.501 ns ahead of the registers' mean at
+                                                         slow and 0.238 ns at fast (sign-off driver)
+clk_core, registers  1.716 to 1.912,   0.742 to 0.851,   ``make clock-check`` with the sign-off driver,
+                     mean 1.800        mean 0.783        run 026
+clk_ring, registers  0.406 to 0.416    0.183 to 0.190    timing views, zero input slew (run 026)
 ===================  ================  ================  ==================================================
 
 The port budgets below count from the mean clock arrival at the block's registers. A chip register
 that faces the block meets them as signed off when its clock arrives with the block's mean
-insertion delay, 1.754 ns at slow and 0.754 ns at fast, counted from the input of the sign-off
-driver at ``clk_core`` (run 013; revision B's is 1.765 ns and 0.759 ns, run 014).
+insertion delay, 1.800 ns at slow and 0.783 ns at fast, counted from the input of the sign-off
+driver at ``clk_core`` (run 026; revision B's is 1.810 ns and 0.790 ns, run 027).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -181,8 +183,9 @@ Ports                           Mode    Input (ns)    Output (ns)   Driver      
 Outside their own mode the ports keep a budget so that they stay timed: the scan ports take the east
 budget (3.6 ns) in func mode, and the functional ports their func budgets in shift mode. In func
 mode ``scan_en`` and ``test_mode`` must be low, and in shift mode both are high. The largest input
-loads in the views are ``clk_ring`` (0.070 pF), ``clk_core`` (0.061 pF), ``rst_core_n`` (0.037 pF)
-and ``rst_ring_n`` (0.034 pF); every data input loads its driver with 0.008 pF or less (slow view, run 013).
+loads in the views are ``clk_core`` (0.072 pF), ``clk_ring`` (0.070 pF), ``rst_core_n`` (0.035 pF),
+``rst_ring_n`` (0.033 pF) and ``test_mode`` (0.015 pF); every other data input loads its driver with
+0.0062 pF or less (slow view, run 026).
 
 Resets
 ------
@@ -223,30 +226,29 @@ adds to the block's.
 ==========================  ====================  ========================================================
 Figure                      Value                 Source and feed
 ==========================  ====================  ========================================================
-power, bench workload       74.0 mW               run 013, sign-off command, typical corner; clock
-                                                  15.4 mW, SRAMs 13.5 mW (revision B, run 014: 74.3 mW)
-static IR drop              0.16% (1.89 mV)       run 013, sign-off command; fed over all TopMetal1
+power, bench workload       75.0 mW               run 026, sign-off command, typical corner; clock
+                                                  15.0 mW, SRAMs 13.5 mW (revision B, run 027: 75.2 mW)
+static IR drop              0.10% (1.15 mV)       run 026, sign-off command; fed over all TopMetal1
                                                   straps (23 for VDD, 24 for VSS, the block's supply pins)
-power, default activity     113 mW                views built from the layout of run 013, the router's
-                                                  own analysis at the typical corner (revision B 133 mW)
-static IR drop              0.65% VDD, 0.68% VSS  same, fed over the same straps, vias at the technology
-                                                  LEF's resistance (revision B 0.66% and 1.16%)
+power, default activity     99.1 mW               views built from the layout of run 026, the router's
+                                                  own analysis at the typical corner (revision B 118 mW)
+static IR drop              0.44% VDD, 0.58% VSS  same, fed over the same straps, vias at the technology
+                                                  LEF's resistance (revision B 0.64% and 0.61%)
 ==========================  ====================  ========================================================
 
 Timing
 ------
 
-Run 013's sign-off gave setup slack +0.856 ns at the slow corner and hold slack +0.037 ns. The
-reports among the views (views built from the layout of run 013) read setup +0.854 ns, and hold
-+0.094 ns at slow and +0.039 ns at fast, in func mode. Shift mode has setup +18.338 ns and the same
+Run 026's sign-off gave setup slack +0.632 ns at the slow corner and hold slack +0.104 ns. The
+reports among the views (views built from the layout of run 026) read setup +0.653 ns, and hold
++0.276 ns at slow and +0.094 ns at fast, in func mode. Shift mode has setup +18.000 ns and the same
 hold. The views scale the flow's own extraction, which takes the same rules and cut resistance as
 the sign-off command's, and the two agree within a few picoseconds here.
 
-Revision B's sign-off (run 014) gave setup slack +0.128 ns at the slow corner and hold slack
-+0.034 ns at the fast one. Its views read setup +0.105 ns and hold +0.093 ns at slow and +0.038 ns
-at fast in func mode, and setup +18.338 ns in shift mode. Sign-off's worst path runs from lane 1's
-line start table flag to a counter of the ring registers that the release drives, and the release
-loop itself has 0.148 ns to spare into quad 0's aligner state (``scripts/release_loop_report.tcl``
+Revision B's sign-off (run 027) gave setup slack +0.240 ns at the slow corner and hold slack
++0.104 ns at the fast one. Its views read setup +0.210 ns and hold +0.259 ns at slow and +0.087 ns
+at fast in func mode, and setup +18.000 ns in shift mode. Its release loop has 0.240 ns to spare
+into the SRAM read ports and 0.267 ns into quad 0's aligner state (``scripts/release_loop_report.tcl``
 on revision B's final DEF).
 
 Eight-lane derivative
@@ -260,7 +262,7 @@ Liberty cell sit beside the six-lane block's in one library. The name comes from
 its RTL, which the flow takes as the design's name; the six-lane files keep ``heron_sdirx``.
 The views are checked against flat timing as the six-lane block's are (``make sdirx8-views-check``),
 and every compared port agrees within tolerance in both modes at both corners, with and without the
-sign-off driving cells (run 019).
+sign-off driving cells (run 025).
 
 The derivative's clock is a trunk built for its floorplan (``doc/plan.rst``, "Clock distribution";
 ``runs/017_clock_trunk.rst``). The pins are where the six-lane block has them, on the south edge
@@ -281,23 +283,23 @@ pins                     771 signal pins: 336 west (lanes 0 to 7, each facing it
 supplies                 VDD and VSS on TopMetal1 straps, south to north at a 75.6 um pitch,
                          27 straps for VDD and 28 for VSS, which are its supply pins
 left to the chip         TopMetal2
-clk_core insertion       1.303 to 1.468 ns at slow (mean 1.397), 0.608 to 0.744 ns at fast
-                         (mean 0.681), ``make sdirx8-clock-check`` with the sign-off driver,
-                         run 019; 1.287 and 0.620 ns to the latest register in the views
+clk_core insertion       1.319 to 1.491 ns at slow (mean 1.409), 0.611 to 0.759 ns at fast
+                         (mean 0.688), ``make sdirx8-clock-check`` with the sign-off driver,
+                         run 025; 1.296 and 0.628 ns to the latest register in the views
                          (zero input slew)
-memory clock pins        0.629 to 0.679 ns at slow, 0.733 ns ahead of the mean register leaf;
-                         0.304 to 0.345 ns at fast, 0.350 ns ahead (run 019, with the sign-off
+memory clock pins        0.641 to 0.695 ns at slow, 0.731 ns ahead of the mean register leaf;
+                         0.313 to 0.351 ns at fast, 0.348 ns ahead (run 025, with the sign-off
                          driver)
-clk_ring insertion       0.495 to 0.508 ns at slow, 0.229 to 0.236 ns at fast (views, run 019),
+clk_ring insertion       0.495 to 0.505 ns at slow, 0.232 to 0.236 ns at fast (views, run 025),
                          from a root at the pin
-power, bench workload    106.5 mW at the typical corner (run 019, sign-off command), against
+power, bench workload    108.9 mW at the typical corner (run 025, sign-off command), against
                          94.3 mW with run 016's stock tree; the trunk, the gate copies and
                          the balancing cells add to the clock's share
-static IR drop           0.13% (1.62 mV) on VDD at the clock roots in the notch, 0.11% on VSS
-                         (run 019, sign-off command, fed over all the TopMetal1 straps); the
+static IR drop           0.14% (1.63 mV) on VDD at the clock roots in the notch, 0.11% on VSS
+                         (run 025, sign-off command, fed over all the TopMetal1 straps); the
                          chip's own drop adds to this share of the sheet's 3%
-power, default activity  169 mW, with 0.76% drop on VDD at the clock roots in the notch and
-                         0.98% on VSS at a tap beside the column (views' own analysis, run 019)
+power, default activity  166 mW, with 0.76% drop on VDD and 0.79% on VSS (views' own analysis,
+                         run 025)
 =======================  ====================================================================
 
 Its register map at eight lanes is in the interface page. ``ID`` reads 0x0801, and
@@ -306,8 +308,9 @@ Its register map at eight lanes is in the interface page. ``ID`` reads 0x0801, a
 Fill and density
 ----------------
 
-The block carries no fill. The kit's extra DRC rules and its density rules ran once on revision A's
-final layout (run 013) and on revision B's (run 014), each with ``signoff run ... -D decks=full
+The block carries no fill. The kit's extra DRC rules and its density rules ran on release 1.2's
+layouts and were not run on release 1.3's. They ran on revision A's final layout (run 013) and on
+revision B's (run 014), each with ``signoff run ... -D decks=full
 --only drc`` (``runs/full_decks.rst``): the main and extra rules found nothing on either, and every
 density rule that failed failed for want of fill, the same 12 rules on both. The table gives
 revision A's figures; revision B's lie within 0.6 points of them. On the derivative's released layout
@@ -333,6 +336,7 @@ Not run
 -------
 
 * the stricter antenna check on the chip's GDS, which alone sees the nets that cross the block's
-  edge; inside the block it found no marker on any of the three layouts (``make antenna-strict``,
-  ``runs/full_decks.rst``)
+  edge; inside the block it found no marker on any of release 1.2's three layouts (``make
+  antenna-strict``, ``runs/full_decks.rst``), and it was not run on release 1.3's
+* the kit's extra and density rules on release 1.3's layouts
 * IR drop with the chip's real feed points

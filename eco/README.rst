@@ -15,10 +15,12 @@ How the ECO works
 -----------------
 
 The ECO starts from the base's final database (``6_final.odb`` of the base flow) and never
-writes it. Synthesis of the patched RTL, built for speed, gives the new logic, and the router's own netlist
+writes it. Synthesis of the patched RTL, with the balanced goal, gives the new logic, and the router's own netlist
 ECO brings in only the gates behind the register inputs whose function changed. Registers pair by
 name, so every register of the base keeps its cell and place. The clock tree is not rebuilt. A
-new flop is connected to a spare sink of an existing leaf and joins an existing scan chain.
+new flop is connected to a spare sink of an existing leaf and joins an existing scan chain. The
+base keeps a free site beside each of its cells (``flow/config.mk``), where the grafted and upsized
+cells are legalized without moving their neighbours.
 
 ====================================  ==============================================================
 Step                                  What it does
@@ -59,7 +61,7 @@ fill                                  fill cells go back into every gap
 
 The fill is taken out at the start and put back at the end, which the sign-off command's frozen
 check does not count. The moved cells are the base cells that legalization leaves away from their
-place, at most 540 of the base's 55,053 cells (0.98%), against the goal of 1%; run 014 moved 526. ``revb_eco.rpt``
+place, at most 540 of the base's 57,105 cells (0.95%), against the goal of 1%; run 027 moved 538. ``revb_eco.rpt``
 in the ECO's reports lists them with the counts, and gives the leaf and the chain that each new
 flop joined.
 
@@ -72,9 +74,9 @@ Target                       Result
 ``make revb-src``            ``rtl/``, ``tb/``, ``tests/`` and ``design.json`` copied to
                              ``build/revb/src`` and patched, stopping at a patch that does not
                              apply
-``make revb-synth``          ``build/revb/synth/synth.v``, with the base's synthesis settings,
-                             built for speed (the grafted cones of run 012's balanced build stayed
-                             48 ps late on run 013's base)
+``make revb-synth``          ``build/revb/synth/synth.v``, with the base's synthesis settings and
+                             the balanced goal (the grafted cones of the speed build stayed 0.40 ns
+                             late on run 026's base)
 ``make revb-eco``            the ECO's database, ``6_1_fill.odb`` of the flow variant ``revb``
                              under ``build/revb/flow``
 ``make revb-final``          final DEF, netlist and GDS in ``build/revb/final``, made as

@@ -32,10 +32,22 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 017    GDS             8      not read    not read  not read  0          0         2090.9 x 1742.6
 018    GDS             8      not read    not read  not read  0          0         2090.9 x 1742.6
 019    sign-off        8      +0.830      0         +0.061    0          0         2090.9 x 1742.6
+020    sign-off        6      +0.541      0         -0.068    0          0         1796.2 x 1496.9
+021    sign-off (B)    6      -1.025      -110.6    -0.018    ECO        0         1796.2 x 1496.9
+022    global route    8      not read    not read  not read  38         not run   2090.9 x 1742.6
+023    sign-off        6      +0.987      0         +0.093    0          0         1796.2 x 1496.9
+024    GDS (B)         6      -1.213      -382.97   +0.037    ECO        0         1796.2 x 1496.9
+025    sign-off        8      +0.693      0         +0.078    0          0         2090.9 x 1742.6
+026    sign-off        6      +0.632      0         +0.104    0          0         1796.2 x 1496.9
+027    sign-off (B)    6      +0.240      0         +0.104    ECO        0         1796.2 x 1496.9
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
 
 Runs 017 to 019 carry the derivative's clock trunk (``runs/017_clock_trunk.rst``); only their clock
-figures were read before run 019, whose sign-off run with ``--record`` gives the row.
+figures were read before run 019, whose sign-off run with ``--record`` gives the row. Runs 020 to
+027 lay out the three configurations with the function mends (``runs/020_function_faults.rst``):
+runs 020, 023 and 026 are revision A, runs 021, 024 and 027 revision B's ECO on them, and runs 022
+and 025 Heron-SDIRX-8. Runs 020, 021, 023 and 025 to 027 were read with ``signoff run --only
+slack``, and runs 025 to 027 also with ``--record``; run 024 was read on the flow's extraction.
 
 Release runs
 ------------
