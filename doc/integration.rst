@@ -336,7 +336,7 @@ Not run
 -------
 
 * the stricter antenna check on the chip's GDS, which alone sees the nets that cross the block's
-  edge; inside the block it found no marker on any of release 1.2's three layouts (``make
-  antenna-strict``, ``runs/full_decks.rst``), and it was not run on release 1.3's
+  edge; inside the block it found no marker on any of the three layouts of release 1.2 or of
+  release 1.3 (``make antenna-strict``, ``runs/full_decks.rst``)
 * the kit's extra and density rules on release 1.3's layouts
 * IR drop with the chip's real feed points

@@ -152,8 +152,9 @@ the slow corner (``make release-loop``): revision A +0.843 ns into quad 0's alig
 +1.518 ns for quad 1. The own clock checks at the slow corner: revision A 1.716 to 1.912 ns and
 197 ps, revision B 1.718 to 1.937 ns and 219 ps, the derivative 1.319 to 1.491 ns and 172 ps.
 
-Not run on these layouts: the kit's full DRC decks (extra rules and density) and the stricter
-antenna check, both of which ran on the release 1.2 layouts (``runs/full_decks.rst``). The own clock
+Not run on these layouts: the kit's full DRC decks (extra rules and density), which ran on the
+release 1.2 layouts (``runs/full_decks.rst``). The stricter antenna check found no marker on any of
+the three (``runs/full_decks.rst``). The own clock
 checks miss the plan's targets as before (``signoff/pending``). The 1% goal of moved cells leaves
 revision B's ECO little room: without the padding it ended 0.25 to 1.2 ns late on every base
 tried here.

@@ -150,6 +150,17 @@ revision B, 014     0         25 min     3.6 GB
 Heron-SDIRX-8, 019  0         35 min     4.7 GB
 ==================  ========  =========  ===========
 
+It ran again on release 1.3's layouts, from the build whose DEF and netlists equal those of that
+release's run, three threads each, the three side by side while the release run shared the machine:
+
+==================  ========  =========
+Layout              Markers   Wall time
+==================  ========  =========
+revision A, 026     0         19 min
+revision B, 027     0         17 min
+Heron-SDIRX-8, 025  0         26 min
+==================  ========  =========
+
 The check is not one of ``make signoff``'s own checks, as it would add over half an hour to it.
 Nets that cross the block's edge are the chip's to check: the derivative's abstract gives the chip's
 router a gate area on each of its 369 inputs, a diffusion area on its outputs and the partial metal

@@ -111,3 +111,18 @@ three, the views check in all 24 comparisons, and the three clock checks fail as
 byte for byte to a rebuild of release 1.1.1's commit ``1c107fb``, and GDS equal but for the date
 records. The derivative's figures equal run 019's record to the last digit kept, and its DEF and
 netlist equal those of the build on which the full-deck DRC ran.
+
+Release 1.3, commit ``44f528d``, 53 minutes, two runs side by side while CI and three stricter
+antenna checks shared the machine::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
+
+The own checks: the floorplan check passes on revision A and the derivative, scan shift, four-state
+reset and the views check on all three, and the three clock checks fail as listed in
+``signoff/pending``, with the figures of runs 026, 027 and 025. The DEF and netlists of the three
+layouts equal those of the build that the recorded runs read.
