@@ -198,6 +198,8 @@ Address   Name                   Domain  Access   Content
                                                   effect in revision A
 0x0B      ``LOCK_STATUS``        core    R        bit ``i``: lane ``i`` locked now
 0x0C      ``PID_STATUS``         core    R        bit ``i``: the last payload ID of lane ``i`` disagreed
+                                                  (its link number as it came, its format once
+                                                  compared with its group's base)
 0x10+     counters               core    R        lane ``i``, counter ``k`` at 0x10 + 8i + k (snapshot values)
 ========  =====================  ======  =======  ============================================================
 
