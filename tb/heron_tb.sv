@@ -964,6 +964,120 @@ module heron_tb;
     late_lock_quad();
   endtask
 
+  // relock_frame: lanes 0 and 1 form a dual on one source, lane 1 up to 20 cycles behind. Lane 0's
+  // lock falls on the last line of the third frame, and from the source's next frame on both links
+  // carry frames of another length, which lane 1 learns. Lane 0 locks again at the start of line 2
+  // of a frame, F1 + 2 F2 + 2 lines after the fall. From lane 0's first line with a marker on, both
+  // lanes must be read in every line over three frame wraps, and from five lines after the relock
+  // neither may count a lost, late, substituted or mismatched line.
+  localparam int RELOCK_LAG = 20;
+
+  task automatic relock_phase(string name, int beats, int old_frame, int new_frame, bit lost_enable);
+    int fall_seq;
+    int switch_seq;
+    int lock_seq;
+    int first_seq;
+    int count_seq;
+    int end_seq;
+    int wraps;
+    int lag;
+    int shortest_lag;
+    int longest_lag;
+    int counts[8];
+    logic [15:0] first_counts[16];
+    logic [15:0] last_counts[16];
+    fall_seq = 3 * old_frame - 1;
+    switch_seq = 4 * old_frame;
+    lock_seq = fall_seq + old_frame + 2 * new_frame + 2;
+    end_seq = switch_seq + 6 * new_frame + 4;
+    for (int lane = 0; lane < 2; lane++) begin
+      source_line_beats[lane] = beats;
+      source_frame_lines[lane] = old_frame;
+      source_switch_seq[lane] = switch_seq;
+      source_switch_frame[lane] = new_frame;
+    end
+    source_gaps[0] = '{2, 1, 2, 2, 1, 2};
+    source_gaps[1] = '{1, 2, 2, 2, 1, 2};
+    source_start_cycle[1] = 10;
+    late_lock_setup(lost_enable);
+    start_traffic(2);
+
+    // Lane 0 is unlocked from its line fall_seq to the start of line lock_seq
+    wait_line(0, fall_seq);
+    while (beat_at_pins(0) < beats / 2) @(posedge clk_core);
+    loosen_lanes(0, 1, 1, 1);
+    @(negedge clk_core) source_lock[0] = 1'b0;
+    wait_line(0, lock_seq);
+    @(negedge clk_core) source_lock[0] = 1'b1;
+    loosen_lanes(0, 1, 1, 4);
+    if (line_number_of(0, lock_seq) != 2) fail($sformatf("%s: lane 0 locks again in LN %0d", name, line_number_of(0, lock_seq)));
+    settle_lanes(0, 1, 5);
+
+    // Counters from five lines after the relock to the end
+    count_seq = lock_seq + 5;
+    for (int lane = 0; lane < 2; lane++) wait_line(lane, count_seq);
+    while (beat_at_pins(1) < 20) @(posedge clk_core);
+    late_lock_counters(first_counts);
+    for (int lane = 0; lane < 2; lane++) wait_line(lane, end_seq);
+    while (beat_at_pins(1) < 20) @(posedge clk_core);
+    late_lock_counters(last_counts);
+
+    // Lane 0's first line with a marker is the first it sends after the relock
+    first_seq = lock_seq;
+    while (first_seq < lock_seq + 4 && !east.line_left[0][first_seq]) first_seq++;
+    $display("%s: F %0d, then %0d from line %0d; lane 0 unlocked in lines %0d to %0d, read again from line %0d (LN %0d), lines to %0d checked",
+             name, old_frame, new_frame, switch_seq, fall_seq, lock_seq - 1, first_seq, line_number_of(0, first_seq),
+             end_seq - 1);
+    if (!east.line_left[0][first_seq]) fail($sformatf("%s: lane 0 sent no line in the four after its relock", name));
+
+    // Lane 1's lag and the frame wraps that the input needs
+    wraps = 0;
+    shortest_lag = RELOCK_LAG;
+    longest_lag = 0;
+    for (int seq = first_seq; seq < end_seq; seq++) begin
+      if (line_number_of(0, seq) == 1) wraps++;
+      for (int word = 0; word < 2 * beats; word++) begin
+        lag = arrival_cycle(1, seq, word) - arrival_cycle(0, seq, word);
+        if (lag < shortest_lag) shortest_lag = lag;
+        if (lag > longest_lag) longest_lag = lag;
+      end
+    end
+    $display("%s: %0d frame wraps, lane 1 %0d to %0d cycles behind lane 0", name, wraps, shortest_lag, longest_lag);
+    if (wraps < 3) fail($sformatf("%s: %0d frame wraps after lane 0's relock", name, wraps));
+    if (shortest_lag < 0 || longest_lag > RELOCK_LAG)
+      fail($sformatf("%s: lane 1 %0d to %0d cycles behind lane 0", name, shortest_lag, longest_lag));
+
+    // Both lanes read in every line
+    for (int seq = first_seq; seq < end_seq; seq++)
+      for (int lane = 0; lane < 2; lane++)
+        if (!east.line_left[lane][seq])
+          fail($sformatf("%s: lane %0d line %0d (LN %0d) %s", name, lane, seq, line_number_of(lane, seq),
+                         east.line_left[1 - lane][seq] ? $sformatf("left black beside lane %0d's", 1 - lane)
+                                                        : "did not leave"));
+
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int counter = 0; counter < 8; counter++)
+        counts[counter] = int'(last_counts[8 * lane + counter]) - int'(first_counts[8 * lane + counter]);
+      $display("%s: lane %0d from line %0d to %0d: LN_MISMATCH %0d, LATE_LINE %0d, SUBST_LINE %0d, SHORT_LINE %0d, LONG_LINE %0d, DROPPED_LINE %0d",
+               name, lane, count_seq, end_seq, counts[LN_MISMATCH], counts[LATE_LINE], counts[SUBST_LINE],
+               counts[SHORT_LINE], counts[LONG_LINE], counts[DROPPED_LINE]);
+      if (counts[SUBST_LINE] != 0 || counts[DROPPED_LINE] != 0 || counts[LATE_LINE] != 0 || counts[LN_MISMATCH] != 0)
+        fail($sformatf("%s: lane %0d from line %0d to %0d counted SUBST_LINE %0d, DROPPED_LINE %0d, LATE_LINE %0d and LN_MISMATCH %0d, expected none",
+                       name, lane, count_seq, end_seq, counts[SUBST_LINE], counts[DROPPED_LINE], counts[LATE_LINE],
+                       counts[LN_MISMATCH]));
+    end
+    stop_traffic();
+    compare_status();
+  endtask
+
+  // A shorter frame with bit 0 of LOST_LANE_ENABLE set, then a longer one with it clear
+  task automatic run_relock_frame();
+    relock_phase("shorter", 125, 17, 13, 1'b1);
+    east.cut_all();
+    restart_bench();
+    relock_phase("longer", 100, 12, 18, 1'b0);
+  endtask
+
   // One lane of each dual loses lock mid-line: a reference, a second position, and the pair's.
   // Then the other lane of each dual loses lock for longer than a frame while its partner holds a
   // line start (stale_line_start_after_lock_loss). That start goes stale once the partner drops a
@@ -1169,7 +1283,7 @@ module heron_tb;
   endtask
 
   function automatic int line_number_of(int lane, int seq);
-    return (source_first_ln[lane] - 1 + seq) % source_frame_lines[lane] + 1;
+    return source_line_number(lane, seq);
   endfunction
 
   // The model's write register holds an EAV resolve word that is accepted in this cycle
@@ -2526,6 +2640,7 @@ module heron_tb;
         "quads":            fork run_quads(); join
         "lagging":          fork run_lagging(); join
         "late_lock":        fork run_late_lock(); join
+        "relock_frame":     fork run_relock_frame(); join
         "lock_loss":        fork run_lock_loss(); join
         "short_long":       fork run_short_long(); join
         "line_numbers":     fork run_line_numbers(); join

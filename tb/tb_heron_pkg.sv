@@ -104,6 +104,11 @@ package tb_heron_pkg;
   int source_pid_switch_seq[LANES];
   logic [7:0] source_pid_switch_format[LANES];
 
+  // From line source_switch_seq on (none while negative) a lane's source sends frames of
+  // source_switch_frame lines, the first of them starting at LN 1
+  int source_switch_seq[LANES];
+  int source_switch_frame[LANES];
+
   // The next line built has the first word of its EAV read 0x3FE in C and Y
   bit source_eav_word_error[LANES];
 
@@ -117,6 +122,8 @@ package tb_heron_pkg;
       source_hanc_beats[lane] = 8;
       source_frame_lines[lane] = 8;
       source_first_ln[lane] = 1;
+      source_switch_seq[lane] = -1;
+      source_switch_frame[lane] = 8;
       source_pid_ln[lane] = 3;
       source_pid_format[lane] = 8'h89;
       source_pid_link[lane] = 2'd0;
@@ -146,6 +153,13 @@ package tb_heron_pkg;
       source_eav_word_error[lane] = 1'b0;
       source_forced_ln[lane] = 0;
     end
+  endfunction
+
+  // LN of a lane's line, counted from the stream's first line
+  function automatic int source_line_number(int lane, int seq);
+    if (source_switch_seq[lane] >= 0 && seq >= source_switch_seq[lane])
+      return (seq - source_switch_seq[lane]) % source_switch_frame[lane] + 1;
+    return (source_first_ln[lane] - 1 + seq) % source_frame_lines[lane] + 1;
   endfunction
 
   int error_count;

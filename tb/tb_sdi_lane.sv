@@ -69,7 +69,7 @@ module tb_sdi_lane #(
   endfunction
 
   function automatic int line_number(int seq);
-    return (source_first_ln[LANE] - 1 + seq) % source_frame_lines[LANE] + 1;
+    return source_line_number(LANE, seq);
   endfunction
 
   // Start of the stream: the chosen bit offset, then blanking to settle the descrambler
