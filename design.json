@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=quads,lagging,late_lock",
       "+test=lock_loss",
-      "+test=short_long,regroup",
+      "+test=short_long,regroup,relock_frame",
       "+test=line_numbers,line_one",
       "+test=errors,registers,damaged_eav",
       "+test=hold,pid_lines",

@@ -277,7 +277,7 @@ refused as late. The pipeline model, where only lane 1 loses lock, does not reac
 when it lies less than half a frame behind another, and the lowest position among equal ones. With
 it both models run clean. The specification took it in this form: a forced release takes the
 oldest marker among the heads, ``a`` being older than ``b`` when ``b`` is one or two lines after it
-(``succ`` or ``succ(succ)`` with the lane's frame length). The models' own order, less than half a
+(``succ`` or ``succ(succ)`` with the group's frame length). The models' own order, less than half a
 frame behind, agrees with it here because a group's heads never lie more than two lines apart. The
 RTL keeps the compare out of the one-cycle loop by registering pairwise order flags of the next
 heads, as it registers their equality.

@@ -127,8 +127,11 @@ Line number flywheel
 ~~~~~~~~~~~~~~~~~~~~
 
 The flywheel gives each line its marker at the EAV, before the LN words arrive. It holds ``fw`` (11
-bits), a frame length ``F`` (0 while unknown), and a flag ``loaded``. ``succ(x)`` is 1 when ``F`` is not
-0 and ``x = F``, and otherwise ``x + 1`` modulo 2048.
+bits), the frame length ``F`` that the lane has learnt (0 while unknown), and a flag ``loaded``. The
+lane's markers use its group's frame length ``G``, which is the ``F`` of the lowest-numbered lane of
+the group whose ``F`` is not 0, with the group as the configuration registers give it (0 when no lane
+has one). A single's ``G`` is its own ``F``. ``succ(x)`` is 1 when ``G`` is not 0 and ``x = G``, and
+otherwise ``x + 1`` modulo 2048.
 
 * At each EAV's TRS1 beat: if ``loaded``, the line's marker is ``succ(fw)`` and ``fw`` takes that value.
   If not loaded, the line has no marker and is not written (``DROPPED_LINE``).
@@ -142,31 +145,34 @@ bits), a frame length ``F`` (0 while unknown), and a flag ``loaded``. ``succ(x)`
     the previous line was good with ``ln = 1``, and the line before that was good and *in
     sequence*, ``F`` takes that line's ``ln``. A good line is in sequence when it agreed, or when
     the line before it was good and its ``ln`` is that line's ``ln`` plus one (modulo 2048). All of
-    this step uses the ``F`` from before it. A line *agreed* when the flywheel was loaded at its CRC
+    this step uses the ``F`` and ``G`` from before it. A line *agreed* when the flywheel was loaded at its CRC
     beat and its ``ln`` equalled ``fw`` there, before that beat's step; a line that loads the
     flywheel, or comes while it is not loaded, does not agree and is not good for this rule.
 
 One wrong LN word, even a 1 on a frame's last line, cannot set ``F``, because the lines after it do
 not read 1 and then 2. A wrong ``F``, which a source switch can leave, is mended at the next true wrap:
 the frame's last line follows its predecessor by one, so it is in sequence although the flywheel
-wrapped early or late. The first wrap after reset therefore sets ``F`` at line 2's CRC beat, and
-lines 1 and 2 of that frame get the markers ``F + 1`` and ``F + 2``, until line 2 reloads the
-flywheel.
+wrapped early or late. Where no lane of the group has ``F`` yet, as after reset, the first wrap sets
+``F`` at line 2's CRC beat, and lines 1 and 2 of that frame get the markers ``F + 1`` and ``F + 2``,
+until line 2 reloads the flywheel.
 
-While its ``F`` is 0, a lane takes at the end of each cycle the ``F`` of the lowest-numbered lane of
-its group whose ``F`` is not 0, with the group as the configuration registers give it. A lane that
-locks after the other lanes of its group have learnt ``F`` then gives the group's markers across its
-first frame wrap, because the release compares the markers themselves. A lane that has learnt ``F``
-keeps it, and a wrong ``F`` taken from a group is mended at the lane's own next wrap. The marker
-given at a TRS1 beat in cycle ``n`` uses the ``F`` held in cycle ``n - 1``.
+Because the release compares the markers themselves, every lane of a group must wrap at the same
+line. With one ``G`` for the whole group they do, whichever lane learnt ``F`` and whenever the others
+locked. A lane that locks after the others have learnt ``F`` gives the group's markers across its
+first frame wrap, and a lane that locks again after its source changed frame length takes the new
+length from a partner that has learnt it. When the source of a whole group changes frame length, all
+its lanes wrap at the old length once and learn the new one at the next true wrap. The marker given
+at a TRS1 beat in cycle ``n`` uses the ``G`` of cycle ``n - 1``.
 
 The *previous line* is the line of the lane's previous CRC beat, checked or not. A line that reloads
 the flywheel is not remembered for the reload rule, and nothing is remembered while the flywheel is
 not loaded.
 
-When the lane stops being locked, ``loaded``, the remembered lines, the SAV-seen flag and any expected
-TRS1, LN or CRC beat are cleared; ``fw`` and ``F`` are kept. A single bad LN word therefore counts once
-and changes no marker, and a frame wrap needs no LN word.
+When the lane stops being locked, ``loaded``, ``F``, the remembered lines, the SAV-seen flag and any
+expected TRS1, LN or CRC beat are cleared, and ``fw`` is kept. The source may have changed while the
+lock was lost, so a lane that locks again learns ``F`` anew, and meanwhile uses its partners' ``F``
+through ``G``. A single bad LN word counts once and changes no marker, and a frame wrap needs no LN
+word.
 
 Payload ID reader
 -----------------
@@ -388,7 +394,7 @@ An idle group does the following in each cycle, in this order of priority:
    ``SUBST_LINE``, and each of them awaits that marker for discarding (see "Late lines").
 
    A marker ``a`` is *older* than a marker ``b`` when ``b`` is ``succ(a)`` or ``succ(succ(a))``, with
-   the frame length ``F`` of the lane that holds ``a``. The oldest marker is one that no other EAV head
+   the group's frame length ``G``. The oldest marker is one that no other EAV head
    of the group is older than. Because a group's lanes arrive less than a line apart, and stale line
    starts are removed, their heads never lie more than two lines apart. Releasing the oldest line keeps
    every lane's lines in order: a lane past the threshold with a younger line waits one more line.
@@ -396,9 +402,8 @@ An idle group does the following in each cycle, in this order of priority:
    line two heads can then lie three lines apart. Neither is then older than the other, both count as
    oldest, and the lowest-positioned one is taken, so a younger line can leave first. 3G-SDI lines are
    far longer, and the bench's short lines meet this case once (run ``hold``).
-   The order is judged from registered flags, so a decision uses each lane's ``F`` as it stood in the
-   cycle before: a new ``F`` takes part from the third cycle after its CRC beat's stage-2 cycle, and an
-   ``F`` taken from the group at the end of cycle ``n`` from cycle ``n + 2``. When
+   The order is judged from registered flags, so a decision uses ``G`` as it stood in the cycle
+   before: a new ``F`` takes part from the third cycle after its CRC beat's stage-2 cycle. When
    no head is the oldest (possible only with frames of a few lines), the group does not force.
 6. Otherwise the group waits.
 

@@ -88,6 +88,7 @@ module heron_sdirx #(
   logic [LANES-1:0][10:0]  frame_length;
   logic [LANES-1:0][10:0]  frame_length_minus_one;
   logic [LANES-1:0][10:0]  group_frame_length;
+  logic [LANES-1:0][10:0]  group_frame_length_minus_one;
   logic [LANES-1:0][10:0]  line_number;
   logic [LANES-1:0]        locked;
   logic [LANES-1:0]        lock_lost;
@@ -187,8 +188,8 @@ module heron_sdirx #(
       .eav_marker        (eav_marker[i]),
       .eav_loaded        (eav_loaded[i]),
       .lock_lost         (lock_lost[i]),
-      .frame_length      (frame_length[i]),
-      .frame_length_minus_one (frame_length_minus_one[i]),
+      .frame_length      (group_frame_length[i]),
+      .frame_length_minus_one (group_frame_length_minus_one[i]),
       .read_pointer      (read_pointer[i]),
       .read_enable       (read_enable[i]),
       .read_address      (read_address[i]),
@@ -218,29 +219,44 @@ module heron_sdirx #(
   end
 
   // Frame length of each lane's group
-  // A lane that has seen no frame wrap yet takes F from the lowest lane of its group that has one,
-  // so that a lane joining a running group gives the group's markers from its first line. A single
-  // has no other lane to take it from.
+  // Every lane of a group gives its markers with the F of the group's lowest lane that has learnt
+  // one, so the lanes wrap together even where one of them has not learnt F yet.
   logic [LANES/2-1:0][10:0]  pair_frame_length;
+  logic [LANES/2-1:0][10:0]  pair_frame_length_minus_one;
   logic [QUADS-1:0][10:0]    quad_frame_length;
+  logic [QUADS-1:0][10:0]    quad_frame_length_minus_one;
 
   always_comb begin
     for (int pair = 0; pair < LANES / 2; pair++) begin
-      pair_frame_length[pair] = frame_length[2*pair] != 11'd0 ? frame_length[2*pair] : frame_length[2*pair+1];
+      if (frame_length[2*pair] != 11'd0) begin
+        pair_frame_length[pair] = frame_length[2*pair];
+        pair_frame_length_minus_one[pair] = frame_length_minus_one[2*pair];
+      end else begin
+        pair_frame_length[pair] = frame_length[2*pair+1];
+        pair_frame_length_minus_one[pair] = frame_length_minus_one[2*pair+1];
+      end
     end
 
     for (int quad = 0; quad < QUADS; quad++) begin
-      quad_frame_length[quad] = pair_frame_length[2*quad] != 11'd0 ? pair_frame_length[2*quad]
-                                                                    : pair_frame_length[2*quad+1];
+      if (pair_frame_length[2*quad] != 11'd0) begin
+        quad_frame_length[quad] = pair_frame_length[2*quad];
+        quad_frame_length_minus_one[quad] = pair_frame_length_minus_one[2*quad];
+      end else begin
+        quad_frame_length[quad] = pair_frame_length[2*quad+1];
+        quad_frame_length_minus_one[quad] = pair_frame_length_minus_one[2*quad+1];
+      end
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (group_mode[2*(lane/4)] == 1'b0 && group_mode[2*(lane/4)+1] == 1'b0) begin
-        group_frame_length[lane] = '0;
+        group_frame_length[lane] = frame_length[lane];
+        group_frame_length_minus_one[lane] = frame_length_minus_one[lane];
       end else if (group_mode[2*(lane/4)+1] == 1'b0 || lane / 4 >= QUADS) begin
         group_frame_length[lane] = pair_frame_length[lane/2];
+        group_frame_length_minus_one[lane] = pair_frame_length_minus_one[lane/2];
       end else begin
         group_frame_length[lane] = quad_frame_length[lane/4];
+        group_frame_length_minus_one[lane] = quad_frame_length_minus_one[lane/4];
       end
     end
   end

@@ -1,9 +1,9 @@
 // Line number flywheel and CRC check of one lane. The aligned beats are taken
 // one cycle after the aligner emits them, so the checks never touch the data
 // path. The flywheel advances at each EAV and is corrected from the received
-// line numbers at the CRC beat, and the next marker is kept in a register. The frame length
-// is learnt from a wrap seen in three good lines in a row, or taken from the lane's group
-// while the lane has none.
+// line numbers at the CRC beat, and the next marker is kept in a register. The lane learns its
+// frame length from a wrap seen in three good lines in a row and forgets it with the lock, and
+// its markers use the frame length of its group, so that all lanes of a group wrap together.
 module line_flywheel (
   input  logic        clk,
   input  logic        rst_n,
@@ -184,7 +184,7 @@ module line_flywheel (
   logic [10:0] wrap_length;
   logic        wrap_confirmed;
 
-  assign last_ln_next = frame_length != 11'd0 && last_ln == frame_length ? 11'd1 : last_ln + 11'd1;
+  assign last_ln_next = group_frame_length != 11'd0 && last_ln == group_frame_length ? 11'd1 : last_ln + 11'd1;
   assign disagree = received_ln != flywheel;
   assign reload = last_disagreed && received_ln == last_ln_next;
 
@@ -204,17 +204,18 @@ module line_flywheel (
     end
   end
 
-  // F - 1 is kept beside F, so that the release decision's order compare needs no subtraction
+  // F - 1 is kept beside F, so that the release decision's order compare needs no subtraction.
+  // A source may change while the lock is lost, so the lock takes F with it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_length <= '0;
+      frame_length_minus_one <= 11'h7FF;
+    end else if (!locked) begin
       frame_length <= '0;
       frame_length_minus_one <= 11'h7FF;
     end else if (crc_beat && wrap_confirmed) begin
       frame_length <= wrap_length;
       frame_length_minus_one <= wrap_length - 11'd1;
-    end else if (frame_length == 11'd0 && group_frame_length != 11'd0) begin
-      frame_length <= group_frame_length;
-      frame_length_minus_one <= group_frame_length - 11'd1;
     end
   end
 
@@ -262,7 +263,7 @@ module line_flywheel (
     if (!rst_n) begin
       eav_marker <= '0;
     end else begin
-      eav_marker <= frame_length != 11'd0 && flywheel == frame_length ? 11'd1 : flywheel + 11'd1;
+      eav_marker <= group_frame_length != 11'd0 && flywheel == group_frame_length ? 11'd1 : flywheel + 11'd1;
     end
   end
 

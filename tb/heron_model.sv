@@ -218,7 +218,7 @@ module heron_model #(
   logic [LANES-1:0]   emit, emit_trs0, emit_trs1, emit_loaded;
   logic [39:0]        emit_beat     [LANES];
   logic [10:0]        emit_marker   [LANES];
-  logic [LANES-1:0]   pid_seen, pid_line_known, frame_learnt;
+  logic [LANES-1:0]   pid_seen, pid_line_known;
   logic [7:0]         pid_format    [LANES];
   logic [1:0]         pid_link      [LANES];
   logic [10:0]        pid_line      [LANES];
@@ -416,7 +416,7 @@ module heron_model #(
         position = position_of(applied_mode, applied_position, j);
         oldest = 1'b1;
         for (int k = base; k < base + size; k++)
-          if (k != j && has_eav_head(k) && older(head_of(k).marker, head_of(j).marker, lane_r[k].frame_length))
+          if (k != j && has_eav_head(k) && older(head_of(k).marker, head_of(j).marker, group_frame_length(k)))
             oldest = 1'b0;
         if (trigger && has_eav_head(j) && oldest && (forcing < 0 || position < best)) begin
           forcing = j;
@@ -475,10 +475,9 @@ module heron_model #(
     emit_marker[i] = '0;
     emit_beat[i] = '0;
     pid_seen[i] = 1'b0;
-    frame_learnt[i] = 1'b0;
 
     // The design registers the next marker a cycle ahead, so a marker sees F one cycle late.
-    lane_n[i].marker_frame_length = r.frame_length;
+    lane_n[i].marker_frame_length = group_frame_length(i);
 
     // edge 1
     if (phy_valid[i]) begin
@@ -490,7 +489,7 @@ module heron_model #(
 
     // The LN and CRC expectation, the SAV flags, the payload ID search and the packer's distance to
     // the last EAV are cleared with the lock as well, so nothing of a line spans a loss of lock. The
-    // flywheel and F are kept.
+    // flywheel is kept, and F is forgotten because the source may have changed.
     if (!r.lock) begin
       lane_n[i].previous_valid = 1'b0;
       lane_n[i].aligned = 1'b0;
@@ -507,6 +506,7 @@ module heron_model #(
       lane_n[i].y_count = '0;
       lane_n[i].since_known = 1'b0;
       lane_n[i].line_known = 1'b0;
+      lane_n[i].frame_length = '0;
       return;
     end
     if (!r.valid)
@@ -587,7 +587,7 @@ module heron_model #(
       end else begin
         if (ln != r.flywheel)
           event_count[i][LN_MISMATCH]++;
-        if (good && ln != r.flywheel && r.disagree_valid && ln == succ(r.disagree_ln, r.frame_length)) begin
+        if (good && ln != r.flywheel && r.disagree_valid && ln == succ(r.disagree_ln, group_frame_length(i))) begin
           lane_n[i].flywheel = ln;
           remember = 1'b0;
         end
@@ -596,7 +596,6 @@ module heron_model #(
       // then 2. A line is in sequence when it agreed or follows a good line by one.
       if (r.loaded && good && ln == 11'd2 && r.wrap_seen) begin
         lane_n[i].frame_length = r.wrap_length;
-        frame_learnt[i] = 1'b1;
       end
       in_sequence = r.loaded && good && (ln == r.flywheel || (r.previous_good && ln == r.previous_ln + 11'd1));
 
@@ -676,18 +675,17 @@ module heron_model #(
     end
   endtask
 
-  // A lane that has seen no frame wrap takes F from the lowest lane of its group that has one.
-  task automatic share_frame_length();
+  // Every lane of a group uses the F of the group's lowest lane that has learnt one
+  function automatic logic [10:0] group_frame_length(input int lane);
     int base;
-    for (int i = 0; i < LANES; i++) begin
-      if (lane_r[i].frame_length != 0 || frame_learnt[i])
-        continue;
-      base = base_of(cfg_group_mode, i);
-      for (int j = LANES - 1; j >= 0; j--)
-        if (base_of(cfg_group_mode, j) == base && lane_r[j].frame_length != 0)
-          lane_n[i].frame_length = lane_r[j].frame_length;
-    end
-  endtask
+    logic [10:0] length;
+    base = base_of(cfg_group_mode, lane);
+    length = '0;
+    for (int j = LANES - 1; j >= 0; j--)
+      if (base_of(cfg_group_mode, j) == base && lane_r[j].frame_length != 0)
+        length = lane_r[j].frame_length;
+    return length;
+  endfunction
 
   // Write control at edge 3
   task automatic write_control(input int i);
@@ -1215,7 +1213,6 @@ module heron_model #(
     for (int i = 0; i < LANES; i++)
       front_end(i);
     payload_id_check();
-    share_frame_length();
     for (int i = 0; i < LANES; i++)
       write_control(i);
     for (int i = 0; i < LANES; i++)

@@ -989,7 +989,7 @@ module heron_tb;
     fall_seq = 3 * old_frame - 1;
     switch_seq = 4 * old_frame;
     lock_seq = fall_seq + old_frame + 2 * new_frame + 2;
-    end_seq = switch_seq + 6 * new_frame + 4;
+    end_seq = switch_seq + 5 * new_frame + 4;
     for (int lane = 0; lane < 2; lane++) begin
       source_line_beats[lane] = beats;
       source_frame_lines[lane] = old_frame;
