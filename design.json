@@ -62,11 +62,11 @@
       "+test=workload",
       "+test=quads,lagging,late_lock",
       "+test=lock_loss",
-      "+test=short_long,regroup,relock_frame",
+      "+test=short_long,regroup,pid_frames",
       "+test=line_numbers,line_one",
       "+test=errors,registers,damaged_eav",
       "+test=hold,pid_lines",
-      "+test=core_reset,ring_reset"
+      "+test=core_reset,ring_reset,relock_frame"
     ],
     "timescale": "1ns/1ps"
   },
