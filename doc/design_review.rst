@@ -561,3 +561,30 @@ so all three configurations.
        that is not locked, gives no format check.
      - ``pid_lines`` (the base lost during a format change, with ``LOST_LANE_ENABLE`` bit 0 clear
        and set, and a lane 8 to 28 cycles ahead)
+
+Function faults found after release 1.3
+---------------------------------------
+
+One more fault of the base design was found by working a case through the specification after
+release 1.3. Like F1 to F4 it was in the specification, the reference model and the RTL alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F5
+     - A dual whose links carry one payload ID a frame, on line 10, with lane 1 8 to 28 cycles
+       ahead of its base. When both links change their format from one frame, lane 1's first new
+       packet is compared with the base's packet of line 10 of the frame before, which has the
+       same line number, and counts ``PID_MISMATCH``.
+     - serious
+     - Each lane also keeps its last packet's age in lines, counted to 3, and two packets match
+       only when their line numbers agree and neither is more than 2 lines old (the plan, section
+       "Payload ID reader"). This costs three registers a lane.
+     - ``pid_frames`` (lane 1 ahead and behind, a base packet missing in a frame of change, and
+       one link alone with another format for a frame)

@@ -189,16 +189,30 @@ Each right packet is checked against the lane's group as the configuration regis
 number must equal the lane's position in that group (0 for a single link, bit 0 of the position
 field in a dual link, as in "Groups" below, whatever the rest of the field holds). The format is
 compared line by line with the packets of the group's *base*, its lowest-numbered lane. A packet's
-*line* is the flywheel's ``fw`` in the cycle in which the packet is checked, and the packet has a line
-only while the flywheel is loaded. Each lane keeps its last packet's format and line, and that packet
-stops counting once the lane's flywheel is not loaded.
+*line number* is the flywheel's ``fw`` in the cycle in which the packet is checked, and the packet has
+a line only while the flywheel is loaded. Its *age* is the number of EAVs that the lane's flywheel has
+taken since that cycle, counted up to 3, so it grows by one in each cycle in which ``fw`` moves on to
+a new line. Each lane keeps its last packet's format, line number and age, and that packet stops
+counting once the lane's flywheel is not loaded. Two packets are *of the same line* when their line
+numbers agree and neither is more than 2 lines old.
+
+The age is needed because line numbers repeat every frame, and a source may send one packet a
+frame (ST 352 places it on line 10 of a progressive 1125-line frame). The lanes of a group arrive
+less than one line apart, so when the later of two packets of one line is checked, the lane of the
+earlier one has at most begun the next line, and the earlier packet is at most 1 line old. A packet
+with the same line number one frame earlier, on either lane, is then at least ``F`` - 1 lines old,
+that is 7 or more, because a frame has at least 8 lines. The limit of 2 lies between the two.
+
+For example, take lane 1 of a dual 20 cycles ahead of lane 0, with a packet on line 10 of every
+frame. Lane 1's packet of a new frame finds lane 0's last packet, of line 10 of the frame before,
+at age 3. It waits, and about 20 cycles later it is compared with lane 0's packet of its own frame.
 
 * The link number is checked in the cycle in which the packet is checked.
 * From the next cycle on, a packet of another lane that has a line and the right link number
   *waits* until the base's last packet is of the same line, and its format is then compared with
   that packet's. A base packet of the same cycle is the base's last packet from the next cycle on,
-  so the two are compared then. A waiting packet is dropped unchecked when its lane's next packet
-  arrives or its lane's flywheel stops being loaded.
+  so the two are compared then. A waiting packet is dropped unchecked when it is 3 lines old, when
+  its lane's next packet arrives or when its lane's flywheel stops being loaded.
 * The base's own packets, and packets without a line, are checked for the link number only.
 
 A disagreement sets the lane's ``PID_STATUS`` bit and counts ``PID_MISMATCH`` once for the packet. A

@@ -271,6 +271,7 @@ module heron_sdirx #(
     .pid_link      (pid_link),
     .line_number   (line_number),
     .line_known    (eav_loaded),
+    .eav_beat      (trs_eav),
     .group_mode    (group_mode),
     .lane_position (lane_position),
     .pid_status    (pid_status),

@@ -1,7 +1,8 @@
 // Payload ID check of every lane against its group and its position in the group. The link
 // number is checked as each packet arrives. The format is compared line by line, from the
 // next cycle on, with the last packet of the group's lowest lane, the base, once that packet
-// is of the same line as the flywheels number them, so a packet that comes first waits.
+// has the same line number and both are at most two lines old, so a packet that comes first
+// waits for the base's packet of its own frame.
 module payload_id_check #(
   parameter int LANES = 8
 ) (
@@ -12,6 +13,7 @@ module payload_id_check #(
   input  logic [2*LANES-1:0]         pid_link,
   input  logic [LANES-1:0][10:0]     line_number,
   input  logic [LANES-1:0]           line_known,
+  input  logic [LANES-1:0]           eav_beat,
   input  logic [2*((LANES+3)/4)-1:0] group_mode,
   input  logic [2*LANES-1:0]         lane_position,
   output logic [LANES-1:0]           pid_status,
@@ -23,6 +25,36 @@ module payload_id_check #(
   logic [LANES-1:0][10:0] last_line;
   logic [LANES-1:0]       last_known;
   logic [LANES-1:0]       unchecked;
+
+  // Lines since each lane's last packet, counted to 3
+  // The EAV beat is registered, so the count moves on in the cycle in which the flywheel does. A
+  // TRS0 beat always lies between a packet's checksum beat and the next EAV's TRS1 beat, so
+  // clearing the count when the packet is checked loses no line.
+  logic [LANES-1:0]       line_started;
+  logic [LANES-1:0][1:0]  age;
+  logic [LANES-1:0]       recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_started <= '0;
+      age <= '0;
+    end else begin
+      line_started <= eav_beat;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pid_valid[lane]) begin
+          age[lane] <= 2'd0;
+        end else if (line_started[lane] && age[lane] != 2'd3) begin
+          age[lane] <= age[lane] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      recent[lane] = age[lane] != 2'd3;
+    end
+  end
 
   // Base of each lane's group, and the link number check
   logic [LANES-1:0] link_wrong;
@@ -50,7 +82,7 @@ module payload_id_check #(
 
       link_wrong[lane] = pid_link[2*lane +: 2] != position;
       has_base[lane] = base != lane;
-      same_line[lane] = last_known[base] && last_line[base] == last_line[lane];
+      same_line[lane] = last_known[base] && recent[base] && recent[lane] && last_line[base] == last_line[lane];
       format_wrong[lane] = last_format[base] != last_format[lane];
     end
   end

@@ -114,6 +114,7 @@ module heron_model #(
     logic                         format_valid;
     logic                         pid_waiting;
     logic                         pid_status;
+    logic [1:0]                   pid_age;
 
     // packer and write register
     logic [31:0]                  partial;
@@ -641,13 +642,23 @@ module heron_model #(
 
   // Payload ID check against the group's base lane, line by line. The link number is checked as a
   // packet arrives. A packet with a line is then compared with the base's last packet, from the next
-  // cycle on, once that packet has its line. The base itself, and a packet without a line, only
-  // have the link number checked.
+  // cycle on, once that packet has its line number and both are at most two lines old. The base
+  // itself, and a packet without a line, only have the link number checked.
   task automatic payload_id_check();
     lane_t r;
     lane_t rb;
     int base;
     logic link_wrong;
+    logic [1:0] age [LANES];
+
+    // Lines since each lane's last packet, counted to 3. The flywheel has already taken this
+    // cycle's EAV in front_end, so the age takes it too.
+    for (int i = 0; i < LANES; i++) begin
+      age[i] = lane_r[i].pid_age;
+      if (emit_trs1[i] && emit_beat[i][26] && age[i] != 2'd3)
+        age[i] = age[i] + 2'd1;
+      lane_n[i].pid_age = pid_seen[i] ? 2'd0 : age[i];
+    end
 
     for (int i = 0; i < LANES; i++) begin
       r = lane_r[i];
@@ -665,7 +676,8 @@ module heron_model #(
       end else if (!lane_n[i].loaded) begin
         lane_n[i].pid_waiting = 1'b0;
         lane_n[i].format_valid = 1'b0;
-      end else if (r.pid_waiting && rb.format_valid && rb.format_line == r.format_line) begin
+      end else if (r.pid_waiting && rb.format_valid && rb.format_line == r.format_line && age[i] != 2'd3
+                   && age[base] != 2'd3) begin
         lane_n[i].pid_waiting = 1'b0;
         if (rb.format != r.format) begin
           event_count[i][PID_MISMATCH]++;
