@@ -65,7 +65,7 @@
       "+test=short_long,regroup,pid_frames",
       "+test=line_numbers,line_one",
       "+test=errors,registers,damaged_eav",
-      "+test=hold,pid_lines",
+      "+test=hold,pid_lines,damaged_eav_sav",
       "+test=core_reset,ring_reset,relock_frame"
     ],
     "timescale": "1ns/1ps"

@@ -1752,6 +1752,73 @@ module heron_tb;
     compare_status();
   endtask
 
+  // damaged_eav_sav: lane 0, a single, gets frames of 8 lines with the SAV at beat 54 and beats in
+  // 60% of the cycles. In each step the first word of line seq's EAV reads 0x3FE in C and Y, and a
+  // wire error breaks the SAV of line seq + 1, so the EAV of line seq + 2 comes less than half of
+  // the count across the lost EAV after the last one, with no SAV between. Every second step also
+  // breaks the SAV of line seq, so that count holds one SAV for two lines. Lines seq - 1 and seq
+  // leave merged, line seq + 1 must leave with its own beats, line seq + 2 whole, and no line may
+  // be dropped. The four lengths put the EAV of line seq + 2 8, 16, 24 and 0 bits past a word
+  // boundary.
+  task automatic run_damaged_eav_sav();
+    int lengths[4] = '{125, 398, 251, 172};
+    int damaged;
+    logic [15:0] dropped_before;
+    logic [15:0] mismatch_before;
+    logic [15:0] dropped;
+    logic [15:0] mismatch;
+    source_line_beats[0] = lengths[0];
+    source_hanc_beats[0] = 50;
+    source_gaps[0] = '{1, 2, 1, 2, 1, 3};
+    for (int seq = 0; seq < WATCH_LINES; seq++) watched_length[seq] = 0;
+    trs_watch = 1'b1;
+    start_traffic(1);
+    for (int step = 0; step < 8; step++) begin
+      damaged = 8 * step + 12;
+      wait_line(0, damaged - 6);
+      read_watch_counters(dropped_before, mismatch_before);
+      while (source_next_seq[0] < damaged) @(posedge clk_core);
+      if (source_next_seq[0] != damaged) fail($sformatf("line %0d was built before its EAV was damaged", damaged));
+      source_eav_word_error[0] = 1'b1;
+      source_damaged_sav[0] = step[0];
+      while (source_next_seq[0] < damaged + 1) @(posedge clk_core);
+      if (source_next_seq[0] != damaged + 1) fail($sformatf("line %0d was built before its SAV was damaged", damaged + 1));
+      source_damaged_sav[0] = 1'b1;
+
+      // The next frame's length goes in before its first line is built
+      while (source_next_seq[0] < damaged + 4) @(posedge clk_core);
+      if (source_next_seq[0] != damaged + 4) fail($sformatf("line %0d was built before its length was set", damaged + 4));
+      if (step < 7) source_line_beats[0] = lengths[(step + 1) / 2];
+      wait_line(0, damaged + 4);
+      read_watch_counters(dropped, mismatch);
+
+      $display("damaged_eav_sav: lines of %0d beats, SAV of line %0d %s, line %0d's EAV %0d bits past a word boundary",
+               lengths[step / 2], damaged, step[0] ? "broken" : "right", damaged + 2, 40 * lengths[step / 2] % 32);
+      for (int seq = damaged - 1; seq <= damaged + 3; seq++)
+        if (watched_length[seq] == 0) $display("damaged_eav_sav: line %0d did not leave", seq);
+        else $display("damaged_eav_sav: line %0d left with %0d beats, the last %h", seq, watched_length[seq],
+                      watched_last[seq]);
+      $display("damaged_eav_sav: DROPPED_LINE +%0d, LN_MISMATCH +%0d", dropped - dropped_before, mismatch - mismatch_before);
+
+      // The merged line also carries the padding of line seq's SAV, which can add a beat
+      if (watched_length[damaged - 1] < line_length[0][damaged - 1] + line_length[0][damaged])
+        fail($sformatf("lane 0 line %0d left with %0d beats, expected at least %0d with line %0d merged", damaged - 1,
+                       watched_length[damaged - 1], line_length[0][damaged - 1] + line_length[0][damaged], damaged));
+      if (watched_length[damaged + 1] != line_length[0][damaged + 1])
+        fail($sformatf("lane 0 line %0d left with %0d beats, the last %h, expected its own %0d", damaged + 1,
+                       watched_length[damaged + 1], watched_last[damaged + 1], line_length[0][damaged + 1]));
+      if (watched_length[damaged + 2] != line_length[0][damaged + 2])
+        fail($sformatf("lane 0 line %0d left with %0d beats, expected %0d", damaged + 2, watched_length[damaged + 2],
+                       line_length[0][damaged + 2]));
+      if (dropped != dropped_before)
+        fail($sformatf("lane 0 counted %0d DROPPED_LINE (%0d to %0d) around the damaged EAV of line %0d, expected none",
+                       dropped - dropped_before, dropped_before, dropped, damaged));
+    end
+    stop_traffic();
+    trs_watch = 1'b0;
+    compare_status();
+  endtask
+
   // hold_drain: bursts of holds of 1 to 3 cycles, 1 to 5 cycles apart, that start at varied points
   // of the lines, then holds that start in a release cycle and in the cycle after it. Every lane
   // must drain at most 4 beats after each edge that samples the hold, and lose or repeat none.
@@ -2801,6 +2868,7 @@ module heron_tb;
         "line_one":         fork run_line_one(); join
         "errors":           fork run_errors(); join
         "damaged_eav":      fork run_damaged_eav(); join
+        "damaged_eav_sav":  fork run_damaged_eav_sav(); join
         "hold":             fork run_hold(); join
         "regroup":          fork run_regroup(); join
         "pid_frames":       fork run_pid_frames(); join
