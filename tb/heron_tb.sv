@@ -1759,7 +1759,10 @@ module heron_tb;
   // breaks the SAV of line seq, so that count holds one SAV for two lines. Lines seq - 1 and seq
   // leave merged, line seq + 1 must leave with its own beats, line seq + 2 whole, and no line may
   // be dropped. The four lengths put the EAV of line seq + 2 8, 16, 24 and 0 bits past a word
-  // boundary.
+  // boundary. Before the steps, the lock rises in line 1 ahead of its SAV, so the flywheel loads at
+  // the EAV of line 2. The EAV of line 3 and the SAV of line 4 are damaged, so the only count since
+  // the lock runs across the lost EAV when line 4, the first accepted, is written. Line 4 must leave
+  // with its own beats and line 5 whole.
   task automatic run_damaged_eav_sav();
     int lengths[4] = '{125, 398, 251, 172};
     int damaged;
@@ -1772,7 +1775,36 @@ module heron_tb;
     source_gaps[0] = '{1, 2, 1, 2, 1, 3};
     for (int seq = 0; seq < WATCH_LINES; seq++) watched_length[seq] = 0;
     trs_watch = 1'b1;
+    source_lock[0] = 1'b0;
     start_traffic(1);
+
+    // Lock about 8 beats into line 1, after 4 blanking beats and up to one beat of offset bits
+    while (line_first[0].size() < 2 || raw_cycle[0].size() < line_first[0][1] + 13) @(posedge clk_core);
+    @(negedge clk_core) source_lock[0] = 1'b1;
+    while (source_next_seq[0] < 3) @(posedge clk_core);
+    if (source_next_seq[0] != 3) fail("line 3 was built before its EAV was damaged");
+    source_eav_word_error[0] = 1'b1;
+    while (source_next_seq[0] < 4) @(posedge clk_core);
+    if (source_next_seq[0] != 4) fail("line 4 was built before its SAV was damaged");
+    source_damaged_sav[0] = 1'b1;
+    read_watch_counters(dropped_before, mismatch_before);
+    wait_line(0, 7);
+    read_watch_counters(dropped, mismatch);
+    $display("damaged_eav_sav: after the lock, lines of %0d beats, line 5's EAV %0d bits past a word boundary",
+             lengths[0], 40 * lengths[0] % 32);
+    for (int seq = 3; seq <= 6; seq++)
+      if (watched_length[seq] == 0) $display("damaged_eav_sav: line %0d did not leave", seq);
+      else $display("damaged_eav_sav: line %0d left with %0d beats, the last %h", seq, watched_length[seq], watched_last[seq]);
+    $display("damaged_eav_sav: DROPPED_LINE +%0d, LN_MISMATCH +%0d", dropped - dropped_before, mismatch - mismatch_before);
+    if (watched_length[4] != line_length[0][4])
+      fail($sformatf("lane 0 line 4 left with %0d beats, the last %h, expected its own %0d", watched_length[4],
+                     watched_last[4], line_length[0][4]));
+    if (watched_length[5] != line_length[0][5])
+      fail($sformatf("lane 0 line 5 left with %0d beats, expected %0d", watched_length[5], line_length[0][5]));
+    if (dropped != dropped_before)
+      fail($sformatf("lane 0 counted %0d DROPPED_LINE (%0d to %0d) after the lock, expected none",
+                     dropped - dropped_before, dropped_before, dropped));
+
     for (int step = 0; step < 8; step++) begin
       damaged = 8 * step + 12;
       wait_line(0, damaged - 6);
