@@ -215,8 +215,9 @@ uses the lane's position in its group (0 for a single), as the specification now
        16 bits off.
      - serious
      - Fixed. Only a TRS0 beat that may start an EAV is padded; the first TRS0 of a line within
-       half a line of the lane's last EAV is taken as a SAV and packed as data (row F1), and the
-       unpacking phase is set only at a release. An EAV taken as a SAV is not accepted.
+       half the shorter of the lane's last two lines after its last EAV is taken as a SAV and
+       packed as data (rows F1 and F7), and the unpacking phase is set only at a release. An EAV
+       taken as a SAV is not accepted.
      - ``errors`` (damaged SAV, on a lane and on its group's reference); ``lock_loss`` (an EAV
        taken as a SAV after the line length falls from 1,100 to 67 beats and that line's SAV is
        damaged)
@@ -565,8 +566,8 @@ so all three configurations.
 Function faults found after release 1.3
 ---------------------------------------
 
-One more fault of the base design was found by working a case through the specification after
-release 1.3. Like F1 to F4 it was in the specification, the reference model and the RTL alike.
+Three more faults of the base design were found by working cases through the specification after
+release 1.3. Like F1 to F4 they were in the specification, the reference model and the RTL alike.
 
 .. list-table::
    :header-rows: 1
@@ -588,3 +589,28 @@ release 1.3. Like F1 to F4 it was in the specification, the reference model and 
        "Payload ID reader"). This costs three registers a lane.
      - ``pid_frames`` (lane 1 ahead and behind, a base packet missing in a frame of change, and
        one link alone with another format for a frame)
+   * - F6
+     - A dual whose lane 0 loses lock while the source changes frame length (17 to 13 lines, or 12
+       to 18), and locks again after lane 1 has learnt the new length. Lane 0 keeps its old ``F``,
+       so at its first wrap its markers run on (14 and 15) while lane 1 gives 1 and 2. The group
+       forces at the threshold, and lane 1 is substituted for two lines and drops one (with the
+       longer frame, four lines and a line out of order).
+     - serious
+     - The lock takes a lane's ``F`` with it, and every lane of a group gives its markers with
+       ``G``, the ``F`` of the group's lowest lane that has learnt one (the plan, section "Line
+       number flywheel"). A lane whose ``F`` differs from its group's can no longer disagree at a
+       wrap.
+     - ``relock_frame`` (a shorter frame with ``LOST_LANE_ENABLE`` bit 0 set, a longer one with
+       it clear)
+   * - F7
+     - A damaged EAV, then a damaged SAV in the next line. The count across the lost EAV (about
+       two lines) sets ``line``, and the next EAV, with no SAV before it, comes within half of
+       it, so it is taken as a SAV and not padded. Three times in four it then does not start a
+       word, the line before ends with that EAV's first beat, and the next line is lost.
+     - serious
+     - A count with a second SAV in it is halved, and ``line`` is the shorter of the last two
+       counts. An EAV whose line lost its SAV is still taken as a SAV after the line length falls
+       by more than half, or where each count behind ``line`` ran across a lost EAV whose line
+       lost its SAV too.
+     - ``damaged_eav_sav`` (the next SAV damaged, with and without the lost EAV's own SAV, at
+       each word phase; and in the first lines after the lock)

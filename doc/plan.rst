@@ -251,23 +251,34 @@ Under the PHY rule the queue never holds more than three words.
 
 The kind of a TRS is known only from its TRS1 beat, one beat after the TRS0 beat that decides the
 padding, so the packer takes the kind from the distance to the lane's last EAV. It counts in
-``since`` the beats that the aligner emits after the last EAV's TRS1 beat (up to 2,047), and at each
-EAV's TRS1 beat ``line`` takes the value of ``since`` (one beat less than the line's length) and
-``since`` restarts at 0. Both have a flag that says they are known: ``since`` is known from an EAV's
-TRS1 beat on, and ``line`` when it was taken from a known ``since``; the lane's falling lock makes
-both unknown. A TRS0 beat is taken as a SAV when both are known, ``since`` is less than half of
-``line`` (``line`` shifted right by one bit), and no SAV's TRS1 beat has come since the last EAV's
-TRS1 beat, because a line holds one SAV. Every other TRS0 beat may be an EAV and is padded. The
-horizontal blanking of every SDI line is shorter than half the line, so an EAV is always padded
-and a SAV is padded only in the first line after the lock, or when the lane lost the EAV before it.
-A SAV whose preamble a bit error damaged is packed as data, like the SAV it replaces, so the words
-after it keep the group's packing and only the SAV's own words are wrong. Each lane's first line that
-can be accepted starts after two EAVs in lock, so ``line`` is known by its SAV. After a lost EAV,
-``line`` holds about two lines, and the next EAV comes less than half of it after the last one. The
-SAV between them keeps that EAV padded, so a damaged EAV only merges its line into the line before,
-and the next EAV sets ``line`` right again. An EAV taken as a SAV did not start a word, and its line
-is not accepted. That needs a lost SAV as well as a line less than half as long as ``line``, as when
-a damaged SAV follows a damaged EAV, or comes where the line length falls by more than half.
+``since`` the beats that the aligner emits after the last EAV's TRS1 beat (up to 2,047). At each
+EAV's TRS1 beat, ``since`` holds the *count* of the line just ended (one beat less than its length).
+A count during which a second SAV's TRS1 beat came ran across a lost EAV, so it is halved. ``last``
+then takes the count, ``line`` the smaller of the count and the old ``last``, and ``since`` restarts
+at 0. ``since`` is known from an EAV's
+TRS1 beat on, and ``last`` and ``line`` when the count came from a known ``since``. Where the old
+``last`` was not known, ``line`` takes the count alone. The lane's falling lock makes all three
+unknown. A TRS0 beat is taken as a SAV when ``since`` and ``line`` are known, ``since`` is less than
+half of ``line`` (``line`` shifted right by one bit), and no SAV's TRS1 beat has come since the last
+EAV's TRS1 beat, because a line holds one SAV. Every other TRS0 beat may be an EAV and is padded.
+
+The horizontal blanking of every SDI line is shorter than half the line, so an EAV is always padded.
+A SAV is padded only in the first line after the lock, in a line whose EAV was lost, and in the two
+lines after a rise of the line length that makes the blanking longer than half the old line. A SAV
+whose preamble a bit error damaged is packed as data, like the SAV it replaces, so the words after
+it keep the group's packing and only the SAV's own words are wrong. Each lane's first line that can
+be accepted starts after two EAVs in lock, so ``line`` is known by its SAV.
+
+A damaged EAV merges its line into the line before, and costs nothing more. With lines of 125
+beats every count is 124. A lost EAV gives a count of 249 at the next EAV, which the second SAV
+halves to 124. Where the lost EAV's line lost its SAV as well, the 249 stays in ``last`` but
+``line`` keeps the 124 before it. The EAV after that comes about 124 beats on, past half of
+``line``, so it is padded even when its own line lost its SAV.
+
+An EAV taken as a SAV did not start a word, and its line is not accepted. That needs a lost SAV in
+a line less than half as long as ``line``. This happens after a fall of the line length by more
+than half, and where the counts that ``line`` rests on (the only one since the lock, or both of the
+last two) each ran across a lost EAV whose own line lost its SAV as well.
 
 Write control (edge 3)
 ~~~~~~~~~~~~~~~~~~~~~~

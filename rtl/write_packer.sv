@@ -1,9 +1,9 @@
 // Write packer: aligned 40-bit beats into 32-bit SRAM words, four beats to five words.
 // A TRS0 beat that may start an EAV is padded to a new word, so each line starts at word
-// phase 0; the first TRS of a line that comes within half a line of the last EAV is a SAV and
-// is packed as data, so a SAV lost to a bit error changes nothing after it. Up to two words are queued per beat
-// and one word a cycle moves on into the write register, which the write control consumes
-// in the next cycle.
+// phase 0. The first TRS of a line that comes within half the shorter of the last two lines
+// after the last EAV is a SAV and is packed as data, so a SAV lost to a bit error changes
+// nothing after it. Up to two words are queued per beat and one word a cycle moves on into the
+// write register, which the write control consumes in the next cycle.
 module write_packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -54,38 +54,49 @@ module write_packer (
   assign beat_taken = beat_valid && (packing || beat_trs0);
   assign ignoring = !packing;
 
-  // beats since the last EAV, half the last line, and a SAV since the last EAV
+  // beats since the last EAV, line halves and SAVs seen
   logic [10:0] since_count;
   logic        since_known;
+  logic [9:0]  half_last;
   logic [9:0]  half_line;
   logic        line_known;
   logic        sav_seen;
+  logic        second_sav;
+  logic [9:0]  half_count;
   logic        sav_expected;
   logic        word_start;
 
-  // A line holds one SAV. After a lost EAV the last line reads about two lines long, and the
-  // TRS after this line's SAV would otherwise be taken for a SAV as well.
+  // A line holds one SAV, so a TRS after this line's SAV is padded whatever the distance.
   assign sav_expected = since_known && line_known && !sav_seen && since_count < {1'b0, half_line};
   assign padding = beat_trs0 && partial_bytes != 2'd0 && !sav_expected;
   assign word_start = partial_bytes == 2'd0 || !sav_expected;
+
+  // A count across a lost EAV holds two lines or more. A second SAV shows the loss, and the count
+  // is then halved; without one, the shorter of the last two counts keeps it from the limit.
+  assign half_count = second_sav ? {1'b0, since_count[10:2]} : since_count[10:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_count <= 11'd0;
       since_known <= 1'b0;
+      half_last <= 10'd0;
       half_line <= 10'd0;
       line_known <= 1'b0;
       sav_seen <= 1'b0;
+      second_sav <= 1'b0;
     end else if (lock_lost) begin
       since_known <= 1'b0;
       line_known <= 1'b0;
       sav_seen <= 1'b0;
+      second_sav <= 1'b0;
     end else if (beat_valid) begin
       if (beat_trs1) begin
         sav_seen <= !trs_eav;
+        second_sav <= !trs_eav && sav_seen;
       end
       if (beat_trs1 && trs_eav) begin
-        half_line <= since_count[10:1];
+        half_last <= half_count;
+        half_line <= (line_known && half_last < half_count) ? half_last : half_count;
         line_known <= since_known;
         since_count <= 11'd0;
         since_known <= 1'b1;

@@ -125,8 +125,10 @@ module heron_model #(
     logic                         trs_started;
     logic [10:0]                  since;
     logic                         since_known;
+    logic [10:0]                  last;
     logic [10:0]                  line;
     logic                         line_known;
+    logic                         second_sav;
     logic                         write_valid;
     word_t                        write_word;
 
@@ -508,6 +510,7 @@ module heron_model #(
       lane_n[i].since_known = 1'b0;
       lane_n[i].line_known = 1'b0;
       lane_n[i].frame_length = '0;
+      lane_n[i].second_sav = 1'b0;
       return;
     end
     if (!r.valid)
@@ -827,6 +830,7 @@ module heron_model #(
     logic first;
     logic eav_beat;
     logic sav_taken;
+    logic [10:0] measured;
     logic started;
     logic await_valid;
     logic [10:0] await_marker;
@@ -865,11 +869,16 @@ module heron_model #(
       end
     end
 
-    // Distance to the last EAV
-    // The counts run on every emitted beat, whether the packer takes it or ignores it.
+    // Distance to the last EAV, and the shorter of the last two lines
+    // The counts run on every emitted beat, whether the packer takes it or ignores it. A count
+    // with a second SAV in it ran across a lost EAV and is halved.
     if (emit[i]) begin
+      if (emit_trs1[i])
+        lane_n[i].second_sav = !emit_beat[i][26] && r.sav_seen;
       if (eav_beat) begin
-        lane_n[i].line = r.since;
+        measured = r.second_sav ? r.since >> 1 : r.since;
+        lane_n[i].last = measured;
+        lane_n[i].line = r.line_known && r.last < measured ? r.last : measured;
         lane_n[i].line_known = r.since_known;
         lane_n[i].since = '0;
         lane_n[i].since_known = 1'b1;
@@ -877,8 +886,9 @@ module heron_model #(
         lane_n[i].since = r.since + 11'd1;
     end
 
-    // The first TRS0 beat of a line in its first half can only be a SAV's, so it is packed as data
-    // and a damaged SAV does not shift the rest of its line. Any other TRS0 beat is padded to a word.
+    // The first TRS0 beat of a line in the first half of the shorter of the last two lines can only
+    // be a SAV's, so it is packed as data and a damaged SAV does not shift the rest of its line. Any
+    // other TRS0 beat is padded to a word.
     sav_taken = r.since_known && r.line_known && !r.sav_seen && r.since < (r.line >> 1);
 
     if (emit[i] && (emit_trs0[i] || !r.ignore)) begin

@@ -1762,7 +1762,9 @@ module heron_tb;
   // boundary. Before the steps, the lock rises in line 1 ahead of its SAV, so the flywheel loads at
   // the EAV of line 2. The EAV of line 3 and the SAV of line 4 are damaged, so the only count since
   // the lock runs across the lost EAV when line 4, the first accepted, is written. Line 4 must leave
-  // with its own beats and line 5 whole.
+  // with its own beats and line 5 whole. Lane 1, another single, locks the same way without damage.
+  // Its line 3, the first accepted, must leave whole, although its SAV comes past half the beats
+  // between the SAV at which lane 1 aligned and its first EAV.
   task automatic run_damaged_eav_sav();
     int lengths[4] = '{125, 398, 251, 172};
     int damaged;
@@ -1770,17 +1772,22 @@ module heron_tb;
     logic [15:0] mismatch_before;
     logic [15:0] dropped;
     logic [15:0] mismatch;
-    source_line_beats[0] = lengths[0];
-    source_hanc_beats[0] = 50;
-    source_gaps[0] = '{1, 2, 1, 2, 1, 3};
+    for (int lane = 0; lane < 2; lane++) begin
+      source_line_beats[lane] = lengths[0];
+      source_hanc_beats[lane] = 50;
+      source_gaps[lane] = '{1, 2, 1, 2, 1, 3};
+      source_lock[lane] = 1'b0;
+    end
     for (int seq = 0; seq < WATCH_LINES; seq++) watched_length[seq] = 0;
     trs_watch = 1'b1;
-    source_lock[0] = 1'b0;
-    start_traffic(1);
+    start_traffic(2);
 
     // Lock about 8 beats into line 1, after 4 blanking beats and up to one beat of offset bits
-    while (line_first[0].size() < 2 || raw_cycle[0].size() < line_first[0][1] + 13) @(posedge clk_core);
-    @(negedge clk_core) source_lock[0] = 1'b1;
+    while (!source_lock[0] || !source_lock[1]) begin
+      @(negedge clk_core);
+      for (int lane = 0; lane < 2; lane++)
+        if (line_first[lane].size() >= 2 && raw_cycle[lane].size() >= line_first[lane][1] + 13) source_lock[lane] = 1'b1;
+    end
     while (source_next_seq[0] < 3) @(posedge clk_core);
     if (source_next_seq[0] != 3) fail("line 3 was built before its EAV was damaged");
     source_eav_word_error[0] = 1'b1;
@@ -1804,6 +1811,7 @@ module heron_tb;
     if (dropped != dropped_before)
       fail($sformatf("lane 0 counted %0d DROPPED_LINE (%0d to %0d) after the lock, expected none",
                      dropped - dropped_before, dropped_before, dropped));
+    if (!east.line_left[1][3]) fail("lane 1 line 3, the first after its lock, did not leave");
 
     for (int step = 0; step < 8; step++) begin
       damaged = 8 * step + 12;
