@@ -70,7 +70,7 @@ Results
 -------
 
 From the sign-off command's whole run on revision B in the release run (``make signoff`` from a
-clean checkout); see the README for the commit.
+clean checkout of ``3b702e2``, ``runs/releases.rst``).
 
 The sign-off command's whole run on revision B ended SIGNOFF OPEN: 30 checks passed and the setup
 check failed, which ``signoff/pending`` lists::

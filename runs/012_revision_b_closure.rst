@@ -88,7 +88,7 @@ the base's 54,698 cells moved; 5,559 nets were routed again. The ECO's own log::
     ECO repair_1: setup 0.006 ns, TNS 0.000 ns, hold 0.045 ns
     ECO repair_4: setup 0.035 ns, TNS 0.000 ns, hold 0.045 ns
 
-The release run (``make signoff`` from a clean checkout at the commit that the README names) gave::
+The release run of release 1.0 (``make signoff`` from a clean checkout of ``53a8ffa``) gave::
 
     figures: ... power_mw=72.332 period_ns=7.272 setup_slack_ns=0.085737 hold_slack_ns=0.042632
              ... cells_moved_pct=0.93271

@@ -141,7 +141,9 @@ mutants, all and control        30 of 30, 19 of 20     29 of 30, 19 of 20     29
 The mutant figures are those with the strengthened ``line_one``, ``pid_lines`` and ``late_lock``
 (the derivative's from a run of the bench, coverage and mutants checks alone on the same layout).
 The first draw left survivors 9, 15 and 17 on revisions A and B and 10, 12 and 17 on the
-derivative, all in the new logic, and the three runs now catch them. The survivors left are the
+derivative, all in the new logic, and the three runs now catch them (a wrong LN 1 on each lane of
+the dual, wrong formats on every lane that has a base, frames of 767 lines and a 2SI quad with a
+late lane). The survivors left are the
 proved ones: 94 on every configuration, 23 on revision B and 27 on the derivative.
 
 The own checks: the floorplan check on the final layouts, scan shift and four-state reset pass on

@@ -8,7 +8,8 @@ corners; overflow counts the gcells over capacity after the global route's repai
 detailed router's markers. Up to run 010 the overflow was read from a congestion report that can
 repeat an earlier route's markers (run 010's record), so those figures may be the route's before
 its last repair; run 010's last route had none, where 1 was first reported. Records of the runs
-that decided something are beside this file.
+that decided something are beside this file, and ``runs/releases.rst`` records each release's run of
+``make signoff`` from a clean checkout.
 
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
 Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC       Core (um)
@@ -48,81 +49,3 @@ figures were read before run 019, whose sign-off run with ``--record`` gives the
 runs 020, 023 and 026 are revision A, runs 021, 024 and 027 revision B's ECO on them, and runs 022
 and 025 Heron-SDIRX-8. Runs 020, 021, 023 and 025 to 027 were read with ``signoff run --only
 slack``, and runs 025 to 027 also with ``--record``; run 024 was read on the flow's extraction.
-
-Release runs
-------------
-
-Each release run is ``make signoff`` from a clean checkout with an empty ``build/``: every
-configuration rebuilt to GDS and its views, then the sign-off command under the release bars, whose
-record check compares the figures with ``runs/signoff.csv``.
-
-Release 1.0.1, commit ``ea7e646``, 54 minutes::
-
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       20 of 20 items passed, 0 s
-    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
-
-The own checks that followed: the floorplan check passes on revision A, scan shift and four-state
-reset on both revisions, and both clock checks fail as listed in ``signoff/pending``, with the
-figures of runs 013 and 014.
-
-Release 1.1, commit ``9248055``, 72 minutes, the three runs side by side::
-
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       20 of 20 items passed, 0 s
-    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
-
-The own checks: the floorplan check passes on revision A and the derivative, scan shift and
-four-state reset on all three, and the three clock checks fail as listed in ``signoff/pending``,
-with the figures of runs 013, 014 and 015.
-
-Release 1.1.1, commit ``1c107fb``, 116 minutes, two runs side by side::
-
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       20 of 20 items passed, 0 s
-    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
-
-The own checks: the floorplan check passes on revision A and the derivative, scan shift and
-four-state reset on all three, the views check in all 24 comparisons (8 a configuration), and the
-three clock checks fail as listed in ``signoff/pending``, with the figures of runs 013, 014 and 016.
-
-Release 1.2, commit ``9d5935c``, 74 minutes, two runs side by side while a full-deck DRC run
-shared the machine::
-
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       20 of 20 items passed, 0 s
-    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
-
-The own checks: the floorplan check passes on revision A and on the derivative's final layout (0 of
-369 inputs with a first cell over 100 um from its pin), scan shift and four-state reset on all
-three, the views check in all 24 comparisons, and the three clock checks fail as listed in
-``signoff/pending``, with the figures of runs 013, 014 and 019 (the derivative's on skew alone,
-0.165 ns, with insertion met at 1.468 ns). Revisions A and B rebuilt with DEF and netlists equal
-byte for byte to a rebuild of release 1.1.1's commit ``1c107fb``, and GDS equal but for the date
-records. The derivative's figures equal run 019's record to the last digit kept, and its DEF and
-netlist equal those of the build on which the full-deck DRC ran.
-
-Release 1.3, commit ``44f528d``, 53 minutes, two runs side by side while CI and three stricter
-antenna checks shared the machine::
-
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
-    PASS  record       20 of 20 items passed, 0 s
-    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
-
-The own checks: the floorplan check passes on revision A and the derivative, scan shift, four-state
-reset and the views check on all three, and the three clock checks fail as listed in
-``signoff/pending``, with the figures of runs 026, 027 and 025. The DEF and netlists of the three
-layouts equal those of the build that the recorded runs read.
