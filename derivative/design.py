@@ -23,13 +23,13 @@ design["files"] = [copied(path.replace("rtl/heron_sdirx.sv", "rtl/heron_sdirx8.s
 design["bench"]["files"] = [copied(path) for path in design["bench"]["files"]]
 design["bench"]["defines"] = {"HERON_TB_LANES": "8", "HERON_TB_GROUP_APPLY": "1"}
 
-# The reset run also takes back a mode change while a held dual has a position change of its own,
-# since the command allows no more runs
+# The shortest lost-lane run also takes back a mode change while a held dual has a position change
+# of its own, since the command allows no more runs
 runs = design["bench"]["plusargs"]
-reset_run = "+test=core_reset,ring_reset"
-if reset_run not in runs:
-    sys.exit(f"design.py: no run {reset_run} to add mode_restore to")
-runs[runs.index(reset_run)] = reset_run + ",mode_restore"
+host_run = "+test=lost_quad_square"
+if host_run not in runs:
+    sys.exit(f"design.py: no run {host_run} to add mode_restore to")
+runs[runs.index(host_run)] = host_run + ",mode_restore"
 design["model"] = copied(design["model"])
 design["flow"] = {"config": "derivative/config.mk", "sdc": ["constraints/heron_sdirx.sdc"]}
 
