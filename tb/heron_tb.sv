@@ -1161,6 +1161,7 @@ module heron_tb;
     forced_order_by_position();
     forced_order_after_break_removal();
     forced_order_of_pushed_head();
+    forced_order_two_lines();
     stop_traffic();
     compare_status();
     foreach (LOCK_LANES[index]) expect_counter_at_least(LOCK_LANES[index], SUBST_LINE, 1);
@@ -1280,6 +1281,19 @@ module heron_tb;
     wait_line(0, seq_at_pins(0) + 2);
     cut_and_force(6'b100111, 6'b011000, 7);
     cut_and_force(6'b100000, 6'b010000, 3);
+  endtask
+
+  // forced_order_two_lines: quad 0 runs as two duals, each with its lower lane at position 1. Lanes
+  // 1 and 3 drop lines 7 and 8 and hold line 1, while lanes 0 and 2 hold 7 and 8. Line 7 is two
+  // lines older across the wrap of frames of 8 lines, through F - 1, and must leave first. The mode
+  // write lands just after a release of the quad, so that the design and the model apply it at the
+  // same line end, and the positions stay those of forced_order_by_position.
+  task automatic forced_order_two_lines();
+    settle_lanes(0, 3, 6);
+    do @(posedge clk_core); while (!lane_released[0]);
+    configure(4'b01_01, 16'h01B1);
+    wait_line(0, seq_at_pins(0) + 3);
+    cut_and_force(6'b001010, 6'b000101, 6);
   endtask
 
   function automatic int line_number_of(int lane, int seq);
@@ -1478,8 +1492,9 @@ module heron_tb;
   // line_one: one line of a lane, in the dual of lanes 0 and 1, carries LN 1 in both LN words
   // with a right CRC. Case a puts it on lane 0's last line of a frame (LN 8) three frames in, and
   // case b, after a core reset, on lane 0's line of LN 4. Case c then puts it on lane 1's LN 8, so
-  // that the flywheel of each lane meets a wrong wrap. Each must count one LN_MISMATCH on that lane
-  // and change no marker, so every line of the dual leaves with both lanes read, and nothing of it lasts.
+  // that the flywheel of each lane meets a wrong wrap, and case d on lane 1's LN 8 once both lanes
+  // are singles. Each must count one LN_MISMATCH on that lane and change no marker, so every line
+  // leaves with both lanes read, and nothing of it lasts.
   logic [15:0] line_one_count[2][8];
 
   // Snapshot, then every counter of lanes 0 and 1
@@ -1586,6 +1601,14 @@ module heron_tb;
     seq = seq_at_pins(1) + 2;
     while (line_number_of(1, seq) != 8) seq++;
     line_one_case("c", 1, seq, 1);
+
+    // Case d on lane 1 at a frame end once lanes 0 and 1 run as singles, where lane 1 wraps with
+    // the frame length that it learnt itself
+    settle_lanes(0, 1, 6);
+    configure(4'b01_00, 16'h0444);
+    seq = seq_at_pins(1) + 10;
+    while (line_number_of(1, seq) != 8) seq++;
+    line_one_case("d", 1, seq, 1);
     stop_traffic();
     compare_status();
   endtask
