@@ -2227,11 +2227,23 @@ module heron_tb;
   int pid_reads_set = 0;
   int pid_status_cycle = -1;
   logic [15:0] pid_status_seen = 16'h0000;
-  logic [15:0] pid_counts_before[2];
+  logic [15:0] pid_status_union = 16'h0000;
+  logic [15:0] pid_counts_before[LANES];
 
-  // Cycles in which the model shows a PID_STATUS bit of the dual
+  // Duals that a step watches, from lanes 0 and 1 on: one in pid_lines, all of them in pid_frames
+  int pid_pairs = 1;
+
+  function automatic logic [LANES-1:0] pid_lanes();
+    return LANES'((1 << (2 * pid_pairs)) - 1);
+  endfunction
+
+  function automatic logic [LANES-1:0] pid_second_lanes();
+    return pid_lanes() & LANES'({LANES / 2{2'b10}});
+  endfunction
+
+  // Cycles in which the model shows a PID_STATUS bit of a watched dual
   always @(negedge clk_core) begin
-    if (pid_monitor && model_pid_status[1:0] != 2'b00) begin
+    if (pid_monitor && (model_pid_status & pid_lanes()) != '0) begin
       if (pid_model_cycles == 0) pid_model_first = cycle;
       pid_model_cycles++;
       pid_model_total++;
@@ -2239,7 +2251,7 @@ module heron_tb;
   end
 
   // The given links take the format from the given line on
-  function automatic void pid_format_from(int seq, logic [7:0] format, logic [LANES-1:0] lanes = LANES'(2'b11));
+  function automatic void pid_format_from(int seq, logic [7:0] format, logic [LANES-1:0] lanes = pid_lanes());
     for (int lane = 0; lane < LANES; lane++) begin
       if (!lanes[lane]) continue;
       if (source_next_seq[lane] > seq)
@@ -2250,9 +2262,12 @@ module heron_tb;
     end
   endfunction
 
-  // First line that neither source has built yet
+  // First line that no watched source has built yet
   function automatic int pid_next_line();
-    return source_next_seq[0] > source_next_seq[1] ? source_next_seq[0] : source_next_seq[1];
+    int seq;
+    seq = 0;
+    for (int lane = 0; lane < 2 * pid_pairs; lane++) if (source_next_seq[lane] > seq) seq = source_next_seq[lane];
+    return seq;
   endfunction
 
   // PID_STATUS read over the ring in a loop until the lane is at the given line
@@ -2266,39 +2281,49 @@ module heron_tb;
           pid_status_seen = value;
           pid_status_cycle = cycle;
         end
+        pid_status_union |= value;
         pid_reads_set++;
       end
     end
   endtask
 
-  task automatic pid_mismatch_counts(output logic [15:0] counts[2]);
+  task automatic pid_mismatch_counts(output logic [15:0] counts[LANES]);
     write_register(REG_CONTROL, 16'h0001);
-    for (int lane = 0; lane < 2; lane++) read_register(REG_COUNTERS + 8'(8 * lane + PID_MISMATCH), counts[lane]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      counts[lane] = '0;
+      if (lane < 2 * pid_pairs) read_register(REG_COUNTERS + 8'(8 * lane + PID_MISMATCH), counts[lane]);
+    end
   endtask
 
   task automatic pid_step_begin();
     pid_mismatch_counts(pid_counts_before);
     pid_reads = 0;
     pid_reads_set = 0;
+    pid_status_union = 16'h0000;
     pid_status_cycle = -1;
     pid_model_cycles = 0;
     pid_model_first = -1;
   endtask
 
-  // A step may plant wrong formats on lane 1. Its bit must then be seen set during the step and be
-  // clear again at the end.
+  // A step may plant wrong formats on the second lane of each watched dual. Their bits must then be
+  // seen set during the step and be clear again at the end.
   task automatic pid_step_end(string name, int wrong = 0);
-    logic [15:0] counts[2];
+    logic [15:0] counts[LANES];
     logic [15:0] value;
-    int added[2];
+    int added[LANES];
     pid_mismatch_counts(counts);
-    for (int lane = 0; lane < 2; lane++) added[lane] = int'(counts[lane]) - int'(pid_counts_before[lane]);
-    $display("%s: PID_MISMATCH +%0d on lane 0 and +%0d on lane 1, PID_STATUS set in %0d of %0d reads, in the model for %0d cycles",
-             name, added[0], added[1], pid_reads_set, pid_reads, pid_model_cycles);
-    for (int lane = 0; lane < 2; lane++)
-      if (added[lane] != (lane == 1 ? wrong : 0))
+    for (int lane = 0; lane < 2 * pid_pairs; lane++) begin
+      added[lane] = int'(counts[lane]) - int'(pid_counts_before[lane]);
+      if (lane % 2 == 1)
+        $display("%s: PID_MISMATCH +%0d on lane %0d and +%0d on lane %0d", name, added[lane - 1], lane - 1,
+                 added[lane], lane);
+    end
+    $display("%s: PID_STATUS set in %0d of %0d reads, in the model for %0d cycles", name, pid_reads_set, pid_reads,
+             pid_model_cycles);
+    for (int lane = 0; lane < 2 * pid_pairs; lane++)
+      if (added[lane] != (lane % 2 == 1 ? wrong : 0))
         fail($sformatf("%s: lane %0d counted PID_MISMATCH %0d, expected %0d", name, lane, added[lane],
-                       lane == 1 ? wrong : 0));
+                       lane % 2 == 1 ? wrong : 0));
     if (wrong == 0) begin
       if (pid_reads_set != 0)
         fail($sformatf("%s: PID_STATUS read %h in cycle %0d and set in %0d of %0d reads, expected clear", name,
@@ -2307,9 +2332,9 @@ module heron_tb;
         fail($sformatf("%s: the model's PID_STATUS was set for %0d cycles from cycle %0d", name, pid_model_cycles,
                        pid_model_first));
     end else begin
-      if (pid_reads_set == 0 || pid_status_seen != 16'h0002)
-        fail($sformatf("%s: PID_STATUS first read %h, set in %0d of %0d reads, expected lane 1's bit", name,
-                       pid_status_seen, pid_reads_set, pid_reads));
+      if (pid_reads_set == 0 || pid_status_union != 16'(pid_second_lanes()))
+        fail($sformatf("%s: PID_STATUS read %h in %0d of %0d reads, expected %h", name, pid_status_union,
+                       pid_reads_set, pid_reads, 16'(pid_second_lanes())));
       if (pid_model_cycles == 0) fail($sformatf("%s: the model's PID_STATUS was never set", name));
       read_register(REG_PID_STATUS, value);
       if (value != 16'h0000) fail($sformatf("%s: PID_STATUS reads %h at the end, expected clear", name, value));
@@ -2516,17 +2541,19 @@ module heron_tb;
     pid_wrong_formats("wrong formats, quads", LANES == 8 ? 4'b11_10 : 4'b01_10, 16'h04E4);
   endtask
 
-  // pid_frames: lanes 0 and 1 form a dual whose links carry one payload ID a frame, on line 10 at
-  // beat 6, as ST 352 places it in a progressive frame. When the lane ahead brings the packet of a
-  // new frame, the other lane's last packet has the same line number but is a frame old. First lane
-  // 1 runs 8 to 28 cycles ahead, on lines of 160 beats and frames of 12 lines, then 8 to 28 cycles
-  // behind, on lines of 100 beats and frames of 19 lines. In each order both links change their
-  // format from the fourth frame, which must count nothing, and one link alone carries another
-  // format for one frame, which lane 1 must count once. With lane 1 behind, the base also misses its
-  // packet in the frame of a format change, and both links change again in the next frame.
+  // pid_frames: every pair of lanes forms a dual whose links carry one payload ID a frame, on line 10
+  // at beat 6, as ST 352 places it in a progressive frame. When the lane ahead brings the packet of a
+  // new frame, the other lane's last packet has the same line number but is a frame old. First the
+  // second lane of each dual runs 8 to 28 cycles ahead, on lines of 160 beats and frames of 12 lines,
+  // then 8 to 28 cycles behind, on lines of 100 beats and frames of 19 lines. In each order both
+  // links change their format from the fourth frame, which must count nothing, and one link alone
+  // carries another format for one frame, which the second lane must count once. With the second
+  // lanes behind, the bases also miss their packet in the frame of a format change, and both links
+  // change again in the next frame. Every dual runs as the first does, so the check of each lane is
+  // used both ways.
   localparam int PID_FRAME_LINE = 10;
 
-  // First line of the first frame that neither source of the dual has begun
+  // First line of the first frame that no watched source has begun
   function automatic int pid_next_frame();
     int seq;
     seq = pid_next_line();
@@ -2534,19 +2561,23 @@ module heron_tb;
     return seq;
   endfunction
 
-  // Cycles by which lane 1 is ahead of lane 0 at the checksum of the payload ID of the frame
-  function automatic int pid_frame_lead(int frame_seq);
-    return arrival_cycle(0, frame_seq + PID_FRAME_LINE - 1, PID_CHECKSUM_WORD)
-         - arrival_cycle(1, frame_seq + PID_FRAME_LINE - 1, PID_CHECKSUM_WORD);
+  // Cycles by which the second lane of a dual is ahead of its base at the checksum of the payload ID
+  // of the frame
+  function automatic int pid_frame_lead(int base, int frame_seq);
+    return arrival_cycle(base, frame_seq + PID_FRAME_LINE - 1, PID_CHECKSUM_WORD)
+         - arrival_cycle(base + 1, frame_seq + PID_FRAME_LINE - 1, PID_CHECKSUM_WORD);
   endfunction
 
   task automatic pid_frame_lead_check(string name, int frame_seq, int later_lane);
     int lead;
-    lead = later_lane == 0 ? pid_frame_lead(frame_seq) : -pid_frame_lead(frame_seq);
-    $display("%s: lane 1 %s lane 0 by %0d cycles at the payload ID of the frame from line %0d", name,
-             later_lane == 0 ? "ahead of" : "behind", lead, frame_seq);
-    if (lead < 8 || lead > 28)
-      fail($sformatf("%s: lane 1 %s by %0d cycles, not 8 to 28", name, later_lane == 0 ? "ahead" : "behind", lead));
+    for (int base = 0; base < 2 * pid_pairs; base += 2) begin
+      lead = later_lane == 0 ? pid_frame_lead(base, frame_seq) : -pid_frame_lead(base, frame_seq);
+      $display("%s: lane %0d %s lane %0d by %0d cycles at the payload ID of the frame from line %0d", name,
+               base + 1, later_lane == 0 ? "ahead of" : "behind", base, lead, frame_seq);
+      if (lead < 8 || lead > 28)
+        fail($sformatf("%s: lane %0d %s by %0d cycles, not 8 to 28", name, base + 1,
+                       later_lane == 0 ? "ahead" : "behind", lead));
+    end
   endtask
 
   // Both links change their format from the frame that starts at the given line, and the frame after
@@ -2566,94 +2597,103 @@ module heron_tb;
     int seq;
     int frame;
     logic [7:0] previous;
+    logic [LANES-1:0] lanes;
     pid_step_begin();
     seq = pid_next_frame();
     frame = source_frame_lines[0];
     previous = source_pid_format[lane];
-    pid_format_from(seq, format, LANES'(1) << lane);
+    lanes = lane == 1 ? pid_second_lanes() : pid_lanes() & ~pid_second_lanes();
+    pid_format_from(seq, format, lanes);
     pid_watch(later_lane, seq + 1);
-    pid_format_from(seq + frame, previous, LANES'(1) << lane);
+    pid_format_from(seq + frame, previous, lanes);
     pid_watch(later_lane, seq + frame + PID_FRAME_LINE + 1);
     pid_frame_lead_check(name, seq, later_lane);
     pid_step_end(name, 1);
   endtask
 
-  // With lane 1 behind, the base sends no payload ID in the next frame, whose format both links
-  // change. Both change again in the frame after, so that lane 1's packet of the frame without one
-  // must not be compared with the base's packet of the next frame either.
+  // With the second lanes behind, the bases send no payload ID in the next frame, whose format both
+  // links change. Both change again in the frame after, so that a second lane's packet of the frame
+  // without one must not be compared with the base's packet of the next frame either.
   task automatic pid_frame_missing(string name, logic [7:0] format, logic [7:0] next_format);
     int seq;
     int frame;
     pid_step_begin();
     seq = pid_next_frame();
     frame = source_frame_lines[0];
-    source_pid_ln[0] = 0;
+    for (int base = 0; base < 2 * pid_pairs; base += 2) source_pid_ln[base] = 0;
     pid_format_from(seq, format);
     pid_watch(1, seq + PID_FRAME_LINE + 1);
-    source_pid_ln[0] = PID_FRAME_LINE;
+    for (int base = 0; base < 2 * pid_pairs; base += 2) source_pid_ln[base] = PID_FRAME_LINE;
     pid_format_from(seq + frame, next_format);
     pid_watch(1, seq + frame + PID_FRAME_LINE + 1);
     pid_frame_lead_check(name, seq + frame, 1);
     pid_step_end(name);
   endtask
 
-  // PID_MISMATCH and PID_STATUS of the dual at the end of a traffic phase, against the model and
-  // against the one planted disagreement on lane 1
+  // PID_MISMATCH and PID_STATUS of the duals at the end of a traffic phase, against the model and
+  // against the one planted disagreement on each second lane
   task automatic pid_frames_totals(string name);
     logic [15:0] value;
     stop_traffic();
     compare_status();
-    $display("%s: PID_MISMATCH %0d on lane 0 and %0d on lane 1 since the reset", name,
-             counter_read[0][PID_MISMATCH], counter_read[1][PID_MISMATCH]);
-    for (int lane = 0; lane < 2; lane++)
-      if (counter_read[lane][PID_MISMATCH] != (lane == 1 ? 1 : 0))
+    for (int lane = 0; lane < 2 * pid_pairs; lane++) begin
+      $display("%s: PID_MISMATCH %0d on lane %0d since the reset", name, counter_read[lane][PID_MISMATCH], lane);
+      if (counter_read[lane][PID_MISMATCH] != (lane % 2 == 1 ? 1 : 0))
         fail($sformatf("%s: lane %0d counted PID_MISMATCH %0d since the reset, expected %0d", name, lane,
-                       counter_read[lane][PID_MISMATCH], lane == 1 ? 1 : 0));
+                       counter_read[lane][PID_MISMATCH], lane % 2 == 1 ? 1 : 0));
+    end
     read_register(REG_PID_STATUS, value);
     if (value != 16'h0000) fail($sformatf("%s: PID_STATUS reads %h at the end, expected clear", name, value));
   endtask
 
-  // Lanes 0 and 1 as a dual with a payload ID on line 10 of every frame, both at 60% of the cycles.
-  // The lane ahead runs faster for 108 beats and slower for 54, and the later one 1, 2, 2, so that
-  // the lead drifts between about 9 and 27 cycles. Lane 1 starts 9 cycles after lane 0, so lane 0 is
-  // held back another 18 when it is the later lane.
+  // Every pair as a dual with a payload ID on line 10 of every frame, all lanes at 60% of the
+  // cycles. The lane ahead runs faster for 108 beats and slower for 54, and the later one 1, 2, 2, so
+  // that the lead drifts between about 9 and 27 cycles. Each second lane starts 9 cycles after its
+  // base, and the base is held back another 18 when it is the later lane.
   task automatic pid_frames_setup(int beats, int lines, int later_lane);
+    int skew[8] = '{0, 9, 4, 17, 2, 13, 3, 14};
     int gaps[$];
-    for (int lane = 0; lane < 2; lane++) begin
-      source_line_beats[lane] = beats;
-      source_frame_lines[lane] = lines;
-      source_pid_ln[lane] = PID_FRAME_LINE;
-    end
+    pid_pairs = LANES / 2;
     for (int index = 0; index < 54; index++) begin
       gaps.push_back(1);
       gaps.push_back(2);
     end
     for (int index = 0; index < 54; index++) gaps.push_back(2);
-    source_gaps[later_lane] = '{1, 2, 2};
-    source_gaps[1 - later_lane] = gaps;
-    if (later_lane == 0) source_start_cycle[0] = 18;
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_line_beats[lane] = beats;
+      source_frame_lines[lane] = lines;
+      source_pid_ln[lane] = PID_FRAME_LINE;
+      source_gaps[lane] = lane % 2 == later_lane ? '{1, 2, 2} : gaps;
+    end
+
+    // start_traffic's own skews, brought to 9 cycles within each pair
+    for (int base = 0; base < LANES; base += 2) begin
+      source_start_cycle[base] = skew[base + 1] - skew[base] - 9 + (later_lane == 0 ? 18 : 0);
+      source_start_cycle[base + 1] = 0;
+    end
     write_register(REG_THRESHOLD, 16'h0040);
-    configure(4'b00_01, 16'h0044);
-    start_traffic(2);
+    configure(4'b01_01, 16'h0444);
+    start_traffic();
     pid_monitor = 1'b1;
   endtask
 
   task automatic run_pid_frames();
-    // Lane 1 ahead
+    // Second lanes ahead
     pid_frames_setup(160, 12, 0);
-    pid_frame_change("lane 1 ahead, format 0x89 for three frames and 0x8A from the fourth", 3 * 12, 8'h8A, 0);
-    pid_frame_alone("lane 1 ahead, format 0x8B on lane 1 for one frame", 1, 8'h8B, 0);
-    pid_frames_totals("lane 1 ahead");
+    pid_frame_change("second lanes ahead, format 0x89 for three frames and 0x8A from the fourth", 3 * 12, 8'h8A, 0);
+    pid_frame_alone("second lanes ahead, format 0x8B on them for one frame", 1, 8'h8B, 0);
+    pid_frames_totals("second lanes ahead");
     pid_monitor = 1'b0;
 
-    // Lane 1 behind
+    // Second lanes behind
     restart_bench();
     pid_frames_setup(100, 19, 1);
-    pid_frame_change("lane 1 behind, format 0x89 for three frames and 0x8A from the fourth", 3 * 19, 8'h8A, 1);
-    pid_frame_missing("lane 1 behind, no base packet in a change to 0x89", 8'h89, 8'h8A);
-    pid_frame_alone("lane 1 behind, format 0x8B on the base for one frame", 0, 8'h8B, 1);
-    pid_frames_totals("lane 1 behind");
+    pid_frame_change("second lanes behind, format 0x89 for three frames and 0x8A from the fourth", 3 * 19, 8'h8A, 1);
+    pid_frame_missing("second lanes behind, no base packet in a change to 0x89", 8'h89, 8'h8A);
+    pid_frame_alone("second lanes behind, format 0x8B on the bases for one frame", 0, 8'h8B, 1);
+    pid_frames_totals("second lanes behind");
     pid_monitor = 1'b0;
+    pid_pairs = 1;
   endtask
 
   // The next test of a run starts as the run did: the core in reset, the sources idle and their
