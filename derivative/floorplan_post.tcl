@@ -40,3 +40,23 @@ set notch [odb::dbBlockage_create $block $notch_lx $ly $notch_ux $notch_uy]
 $notch setSoft
 puts [format "Column notch: %.1f to %.1f um, up to %.1f um" [ord::dbu_to_microns $notch_lx] \
   [ord::dbu_to_microns $notch_ux] [ord::dbu_to_microns $notch_uy]]
+
+# Soft blockages over the pin channels
+# The memories' pin nets need the channels' horizontal tracks. With logic placed in them, the
+# channel of lanes 0 and 1 ended over capacity at global route, so global placement keeps the
+# channels free, and the detailed placer and the repairs may still use them.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+    lappend srams [list [[$inst getBBox] yMin] $inst]
+  }
+}
+set srams [lsort -integer -index 0 $srams]
+for {set lower 0} {$lower + 1 < [llength $srams]} {incr lower 2} {
+  set bottom [[lindex $srams $lower 1] getBBox]
+  set top [[lindex $srams [expr {$lower + 1}] 1] getBBox]
+  set channel [odb::dbBlockage_create $block [$bottom xMin] [$bottom yMax] [$bottom xMax] [$top yMin]]
+  $channel setSoft
+  puts [format "Pin channel: %.1f to %.1f um kept free at global placement" [ord::dbu_to_microns [$bottom yMax]] \
+    [ord::dbu_to_microns [$top yMin]]]
+}
