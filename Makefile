@@ -48,11 +48,11 @@ $(BUILD)/sums/floorplan.sum: $(BUILD)/synth/synth.v $(SDC) $(FLOW_HOOKS)
 $(BUILD)/sums/place.sum: $(RESULTS)/2_floorplan.odb $(SDC) $(FLOW_HOOKS)
 $(BUILD)/sums/placed.sum: $(RESULTS)/3_place.odb $(SDC) flow/placed_reports.tcl scripts/check_constraints.tcl
 $(BUILD)/sums/cts.sum: $(RESULTS)/3_place.odb $(SDC) $(ROUTE_SETTINGS) $(wildcard flow/route/cts_*.tcl) \
-                       flow/route/sram_clock.tcl flow/route/aligner_leaves.tcl
+                       flow/route/sram_clock.tcl flow/route/aligner_leaves.tcl flow/route/input_buffers.tcl
 $(BUILD)/sums/grt.sum: $(RESULTS)/4_cts.odb $(ROUTE_SETTINGS) flow/routing_layers.tcl $(wildcard flow/route/grt_*.tcl)
 $(BUILD)/sums/route.sum: $(RESULTS)/5_1_grt.odb $(ROUTE_SETTINGS)
 $(BUILD)/sums/eco.sum: $(RESULTS)/5_route.odb $(ROUTE_SETTINGS) flow/route/eco_timing.tcl flow/routing_layers.tcl \
-                       scripts/scale_spef.py
+                       flow/route/input_buffers.tcl scripts/scale_spef.py
 $(BUILD)/sums/final.sum: $(RESULTS)/5_4_eco.odb $(ROUTE_SETTINGS) flow/route/final_reports.tcl scripts/gds_pins.py
 
 # Synthesis

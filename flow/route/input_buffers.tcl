@@ -1,6 +1,7 @@
 # Input buffers beside their pins
 # An input whose only cell stands farther than the reach (in database units) from its pin gets a new
-# buffer beside the pin, held against later repairs. Returns the buffers kept.
+# buffer beside the pin, held against later repairs. Antenna diodes on the input's net do not count
+# as cells. Returns the buffers kept.
 namespace eval input_buffers {}
 
 proc input_buffers::restore {reach} {
@@ -13,7 +14,12 @@ proc input_buffers::restore {reach} {
         || [string match clk_* [$bterm getName]]} {
       continue
     }
-    set sinks [$net getITerms]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
     if {[llength $sinks] != 1} {
       continue
     }
