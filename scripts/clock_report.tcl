@@ -41,6 +41,14 @@ if {![llength $leaves]} {
   exit 1
 }
 
+# Memory clock pins, reported beside the leaves and not judged
+set memory_pins {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend memory_pins $pin
+  }
+}
+
 # Arrival of the rising clock edge at each leaf, one corner at a time. The figures are the
 # midpoint of early and late arrival, so the 5% derates of the constraints, which are analysis
 # margins, do not count as skew or insertion delay. The late arrival is printed beside them.
@@ -82,6 +90,22 @@ foreach corner {slow fast} {
   puts [format "Clock clk_core %s: %d leaves, insertion %.3f to %.3f ns (mean %.3f, latest late %.3f), skew %.3f ns" \
     $corner $count $earliest $latest [expr {$total / $count}] $latest_late $skew]
   puts "Clock clk_core $corner: latest $latest_pin, earliest $earliest_pin"
+
+  set memory_earliest 1e9
+  set memory_latest -1e9
+  foreach pin $memory_pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set arrival [expr {($early + $late) / 2}]
+      set memory_earliest [expr {min($memory_earliest, $arrival)}]
+      set memory_latest [expr {max($memory_latest, $arrival)}]
+    }
+  }
+  if {$memory_latest >= $memory_earliest} {
+    puts [format "Clock clk_core %s: %d memory clock pins at %.3f to %.3f ns, %.3f ns ahead of the mean leaf" \
+      $corner [llength $memory_pins] $memory_earliest $memory_latest \
+      [expr {$total / $count - ($memory_earliest + $memory_latest) / 2}]]
+  }
 
   if {$latest > $insertion_limit} {
     puts [format "FAIL %s insertion delay %.3f ns over %.3f ns" $corner $latest $insertion_limit]
