@@ -587,8 +587,8 @@ release 1.3. Like F1 to F4 they were in the specification, the reference model a
      - Each lane also keeps its last packet's age in lines, counted to 3, and two packets match
        only when their line numbers agree and neither is more than 2 lines old (the plan, section
        "Payload ID reader"). This costs three registers a lane.
-     - ``pid_frames`` (lane 1 ahead and behind, a base packet missing in a frame of change, and
-       one link alone with another format for a frame)
+     - ``pid_frames`` (on every dual, the second lane ahead and behind, a base packet missing in
+       a frame of change, and one link alone with another format for a frame)
    * - F6
      - A dual whose lane 0 loses lock while the source changes frame length (17 to 13 lines, or 12
        to 18), and locks again after lane 1 has learnt the new length. Lane 0 keeps its old ``F``,
@@ -601,7 +601,8 @@ release 1.3. Like F1 to F4 they were in the specification, the reference model a
        number flywheel"). A lane whose ``F`` differs from its group's can no longer disagree at a
        wrap.
      - ``relock_frame`` (a shorter frame with ``LOST_LANE_ENABLE`` bit 0 set, a longer one with
-       it clear)
+       it clear); ``line_one`` case d (a single wrapping with its own ``F``) and
+       ``forced_order_two_lines`` in ``lock_loss`` (``G - 1`` in a forced release across a wrap)
    * - F7
      - A damaged EAV, then a damaged SAV in the next line. The count across the lost EAV (about
        two lines) sets ``line``, and the next EAV, with no SAV before it, comes within half of

@@ -64,14 +64,15 @@ func        slow, fast    setup and hold requirement of each input,       10 ps,
 shift       slow, fast    the same, under shift mode's constraints        the same
 ==========  ============  ==============================================  ======================
 
-The resets are not compared, since their bound ignores clock latency. On the views of run 026's
-layout and on those of revision B (run 027), every compared port agrees within its tolerance, in
-both modes, at both corners and with either set of constraints. The largest difference is 7.2 ps
-in both revisions, on the hold requirement of ``ring_rx_data[0]`` at the slow corner; the largest
-in setup is 3.4 ps (``phy_data[118]``). Each data input's buffer stands at its pin, so its driver
-sees a short wire that a lumped load describes well. In run 009 ``phy_lock[0]`` ran 1.25 mm to its
-buffer and its view read 44 ps pessimistic, and in run 026 before the routed repair put their
-buffers back, ``scan_in[14]`` and ``scan_in[15]`` ran 0.96 mm and read 37 ps optimistic.
+The resets are not compared, since their bound ignores clock latency. On the views of run 040's
+layout and on those of revision B (run 041), every compared port agrees within its tolerance, in
+both modes, at both corners and with either set of constraints. The largest difference is 8.4 ps
+(8.5 ps in revision B), on the hold requirement of ``ring_rx_data[7]`` at the slow corner; the
+largest in setup is 3.6 ps (3.7 ps in revision B, ``phy_data[238]``). Each data input's buffer
+stands at its pin, so its driver sees a short wire that a lumped load describes well. In run 009
+``phy_lock[0]`` ran 1.25 mm to its buffer and its view read 44 ps pessimistic, and in run 026
+before the routed repair put their buffers back, ``scan_in[14]`` and ``scan_in[15]`` ran 0.96 mm
+and read 37 ps optimistic.
 
 The clock pins are the exception, and the comparison leaves them without a driver. ``clk_core``
 reaches the tree's root buffer over a wire of about 630 ohm and 57 fF in all (slow corner), and
@@ -146,20 +147,20 @@ each clock pin to its registers:
 ===================  ================  ================  ==================================================
 Clock, sinks         Slow (ns)         Fast (ns)         Source
 ===================  ================  ================  ==================================================
-clk_core, registers  1.770             0.810             latest sink in the timing views, zero input slew
-                                                         (views built from the layout of run 026)
-clk_core, SRAMs      1.144             0.490             earliest sink in the same views; the SRAM branch
-                                                         runs 0.501 ns ahead of the registers' mean at
-                                                         slow and 0.238 ns at fast (sign-off driver)
-clk_core, registers  1.716 to 1.912,   0.742 to 0.851,   ``make clock-check`` with the sign-off driver,
-                     mean 1.800        mean 0.783        run 026
-clk_ring, registers  0.406 to 0.416    0.183 to 0.190    timing views, zero input slew (run 026)
+clk_core, registers  1.950             0.861             latest sink in the timing views, zero input slew
+                                                         (views built from the layout of run 040)
+clk_core, SRAMs      1.372             0.578             earliest sink in the same views; the SRAM branch
+                                                         runs 0.446 ns ahead of the registers' mean at
+                                                         slow and 0.205 ns at fast (``make clock-check``)
+clk_core, registers  1.852 to 2.086,   0.790 to 0.899,   ``make clock-check`` with the sign-off driver,
+                     mean 1.963        mean 0.833        run 040
+clk_ring, registers  0.654 to 0.673    0.292 to 0.303    timing views, zero input slew (run 040)
 ===================  ================  ================  ==================================================
 
 The port budgets below count from the mean clock arrival at the block's registers. A chip register
 that faces the block meets them as signed off when its clock arrives with the block's mean
-insertion delay, 1.800 ns at slow and 0.783 ns at fast, counted from the input of the sign-off
-driver at ``clk_core`` (run 026; revision B's is 1.810 ns and 0.790 ns, run 027).
+insertion delay, 1.963 ns at slow and 0.833 ns at fast, counted from the input of the sign-off
+driver at ``clk_core`` (run 040; revision B's is 1.976 ns and 0.842 ns, run 041).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -183,9 +184,9 @@ Ports                           Mode    Input (ns)    Output (ns)   Driver      
 Outside their own mode the ports keep a budget so that they stay timed: the scan ports take the east
 budget (3.6 ns) in func mode, and the functional ports their func budgets in shift mode. In func
 mode ``scan_en`` and ``test_mode`` must be low, and in shift mode both are high. The largest input
-loads in the views are ``clk_core`` (0.072 pF), ``clk_ring`` (0.070 pF), ``rst_core_n`` (0.035 pF),
-``rst_ring_n`` (0.033 pF) and ``test_mode`` (0.015 pF); every other data input loads its driver with
-0.0062 pF or less (slow view, run 026).
+loads in the views are ``clk_ring`` (0.090 pF), ``clk_core`` (0.068 pF), ``rst_core_n`` (0.037 pF),
+``rst_ring_n`` (0.037 pF) and ``test_mode`` (0.015 pF); every other data input loads its driver with
+0.0056 pF or less (slow view, run 040).
 
 Resets
 ------
@@ -226,29 +227,29 @@ adds to the block's.
 ==========================  ====================  ========================================================
 Figure                      Value                 Source and feed
 ==========================  ====================  ========================================================
-power, bench workload       75.0 mW               run 026, sign-off command, typical corner; clock
-                                                  15.0 mW, SRAMs 13.5 mW (revision B, run 027: 75.2 mW)
-static IR drop              0.10% (1.15 mV)       run 026, sign-off command; fed over all TopMetal1
+power, bench workload       75.9 mW               run 040, sign-off command, typical corner; clock
+                                                  15.3 mW, SRAMs 13.5 mW (revision B, run 041: 76.3 mW)
+static IR drop              0.11% (1.32 mV)       run 040, sign-off command; fed over all TopMetal1
                                                   straps (23 for VDD, 24 for VSS, the block's supply pins)
-power, default activity     99.1 mW               views built from the layout of run 026, the router's
-                                                  own analysis at the typical corner (revision B 118 mW)
-static IR drop              0.44% VDD, 0.58% VSS  same, fed over the same straps, vias at the technology
-                                                  LEF's resistance (revision B 0.64% and 0.61%)
+power, default activity     116 mW                views built from the layout of run 040, the router's
+                                                  own analysis at the typical corner (revision B 133 mW)
+static IR drop              0.51% VDD, 0.48% VSS  same, fed over the same straps, vias at the technology
+                                                  LEF's resistance (revision B 0.53% and 0.78%)
 ==========================  ====================  ========================================================
 
 Timing
 ------
 
-Run 026's sign-off gave setup slack +0.632 ns at the slow corner and hold slack +0.104 ns. The
-reports among the views (views built from the layout of run 026) read setup +0.653 ns, and hold
-+0.276 ns at slow and +0.094 ns at fast, in func mode. Shift mode has setup +18.000 ns and the same
+Run 040's sign-off gave setup slack +0.448 ns at the slow corner and hold slack +0.089 ns. The
+reports among the views (views built from the layout of run 040) read setup +0.446 ns, and hold
++0.299 ns at slow and +0.088 ns at fast, in func mode. Shift mode has setup +16.406 ns and the same
 hold. The views scale the flow's own extraction, which takes the same rules and cut resistance as
-the sign-off command's, and the two agree within a few picoseconds here.
+the sign-off command's, and in func mode the two agree within a few picoseconds here.
 
-Revision B's sign-off (run 027) gave setup slack +0.240 ns at the slow corner and hold slack
-+0.104 ns at the fast one. Its views read setup +0.210 ns and hold +0.259 ns at slow and +0.087 ns
-at fast in func mode, and setup +18.000 ns in shift mode. Its release loop has 0.240 ns to spare
-into the SRAM read ports and 0.267 ns into quad 0's aligner state (``scripts/release_loop_report.tcl``
+Revision B's sign-off (run 041) gave setup slack +0.102 ns at the slow corner and hold slack
++0.096 ns at the fast one. Its views read setup +0.100 ns and hold +0.298 ns at slow and +0.095 ns
+at fast in func mode, and setup +16.404 ns in shift mode. Its release loop has 0.198 ns to spare
+into the SRAM read ports and 0.119 ns into quad 0's aligner state (``scripts/release_loop_report.tcl``
 on revision B's final DEF).
 
 Eight-lane derivative
@@ -262,7 +263,7 @@ Liberty cell sit beside the six-lane block's in one library. The name comes from
 its RTL, which the flow takes as the design's name; the six-lane files keep ``heron_sdirx``.
 The views are checked against flat timing as the six-lane block's are (``make sdirx8-views-check``),
 and every compared port agrees within tolerance in both modes at both corners, with and without the
-sign-off driving cells (run 025).
+sign-off driving cells (run 039).
 
 The derivative's clock is a trunk built for its floorplan (``doc/plan.rst``, "Clock distribution";
 ``runs/017_clock_trunk.rst``). The pins are where the six-lane block has them, on the south edge
@@ -270,7 +271,7 @@ under the SRAM column, and a notch of the column's closed south end (x 962.1 to 
 y 41.3 um) holds the cells that the clock and reset pins drive, so that every input's first cell
 lies within 100 um of its pin. ``clk_core`` drives two roots and the memory branch's first cell,
 all ``sg13g2_buf_16`` beside the pin, and nothing else. The memory clock pins are clocked about
-0.7 ns ahead of the mean register leaf.
+0.74 ns ahead of the mean register leaf.
 
 =======================  ====================================================================
 Item                     Value
@@ -283,23 +284,24 @@ pins                     771 signal pins: 336 west (lanes 0 to 7, each facing it
 supplies                 VDD and VSS on TopMetal1 straps, south to north at a 75.6 um pitch,
                          27 straps for VDD and 28 for VSS, which are its supply pins
 left to the chip         TopMetal2
-clk_core insertion       1.319 to 1.491 ns at slow (mean 1.409), 0.611 to 0.759 ns at fast
-                         (mean 0.688), ``make sdirx8-clock-check`` with the sign-off driver,
-                         run 025; 1.296 and 0.628 ns to the latest register in the views
+clk_core insertion       1.282 to 1.460 ns at slow (mean 1.376), 0.607 to 0.750 ns at fast
+                         (mean 0.679), ``make sdirx8-clock-check`` with the sign-off driver,
+                         run 039; 1.264 and 0.627 ns to the latest register in the views
                          (zero input slew)
-memory clock pins        0.641 to 0.695 ns at slow, 0.731 ns ahead of the mean register leaf;
-                         0.313 to 0.351 ns at fast, 0.348 ns ahead (run 025, with the sign-off
-                         driver)
-clk_ring insertion       0.495 to 0.505 ns at slow, 0.232 to 0.236 ns at fast (views, run 025),
+memory clock pins        0.609 to 0.667 ns at slow, 0.738 ns ahead of the mean register leaf;
+                         0.293 to 0.339 ns at fast, 0.363 ns ahead (run 039,
+                         ``make sdirx8-clock-check``)
+clk_ring insertion       0.479 to 0.494 ns at slow, 0.222 to 0.228 ns at fast (views, run 039),
                          from a root at the pin
-power, bench workload    108.9 mW at the typical corner (run 025, sign-off command), against
+power, bench workload    108.1 mW at the typical corner (run 039, sign-off command), against
                          94.3 mW with run 016's stock tree; the trunk, the gate copies and
                          the balancing cells add to the clock's share
-static IR drop           0.14% (1.63 mV) on VDD at the clock roots in the notch, 0.11% on VSS
-                         (run 025, sign-off command, fed over all the TopMetal1 straps); the
-                         chip's own drop adds to this share of the sheet's 3%
-power, default activity  166 mW, with 0.76% drop on VDD and 0.79% on VSS (views' own analysis,
-                         run 025)
+static IR drop           0.14% (1.69 mV) on VDD at a clock leaf buffer by the east edge, 0.11%
+                         on VSS at a clock root in the notch (run 039, sign-off command, fed
+                         over all the TopMetal1 straps); the chip's own drop adds to this share
+                         of the sheet's 3%
+power, default activity  148 mW, with 0.73% drop on VDD and 0.68% on VSS (views' own analysis,
+                         run 039)
 =======================  ====================================================================
 
 Its register map at eight lanes is in the interface page. ``ID`` reads 0x0801, and
@@ -309,7 +311,8 @@ Fill and density
 ----------------
 
 The block carries no fill. The kit's extra DRC rules and its density rules ran on release 1.2's
-layouts and were not run on release 1.3's. They ran on revision A's final layout (run 013) and on
+layouts and were not run on the current ones (runs 040, 041 and 039). They ran on revision A's
+final layout (run 013) and on
 revision B's (run 014), each with ``signoff run ... -D decks=full
 --only drc`` (``runs/full_decks.rst``): the main and extra rules found nothing on either, and every
 density rule that failed failed for want of fill, the same 12 rules on both. The table gives
@@ -336,7 +339,7 @@ Not run
 -------
 
 * the stricter antenna check on the chip's GDS, which alone sees the nets that cross the block's
-  edge; inside the block it found no marker on any of the three layouts of release 1.2 or of
-  release 1.3 (``make antenna-strict``, ``runs/full_decks.rst``)
-* the kit's extra and density rules on release 1.3's layouts
+  edge; inside the block it found no marker on the current layouts (runs 040, 041 and 039) or on
+  those of releases 1.2 and 1.3 (``make antenna-strict``, ``runs/full_decks.rst``)
+* the kit's extra and density rules on the current layouts
 * IR drop with the chip's real feed points

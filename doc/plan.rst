@@ -255,12 +255,11 @@ padding, so the packer takes the kind from the distance to the lane's last EAV. 
 EAV's TRS1 beat, ``since`` holds the *count* of the line just ended (one beat less than its length).
 A count during which a second SAV's TRS1 beat came ran across a lost EAV, so it is halved. ``last``
 then takes the count, ``line`` the smaller of the count and the old ``last``, and ``since`` restarts
-at 0. ``since`` is known from an EAV's
-TRS1 beat on, and ``last`` and ``line`` when the count came from a known ``since``. Where the old
-``last`` was not known, ``line`` takes the count alone. The lane's falling lock makes all three
-unknown. A TRS0 beat is taken as a SAV when ``since`` and ``line`` are known, ``since`` is less than
-half of ``line`` (``line`` shifted right by one bit), and no SAV's TRS1 beat has come since the last
-EAV's TRS1 beat, because a line holds one SAV. Every other TRS0 beat may be an EAV and is padded.
+at 0. ``since`` is known from an EAV's TRS1 beat on, and ``last`` and ``line`` when the count came
+from a known ``since``. Where the old ``last`` was not known, ``line`` takes the count alone. The
+lane's falling lock makes all three unknown. A TRS0 beat is taken as a SAV when ``since`` and
+``line`` are known, ``since`` is less than half of ``line`` (``line`` shifted right by one bit), and
+no SAV's TRS1 beat has come since the last EAV's TRS1 beat, because a line holds one SAV. Every other TRS0 beat may be an EAV and is padded.
 
 The horizontal blanking of every SDI line is shorter than half the line, so an EAV is always padded.
 A SAV is padded only in the first line after the lock, in a line whose EAV was lost, and in the two
@@ -583,9 +582,9 @@ unpacker's TRS word compare, for 45,627 cells and 7,580 registers in all, 1.301 
 (run 009). The outline above stays, now at 52.5% utilization after scan replacement, and the flow takes it
 from ``CORE_FROZEN_SIZE`` in its settings rather than from the netlist.
 
-The four function faults of review rows F1 to F4 changed the packer, the flywheel, the frame length
-of a group and the payload ID check. They added 154 registers, for 46,339 cells and 7,734 registers,
-1.315 mm2 with the SRAMs (run 026), and the outline stays at 53.3% utilization at the floorplan.
+The function faults of review rows F1 to F7 changed the packer, the flywheel, the frame length of a
+group and the payload ID check. With them the block has 47,446 cells and 7,818 registers, 1.328 mm2
+with the SRAMs (run 028), and the outline stays, at 53.6% utilization at the floorplan.
 
 Floorplan
 ---------
@@ -1313,11 +1312,11 @@ dual (mutant 25). ``make sdirx8-mutant-proof`` proves each equal to the RTL from
 aligner, and ``make sdirx8-mutant-proof-case`` shows that the same proof finds the comparison with
 head 0.
 
-On the RTL with configuration per group, and the reset run with ``mode_restore``, the same checks
-give the same figures: the twelve runs pass in 25 s of simulation, coverage is 98.9% of lines and
-97.8% of branches, and 29 of 30 and 19 of 20 mutants are caught. The survivors are the same two
-changes (numbers 26 and 93 of that draw), and ``make sdirx8-mutant-proof`` still proves both. The
-draw's mutant 31, in the new apply logic, is caught by ``mode_restore`` alone.
+On the RTL with configuration per group, and ``mode_restore`` added to the run
+``lost_quad_square``, the same checks give the same figures: the twelve runs pass, coverage is
+98.9% of lines and 97.9% of branches, and 29 of 30 and 19 of 20 mutants are caught (run 039). The
+survivors are the same two changes (numbers 27 and 95 of that draw), and ``make
+sdirx8-mutant-proof`` still proves both.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1349,12 +1348,14 @@ keep-outs on the column's sides and between pairs, no cells under the column's s
 Metal2 corridor beside the column, and every input's buffer at its pin. Quad 0 takes the two
 southern pairs and quad 1 the two northern ones, so each quad's loop spans its own 720 um of the
 column and never the other quad's. The placer places the aligners and the line start tables by
-connectivity, as in the base; regions were not tried again, after runs 007 and 010. In run 015 the
-ring slave's 2,274 registers filled the south-east, east of quad 0's memories, so quad 0's tables
-went west of the column beside their write side and its aligner mostly into the pin channels
-between its memories, while quad 1's tables and aligner stand east of the column at its rows. Both
-loops close with margin (0.81 and 1.09 ns at the slow corner, run 015). The crossbar's output
-registers stand along the east edge.
+connectivity, as in the base; regions were not tried again, after runs 007 and 010. Global
+placement keeps logic out of the pin channels (soft blockages over them), because the memories'
+pin nets need the channels' horizontal tracks, and the detailed placer and the repairs then put
+about 700 cells into each. The ring slave's 2,276 registers fill the south-east, east of quad 0's
+memories, so quad 0's tables and aligner stand west of the column beside their write side, while
+quad 1's tables and aligner stand east of the column at its rows. Both loops close with margin
+(1.37 and 1.16 ns at the slow corner, run 039). The crossbar's output registers stand along the
+east edge.
 
 Lane ``i``'s west pins and output lane ``i``'s east pins face SRAM row ``i``, as in the base. The
 first layout (run 015) kept global routing free of overflow on that order: after repair no gcell

@@ -161,6 +161,18 @@ revision B, 027     0         17 min
 Heron-SDIRX-8, 025  0         26 min
 ==================  ========  =========
 
+It ran on the layouts of runs 040, 041 and 039 (the mended RTL of review rows F5 to F7), from the
+builds that their sign-off runs with ``--record`` read, the three side by side at a low priority
+while those sign-off runs shared the machine:
+
+==================  ========  =========
+Layout              Markers   Wall time
+==================  ========  =========
+revision A, 040     0         24 min
+revision B, 041     0         24 min
+Heron-SDIRX-8, 039  0         30 min
+==================  ========  =========
+
 The check is not one of ``make signoff``'s own checks, as it would add over half an hour to it.
 Nets that cross the block's edge are the chip's to check: the derivative's abstract gives the chip's
 router a gate area on each of its 369 inputs, a diffusion area on its outputs and the partial metal

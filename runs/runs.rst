@@ -41,6 +41,20 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 025    sign-off        8      +0.693      0         +0.078    0          0         2090.9 x 1742.6
 026    sign-off        6      +0.632      0         +0.104    0          0         1796.2 x 1496.9
 027    sign-off (B)    6      +0.240      0         +0.104    ECO        0         1796.2 x 1496.9
+028    GDS             6      +0.446      0         +0.101    0          0         1796.2 x 1496.9
+029    sign-off (B)    6      -0.039      -0.091    +0.094    ECO        0         1796.2 x 1496.9
+030    global route    8      not read    not read  not read  19         not run   2090.9 x 1742.6
+031    placement       8      not read    not read  not read  not run    not run   2090.9 x 1742.6
+032    placement       8      not read    not read  not read  not run    not run   2090.9 x 1742.6
+033    global route    8      not read    not read  not read  6          not run   2090.9 x 1742.6
+034    global route    8      not read    not read  not read  6          not run   2090.9 x 1742.6
+035    GDS             8      +0.578      0         +0.100    0          0         2090.9 x 1742.6
+036    GDS (B)         6      -0.295      -0.516    +0.099    ECO        0         1796.2 x 1496.9
+037    GDS (B)         6      +0.234      0         +0.038    ECO        0         1796.2 x 1496.9
+038    sign-off (B)    6      +0.242      0         +0.091    ECO        0         1796.2 x 1496.9
+039    sign-off        8      +0.764      0         +0.081    0          0         2090.9 x 1742.6
+040    sign-off        6      +0.448      0         +0.089    0          0         1796.2 x 1496.9
+041    sign-off (B)    6      +0.102      0         +0.096    ECO        0         1796.2 x 1496.9
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
 
 Runs 017 to 019 carry the derivative's clock trunk (``runs/017_clock_trunk.rst``); only their clock
@@ -49,3 +63,8 @@ figures were read before run 019, whose sign-off run with ``--record`` gives the
 runs 020, 023 and 026 are revision A, runs 021, 024 and 027 revision B's ECO on them, and runs 022
 and 025 Heron-SDIRX-8. Runs 020, 021, 023 and 025 to 027 were read with ``signoff run --only
 slack``, and runs 025 to 027 also with ``--record``; run 024 was read on the flow's extraction.
+Runs 028 to 041 lay the three out again with the mends of review rows F5 to F7
+(``runs/028_three_function_faults.rst``): runs 028 and 040 are revision A, runs 029, 036 to 038
+and 041 revision B's ECO on them, and runs 030 to 035 and 039 Heron-SDIRX-8. Runs 028, 035, 036
+and 037 were read on the flow's extraction, runs 029 and 038 with ``signoff run --only slack``,
+and runs 039 to 041 with ``--record``.

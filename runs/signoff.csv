@@ -2,52 +2,52 @@ name,figure,value
 heron_sdirx,bench_cycles,16000
 heron_sdirx,bench_lane_fill_pct,55
 heron_sdirx,bench_latency_cycles,13
-heron_sdirx,cell_area_um2,948795
+heron_sdirx,cell_area_um2,960222
 heron_sdirx,core_area_um2,2.68864e+06
 heron_sdirx,die_area_um2,2.76001e+06
 heron_sdirx,die_aspect,1.19529
-heron_sdirx,excepted_endpoints,15648
+heron_sdirx,excepted_endpoints,15816
 heron_sdirx,exceptions,10
-heron_sdirx,hold_slack_ns,0.103694
+heron_sdirx,hold_slack_ns,0.088638
 heron_sdirx,max_delays_ns,47.272
 heron_sdirx,period_ns,7.272
-heron_sdirx,power_mw,74.9726
-heron_sdirx,setup_slack_ns,0.63233
-heron_sdirx,synth_cells,46333
-heron_sdirx,timed_endpoints,47748
-heron_sdirx,wire_length_um,3.25398e+06
+heron_sdirx,power_mw,75.8571
+heron_sdirx,setup_slack_ns,0.447965
+heron_sdirx,synth_cells,47440
+heron_sdirx,timed_endpoints,48252
+heron_sdirx,wire_length_um,3.35397e+06
 heron_sdirx8,bench_cycles,16000
 heron_sdirx8,bench_lane_fill_pct,55
 heron_sdirx8,bench_latency_cycles,13
-heron_sdirx8,cell_area_um2,1.30785e+06
+heron_sdirx8,cell_area_um2,1.32349e+06
 heron_sdirx8,core_area_um2,3.64353e+06
 heron_sdirx8,die_area_um2,3.72653e+06
 heron_sdirx8,die_aspect,1.19588
-heron_sdirx8,excepted_endpoints,20770
+heron_sdirx8,excepted_endpoints,20994
 heron_sdirx8,exceptions,10
-heron_sdirx8,hold_slack_ns,0.078379
+heron_sdirx8,hold_slack_ns,0.081294
 heron_sdirx8,max_delays_ns,47.272
 heron_sdirx8,period_ns,7.272
-heron_sdirx8,power_mw,108.939
-heron_sdirx8,setup_slack_ns,0.693016
-heron_sdirx8,synth_cells,64122
-heron_sdirx8,timed_endpoints,64202
-heron_sdirx8,wire_length_um,4.22361e+06
+heron_sdirx8,power_mw,108.079
+heron_sdirx8,setup_slack_ns,0.764144
+heron_sdirx8,synth_cells,65052
+heron_sdirx8,timed_endpoints,64864
+heron_sdirx8,wire_length_um,4.37818e+06
 heron_sdirx_revb,bench_cycles,16000
 heron_sdirx_revb,bench_lane_fill_pct,55
 heron_sdirx_revb,bench_latency_cycles,13
-heron_sdirx_revb,cell_area_um2,965651
-heron_sdirx_revb,cells_moved_pct,0.922228
+heron_sdirx_revb,cell_area_um2,983574
+heron_sdirx_revb,cells_moved_pct,0.898759
 heron_sdirx_revb,core_area_um2,2.68864e+06
 heron_sdirx_revb,die_area_um2,2.76001e+06
 heron_sdirx_revb,die_aspect,1.19529
-heron_sdirx_revb,excepted_endpoints,15660
+heron_sdirx_revb,excepted_endpoints,15828
 heron_sdirx_revb,exceptions,10
-heron_sdirx_revb,hold_slack_ns,0.103936
+heron_sdirx_revb,hold_slack_ns,0.095677
 heron_sdirx_revb,max_delays_ns,47.272
 heron_sdirx_revb,period_ns,7.272
-heron_sdirx_revb,power_mw,75.2494
-heron_sdirx_revb,setup_slack_ns,0.239651
-heron_sdirx_revb,synth_cells,46815
-heron_sdirx_revb,timed_endpoints,47784
-heron_sdirx_revb,wire_length_um,3.40703e+06
+heron_sdirx_revb,power_mw,76.2605
+heron_sdirx_revb,setup_slack_ns,0.102486
+heron_sdirx_revb,synth_cells,47781
+heron_sdirx_revb,timed_endpoints,48288
+heron_sdirx_revb,wire_length_um,3.55135e+06
