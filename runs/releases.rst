@@ -17,6 +17,8 @@ Release  Commit       Run time  Layouts
 1.2      ``9d5935c``  74 min    runs 013 and 014, Heron-SDIRX-8 run 019
 1.3      ``44f528d``  53 min    revision A run 026, revision B run 027,
                                 Heron-SDIRX-8 run 025
+1.4      ``b7b1b33``  52 min    revision A run 040, revision B run 041,
+                                Heron-SDIRX-8 run 039
 =======  ===========  ========  ===============================================
 
 Release 1.0
@@ -264,3 +266,58 @@ runs read, and the record check held every recorded figure within 2%. CI (``.ci/
 ``44f528d`` with an empty ``HOME`` and the default thread counts, while the release run shared the
 machine, ended with 12 passed, 0 failed in 12 minutes. The stricter antenna checks of the three
 layouts are in ``runs/full_decks.rst``. The commits after the release add records and documents.
+
+Release 1.4
+-----------
+
+Release 1.4, commit ``b7b1b33``, mends three more function faults of the base RTL, in the
+specification, the reference model and the RTL alike, and so changes all three configurations
+(review rows F5 to F7). Each fault has a bench run that failed before its mend:
+
+* ``pid_frames``: with one payload ID packet a frame, a lane ahead of its base was compared with the
+  base's packet of the frame before. Each lane now keeps the age of its last packet in lines, and
+  two packets are of the same line only when their line numbers agree and neither is more than two
+  lines old.
+* ``relock_frame``: a lane that relocked with a frame length learnt before its lock loss gave other
+  markers than its group at its first wrap. A lane's lock now clears its own frame length, and every
+  lane of a group counts with the frame length of the group's lowest lane that has learnt one.
+* ``damaged_eav_sav``: a damaged EAV followed by a damaged SAV ended a line with the next line's
+  EAV beat and lost that line. The packer now halves the count that it took over two lines, and
+  takes the line length as the shorter of its last two counts.
+
+The README's release sections moved to this file. All three layouts were made again (runs 028 to
+041, ``runs/028_three_function_faults.rst``). No ECO script or patch of the earlier layouts became
+unneeded: revision B's ECO and the routed repairs run on the new layouts as before.
+
+The release run took 52 minutes, from a clean clone of ``b7b1b33`` with an empty ``build/``, with
+two sign-off runs side by side (``SIGNOFF_JOBS=2``) while another test run shared the machine::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
+
+=============  ======  ==============================  ==============================================
+Configuration  Layout  Sign-off command                Own checks
+=============  ======  ==============================  ==============================================
+revision A     040     SIGNOFF PASS, 31 checks,        floorplan on the final layout, scan shift
+                       record 19 of 19                 (7,818 flops), four-state reset and views (8
+                                                       of 8 comparisons) pass, clock check fails
+                                                       (2.086 ns, 235 ps)
+revision B     041     SIGNOFF PASS, 32 checks,        scan shift (7,824 flops), four-state reset
+                       record 20 of 20                 and views (8 of 8) pass, clock check fails
+                                                       (2.121 ns, 251 ps)
+Heron-SDIRX-8  039     SIGNOFF PASS, 31 checks,        floorplan on the final layout (0 of 369 inputs
+                       record 19 of 19                 with a first cell over 100 um from its pin),
+                                                       scan shift (10,399 flops), four-state reset
+                                                       and views (8 of 8) pass, clock check fails on
+                                                       skew alone (insertion 1.282 to 1.460 ns, skew
+                                                       0.179 ns)
+=============  ======  ==============================  ==============================================
+
+The clock checks read the same figures as the recorded runs 040, 041 and 039, and the record check
+held every recorded figure within 2%. CI (``.ci/run``) on a clean checkout of
+``b7b1b33`` with an empty ``HOME`` and the default thread counts, alone on the machine, ended with
+12 passed, 0 failed in 11 minutes. The commits after the release add records and documents.
