@@ -11,6 +11,9 @@ routed database.
 The changes to the RTL and to the bench are patches in this folder, for ``patch -p1`` from the
 repository's root. Every ``eco/*.patch`` is applied, in name order.
 
+Every script and patch in this folder runs in the current build; none is kept for an earlier
+layout alone.
+
 How the ECO works
 -----------------
 
