@@ -61,10 +61,10 @@
     "plusargs": [
       "+test=workload",
       "+test=quads,lagging,late_lock",
-      "+test=lock_loss",
+      "+test=lock_loss,line_fall",
       "+test=short_long,regroup,pid_frames",
       "+test=line_numbers,line_one",
-      "+test=errors,registers,damaged_eav",
+      "+test=errors,registers,damaged_eav,frame_shorten",
       "+test=hold,pid_lines,damaged_eav_sav",
       "+test=core_reset,ring_reset,relock_frame"
     ],

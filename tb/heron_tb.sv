@@ -1078,12 +1078,137 @@ module heron_tb;
     relock_phase("longer", 100, 12, 18, 1'b0);
   endtask
 
+  // frame_shorten: lanes 0 and 1 form a dual on one source, locked throughout, with 60% valid
+  // beats, lines of 100 to 200 beats, frames of F lines and lane 1 15 to 40 cycles behind. From the
+  // source's fourth frame on both links carry frames of F - 1 lines, so at the end of the first of
+  // them both flywheels still wrap at F, which may count LN_MISMATCH, and learn F - 1. From line 4
+  // to line 6 of the second short frame, every line must leave with both lanes read, and neither
+  // lane may count a late, substituted or dropped line. The result must not depend on bit 0 of
+  // LOST_LANE_ENABLE.
+  localparam int SHORTEN_SHORTEST_LAG = 15;
+  localparam int SHORTEN_LONGEST_LAG = 40;
+
+  task automatic frame_shorten_phase(int beats, int frame, int lag, bit lost_enable);
+    string name;
+    int switch_seq;
+    int first_seq;
+    int end_seq;
+    int ended;
+    int old_wraps;
+    int new_wraps;
+    int delay;
+    int shortest_lag;
+    int longest_lag;
+    int counts[4];
+    string black;
+    string missing;
+    logic [15:0] first_counts[LANES][4];
+    logic [15:0] last_counts[LANES][4];
+    name = $sformatf("F %0d, lines of %0d, bit 0 %s", frame, beats, lost_enable ? "set" : "clear");
+    switch_seq = 3 * frame;
+    first_seq = 4;
+    end_seq = switch_seq + frame + 5;
+    for (int lane = 0; lane < 2; lane++) begin
+      source_line_beats[lane] = beats;
+      source_frame_lines[lane] = frame;
+      source_switch_seq[lane] = switch_seq;
+      source_switch_frame[lane] = frame - 1;
+    end
+    source_gaps[0] = '{2, 1, 2, 2, 1, 2};
+    source_gaps[1] = '{1, 2, 2, 2, 1, 2};
+
+    // start_traffic adds 9 cycles to lane 1's start
+    source_start_cycle[1] = lag - 9;
+    late_lock_setup(lost_enable);
+    start_traffic(2);
+
+    // Counters and lines from line 4. In revision B with the bit set a lane that has no marker yet
+    // when its partner's line is released is sent black, which can happen to line 2.
+    for (int lane = 0; lane < 2; lane++) wait_line(lane, first_seq);
+    while (beat_at_pins(1) < 20) @(posedge clk_core);
+    frame_counters(LANES'(3), first_counts);
+    for (int lane = 0; lane < 2; lane++) wait_line(lane, end_seq);
+    while (beat_at_pins(1) < 20) @(posedge clk_core);
+    frame_counters(LANES'(3), last_counts);
+
+    // Frames as the LN words were sent: three of F lines, then F - 1
+    old_wraps = 0;
+    new_wraps = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int seq = 1; seq < end_seq; seq++) begin
+        if (sent_line_number(lane, seq) != 1) continue;
+        ended = sent_line_number(lane, seq - 1);
+        if (seq <= switch_seq && ended == frame) old_wraps++;
+        else if (seq > switch_seq && ended == frame - 1) new_wraps++;
+        else fail($sformatf("%s: lane %0d sent a frame of %0d lines that ends at line %0d", name, lane, ended, seq - 1));
+      end
+    end
+    $display("%s: frames of %0d lines to line %0d, then of %0d, lines %0d to %0d checked", name, frame,
+             switch_seq - 1, frame - 1, first_seq, end_seq - 1);
+    if (old_wraps != 6 || new_wraps != 2)
+      fail($sformatf("%s: %0d wraps of %0d-line frames and %0d of %0d-line frames on the two lanes, expected 6 and 2",
+                     name, old_wraps, frame, new_wraps, frame - 1));
+
+    // Lane 1's lag
+    shortest_lag = SHORTEN_LONGEST_LAG + 1;
+    longest_lag = 0;
+    for (int seq = first_seq; seq < end_seq; seq++) begin
+      for (int word = 0; word < 2 * beats; word++) begin
+        delay = arrival_cycle(1, seq, word) - arrival_cycle(0, seq, word);
+        if (delay < shortest_lag) shortest_lag = delay;
+        if (delay > longest_lag) longest_lag = delay;
+      end
+    end
+    $display("%s: lane 1 %0d to %0d cycles behind lane 0", name, shortest_lag, longest_lag);
+    if (shortest_lag < SHORTEN_SHORTEST_LAG || longest_lag > SHORTEN_LONGEST_LAG)
+      fail($sformatf("%s: lane 1 %0d to %0d cycles behind lane 0, expected %0d to %0d", name, shortest_lag,
+                     longest_lag, SHORTEN_SHORTEST_LAG, SHORTEN_LONGEST_LAG));
+
+    // Both lanes read in every line
+    for (int lane = 0; lane < 2; lane++) begin
+      black = "";
+      missing = "";
+      for (int seq = first_seq; seq < end_seq; seq++) begin
+        if (east.line_left[lane][seq]) continue;
+        if (east.line_left[1 - lane][seq]) black = {black, $sformatf(" %0d (LN %0d)", seq, line_number_of(lane, seq))};
+        else missing = {missing, $sformatf(" %0d (LN %0d)", seq, line_number_of(lane, seq))};
+      end
+      if (black != "") fail($sformatf("%s: lane %0d left black beside lane %0d's in lines%s", name, lane, 1 - lane, black));
+      if (missing != "") fail($sformatf("%s: lane %0d lines%s did not leave on either lane", name, lane, missing));
+    end
+
+    // No line lost. LN_MISMATCH may count at the wrap at the old length.
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int index = 0; index < 4; index++) counts[index] = int'(last_counts[lane][index]) - int'(first_counts[lane][index]);
+      $display("%s: lane %0d from line %0d to %0d: LN_MISMATCH %0d, LATE_LINE %0d, SUBST_LINE %0d, DROPPED_LINE %0d",
+               name, lane, first_seq, end_seq, counts[0], counts[1], counts[2], counts[3]);
+      if (counts[1] != 0 || counts[2] != 0 || counts[3] != 0)
+        fail($sformatf("%s: lane %0d from line %0d to %0d counted LATE_LINE %0d, SUBST_LINE %0d and DROPPED_LINE %0d, expected none",
+                       name, lane, first_seq, end_seq, counts[1], counts[2], counts[3]));
+    end
+    stop_traffic();
+  endtask
+
+  // Frames of 17 lines of 160 beats with lane 1 19 cycles behind and bit 0 clear, then frames of
+  // 12 lines of 100 beats with lane 1 38 cycles behind, with the bit clear and then set. The
+  // counters are held to the model after the last part only, to keep the run short.
+  task automatic run_frame_shorten();
+    frame_shorten_phase(160, 17, 19, 1'b0);
+    east.cut_all();
+    restart_bench();
+    frame_shorten_phase(100, 12, 38, 1'b0);
+    east.cut_all();
+    restart_bench();
+    frame_shorten_phase(100, 12, 38, 1'b1);
+    compare_status();
+  endtask
+
   // One lane of each dual loses lock mid-line: a reference, a second position, and the pair's.
   // Then the other lane of each dual loses lock for longer than a frame while its partner holds a
   // line start (stale_line_start_after_lock_loss). That start goes stale once the partner drops a
   // line, so on relock no line leaves with a line of another frame, and no good line is late.
   // Then comes stopped_group_over_threshold on a square-division quad with 1080p lines, and last
-  // eav_taken_for_sav and forced_order_by_position on lines of 67 beats.
+  // short_line_lost_sav and forced_order_by_position on lines of 67 beats.
   task automatic run_lock_loss();
     int relock_seq;
     int cut_seq;
@@ -1157,7 +1282,7 @@ module heron_tb;
     if (east.last_seq[3] < relock_seq + 4)
       fail($sformatf("lane 3 did not rejoin its quad within four lines of its relock (line %0d)", east.last_seq[3]));
     late_eav_while_ignoring();
-    eav_taken_for_sav();
+    short_line_lost_sav();
     forced_order_by_position();
     forced_order_after_break_removal();
     forced_order_of_pushed_head();
@@ -1172,13 +1297,12 @@ module heron_tb;
     end
   endtask
 
-  // eav_taken_for_sav: every lane drops from lines of 1,100 beats to 67 at one common line, whose
+  // short_line_lost_sav: every lane drops from lines of 1,100 beats to 67 at one common line, whose
   // SAV a wire error breaks. The EAV that ends the first short line comes 65 beats after the last
-  // one with no SAV between, less than half of 1,098, so it is packed as a SAV's, and 67 beats leave
-  // it three bytes past a word boundary, where its TRS0 beat ends a word. Its line is refused on
-  // every lane, the short line before it ends with that EAV's first beat, and the next EAV is
-  // accepted.
-  task automatic eav_taken_for_sav();
+  // one with no SAV between, and 67 beats leave it three bytes past a word boundary. It must still
+  // start a word on every lane, so the short line leaves with its own 67 beats, every later line
+  // leaves whole, and no lane counts DROPPED_LINE.
+  task automatic short_line_lost_sav();
     int short_seq;
     logic [15:0] dropped[LANES];
     logic [15:0] value;
@@ -1187,20 +1311,16 @@ module heron_tb;
     write_register(REG_CONTROL, 16'h0001);
     for (int lane = 0; lane < LANES; lane++) read_register(REG_COUNTERS + 8'(8 * lane + DROPPED_LINE), dropped[lane]);
     set_line_length(67, short_seq, 1'b1);
-    for (int lane = 0; lane < LANES; lane++) allow_tail(lane, short_seq, unpadded_eav_tail(67));
     for (int lane = 0; lane < LANES; lane++) wait_line(lane, short_seq + 7);
     write_register(REG_CONTROL, 16'h0001);
     for (int lane = 0; lane < LANES; lane++) begin
       read_register(REG_COUNTERS + 8'(8 * lane + DROPPED_LINE), value);
-      if (value != dropped[lane] + 1)
-        fail($sformatf("lane %0d dropped %0d lines at the EAV packed as a SAV, expected 1", lane, value - dropped[lane]));
-      if (!east.line_left[lane][short_seq])
-        fail($sformatf("lane %0d: the first short line %0d did not leave", lane, short_seq));
-      if (east.line_left[lane][short_seq + 1])
-        fail($sformatf("lane %0d: line %0d, whose EAV was packed as a SAV, left", lane, short_seq + 1));
-      for (int seq = short_seq + 2; seq < short_seq + 6; seq++)
+      if (value != dropped[lane])
+        fail($sformatf("lane %0d dropped %0d lines after the short line with a lost SAV, expected none", lane,
+                       value - dropped[lane]));
+      for (int seq = short_seq; seq < short_seq + 6; seq++)
         if (!east.line_left[lane][seq])
-          fail($sformatf("lane %0d: line %0d did not leave whole after the refused line", lane, seq));
+          fail($sformatf("lane %0d: line %0d did not leave after the fall to 67 beats", lane, seq));
     end
   endtask
 
@@ -1876,6 +1996,121 @@ module heron_tb;
       if (dropped != dropped_before)
         fail($sformatf("lane 0 counted %0d DROPPED_LINE (%0d to %0d) around the damaged EAV of line %0d, expected none",
                        dropped - dropped_before, dropped_before, dropped, damaged));
+    end
+    stop_traffic();
+    trs_watch = 1'b0;
+    compare_status();
+  endtask
+
+  // line_fall: lane 0, a single, locked from the start, with beats in 60% of the cycles. Part A has
+  // four steps. Lines of 300 to 400 beats, with the SAV at beat 12 to 41, fall at line seq (12 in
+  // the first step) to less than half of that, and a wire error breaks the SAV of line seq. The EAV
+  // of line seq + 1 then comes with no SAV since the last EAV, less than half the old line after
+  // it. Line seq must leave with its own beats and lines seq + 1 to seq + 4 whole. Four long lines
+  // lead to the next step. Part B has four steps on lines of one length each, 100 to 400 beats. The
+  // first word of the EAV of lines seq and seq + 2 reads 0x3FE in C and Y, and wire errors break the
+  // SAV of lines seq, seq + 2 and seq + 3. Lines seq - 1 and seq leave merged, and so do lines
+  // seq + 1 and seq + 2. The EAV of line seq + 4 comes with no SAV since the last EAV, less than half
+  // the count across the lost EAV after it. Line seq + 3 must leave with its own beats and lines
+  // seq + 4 to seq + 6 whole. No line may be dropped. In each part the lengths put the EAV after the
+  // line with the broken SAV 8, 16, 24 and 0 bits past a word boundary, once each.
+  localparam int FALL_SEQ = 12;
+
+  // Wait until line seq is the next to be built
+  task automatic line_fall_build(int seq);
+    while (source_next_seq[0] < seq) @(posedge clk_core);
+    if (source_next_seq[0] != seq) fail($sformatf("line_fall: line %0d was built before its change was set", seq));
+  endtask
+
+  // Lines from first to last as they left: the one with the broken SAV with its own beats, the
+  // later ones whole, and no line dropped since the last snapshot. A step's faults go in one
+  // message, so that the checker's own leave room for every step's.
+  task automatic line_fall_check(string name, int first, int broken, int last, inout logic [15:0] dropped,
+                                 inout logic [15:0] mismatch, input string faults);
+    logic [15:0] dropped_now;
+    logic [15:0] mismatch_now;
+    read_watch_counters(dropped_now, mismatch_now);
+    for (int seq = first; seq <= last; seq++)
+      if (watched_length[seq] == 0) $display("%s: line %0d did not leave", name, seq);
+      else $display("%s: line %0d of %0d beats left with %0d, the last %h", name, seq, line_length[0][seq],
+                    watched_length[seq], watched_last[seq]);
+    $display("%s: DROPPED_LINE +%0d, LN_MISMATCH +%0d", name, dropped_now - dropped, mismatch_now - mismatch);
+    if (watched_length[broken] != line_length[0][broken])
+      faults = {faults, $sformatf(", line %0d left with %0d beats, the last %h, expected its own %0d", broken,
+                                  watched_length[broken], watched_last[broken], line_length[0][broken])};
+    for (int seq = broken + 1; seq <= last; seq++)
+      if (watched_length[seq] == 0) faults = {faults, $sformatf(", line %0d did not leave", seq)};
+      else if (watched_length[seq] != line_length[0][seq])
+        faults = {faults, $sformatf(", line %0d left with %0d beats, expected %0d", seq, watched_length[seq],
+                                    line_length[0][seq])};
+    if (dropped_now != dropped)
+      faults = {faults, $sformatf(", DROPPED_LINE +%0d (%0d to %0d), expected none", dropped_now - dropped, dropped,
+                                  dropped_now)};
+    if (faults != "") fail({name, ":", faults.substr(1, faults.len() - 1)});
+    dropped = dropped_now;
+    mismatch = mismatch_now;
+  endtask
+
+  // Each step sets the length of the next as soon as its own lines are in, so that the counter
+  // reads, which last a few short lines, miss no change of the source
+  task automatic run_line_fall();
+    int falls[4][3] = '{'{381, 173, 20}, '{306, 147, 37}, '{302, 66, 8}, '{300, 100, 24}};
+    int merges[4][2] = '{'{129, 20}, '{106, 14}, '{163, 40}, '{140, 9}};
+    int seq;
+    string name;
+    string faults;
+    logic [15:0] dropped;
+    logic [15:0] mismatch;
+    source_line_beats[0] = falls[0][0];
+    source_hanc_beats[0] = falls[0][2];
+    source_gaps[0] = '{1, 2, 1, 2, 1, 3};
+    for (int line = 0; line < WATCH_LINES; line++) watched_length[line] = 0;
+    trs_watch = 1'b1;
+    start_traffic(1);
+    wait_line(0, 6);
+    read_watch_counters(dropped, mismatch);
+
+    // Part A
+    seq = FALL_SEQ;
+    for (int step = 0; step < 4; step++) begin
+      name = $sformatf("line_fall %0d to %0d", falls[step][0], falls[step][1]);
+      line_fall_build(seq);
+      source_line_beats[0] = falls[step][1];
+      source_damaged_sav[0] = 1'b1;
+      wait_line(0, seq + 6);
+      line_fall_build(seq + 7);
+      source_line_beats[0] = step < 3 ? falls[step + 1][0] : merges[0][0];
+      source_hanc_beats[0] = step < 3 ? falls[step + 1][2] : merges[0][1];
+      $display("%s: SAV at beat %0d, line %0d's EAV %0d bits past a word boundary", name, falls[step][2] + 4, seq + 1,
+               40 * falls[step][1] % 32);
+      line_fall_check(name, seq - 1, seq, seq + 4, dropped, mismatch, "");
+      seq += 11;
+    end
+
+    // Part B
+    for (int step = 0; step < 4; step++) begin
+      name = $sformatf("line_fall %0d merged", merges[step][0]);
+      for (int line = seq; line <= seq + 3; line++) begin
+        if (line == seq + 1) continue;
+        line_fall_build(line);
+        source_eav_word_error[0] = line != seq + 3;
+        source_damaged_sav[0] = 1'b1;
+      end
+      wait_line(0, seq + 8);
+      if (step < 3) begin
+        line_fall_build(seq + 9);
+        source_line_beats[0] = merges[step + 1][0];
+        source_hanc_beats[0] = merges[step + 1][1];
+      end
+      $display("%s: SAV at beat %0d, line %0d's EAV %0d bits past a word boundary", name, merges[step][1] + 4, seq + 4,
+               40 * merges[step][0] % 32);
+      faults = "";
+      for (int line = seq - 1; line <= seq + 1; line += 2)
+        if (watched_length[line] < line_length[0][line] + line_length[0][line + 1])
+          faults = {faults, $sformatf(", line %0d left with %0d beats, expected at least %0d with line %0d merged", line,
+                                      watched_length[line], line_length[0][line] + line_length[0][line + 1], line + 1)};
+      line_fall_check(name, seq - 1, seq + 3, seq + 6, dropped, mismatch, faults);
+      seq += 13;
     end
     stop_traffic();
     trs_watch = 1'b0;
@@ -2965,6 +3200,7 @@ module heron_tb;
         "lagging":          fork run_lagging(); join
         "late_lock":        fork run_late_lock(); join
         "relock_frame":     fork run_relock_frame(); join
+        "frame_shorten":    fork run_frame_shorten(); join
         "lock_loss":        fork run_lock_loss(); join
         "short_long":       fork run_short_long(); join
         "line_numbers":     fork run_line_numbers(); join
@@ -2972,6 +3208,7 @@ module heron_tb;
         "errors":           fork run_errors(); join
         "damaged_eav":      fork run_damaged_eav(); join
         "damaged_eav_sav":  fork run_damaged_eav_sav(); join
+        "line_fall":        fork run_line_fall(); join
         "hold":             fork run_hold(); join
         "regroup":          fork run_regroup(); join
         "pid_frames":       fork run_pid_frames(); join

@@ -59,15 +59,6 @@ package tb_heron_pkg;
     line_tail[lane] = tails;
   endfunction
 
-  // Beats of such a tail after a line of the given length that started a word: the line's last
-  // partial word, the TRS0 beat, and the first word that the TRS1 beat completes
-  function automatic int unpadded_eav_tail(int beats);
-    int written_bits;
-    if (40 * beats % 32 == 0) return 0;
-    written_bits = ((40 * beats + 40) / 32 + 1) * 32;
-    return written_bits / 40 - beats;
-  endfunction
-
   // Source settings and requests, by lane
   int source_line_beats[LANES];
   int source_hanc_beats[LANES];
