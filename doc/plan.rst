@@ -161,8 +161,18 @@ line. With one ``G`` for the whole group they do, whichever lane learnt ``F`` an
 locked. A lane that locks after the others have learnt ``F`` gives the group's markers across its
 first frame wrap, and a lane that locks again after its source changed frame length takes the new
 length from a partner that has learnt it. When the source of a whole group changes frame length, all
-its lanes wrap at the old length once and learn the new one at the next true wrap. The marker given
-at a TRS1 beat in cycle ``n`` uses the ``G`` of cycle ``n - 1``.
+its lanes wrap at the old length once and learn the new one at the next true wrap.
+
+``G`` changes when a lane of the group learns ``F``, at that lane's CRC beat of a line 2, and the
+lanes behind it may then still have to give line 2 its marker. Where the marker depends on ``G``, as
+when the frames become one line shorter and ``fw`` equals the old ``G``, they would give line 2
+another marker. So each lane keeps its own copy of ``G`` for its flywheel steps (``succ`` in the
+marker and in the reload test). It takes ``G`` at each of its CRC beats, and follows ``G`` in every
+cycle while not loaded. The lanes of a group are less than a line apart, so every lane takes ``G``
+at its line 1 CRC beat before any lane learns ``F`` at line 2. All of them give line 2 its marker
+with the old ``G`` and line 3 with ``fw = 2``, which ``G`` does not change. For example, with lines
+of 160 beats and frames falling from 17 lines to 16, both lanes of a dual give line 1 of the second
+short frame the marker 17 and line 2 the marker 1, and line 2 reloads both flywheels to 2.
 
 The *previous line* is the line of the lane's previous CRC beat, checked or not. A line that reloads
 the flywheel is not remembered for the reload rule, and nothing is remembered while the flywheel is

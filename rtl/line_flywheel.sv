@@ -3,7 +3,8 @@
 // path. The flywheel advances at each EAV and is corrected from the received
 // line numbers at the CRC beat, and the next marker is kept in a register. The lane learns its
 // frame length from a wrap seen in three good lines in a row and forgets it with the lock, and
-// its markers use the frame length of its group, so that all lanes of a group wrap together.
+// its markers use the frame length of its group as it stood at the lane's last CRC beat, so that
+// all lanes of a group give a line the same marker even when the group's length changes.
 module line_flywheel (
   input  logic        clk,
   input  logic        rst_n,
@@ -184,7 +185,20 @@ module line_flywheel (
   logic [10:0] wrap_length;
   logic        wrap_confirmed;
 
-  assign last_ln_next = group_frame_length != 11'd0 && last_ln == group_frame_length ? 11'd1 : last_ln + 11'd1;
+  // The group's length moves when one of its lanes learns F at its line 2 CRC beat, while the
+  // lanes behind it may not have given that line's marker yet. Each lane takes the length only at
+  // its own CRC beats, which every lane of the group passes in the same line.
+  logic [10:0] marker_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_length <= '0;
+    end else if (crc_beat || !loaded) begin
+      marker_length <= group_frame_length;
+    end
+  end
+
+  assign last_ln_next = marker_length != 11'd0 && last_ln == marker_length ? 11'd1 : last_ln + 11'd1;
   assign disagree = received_ln != flywheel;
   assign reload = last_disagreed && received_ln == last_ln_next;
 
@@ -263,7 +277,7 @@ module line_flywheel (
     if (!rst_n) begin
       eav_marker <= '0;
     end else begin
-      eav_marker <= group_frame_length != 11'd0 && flywheel == group_frame_length ? 11'd1 : flywheel + 11'd1;
+      eav_marker <= marker_length != 11'd0 && flywheel == marker_length ? 11'd1 : flywheel + 11'd1;
     end
   end
 

@@ -479,8 +479,9 @@ module heron_model #(
     emit_beat[i] = '0;
     pid_seen[i] = 1'b0;
 
-    // The design registers the next marker a cycle ahead, so a marker sees F one cycle late.
-    lane_n[i].marker_frame_length = group_frame_length(i);
+    // A lane takes its group's frame length at its own CRC beats, and follows it while not loaded.
+    if (!r.loaded)
+      lane_n[i].marker_frame_length = group_frame_length(i);
 
     // edge 1
     if (phy_valid[i]) begin
@@ -583,6 +584,7 @@ module heron_model #(
       if (r.line_sav && !good)
         event_count[i][CRC_ERROR]++;
       remember = r.loaded;
+      lane_n[i].marker_frame_length = group_frame_length(i);
       if (!r.loaded) begin
         if (good) begin
           lane_n[i].flywheel = ln;
@@ -591,7 +593,7 @@ module heron_model #(
       end else begin
         if (ln != r.flywheel)
           event_count[i][LN_MISMATCH]++;
-        if (good && ln != r.flywheel && r.disagree_valid && ln == succ(r.disagree_ln, group_frame_length(i))) begin
+        if (good && ln != r.flywheel && r.disagree_valid && ln == succ(r.disagree_ln, r.marker_frame_length)) begin
           lane_n[i].flywheel = ln;
           remember = 1'b0;
         end
