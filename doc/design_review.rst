@@ -214,13 +214,11 @@ uses the lane's position in its group (0 for a single), as the specification now
        unpacking phase restarts at the reference's SAV word, and the lane's whole active line leaves
        16 bits off.
      - serious
-     - Fixed. Only a TRS0 beat that may start an EAV is padded; the first TRS0 of a line within
-       half the shorter of the lane's last two lines after its last EAV is taken as a SAV and
-       packed as data (rows F1 and F7), and the unpacking phase is set only at a release. An EAV
-       taken as a SAV is not accepted.
-     - ``errors`` (damaged SAV, on a lane and on its group's reference); ``lock_loss`` (an EAV
-       taken as a SAV after the line length falls from 1,100 to 67 beats and that line's SAV is
-       damaged)
+     - Fixed. A SAV is packed as data, and the unpacking phase is set only at a release. The packer
+       learns a TRS's kind from its TRS1 beat before it packs the TRS past the word in hand, so
+       every EAV starts a word (row F9).
+     - ``errors`` (damaged SAV, on a lane and on its group's reference); ``lock_loss`` (the line
+       length falls from 1,100 to 67 beats and that line's SAV is damaged)
    * - V3
      - With only the longest spacing ruled, a PHY may send 40 beats in consecutive cycles, which the
        packer cannot write at one word a cycle within the latency limit.
@@ -534,8 +532,9 @@ so all three configurations.
        four it then does not start a word, the line before it ends with that EAV's first beat, and
        the next line is lost.
      - serious
-     - A line holds one SAV, so a TRS0 beat after a SAV of the same line is always padded. A
-       damaged EAV now costs only its own line, which merges into the line before.
+     - A damaged EAV now costs only its own line, which merges into the line before. The first
+       mend padded every TRS0 beat after a SAV of the same line; the packer now needs no guess
+       (row F9).
      - ``damaged_eav``
    * - F2
      - A good line whose LN words read 1 sets ``F`` from the line before it, wherever it comes.
@@ -609,9 +608,51 @@ release 1.3. Like F1 to F4 they were in the specification, the reference model a
        it, so it is taken as a SAV and not padded. Three times in four it then does not start a
        word, the line before ends with that EAV's first beat, and the next line is lost.
      - serious
-     - A count with a second SAV in it is halved, and ``line`` is the shorter of the last two
-       counts. An EAV whose line lost its SAV is still taken as a SAV after the line length falls
-       by more than half, or where each count behind ``line`` ran across a lost EAV whose line
-       lost its SAV too.
+     - The first mend halved a count with a second SAV in it and took the shorter of the last two
+       counts, which left the cases of row F9. The packer now needs no guess (row F9).
      - ``damaged_eav_sav`` (the next SAV damaged, with and without the lost EAV's own SAV, at
        each word phase; and in the first lines after the lock)
+
+Function faults found after release 1.4
+---------------------------------------
+
+Two more faults of the base design were found by working cases through the specification after
+release 1.4. Like the rows above they were in the specification, the reference model and the RTL
+alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F8
+     - A dual whose source shortens its frames by one line (17 to 16), lane 0 15 to 40 cycles
+       ahead. Line 1 of the second short frame gets the marker 17 on both lanes. Lane 0 gives line
+       2 the marker 1 and learns ``F`` = 16 at that line's CRC beat, which changes the group's
+       ``G`` before lane 1's line 2 EAV, so lane 1 gives it 18. The dual forces at the threshold,
+       and lane 1 leaves black for two lines and drops one.
+     - serious
+     - Each lane takes ``G`` only at its own CRC beats (and follows it while not loaded), and
+       uses that copy for its marker and its reload test (the plan, section "Line number
+       flywheel"). This costs 11 registers a lane.
+     - ``frame_shorten`` (several frame and line lengths and lags, with ``LOST_LANE_ENABLE`` bit
+       0 clear and set)
+   * - F9
+     - The packer took a TRS0 beat for a SAV's from the distance to the last EAV against half of
+       the shorter of the last two line counts. After a real fall of the line length by more than
+       half, or a run of damaged TRS, that count was more than twice the current line, and an EAV
+       whose line lost its SAV was taken for a SAV. Three times in four it did not start a word,
+       the line before ended with its first beat, and its line was lost.
+     - serious
+     - The packer no longer guesses. A TRS0 beat off a word boundary completes only the word in
+       hand, which serves either kind, and the TRS1 beat packs the rest as an EAV from a new word
+       or as the SAV's data. An EAV of such an open TRS resolves in its own TRS start word (the
+       plan, sections "Packer" and "Write control"). The line counts and the guess's 36 registers a
+       lane give way to one flag.
+     - ``line_fall`` (a fall from 300 to 400 beats to under half with a lost SAV, and a run of
+       damaged EAVs and SAVs, at each word phase); ``lock_loss`` (a fall from 1,100 to 67 beats
+       on every lane with a lost SAV)

@@ -60,11 +60,13 @@ raw beat (an aligned beat takes bits from two raw beats), the packer's wait for 
 complete a word that holds a beat's tail, and one cycle for the fifth word of four beats. The PHY rule
 of the interface (valid beats 1 to 3 cycles apart) bounds the first two at 3 cycles each, so the worst
 case is 7 + 3 + 3 + 1 = 14. The EAV's first beat needs one more look. Its words become visible only
-when the TRS1 word that resolves the TRS is written, and the release then reads the TRS's first word
-before that TRS1 word. The line end and the next release therefore fall in one cycle whenever every
-lane already holds the next line (section "Groups in line"), and the release comes in the cycle after
-the TRS1 word's write. The TRS1 word is written at most 3 cycles after the TRS0 beat is aligned (the
-packer's wait, and any queued words drain within it), so the EAV's words also meet 14 cycles.
+when its resolve word is written, the first word that the packer queues with the TRS1 beat. The line
+end and the next release therefore fall in one cycle whenever every lane already holds the next line
+(section "Groups in line"), and otherwise the release comes in the cycle after the resolve word's
+write. That word is written at most 3 cycles after the TRS0 beat is aligned (the packer's wait, and
+any queued words drain within it). The release reads the TRS start word first, which is the resolve
+word itself when the TRS was open (section "Packer"), and the words behind it follow one a cycle, so
+the EAV's words also meet 14 cycles.
 
 Lane front end
 --------------
@@ -245,49 +247,37 @@ Packer (edge 2)
 ~~~~~~~~~~~~~~~
 
 Each beat emitted by the aligner is packed into 32-bit SRAM words, four beats to five words, earliest
-bit in bit 0. The packer holds a partial word and a queue of whole words.
+bit in bit 0. The packer holds a partial word of up to three bytes and a queue of whole words. Every
+EAV must start a word, because the read side starts a line at a word boundary, and a SAV is packed as
+data, so that a SAV lost to a bit error changes nothing after it. The TRS0 beat does not show the
+kind, which comes with the TRS1 beat, the next beat that the aligner emits.
 
-1. A TRS0 beat that may be an EAV's first completes a non-empty partial word with zeros, so every EAV
-   starts a word. A TRS0 beat taken as a SAV's (below) is not padded.
-2. The beat's 40 bits are appended. Every 32 bits make a whole word, queued in order.
-3. The first word of a TRS0 beat that starts a word (padded, or packed at a word boundary) is tagged
-   *TRS start*. The first word completed by the TRS1 beat (which holds the rest of the TRS0 and the
-   start of the TRS1) is tagged *resolve*, with the TRS kind, whether the TRS started a word, and, for
-   an EAV, the marker and whether the flywheel was loaded.
-4. At the end of every cycle the oldest queued word, if any, moves into the write register, from which
+1. A beat that is not a TRS0 beat is appended to the partial word. Every 32 bits make a whole word,
+   queued in order.
+2. A TRS0 beat with an empty partial word is appended in the same way, and its first word is tagged
+   *TRS start*.
+3. A TRS0 beat with ``p`` bytes in the partial word (1 to 3) completes that word with its first
+   ``4 - p`` bytes and queues it, and nothing more. Its TRS stays *open* until the TRS1 beat. This
+   word serves either kind. As data it is the SAV's, and for an EAV it is the previous line's last
+   word, whose bytes after the line's end the read side never sends.
+4. The TRS1 beat of an open TRS packs the rest of it. For an EAV it queues the TRS0 beat's first
+   word (0x000FFFFF) tagged *TRS start*, then the word of the TRS0 beat's last byte and the TRS1
+   beat's first three bytes. For a SAV it appends the TRS0 beat's last ``p + 1`` bytes and then
+   itself, as data. The TRS0 bytes are constants, so the open TRS needs only one flag, and for
+   ``p = 3`` the four held bytes make the word 0x00000FFF.
+5. The first word queued in the cycle of a TRS1 beat is tagged *resolve*, with the TRS kind and,
+   for an EAV, the marker, whether the flywheel was loaded and whether the line is late. For an EAV
+   of an open TRS this is the TRS start word itself.
+6. At the end of every cycle the oldest queued word, if any, moves into the write register, from which
    it is written at the end of the next cycle.
 
-Under the PHY rule the queue never holds more than three words.
+No beat queues more than two words, and under the PHY rule the queue never holds more than three.
+Against packing both kinds as data, an open TRS queues one word fewer with its TRS0 beat and at most
+one more with its TRS1 beat, so its resolve word is not written later.
 
-The kind of a TRS is known only from its TRS1 beat, one beat after the TRS0 beat that decides the
-padding, so the packer takes the kind from the distance to the lane's last EAV. It counts in
-``since`` the beats that the aligner emits after the last EAV's TRS1 beat (up to 2,047). At each
-EAV's TRS1 beat, ``since`` holds the *count* of the line just ended (one beat less than its length).
-A count during which a second SAV's TRS1 beat came ran across a lost EAV, so it is halved. ``last``
-then takes the count, ``line`` the smaller of the count and the old ``last``, and ``since`` restarts
-at 0. ``since`` is known from an EAV's TRS1 beat on, and ``last`` and ``line`` when the count came
-from a known ``since``. Where the old ``last`` was not known, ``line`` takes the count alone. The
-lane's falling lock makes all three unknown. A TRS0 beat is taken as a SAV when ``since`` and
-``line`` are known, ``since`` is less than half of ``line`` (``line`` shifted right by one bit), and
-no SAV's TRS1 beat has come since the last EAV's TRS1 beat, because a line holds one SAV. Every other TRS0 beat may be an EAV and is padded.
-
-The horizontal blanking of every SDI line is shorter than half the line, so an EAV is always padded.
-A SAV is padded only in the first line after the lock, in a line whose EAV was lost, and in the two
-lines after a rise of the line length that makes the blanking longer than half the old line. A SAV
-whose preamble a bit error damaged is packed as data, like the SAV it replaces, so the words after
-it keep the group's packing and only the SAV's own words are wrong. Each lane's first line that can
-be accepted starts after two EAVs in lock, so ``line`` is known by its SAV.
-
-A damaged EAV merges its line into the line before, and costs nothing more. With lines of 125
-beats every count is 124. A lost EAV gives a count of 249 at the next EAV, which the second SAV
-halves to 124. Where the lost EAV's line lost its SAV as well, the 249 stays in ``last`` but
-``line`` keeps the 124 before it. The EAV after that comes about 124 beats on, past half of
-``line``, so it is padded even when its own line lost its SAV.
-
-An EAV taken as a SAV did not start a word, and its line is not accepted. That needs a lost SAV in
-a line less than half as long as ``line``. This happens after a fall of the line length by more
-than half, and where the counts that ``line`` rests on (the only one since the lock, or both of the
-last two) each ran across a lost EAV whose own line lost its SAV as well.
+A damaged EAV merges its line into the line before, and costs nothing more. A damaged SAV is packed
+as data, like the SAV it replaces, so only its own words are wrong. Neither changes how any later
+TRS is packed, whatever the line lengths.
 
 Write control (edge 3)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -309,22 +299,20 @@ In each cycle with a word in the write register:
   and so is the TRS of a refused *TRS start* word, in either mode, so the packer is emptied at the end
   of that cycle even when no TRS was pending before it; no EAV can be accepted until the next TRS.
 * Otherwise the word is written at ``wp`` and ``wp`` advances. A *TRS start* word makes a pending TRS
-  at its address. A *resolve* word ends it:
+  at its address. A *resolve* word ends it, and a word that is both makes and ends it at once:
 
   - SAV in writing mode: the words become visible. SAV in drop mode: ``wp = pa``, and the lane stays
     in drop mode.
   - EAV: the line is *accepted* when the flywheel was loaded, the line is not late (see "Late lines"),
-    its TRS started a word, the table has at least two free entries at the start of the cycle, and
-    no pending TRS was abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the
+    the table has at least two free entries at the start of the cycle, and no pending TRS was
+    abandoned. An accepted EAV adds an entry ``EAV(pa, marker)`` to the
     line start table, makes the words visible, and puts the lane in writing mode. A line that is not
     accepted counts ``LATE_LINE`` if it is late, else ``DROPPED_LINE``; then ``wp = pa``, and in
     writing mode the line is closed and the lane enters drop mode.
 
-  A resolve word of a TRS that did not start a word (an EAV that the packer took for a SAV, see
-  "Packer") ends no pending TRS, because the TRS's words were visible when written. For a SAV nothing more happens. An EAV is not accepted and counts
-  ``LATE_LINE`` if it is late, else ``DROPPED_LINE``. In writing mode the line is closed after the
-  resolve word (at ``wp`` as it stands after the write), so the TRS's words so far end the line, and
-  the lane enters drop mode.
+  For a word that is both, ``pa`` is its own address. A resolve word of a SAV that did not start a
+  word ends no pending TRS, because the SAV's words were
+  visible when written, and nothing more happens.
 
 *Closing* a line adds an entry ``BREAK(a)`` at the address ``a`` where the next word would have gone
 (``pa`` when a TRS is pending, after setting ``wp = pa``; else ``wp``).
@@ -592,9 +580,9 @@ unpacker's TRS word compare, for 45,627 cells and 7,580 registers in all, 1.301 
 (run 009). The outline above stays, now at 52.5% utilization after scan replacement, and the flow takes it
 from ``CORE_FROZEN_SIZE`` in its settings rather than from the netlist.
 
-The function faults of review rows F1 to F7 changed the packer, the flywheel, the frame length of a
-group and the payload ID check. With them the block has 47,446 cells and 7,818 registers, 1.328 mm2
-with the SRAMs (run 028), and the outline stays, at 53.6% utilization at the floorplan.
+The function faults of review rows F1 to F9 changed the packer, the flywheel, the frame length of a
+group and the payload ID check. With them the block has 46,407 cells and 7,668 registers, 1.313 mm2
+with the SRAMs (run 042), and the outline stays, at 53.0% utilization at the floorplan.
 
 Floorplan
 ---------

@@ -58,7 +58,6 @@ module skew_buffer (
   logic        resolve_eav;
   logic        resolve_loaded;
   logic        resolve_late;
-  logic        resolve_word_start;
   logic        ignoring;
 
   // An EAV is judged late at its TRS1 beat, and the decision travels with its resolve word.
@@ -78,7 +77,6 @@ module skew_buffer (
     .eav_marker     (eav_marker),
     .eav_loaded     (eav_loaded),
     .eav_late       (eav_late),
-    .lock_lost      (lock_lost),
     .flush          (flush),
     .word_valid     (word_valid),
     .word           (word),
@@ -88,7 +86,6 @@ module skew_buffer (
     .resolve_marker (resolve_marker),
     .resolve_loaded (resolve_loaded),
     .resolve_late   (resolve_late),
-    .resolve_word_start (resolve_word_start),
     .ignoring       (ignoring)
   );
 
@@ -108,7 +105,7 @@ module skew_buffer (
   logic full;
   logic written;
   logic resolving;
-  logic unpadded_eav;
+  logic [8:0] trs_address;
   logic accepted;
   logic accepted_in_time;
   logic late_at_resolve;
@@ -117,11 +114,10 @@ module skew_buffer (
 
   assign full = write_pointer[7:0] == read_pointer[7:0] && write_pointer[8] != read_pointer[8];
   assign written = word_valid && !lock_lost && !full;
-  assign resolving = written && word_resolve && pending;
-
-  // An EAV taken for a SAV did not start a word, so its line cannot be accepted.
-  assign unpadded_eav = written && word_resolve && resolve_eav && !resolve_word_start;
-  assign eav_resolve = (resolving && resolve_eav) || unpadded_eav;
+  // A TRS left open by the packer resolves in its own TRS start word.
+  assign resolving = written && word_resolve && (pending || word_trs_start);
+  assign trs_address = pending ? pending_address : write_pointer;
+  assign eav_resolve = resolving && resolve_eav;
 
   // A wait set after the TRS1 beat is judged here, at the resolve word. The match can come
   // from a release of this same cycle, so it is applied last.
@@ -147,8 +143,8 @@ module skew_buffer (
     writing_next = writing;
     push = 1'b0;
     push_eav = 1'b0;
-    // a resolve word always ends a pending TRS, so its entries take pa from here too
-    push_address = pending ? pending_address : write_pointer;
+    // a resolve word ends its TRS, so its entries take the TRS's address from here too
+    push_address = trs_address;
     flush = 1'b0;
     write_late = 1'b0;
     write_dropped = 1'b0;
@@ -173,14 +169,6 @@ module skew_buffer (
         pending_next = 1'b1;
         pending_address_next = write_pointer;
       end
-      if (unpadded_eav) begin
-        write_late = line_late;
-        write_dropped = !line_late;
-        push = writing;
-        push_address = write_pointer + 9'd1;
-        writing_next = 1'b0;
-        flush = 1'b1;
-      end
       if (resolving) begin
         pending_next = 1'b0;
         if (resolve_eav && accepted) begin
@@ -190,12 +178,12 @@ module skew_buffer (
         end else if (resolve_eav) begin
           write_late = line_late;
           write_dropped = !line_late;
-          write_pointer_next = pending_address;
+          write_pointer_next = trs_address;
           push = writing;
           writing_next = 1'b0;
           flush = 1'b1;
         end else if (!writing) begin
-          write_pointer_next = pending_address;
+          write_pointer_next = trs_address;
           flush = 1'b1;
         end
       end
@@ -206,9 +194,9 @@ module skew_buffer (
   assign late_line = write_late || (eav_ignored && eav_late);
   assign dropped_line = write_dropped || (eav_ignored && !eav_late);
 
-  // Visible words added this cycle: one for a plain word, two when a pending TRS becomes
-  // visible (its TRS start and resolve words). The sum is formed before the late judgment at
-  // the resolve word, which then only holds the pointer.
+  // Visible words added this cycle: one for a plain word or a TRS that resolves in its own start
+  // word, two when a pending TRS becomes visible (its TRS start and resolve words). The sum is
+  // formed before the late judgment at the resolve word, which then only holds the pointer.
   logic [1:0] added_in_time;
   logic [8:0] visible_pointer_advanced;
 
@@ -216,7 +204,7 @@ module skew_buffer (
     added_in_time = 2'd0;
     if (written) begin
       if (resolving && (resolve_eav ? accepted_in_time : writing)) begin
-        added_in_time = 2'd2;
+        added_in_time = pending ? 2'd2 : 2'd1;
       end else if (!pending && !word_trs_start) begin
         added_in_time = 2'd1;
       end

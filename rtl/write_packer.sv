@@ -1,9 +1,9 @@
-// Write packer: aligned 40-bit beats into 32-bit SRAM words, four beats to five words.
-// A TRS0 beat that may start an EAV is padded to a new word, so each line starts at word
-// phase 0. The first TRS of a line that comes within half the shorter of the last two lines
-// after the last EAV is a SAV and is packed as data, so a SAV lost to a bit error changes
-// nothing after it. Up to two words are queued per beat and one word a cycle moves on into the
-// write register, which the write control consumes in the next cycle.
+// Write packer: aligned 40-bit beats into 32-bit SRAM words, four beats to five words. Every EAV
+// starts a word and a SAV is packed as data, but a TRS0 beat does not show its kind. A TRS0 beat
+// off a word boundary therefore completes only the word in hand, which serves either kind, and the
+// TRS1 beat then packs the rest of it as an EAV from a new word or as the SAV's data. Up to two
+// words are queued per beat and one word a cycle moves on into the write register, which the
+// write control consumes in the next cycle.
 module write_packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +18,6 @@ module write_packer (
   input  logic [10:0] eav_marker,
   input  logic        eav_loaded,
   input  logic        eav_late,
-  input  logic        lock_lost,
 
   // from the write control: empty everything at the end of this cycle
   input  logic        flush,
@@ -32,16 +31,20 @@ module write_packer (
   output logic [10:0] resolve_marker,
   output logic        resolve_loaded,
   output logic        resolve_late,
-  output logic        resolve_word_start,
   output logic        ignoring
 );
 
   localparam int QUEUE_DEPTH = 3;
 
+  // The TRS0 beat is always 0x00000FFFFF, so the words of an open TRS are constants.
+  localparam logic [31:0] TRS0_FIRST_WORD = 32'h000F_FFFF;
+  localparam logic [31:0] TRS0_LAST_WORD = 32'h0000_0FFF;
+
   // packing state
   logic        packing;
   logic [1:0]  partial_bytes;
   logic [23:0] partial;
+  logic        trs_open;
   logic [1:0]  queue_count;
   logic [QUEUE_DEPTH-1:0][31:0] queue_word;
   logic [QUEUE_DEPTH-1:0]       queue_trs_start;
@@ -49,60 +52,19 @@ module write_packer (
 
   // beats are taken while packing, or from the TRS0 that starts packing again
   logic beat_taken;
-  logic padding;
 
   assign beat_taken = beat_valid && (packing || beat_trs0);
   assign ignoring = !packing;
 
-  // beats since the last EAV, line halves and SAVs seen
-  logic [10:0] since_count;
-  logic        since_known;
-  logic [9:0]  half_last;
-  logic [9:0]  half_line;
-  logic        line_known;
-  logic        sav_seen;
-  logic        second_sav;
-  logic [9:0]  half_count;
-  logic        sav_expected;
-  logic        word_start;
-
-  // A line holds one SAV, so a TRS after this line's SAV is padded whatever the distance.
-  assign sav_expected = since_known && line_known && !sav_seen && since_count < {1'b0, half_line};
-  assign padding = beat_trs0 && partial_bytes != 2'd0 && !sav_expected;
-  assign word_start = partial_bytes == 2'd0 || !sav_expected;
-
-  // A count across a lost EAV holds two lines or more. A second SAV shows the loss, and the count
-  // is then halved; without one, the shorter of the last two counts keeps it from the limit.
-  assign half_count = second_sav ? {1'b0, since_count[10:2]} : since_count[10:1];
-
+  // A TRS0 beat off a word boundary leaves its TRS open until the TRS1 beat. With three bytes in
+  // hand its last four bytes stay back as well, held as partial_bytes 0 while open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      since_count <= 11'd0;
-      since_known <= 1'b0;
-      half_last <= 10'd0;
-      half_line <= 10'd0;
-      line_known <= 1'b0;
-      sav_seen <= 1'b0;
-      second_sav <= 1'b0;
-    end else if (lock_lost) begin
-      since_known <= 1'b0;
-      line_known <= 1'b0;
-      sav_seen <= 1'b0;
-      second_sav <= 1'b0;
-    end else if (beat_valid) begin
-      if (beat_trs1) begin
-        sav_seen <= !trs_eav;
-        second_sav <= !trs_eav && sav_seen;
-      end
-      if (beat_trs1 && trs_eav) begin
-        half_last <= half_count;
-        half_line <= (line_known && half_last < half_count) ? half_last : half_count;
-        line_known <= since_known;
-        since_count <= 11'd0;
-        since_known <= 1'b1;
-      end else if (since_count != 11'h7FF) begin
-        since_count <= since_count + 11'd1;
-      end
+      trs_open <= 1'b0;
+    end else if (flush) begin
+      trs_open <= 1'b0;
+    end else if (beat_taken) begin
+      trs_open <= beat_trs0 && partial_bytes != 2'd0;
     end
   end
 
@@ -111,7 +73,6 @@ module write_packer (
   logic [31:0] new_word_first;
   logic [31:0] new_word_second;
   logic        new_trs_start_first;
-  logic        new_trs_start_second;
   logic        new_resolve_first;
   logic [1:0]  partial_bytes_next;
   logic [23:0] partial_next;
@@ -121,21 +82,25 @@ module write_packer (
     new_word_first = beat[31:0];
     new_word_second = beat[39:8];
     new_trs_start_first = 1'b0;
-    new_trs_start_second = 1'b0;
     new_resolve_first = 1'b0;
     partial_bytes_next = partial_bytes;
     partial_next = partial;
 
     if (beat_taken) begin
-      if (padding) begin
+      new_resolve_first = beat_trs1;
+      if (trs_open && trs_eav) begin
+        // the open TRS was an EAV: it starts a new word, and its first word resolves it
         new_count = 2'd2;
-        case (partial_bytes)
-          2'd1: new_word_first = {24'd0, partial[7:0]};
-          2'd2: new_word_first = {16'd0, partial[15:0]};
-          default: new_word_first = {8'd0, partial};
-        endcase
+        new_word_first = TRS0_FIRST_WORD;
+        new_word_second = {beat[23:0], 8'h00};
+        new_trs_start_first = 1'b1;
+        partial_bytes_next = 2'd2;
+        partial_next = {8'd0, beat[39:24]};
+      end else if (trs_open && partial_bytes == 2'd0) begin
+        // a SAV after a TRS0 taken with three bytes in hand
+        new_count = 2'd2;
+        new_word_first = TRS0_LAST_WORD;
         new_word_second = beat[31:0];
-        new_trs_start_second = 1'b1;
         partial_bytes_next = 2'd1;
         partial_next = {16'd0, beat[39:32]};
       end else begin
@@ -143,6 +108,7 @@ module write_packer (
           2'd0: begin
             new_count = 2'd1;
             new_word_first = beat[31:0];
+            new_trs_start_first = beat_trs0;
             partial_bytes_next = 2'd1;
             partial_next = {16'd0, beat[39:32]};
           end
@@ -159,15 +125,13 @@ module write_packer (
             partial_next = beat[39:16];
           end
           default: begin
-            new_count = 2'd2;
+            new_count = beat_trs0 ? 2'd1 : 2'd2;
             new_word_first = {beat[7:0], partial};
             new_word_second = beat[39:8];
             partial_bytes_next = 2'd0;
             partial_next = 24'd0;
           end
         endcase
-        new_trs_start_first = beat_trs0 && word_start;
-        new_resolve_first = beat_trs1;
       end
     end
   end
@@ -183,7 +147,7 @@ module write_packer (
   always_comb begin
     for (int slot = 0; slot < 5; slot++) begin
       line_word[slot] = new_word_second;
-      line_trs_start[slot] = new_trs_start_second;
+      line_trs_start[slot] = 1'b0;
       line_resolve[slot] = 1'b0;
       if (slot < int'(queue_count)) begin
         line_word[slot] = queue_word[slot];
@@ -273,25 +237,17 @@ module write_packer (
   end
 
   // TRS kind, marker and late decision, held from the TRS1 beat until its resolve word is written
-  logic trs_word_start;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trs_word_start <= 1'b0;
       resolve_eav <= 1'b0;
       resolve_marker <= 11'd0;
       resolve_loaded <= 1'b0;
       resolve_late <= 1'b0;
-      resolve_word_start <= 1'b0;
-    end else begin
-      if (beat_taken && beat_trs0) trs_word_start <= word_start;
-      if (beat_taken && beat_trs1) begin
-        resolve_eav <= trs_eav;
-        resolve_marker <= eav_marker;
-        resolve_loaded <= eav_loaded;
-        resolve_late <= eav_late;
-        resolve_word_start <= trs_word_start;
-      end
+    end else if (beat_taken && beat_trs1) begin
+      resolve_eav <= trs_eav;
+      resolve_marker <= eav_marker;
+      resolve_loaded <= eav_loaded;
+      resolve_late <= eav_late;
     end
   end
 

@@ -63,7 +63,6 @@ module heron_model #(
   typedef struct packed {
     logic        trs_start;
     logic        resolve;
-    logic        started;
     logic        eav;
     logic        loaded;
     logic        late;
@@ -122,13 +121,7 @@ module heron_model #(
     word_t [QUEUE_SIZE-1:0]       word_queue;
     logic [3:0]                   queue_count;
     logic                         ignore;
-    logic                         trs_started;
-    logic [10:0]                  since;
-    logic                         since_known;
-    logic [10:0]                  last;
-    logic [10:0]                  line;
-    logic                         line_known;
-    logic                         second_sav;
+    logic                         trs_open;
     logic                         write_valid;
     word_t                        write_word;
 
@@ -508,10 +501,7 @@ module heron_model #(
       lane_n[i].wrap_seen = 1'b0;
       lane_n[i].y_window = '0;
       lane_n[i].y_count = '0;
-      lane_n[i].since_known = 1'b0;
-      lane_n[i].line_known = 1'b0;
       lane_n[i].frame_length = '0;
-      lane_n[i].second_sav = 1'b0;
       return;
     end
     if (!r.valid)
@@ -709,6 +699,7 @@ module heron_model #(
     lane_t r;
     logic [8:0] wp;
     logic [8:0] address;
+    logic [8:0] pa;
     logic pending;
     logic writing;
     logic accept;
@@ -770,25 +761,29 @@ module heron_model #(
       sram_address[i] = address[7:0];
       sram_data[i] = w.data;
       wp = wp + 9'd1;
+      // A TRS that the packer left open resolves in its own TRS start word.
       if (w.trs_start) begin
         pending = 1'b1;
         lane_n[i].pa = address;
-      end else if (w.resolve && !w.eav && w.started && pending) begin
+        pa = address;
+      end else
+        pa = r.pa;
+      if (w.resolve && !w.eav && pending) begin
         if (!writing) begin
-          wp = r.pa;
+          wp = pa;
           flush_packer[i] = 1'b1;
         end
         pending = 1'b0;
-      end else if (w.resolve && w.eav && (pending || !w.started)) begin
+      end else if (w.resolve && w.eav && pending) begin
         // A wait set after this EAV's TRS1 beat is judged at its resolve word, which ends it
         await_valid = await_set[i] | r.await_valid;
         await_marker = await_set[i] ? await_set_marker[i] : r.await_marker;
         late = w.late || (await_valid && w.loaded && await_marker == w.marker);
         await_resolved[i] = await_valid;
-        accept = w.started && w.loaded && !late && r.count <= 4'(TABLE_SIZE - 2);
+        accept = w.loaded && !late && r.count <= 4'(TABLE_SIZE - 2);
         if (accept) begin
           push_valid[i] = 1'b1;
-          push_entry[i] = '{stale: 1'b0, eav: 1'b1, address: r.pa, marker: w.marker};
+          push_entry[i] = '{stale: 1'b0, eav: 1'b1, address: pa, marker: w.marker};
           writing = 1'b1;
         end else begin
           if (late)
@@ -797,23 +792,18 @@ module heron_model #(
             event_count[i][DROPPED_LINE]++;
             mark_stale[i] = 1'b1;
           end
-
-          // An EAV packed as data has no pending TRS, and its words so far end the line.
-          if (w.started)
-            wp = r.pa;
+          wp = pa;
           if (writing) begin
             push_valid[i] = 1'b1;
             push_entry[i] = '{stale: 1'b0, eav: 1'b0, address: wp, marker: '0};
             writing = 1'b0;
           end
-          if (w.started || r.writing)
-            flush_packer[i] = 1'b1;
+          flush_packer[i] = 1'b1;
         end
-        if (w.started)
-          pending = 1'b0;
+        pending = 1'b0;
         if (debug)
-          $display("%t model lane %0d EAV marker %0d loaded %0d%s %s%s", $time, i, w.marker, w.loaded,
-                   w.started ? "" : " unpadded", accept ? "accepted" : late ? "late" : "dropped",
+          $display("%t model lane %0d EAV marker %0d loaded %0d %s%s", $time, i, w.marker, w.loaded,
+                   accept ? "accepted" : late ? "late" : "dropped",
                    await_valid ? $sformatf(", ends the wait for %0d", await_marker) : "");
       end
     end
@@ -826,13 +816,12 @@ module heron_model #(
   // Packer at edge 2
   task automatic packer(input int i);
     lane_t r;
-    logic [71:0] bits;
+    logic [79:0] bits;
     int count;
     int held;
+    int limit;
     logic first;
     logic eav_beat;
-    logic sav_taken;
-    logic [10:0] measured;
     logic started;
     logic await_valid;
     logic [10:0] await_marker;
@@ -843,7 +832,7 @@ module heron_model #(
     r = lane_r[i];
     word_queue = r.word_queue;
     count = int'(r.queue_count);
-    bits = {40'b0, r.partial};
+    bits = {48'b0, r.partial};
     held = int'(r.partial_bits);
 
     // Late-line wait
@@ -871,53 +860,35 @@ module heron_model #(
       end
     end
 
-    // Distance to the last EAV, and the shorter of the last two lines
-    // The counts run on every emitted beat, whether the packer takes it or ignores it. A count
-    // with a second SAV in it ran across a lost EAV and is halved.
-    if (emit[i]) begin
-      if (emit_trs1[i])
-        lane_n[i].second_sav = !emit_beat[i][26] && r.sav_seen;
-      if (eav_beat) begin
-        measured = r.second_sav ? r.since >> 1 : r.since;
-        lane_n[i].last = measured;
-        lane_n[i].line = r.line_known && r.last < measured ? r.last : measured;
-        lane_n[i].line_known = r.since_known;
-        lane_n[i].since = '0;
-        lane_n[i].since_known = 1'b1;
-      end else if (r.since != 11'h7FF)
-        lane_n[i].since = r.since + 11'd1;
-    end
-
-    // The first TRS0 beat of a line in the first half of the shorter of the last two lines can only
-    // be a SAV's, so it is packed as data and a damaged SAV does not shift the rest of its line. Any
-    // other TRS0 beat is padded to a word.
-    sav_taken = r.since_known && r.line_known && !r.sav_seen && r.since < (r.line >> 1);
-
+    // An EAV starts a word and a SAV is packed as data. A TRS0 beat off a word boundary completes
+    // only the word in hand, and its TRS stays open until the TRS1 beat shows the kind.
     if (emit[i] && (emit_trs0[i] || !r.ignore)) begin
+      started = 1'b0;
+      limit = 2;
       if (emit_trs0[i]) begin
         lane_n[i].ignore = 1'b0;
-        if (held != 0 && !sav_taken) begin
-          w = '0;
-          w.data = bits[31:0];
-          word_queue[count] = w;
-          count++;
-          bits = '0;
-          held = 0;
-        end
-        lane_n[i].trs_started = held == 0;
+        lane_n[i].trs_open = held != 0;
+        started = held == 0;
+        if (held != 0)
+          limit = 1;
+      end else
+        lane_n[i].trs_open = 1'b0;
+      if (emit_trs1[i] && r.trs_open && emit_beat[i][26]) begin
+        bits = {emit_beat[i], TRS0_BEAT};
+        held = 80;
+        started = 1'b1;
+      end else begin
+        bits[held +: 40] = emit_beat[i];
+        held += 40;
       end
-      started = emit_trs0[i] && held == 0;
-      bits[held +: 40] = emit_beat[i];
-      held += 40;
       first = 1'b1;
-      while (held >= 32) begin
+      while (held >= 32 && limit > 0) begin
         w = '0;
         w.data = bits[31:0];
         if (first && started)
           w.trs_start = 1'b1;
         if (first && emit_trs1[i]) begin
           w.resolve = 1'b1;
-          w.started = r.trs_started;
           w.eav = emit_beat[i][26];
           w.loaded = emit_loaded[i];
           w.late = late;
@@ -928,6 +899,7 @@ module heron_model #(
         bits = bits >> 32;
         held -= 32;
         first = 1'b0;
+        limit--;
       end
     end
 
@@ -938,6 +910,7 @@ module heron_model #(
       held = 0;
       bits = '0;
       lane_n[i].ignore = 1'b1;
+      lane_n[i].trs_open = 1'b0;
       lane_n[i].write_valid = 1'b0;
     end else if (count != 0) begin
       lane_n[i].write_valid = 1'b1;

@@ -1422,9 +1422,10 @@ module heron_tb;
 
   // The model's write register holds an EAV resolve word that is accepted in this cycle
   function automatic bit model_eav_accepted(int lane);
-    return model.lane_r[lane].lock && model.lane_r[lane].write_valid && model.lane_r[lane].pending
+    return model.lane_r[lane].lock && model.lane_r[lane].write_valid
+           && (model.lane_r[lane].pending || model.lane_r[lane].write_word.trs_start)
            && model.lane_r[lane].write_word.resolve && model.lane_r[lane].write_word.eav
-           && model.lane_r[lane].write_word.started && model.lane_r[lane].write_word.loaded
+           && model.lane_r[lane].write_word.loaded
            && !model.lane_r[lane].write_word.late && model.lane_r[lane].wp - model.lane_r[lane].rp != 9'd256;
   endfunction
 
