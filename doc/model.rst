@@ -18,19 +18,22 @@ and the lane rules of the interface. In particular a dropped line or a lock loss
 line starts stale, an idle group removes stale heads as it removes BREAK heads, and the lane's next
 EAV ends a discard wait at its TRS1 beat. The specification has since taken the fixes of M7 and M8,
 so the switches ``FIX_FORCE_ORDER`` and ``FIX_RESOLVE_WAIT`` are 1 in the files and ``make model``
-checks the rules as written today. It passed: the message model in 84 s with 2,267,478 states and
-the pipeline model in 85 s with 178,950 states, and with register writes the pipeline model in
-165 s with 82,309 states under Heron-SDIRX-8's rule and in 50 s with 38,305 states under
-that of revisions A and B, four threads each, no error found. Setting either fix switch to 0 brings
-back its counterexample below.
+checks the rules as written today. Since the models can leave an EAV open (section "Packer" of the
+plan), it passed: the message model in 98 s with 2,292,536 states and the pipeline model in 174 s
+with 298,640 states, and with register writes the pipeline model in 208 s with 83,563 states
+under Heron-SDIRX-8's rule and in 65 s with 38,887 states under that of revisions A and B, four
+threads each, no error found. The same four runs of the models before that change passed with
+2,267,478, 178,950, 82,309 and 38,305 states in 91, 70, 151 and 56 s. Setting either fix switch to
+0 brings back its counterexample below.
 
 Pipeline model
 --------------
 
 ``model/release_pipeline.m`` has one rule per ``clk_core`` cycle. Its inputs in each cycle are, per
-lane, a word (data, TRS start of an EAV, the resolve word), a fall or return of lock, or a line that
-passes while the lane is unlocked, and for the group ``xp_hold``. Every decision of a cycle uses the
-values registered at its start, except that a release sets its wait before the lane's TRS1 beat and
+lane, a word (data, TRS start of an EAV, the resolve word, or one word that is both), the TRS1 beat
+of an EAV that the packer left open, a fall or return of lock, or a line that passes while the lane
+is unlocked, and for the group ``xp_hold``. Every decision of a cycle uses the values registered at
+its start, except that a release sets its wait before the lane's TRS1 beat and
 resolve word of the same cycle are judged. The write side keeps ``wp``, ``pa``, the pending TRS, writing and drop mode,
 the packer flush, the flywheel ``loaded`` flag and the awaited marker. The line start table holds EAV
 and BREAK entries with their stale flags. The read side has the idle steps 1 to 6 with normal and
@@ -40,7 +43,12 @@ release and ``hold``.
 The TRS1 beat of an EAV comes either in the cycle that writes the TRS start word or in the cycle
 that writes the resolve word. The first case leaves at least one cycle between the end of the wait
 and the resolve word, as the packer does in the design (TRS1 beat in stage 2, resolve word written
-from the write register one cycle later at the earliest).
+from the write register one cycle later at the earliest). An EAV whose TRS0 beat came off a word
+boundary has its TRS1 beat with the previous line's last word or in a cycle without a word, and
+its first word, which is both TRS start and resolve word, in a later cycle. When that word is
+accepted, the entry takes the word's own address and only that word becomes visible, so a release
+can meet a line start whose next word is not written yet. Only lane 1 leaves a TRS open (see the
+cuts below).
 
 Message model
 -------------
@@ -55,9 +63,11 @@ taken the events ahead of the first table entry, and BREAK and stale heads are r
 step 2). The TRS1 beat of an EAV is an event of its own between the TRS start and the resolve word,
 and a release can come between the two. A refused EAV start either counts (its TRS1 beat comes while
 the packer ignores beats) or does not (the beat is thrown away with the packer), and both are
-explored. In drop mode the source goes on sending words that are not written. Lines carry true
-numbers modulo 6 with 3 markers, renumbered from lane 0's current line after each line start, so
-traces show line numbers relative to lane 0.
+explored. An EAV that the packer left open posts nothing at its TRS1 beat, and its first word posts
+the TRS start and the line start together, or only a BREAK when it is refused. In drop mode the
+source goes on sending words that are not written. Lines carry true numbers modulo 6 with 3
+markers, renumbered from lane 0's current line after each line start, so traces show line numbers
+relative to lane 0.
 
 Register writes
 ---------------
@@ -116,8 +126,9 @@ Checks
 Both models check:
 
 * ownership: ``wp`` never passes ``rp`` plus the buffer size, no word is overwritten before it is
-  read or skipped, no word is read before it is visible, and table entries lie in order between
-  ``rp`` and ``wp`` (pipeline); events come in an order that the read side's view expects (messages);
+  read or skipped, no word is read before it is visible, table entries lie in order between ``rp``
+  and ``wp``, and every line start lies below the visible pointer (pipeline); events come in an order
+  that the read side's view expects (messages);
 * data: lanes released together hold the same line, and every word read belongs to the line
   released;
 * order: every release takes a line younger than the one before (pipeline) or not the same line
@@ -148,6 +159,7 @@ gap between words of a lane    0 or 1 cycle        any                 up to 3 c
 skew between the lanes         under one line      under one line      under one line
 lines told apart               by age 0, 1, 2+     by number mod 6     not applicable
 lock loss                      lane 1 only         none                every lane
+EAVs left open                 lane 1 only         both lanes          every lane
 ``xp_hold``                    while idle          not modelled        any cycle
 other groups of the quad       one dual, no words  one dual, no words  up to three
 register writes                in a run of their   counterexample run  any cycle
@@ -171,6 +183,14 @@ they were cut as follows. Each cut is a constant at the top of its file.
 * Message model, register writes only in the counterexample run. With writes of the dual's own
   position alone it had explored 12.5 million states after 147 s, and with all four writes 18 million
   after 240 s, without finishing. The writes of the passing runs are left to the pipeline model.
+* Pipeline model, EAVs left open by the packer on lane 1 only (``OPEN_FROM``), and on neither lane
+  in the writes runs. With open EAVs on both lanes the run without writes explored about 590,000
+  states in 92 s, and its liveness check still had 276,751 of about 522,000 states to prove after
+  300 s. The writes run with open EAVs on lane 1 explored about 190,000 states and still had 117,643
+  of 135,771 to prove after 300 s. Lane 0 packs every EAV from a word boundary, and the message model
+  leaves EAVs open on both lanes. At this size the pipeline model never substitutes a lane between
+  an open EAV's TRS1 beat and its first word, with open EAVs on one lane or on both, so the race of
+  M8 on that path is left to the message model, which reaches it.
 * Pipeline model, ``xp_hold`` only while the group is idle (``HOLD_IN_LINE``): a hold in the middle of
   a line is not exercised. A hold while idle builds the same backlog, so full buffers, drops and
   forced releases after a long hold are still reached. This cut alone took the state count from
@@ -195,25 +215,25 @@ All runs are on four threads unless marked. A threaded checker stops at the firs
 thread reaches, so two runs of one model can report different state counts.
 
 =============================================  ========  ===========  =======  =================
-Variant (``make model``)                       Model     States       Time     Result
+Variant (``MODEL_SET`` of the run)             Model     States       Time     Result
 =============================================  ========  ===========  =======  =================
-as specified                                   pipeline  5,282        1 s      M8
-as specified                                   messages  31,051       0 s      M8
-``MODEL_FIXES=RESOLVE_WAIT``                   pipeline  166,965      94 s     no error
-``MODEL_FIXES=RESOLVE_WAIT``                   messages  240,658      1 s      M7
-``MODEL_FIXES="RESOLVE_WAIT FORCE_ORDER"``     pipeline  178,950      99 s     no error
-``MODEL_FIXES="RESOLVE_WAIT FORCE_ORDER"``     messages  2,267,478    68 s     no error
-both fixes and ``DELAYED_WAIT``                messages  24,410       0 s      line released twice
-writes, rule 1 (``build/model/writes``)        pipeline  82,309       165 s    no error
-writes, rule 0 (``build/model/writes_ab``)     pipeline  38,305       50 s     no error
-writes, rule 0, ``make model-held-case``       pipeline  74           0 s      M9
-writes, rule 0, ``make model-held-case``       messages  449          0 s      M9
+``FIX_RESOLVE_WAIT=0 FIX_FORCE_ORDER=0``       pipeline  3,315        1 s      M8
+``FIX_RESOLVE_WAIT=0 FIX_FORCE_ORDER=0``       messages  14,657       0 s      M8
+``FIX_FORCE_ORDER=0``                          pipeline  132,567      13 s     M7
+``FIX_FORCE_ORDER=0``                          messages  141,015      2 s      M7
+both fixes (``make model``)                    pipeline  298,640      174 s    no error
+both fixes (``make model``)                    messages  2,292,536    98 s     no error
+both fixes and ``DELAYED_WAIT=1``              messages  28,413       1 s      line released twice
+writes, rule 1 (``build/model/writes``)        pipeline  83,563       208 s    no error
+writes, rule 0 (``build/model/writes_ab``)     pipeline  38,887       65 s     no error
+writes, rule 0, ``make model-held-case``       pipeline  86           0 s      M9
+writes, rule 0, ``make model-held-case``       messages  521          0 s      M9
 =============================================  ========  ===========  =======  =================
 
-The times include the liveness check, which takes most of the pipeline model's run. The machine was
-shared with other jobs, so the times are upper figures.
+These are runs of the models with open EAVs. The times include the liveness check, which takes most
+of the pipeline model's run. The machine was shared with other jobs, so the times are upper figures.
 
-Runs of the uncut models in this round, for comparison:
+Runs of the uncut models before EAVs could be left open, for comparison:
 
 =============================================  ========  ===========  =======  =================
 Variant                                        Model     States       Time     Result
@@ -240,7 +260,7 @@ M4     lanes released together hold different lines  messages  ``short_frame_mar
 M5     good line discarded as late, or lanes         both      ``stale_line_start_after_lock_loss``
        released together hold different lines
 M6     good line discarded as late                   messages  ``late_wait_through_long_hold``
-M7     line released out of order, then twice        messages  ``forced_release_order_after_relock``,
+M7     line released out of order, then twice        both      ``forced_release_order_after_relock``,
                                                                ``forced_release_order_after_full_buffer``
 M8     line released out of order, or twice          both      ``forced_release_before_resolve_word``
 M9     a ready group held by another group's change  both      ``group_duals``, ``group_singles``
@@ -272,7 +292,9 @@ through a lock loss of lane 0. This round the message model also reached it with
 all: lane 1's line 1 is made stale by a full buffer and removed, lane 1's line 2 passes the threshold
 while lane 0 still holds line 1 below it, and line 2 leaves with lane 0 substituted. Line 1 then
 leaves from lane 0 with lane 1 substituted, and lane 1's good line 4, which has line 1's marker, is
-refused as late. The pipeline model, where only lane 1 loses lock, does not reach M7 at its size.
+refused as late. The pipeline model reached M7 only once lane 1 could leave an EAV open, and then
+without any lock loss, in a trace of 16 cycles in which lane 1 has its TRS1 beats in cycles without
+a word.
 ``FIX_FORCE_ORDER`` takes the earliest marker among the members' EAV heads, a marker being earlier
 when it lies less than half a frame behind another, and the lowest position among equal ones. With
 it both models run clean. The specification took it in this form: a forced release takes the
@@ -295,7 +317,9 @@ whenever a lane lags its partner by about ``THRESHOLD`` words, the usual point o
 
 ``FIX_RESOLVE_WAIT`` closes it: a wait that begins after an EAV's TRS1 beat and before its resolve
 word is written ends at that resolve word, and the line is late if its marker is the awaited one.
-The waits of M6 still end at the TRS1 beat. The specification took this rule in "Late lines".
+The waits of M6 still end at the TRS1 beat. The specification took this rule in "Late lines". An EAV
+that the packer left open has the same window between its TRS1 beat and its first word, and the
+message model reaches M8 there when that word is not judged against the wait.
 
 **M9. A write for one group held another.** Under the rule of revisions A and B a position write
 for one dual, or any enable write, holds the quad's other dual at its next release until both are
@@ -313,6 +337,15 @@ Decisions where the specification is silent
 * A resolve word refused for a full buffer in drop mode is not counted and makes nothing stale,
   because the entries were made stale when the lane entered drop mode, unless it entered by a late
   line.
+* A resolve word is judged against a wait that began after its TRS1 beat only when it is written,
+  as the RTL does, so one refused for a full buffer or ignored by the packer ends no wait.
+* In the message model an open EAV's TRS1 beat needs the room that a TRS start needs, and at a full
+  buffer the lane takes the TRS start rule instead. Without this the lane starts one line more before
+  a full buffer makes its line starts stale, and with 3 markers a wait set for line 4 then meets the
+  lane's line 7 and judges it late. That is the marker alias of M4 at the model's size, with frames
+  of 3 lines. The design has the same window in both packings, because a TRS1 beat can come before
+  a queued TRS start word is refused, and there the frames are more than twice as long as the lines
+  one buffer holds.
 * Only EAV entries are marked stale. A stale BREAK would be removed in the same way.
 * The flywheel's ``loaded`` flag that judges a line is the one tagged at its TRS1 beat.
 * A release substitutes a lane before that lane's TRS1 beat of the same cycle is judged.

@@ -15,7 +15,7 @@ MODEL_EDITS := $(foreach fix,$(MODEL_FIXES),-e 's/^  FIX_$(fix): 0;/  FIX_$(fix)
                $(foreach set,$(MODEL_SET),-e 's/^  $(call model_name,$(set)): [0-9]*;/  $(call model_name,$(set)): $(call model_value,$(set));/')
 
 # Register writes in the pipeline model, with the cuts that keep that run within five minutes
-MODEL_WRITES := CONFIG_CHANGES=1 LOCK_LOSS_FROM=2 XP_HOLD=0 GAP_FROM=1
+MODEL_WRITES := CONFIG_CHANGES=1 LOCK_LOSS_FROM=2 XP_HOLD=0 GAP_FROM=1 OPEN_FROM=2
 MODEL_RULE_AB := GROUP_APPLY=0 CHECK_HELD=0 WRITE_KINDS=2
 HELD_INVARIANT := a ready group waits only for a change of its own positions or of the mode
 

@@ -57,6 +57,7 @@ type
     writing: boolean;
     pending: boolean;
     pending_eav: boolean;
+    open: boolean;
     loaded: boolean;
     line: line_t;
     words: 0..2;
@@ -291,11 +292,14 @@ ruleset i: lane_t do
     LOCK_LOSS = 1 & writer[i].locked
   ==>
   begin
+    -- an open EAV has posted nothing yet
+    if writer[i].pending & writer[i].open then writer[i].pending := false; endif;
     lose_line(i);
     close_line(i);
     writer[i].locked := false;
     writer[i].loaded := false;
     undefine writer[i].pending_eav;
+    undefine writer[i].open;
     writer[i].judged := false;
     undefine writer[i].judged_late;
   end;
@@ -346,8 +350,27 @@ ruleset i: lane_t do
         post(i, TRS_PENDING, 0);
         writer[i].pending := true;
         writer[i].pending_eav := eav;
+        writer[i].open := false;
       endif;
     end;
+  end;
+
+  -- An EAV whose TRS0 beat is off a word boundary posts nothing before its TRS1 beat, and its
+  -- first word is both its TRS start and its resolve word. Only a lane in writing mode packs one,
+  -- because in drop mode the packer is emptied after every TRS. The line starts here, so the
+  -- TRS1 beat needs the room of a TRS start: at a full buffer the lane would otherwise start a
+  -- line more before its line starts turn stale, and with three markers a wait would then meet
+  -- the line one frame on. A full buffer is met by the TRS start rule instead.
+  rule "TRS1 beat of an open EAV"
+    writer[i].locked & writer[i].writing & !writer[i].pending & !full(i) & line_allowed(i)
+  ==>
+  begin
+    start_lines(i, 1);
+    writer[i].pending := true;
+    writer[i].pending_eav := true;
+    writer[i].open := true;
+    writer[i].judged_late := trs1_beat(i);
+    writer[i].judged := true;
   end;
 
   rule "TRS1 beat of an EAV"
@@ -375,16 +398,20 @@ ruleset i: lane_t do
       writer[i].judged := false;
       undefine writer[i].judged_late;
       if writer[i].loaded & !late & entries(i) + 2 <= ENTRIES then
+        if writer[i].open then post(i, TRS_PENDING, 0); endif;
         post(i, EAV_ACCEPTED, writer[i].line);
         writer[i].pending := false;
         writer[i].writing := true;
       else
+        -- an open EAV has posted nothing, so only its line is closed
+        if writer[i].open then writer[i].pending := false; endif;
         if !late then lose_line(i); endif;
         close_line(i);
       endif;
       writer[i].loaded := true;
     endif;
     undefine writer[i].pending_eav;
+    undefine writer[i].open;
   end;
 
   rule "wait reaches the write side"
@@ -708,6 +735,7 @@ begin
     writer[i].writing := false;
     writer[i].pending := false;
     undefine writer[i].pending_eav;
+    undefine writer[i].open;
     writer[i].loaded := true;
     writer[i].line := 0;
     writer[i].words := 2;

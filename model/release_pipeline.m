@@ -15,13 +15,15 @@ const
   SKEW: 1;
   AGE_MAX: 2;
   -- Cuts that keep the run within five minutes: no register writes, xp_hold only while the
-  -- group is idle, and only lanes from LOCK_LOSS_FROM up lose lock. The run with register
-  -- writes also has no xp_hold, and only lanes from GAP_FROM up pause.
+  -- group is idle, only lanes from LOCK_LOSS_FROM up lose lock, and only lanes from OPEN_FROM
+  -- up leave an EAV's TRS open. The run with register writes also has no xp_hold, only lanes
+  -- from GAP_FROM up pause, and no lane leaves a TRS open.
   CONFIG_CHANGES: 0;
   HOLD_IN_LINE: 0;
   LOCK_LOSS_FROM: 1;
   XP_HOLD: 1;
   GAP_FROM: 0;
+  OPEN_FROM: 1;
 
   -- Rule of a register write. 0: any change holds every group of the quad until all of them
   -- are idle (revisions A and B). 1: a position change holds only the group of its lanes, an
@@ -72,7 +74,11 @@ type
 
   role_t: enum { OUTSIDE, READ, DONE, SUBSTITUTED };
 
-  action_t: enum { NO_WORD, WORD, TRS_EAV, TRS_EAV_EARLY, LOCK_FALL, LOCK_RISE, LINE_PASSES };
+  -- An EAV whose TRS0 beat is off a word boundary stays open until its TRS1 beat, which comes
+  -- with the previous line's last word or in a cycle without a word. Its next word is then
+  -- both its TRS start and its resolve word.
+  action_t: enum { NO_WORD, WORD, TRS_EAV, TRS_EAV_EARLY, WORD_AND_TRS1, TRS1_WITHOUT_WORD,
+                   LOCK_FALL, LOCK_RISE, LINE_PASSES };
   group_input_t: 0..GROUP_INPUTS-1;
   move_t: 0..CONFIG_CHANGES;
 
@@ -83,6 +89,7 @@ type
     locked: boolean;
     skip: boolean;
     after_trs: boolean;
+    open: boolean;
     line_words: 0..LINE_MAX;
     source_marker: marker_t;
     source_age: 0..SKEW;
@@ -310,6 +317,12 @@ begin
     return s.locked & (s.after_trs | s.line_words < LINE_MAX) & skew_allows(i, s.line_words + 1, false);
   case TRS_EAV, TRS_EAV_EARLY:
     return s.locked & !s.after_trs & s.line_words >= LINE_MIN & may_start(i) & skew_allows(i, 1, true);
+  case WORD_AND_TRS1:
+    return i >= OPEN_FROM & s.locked & !s.skip & !s.after_trs & s.line_words + 1 >= LINE_MIN & s.line_words < LINE_MAX
+           & skew_allows(i, s.line_words + 1, false) & may_start(i) & skew_allows(i, 1, true);
+  case TRS1_WITHOUT_WORD:
+    return i >= OPEN_FROM & s.locked & !s.skip & !s.after_trs & s.line_words >= LINE_MIN
+           & i >= GAP_FROM & s.gap < GAP_MAX & may_start(i) & skew_allows(i, 1, true);
   else
     return false;
   endswitch;
@@ -388,8 +401,22 @@ begin
   end_wait(lane[i]);
 end;
 
+-- The TRS1 beat of an open EAV starts the line, and the line's first word follows in a later cycle
+procedure open_trs(i: lane_t; loaded: boolean);
+var late: boolean;
+begin
+  if lane[i].line_words != NOMINAL_LINE then regular := false; endif;
+  start_line(i);
+  lane[i].line_words := 0;
+  lane[i].open := true;
+  trs1_beat(i, loaded, late);
+  lane[i].judged := true;
+  lane[i].judged_late := late;
+end;
+
 procedure write_side(i: lane_t; old: lane_state_t; a: action_t);
 var
+  start: boolean;
   resolve: boolean;
   late: boolean;
   again: boolean;
@@ -403,6 +430,7 @@ begin
     lane[i].locked := false;
     lane[i].skip := true;
     lane[i].after_trs := false;
+    lane[i].open := false;
     lane[i].judged := false;
     undefine lane[i].judged_late;
     lane[i].loaded := false;
@@ -421,29 +449,38 @@ begin
   endif;
   if !lane[i].locked then return; endif;
 
-  if a = NO_WORD then
+  if a = NO_WORD | a = TRS1_WITHOUT_WORD then
     if lane[i].gap < GAP_MAX then lane[i].gap := lane[i].gap + 1; endif;
+    if a = TRS1_WITHOUT_WORD then open_trs(i, old.loaded); endif;
     return;
   endif;
   lane[i].gap := 0;
 
   -- source: what this word is
+  start := false;
   resolve := false;
   if a = WORD & old.after_trs then
     resolve := true;
     lane[i].after_trs := false;
     lane[i].line_words := lane[i].line_words + 1;
-  elsif a = WORD then
+  elsif a = WORD & old.open then
+    start := true;
+    resolve := true;
+    lane[i].open := false;
+    lane[i].line_words := 1;
+  elsif a = WORD | a = WORD_AND_TRS1 then
     lane[i].line_words := lane[i].line_words + 1;
   else
     if lane[i].line_words != NOMINAL_LINE then regular := false; endif;
     start_line(i);
     lane[i].line_words := 1;
     lane[i].after_trs := true;
+    start := true;
   endif;
   if lane[i].line_words > NOMINAL_LINE then regular := false; endif;
 
-  -- TRS1 beat, in the cycle of the TRS start word or of the resolve word
+  -- TRS1 beat, in the cycle of the TRS start word or of the resolve word, or before an open
+  -- EAV's first word
   late := false;
   if a = TRS_EAV_EARLY then
     trs1_beat(i, old.loaded, late);
@@ -453,10 +490,6 @@ begin
     trs1_beat(i, old.loaded, late);
   elsif resolve then
     late := old.judged_late;
-    if FIX_RESOLVE_WAIT = 1 & lane[i].awaiting then
-      trs1_beat(i, old.loaded, again);
-      late := late | again;
-    endif;
   endif;
   if resolve then
     lane[i].judged := false;
@@ -465,6 +498,7 @@ begin
 
   -- the packer waits for a TRS0 beat; a TRS1 beat it ignores counts, one thrown away with it does not
   if old.skip then
+    assert !(start & resolve) "open TRS while the packer ignores beats";
     if a != TRS_EAV & a != TRS_EAV_EARLY then
       if resolve & !old.judged & !late then lose_line(lane[i]); endif;
       return;
@@ -481,6 +515,15 @@ begin
     endif;
     abandon(lane[i]);
     lane[i].skip := true;
+
+    -- an open EAV's TRS1 beat of this cycle ends a wait, and its words go with the packer uncounted
+    if a = WORD_AND_TRS1 then
+      open_trs(i, old.loaded);
+      lane[i].open := false;
+      lane[i].line_words := 1;
+      lane[i].judged := false;
+      undefine lane[i].judged_late;
+    endif;
     return;
   endif;
 
@@ -489,24 +532,31 @@ begin
   lane[i].slot[old.wp % WORDS] := lane[i].source_age;
   lane[i].wp := next(old.wp);
 
-  if a = TRS_EAV | a = TRS_EAV_EARLY then
+  -- a word that is both TRS start and resolve word makes and ends its TRS at its own address
+  if start then
     assert !old.pending "TRS start while a TRS is pending";
     lane[i].pending := true;
     lane[i].pa := old.wp;
-    return;
-  endif;
-
-  if !resolve then
+    if !resolve then return; endif;
+    assert old.writing "open TRS outside writing mode";
+  elsif !resolve then
     assert old.writing & !old.pending "data word outside a visible line";
+    if a = WORD_AND_TRS1 then open_trs(i, old.loaded); endif;
     return;
+  else
+    assert old.pending "resolve word without a pending TRS";
   endif;
 
-  assert old.pending "resolve word without a pending TRS";
+  -- a wait set after the TRS1 beat is judged again at the resolve word, once it is written
+  if old.judged & FIX_RESOLVE_WAIT = 1 & lane[i].awaiting then
+    trs1_beat(i, old.loaded, again);
+    late := late | again;
+  endif;
 
   -- EAV
   accepted := old.loaded & !late & free_entries(old) >= 2;
   if accepted then
-    push(lane[i], EAV, old.pa, lane[i].source_marker, lane[i].source_age);
+    push(lane[i], EAV, lane[i].pa, lane[i].source_marker, lane[i].source_age);
     lane[i].pending := false;
     undefine lane[i].pa;
     lane[i].writing := true;
@@ -825,6 +875,7 @@ begin
     lane[i].locked := true;
     lane[i].skip := true;
     lane[i].after_trs := false;
+    lane[i].open := false;
     lane[i].line_words := NOMINAL_LINE;
     lane[i].source_marker := 0;
     lane[i].source_age := 0;
@@ -918,6 +969,15 @@ invariant "table entries lie between rp and wp in order"
       | (distance(lane[i].rp, lane[i].table[k].address) <= distance(lane[i].rp, lane[i].wp)
          & (k = 0 | distance(lane[i].rp, lane[i].table[k-1].address)
                     <= distance(lane[i].rp, lane[i].table[k].address)))
+    end
+  end;
+
+-- A line start is entered only with its first word written and visible
+invariant "line start entries lie below the visible pointer"
+  forall i: lane_t do
+    forall k: 0..ENTRIES-1 do
+      k >= lane[i].count | lane[i].table[k].kind = BREAK
+      | distance(lane[i].rp, lane[i].table[k].address) < distance(lane[i].rp, visible(lane[i]))
     end
   end;
 
