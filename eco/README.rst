@@ -48,7 +48,7 @@ legalization                          new cells are placed with every base cell 
                                       the 540 most critical may move and the others go back, at the
                                       largest size of their family that fits
 rebuild on global routes              the changed nets are routed globally and the grafted logic is
-                                      repaired on those routes to a margin of 0.5 ns, where the
+                                      repaired on those routes to a margin of 1.0 ns, where the
                                       repair can rebuild its cones, then legalized as above
 routing                               the wires of every net whose pins changed or moved are
                                       removed and routed again, globally then in detail
@@ -64,7 +64,7 @@ fill                                  fill cells go back into every gap
 
 The fill is taken out at the start and put back at the end, which the sign-off command's frozen
 check does not count. The moved cells are the base cells that legalization leaves away from their
-place, at most 540 of the base's 57,768 cells (0.93%), against the goal of 1%; run 038 moved 539.
+place, at most 540 of the base's 56,043 cells (0.96%), against the goal of 1%; run 050 moved 533.
 ``revb_eco.rpt`` in the ECO's reports lists them with the counts, and gives the leaf and the chain
 that each new flop joined.
 
@@ -79,7 +79,8 @@ Target                       Result
                              apply
 ``make revb-synth``          ``build/revb/synth/synth.v``, with the base's synthesis settings and
                              the balanced goal (the grafted cones of the speed build stayed 0.40 ns
-                             late on run 026's base, and left hold at 0.038 ns on run 028's)
+                             late on run 026's base and 0.36 ns late on run 042's, and left hold
+                             at 0.038 ns on run 028's)
 ``make revb-eco``            the ECO's database, ``6_1_fill.odb`` of the flow variant ``revb``
                              under ``build/revb/flow``
 ``make revb-final``          final DEF, netlist and GDS in ``build/revb/final``, made as

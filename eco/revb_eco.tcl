@@ -442,14 +442,15 @@ foreach flop $new_flops {
 legalize
 
 # The grafted logic is repaired on global routes first, where the repair can rebuild its cones
-# and place them. On extracted wires it only sizes and buffers, which left the loop 1.1 ns late,
-# and with a margin of 0.3 ns here the routed rounds stopped 0.08 ns short, so this one aims at 0.5.
+# and place them. On extracted wires it only sizes and buffers, and the routed rounds keep less
+# than the margin aimed at here: at 0.5 ns they stopped 0.24 ns short on run 042's base, so this
+# one aims at 1.0.
 unroute_changes
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts [format "ECO global routes: setup %.3f ns" [worst_slack -max]]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.5 -skip_size_down {*}$::env(ECO_HELD_PLACE_ARGS)
+repair_timing -setup -setup_margin 1.0 -skip_size_down {*}$::env(ECO_HELD_PLACE_ARGS)
 legalize
 puts [format "ECO rebuilt: setup %.3f ns" [worst_slack -max]]
 puts "ECO routing: [unroute_changes] nets routed again"
