@@ -30,7 +30,7 @@ $(REVB_DESIGN_JSON): $(REVB)/sums/src.sum
 # Synthesis of the patched RTL, with the base's script and settings. Only the cones of the changed
 # registers are grafted into the base. On run 026's base the balanced build's cones closed, and the
 # speed build's stayed 0.40 ns late (run 027's trials); on run 028's the speed build met setup and
-# left hold at 0.038 ns (run 037).
+# left hold at 0.038 ns (run 037), and on run 042's it stayed 0.36 ns late (run 045).
 REVB_SYNTH_GOAL := balanced
 revb-synth: $(REVB)/synth/synth.v
 $(REVB)/sums/synth.sum: $(REVB_DESIGN_JSON) $(REVB)/sums/src.sum $(SDC) tools/synth.tcl tools/tools.mk tools/eco.mk
