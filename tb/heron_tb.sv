@@ -1078,17 +1078,19 @@ module heron_tb;
     relock_phase("longer", 100, 12, 18, 1'b0);
   endtask
 
-  // frame_shorten: lanes 0 and 1 form a dual on one source, locked throughout, with 60% valid
-  // beats, lines of 100 to 200 beats, frames of F lines and lane 1 15 to 40 cycles behind. From the
-  // source's fourth frame on both links carry frames of F - 1 lines, so at the end of the first of
-  // them both flywheels still wrap at F, which may count LN_MISMATCH, and learn F - 1. From line 4
-  // to line 6 of the second short frame, every line must leave with both lanes read, and neither
-  // lane may count a late, substituted or dropped line. The result must not depend on bit 0 of
-  // LOST_LANE_ENABLE.
+  // frame_shorten: every pair of lanes forms a dual on a source of its own, locked throughout, with
+  // 60% valid beats, lines of 100 to 200 beats, frames of F lines and the second lane 15 to 40 cycles
+  // behind its base. From the source's fourth frame on both links of every dual carry frames of
+  // F - 1 lines, so at the end of the first of them both flywheels still wrap at F, which may count
+  // LN_MISMATCH, and learn F - 1. From line 4 to line 6 of the second short frame, every line must
+  // leave with both lanes of its dual read, and no lane may count a late, substituted or dropped
+  // line. The result must not depend on bit 0 of LOST_LANE_ENABLE. Every dual runs as the first
+  // does, so the frame length of each second lane's flywheel is checked.
   localparam int SHORTEN_SHORTEST_LAG = 15;
   localparam int SHORTEN_LONGEST_LAG = 40;
 
   task automatic frame_shorten_phase(int beats, int frame, int lag, bit lost_enable);
+    int skew[8] = '{0, 9, 4, 17, 2, 13, 3, 14};
     string name;
     int switch_seq;
     int first_seq;
@@ -1099,6 +1101,7 @@ module heron_tb;
     int delay;
     int shortest_lag;
     int longest_lag;
+    int partner;
     int counts[4];
     string black;
     string missing;
@@ -1108,77 +1111,85 @@ module heron_tb;
     switch_seq = 3 * frame;
     first_seq = 4;
     end_seq = switch_seq + frame + 5;
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       source_line_beats[lane] = beats;
       source_frame_lines[lane] = frame;
       source_switch_seq[lane] = switch_seq;
       source_switch_frame[lane] = frame - 1;
+      if (lane % 2 == 0) source_gaps[lane] = '{2, 1, 2, 2, 1, 2};
+      else source_gaps[lane] = '{1, 2, 2, 2, 1, 2};
     end
-    source_gaps[0] = '{2, 1, 2, 2, 1, 2};
-    source_gaps[1] = '{1, 2, 2, 2, 1, 2};
 
-    // start_traffic adds 9 cycles to lane 1's start
-    source_start_cycle[1] = lag - 9;
+    // start_traffic's own skews, brought to the lag within each pair
+    for (int base = 0; base < LANES; base += 2) begin
+      source_start_cycle[base] = 0;
+      source_start_cycle[base + 1] = lag - (skew[base + 1] - skew[base]);
+    end
     late_lock_setup(lost_enable);
-    start_traffic(2);
+    start_traffic();
 
     // Counters and lines from line 4. In revision B with the bit set a lane that has no marker yet
     // when its partner's line is released is sent black, which can happen to line 2.
-    for (int lane = 0; lane < 2; lane++) wait_line(lane, first_seq);
-    while (beat_at_pins(1) < 20) @(posedge clk_core);
-    frame_counters(LANES'(3), first_counts);
-    for (int lane = 0; lane < 2; lane++) wait_line(lane, end_seq);
-    while (beat_at_pins(1) < 20) @(posedge clk_core);
-    frame_counters(LANES'(3), last_counts);
+    for (int lane = 0; lane < LANES; lane++) wait_line(lane, first_seq);
+    for (int lane = 1; lane < LANES; lane += 2) while (beat_at_pins(lane) < 20) @(posedge clk_core);
+    frame_counters('1, first_counts);
+    for (int lane = 0; lane < LANES; lane++) wait_line(lane, end_seq);
+    for (int lane = 1; lane < LANES; lane += 2) while (beat_at_pins(lane) < 20) @(posedge clk_core);
+    frame_counters('1, last_counts);
 
     // Frames as the LN words were sent: three of F lines, then F - 1
-    old_wraps = 0;
-    new_wraps = 0;
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int seq = 1; seq < end_seq; seq++) begin
-        if (sent_line_number(lane, seq) != 1) continue;
-        ended = sent_line_number(lane, seq - 1);
-        if (seq <= switch_seq && ended == frame) old_wraps++;
-        else if (seq > switch_seq && ended == frame - 1) new_wraps++;
-        else fail($sformatf("%s: lane %0d sent a frame of %0d lines that ends at line %0d", name, lane, ended, seq - 1));
+    for (int base = 0; base < LANES; base += 2) begin
+      old_wraps = 0;
+      new_wraps = 0;
+      for (int lane = base; lane < base + 2; lane++) begin
+        for (int seq = 1; seq < end_seq; seq++) begin
+          if (sent_line_number(lane, seq) != 1) continue;
+          ended = sent_line_number(lane, seq - 1);
+          if (seq <= switch_seq && ended == frame) old_wraps++;
+          else if (seq > switch_seq && ended == frame - 1) new_wraps++;
+          else fail($sformatf("%s: lane %0d sent a frame of %0d lines that ends at line %0d", name, lane, ended, seq - 1));
+        end
       end
+      if (old_wraps != 6 || new_wraps != 2)
+        fail($sformatf("%s: %0d wraps of %0d-line frames and %0d of %0d-line frames on lanes %0d and %0d, expected 6 and 2",
+                       name, old_wraps, frame, new_wraps, frame - 1, base, base + 1));
     end
     $display("%s: frames of %0d lines to line %0d, then of %0d, lines %0d to %0d checked", name, frame,
              switch_seq - 1, frame - 1, first_seq, end_seq - 1);
-    if (old_wraps != 6 || new_wraps != 2)
-      fail($sformatf("%s: %0d wraps of %0d-line frames and %0d of %0d-line frames on the two lanes, expected 6 and 2",
-                     name, old_wraps, frame, new_wraps, frame - 1));
 
-    // Lane 1's lag
-    shortest_lag = SHORTEN_LONGEST_LAG + 1;
-    longest_lag = 0;
-    for (int seq = first_seq; seq < end_seq; seq++) begin
-      for (int word = 0; word < 2 * beats; word++) begin
-        delay = arrival_cycle(1, seq, word) - arrival_cycle(0, seq, word);
-        if (delay < shortest_lag) shortest_lag = delay;
-        if (delay > longest_lag) longest_lag = delay;
+    // Each second lane's lag
+    for (int base = 0; base < LANES; base += 2) begin
+      shortest_lag = SHORTEN_LONGEST_LAG + 1;
+      longest_lag = 0;
+      for (int seq = first_seq; seq < end_seq; seq++) begin
+        for (int word = 0; word < 2 * beats; word++) begin
+          delay = arrival_cycle(base + 1, seq, word) - arrival_cycle(base, seq, word);
+          if (delay < shortest_lag) shortest_lag = delay;
+          if (delay > longest_lag) longest_lag = delay;
+        end
       end
+      $display("%s: lane %0d %0d to %0d cycles behind lane %0d", name, base + 1, shortest_lag, longest_lag, base);
+      if (shortest_lag < SHORTEN_SHORTEST_LAG || longest_lag > SHORTEN_LONGEST_LAG)
+        fail($sformatf("%s: lane %0d %0d to %0d cycles behind lane %0d, expected %0d to %0d", name, base + 1,
+                       shortest_lag, longest_lag, base, SHORTEN_SHORTEST_LAG, SHORTEN_LONGEST_LAG));
     end
-    $display("%s: lane 1 %0d to %0d cycles behind lane 0", name, shortest_lag, longest_lag);
-    if (shortest_lag < SHORTEN_SHORTEST_LAG || longest_lag > SHORTEN_LONGEST_LAG)
-      fail($sformatf("%s: lane 1 %0d to %0d cycles behind lane 0, expected %0d to %0d", name, shortest_lag,
-                     longest_lag, SHORTEN_SHORTEST_LAG, SHORTEN_LONGEST_LAG));
 
-    // Both lanes read in every line
-    for (int lane = 0; lane < 2; lane++) begin
+    // Both lanes of each dual read in every line
+    for (int lane = 0; lane < LANES; lane++) begin
+      partner = lane ^ 1;
       black = "";
       missing = "";
       for (int seq = first_seq; seq < end_seq; seq++) begin
         if (east.line_left[lane][seq]) continue;
-        if (east.line_left[1 - lane][seq]) black = {black, $sformatf(" %0d (LN %0d)", seq, line_number_of(lane, seq))};
+        if (east.line_left[partner][seq]) black = {black, $sformatf(" %0d (LN %0d)", seq, line_number_of(lane, seq))};
         else missing = {missing, $sformatf(" %0d (LN %0d)", seq, line_number_of(lane, seq))};
       end
-      if (black != "") fail($sformatf("%s: lane %0d left black beside lane %0d's in lines%s", name, lane, 1 - lane, black));
+      if (black != "") fail($sformatf("%s: lane %0d left black beside lane %0d's in lines%s", name, lane, partner, black));
       if (missing != "") fail($sformatf("%s: lane %0d lines%s did not leave on either lane", name, lane, missing));
     end
 
     // No line lost. LN_MISMATCH may count at the wrap at the old length.
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int index = 0; index < 4; index++) counts[index] = int'(last_counts[lane][index]) - int'(first_counts[lane][index]);
       $display("%s: lane %0d from line %0d to %0d: LN_MISMATCH %0d, LATE_LINE %0d, SUBST_LINE %0d, DROPPED_LINE %0d",
                name, lane, first_seq, end_seq, counts[0], counts[1], counts[2], counts[3]);
@@ -1189,8 +1200,8 @@ module heron_tb;
     stop_traffic();
   endtask
 
-  // Frames of 17 lines of 160 beats with lane 1 19 cycles behind and bit 0 clear, then frames of
-  // 12 lines of 100 beats with lane 1 38 cycles behind, with the bit clear and then set. The
+  // Frames of 17 lines of 160 beats with the second lanes 19 cycles behind and bit 0 clear, then
+  // frames of 12 lines of 100 beats with them 38 cycles behind, with the bit clear and then set. The
   // counters are held to the model after the last part only, to keep the run short.
   task automatic run_frame_shorten();
     frame_shorten_phase(160, 17, 19, 1'b0);
