@@ -2,52 +2,52 @@ name,figure,value
 heron_sdirx,bench_cycles,16000
 heron_sdirx,bench_lane_fill_pct,55
 heron_sdirx,bench_latency_cycles,13
-heron_sdirx,cell_area_um2,960222
+heron_sdirx,cell_area_um2,941463
 heron_sdirx,core_area_um2,2.68864e+06
 heron_sdirx,die_area_um2,2.76001e+06
 heron_sdirx,die_aspect,1.19529
-heron_sdirx,excepted_endpoints,15816
+heron_sdirx,excepted_endpoints,15516
 heron_sdirx,exceptions,10
-heron_sdirx,hold_slack_ns,0.088638
+heron_sdirx,hold_slack_ns,0.098719
 heron_sdirx,max_delays_ns,47.272
 heron_sdirx,period_ns,7.272
-heron_sdirx,power_mw,75.8571
-heron_sdirx,setup_slack_ns,0.447965
-heron_sdirx,synth_cells,47440
-heron_sdirx,timed_endpoints,48252
-heron_sdirx,wire_length_um,3.35397e+06
+heron_sdirx,power_mw,74.4901
+heron_sdirx,setup_slack_ns,0.725393
+heron_sdirx,synth_cells,46401
+heron_sdirx,timed_endpoints,47352
+heron_sdirx,wire_length_um,3.32209e+06
 heron_sdirx8,bench_cycles,16000
 heron_sdirx8,bench_lane_fill_pct,55
 heron_sdirx8,bench_latency_cycles,13
-heron_sdirx8,cell_area_um2,1.32349e+06
+heron_sdirx8,cell_area_um2,1.29662e+06
 heron_sdirx8,core_area_um2,3.64353e+06
 heron_sdirx8,die_area_um2,3.72653e+06
 heron_sdirx8,die_aspect,1.19588
-heron_sdirx8,excepted_endpoints,20994
+heron_sdirx8,excepted_endpoints,20594
 heron_sdirx8,exceptions,10
-heron_sdirx8,hold_slack_ns,0.081294
+heron_sdirx8,hold_slack_ns,0.097499
 heron_sdirx8,max_delays_ns,47.272
 heron_sdirx8,period_ns,7.272
-heron_sdirx8,power_mw,108.079
-heron_sdirx8,setup_slack_ns,0.764144
-heron_sdirx8,synth_cells,65052
-heron_sdirx8,timed_endpoints,64864
-heron_sdirx8,wire_length_um,4.37818e+06
+heron_sdirx8,power_mw,104.958
+heron_sdirx8,setup_slack_ns,1.0395
+heron_sdirx8,synth_cells,63647
+heron_sdirx8,timed_endpoints,63668
+heron_sdirx8,wire_length_um,4.29769e+06
 heron_sdirx_revb,bench_cycles,16000
 heron_sdirx_revb,bench_lane_fill_pct,55
 heron_sdirx_revb,bench_latency_cycles,13
-heron_sdirx_revb,cell_area_um2,983574
-heron_sdirx_revb,cells_moved_pct,0.898759
+heron_sdirx_revb,cell_area_um2,964453
+heron_sdirx_revb,cells_moved_pct,0.918902
 heron_sdirx_revb,core_area_um2,2.68864e+06
 heron_sdirx_revb,die_area_um2,2.76001e+06
 heron_sdirx_revb,die_aspect,1.19529
-heron_sdirx_revb,excepted_endpoints,15828
+heron_sdirx_revb,excepted_endpoints,15528
 heron_sdirx_revb,exceptions,10
-heron_sdirx_revb,hold_slack_ns,0.095677
+heron_sdirx_revb,hold_slack_ns,0.095937
 heron_sdirx_revb,max_delays_ns,47.272
 heron_sdirx_revb,period_ns,7.272
-heron_sdirx_revb,power_mw,76.2605
-heron_sdirx_revb,setup_slack_ns,0.102486
-heron_sdirx_revb,synth_cells,47781
-heron_sdirx_revb,timed_endpoints,48288
-heron_sdirx_revb,wire_length_um,3.55135e+06
+heron_sdirx_revb,power_mw,74.8972
+heron_sdirx_revb,setup_slack_ns,0.113646
+heron_sdirx_revb,synth_cells,46857
+heron_sdirx_revb,timed_endpoints,47388
+heron_sdirx_revb,wire_length_um,3.5386e+06
