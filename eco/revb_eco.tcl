@@ -278,14 +278,16 @@ proc distance {inst_a inst_b} {
   expr {abs($xa - $xb) + abs($ya - $yb)}
 }
 
-# Leaves that clock flops, by the gate or port at their root
+# Leaves that clock the base's flops, by the gate or port at their root. The netlist ECO may have
+# tied a new flop to a net higher in the tree, which must not count as a leaf.
 set leaves_by_root {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"
+        && [$iterm getInst] ni $new_flops} {
       dict lappend leaves_by_root [clock_root $net] $net
       break
     }
