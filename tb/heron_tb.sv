@@ -1298,6 +1298,7 @@ module heron_tb;
     forced_order_after_break_removal();
     forced_order_of_pushed_head();
     forced_order_two_lines();
+    forced_order_at_frame_end();
     stop_traffic();
     compare_status();
     foreach (LOCK_LANES[index]) expect_counter_at_least(LOCK_LANES[index], SUBST_LINE, 1);
@@ -1335,10 +1336,10 @@ module heron_tb;
     end
   endtask
 
-  // Lane cut late in line seq, and relocked 8 cycles on, or after the next line's SAV, which
-  // loses one line more. The hold starts at the cut.
-  task automatic cut_late(int lane, int seq, bit after_sav = 1'b0);
-    while (seq_at_pins(lane) < seq || beat_at_pins(lane) < 58) @(posedge clk_core);
+  // Lane cut late in line seq (at beat 58 unless given), and relocked 8 cycles on, or after the
+  // next line's SAV, which loses one line more. The hold starts at the cut.
+  task automatic cut_late(int lane, int seq, bit after_sav = 1'b0, int beat = 58);
+    while (seq_at_pins(lane) < seq || beat_at_pins(lane) < beat) @(posedge clk_core);
     @(negedge clk_core);
     source_lock[lane] = 1'b0;
     xp_hold = 1'b1;
@@ -1425,6 +1426,80 @@ module heron_tb;
     configure(4'b01_01, 16'h01B1);
     wait_line(0, seq_at_pins(0) + 3);
     cut_and_force(6'b001010, 6'b000101, 6);
+  endtask
+
+  // forced_order_at_frame_end: the square-division quad is back, and lanes 0 and 1 are cut at the
+  // end of the line of LN 5 and relock after the next SAV, so that line 1 is their first. Lane 3 is
+  // cut with them and relocks within the line, so that its table holds a BREAK and then line 8 (F).
+  // Lane 2, at position 3, stays locked and keeps the quad's frame length. When the hold ends, the
+  // BREAK heads go in one cycle, and the forced release of the next cycle must take line 6 of lane 2,
+  // because line 8 is older than line 1 across the wrap. Line 1 of lane 1, at position 0, must not
+  // leave first. Lane 2 sends a beat every second cycle from line 5 to the end of the hold, so that
+  // its buffer takes lines 6 to 8.
+  task automatic forced_order_at_frame_end();
+    int seq;
+    int break_cycle;
+    int saved_gaps[$];
+    int wide_gaps[$];
+    logic [15:0] substituted[LANES];
+    logic [15:0] value;
+    settle_lanes(0, 3, 6);
+    do @(posedge clk_core); while (!lane_released[0]);
+    configure(4'b01_11, 16'h01B1);
+    wait_line(0, seq_at_pins(0) + 3);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < 4; lane++) read_register(REG_COUNTERS + 8'(8 * lane + SUBST_LINE), substituted[lane]);
+    seq = 0;
+    for (int lane = 0; lane < 4; lane++) if (seq_at_pins(lane) + 2 > seq) seq = seq_at_pins(lane) + 2;
+    while (line_number_of(0, seq) != 5) seq++;
+    wait_line(2, seq);
+    saved_gaps = source_gaps[2];
+    foreach (saved_gaps[index]) wide_gaps.push_back(2);
+    source_gaps[2] = wide_gaps;
+    fork
+      cut_late(0, seq, 1'b1, 64);
+      cut_late(1, seq, 1'b1, 64);
+      cut_late(3, seq, 1'b0, 64);
+    join
+    do @(posedge clk_core);
+    while (seq_at_pins(0) < seq + 4 || seq_at_pins(1) < seq + 4
+           || model.lane_r[0].count < 2 || model.lane_r[1].count < 2);
+    if (model.lane_r[2].count < 3 || model.lane_r[3].count < 2)
+      fail($sformatf("lanes 2 and 3 held %0d and %0d line starts at the end of the hold, expected 3 and 2 or more",
+                     model.lane_r[2].count, model.lane_r[3].count));
+    for (int lane = 0; lane < LANES; lane++) loosen(lane, seq - 1, seq + 5);
+    @(negedge clk_core) xp_hold = 1'b0;
+    source_gaps[2] = saved_gaps;
+    settle_lanes(0, LANES - 1, 10);
+
+    // The release must come in the cycle after lane 3's BREAK head goes
+    break_cycle = -1;
+    do begin
+      @(negedge clk_core);
+      if (model.lane_r[3].count > 1 && !model.lane_r[3].entries[model.lane_r[3].head].eav) break_cycle = cycle;
+    end while (!lane_released[2]);
+    if (break_cycle != cycle - 1)
+      fail($sformatf("cycle %0d: the quad released a line %0d cycles after lane 3's BREAK head went", cycle,
+                     cycle - break_cycle));
+    do @(posedge clk_core);
+    while (!east.line_left[2][seq + 1] && !east.line_left[0][seq + 4] && !east.line_left[1][seq + 4]);
+    for (int lane = 0; lane < 2; lane++)
+      if (east.line_left[lane][seq + 4])
+        fail($sformatf("lane %0d: line %0d left ahead of line %0d of lane 2, the oldest head", lane, seq + 4, seq + 1));
+    for (int lane = 0; lane < LANES; lane++) wait_line(lane, seq + 8);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == 2) continue;
+      read_register(REG_COUNTERS + 8'(8 * lane + SUBST_LINE), value);
+      if (value != substituted[lane] + (lane == 3 ? 2 : 3))
+        fail($sformatf("lane %0d substituted for %0d lines after its cut, expected %0d", lane, value - substituted[lane],
+                       lane == 3 ? 2 : 3));
+    end
+    for (int older = seq + 1; older <= seq + 3; older++)
+      if (!east.line_left[2][older]) fail($sformatf("lane 2: line %0d, older than the cut lanes' heads, did not leave", older));
+    if (!east.line_left[3][seq + 3]) fail($sformatf("lane 3: its first line %0d did not leave", seq + 3));
+    for (int lane = 0; lane < 2; lane++)
+      if (!east.line_left[lane][seq + 4]) fail($sformatf("lane %0d: its first line %0d did not leave", lane, seq + 4));
   endtask
 
   function automatic int line_number_of(int lane, int seq);
