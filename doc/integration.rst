@@ -64,11 +64,11 @@ func        slow, fast    setup and hold requirement of each input,       10 ps,
 shift       slow, fast    the same, under shift mode's constraints        the same
 ==========  ============  ==============================================  ======================
 
-The resets are not compared, since their bound ignores clock latency. On the views of run 040's
-layout and on those of revision B (run 041), every compared port agrees within its tolerance, in
-both modes, at both corners and with either set of constraints. The largest difference is 8.4 ps
-(8.5 ps in revision B), on the hold requirement of ``ring_rx_data[7]`` at the slow corner; the
-largest in setup is 3.6 ps (3.7 ps in revision B, ``phy_data[238]``). Each data input's buffer
+The resets are not compared, since their bound ignores clock latency. On the views of run 042's
+layout and on those of revision B (run 051), every compared port agrees within its tolerance, in
+both modes, at both corners and with either set of constraints. The largest difference is 7.9 ps
+in both revisions, on the hold requirement of ``ring_rx_data[0]`` at the slow corner; the
+largest in setup is 3.0 ps (3.1 ps in revision B, ``phy_data[117]``). Each data input's buffer
 stands at its pin, so its driver sees a short wire that a lumped load describes well. In run 009
 ``phy_lock[0]`` ran 1.25 mm to its buffer and its view read 44 ps pessimistic, and in run 026
 before the routed repair put their buffers back, ``scan_in[14]`` and ``scan_in[15]`` ran 0.96 mm
@@ -147,20 +147,20 @@ each clock pin to its registers:
 ===================  ================  ================  ==================================================
 Clock, sinks         Slow (ns)         Fast (ns)         Source
 ===================  ================  ================  ==================================================
-clk_core, registers  1.950             0.861             latest sink in the timing views, zero input slew
-                                                         (views built from the layout of run 040)
-clk_core, SRAMs      1.372             0.578             earliest sink in the same views; the SRAM branch
-                                                         runs 0.446 ns ahead of the registers' mean at
-                                                         slow and 0.205 ns at fast (``make clock-check``)
-clk_core, registers  1.852 to 2.086,   0.790 to 0.899,   ``make clock-check`` with the sign-off driver,
-                     mean 1.963        mean 0.833        run 040
-clk_ring, registers  0.654 to 0.673    0.292 to 0.303    timing views, zero input slew (run 040)
+clk_core, registers  1.543             0.712             latest sink in the timing views, zero input slew
+                                                         (views built from the layout of run 042)
+clk_core, SRAMs      0.983             0.423             earliest sink in the same views; the SRAM branch
+                                                         runs 0.436 ns ahead of the registers' mean at
+                                                         slow and 0.233 ns at fast (``make clock-check``)
+clk_core, registers  1.474 to 1.693,   0.657 to 0.753,   ``make clock-check`` with the sign-off driver,
+                     mean 1.578        mean 0.711        run 042
+clk_ring, registers  0.481 to 0.491    0.210 to 0.214    timing views, zero input slew (run 042)
 ===================  ================  ================  ==================================================
 
 The port budgets below count from the mean clock arrival at the block's registers. A chip register
 that faces the block meets them as signed off when its clock arrives with the block's mean
-insertion delay, 1.963 ns at slow and 0.833 ns at fast, counted from the input of the sign-off
-driver at ``clk_core`` (run 040; revision B's is 1.976 ns and 0.842 ns, run 041).
+insertion delay, 1.578 ns at slow and 0.711 ns at fast, counted from the input of the sign-off
+driver at ``clk_core`` (run 042; revision B's is 1.587 ns and 0.715 ns, run 051).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -184,9 +184,9 @@ Ports                           Mode    Input (ns)    Output (ns)   Driver      
 Outside their own mode the ports keep a budget so that they stay timed: the scan ports take the east
 budget (3.6 ns) in func mode, and the functional ports their func budgets in shift mode. In func
 mode ``scan_en`` and ``test_mode`` must be low, and in shift mode both are high. The largest input
-loads in the views are ``clk_ring`` (0.090 pF), ``clk_core`` (0.068 pF), ``rst_core_n`` (0.037 pF),
-``rst_ring_n`` (0.037 pF) and ``test_mode`` (0.015 pF); every other data input loads its driver with
-0.0056 pF or less (slow view, run 040).
+loads in the views are ``clk_core`` (0.079 pF), ``clk_ring`` (0.063 pF), ``rst_core_n`` (0.038 pF),
+``rst_ring_n`` (0.034 pF) and ``test_mode`` (0.017 pF); every other data input loads its driver with
+0.0078 pF or less (slow view, run 042).
 
 Resets
 ------
@@ -227,29 +227,29 @@ adds to the block's.
 ==========================  ====================  ========================================================
 Figure                      Value                 Source and feed
 ==========================  ====================  ========================================================
-power, bench workload       75.9 mW               run 040, sign-off command, typical corner; clock
-                                                  15.3 mW, SRAMs 13.5 mW (revision B, run 041: 76.3 mW)
-static IR drop              0.11% (1.32 mV)       run 040, sign-off command; fed over all TopMetal1
+power, bench workload       74.5 mW               run 042, sign-off command, typical corner; clock
+                                                  14.8 mW, SRAMs 13.5 mW (revision B, run 051: 74.9 mW)
+static IR drop              0.11% (1.31 mV)       run 042, sign-off command; fed over all TopMetal1
                                                   straps (23 for VDD, 24 for VSS, the block's supply pins)
-power, default activity     116 mW                views built from the layout of run 040, the router's
-                                                  own analysis at the typical corner (revision B 133 mW)
-static IR drop              0.51% VDD, 0.48% VSS  same, fed over the same straps, vias at the technology
-                                                  LEF's resistance (revision B 0.53% and 0.78%)
+power, default activity     99 mW                 views built from the layout of run 042, the router's
+                                                  own analysis at the typical corner (revision B 117 mW)
+static IR drop              0.45% VDD, 0.47% VSS  same, fed over the same straps, vias at the technology
+                                                  LEF's resistance (revision B 0.58% and 0.72%)
 ==========================  ====================  ========================================================
 
 Timing
 ------
 
-Run 040's sign-off gave setup slack +0.448 ns at the slow corner and hold slack +0.089 ns. The
-reports among the views (views built from the layout of run 040) read setup +0.446 ns, and hold
-+0.299 ns at slow and +0.088 ns at fast, in func mode. Shift mode has setup +16.406 ns and the same
+Run 042's sign-off gave setup slack +0.725 ns at the slow corner and hold slack +0.099 ns. The
+reports among the views (views built from the layout of run 042) read setup +0.733 ns, and hold
++0.179 ns at slow and +0.088 ns at fast, in func mode. Shift mode has setup +18.197 ns and the same
 hold. The views scale the flow's own extraction, which takes the same rules and cut resistance as
-the sign-off command's, and in func mode the two agree within a few picoseconds here.
+the sign-off command's, and in func mode the two agree within 11 ps here.
 
-Revision B's sign-off (run 041) gave setup slack +0.102 ns at the slow corner and hold slack
-+0.096 ns at the fast one. Its views read setup +0.100 ns and hold +0.298 ns at slow and +0.095 ns
-at fast in func mode, and setup +16.404 ns in shift mode. Its release loop has 0.198 ns to spare
-into the SRAM read ports and 0.119 ns into quad 0's aligner state (``scripts/release_loop_report.tcl``
+Revision B's sign-off (run 051) gave setup slack +0.082 ns at the slow corner and hold slack
++0.100 ns at the fast one. Its views read setup +0.033 ns and hold +0.176 ns at slow and +0.087 ns
+at fast in func mode, and setup +18.197 ns in shift mode. Its release loop has 0.124 ns to spare
+into the SRAM read ports and 0.082 ns into quad 0's aligner state (``scripts/release_loop_report.tcl``
 on revision B's final DEF).
 
 Eight-lane derivative
@@ -263,7 +263,7 @@ Liberty cell sit beside the six-lane block's in one library. The name comes from
 its RTL, which the flow takes as the design's name; the six-lane files keep ``heron_sdirx``.
 The views are checked against flat timing as the six-lane block's are (``make sdirx8-views-check``),
 and every compared port agrees within tolerance in both modes at both corners, with and without the
-sign-off driving cells (run 039).
+sign-off driving cells (run 043).
 
 The derivative's clock is a trunk built for its floorplan (``doc/plan.rst``, "Clock distribution";
 ``runs/017_clock_trunk.rst``). The pins are where the six-lane block has them, on the south edge
@@ -271,7 +271,7 @@ under the SRAM column, and a notch of the column's closed south end (x 962.1 to 
 y 41.3 um) holds the cells that the clock and reset pins drive, so that every input's first cell
 lies within 100 um of its pin. ``clk_core`` drives two roots and the memory branch's first cell,
 all ``sg13g2_buf_16`` beside the pin, and nothing else. The memory clock pins are clocked about
-0.74 ns ahead of the mean register leaf.
+0.73 ns ahead of the mean register leaf.
 
 =======================  ====================================================================
 Item                     Value
@@ -284,24 +284,23 @@ pins                     771 signal pins: 336 west (lanes 0 to 7, each facing it
 supplies                 VDD and VSS on TopMetal1 straps, south to north at a 75.6 um pitch,
                          27 straps for VDD and 28 for VSS, which are its supply pins
 left to the chip         TopMetal2
-clk_core insertion       1.282 to 1.460 ns at slow (mean 1.376), 0.607 to 0.750 ns at fast
-                         (mean 0.679), ``make sdirx8-clock-check`` with the sign-off driver,
-                         run 039; 1.264 and 0.627 ns to the latest register in the views
+clk_core insertion       1.286 to 1.442 ns at slow (mean 1.370), 0.610 to 0.734 ns at fast
+                         (mean 0.680), ``make sdirx8-clock-check`` with the sign-off driver,
+                         run 043; 1.266 and 0.616 ns to the latest register in the views
                          (zero input slew)
-memory clock pins        0.609 to 0.667 ns at slow, 0.738 ns ahead of the mean register leaf;
-                         0.293 to 0.339 ns at fast, 0.363 ns ahead (run 039,
+memory clock pins        0.608 to 0.667 ns at slow, 0.733 ns ahead of the mean register leaf;
+                         0.292 to 0.338 ns at fast, 0.365 ns ahead (run 043,
                          ``make sdirx8-clock-check``)
-clk_ring insertion       0.479 to 0.494 ns at slow, 0.222 to 0.228 ns at fast (views, run 039),
+clk_ring insertion       0.666 to 0.686 ns at slow, 0.294 to 0.308 ns at fast (views, run 043),
                          from a root at the pin
-power, bench workload    108.1 mW at the typical corner (run 039, sign-off command), against
+power, bench workload    105.0 mW at the typical corner (run 043, sign-off command), against
                          94.3 mW with run 016's stock tree; the trunk, the gate copies and
                          the balancing cells add to the clock's share
-static IR drop           0.14% (1.69 mV) on VDD at a clock leaf buffer by the east edge, 0.11%
-                         on VSS at a clock root in the notch (run 039, sign-off command, fed
-                         over all the TopMetal1 straps); the chip's own drop adds to this share
-                         of the sheet's 3%
-power, default activity  148 mW, with 0.73% drop on VDD and 0.68% on VSS (views' own analysis,
-                         run 039)
+static IR drop           0.13% (1.55 mV) on VDD and 0.11% on VSS, each at a clock root in the
+                         notch (run 043, sign-off command, fed over all the TopMetal1 straps);
+                         the chip's own drop adds to this share of the sheet's 3%
+power, default activity  139 mW, with 0.73% drop on VDD and 0.68% on VSS (views' own analysis,
+                         run 043)
 =======================  ====================================================================
 
 Its register map at eight lanes is in the interface page. ``ID`` reads 0x0801, and
@@ -311,7 +310,7 @@ Fill and density
 ----------------
 
 The block carries no fill. The kit's extra DRC rules and its density rules ran on release 1.2's
-layouts and were not run on the current ones (runs 040, 041 and 039). They ran on revision A's
+layouts and were not run on the current ones (runs 042, 051 and 043). They ran on revision A's
 final layout (run 013) and on
 revision B's (run 014), each with ``signoff run ... -D decks=full
 --only drc`` (``runs/full_decks.rst``): the main and extra rules found nothing on either, and every
@@ -339,7 +338,7 @@ Not run
 -------
 
 * the stricter antenna check on the chip's GDS, which alone sees the nets that cross the block's
-  edge; inside the block it found no marker on the current layouts (runs 040, 041 and 039) or on
+  edge; inside the block it found no marker on the layouts of runs 040, 041 and 039 or on
   those of releases 1.2 and 1.3 (``make antenna-strict``, ``runs/full_decks.rst``)
 * the kit's extra and density rules on the current layouts
 * IR drop with the chip's real feed points

@@ -64,7 +64,7 @@ fill                                  fill cells go back into every gap
 
 The fill is taken out at the start and put back at the end, which the sign-off command's frozen
 check does not count. The moved cells are the base cells that legalization leaves away from their
-place, at most 540 of the base's 56,043 cells (0.96%), against the goal of 1%; run 050 moved 533.
+place, at most 540 of the base's 56,043 cells (0.96%), against the goal of 1%; run 051 moved 539.
 ``revb_eco.rpt`` in the ECO's reports lists them with the counts, and gives the leaf and the chain
 that each new flop joined.
 

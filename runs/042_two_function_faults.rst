@@ -1,4 +1,4 @@
-Runs 042 to 050: the three layouts again, with two more function faults mended
+Runs 042 to 051: the three layouts again, with two more function faults mended
 ===============================================================================
 
 Two more faults of the base RTL were mended (design review rows F8 and F9). Each lane's flywheel
@@ -6,7 +6,8 @@ now takes its group's frame length only at its own CRC beats (11 registers a lan
 no longer guesses a TRS's kind from the line counts (36 registers a lane go, one comes). All three
 configurations were laid out again from the mended RTL. Revision A and Heron-SDIRX-8 closed at
 the first layout with the committed scripts, and revision B's ECO needed a larger margin in its
-rebuild. The release loops keep their one cycle, and no target changed.
+rebuild and a mended choice of clock leaf for its new flops. The release loops keep their one
+cycle, and no target changed.
 
 Revision A (run 042)
 --------------------
@@ -22,7 +23,7 @@ read::
 The worst paths on the flow's extraction are the SRAM reads into the capture flops (+0.733 ns),
 then quad 0's read pointer into lane 2's visible pointer (+0.794 ns).
 
-Revision B (runs 044 to 050)
+Revision B (runs 044 to 051)
 ----------------------------
 
 Run 044, the ECO on run 042 with the committed script, stalled in its routed rounds::
@@ -62,6 +63,20 @@ ECO made by ``make revb-final`` with that script, with the same figures as run 0
 
 It moved 533 of the base's 56,043 cells (0.951%), added 3,112, removed 1,145 and resized 1,862.
 
+Run 050's clock check read a skew of 0.546 ns, against 0.219 ns on its base. The earliest register
+was the ECO's new flop ``u_quad[1].u_aligner.absent[1]`` at 1.160 ns: the netlist ECO had tied it to
+``clknet_leaf_20_clk_core``, a net that drives clock buffers and lane 4's table gates, and the leaf
+search then counted that net as a leaf because a flop, the new one, sat on it. The search now counts
+only the nets of the base's flops (``eco/revb_eco.tcl``), and ``absent[1]`` joins
+``clknet_leaf_589_clk_core`` beside ``absent[0]``. Run 051 is the ECO with both changes::
+
+    ECO repair_1: setup 0.019 ns, TNS 0.000 ns, hold 0.100 ns
+    ECO repair_4: setup 0.033 ns, TNS 0.000 ns, hold 0.101 ns
+    ECO limits: setup 0.033 ns, TNS 0.000 ns, hold 0.101 ns
+
+It moved 539 of the base's 56,043 cells (0.962%), added 3,114, removed 1,103 and resized 1,787, and
+its clock check reads insertion 1.479 to 1.714 ns and skew 0.235 ns at the slow corner.
+
 Heron-SDIRX-8 (run 043)
 -----------------------
 
@@ -81,16 +96,16 @@ The whole sign-off runs with ``--record`` (figures in ``runs/signoff.csv``), eac
 views were built:
 
 ==============================  =====================  =====================  =====================
-Figure                          Run 042 (revision A)   Run 050 (revision B)   Run 043 (derivative)
+Figure                          Run 042 (revision A)   Run 051 (revision B)   Run 043 (derivative)
 ==============================  =====================  =====================  =====================
 verdict                         SIGNOFF PASS, 30       SIGNOFF PASS, 31       SIGNOFF PASS, 30
-setup, slow                     +0.725 ns              +0.114 ns              +1.040 ns
-hold, fast                      +0.099 ns              +0.096 ns              +0.097 ns
+setup, slow                     +0.725 ns              +0.082 ns              +1.040 ns
+hold, fast                      +0.099 ns              +0.100 ns              +0.097 ns
 port skew, slow                 0.083 ns               0.083 ns               0.073 ns
 power, workload, typical        74.5 mW                74.9 mW                105.0 mW
-static IR drop                  0.109%                 0.099%                 0.130%
-wire                            3.322 m                3.539 m                4.298 m
-cells moved                     not applicable         0.92%                  not applicable
+static IR drop                  0.109%                 0.100%                 0.130%
+wire                            3.322 m                3.546 m                4.298 m
+cells moved                     not applicable         0.93%                  not applicable
 coverage, lines and branches    98.9%, 97.8%           98.9%, 97.9%           98.9%, 97.9%
 mutants, all and control        28 of 30, 19 of 20     27 of 30, 19 of 20     28 of 30, 18 of 20
 ==============================  =====================  =====================  =====================
@@ -103,12 +118,16 @@ new bench caught 93 (18 of 20). ``frame_shorten`` then ran every pair as a dual,
 RTL with that mutant on lane 1, 3, 5 or 7 alone fails it; the sign-off draw has not been run on
 that bench yet. The survivors 97 (the old 95) and the head
 marker compares 21 (revision B) and 25 (derivative) are those that the mutant proofs cover.
-``queue_resolve[0]`` stuck at 0 in lane 2's packer (every draw) and ``frame_known`` stuck at 0 in
-lane 3's line start table (31 and 32 on revisions A and B) survive with no better test yet.
+``frame_known`` stuck at 0 in lane 3's line start table (31 and 32 on revisions A and B) fails the
+new case ``forced_order_at_frame_end`` in a hand-made copy. ``queue_resolve[0]`` stuck at 0 in lane
+2's packer (every draw) survives: under the PHY rule a TRS1 beat never finds a word queued in the
+packer, and a copy of the RTL that counts such beats found none in the eight runs of revision A.
 
-The own checks on these layouts, before the release run: ``make clock-check`` reads insertion 1.474
-to 1.693 ns and skew 0.219 ns on run 042, 1.160 to 1.706 ns and 0.546 ns on run 050 (the earliest
-leaf is the ECO's new flop ``u_quad[1].u_aligner.absent[1]``), and 1.286 to 1.442 ns and 0.157 ns on
-run 043, all at the slow corner. The memories lead the mean register leaf by 0.436, 0.440 and 0.733
-ns. ``make release-loop`` reads +0.942 ns (quad 0) and +1.626 ns (quad 1) on run 042; it was not run
-on runs 050 and 043, whose setup slack bounds their loops.
+Run 050's record run read setup +0.114 ns and hold +0.096 ns with 0.92% of cells moved, before its
+clock check showed the new flop's leaf; run 051 replaces it. The own checks on the final layouts,
+before the release run: ``make clock-check`` reads insertion 1.474 to 1.693 ns and skew 0.219 ns on
+run 042, 1.479 to 1.714 ns and 0.235 ns on run 051, and 1.286 to 1.442 ns and 0.157 ns on run 043,
+all at the slow corner. The memories lead the mean register leaf by 0.436, 0.435 and 0.733 ns. The
+release loop report reads +0.942 ns into quad 0's aligner state and +1.626 ns into quad 1's on run
+042, and +0.082 ns into quad 0's aligner state and +0.124 ns into its SRAM read ports on run 051; it
+was not run on run 043, whose setup slack bounds its loops.

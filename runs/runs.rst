@@ -64,6 +64,7 @@ Run    Stage reached   Lanes  WNS (ns)    TNS (ns)  Hold      Overflow   DRC    
 048    ECO (B)         6      -0.130      -2.617    +0.098    ECO        not run   1796.2 x 1496.9
 049    ECO (B)         6      +0.071      0         +0.097    ECO        not run   1796.2 x 1496.9
 050    sign-off (B)    6      +0.114      0         +0.096    ECO        0         1796.2 x 1496.9
+051    sign-off (B)    6      +0.082      0         +0.100    ECO        0         1796.2 x 1496.9
 =====  ==============  =====  ==========  ========  ========  =========  ========  ================
 
 Runs 017 to 019 carry the derivative's clock trunk (``runs/017_clock_trunk.rst``); only their clock
@@ -76,7 +77,8 @@ Runs 028 to 041 lay the three out again with the mends of review rows F5 to F7
 (``runs/028_three_function_faults.rst``): runs 028 and 040 are revision A, runs 029, 036 to 038
 and 041 revision B's ECO on them, and runs 030 to 035 and 039 Heron-SDIRX-8. Runs 028, 035, 036
 and 037 were read on the flow's extraction, runs 029 and 038 with ``signoff run --only slack``,
-and runs 039 to 041 with ``--record``. Runs 042 to 050 lay the three out again with the mends of review rows F8
-and F9 (``runs/042_two_function_faults.rst``): run 042 is revision A, runs 044 to 050 revision B's
+and runs 039 to 041 with ``--record``. Runs 042 to 051 lay the three out again with the mends of review rows F8
+and F9 (``runs/042_two_function_faults.rst``): run 042 is revision A, runs 044 to 051 revision B's
 ECO on it, and run 043 Heron-SDIRX-8. Runs 045 to 049 were read on the ECO's own timer after its
-last round, run 044 with ``signoff run --only slack``, and runs 042, 043 and 050 with ``--record``.
+last round, run 044 with ``signoff run --only slack``, and runs 042, 043, 050 and 051 with
+``--record``.

@@ -36,18 +36,18 @@ heron_sdirx8,wire_length_um,4.29769e+06
 heron_sdirx_revb,bench_cycles,16000
 heron_sdirx_revb,bench_lane_fill_pct,55
 heron_sdirx_revb,bench_latency_cycles,13
-heron_sdirx_revb,cell_area_um2,964453
-heron_sdirx_revb,cells_moved_pct,0.918902
+heron_sdirx_revb,cell_area_um2,963755
+heron_sdirx_revb,cells_moved_pct,0.928542
 heron_sdirx_revb,core_area_um2,2.68864e+06
 heron_sdirx_revb,die_area_um2,2.76001e+06
 heron_sdirx_revb,die_aspect,1.19529
 heron_sdirx_revb,excepted_endpoints,15528
 heron_sdirx_revb,exceptions,10
-heron_sdirx_revb,hold_slack_ns,0.095937
+heron_sdirx_revb,hold_slack_ns,0.099508
 heron_sdirx_revb,max_delays_ns,47.272
 heron_sdirx_revb,period_ns,7.272
 heron_sdirx_revb,power_mw,74.8972
-heron_sdirx_revb,setup_slack_ns,0.113646
+heron_sdirx_revb,setup_slack_ns,0.082379
 heron_sdirx_revb,synth_cells,46857
 heron_sdirx_revb,timed_endpoints,47388
-heron_sdirx_revb,wire_length_um,3.5386e+06
+heron_sdirx_revb,wire_length_um,3.5457e+06
