@@ -1313,8 +1313,8 @@ head 0.
 On the RTL with configuration per group, and ``mode_restore`` added to the run
 ``lost_quad_square``, the same checks give the same figures: the twelve runs pass, coverage is
 98.9% of lines and 97.9% of branches, and 29 of 30 and 19 of 20 mutants are caught (run 039). The
-survivors are the same two changes (numbers 27 and 95 of that draw), and ``make
-sdirx8-mutant-proof`` still proves both.
+survivors are the same two changes (numbers 27 and 95 of that draw, 25 and 97 of run 043's), and
+``make sdirx8-mutant-proof`` still proves both.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
