@@ -1,5 +1,5 @@
 # Equivalence proof of the mutant that holds read_member of the last pair's first single group at 1
-# (the sign-off draw's mutant 95), included by the top Makefile
+# (the sign-off draw's mutant 97), included by the top Makefile
 
 MUTANT_PROOF_BUILD ?= build/mutant_proof
 MUTANT_PROOF_LIB = $(SLOW_STDCELL_LIB)
@@ -73,7 +73,7 @@ endef
 
 # $(call MUTANT_PROOF_HEAD_RUN,FOLDER,LANE,HEAD[,RTL[,LANES]]): revision B's pair aligner (or that
 # of the RTL in RTL, of LANES lanes) against one whose lane LANE compares its EAV marker with head
-# HEAD's marker taken with bit 4 at 1 (the sign-off draw's mutant 23 of revision B is lane 1
+# HEAD's marker taken with bit 4 at 1 (the sign-off draw's mutant 21 of revision B is lane 1
 # against head 1)
 define MUTANT_PROOF_HEAD_RUN
 rm -rf $(1) && mkdir -p $(1)/in $(1)/mutant
@@ -98,7 +98,7 @@ mutant-proof-case:
 	  echo "the proof did not find the stuck read_member of the dual group"; exit 1; \
 	fi
 
-# Revision B: mutant 95 as above on its RTL, and mutant 23, which changes a comparison that only
+# Revision B: mutant 97 as above on its RTL, and mutant 21, which changes a comparison that only
 # counts where the lane is substituted and its own head is the one chosen, which never happens
 revb-mutant-proof: revb-src
 	$(call MUTANT_PROOF_RUN,$(MUTANT_PROOF_BUILD)/revb_single,1,j == 0,$(REVB_SOURCE)/rtl)
@@ -116,7 +116,7 @@ revb-mutant-proof-case: revb-src
 	  echo "the proof did not find the changed comparison with head 0"; exit 1; \
 	fi
 
-# The eight-lane derivative: mutants 95 and 27 of its draw are the same two changes in quad 1's
+# The eight-lane derivative: mutants 97 and 25 of its draw are the same two changes in quad 1's
 # aligner, a quad aligner there, and are proved on one
 sdirx8-mutant-proof: sdirx8-src
 	$(call MUTANT_PROOF_RUN,$(MUTANT_PROOF_BUILD)/sdirx8_single,1,j == 0,$(SDIRX8_SOURCE)/rtl,4)
