@@ -119,7 +119,9 @@ RTL with that mutant on lane 1, 3, 5 or 7 alone fails it; the sign-off draw has 
 that bench yet. The survivors 97 (the old 95) and the head
 marker compares 21 (revision B) and 25 (derivative) are those that the mutant proofs cover.
 ``frame_known`` stuck at 0 in lane 3's line start table (31 and 32 on revisions A and B) fails the
-new case ``forced_order_at_frame_end`` in a hand-made copy. ``queue_resolve[0]`` stuck at 0 in lane
+new case ``forced_order_at_frame_end`` in a hand-made copy. Release 1.5's release run, on the final
+bench, caught both (revision A 29 of 30 and 19 of 20, revision B 28 of 30 and 19 of 20, the
+derivative 28 of 30 and 19 of 20). ``queue_resolve[0]`` stuck at 0 in lane
 2's packer (every draw) survives: under the PHY rule a TRS1 beat never finds a word queued in the
 packer, and a copy of the RTL that counts such beats found none in the eight runs of revision A.
 

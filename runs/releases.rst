@@ -19,6 +19,8 @@ Release  Commit       Run time  Layouts
                                 Heron-SDIRX-8 run 025
 1.4      ``b7b1b33``  52 min    revision A run 040, revision B run 041,
                                 Heron-SDIRX-8 run 039
+1.5      ``68f3394``  96 min    revision A run 042, revision B run 051,
+                                Heron-SDIRX-8 run 043
 =======  ===========  ========  ===============================================
 
 Release 1.0
@@ -321,3 +323,62 @@ The clock checks read the same figures as the recorded runs 040, 041 and 039, an
 held every recorded figure within 2%. CI (``.ci/run``) on a clean checkout of
 ``b7b1b33`` with an empty ``HOME`` and the default thread counts, alone on the machine, ended with
 12 passed, 0 failed in 11 minutes. The commits after the release add records and documents.
+
+Release 1.5
+-----------
+
+Release 1.5, commit ``68f3394``, mends two more function faults of the base RTL, in the
+specification, the reference model and the RTL alike, and so changes all three configurations
+(review rows F8 and F9). Each fault has a bench run that failed before its mend:
+
+* ``frame_shorten``: when a group's source shortened its frames by one line, the lane ahead learnt
+  the new frame length at its line 2 CRC beat before the lane behind gave line 2 its marker, so the
+  two gave that line different markers and the lane behind left black. Each lane now takes its
+  group's frame length only at its own CRC beats.
+* ``line_fall`` (and ``short_line_lost_sav`` in ``lock_loss``): after a fall of the line length by
+  more than half, or a run of damaged TRS, an EAV whose line lost its SAV was taken for a SAV, did
+  not start a word, and its line was lost. The packer no longer guesses a TRS's kind: a TRS0 beat
+  off a word boundary completes only the word in hand, and the TRS1 beat packs the rest as an EAV
+  from a new word or as the SAV's data.
+
+All three layouts were made again (runs 042 to 051, ``runs/042_two_function_faults.rst``). Revision
+B's ECO rebuilds its grafted logic to a margin of 1.0 ns and counts as clock leaves only the nets of
+the base's flops; no other script or patch changed, and none became unneeded.
+
+The release run took 96 minutes, from a clean clone of ``68f3394`` with an empty ``build/``, with
+two sign-off runs side by side (``SIGNOFF_JOBS=2``) while CI and a stricter antenna check shared the
+machine::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS heron_sdirx8: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS heron_sdirx_revb: 32 passed; not applicable: levels, faults
+
+=============  ======  ==============================  ==============================================
+Configuration  Layout  Sign-off command                Own checks
+=============  ======  ==============================  ==============================================
+revision A     042     SIGNOFF PASS, 31 checks,        floorplan on the final layout, scan shift
+                       record 19 of 19                 (7,668 flops), four-state reset and views (8
+                                                       of 8 comparisons) pass, clock check fails
+                                                       (1.693 ns, 219 ps)
+revision B     051     SIGNOFF PASS, 32 checks,        scan shift (7,674 flops), four-state reset
+                       record 20 of 20                 and views (8 of 8) pass, clock check fails
+                                                       (1.714 ns, 235 ps)
+Heron-SDIRX-8  043     SIGNOFF PASS, 31 checks,        floorplan on the final layout (0 of 369 inputs
+                       record 19 of 19                 with a first cell over 100 um from its pin),
+                                                       scan shift (10,199 flops), four-state reset
+                                                       and views (8 of 8) pass, clock check fails on
+                                                       skew alone (insertion 1.286 to 1.442 ns, skew
+                                                       0.157 ns)
+=============  ======  ==============================  ==============================================
+
+The clock checks read the same figures as the recorded runs 042, 051 and 043, and the record check
+held every recorded figure within 2%. The mutants of the release run, on the final bench: revision
+A 29 of 30 and 19 of 20, revision B 28 of 30 and 19 of 20, Heron-SDIRX-8 28 of 30 and 19 of 20. The
+survivors are the proved 97 (every configuration), 21 (revision B) and 25 (derivative), and
+``queue_resolve[0]`` of lane 2's packer, which the PHY rule keeps out of reach (README, "Open").
+CI (``.ci/run``) on a clean checkout of ``68f3394`` with an empty ``HOME``, beside the release
+run, ended with 12 passed, 0 failed in 23 minutes. The commits after the release add records and
+documents.
