@@ -338,7 +338,7 @@ Not run
 -------
 
 * the stricter antenna check on the chip's GDS, which alone sees the nets that cross the block's
-  edge; inside the block it found no marker on the layouts of runs 040, 041 and 039 or on
-  those of releases 1.2 and 1.3 (``make antenna-strict``, ``runs/full_decks.rst``)
+  edge; inside the block it found no marker on the layouts of runs 042, 051 and 043, nor on those
+  of releases 1.2 to 1.4 (``make antenna-strict``, ``runs/full_decks.rst``)
 * the kit's extra and density rules on the current layouts
 * IR drop with the chip's real feed points

@@ -173,6 +173,18 @@ revision B, 041     0         24 min
 Heron-SDIRX-8, 039  0         30 min
 ==================  ========  =========
 
+It ran on the layouts of runs 042, 051 and 043 (the mended RTL of review rows F8 and F9), from the
+builds that their sign-off runs with ``--record`` read, one after the other at four threads, the
+first two while release 1.5's release run shared the machine:
+
+==================  ========  =========
+Layout              Markers   Wall time
+==================  ========  =========
+revision A, 042     0         39 min
+revision B, 051     0         31 min
+Heron-SDIRX-8, 043  0         46 min
+==================  ========  =========
+
 The check is not one of ``make signoff``'s own checks, as it would add over half an hour to it.
 Nets that cross the block's edge are the chip's to check: the derivative's abstract gives the chip's
 router a gate area on each of its 369 inputs, a diffusion area on its outputs and the partial metal
